@@ -63,8 +63,8 @@ module sccc_bist_engine #(
   function automatic logic [31:0] fold(input logic [DATA_W-1:0] d);
     logic [31:0] f;
     f = '0;
-    for (int i = 0; i < DATA_W; i++) begin
-      f[i % 32] = f[i % 32] ^ d[i];
+    for (int bit_index = 0; bit_index < DATA_W; bit_index++) begin
+      f[bit_index % 32] = f[bit_index % 32] ^ d[bit_index];
     end
     return f;
   endfunction
