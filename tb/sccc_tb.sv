@@ -1,0 +1,1326 @@
+module sccc_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MAX_FRAMES = 64;
+  localparam int MAX_RECORDS = 512;
+  localparam logic [3:0] NODE = 4'h1;
+  localparam logic [31:0] CTRL_DEFAULT = 32'h0000_0018;
+  localparam logic [31:0] ID_VALUE = 32'h5CCC_0001;
+  localparam real RING_PERIOD_NS = 50.0;
+  localparam real RESET_MIN_NS = 4 * RING_PERIOD_NS;
+
+  // register addresses
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h01;
+  localparam logic [7:0] REG_BIST = 8'h02;
+  localparam logic [7:0] REG_STATUS0 = 8'h03;
+  localparam logic [7:0] REG_STATUS1 = 8'h04;
+  localparam logic [7:0] REG_STATUS2 = 8'h05;
+  localparam logic [7:0] REG_COUNTS = 8'h06;
+  localparam logic [7:0] REG_FRAMES = 8'h07;
+  localparam logic [7:0] REG_BANK_MISR = 8'h10;
+  localparam logic [7:0] REG_PART = 8'h20;
+
+  localparam logic [3:0] OP_READ = 4'd1;
+  localparam logic [3:0] OP_WRITE = 4'd2;
+
+  // ports
+  logic        clk;
+  logic        rst_n;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic        ring_in_valid;
+  logic [7:0]  ring_in_data;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
+  logic [47:0] llr_tdata;
+  logic        llr_tvalid;
+  logic        llr_tlast;
+  logic        llr_tready;
+  logic [31:0] dec_tdata;
+  logic        dec_tvalid;
+  logic        dec_tlast;
+  logic        dec_tready;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  sccc_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .llr_tdata      (llr_tdata),
+    .llr_tvalid     (llr_tvalid),
+    .llr_tlast      (llr_tlast),
+    .llr_tready     (llr_tready),
+    .dec_tdata      (dec_tdata),
+    .dec_tvalid     (dec_tvalid),
+    .dec_tlast      (dec_tlast),
+    .dec_tready     (dec_tready),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run selection
+  string test_name;
+  string case_name;
+  int unsigned seed;
+  real period_ns;
+  real ring_period_ns;
+  real ring_phase_ns;
+  int unsigned random_state;
+
+  // model vectors
+  logic [47:0] llr_vectors [MAX_FRAMES*512];
+  logic [31:0] dec_vectors [MAX_FRAMES*64];
+  logic [63:0] status_vectors [MAX_FRAMES];
+  logic [31:0] ctrl_vectors [MAX_FRAMES];
+  logic [31:0] meta_vector [1];
+  int frame_total;
+  int model_period;
+
+  // frame records, one for each frame sent whole
+  int record_count;
+  int record_vector [MAX_RECORDS];
+  longint record_load_start [MAX_RECORDS];
+  longint record_load_end [MAX_RECORDS];
+  longint record_tlast [MAX_RECORDS];
+  bit record_status_seen [MAX_RECORDS][3];
+  int expected_frames [$];
+  int sent_since_reset [$];
+
+  // bench state
+  longint cycle;
+  longint ring_cycle;
+  int core_epoch;
+  int ring_epoch;
+  bit core_released;
+  bit ring_released;
+  logic [31:0] ctrl_current;
+  int output_word;
+  int completions;
+  int malformed_sent;
+  int bist_discards;
+  int status_reads;
+  bit backpressure;
+  int backpressure_pct;
+  int gap_pct;
+  bit llr_accepted;
+  bit first_beat_seen;
+  longint first_beat_cycle;
+  longint last_beat_cycle;
+  bit ring_busy;
+  bit status_poll;
+  bit status_after_frame;
+  int pending_status_checks;
+  longint watchdog_ns;
+
+  // ring receive side
+  logic [55:0] ring_responses [$];
+  longint ring_response_cycle [$];
+  logic [55:0] ring_shift;
+  int ring_byte_count;
+  longint ring_start_cycle;
+  longint ring_request_cycle;
+
+  // random numbers, the same in every simulator
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  task automatic fail(string reason);
+    $display("BENCH FAIL %s (at %0t, cycle %0d)", reason, $time, cycle);
+    $finish;
+  endtask
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    wait (period_ns > 0.0);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    wait (ring_period_ns > 0.0);
+    #(ring_phase_ns);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // watchdog
+  initial begin
+    wait (watchdog_ns > 0);
+    #(watchdog_ns * 1.0ns);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+  end
+
+  // outputs must be known once a reset has acted
+  always @(posedge clk) begin
+    if (core_released) begin
+      if ($isunknown(dec_tvalid) || $isunknown(llr_tready))
+        fail("dec_tvalid or llr_tready unknown after reset");
+      if (dec_tvalid === 1'b1 && ($isunknown(dec_tdata) || $isunknown(dec_tlast)))
+        fail("dec_tdata or dec_tlast unknown while dec_tvalid is high");
+    end
+    if (rst_n === 1'b0 && core_released == 1'b0 && cycle > 2) begin
+      if (llr_tready === 1'b1)
+        fail("llr_tready high while the core is in reset");
+      if (dec_tvalid === 1'b1)
+        fail("dec_tvalid high while the core is in reset");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_released && $isunknown(ring_out_valid))
+      fail("ring_out_valid unknown after reset");
+    if (ring_released && ring_out_valid === 1'b1 && $isunknown(ring_out_data))
+      fail("ring_out_data unknown while ring_out_valid is high");
+    if (ring_rst_n === 1'b0 && ring_out_valid === 1'b1)
+      fail("ring_out_valid high while the ring is in reset");
+  end
+
+  // llr handshake, seen at the falling edge after it happened
+  always @(posedge clk) llr_accepted <= (llr_tvalid === 1'b1) && (llr_tready === 1'b1) && (rst_n === 1'b1);
+
+  // decision sink
+  always @(negedge clk) begin
+    if (!backpressure)
+      dec_tready = 1'b1;
+    else if (random_range(0, 99) < backpressure_pct)
+      dec_tready = ~dec_tready;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && core_released && dec_tvalid === 1'b1 && dec_tready === 1'b1) begin
+      int record;
+      int vector;
+      if (expected_frames.size() == 0)
+        fail($sformatf("decision word %0d with no frame outstanding", output_word));
+      record = expected_frames[0];
+      vector = record_vector[record];
+      if (dec_tdata !== dec_vectors[vector*64 + output_word])
+        fail($sformatf("frame %0d (case frame %0d) word %0d: decisions %08h, model %08h",
+                       record, vector, output_word, dec_tdata, dec_vectors[vector*64 + output_word]));
+      if (dec_tlast !== (output_word == 63))
+        fail($sformatf("frame %0d word %0d: dec_tlast %b", record, output_word, dec_tlast));
+      if (output_word == 63) begin
+        output_word = 0;
+        void'(expected_frames.pop_front());
+        record_tlast[record] = cycle;
+        completions++;
+        pending_status_checks++;
+      end else begin
+        output_word++;
+      end
+    end
+  end
+
+  // ring receive side
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) begin
+      ring_byte_count = 0;
+    end else if (ring_out_valid === 1'b1) begin
+      if (ring_byte_count == 0)
+        ring_start_cycle = ring_cycle;
+      ring_shift[8*ring_byte_count +: 8] = ring_out_data;
+      ring_byte_count++;
+      if (ring_byte_count == 7) begin
+        ring_responses.push_back(ring_shift);
+        ring_response_cycle.push_back(ring_start_cycle);
+        ring_byte_count = 0;
+      end
+    end else if (ring_byte_count != 0) begin
+      fail($sformatf("ring_out_valid fell after %0d bytes of a packet", ring_byte_count));
+    end
+  end
+
+  // ring master: one packet at a time
+  task automatic ring_send(input logic [55:0] packet);
+    for (int i = 0; i < 7; i++) begin
+      @(negedge ring_clk);
+      if (i == 0)
+        ring_request_cycle = ring_cycle;
+      ring_in_valid = 1'b1;
+      ring_in_data = packet[8*i +: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+  endtask
+
+  // got = 0 when no response came within the time allowed
+  task automatic ring_transfer(input logic [3:0] op, input logic [7:0] address, input logic [31:0] data,
+                               output logic [31:0] read_data, output logic [7:0] status, output bit got,
+                               input int timeout_cycles = 400);
+    logic [55:0] request;
+    logic [55:0] response;
+    int waited;
+    int epoch;
+    wait (ring_busy == 1'b0);
+    ring_busy = 1'b1;
+    epoch = ring_epoch;
+    request = {8'h00, data, address, NODE, op};
+    ring_responses.delete();
+    ring_response_cycle.delete();
+    ring_send(request);
+    waited = 0;
+    while (ring_responses.size() == 0 && waited < timeout_cycles) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    got = 1'b0;
+    read_data = 32'h0;
+    status = 8'hff;
+    if (ring_responses.size() != 0) begin
+      response = ring_responses.pop_front();
+      void'(ring_response_cycle.pop_front());
+      got = 1'b1;
+      status = response[55:48];
+      read_data = response[47:16];
+      if (response[7:0] !== {NODE, op | 4'd8} || response[15:8] !== address)
+        fail($sformatf("ring response %014h does not answer request %014h", response, request));
+      if (op == OP_WRITE && response[47:16] !== data)
+        fail($sformatf("ring write response %014h does not echo its data %08h", response, data));
+      if (ring_responses.size() != 0)
+        fail("ring answered one request twice");
+    end else if (epoch == ring_epoch && ring_released) begin
+      fail($sformatf("no ring response to request %014h", request));
+    end
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    bit got;
+    ring_transfer(OP_READ, address, 32'h0, value, status, got);
+    if (status !== 8'h00)
+      fail($sformatf("read of register %02h: status %0d", address, status));
+    if ($isunknown(value))
+      fail($sformatf("read of register %02h: data %08h unknown", address, value));
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] read_data;
+    logic [7:0] status;
+    bit got;
+    ring_transfer(OP_WRITE, address, value, read_data, status, got);
+    if (status !== 8'h00)
+      fail($sformatf("write of register %02h: status %0d", address, status));
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  // status snapshot, matched by its frame count
+  function automatic logic [31:0] status_expected(input int index, input int completion);
+    logic [63:0] model;
+    model = status_vectors[record_vector[sent_since_reset[completion - 1]]];
+    case (index)
+      0: return {19'h0, model[40], model[47:44], completion[7:0]};
+      1: return {16'h0, model[39:32], completion[7:0]};
+      default: return {5'h0, model[18:0], completion[7:0]};
+    endcase
+  endfunction
+
+  task automatic check_status(input int frames_before = -1);
+    logic [31:0] value;
+    int count;
+    for (int index = 0; index < 3; index++) begin
+      reg_read(REG_STATUS0 + index, value);
+      status_reads++;
+      count = value[7:0];
+      if (frames_before >= 0 && count != (frames_before % 256))
+        fail($sformatf("STATUS%0d during a frame: frame count %0d, expected %0d", index, count, frames_before));
+      if (count == 0) begin
+        if (value !== 32'h0 && sent_since_reset.size() == 0)
+          fail($sformatf("STATUS%0d before the first frame reads %08h", index, value));
+      end else begin
+        if (count > sent_since_reset.size() || count > completions + 1)
+          fail($sformatf("STATUS%0d frame count %0d, only %0d frames sent", index, count, sent_since_reset.size()));
+        if (value !== status_expected(index, count))
+          fail($sformatf("STATUS%0d of frame %0d (case frame %0d): %08h, model %08h", index, count,
+                         record_vector[sent_since_reset[count - 1]], value, status_expected(index, count)));
+        record_status_seen[sent_since_reset[count - 1]][index] = 1'b1;
+      end
+    end
+  endtask
+
+  // reads the status after each frame, or all the time
+  initial begin
+    wait (test_name.len() != 0);
+    forever begin
+      @(negedge clk);
+      if (core_released && ring_released && rst_n === 1'b1 && ring_rst_n === 1'b1
+          && (status_poll || (status_after_frame && pending_status_checks > 0))) begin
+        pending_status_checks = 0;
+        check_status();
+      end
+    end
+  end
+
+  // llr source
+  task automatic llr_idle();
+    llr_tvalid = 1'b0;
+    llr_tlast = 1'b0;
+    llr_tdata = '0;
+  endtask
+
+  // sends beats 0..length-1 of a case frame, tlast on the beat given; aborted when a core reset comes
+  task automatic send_beats(input int vector, input int length, input int last_beat, output bit aborted);
+    int epoch;
+    epoch = core_epoch;
+    aborted = 1'b0;
+    first_beat_seen = 1'b0;
+    for (int beat = 0; beat < length; beat++) begin
+      while (gap_pct > 0 && random_range(0, 99) < gap_pct) begin
+        llr_tvalid = 1'b0;
+        @(negedge clk);
+        if (epoch != core_epoch) begin
+          aborted = 1'b1;
+          return;
+        end
+      end
+      llr_tvalid = 1'b1;
+      llr_tdata = llr_vectors[vector*512 + (beat % 512)];
+      llr_tlast = (beat == last_beat);
+      do begin
+        @(negedge clk);
+        if (epoch != core_epoch) begin
+          aborted = 1'b1;
+          return;
+        end
+      end while (!llr_accepted);
+      if (beat == 0)
+        first_beat_cycle = cycle - 1;
+      last_beat_cycle = cycle - 1;
+    end
+    llr_idle();
+  endtask
+
+  // sends one good case frame and expects its decisions
+  task automatic send_frame(input int vector, output bit aborted);
+    int record;
+    record = record_count;
+    send_beats(vector, 512, 511, aborted);
+    if (aborted)
+      return;
+    if (record_count >= MAX_RECORDS)
+      fail("too many frames for the bench's records");
+    record_count++;
+    record_vector[record] = vector;
+    record_load_start[record] = first_beat_cycle;
+    record_load_end[record] = last_beat_cycle;
+    expected_frames.push_back(record);
+    sent_since_reset.push_back(record);
+  endtask
+
+  task automatic send_malformed(input int vector, input int length, input int last_beat);
+    bit aborted;
+    send_beats(vector, length, last_beat, aborted);
+    if (!aborted)
+      malformed_sent++;
+  endtask
+
+  task automatic wait_outputs(input int outstanding, input int timeout_cycles);
+    longint limit;
+    limit = cycle + timeout_cycles;
+    while (expected_frames.size() > outstanding) begin
+      @(negedge clk);
+      if (cycle > limit)
+        fail($sformatf("%0d frames still undecoded after %0d cycles", expected_frames.size(), timeout_cycles));
+    end
+  endtask
+
+  // settings are copied at frame start, so a new value waits until the frame before has started
+  task automatic set_ctrl_for(input int vector);
+    if (ctrl_vectors[vector] !== ctrl_current) begin
+      wait_outputs(1, 200000);
+      repeat (200) @(negedge clk);
+      reg_write(REG_CTRL, ctrl_vectors[vector]);
+      ctrl_current = ctrl_vectors[vector];
+    end
+  endtask
+
+  task automatic send_frames(input int first, input int count);
+    bit aborted;
+    for (int i = 0; i < count; i++) begin
+      set_ctrl_for((first + i) % frame_total);
+      send_frame((first + i) % frame_total, aborted);
+      if (aborted)
+        return;
+    end
+  endtask
+
+  task automatic wait_llr_ready(input int timeout_cycles);
+    longint limit;
+    limit = cycle + timeout_cycles;
+    while (llr_tready !== 1'b1) begin
+      @(negedge clk);
+      if (cycle > limit)
+        fail($sformatf("llr_tready still low %0d cycles after reset or BIST", timeout_cycles));
+    end
+  endtask
+
+  // resets
+  task automatic core_reset_assert();
+    core_released = 1'b0;
+    rst_n = 1'b0;
+    core_epoch++;
+    llr_idle();
+    expected_frames.delete();
+    sent_since_reset.delete();
+    output_word = 0;
+    completions = 0;
+    malformed_sent = 0;
+    bist_discards = 0;
+    pending_status_checks = 0;
+    ctrl_current = CTRL_DEFAULT;
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        if (rst_n === 1'b1)
+          core_released = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic ring_reset_assert();
+    ring_released = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_epoch++;
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+  endtask
+
+  task automatic ring_reset_release();
+    ring_rst_n = 1'b1;
+    fork
+      begin
+        repeat (4) @(posedge ring_clk);
+        if (ring_rst_n === 1'b1)
+          ring_released = 1'b1;
+      end
+    join_none
+  endtask
+
+  // asserts at a random point of a clock period, holds for the time given
+  task automatic pulse_core_reset(input real length_ns);
+    #(random_range(0, 999) * period_ns / 1000.0);
+    core_reset_assert();
+    #(length_ns);
+    core_reset_release();
+  endtask
+
+  task automatic pulse_ring_reset(input real length_ns);
+    #(random_range(0, 999) * ring_period_ns / 1000.0);
+    ring_reset_assert();
+    #(length_ns);
+    ring_reset_release();
+  endtask
+
+  task automatic pulse_both_resets(input real length_ns);
+    #(random_range(0, 999) * period_ns / 1000.0);
+    core_reset_assert();
+    ring_reset_assert();
+    #(length_ns);
+    core_reset_release();
+    ring_reset_release();
+  endtask
+
+  task automatic start_up(input real length_ns);
+    core_reset_assert();
+    ring_reset_assert();
+    #(length_ns);
+    core_reset_release();
+    ring_reset_release();
+    wait (core_released && ring_released);
+  endtask
+
+  // restores the settings after a reset and waits for the input to open
+  task automatic resume_after_reset();
+    wait (core_released && ring_released);
+    wait_llr_ready(20000);
+  endtask
+
+  task automatic finish_frames(input int timeout_cycles);
+    wait_outputs(0, timeout_cycles);
+    repeat (20) @(negedge clk);
+    wait (pending_status_checks == 0 && ring_busy == 1'b0);
+  endtask
+
+  task automatic check_counters(input string what);
+    logic [31:0] value;
+    reg_read(REG_FRAMES, value);
+    if (value != completions)
+      fail($sformatf("%s: FRAMES reads %0d, %0d frames decoded", what, value, completions));
+    reg_read(REG_COUNTS, value);
+    if (value[15:0] != malformed_sent || value[31:16] != bist_discards)
+      fail($sformatf("%s: COUNTS reads %08h, expected %0d malformed and %0d for BIST", what, value,
+                     malformed_sent, bist_discards));
+  endtask
+
+  task automatic require_status_seen(input int first_record);
+    for (int record = first_record; record < record_count; record++)
+      if (record_tlast[record] != 0 && !(record_status_seen[record][0] && record_status_seen[record][1]
+                                         && record_status_seen[record][2]))
+        fail($sformatf("status of frame %0d was never read back", record));
+  endtask
+
+  // register checks over the ring
+  task automatic ring_register_checks();
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [7:0] status;
+    bit got;
+    logic [55:0] packet;
+    longint latency;
+    longint first_latency;
+
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CTRL, ctrl_current, "CTRL");
+
+    // unknown registers
+    ring_transfer(OP_READ, 8'h08, 32'h0, read_data, status, got);
+    if (status !== 8'd2)
+      fail($sformatf("read of unknown register 08: status %0d", status));
+    ring_transfer(OP_WRITE, 8'h3f, 32'h1234_5678, read_data, status, got);
+    if (status !== 8'd2)
+      fail($sformatf("write of unknown register 3f: status %0d", status));
+
+    // clamping of max_iter
+    reg_write(REG_CTRL, 32'h0001_2530);
+    reg_expect(REG_CTRL, 32'h0001_2531, "CTRL with max_iter 0");
+    reg_write(REG_CTRL, 32'h0000_001f);
+    reg_expect(REG_CTRL, 32'h0000_0018, "CTRL with max_iter 15");
+    reg_write(REG_CTRL, ctrl_current);
+
+    // packets for other nodes pass with a fixed latency
+    for (int i = 0; i < 3; i++) begin
+      wait (ring_busy == 1'b0);
+      ring_busy = 1'b1;
+      packet = {random_next(), random_next()};
+      packet[3:0] = 4'd1 + i;
+      packet[7:4] = 4'd2 + i;
+      ring_responses.delete();
+      ring_response_cycle.delete();
+      ring_send(packet);
+      repeat (100) begin
+        if (ring_responses.size() == 0)
+          @(negedge ring_clk);
+      end
+      if (ring_responses.size() == 0)
+        fail($sformatf("packet %014h for node %0d was not passed on", packet, packet[7:4]));
+      if (ring_responses[0] !== packet)
+        fail($sformatf("packet %014h for node %0d came out as %014h", packet, packet[7:4], ring_responses[0]));
+      latency = ring_response_cycle[0] - ring_request_cycle;
+      if (i == 0)
+        first_latency = latency;
+      else if (latency != first_latency)
+        fail($sformatf("pass-through latency %0d, earlier %0d ring cycles", latency, first_latency));
+      ring_busy = 1'b0;
+    end
+    $display("ring pass-through latency %0d ring cycles", first_latency);
+  endtask
+
+  // frame timing
+  task automatic report_loads(input int first_record);
+    for (int record = first_record; record < record_count; record++)
+      $display("frame %0d: load %0d cycles (cycle %0d to %0d), decisions done at cycle %0d",
+               record, record_load_end[record] - record_load_start[record] + 1, record_load_start[record],
+               record_load_end[record], record_tlast[record]);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int frames;
+    longint sum;
+    int steady;
+    frames = frame_total < 6 ? frame_total : 6;
+    status_after_frame = 1'b1;
+    start_up(10 * RING_PERIOD_NS);
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+    wait_llr_ready(20000);
+    send_frames(0, frames);
+    finish_frames(20000);
+    report_loads(0);
+
+    // every load must end before its frame can start, which is when the frame before leaves
+    for (int record = 1; record < frames; record++) begin
+      if (record_load_end[record] >= record_tlast[record - 1])
+        fail($sformatf("frame %0d: load ended at cycle %0d, after frame %0d was done at cycle %0d",
+                       record, record_load_end[record], record - 1, record_tlast[record - 1]));
+      $display("frame %0d: load done %0d cycles before the frame before it was", record,
+               record_tlast[record - 1] - record_load_end[record]);
+    end
+
+    // steady state: from the second frame's tlast on
+    sum = 0;
+    steady = 0;
+    for (int record = 2; record < frames; record++) begin
+      if (record_tlast[record] - record_tlast[record - 1] != model_period)
+        fail($sformatf("frame %0d: %0d cycles from the tlast before, model period %0d", record,
+                       record_tlast[record] - record_tlast[record - 1], model_period));
+      sum += record_tlast[record] - record_tlast[record - 1];
+      steady++;
+    end
+    if (steady == 0)
+      fail("workload case has too few frames for a steady state");
+    $display("frame period measured from tlast to tlast over %0d frames", steady);
+    $display("FIGURE frame_cycles %0d", sum / steady);
+    require_status_seen(0);
+    check_counters("workload");
+  endtask
+
+  task automatic run_early();
+    logic [31:0] value;
+    logic [31:0] bogus;
+    longint offset;
+    longint offset_min;
+    longint offset_max;
+    bit aborted;
+    int frames;
+    int record;
+    frames = frame_total < 8 ? frame_total : 8;
+    status_after_frame = 1'b1;
+    start_up(10 * RING_PERIOD_NS);
+    ring_register_checks();
+    wait_llr_ready(20000);
+    offset_min = 1 << 30;
+    offset_max = 0;
+    for (int vector = 0; vector < frames; vector++) begin
+      wait_outputs(0, 200000);
+      wait (pending_status_checks == 0 && ring_busy == 1'b0);
+      reg_write(REG_CTRL, ctrl_vectors[vector]);
+      ctrl_current = ctrl_vectors[vector];
+      record = record_count;
+      send_frame(vector, aborted);
+      repeat (64) @(negedge clk);
+
+      // settings written all through the frame take effect at the next frame only
+      status_after_frame = 1'b0;
+      check_status(completions);
+      while (expected_frames.size() != 0) begin
+        bogus = random_next();
+        reg_write(REG_CTRL, bogus);
+        reg_read(REG_CTRL, value);
+        if (value[16:0] !== {bogus[16:4], (bogus[3:0] == 0) ? 4'd1 : (bogus[3:0] > 8) ? 4'd8 : bogus[3:0]})
+          fail($sformatf("CTRL written %08h reads %08h", bogus, value));
+        repeat (random_range(50, 400)) @(negedge clk);
+      end
+      reg_write(REG_CTRL, ctrl_vectors[vector]);
+      status_after_frame = 1'b1;
+      wait (pending_status_checks == 0 && ring_busy == 1'b0);
+      if (pending_status_checks == 0)
+        check_status();
+      offset = record_tlast[record] - record_load_end[record] - status_vectors[vector][63:48];
+      $display("frame %0d: %0d iterations, early %0d, decisions done %0d cycles after the last beat, model run cycles %0d",
+               record, status_vectors[vector][47:44], status_vectors[vector][40],
+               record_tlast[record] - record_load_end[record], status_vectors[vector][63:48]);
+      if (offset < offset_min)
+        offset_min = offset;
+      if (offset > offset_max)
+        offset_max = offset;
+    end
+    $display("decision latency beyond the model's run cycles: %0d to %0d cycles", offset_min, offset_max);
+    finish_frames(20000);
+    require_status_seen(0);
+    check_counters("early");
+  endtask
+
+  task automatic run_backpressure();
+    int frames;
+    frames = frame_total < 5 ? frame_total : 5;
+    status_after_frame = 1'b1;
+    start_up(10 * RING_PERIOD_NS);
+    backpressure = 1'b1;
+    backpressure_pct = 8;
+    gap_pct = 10;
+    wait_llr_ready(20000);
+    send_frames(0, frames);
+
+    // a long stall at the end
+    backpressure_pct = 0;
+    dec_tready = 1'b0;
+    repeat (3000) @(negedge clk);
+    backpressure_pct = 8;
+    finish_frames(200000);
+    require_status_seen(0);
+    check_counters("backpressure");
+  endtask
+
+  task automatic read_signatures(output logic [31:0] signatures [20]);
+    logic [31:0] value;
+    for (int bank = 0; bank < 8; bank++)
+      reg_read(REG_BANK_MISR + bank, signatures[bank]);
+    for (int part = 0; part < 4; part++) begin
+      reg_read(REG_PART + 4*part, value);
+      if (value[1] !== 1'b1 || value[5:2] !== 4'h0 || value[0] !== 1'b0)
+        fail($sformatf("partition %0d BIST status %08h", part, value));
+      for (int macro = 0; macro < 3; macro++)
+        reg_read(REG_PART + 4*part + 1 + macro, signatures[8 + 3*part + macro]);
+    end
+    for (int i = 0; i < 20; i++)
+      if (signatures[i] == 32'h0)
+        fail($sformatf("BIST signature %0d is zero", i));
+    for (int bank = 1; bank < 8; bank++)
+      if (signatures[bank] !== signatures[0])
+        fail($sformatf("bank %0d signature %08h, bank 0 %08h", bank, signatures[bank], signatures[0]));
+    for (int part = 1; part < 4; part++)
+      for (int macro = 0; macro < 3; macro++)
+        if (signatures[8 + 3*part + macro] !== signatures[8 + macro])
+          fail($sformatf("partition %0d macro %0d signature %08h, partition 0 %08h", part, macro,
+                         signatures[8 + 3*part + macro], signatures[8 + macro]));
+    if (signatures[9] !== signatures[10])
+      fail("the two alpha macros of partition 0 give different signatures");
+    $display("BIST signatures: banks %08h, llr %08h, alpha %08h", signatures[0], signatures[8], signatures[9]);
+  endtask
+
+  task automatic run_bist_once(output logic [31:0] signatures [20]);
+    logic [31:0] value;
+    longint limit;
+    bit busy_seen;
+    reg_write(REG_BIST, 32'h1);
+    limit = cycle + 400000;
+    busy_seen = 1'b0;
+    do begin
+      reg_read(REG_BIST, value);
+      if (value[0])
+        busy_seen = 1'b1;
+      if (value[0] && llr_tready === 1'b1)
+        fail("llr_tready high while BIST runs");
+      if (cycle > limit)
+        fail("BIST did not finish");
+    end while (value[1] !== 1'b1);
+    if (value[2] !== 1'b0)
+      fail($sformatf("BIST reports a failure: %08h", value));
+    if (!busy_seen)
+      $display("note: BIST done before its first status read");
+    read_signatures(signatures);
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] first [20];
+    logic [31:0] second [20];
+    bit aborted;
+    int vector;
+    status_after_frame = 1'b1;
+    start_up(10 * RING_PERIOD_NS);
+
+    // first frame after reset
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+    wait_llr_ready(20000);
+    send_frames(0, 2);
+    finish_frames(200000);
+
+    // BIST with the decoder idle, then the first frame after it
+    run_bist_once(first);
+    wait_llr_ready(20000);
+    send_frames(2, 2);
+    finish_frames(200000);
+
+    // BIST while a frame decodes and the next is half loaded
+    vector = 4 % frame_total;
+    set_ctrl_for(vector);
+    send_frame(vector, aborted);
+    vector = 5 % frame_total;
+    set_ctrl_for(vector);
+    send_beats(vector, 256, 511, aborted);
+    llr_idle();
+    if (expected_frames.size() == 0)
+      fail("the frame before BIST was done before BIST could start");
+    bist_discards++;
+    run_bist_once(second);
+    for (int i = 0; i < 20; i++)
+      if (second[i] !== first[i])
+        fail($sformatf("BIST signature %0d %08h differs from the first run's %08h", i, second[i], first[i]));
+    if (expected_frames.size() != 0)
+      fail("the frame in decode did not finish before BIST ended");
+    wait_llr_ready(20000);
+    send_frames(6, 3);
+    finish_frames(200000);
+    require_status_seen(0);
+    check_counters("bist");
+  endtask
+
+  // checks one access made right after a reset: answered correctly, or not at all
+  task automatic access_after_reset(input string what);
+    logic [31:0] value;
+    logic [7:0] status;
+    bit got;
+    ring_transfer(OP_READ, REG_ID, 32'h0, value, status, got, 200);
+    if (got && status == 8'h00 && value !== ID_VALUE)
+      fail($sformatf("%s: ID read right after reset gives %08h", what, value));
+    if (got && status != 8'h00 && status != 8'h01)
+      fail($sformatf("%s: ID read right after reset gives status %0d", what, status));
+    $display("%s: ring access in the first cycle after reset: %s", what,
+             !got ? "not answered" : status == 0 ? "answered" : "answered core in reset");
+  endtask
+
+  // a ring read that the core reset meets in the given ring cycle; the node must always answer
+  task automatic ring_transfer_under_core_reset(input int offset, input logic [3:0] op);
+    logic [31:0] value;
+    logic [7:0] status;
+    bit got;
+    fork
+      ring_transfer(op, op == OP_READ ? REG_ID : REG_CTRL, 32'h0001_0453, value, status, got, 400);
+      begin
+        @(negedge ring_clk);
+        repeat (offset) @(posedge ring_clk);
+        pulse_core_reset(RESET_MIN_NS);
+      end
+    join
+    if (!got)
+      fail($sformatf("no ring response when the core reset came %0d ring cycles into a packet", offset));
+    if (status != 8'h00 && status != 8'h01)
+      fail($sformatf("core reset %0d ring cycles into a packet: status %0d", offset, status));
+    if (op == OP_READ && status == 8'h00 && value !== ID_VALUE)
+      fail($sformatf("core reset %0d ring cycles into a packet: ID reads %08h", offset, value));
+  endtask
+
+  // a ring write that the ring reset meets; the register then holds the old or the new value
+  task automatic ring_transfer_under_ring_reset(input int offset);
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] previous;
+    logic [7:0] status;
+    bit got;
+    previous = ctrl_current;
+    written = {15'h0, 1'b1, 8'(random_next()), 4'(random_range(1, 8)), 4'(random_range(1, 8))};
+    fork
+      ring_transfer(OP_WRITE, REG_CTRL, written, value, status, got, 60);
+      begin
+        @(negedge ring_clk);
+        repeat (offset) @(posedge ring_clk);
+        pulse_ring_reset(RESET_MIN_NS);
+      end
+    join
+    wait (ring_released);
+    @(negedge ring_clk);
+    reg_read(REG_CTRL, value);
+    if (value !== previous && value !== written)
+      fail($sformatf("ring reset %0d ring cycles into a write: CTRL %08h, neither %08h nor %08h", offset,
+                     value, previous, written));
+    ctrl_current = value;
+  endtask
+
+  // ring cycles from a request's first byte to its response's last
+  task automatic measure_transfer(output int length);
+    logic [31:0] value;
+    logic [7:0] status;
+    bit got;
+    longint start;
+    start = ring_cycle;
+    ring_transfer(OP_READ, REG_ID, 32'h0, value, status, got);
+    length = int'(ring_cycle - start);
+    $display("ring transfer takes %0d ring cycles", length);
+  endtask
+
+  task automatic traffic_with_reset(input int kind);
+    int first;
+    first = random_range(0, frame_total - 1);
+    fork
+      send_frames(first, 3);
+      begin
+        // a frame decoding, the next loading, a ring packet in flight
+        wait (record_count >= 1 && first_beat_seen == 1'b0);
+        repeat (random_range(100, 300)) @(negedge clk);
+        fork
+          begin
+            logic [31:0] value;
+            logic [7:0] status;
+            bit got;
+            ring_transfer(OP_READ, REG_STATUS0, 32'h0, value, status, got, 400);
+          end
+          begin
+            repeat (random_range(1, 8)) @(posedge ring_clk);
+            if (kind == 0)
+              pulse_core_reset(RESET_MIN_NS);
+            else if (kind == 1)
+              pulse_ring_reset(RESET_MIN_NS);
+            else
+              pulse_both_resets(RESET_MIN_NS);
+          end
+        join
+      end
+    join
+  endtask
+
+  task automatic run_reset_core();
+    int length;
+    logic [31:0] value;
+    logic [7:0] status;
+    bit got;
+    status_after_frame = 1'b1;
+    start_up(10 * RING_PERIOD_NS);
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+    wait_llr_ready(20000);
+    measure_transfer(length);
+
+    // in mid-traffic, at the minimum length, with accesses in the first cycle after it
+    for (int round = 0; round < 2; round++) begin
+      fork
+        traffic_with_reset(0);
+        begin
+          wait (rst_n === 1'b0);
+          wait (rst_n === 1'b1);
+          @(negedge clk);
+          fork
+            begin
+              bit aborted;
+              send_frame(random_range(0, frame_total - 1), aborted);
+            end
+            begin
+              @(negedge ring_clk);
+              access_after_reset("core reset");
+            end
+          join
+        end
+      join
+      resume_after_reset();
+      reg_write(REG_CTRL, ctrl_vectors[0]);
+      ctrl_current = ctrl_vectors[0];
+      send_frames(random_range(0, frame_total - 1), 2);
+      finish_frames(200000);
+    end
+
+    // a packet while the core is in reset gets status 1
+    fork
+      begin
+        #(random_range(0, 999) * period_ns / 1000.0);
+        core_reset_assert();
+        repeat (3 * length) @(posedge ring_clk);
+        core_reset_release();
+      end
+      begin
+        repeat (4) @(posedge ring_clk);
+        ring_transfer(OP_WRITE, REG_CTRL, 32'h0000_0011, value, status, got, 400);
+        if (status !== 8'h01)
+          fail($sformatf("ring write while the core is in reset: status %0d", status));
+        ring_transfer(OP_READ, REG_ID, 32'h0, value, status, got, 400);
+        if (status !== 8'h01)
+          fail($sformatf("ring read while the core is in reset: status %0d", status));
+      end
+    join
+    resume_after_reset();
+    reg_expect(REG_CTRL, CTRL_DEFAULT, "CTRL after core reset");
+
+    // the reset in each ring cycle of a transfer
+    for (int offset = 0; offset <= length; offset++) begin
+      ring_transfer_under_core_reset(offset, offset % 2 ? OP_WRITE : OP_READ);
+      wait (core_released);
+      if (offset % 8 == 7) begin
+        resume_after_reset();
+        reg_write(REG_CTRL, ctrl_vectors[0]);
+        ctrl_current = ctrl_vectors[0];
+        send_frames(random_range(0, frame_total - 1), 1);
+        finish_frames(200000);
+      end
+    end
+    resume_after_reset();
+    reg_expect(REG_CTRL, CTRL_DEFAULT, "CTRL after core reset");
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+    send_frames(0, 2);
+    finish_frames(200000);
+    check_counters("reset_core");
+  endtask
+
+  task automatic run_reset_ring();
+    int length;
+    status_after_frame = 1'b1;
+    start_up(10 * RING_PERIOD_NS);
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+    wait_llr_ready(20000);
+    measure_transfer(length);
+
+    // in mid-traffic: the frames go on untouched
+    for (int round = 0; round < 2; round++) begin
+      fork
+        traffic_with_reset(1);
+        begin
+          wait (ring_rst_n === 1'b0);
+          wait (ring_rst_n === 1'b1);
+          @(negedge ring_clk);
+          access_after_reset("ring reset");
+        end
+      join
+      finish_frames(200000);
+    end
+
+    // the reset in each ring cycle of a write
+    for (int offset = 0; offset <= length; offset++)
+      ring_transfer_under_ring_reset(offset);
+    ring_register_checks();
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+    send_frames(0, 2);
+    finish_frames(200000);
+    check_counters("reset_ring");
+  endtask
+
+  task automatic run_reset_both();
+    real offset_ns;
+    int length;
+
+    // from the start state of power-up, both at their minimum length
+    status_after_frame = 1'b1;
+    start_up(RESET_MIN_NS);
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+    wait_llr_ready(20000);
+    send_frames(0, 1);
+    finish_frames(200000);
+    measure_transfer(length);
+
+    // together in mid-traffic, then overlapping either way
+    for (int round = 0; round < 3; round++) begin
+      if (round == 0) begin
+        fork
+          traffic_with_reset(2);
+          begin
+            wait (rst_n === 1'b0);
+            wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
+            @(negedge ring_clk);
+            access_after_reset("both resets");
+          end
+        join
+      end else begin
+        offset_ns = random_range(1, 3) * RING_PERIOD_NS;
+        fork
+          begin
+            if (round == 2)
+              #(offset_ns);
+            pulse_core_reset(RESET_MIN_NS);
+          end
+          begin
+            if (round == 1)
+              #(offset_ns);
+            pulse_ring_reset(RESET_MIN_NS);
+          end
+        join
+      end
+      resume_after_reset();
+      reg_expect(REG_CTRL, CTRL_DEFAULT, "CTRL after both resets");
+      reg_write(REG_CTRL, ctrl_vectors[0]);
+      ctrl_current = ctrl_vectors[0];
+      send_frames(random_range(0, frame_total - 1), 2);
+      finish_frames(200000);
+    end
+    check_counters("reset_both");
+  endtask
+
+  task automatic run_malformed();
+    bit aborted;
+    int frames;
+    status_after_frame = 1'b1;
+    start_up(10 * RING_PERIOD_NS);
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+    gap_pct = 5;
+    wait_llr_ready(20000);
+
+    // a good frame decodes while the broken ones arrive
+    send_frames(0, 1);
+    send_malformed(1 % frame_total, 300, 299);
+    send_frames(1, 1);
+    send_malformed(2 % frame_total, 700, 699);
+    send_frames(2, 1);
+    send_malformed(3 % frame_total, 1, 0);
+    send_malformed(3 % frame_total, 511, 510);
+    send_frames(3, 1);
+    send_malformed(4 % frame_total, 1100, 1099);
+    send_malformed(4 % frame_total, 513, 512);
+    send_frames(4, 2);
+    finish_frames(200000);
+    require_status_seen(0);
+    check_counters("malformed");
+  endtask
+
+  task automatic run_short();
+    int frames;
+    frames = frame_total < 12 ? frame_total : 12;
+    status_poll = 1'b1;
+    start_up(10 * RING_PERIOD_NS);
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+    wait_llr_ready(20000);
+    send_frames(0, frames);
+    finish_frames(200000);
+    status_poll = 1'b0;
+    check_status();
+    $display("%0d status reads over %0d frames", status_reads, frames);
+    check_counters("short");
+  endtask
+
+  task automatic run_collide();
+    int frames;
+    frames = frame_total < 4 ? frame_total : 4;
+    status_after_frame = 1'b1;
+    start_up(10 * RING_PERIOD_NS);
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+    wait_llr_ready(20000);
+    send_frames(0, frames);
+    finish_frames(200000);
+    require_status_seen(0);
+    check_counters("collide");
+  endtask
+
+  function automatic string default_case(input string name);
+    case (name)
+      "workload": return "workload";
+      "early": return "early";
+      "short": return "short";
+      "collide": return "collide";
+      "reset_core", "reset_ring", "reset_both": return "short";
+      default: return "noisy";
+    endcase
+  endfunction
+
+  task automatic load_case();
+    string folder;
+    folder = {"tests/cases/", case_name, "/"};
+    meta_vector[0] = 'x;
+    $readmemh({folder, "meta.hex"}, meta_vector);
+    if ($isunknown(meta_vector[0]))
+      fail({"cannot read ", folder, "meta.hex"});
+    frame_total = meta_vector[0][31:16];
+    model_period = meta_vector[0][15:0];
+    if (frame_total < 1 || frame_total > MAX_FRAMES)
+      fail($sformatf("case %s has %0d frames, the bench takes 1 to %0d", case_name, frame_total, MAX_FRAMES));
+    ctrl_vectors[frame_total - 1] = 'x;
+    llr_vectors[frame_total*512 - 1] = 'x;
+    dec_vectors[frame_total*64 - 1] = 'x;
+    status_vectors[frame_total - 1] = 'x;
+    $readmemh({folder, "ctrl.hex"}, ctrl_vectors, 0, frame_total - 1);
+    $readmemh({folder, "llr.hex"}, llr_vectors, 0, frame_total*512 - 1);
+    $readmemh({folder, "dec.hex"}, dec_vectors, 0, frame_total*64 - 1);
+    $readmemh({folder, "status.hex"}, status_vectors, 0, frame_total - 1);
+    if ($isunknown(ctrl_vectors[frame_total - 1]) || $isunknown(llr_vectors[frame_total*512 - 1])
+        || $isunknown(dec_vectors[frame_total*64 - 1]) || $isunknown(status_vectors[frame_total - 1]))
+      fail({"case ", case_name, " is shorter than its meta.hex says"});
+    $display("case %s: %0d frames, model period %0d cycles", case_name, frame_total, model_period);
+  endtask
+
+  initial begin
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    llr_tvalid = 1'b0;
+    llr_tlast = 1'b0;
+    llr_tdata = '0;
+    dec_tready = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    cycle = 0;
+    ring_cycle = 0;
+    core_epoch = 0;
+    ring_epoch = 0;
+    core_released = 1'b0;
+    ring_released = 1'b0;
+    ctrl_current = CTRL_DEFAULT;
+    output_word = 0;
+    completions = 0;
+    malformed_sent = 0;
+    bist_discards = 0;
+    status_reads = 0;
+    record_count = 0;
+    backpressure = 1'b0;
+    backpressure_pct = 0;
+    gap_pct = 0;
+    llr_accepted = 1'b0;
+    first_beat_seen = 1'b0;
+    ring_busy = 1'b0;
+    status_poll = 1'b0;
+    status_after_frame = 1'b0;
+    pending_status_checks = 0;
+    ring_byte_count = 0;
+    watchdog_ns = 0;
+    period_ns = 0.0;
+    ring_period_ns = 0.0;
+    for (int record = 0; record < MAX_RECORDS; record++) begin
+      record_tlast[record] = 0;
+      record_status_seen[record][0] = 1'b0;
+      record_status_seen[record][1] = 1'b0;
+      record_status_seen[record][2] = 1'b0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = default_case(test_name);
+    random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101);
+    if (random_state == 0)
+      random_state = 1;
+    void'(random_next());
+
+    // the ring clock runs a little off 50 ns, so its edges move across the core clock's
+    ring_period_ns = RING_PERIOD_NS + random_range(100, 450) / 1000.0;
+    ring_phase_ns = random_range(0, 49999) / 1000.0;
+    begin
+      real requested;
+      if ($value$plusargs("period_ns=%f", requested))
+        period_ns = requested;
+      else
+        period_ns = 8.333;
+    end
+    watchdog_ns = 6_000_000;
+    $display("test %s, case %s, seed %0d, clk %.3f ns, ring_clk %.3f ns", test_name, case_name, seed,
+             period_ns, ring_period_ns);
+    load_case();
+
+    case (test_name)
+      "workload": run_workload();
+      "early": run_early();
+      "backpressure": run_backpressure();
+      "bist": run_bist();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      "malformed": run_malformed();
+      "short": run_short();
+      "collide": run_collide();
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("%0d frames decoded and compared, %0d status reads", record_count, status_reads);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
