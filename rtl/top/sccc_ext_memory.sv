@@ -338,6 +338,7 @@ module sccc_ext_memory #(
   localparam longint READ_LATENCY = 7;
   localparam longint WRITE_LEAD = 4;
   localparam longint RETURN_SPREAD = 2 * (longint'(Q) - 1);
+  localparam int WORD_DELAY = 7;
 
   longint run_cycle;
   longint otr_leave [4][32];
@@ -422,20 +423,20 @@ module sccc_ext_memory #(
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_check
-    logic [10:0] inr_word [READ_LATENCY];
+    logic [10:0] inr_word [WORD_DELAY];
     logic        inr_checked;
 
     // the array A word of every inner read, seven run cycles back
     always_ff @(posedge clk) begin
       if (run) begin
         inr_word[0] <= {inr_addr[p][8:5], 2'(p), inr_addr[p][4:0]};
-        for (int i = 1; i < READ_LATENCY; i++) begin
+        for (int i = 1; i < WORD_DELAY; i++) begin
           inr_word[i] <= inr_word[i - 1];
         end
       end
     end
 
-    assign inr_checked = written_a[inr_word[READ_LATENCY - 1]] <= run_cycle - READ_LATENCY - WRITE_LEAD;
+    assign inr_checked = written_a[inr_word[WORD_DELAY - 1]] <= run_cycle - READ_LATENCY - WRITE_LEAD;
 
     a_inner_latency: assert property (@(posedge clk iff run)
       run_cycle >= READ_LATENCY && $past(inr_valid[p], READ_LATENCY)
@@ -446,7 +447,7 @@ module sccc_ext_memory #(
 
     a_inner_visible: assert property (@(posedge clk iff run)
       run_cycle >= READ_LATENCY + WRITE_LEAD && $past(inr_valid[p], READ_LATENCY)
-      && inr_checked |-> inr_rdata[p] == shadow_a[inr_word[READ_LATENCY - 1]]);
+      && inr_checked |-> inr_rdata[p] == shadow_a[inr_word[WORD_DELAY - 1]]);
 
     a_outer_uncontended: assert property (@(posedge clk iff run)
       otr_rvalid[p] && !otr_delayed[p][otr_rtag[p]] |-> otr_on_time[p]);
