@@ -1,0 +1,39 @@
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+file mkdir $out
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries: the cells' slow view first, it sets the units
+foreach lib $::env(SYNTH_LIBS) { read_liberty $lib }
+read_lef $::env(SYNTH_TECH_LEF)
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# sources
+read_rtl -top $top -no_translate_off {*}$::env(SYNTH_FILES)
+
+# registers stay as written, by name and polarity, so that the sign-off rtl
+# check and the equivalence check can pair them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+if {$::env(SYNTH_HIERARCHY) ne ""} { set_keep_hierarchy -in_place {*}$::env(SYNTH_HIERARCHY) }
+
+read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_HELPER)] $::env(SYNTH_SDC)
+
+# clock gates of the wrappers stay, also where their enable is constant
+set registers [lmap cell [all_registers -cells] { get_full_name $cell }]
+set gates {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_full_name $cell] in $registers || [get_property $cell is_hierarchical]} continue
+  if {[get_property $cell ref_name] eq $::env(SYNTH_CLOCK_GATE)} {
+    lappend gates $cell
+  }
+}
+if {[llength $gates]} { set_dont_touch $gates }
+
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_design_area > $out/area.txt
+write_netlist $out/$top.v
+write_register_record $out/registers.tsv

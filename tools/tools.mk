@@ -1,0 +1,28 @@
+# the team's tools: synthesis (gatesyn), place and route (laypnr),
+# simulation (poppy) and equivalence (eqcheck)
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+TOOL_THREADS ?= 4
+
+# synthesis
+SYNTH_SCRIPT   = tools/synth.tcl
+SYNTH_EFFORT  ?= medium
+SYNTH_CMD      = $(GATESYN) $(SYNTH_SCRIPT)
+SYNTH_REF_CMD  = $(GATESYN) ref --no-translate-off
+SYNTH_TOOL_ENV = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT)
+
+# place and route: the flow's OpenROAD steps run in laypnr
+PNR_EXE        = $(shell command -v $(LAYPNR))
+PNR_FLOW_ENV   = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
+PNR_SHELL      = $(LAYPNR) -no_splash -exit -threads $(TOOL_THREADS)
+
+# equivalence
+EQCHECK_CMD    = $(EQCHECK) --config
+EQCHECK_JOB    = tools/eqcheck_job.tcl
+
+# a constraint that synthesis could not apply fails the run; the summary
+# line with cells, area and slack is printed
+synth_log_check = ! grep -h "SDC-002" $(1) && grep -h "FLOW-040" $(1)
