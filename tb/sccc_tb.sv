@@ -75,8 +75,8 @@ module sccc_tb;
   string test_name;
   string case_name;
   int unsigned seed;
-  real period_ns;
-  real ring_period_ns;
+  real period_ns = 0.0;
+  real ring_period_ns = 0.0;
   real ring_phase_ns;
   int unsigned random_state;
 
@@ -90,46 +90,50 @@ module sccc_tb;
   int model_period;
 
   // frame records, one for each frame sent whole
-  int record_count;
+  int record_count = 0;
   int record_vector [MAX_RECORDS];
   longint record_load_start [MAX_RECORDS];
   longint record_load_end [MAX_RECORDS];
+  longint record_load_stall [MAX_RECORDS];
   longint record_tlast [MAX_RECORDS];
   bit record_status_seen [MAX_RECORDS][3];
   int expected_frames [$];
   int sent_since_reset [$];
 
   // bench state
-  longint cycle;
-  longint ring_cycle;
-  int core_epoch;
-  int ring_epoch;
-  bit core_released;
-  bit ring_released;
-  logic [31:0] ctrl_current;
-  int output_word;
-  int completions;
-  int malformed_sent;
-  int bist_discards;
-  int status_reads;
-  bit backpressure;
-  int backpressure_pct;
-  int gap_pct;
-  bit llr_accepted;
-  bit first_beat_seen;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  int core_epoch = 0;
+  int ring_epoch = 0;
+  bit core_released = 1'b0;
+  bit ring_released = 1'b0;
+  logic [31:0] ctrl_current = CTRL_DEFAULT;
+  int output_word = 0;
+  int completions = 0;
+  int malformed_sent = 0;
+  int bist_discards = 0;
+  int status_reads = 0;
+  bit backpressure = 1'b0;
+  int backpressure_pct = 0;
+  int gap_pct = 0;
+  bit llr_accepted = 1'b0;
+  int beats_accepted = 0;
+  bit trace = 1'b0;
+  longint last_ready_cycle = -1;
   longint first_beat_cycle;
   longint last_beat_cycle;
-  bit ring_busy;
-  bit status_poll;
-  bit status_after_frame;
-  int pending_status_checks;
-  longint watchdog_ns;
+  longint longest_stall;
+  bit ring_busy = 1'b0;
+  bit status_poll = 1'b0;
+  bit status_after_frame = 1'b0;
+  int pending_status_checks = 0;
+  longint watchdog_ns = 0;
 
   // ring receive side
   logic [55:0] ring_responses [$];
   longint ring_response_cycle [$];
   logic [55:0] ring_shift;
-  int ring_byte_count;
+  int ring_byte_count = 0;
   longint ring_start_cycle;
   longint ring_request_cycle;
 
@@ -145,7 +149,12 @@ module sccc_tb;
     return low + int'(random_next() % (high - low + 1));
   endfunction
 
+  bit failed = 1'b0;
+
   task automatic fail(string reason);
+    if (failed)
+      return;
+    failed = 1'b1;
     $display("BENCH FAIL %s (at %0t, cycle %0d)", reason, $time, cycle);
     $finish;
   endtask
@@ -200,6 +209,10 @@ module sccc_tb;
   end
 
   // llr handshake, seen at the falling edge after it happened
+  always @(posedge clk)
+    if (llr_tready === 1'b1)
+      last_ready_cycle <= cycle;
+
   always @(posedge clk) llr_accepted <= (llr_tvalid === 1'b1) && (llr_tready === 1'b1) && (rst_n === 1'b1);
 
   // decision sink
@@ -240,6 +253,8 @@ module sccc_tb;
     if (ring_rst_n !== 1'b1) begin
       ring_byte_count = 0;
     end else if (ring_out_valid === 1'b1) begin
+      if (trace)
+        $display("ring out %02h at ring cycle %0d", ring_out_data, ring_cycle);
       if (ring_byte_count == 0)
         ring_start_cycle = ring_cycle;
       ring_shift[8*ring_byte_count +: 8] = ring_out_data;
@@ -262,6 +277,8 @@ module sccc_tb;
         ring_request_cycle = ring_cycle;
       ring_in_valid = 1'b1;
       ring_in_data = packet[8*i +: 8];
+      if (trace)
+        $display("ring in %02h at ring cycle %0d", ring_in_data, ring_cycle);
     end
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
@@ -317,6 +334,22 @@ module sccc_tb;
       fail($sformatf("read of register %02h: status %0d", address, status));
     if ($isunknown(value))
       fail($sformatf("read of register %02h: data %08h unknown", address, value));
+  endtask
+
+  // the node may still see the core in reset for a few ring cycles after its reset ends
+  task automatic read_after_reset(input logic [7:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    bit got;
+    int tries;
+    tries = 0;
+    do begin
+      ring_transfer(OP_READ, address, 32'h0, value, status, got);
+      tries++;
+      if (status == 8'h01)
+        repeat (4) @(negedge ring_clk);
+    end while (status == 8'h01 && tries < 20);
+    if (status !== 8'h00)
+      fail($sformatf("read of register %02h after reset: status %0d after %0d tries", address, status, tries));
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
@@ -394,7 +427,7 @@ module sccc_tb;
     int epoch;
     epoch = core_epoch;
     aborted = 1'b0;
-    first_beat_seen = 1'b0;
+    beats_accepted = 0;
     for (int beat = 0; beat < length; beat++) begin
       while (gap_pct > 0 && random_range(0, 99) < gap_pct) begin
         llr_tvalid = 1'b0;
@@ -414,9 +447,14 @@ module sccc_tb;
           return;
         end
       end while (!llr_accepted);
-      if (beat == 0)
+      if (beat == 0) begin
         first_beat_cycle = cycle - 1;
+        longest_stall = 0;
+      end else if (cycle - 2 - last_beat_cycle > longest_stall) begin
+        longest_stall = cycle - 2 - last_beat_cycle;
+      end
       last_beat_cycle = cycle - 1;
+      beats_accepted = beat + 1;
     end
     llr_idle();
   endtask
@@ -434,6 +472,7 @@ module sccc_tb;
     record_vector[record] = vector;
     record_load_start[record] = first_beat_cycle;
     record_load_end[record] = last_beat_cycle;
+    record_load_stall[record] = longest_stall;
     expected_frames.push_back(record);
     sent_since_reset.push_back(record);
   endtask
@@ -556,6 +595,7 @@ module sccc_tb;
   endtask
 
   task automatic start_up(input real length_ns);
+    #1;
     core_reset_assert();
     ring_reset_assert();
     #(length_ns);
@@ -653,9 +693,9 @@ module sccc_tb;
   // frame timing
   task automatic report_loads(input int first_record);
     for (int record = first_record; record < record_count; record++)
-      $display("frame %0d: load %0d cycles (cycle %0d to %0d), decisions done at cycle %0d",
+      $display("frame %0d: load %0d cycles (cycle %0d to %0d, longest wait for llr_tready %0d), decisions done at cycle %0d",
                record, record_load_end[record] - record_load_start[record] + 1, record_load_start[record],
-               record_load_end[record], record_tlast[record]);
+               record_load_end[record], record_load_stall[record], record_tlast[record]);
   endtask
 
   // runs
@@ -663,7 +703,7 @@ module sccc_tb;
     int frames;
     longint sum;
     int steady;
-    frames = frame_total < 6 ? frame_total : 6;
+    frames = 6;
     status_after_frame = 1'b1;
     start_up(10 * RING_PERIOD_NS);
     reg_write(REG_CTRL, ctrl_vectors[0]);
@@ -706,6 +746,7 @@ module sccc_tb;
     longint offset;
     longint offset_min;
     longint offset_max;
+    int writes;
     bit aborted;
     int frames;
     int record;
@@ -728,13 +769,15 @@ module sccc_tb;
       // settings written all through the frame take effect at the next frame only
       status_after_frame = 1'b0;
       check_status(completions);
+      writes = 0;
       while (expected_frames.size() != 0) begin
+        writes++;
         bogus = random_next();
         reg_write(REG_CTRL, bogus);
         reg_read(REG_CTRL, value);
         if (value[16:0] !== {bogus[16:4], (bogus[3:0] == 0) ? 4'd1 : (bogus[3:0] > 8) ? 4'd8 : bogus[3:0]})
           fail($sformatf("CTRL written %08h reads %08h", bogus, value));
-        repeat (random_range(50, 400)) @(negedge clk);
+        repeat (random_range(20, 120)) @(negedge clk);
       end
       reg_write(REG_CTRL, ctrl_vectors[vector]);
       status_after_frame = 1'b1;
@@ -742,9 +785,9 @@ module sccc_tb;
       if (pending_status_checks == 0)
         check_status();
       offset = record_tlast[record] - record_load_end[record] - status_vectors[vector][63:48];
-      $display("frame %0d: %0d iterations, early %0d, decisions done %0d cycles after the last beat, model run cycles %0d",
+      $display("frame %0d: %0d iterations, early %0d, decisions done %0d cycles after the last beat, model run cycles %0d, %0d settings written during it",
                record, status_vectors[vector][47:44], status_vectors[vector][40],
-               record_tlast[record] - record_load_end[record], status_vectors[vector][63:48]);
+               record_tlast[record] - record_load_end[record], status_vectors[vector][63:48], writes);
       if (offset < offset_min)
         offset_min = offset;
       if (offset > offset_max)
@@ -758,7 +801,7 @@ module sccc_tb;
 
   task automatic run_backpressure();
     int frames;
-    frames = frame_total < 5 ? frame_total : 5;
+    frames = 5;
     status_after_frame = 1'b1;
     start_up(10 * RING_PERIOD_NS);
     backpressure = 1'b1;
@@ -808,15 +851,19 @@ module sccc_tb;
     logic [31:0] value;
     longint limit;
     bit busy_seen;
+    longint started;
+    longint ready_at_request;
     reg_write(REG_BIST, 32'h1);
+    started = cycle;
     limit = cycle + 400000;
     busy_seen = 1'b0;
     do begin
+      ready_at_request = last_ready_cycle;
       reg_read(REG_BIST, value);
       if (value[0])
         busy_seen = 1'b1;
-      if (value[0] && llr_tready === 1'b1)
-        fail("llr_tready high while BIST runs");
+      if (value[0] && ready_at_request >= started)
+        fail($sformatf("llr_tready high in cycle %0d while BIST runs", ready_at_request));
       if (cycle > limit)
         fail("BIST did not finish");
     end while (value[1] !== 1'b1);
@@ -874,6 +921,7 @@ module sccc_tb;
 
   // checks one access made right after a reset: answered correctly, or not at all
   task automatic access_after_reset(input string what);
+    string outcome;
     logic [31:0] value;
     logic [7:0] status;
     bit got;
@@ -882,8 +930,8 @@ module sccc_tb;
       fail($sformatf("%s: ID read right after reset gives %08h", what, value));
     if (got && status != 8'h00 && status != 8'h01)
       fail($sformatf("%s: ID read right after reset gives status %0d", what, status));
-    $display("%s: ring access in the first cycle after reset: %s", what,
-             !got ? "not answered" : status == 0 ? "answered" : "answered core in reset");
+    outcome = !got ? "not answered" : status == 0 ? "answered" : "answered core in reset";
+    $display("%s: ring access in the first cycle after reset: %s", what, outcome);
   endtask
 
   // a ring read that the core reset meets in the given ring cycle; the node must always answer
@@ -905,6 +953,12 @@ module sccc_tb;
       fail($sformatf("core reset %0d ring cycles into a packet: status %0d", offset, status));
     if (op == OP_READ && status == 8'h00 && value !== ID_VALUE)
       fail($sformatf("core reset %0d ring cycles into a packet: ID reads %08h", offset, value));
+    wait (core_released);
+    read_after_reset(REG_CTRL, value);
+    if (value !== CTRL_DEFAULT && !(op == OP_WRITE && offset < 8 && status == 8'h00 && value === 32'h0001_0453))
+      fail($sformatf("core reset %0d ring cycles into a %s: CTRL %08h afterwards, status %0d", offset,
+                     op == OP_WRITE ? "write" : "read", value, status));
+    ctrl_current = value;
   endtask
 
   // a ring write that the ring reset meets; the register then holds the old or the new value
@@ -947,12 +1001,14 @@ module sccc_tb;
 
   task automatic traffic_with_reset(input int kind);
     int first;
+    int first_record;
+    first_record = record_count;
     first = random_range(0, frame_total - 1);
     fork
       send_frames(first, 3);
       begin
         // a frame decoding, the next loading, a ring packet in flight
-        wait (record_count >= 1 && first_beat_seen == 1'b0);
+        wait (record_count >= first_record + 1);
         repeat (random_range(100, 300)) @(negedge clk);
         fork
           begin
@@ -975,6 +1031,28 @@ module sccc_tb;
     join
   endtask
 
+  // the frame offered in the first cycle after a core reset needs its settings back before it is loaded
+  task automatic restore_ctrl(input int vector);
+    logic [31:0] value;
+    logic [7:0] status;
+    bit got;
+    int tries;
+    tries = 0;
+    do begin
+      ring_transfer(OP_WRITE, REG_CTRL, ctrl_vectors[vector], value, status, got, 400);
+      tries++;
+      if (status == 8'h01)
+        repeat (4) @(negedge ring_clk);
+      else if (status != 8'h00)
+        fail($sformatf("CTRL write after reset: status %0d", status));
+    end while (status != 8'h00 && tries < 20);
+    if (status != 8'h00)
+      fail("the core still answers in reset 20 ring packets after its reset ended");
+    if (beats_accepted == 512)
+      fail("bench: the frame was loaded before its settings could be written");
+    ctrl_current = ctrl_vectors[vector];
+  endtask
+
   task automatic run_reset_core();
     int length;
     logic [31:0] value;
@@ -992,24 +1070,25 @@ module sccc_tb;
       fork
         traffic_with_reset(0);
         begin
+          int vector;
           wait (rst_n === 1'b0);
           wait (rst_n === 1'b1);
+          vector = random_range(0, frame_total - 1);
           @(negedge clk);
           fork
             begin
               bit aborted;
-              send_frame(random_range(0, frame_total - 1), aborted);
+              send_frame(vector, aborted);
             end
             begin
               @(negedge ring_clk);
               access_after_reset("core reset");
+              restore_ctrl(vector);
             end
           join
         end
       join
       resume_after_reset();
-      reg_write(REG_CTRL, ctrl_vectors[0]);
-      ctrl_current = ctrl_vectors[0];
       send_frames(random_range(0, frame_total - 1), 2);
       finish_frames(200000);
     end
@@ -1041,14 +1120,11 @@ module sccc_tb;
       wait (core_released);
       if (offset % 8 == 7) begin
         resume_after_reset();
-        reg_write(REG_CTRL, ctrl_vectors[0]);
-        ctrl_current = ctrl_vectors[0];
         send_frames(random_range(0, frame_total - 1), 1);
         finish_frames(200000);
       end
     end
     resume_after_reset();
-    reg_expect(REG_CTRL, CTRL_DEFAULT, "CTRL after core reset");
     reg_write(REG_CTRL, ctrl_vectors[0]);
     ctrl_current = ctrl_vectors[0];
     send_frames(0, 2);
@@ -1170,7 +1246,7 @@ module sccc_tb;
 
   task automatic run_short();
     int frames;
-    frames = frame_total < 12 ? frame_total : 12;
+    frames = 12;
     status_poll = 1'b1;
     start_up(10 * RING_PERIOD_NS);
     reg_write(REG_CTRL, ctrl_vectors[0]);
@@ -1186,7 +1262,7 @@ module sccc_tb;
 
   task automatic run_collide();
     int frames;
-    frames = frame_total < 4 ? frame_total : 4;
+    frames = 4;
     status_after_frame = 1'b1;
     start_up(10 * RING_PERIOD_NS);
     reg_write(REG_CTRL, ctrl_vectors[0]);
@@ -1235,8 +1311,8 @@ module sccc_tb;
   endtask
 
   initial begin
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     ring_in_valid = 1'b0;
     ring_in_data = 8'h00;
     llr_tvalid = 1'b0;
@@ -1246,32 +1322,6 @@ module sccc_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 8'h00;
-    cycle = 0;
-    ring_cycle = 0;
-    core_epoch = 0;
-    ring_epoch = 0;
-    core_released = 1'b0;
-    ring_released = 1'b0;
-    ctrl_current = CTRL_DEFAULT;
-    output_word = 0;
-    completions = 0;
-    malformed_sent = 0;
-    bist_discards = 0;
-    status_reads = 0;
-    record_count = 0;
-    backpressure = 1'b0;
-    backpressure_pct = 0;
-    gap_pct = 0;
-    llr_accepted = 1'b0;
-    first_beat_seen = 1'b0;
-    ring_busy = 1'b0;
-    status_poll = 1'b0;
-    status_after_frame = 1'b0;
-    pending_status_checks = 0;
-    ring_byte_count = 0;
-    watchdog_ns = 0;
-    period_ns = 0.0;
-    ring_period_ns = 0.0;
     for (int record = 0; record < MAX_RECORDS; record++) begin
       record_tlast[record] = 0;
       record_status_seen[record][0] = 1'b0;
@@ -1283,6 +1333,7 @@ module sccc_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("case=%s", case_name))
       case_name = default_case(test_name);
     random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101);
