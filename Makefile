@@ -1,0 +1,173 @@
+PROJECT_ROOT := $(CURDIR)
+BUILD        := build
+PLATFORM     := ihp-sg13g2
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+include tools/tools.mk
+-include flow/top/top.mk
+-include model/murphi/murphi.mk
+
+export SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/../sdc.tcl)
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# content stamps: a stage reruns when the hash of its inputs and settings
+# changes, never for a newer date alone
+stamp = $(BUILD)/flow_part/stamps/$(1).sha
+define content_stamp
+$(call stamp,$(1)): FORCE $(3)
+	@mkdir -p $$(@D)
+	@{ printf '%s\n' '$(2)'; cat $(3) /dev/null; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+# libraries
+SRAM_PART    := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_TOP     := RM_IHPSG13_2P_512x16_c2_bm_bist
+CELL_SLOW    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_FAST    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+sram_libs     = $(foreach m,$(1),$(SRAM_DIR)/lib/$(m)_$(2).lib)
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+DONT_USE     := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate*
+CLOCK_GATE   := sg13g2_slgcp_1
+
+# sources
+# sources: the file lists of the design descriptions, which sign-off reads too
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PART_RTL     ?= $(call design_files,designs/sccc_part.json)
+TOP_RTL      ?= $(call design_files,design.json)
+
+# synthesis
+PART_SYNTH   := $(BUILD)/flow_part/synth
+TOP_SYNTH    := $(BUILD)/flow_part/synth_top
+PART_NETLIST := $(PART_SYNTH)/sccc_part.v
+TOP_NETLIST  := $(TOP_SYNTH)/sccc_top.v
+
+synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
+  SYNTH_LIBS="$(5)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_DONT_USE="$(DONT_USE)" \
+  SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_BLACKBOXES="$(6)" SDC_MODE=flow \
+  SIGNOFF_SDC_HELPER=$(SIGNOFF_SDC_HELPER) $(SYNTH_TOOL_ENV)
+
+PART_SYNTH_SETTINGS = $(call synth_env,sccc_part,$(PART_SYNTH),$(PART_RTL),constraints/sccc_part.sdc,$(CELL_SLOW) $(call sram_libs,$(SRAM_PART),slow_1p08V_125C),)
+TOP_SYNTH_SETTINGS  = $(call synth_env,sccc_top,$(TOP_SYNTH),$(TOP_RTL),constraints/sccc_top.sdc,$(CELL_SLOW) $(call sram_libs,$(SRAM_PART) $(SRAM_TOP),slow_1p08V_125C),sccc_part)
+
+$(eval $(call content_stamp,synth-part,$(PART_SYNTH_SETTINGS),$(PART_RTL) constraints/sccc_part.sdc $(SYNTH_SCRIPT) tools/tools.mk))
+$(eval $(call content_stamp,synth-top,$(TOP_SYNTH_SETTINGS),$(TOP_RTL) constraints/sccc_top.sdc $(SYNTH_SCRIPT) tools/tools.mk))
+
+$(PART_NETLIST): $(call stamp,synth-part)
+	rm -rf $(PART_SYNTH) && mkdir -p $(PART_SYNTH)
+	$(PART_SYNTH_SETTINGS) $(SYNTH_CMD) > $(PART_SYNTH)/synth.log 2>&1 || { tail -30 $(PART_SYNTH)/synth.log; exit 1; }
+	$(call synth_log_check,$(PART_SYNTH)/synth.log)
+
+$(TOP_NETLIST): $(call stamp,synth-top)
+	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
+	$(TOP_SYNTH_SETTINGS) $(SYNTH_CMD) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -30 $(TOP_SYNTH)/synth.log; exit 1; }
+	$(call synth_log_check,$(TOP_SYNTH)/synth.log)
+
+.PHONY: synth-part synth-top
+synth-part: $(PART_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# partition flow through global placement
+PART_SLOW_LIBS = $(CELL_SLOW) $(call sram_libs,$(SRAM_PART),slow_1p08V_125C)
+PART_ORFS    := $(BUILD)/flow_part/orfs
+PART_RESULTS := $(PART_ORFS)/results/$(PLATFORM)/sccc_part/base
+PART_LOGS    := $(PART_ORFS)/logs/$(PLATFORM)/sccc_part/base
+PART_STAGES  := $(BUILD)/flow_part/stages
+PART_PLACED  := $(PART_STAGES)/3_3_place_gp.def
+PART_LEGAL   := $(PART_STAGES)/3_5_place_dp.def
+PART_FLOW_FILES = $(wildcard flow/part/*.tcl flow/part/*.mk flow/common/*)
+
+ORFS_PART = $(PNR_FLOW_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/part/config.mk PROJECT_ROOT=$(PROJECT_ROOT) \
+  WORK_HOME=$(PROJECT_ROOT)/$(PART_ORFS)
+PART_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  2_floorplan 2_floorplan.sdc 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+$(eval $(call content_stamp,place-part,$(PNR_FLOW_ENV) $(PART_STEPS),$(PART_NETLIST) constraints/sccc_part.sdc $(PART_FLOW_FILES) tools/tools.mk))
+
+$(PART_PLACED): $(call stamp,place-part)
+	rm -rf $(PART_ORFS) $(PART_STAGES) && mkdir -p $(PART_RESULTS) $(PART_STAGES)
+	cp $(PART_NETLIST) $(PART_RESULTS)/1_2_yosys.v
+	cp constraints/sccc_part.sdc $(PART_RESULTS)/1_2_yosys.sdc
+	$(ORFS_PART) $(addprefix do-,$(PART_STEPS)) > $(PART_STAGES)/flow.log 2>&1 || { tail -40 $(PART_STAGES)/flow.log; exit 1; }
+	for stage in 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_1_place_gp_skip_io 3_3_place_gp 3_5_place_dp; do \
+	  STAGE_DB=$(PART_RESULTS)/$$stage.odb STAGE_OUT=$(PART_STAGES)/$$stage \
+	    $(PNR_SHELL) flow/common/export.tcl > $(PART_STAGES)/$$stage.export.log 2>&1; done
+	for stage in 3_3_place_gp 3_5_place_dp; do for mode in func bist shift; do \
+	  REPORT_DB=$(PART_RESULTS)/$$stage.odb REPORT_LIBS="$(PART_SLOW_LIBS)" REPORT_SDC=constraints/sccc_part.sdc \
+	    SDC_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SHELL) flow/common/report_timing.tcl \
+	    > $(PART_STAGES)/timing_$${stage}_$$mode.rpt 2>&1; \
+	  echo "$$stage $$(grep "^timing $$mode: setup" $(PART_STAGES)/timing_$${stage}_$$mode.rpt)"; done; done
+
+$(PART_LEGAL): $(PART_PLACED)
+	@test -f $@
+
+.PHONY: place-part
+place-part: $(PART_PLACED)
+
+# the placed partition fails on an illegal macro, an unconnected supply, a
+# constraint that matches nothing or an unconstrained endpoint
+.PHONY: check-place-part
+check-place-part: $(PART_PLACED)
+	CHECK_DB=$(PART_RESULTS)/2_floorplan.odb $(PNR_SHELL) flow/common/check_floorplan_db.tcl \
+	  > $(PART_STAGES)/check_floorplan_db.log 2>&1 || { grep FAIL $(PART_STAGES)/check_floorplan_db.log; tail -3 $(PART_STAGES)/check_floorplan_db.log; exit 1; }
+	for mode in flow func bist shift; do \
+	  CHECK_DB=$(PART_RESULTS)/3_5_place_dp.odb CHECK_LIBS="$(PART_SLOW_LIBS)" CHECK_SDC=constraints/sccc_part.sdc SDC_MODE=$$mode \
+	    $(PNR_SHELL) flow/common/check_constraints.tcl > $(PART_STAGES)/check_constraints_$$mode.log 2>&1 \
+	    || { grep -e FAIL -e Error $(PART_STAGES)/check_constraints_$$mode.log; exit 1; }; done
+	@echo "placed partition: macros, supplies and constraints clean"
+
+# partition views for the top: abstract and one Liberty file a corner
+CELL_TYP     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+PART_VIEWS   := $(BUILD)/flow_part/views
+view_libs_slow = $(CELL_SLOW) $(call sram_libs,$(SRAM_PART),slow_1p08V_125C)
+view_libs_typ  = $(CELL_TYP) $(call sram_libs,$(SRAM_PART),typ_1p20V_25C)
+view_libs_fast = $(CELL_FAST) $(call sram_libs,$(SRAM_PART),fast_1p32V_m55C)
+
+$(PART_VIEWS)/sccc_part.lef: $(PART_PLACED) flow/part/views.tcl
+	mkdir -p $(PART_VIEWS)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(PART_RESULTS)/3_5_place_dp.odb VIEW_SDC=constraints/sccc_part.sdc SDC_MODE=func \
+	    VIEW_OUT=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$$(case $$corner in slow) echo '$(view_libs_slow)';; \
+	    typ) echo '$(view_libs_typ)';; fast) echo '$(view_libs_fast)';; esac)" \
+	    $(PNR_SHELL) flow/part/views.tcl > $(PART_VIEWS)/$$corner.log 2>&1 || { tail $(PART_VIEWS)/$$corner.log; exit 1; }; done
+
+.PHONY: views-part
+views-part: $(PART_VIEWS)/sccc_part.lef
+
+# picture of the placed partition
+PART_IMAGE := doc/images/sccc_part_placed.png
+IMAGE_LEFS  = $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SRAM_PART),$(SRAM_DIR)/lef/$(m).lef)
+.PHONY: image-part
+image-part: $(PART_PLACED)
+	mkdir -p $(dir $(PART_IMAGE))
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(PART_PLACED) IMAGE_PNG=$(PART_STAGES)/placed.png IMAGE_RESOLUTION=1.6 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image.tcl > $(PART_STAGES)/image.log 2>&1
+	convert $(PART_STAGES)/placed.png -colors 32 -strip $(PART_IMAGE)
+
+# floorplan and scan targets of a level on its placed DEF
+LEVEL ?= part
+FLOORPLAN_DEF_part = $(PART_LEGAL)
+FLOORPLAN_LEFS_part = $(IMAGE_LEFS)
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(FLOORPLAN_DEF_$(LEVEL))
+	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(FLOORPLAN_DEF_$(LEVEL)) CHECK_LEFS="$(FLOORPLAN_LEFS_$(LEVEL))" \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v -e "^read" -e "ODB-0" | tee $(BUILD)/flow_part/check_floorplan_$(LEVEL).log
+	grep -q "floorplan check of $(LEVEL): 0 faults" $(BUILD)/flow_part/check_floorplan_$(LEVEL).log
+
+# the same check on a damaged copy of the partition's DEF must fail: a macro
+# turned so that its pins face the die edge, and a pin moved to the left edge
+check-floorplan-bad: $(PART_LEGAL)
+	mkdir -p $(BUILD)/flow_part/floorplan_bad
+	tclsh tests/cases/floorplan_bad/damage.tcl $(PART_LEGAL) $(BUILD)/flow_part/floorplan_bad/bad.def
+	! CHECK_LEVEL=part CHECK_DEF=$(BUILD)/flow_part/floorplan_bad/bad.def CHECK_LEFS="$(IMAGE_LEFS)" \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/flow_part/floorplan_bad/check.log 2>&1
+	grep FAIL $(BUILD)/flow_part/floorplan_bad/check.log
+	grep -q "FAIL: macro .* faces the core edge" $(BUILD)/flow_part/floorplan_bad/check.log
+	grep -q "FAIL: pin .* on the left edge" $(BUILD)/flow_part/floorplan_bad/check.log
+	@echo "floorplan check fails on the damaged DEF, as it must"

@@ -1,0 +1,59 @@
+export DESIGN_NAME     = sccc_part
+export DESIGN_NICKNAME = sccc_part
+export PLATFORM        = ihp-sg13g2
+
+export PART_DIR = $(PROJECT_ROOT)/flow/part
+COMMON_DIR = $(PROJECT_ROOT)/flow/common
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS      = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+include $(COMMON_DIR)/grid.mk
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/flow_part/synth/sccc_part.v
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/sccc_part.sdc
+export SDC_MODE            = flow
+
+# views
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES       = $(SLOW_LIB_FILES)
+
+# floorplan
+export PART_UTILIZATION    = 0.54
+export PART_MACRO_CHANNEL  = 60.48
+export PRE_FLOORPLAN_TCL   = $(PART_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(PART_DIR)/scan_swap.tcl
+export SCAN_MAP_TCL        = $(COMMON_DIR)/scan_map.tcl
+export MAKE_TRACKS         = $(COMMON_DIR)/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(PART_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 10 10
+export FOOTPRINT_TCL       = $(PART_DIR)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export PDN_TCL             = $(PART_DIR)/pdn.tcl
+export REMOVE_ABC_BUFFERS  = 1
+
+# routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PART_PIN_LAYER_H  = Metal3
+export PART_PIN_LAYER_V  = Metal2
+export FASTROUTE_TCL     = $(PART_DIR)/fastroute.tcl
+
+# placement
+export PLACE_DENSITY                 = 0.62
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_TCL         = $(PART_DIR)/global_place_post.tcl
+export SCAN_CHAINS                   = 2
+export SPARE_SHARE                   = 0.015
+export SPARE_REACH                   = 120
+
+# timing repair
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,3 @@
+source $::env(PART_DIR)/scan_stitch.tcl
+source $::env(PART_DIR)/spares.tcl
+estimate_parasitics -placement

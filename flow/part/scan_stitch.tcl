@@ -1,0 +1,59 @@
+# scan chains by location: the scan flip-flops are read in a serpentine over
+# bands of rows, and the sequence is cut into SCAN_CHAINS chains of equal length
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {int(60 * $dbu)}]
+
+proc net_of {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  lappend flops [list $row $key [$inst getName] $inst]
+}
+set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]]
+
+set chains $::env(SCAN_CHAINS)
+set count [llength $flops]
+set length [expr {($count + $chains - 1) / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+
+  # scan input port to the first flip-flop
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$input getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $previous
+  }
+
+  foreach member $members {
+    set inst [lindex $member 3]
+    [$inst findITerm SCD] connect $previous
+    set previous [net_of $block [$inst findITerm Q] "scan_q_[$inst getName]"]
+  }
+
+  # the RTL ties the scan output low: the tie goes and the last flip-flop
+  # drives the port
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$output getNet]
+  if {$tied ne "NULL"} {
+    $output disconnect
+    if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
+      odb::dbNet_destroy $tied
+    }
+  }
+  $output connect $previous
+  puts "scan: chain $chain holds [llength $members] flip-flops"
+}
