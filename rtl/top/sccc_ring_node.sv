@@ -59,20 +59,32 @@ module sccc_ring_node #(
     in_data <= ring_in_data;
   end
 
-  // packet framing
+  // packet framing, bytes of a packet on consecutive cycles
   logic [2:0] byte_index;
+  logic       synced;
+  logic       started;
   logic       first_byte;
   logic       for_me;
   logic       pass_on;
 
-  assign first_byte = in_valid && (byte_index == 3'd0);
+  assign first_byte = in_valid && synced && (byte_index == 3'd0);
   assign for_me = (in_data[7:4] == NODE) && ((in_data[3:0] == OP_READ) || (in_data[3:0] == OP_WRITE));
 
+  // after reset the node waits for a gap, so the tail of a packet cut by the reset is never taken for a header
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       byte_index <= '0;
+      synced <= 1'b0;
+      started <= 1'b0;
       pass_on <= 1'b0;
-    end else if (in_valid) begin
+    end else if (!in_valid) begin
+      byte_index <= '0;
+      synced <= started;
+      started <= 1'b1;
+      pass_on <= 1'b0;
+    end else if (!synced) begin
+      started <= 1'b1;
+    end else begin
       byte_index <= (byte_index == 3'd6) ? 3'd0 : byte_index + 3'd1;
       if (first_byte) begin
         pass_on <= !for_me && (state == IDLE);
@@ -122,7 +134,9 @@ module sccc_ring_node #(
           end
         end
         RECEIVE: begin
-          if (in_valid && byte_index == 3'd6) begin
+          if (!in_valid) begin
+            state <= IDLE;
+          end else if (byte_index == 3'd6) begin
             state <= CHECK;
           end
         end

@@ -381,7 +381,6 @@ module sccc_top #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .run            (run),
-    .test_enable    (test_enable),
     .inr_valid      (inr_valid),
     .inr_addr       (inr_addr),
     .inr_tag        (inr_tag),
@@ -603,5 +602,8 @@ module sccc_top #(
 
   a_quiet_while_clearing: assert property (@(posedge clk) disable iff (checks_off)
     clearing |-> (!llr_tready && !dec_tvalid));
+
+  a_closed_during_bist: assert property (@(posedge clk) disable iff (checks_off)
+    bist_busy |-> !llr_tready);
 
 endmodule
