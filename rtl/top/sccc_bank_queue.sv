@@ -4,7 +4,6 @@ module sccc_bank_queue #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        run,
   input  logic [3:0]                  push_valid,
   input  logic [3:0][1:0]             push_rank,
   input  logic [3:0][WIDTH-1:0]       push_data,
@@ -62,20 +61,18 @@ module sccc_bank_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (run) begin
+    end else begin
       count <= count_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (run) begin
-      entry_data <= data_next;
-    end
+    entry_data <= data_next;
   end
 
 `ifndef SYNTHESIS
   a_no_overflow: assert property (@(posedge clk)
-    run |-> count_next <= CW'(DEPTH));
+    count_next <= CW'(DEPTH));
 `endif
 
 endmodule

@@ -2,6 +2,7 @@ module sccc_ext_bank #(
   parameter int COLLISION_DEPTH = 4
 ) (
   input  logic             clk,
+  input  logic             run_clk,
   input  logic             rst_n,
   input  logic             run,
   // inner read of array A and inner write of array B, compare stage
@@ -47,23 +48,21 @@ module sccc_ext_bank #(
   logic [8:0]  inw_access_row;
   logic [15:0] inw_access_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       inr_access <= 1'b0;
       inw_access <= 1'b0;
-    end else if (run) begin
+    end else begin
       inr_access <= inr_valid;
       inw_access <= inw_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      inr_access_row <= inr_row;
-      inr_access_tag <= inr_tag;
-      inw_access_row <= inw_row;
-      inw_access_data <= inw_data;
-    end
+  always_ff @(posedge run_clk) begin
+    inr_access_row <= inr_row;
+    inr_access_tag <= inr_tag;
+    inw_access_row <= inw_row;
+    inw_access_data <= inw_data;
   end
 
   // collision queues
@@ -81,9 +80,8 @@ module sccc_ext_bank #(
     .DEPTH (Q),
     .WIDTH (25)
   ) u_write_queue (
-    .clk         (clk),
+    .clk         (run_clk),
     .rst_n       (rst_n),
-    .run         (run),
     .push_valid  (otw_push),
     .push_rank   (otw_rank),
     .push_data   (otw_entry),
@@ -95,9 +93,8 @@ module sccc_ext_bank #(
     .DEPTH (Q),
     .WIDTH (16)
   ) u_read_queue (
-    .clk         (clk),
+    .clk         (run_clk),
     .rst_n       (rst_n),
-    .run         (run),
     .push_valid  (otr_push),
     .push_rank   (otr_rank),
     .push_data   (otr_entry),
@@ -277,13 +274,13 @@ module sccc_ext_bank #(
   logic [15:0] otr_forward2;
   logic [15:0] otr_read;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       inr_stage1 <= 1'b0;
       inr_stage2 <= 1'b0;
       otr_stage1 <= 1'b0;
       otr_stage2 <= 1'b0;
-    end else if (run) begin
+    end else begin
       inr_stage1 <= inr_access;
       inr_stage2 <= inr_stage1;
       otr_stage1 <= read_valid[0];
@@ -291,29 +288,25 @@ module sccc_ext_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      inr_tag1 <= inr_access_tag;
-      inr_tag2 <= inr_tag1;
-      inr_hit1 <= inr_hit;
-      inr_hit2 <= inr_hit1;
-      inr_forward1 <= inr_forward;
-      inr_forward2 <= inr_forward1;
-      otr_entry1 <= read_entry[0];
-      otr_entry2 <= otr_entry1;
-      otr_hit1 <= otr_hit;
-      otr_hit2 <= otr_hit1;
-      otr_forward1 <= inw_access_data;
-      otr_forward2 <= otr_forward1;
-    end
+  always_ff @(posedge run_clk) begin
+    inr_tag1 <= inr_access_tag;
+    inr_tag2 <= inr_tag1;
+    inr_hit1 <= inr_hit;
+    inr_hit2 <= inr_hit1;
+    inr_forward1 <= inr_forward;
+    inr_forward2 <= inr_forward1;
+    otr_entry1 <= read_entry[0];
+    otr_entry2 <= otr_entry1;
+    otr_hit1 <= otr_hit;
+    otr_hit2 <= otr_hit1;
+    otr_forward1 <= inw_access_data;
+    otr_forward2 <= otr_forward1;
   end
 
   // the macro output goes straight into the read register
-  always_ff @(posedge clk) begin
-    if (run) begin
-      inr_read <= a_a_dout;
-      otr_read <= b_b_dout;
-    end
+  always_ff @(posedge run_clk) begin
+    inr_read <= a_a_dout;
+    otr_read <= b_b_dout;
   end
 
   assign inr_result_valid = inr_stage2;

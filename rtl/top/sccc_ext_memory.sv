@@ -4,6 +4,7 @@ module sccc_ext_memory #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             run,
+  input  logic             test_enable,
   // inner reads of array A
   input  logic [3:0]       inr_valid,
   input  logic [3:0][8:0]  inr_addr,
@@ -44,6 +45,16 @@ module sccc_ext_memory #(
     $error("COLLISION_DEPTH must be 2 to 8");
   end
 
+  // the freeze stops the clock of every decode register
+  logic run_clk;
+
+  sccc_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run),
+    .test_enable (test_enable),
+    .gclk        (run_clk)
+  );
+
   // top input register
   logic [3:0]       inr_valid1;
   logic [3:0][8:0]  inr_addr1;
@@ -57,13 +68,13 @@ module sccc_ext_memory #(
   logic [3:0][10:0] otw_addr1;
   logic [3:0][15:0] otw_data1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       inr_valid1 <= '0;
       inw_valid1 <= '0;
       otr_valid1 <= '0;
       otw_valid1 <= '0;
-    end else if (run) begin
+    end else begin
       inr_valid1 <= inr_valid;
       inw_valid1 <= inw_valid;
       otr_valid1 <= otr_valid;
@@ -71,16 +82,14 @@ module sccc_ext_memory #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      inr_addr1 <= inr_addr;
-      inr_tag1 <= inr_tag;
-      inw_addr1 <= inw_addr;
-      inw_data1 <= inw_data;
-      otr_step1 <= otr_step;
-      otw_addr1 <= otw_addr;
-      otw_data1 <= otw_data;
-    end
+  always_ff @(posedge run_clk) begin
+    inr_addr1 <= inr_addr;
+    inr_tag1 <= inr_tag;
+    inw_addr1 <= inw_addr;
+    inw_data1 <= inw_data;
+    otr_step1 <= otr_step;
+    otw_addr1 <= otw_addr;
+    otw_data1 <= otw_data;
   end
 
   // interleaver register, the other requests keep pace
@@ -98,9 +107,8 @@ module sccc_ext_memory #(
   logic [3:0][15:0] otw_data2;
 
   sccc_interleaver u_interleaver (
-    .clk        (clk),
+    .clk        (run_clk),
     .rst_n      (rst_n),
-    .run        (run),
     .step_valid (otr_valid1),
     .step       (otr_step1),
     .addr_valid (otr_valid2),
@@ -108,27 +116,25 @@ module sccc_ext_memory #(
     .addr_tag   (otr_tag2)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       inr_valid2 <= '0;
       inw_valid2 <= '0;
       otw_valid2 <= '0;
-    end else if (run) begin
+    end else begin
       inr_valid2 <= inr_valid1;
       inw_valid2 <= inw_valid1;
       otw_valid2 <= otw_valid1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      inr_addr2 <= inr_addr1;
-      inr_tag2 <= inr_tag1;
-      inw_addr2 <= inw_addr1;
-      inw_data2 <= inw_data1;
-      otw_addr2 <= otw_addr1;
-      otw_data2 <= otw_data1;
-    end
+  always_ff @(posedge run_clk) begin
+    inr_addr2 <= inr_addr1;
+    inr_tag2 <= inr_tag1;
+    inw_addr2 <= inw_addr1;
+    inw_data2 <= inw_data1;
+    otw_addr2 <= otw_addr1;
+    otw_data2 <= otw_data1;
   end
 
   // queue slot order among requests to one bank in one cycle
@@ -166,13 +172,13 @@ module sccc_ext_memory #(
   logic [3:0][1:0]  otw_rank3;
   logic [3:0][24:0] otw_entry3;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       inr_valid3 <= '0;
       inw_valid3 <= '0;
       otr_valid3 <= '0;
       otw_valid3 <= '0;
-    end else if (run) begin
+    end else begin
       inr_valid3 <= inr_valid2;
       inw_valid3 <= inw_valid2;
       otr_valid3 <= otr_valid2;
@@ -180,20 +186,18 @@ module sccc_ext_memory #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      inr_row3 <= inr_addr2;
-      inr_tag3 <= inr_tag2;
-      inw_row3 <= inw_addr2;
-      inw_data3 <= inw_data2;
-      otr_rank3 <= otr_rank2;
-      otw_rank3 <= otw_rank2;
-      for (int p = 0; p < 4; p++) begin
-        otr_bank3[p] <= otr_addr2[p][6:5];
-        otr_entry3[p] <= {2'(p), otr_tag2[p], otr_addr2[p][10:7], otr_addr2[p][4:0]};
-        otw_bank3[p] <= otw_addr2[p][6:5];
-        otw_entry3[p] <= {otw_addr2[p][10:7], otw_addr2[p][4:0], otw_data2[p]};
-      end
+  always_ff @(posedge run_clk) begin
+    inr_row3 <= inr_addr2;
+    inr_tag3 <= inr_tag2;
+    inw_row3 <= inw_addr2;
+    inw_data3 <= inw_data2;
+    otr_rank3 <= otr_rank2;
+    otw_rank3 <= otw_rank2;
+    for (int p = 0; p < 4; p++) begin
+      otr_bank3[p] <= otr_addr2[p][6:5];
+      otr_entry3[p] <= {2'(p), otr_tag2[p], otr_addr2[p][10:7], otr_addr2[p][4:0]};
+      otw_bank3[p] <= otw_addr2[p][6:5];
+      otw_entry3[p] <= {otw_addr2[p][10:7], otw_addr2[p][4:0], otw_data2[p]};
     end
   end
 
@@ -234,6 +238,7 @@ module sccc_ext_memory #(
       .COLLISION_DEPTH (Q)
     ) u_bank (
       .clk              (clk),
+      .run_clk          (run_clk),
       .rst_n            (rst_n),
       .run              (run),
       .inr_valid        (inr_valid3[b]),
@@ -266,19 +271,17 @@ module sccc_ext_memory #(
   end
 
   // inner responses, top output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       inr_rvalid <= '0;
-    end else if (run) begin
+    end else begin
       inr_rvalid <= inr_result_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      inr_rtag <= inr_result_tag;
-      inr_rdata <= inr_result_data;
-    end
+  always_ff @(posedge run_clk) begin
+    inr_rtag <= inr_result_tag;
+    inr_rdata <= inr_result_data;
   end
 
   // outer responses, return crossbar and top output register
@@ -317,9 +320,8 @@ module sccc_ext_memory #(
       .DEPTH (Q),
       .WIDTH (32)
     ) u_return (
-      .clk         (clk),
+      .clk         (run_clk),
       .rst_n       (rst_n),
-      .run         (run),
       .push_valid  (return_arrive[p]),
       .push_rank   (return_rank[p]),
       .push_data   (otr_response),

@@ -1,7 +1,6 @@
 module sccc_interleaver (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             run,
   input  logic [3:0]       step_valid,
   input  logic [3:0][10:0] step,
   output logic [3:0]       addr_valid,
@@ -42,24 +41,22 @@ module sccc_interleaver (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       addr_valid <= '0;
-    end else if (run) begin
+    end else begin
       addr_valid <= step_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (run) begin
-      addr <= position;
-      for (int p = 0; p < 4; p++) begin
-        addr_tag[p] <= step[p][4:0];
-      end
+    addr <= position;
+    for (int p = 0; p < 4; p++) begin
+      addr_tag[p] <= step[p][4:0];
     end
   end
 
 `ifndef SYNTHESIS
   for (genvar p = 0; p < 4; p++) begin : g_check
     a_own_window: assert property (@(posedge clk)
-      run && step_valid[p] |-> step[p][6:5] == 2'(p));
+      step_valid[p] |-> step[p][6:5] == 2'(p));
   end
 `endif
 
