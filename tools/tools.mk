@@ -19,9 +19,8 @@ PNR_EXE        = $(shell command -v $(LAYPNR))
 PNR_FLOW_ENV   = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 PNR_SHELL      = $(LAYPNR) -no_splash -exit -threads $(TOOL_THREADS)
 
-# equivalence
-EQCHECK_CMD    = $(EQCHECK) --config
-EQCHECK_JOB    = tools/eqcheck_job.tcl
+# equivalence of a layout netlist against the RTL
+EQUIV_CMD      = TOOL_THREADS=$(TOOL_THREADS) tools/eqcheck.sh
 
 # a constraint that synthesis could not apply fails the run; the summary
 # line with cells, area and slack is printed
