@@ -150,6 +150,27 @@ image-part: $(PART_PLACED)
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image.tcl > $(PART_STAGES)/image.log 2>&1
 	convert $(PART_STAGES)/placed.png -colors 32 -strip $(PART_IMAGE)
 
+# the same checks on damaged copies must fail: an overlapping macro and a
+# supply pin off its net, a constraint that matches nothing and outputs
+# without a delay
+PART_BAD := $(BUILD)/flow_part/place_bad
+.PHONY: check-place-part-bad
+check-place-part-bad: $(PART_PLACED)
+	mkdir -p $(PART_BAD)
+	DAMAGE_IN=$(PART_RESULTS)/2_floorplan.odb DAMAGE_OUT=$(PART_BAD)/floorplan.odb \
+	  $(PNR_SHELL) tests/cases/place_bad/damage_floorplan.tcl > $(PART_BAD)/damage.log 2>&1
+	! CHECK_DB=$(PART_BAD)/floorplan.odb $(PNR_SHELL) flow/common/check_floorplan_db.tcl > $(PART_BAD)/floorplan.log 2>&1
+	grep FAIL $(PART_BAD)/floorplan.log
+	grep -q "FAIL: macro .* overlaps" $(PART_BAD)/floorplan.log
+	grep -q "FAIL: supply pin .*VDD! is not on a POWER net" $(PART_BAD)/floorplan.log
+	tclsh tests/cases/place_bad/damage_constraints.tcl constraints/sccc_part.sdc $(PART_BAD)/bad.sdc
+	! CHECK_DB=$(PART_RESULTS)/3_5_place_dp.odb CHECK_LIBS="$(PART_SLOW_LIBS)" CHECK_SDC=$(PART_BAD)/bad.sdc SDC_MODE=func \
+	  $(PNR_SHELL) flow/common/check_constraints.tcl > $(PART_BAD)/constraints.log 2>&1
+	grep FAIL $(PART_BAD)/constraints.log
+	grep -q "FAIL: constraint matches nothing: get_ports no_such_port" $(PART_BAD)/constraints.log
+	grep -q "FAIL: unconstrained endpoints" $(PART_BAD)/constraints.log
+	@echo "placement checks fail on the damaged copies, as they must"
+
 # floorplan and scan targets of a level on its placed DEF
 LEVEL ?= part
 FLOORPLAN_DEF_part = $(PART_LEGAL)
@@ -171,3 +192,8 @@ check-floorplan-bad: $(PART_LEGAL)
 	grep -q "FAIL: macro .* faces the core edge" $(BUILD)/flow_part/floorplan_bad/check.log
 	grep -q "FAIL: pin .* on the left edge" $(BUILD)/flow_part/floorplan_bad/check.log
 	@echo "floorplan check fails on the damaged DEF, as it must"
+
+# equivalence of the last placed netlist against the RTL
+.PHONY: equiv-part
+equiv-part: $(PART_LEGAL)
+	$(EQUIV_CMD) sccc_part $(PART_STAGES)/3_5_place_dp.v $(BUILD)/flow_part/equiv "$(PART_SLOW_LIBS)" $(PART_RTL)

@@ -34,9 +34,12 @@ switch $mode {
 }
 
 # port environment
-set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ne "clk" && ![string match part_id* [get_name $port]]} { lappend data_inputs $port }
+}
 if {![info exists ::env(SDC_FOR_VIEWS)]} {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.010 [all_outputs]
 
@@ -51,6 +54,8 @@ set_input_delay {*}$arrival -min 0.1 $data_inputs
 set_output_delay {*}$arrival -max $outside [all_outputs]
 set_output_delay {*}$arrival -min 0.0 [all_outputs]
 
-# part_id is tied at the top and never changes while the clock runs, so its
-# paths into the window sequencer carry no timing
-set_false_path -from [get_ports part_id*]
+# part_id is tied at the top and never changes while the clock runs: its
+# paths into the window sequencer keep only a bound of one period from the
+# port, and no hold check
+set_max_delay -ignore_clock_latency $period -from [get_ports part_id*]
+set_false_path -hold -from [get_ports part_id*]

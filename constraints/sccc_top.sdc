@@ -57,7 +57,7 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rs
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # port environment
-set driven [get_ports {llr_* dec_tready ring_in_* test_mode scan_en scan_in*}]
+set driven [get_ports {clk ring_clk rst_n ring_rst_n llr_t* dec_tready ring_in_* test_mode scan_en scan_in*}]
 if {![info exists ::env(SDC_FOR_VIEWS)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X $driven
 }
