@@ -1,0 +1,177 @@
+global dbu partitions banks
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {round($value * $::dbu) / double($::dbu)}]
+}
+
+# masters by query
+set partitions {}
+set banks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "sccc_part"} {
+    lappend partitions $inst
+  } elseif {[string match RM_IHPSG13_2P_512x16* [$master getName]]} {
+    lappend banks $inst
+  }
+}
+if {[llength $partitions] != 4 || [llength $banks] != 8} {
+  utl::error FLW 1 "expected 4 partitions and 8 banks, found [llength $partitions] and [llength $banks]"
+}
+set part_master [[lindex $partitions 0] getMaster]
+set part_w [expr {[$part_master getWidth] / double($dbu)}]
+set part_h [expr {[$part_master getHeight] / double($dbu)}]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_w [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
+
+# partition supply straps on TopMetal1, in the partition's own coordinates
+set strap_x {VDD {} VSS {}}
+foreach mterm [$part_master getMTerms] {
+  set net [$mterm getName]
+  if {![dict exists $strap_x $net]} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        dict lappend strap_x $net [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set strap_width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+      }
+    }
+  }
+}
+set vdd_x [lsort -real [dict get $strap_x VDD]]
+set vss_x [lsort -real [dict get $strap_x VSS]]
+if {[llength $vdd_x] < 2 || [llength $vss_x] < 1} {
+  utl::error FLW 2 "sccc_part has no TopMetal1 supply straps to align the top grid with"
+}
+set strap_pitch [expr {[lindex $vdd_x 1] - [lindex $vdd_x 0]}]
+set strap_offset [expr {fmod([lindex $vdd_x 0], $strap_pitch)}]
+set strap_vss_offset [expr {fmod([lindex $vss_x 0], $strap_pitch)}]
+
+# ring outside the core, rows and sites
+set ring_width 10.0
+set ring_spacing 2.0
+set ring_offset 2.0
+set site_w 0.48
+set row_h 3.78
+set ring_band [expr {$ring_offset + 2 * ($ring_width + $ring_spacing)}]
+set margin_x [expr {ceil($ring_band / $site_w) * $site_w}]
+set margin_y [expr {ceil($ring_band / $row_h) * $row_h}]
+
+# channels: the decision channel and the gaps around the hub are the specification's limit
+set channel 40.0
+set gap_01 $channel
+set gap_hub $channel
+
+# u_part3 sits where its mirrored straps fall on the same grid as u_part2's
+set gap_23 [expr {fmod($strap_pitch - fmod($part_w, $strap_pitch), $strap_pitch)}]
+if {$gap_23 > $channel} {
+  utl::warn FLW 3 "no gap up to $channel um puts u_part3's straps on the grid; using $channel um"
+  set gap_23 $channel
+}
+
+set die_w [um [expr {2 * $margin_x + ceil((3 * $part_w + $channel + $gap_23) / $site_w) * $site_w}]]
+set core_x0 $margin_x
+set core_y0 $margin_y
+
+# height from the die once it exists, else from the starting utilization
+set die_box [$block getDieArea]
+if {[$die_box xMax] > [$die_box xMin]} {
+  set die_w [expr {[$die_box xMax] / double($dbu)}]
+  set die_h [expr {[$die_box yMax] / double($dbu)}]
+} else {
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
+  }
+  set macro_area [expr {[llength $banks] * $bank_w * $bank_h}]
+  set utilization $::env(TOP_UTILIZATION)
+  set own_area [expr {($cell_area + $macro_area) / $utilization}]
+
+  # own area = core - notch - partitions, linear in the die height
+  set slope [expr {0.8 * $die_w - 1.5 * $margin_x}]
+  set intercept [expr {-2 * $margin_y * ($die_w - 2 * $margin_x) + $margin_y * (0.4 * $die_w - $margin_x) - 4 * $part_w * $part_h}]
+  set height_by_area [expr {($own_area - $intercept) / $slope}]
+
+  # the left leg, the hub's four strips and the band under the notch set lower bounds
+  set height_left [expr {2 * $margin_y + 2 * $part_h + $gap_01}]
+  set height_hub [expr {2 * $margin_y + $part_h + $gap_hub + 4 * $bank_h + 2 * $::env(TOP_MIN_LOGIC_CHANNEL)}]
+  set height_band [expr {2 * ($margin_y + $part_h + $::env(TOP_MIN_BAND))}]
+  set die_h [expr {max($height_by_area, $height_left, $height_hub, $height_band)}]
+  set die_h [um [expr {2 * $margin_y + ceil(($die_h - 2 * $margin_y) / (2 * $row_h)) * 2 * $row_h}]]
+  utl::info FLW 6 [format "cells %.0f um2, banks %.0f um2, own area %.0f um2 at %.2f" \
+    $cell_area $macro_area $own_area $utilization]
+  utl::info FLW 7 [format "die height %.1f um: area %.1f, left leg %.1f, hub %.1f, band %.1f" \
+    $die_h $height_by_area $height_left $height_hub $height_band]
+}
+set core_x1 [um [expr {$die_w - $margin_x}]]
+set core_y1 [um [expr {$die_h - $margin_y}]]
+set notch_x [um [expr {$core_x0 + round((0.6 * $die_w - $core_x0) / $site_w) * $site_w}]]
+set notch_y [um [expr {$core_y0 + round((0.5 * $die_h - $core_y0) / $row_h) * $row_h}]]
+
+# partitions: two on each leg, pin corners toward the hub
+set part_place [dict create \
+  u_part1 [list $core_x0 $core_y0 R0] \
+  u_part0 [list $core_x0 [um [expr {$core_y0 + $part_h + $gap_01}]] MX] \
+  u_part2 [list [um [expr {$core_x0 + $part_w + $channel}]] $core_y0 MY] \
+  u_part3 [list [um [expr {$core_x0 + 2 * $part_w + $channel + $gap_23}]] $core_y0 MY]]
+
+# hub right of u_part0 and above the long leg, up to the notch
+set hub_x0 [um [expr {$core_x0 + $part_w + $gap_hub}]]
+set hub_y0 [um [expr {$core_y0 + $part_h + $gap_hub}]]
+set hub_x1 $notch_x
+set hub_y1 $core_y1
+set strip_w [expr {2 * $bank_w}]
+if {$hub_x1 - $hub_x0 < $strip_w} {
+  utl::error FLW 4 "hub is [expr {$hub_x1 - $hub_x0}] um wide, the bank strips need $strip_w um"
+}
+set logic_channel [expr {($hub_y1 - $hub_y0 - 4 * $bank_h) / 2.0}]
+
+# strips against u_part0's side keep that channel at its limit, the rest of the width lies by the notch
+set strip_x $hub_x0
+
+# strips from the bottom: pins up, channel, pins down, pins up, channel, pins down
+set strip_y [list \
+  [um $hub_y0] \
+  [um [expr {$hub_y0 + $bank_h + $logic_channel}]] \
+  [um [expr {$hub_y1 - 2 * $bank_h - $logic_channel}]] \
+  [um [expr {$hub_y1 - $bank_h}]]]
+set strip_orient {MX R0 MX R0}
+
+# lower channel serves the near partitions, upper channel the far ones
+set strip_banks {
+  {a1 a2}
+  {b1 b2}
+  {a0 a3}
+  {b0 b3}
+}
+
+proc partition {name} {
+  foreach inst $::partitions {
+    if {[$inst getName] eq $name} {
+      return $inst
+    }
+  }
+  utl::error FLW 5 "no partition $name"
+}
+
+# a bank by array and index, e.g. b2, named u_bank_b2 or g_bank[2].u_bank.u_array_b
+proc bank {key} {
+  foreach inst $::banks {
+    set name [$inst getName]
+    if {[regexp {u_bank_([ab])([0-3])} $name -> array index]
+        || [regexp {g_bank\\?\[([0-3])\\?\][./]u_bank[./]u_array_([ab])} $name -> index array]} {
+      if {"$array$index" eq $key} {
+        return $inst
+      }
+    }
+  }
+  utl::error FLW 5 "no bank $key"
+}

@@ -1,0 +1,93 @@
+foreach lib $::env(IR_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(IR_DB)
+read_sdc $::env(IR_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+# Power of continuous decoding times 1.25. The top's cells and banks toggle at the scaled
+# vectorless activity; each partition draws the scaled power of its own estimate.
+set scale 1.25
+set supply $::env(IR_SUPPLY)
+set_power_activity -input -activity [expr {$scale * $::env(IR_ACTIVITY)}]
+foreach inst $partitions {
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$scale * $::env(IR_PARTITION_W)}]
+}
+report_power -digits 4
+
+# six taps per rail on the ring: under each leg partition of the long leg, above u_part0 and
+# the hub, and on the right edge beside u_part3
+set top_metal [[ord::get_db_tech] findLayer TopMetal1]
+set bottom_x [list \
+  [expr {$core_x0 + $part_w / 2}] \
+  [expr {[lindex [dict get $part_place u_part2] 0] + $part_w / 2}] \
+  [expr {[lindex [dict get $part_place u_part3] 0] + $part_w / 2}]]
+set top_x [list [expr {$core_x0 + $part_w / 2}] [expr {$strip_x + $strip_w / 2}]]
+set right_y [expr {$core_y0 + $part_h / 2}]
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set rails {}
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set rect [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      if {[$box getWireShapeType] eq "RING"} {
+        lappend rails $rect
+      } elseif {[$box getTechLayer] eq $top_metal} {
+        lappend straps $rect
+      }
+    }
+  }
+
+  # rail centres of this net's ring: bottom, top and right sides
+  foreach rect $rails {
+    lassign $rect x0 y0 x1 y1
+    if {$x1 - $x0 > $y1 - $y0} {
+      if {$y0 < $die_h / 2} {
+        set bottom_y [expr {($y0 + $y1) / 2}]
+      } else {
+        set top_y [expr {($y0 + $y1) / 2}]
+      }
+    } elseif {$x0 > $die_w / 2} {
+      set right_x [expr {($x0 + $x1) / 2}]
+    }
+  }
+
+  # a tap lands where a strap of the net crosses its ring rail
+  set taps {}
+  foreach {targets rail_y} [list $bottom_x $bottom_y $top_x $top_y] {
+    foreach target $targets {
+      set best {}
+      foreach rect $straps {
+        lassign $rect x0 y0 x1 y1
+        if {$y0 <= $rail_y && $y1 >= $rail_y} {
+          set x [expr {($x0 + $x1) / 2}]
+          if {$best eq {} || abs($x - $target) < abs($best - $target)} {
+            set best $x
+          }
+        }
+      }
+      lappend taps [list $best $rail_y]
+    }
+  }
+  lappend taps [list $right_x $right_y]
+
+  set vsrc [file join $::env(IR_DIR) $net_name.vsrc]
+  set file [open $vsrc w]
+  foreach tap $taps {
+    puts $file [format "%.3f, %.3f, %.1f, %.3f" {*}$tap 10.0 [expr {$net_name eq "VDD" ? $supply : 0.0}]]
+  }
+  close $file
+  utl::info FLW 20 "$net_name taps: $taps"
+
+  analyze_power_grid -net $net_name -vsrc $vsrc \
+    -voltage_file [file join $::env(IR_DIR) $net_name.voltage.csv]
+}

@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+# llr stream, core clock and reset on the notch's vertical edge, level with the upper logic channel
+set metal3 [[ord::get_db_tech] findLayer Metal3]
+set notch_pins {}
+foreach term [$block getBTerms] {
+  if {[string match llr_* [$term getName]]} {
+    lappend notch_pins [$term getName]
+  }
+}
+set notch_pins [concat [lsort -dictionary $notch_pins] clk rst_n]
+set track 0.42
+set pin_pitch [expr {4 * $track}]
+set center [expr {$hub_y1 - $bank_h - $logic_channel / 2.0}]
+set first [expr {round(($center - [llength $notch_pins] * $pin_pitch / 2.0) / $track) * $track}]
+set first [expr {max($first, $notch_y + $pin_pitch)}]
+set half_width [expr {round(0.1 * $dbu)}]
+set x1 [expr {round($notch_x * $dbu)}]
+set x0 [expr {$x1 - round(1.0 * $dbu)}]
+foreach name $notch_pins {
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    utl::error FLW 9 "no port $name"
+  }
+  set y [expr {round($first * $dbu)}]
+  set pin [odb::dbBPin_create $term]
+  odb::dbBox_create $pin $metal3 $x0 [expr {$y - $half_width}] $x1 [expr {$y + $half_width}]
+  $pin setPlacementStatus FIRM
+  set first [expr {$first + $pin_pitch}]
+}
+
+# decisions, ring and test ports at the bottom of the channel between u_part1 and u_part2
+set channel_x0 [expr {$core_x0 + $part_w}]
+set channel_x1 [expr {$channel_x0 + $channel}]
+set bottom_pins {}
+foreach term [$block getBTerms] {
+  if {[regexp {^(dec_|ring_|scan_|test_mode)} [$term getName]]} {
+    lappend bottom_pins [$term getName]
+  }
+}
+set_io_pin_constraint -pin_names $bottom_pins -region bottom:$channel_x0-$channel_x1
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
+
+# pins stay where they are in later steps
+clear_io_pin_constraints
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    $pin setPlacementStatus FIRM
+  }
+}
