@@ -1288,24 +1288,26 @@ module sccc_tb;
   task automatic load_case();
     string folder;
     folder = {"tests/cases/", case_name, "/"};
-    meta_vector[0] = 'x;
+    // unused bits set in the last entries show a file that is missing or short
+    meta_vector[0] = '1;
     $readmemh({folder, "meta.hex"}, meta_vector);
-    if ($isunknown(meta_vector[0]))
+    if ($isunknown(meta_vector[0]) || meta_vector[0] == '1)
       fail({"cannot read ", folder, "meta.hex"});
     frame_total = meta_vector[0][31:16];
     model_period = meta_vector[0][15:0];
     if (frame_total < 1 || frame_total > MAX_FRAMES)
       fail($sformatf("case %s has %0d frames, the bench takes 1 to %0d", case_name, frame_total, MAX_FRAMES));
-    ctrl_vectors[frame_total - 1] = 'x;
+    ctrl_vectors[frame_total - 1] = '1;
     llr_vectors[frame_total*512 - 1] = 'x;
     dec_vectors[frame_total*64 - 1] = 'x;
-    status_vectors[frame_total - 1] = 'x;
+    status_vectors[frame_total - 1] = '1;
     $readmemh({folder, "ctrl.hex"}, ctrl_vectors, 0, frame_total - 1);
     $readmemh({folder, "llr.hex"}, llr_vectors, 0, frame_total*512 - 1);
     $readmemh({folder, "dec.hex"}, dec_vectors, 0, frame_total*64 - 1);
     $readmemh({folder, "status.hex"}, status_vectors, 0, frame_total - 1);
     if ($isunknown(ctrl_vectors[frame_total - 1]) || $isunknown(llr_vectors[frame_total*512 - 1])
-        || $isunknown(dec_vectors[frame_total*64 - 1]) || $isunknown(status_vectors[frame_total - 1]))
+        || $isunknown(dec_vectors[frame_total*64 - 1]) || $isunknown(status_vectors[frame_total - 1])
+        || ctrl_vectors[frame_total - 1] == '1 || status_vectors[frame_total - 1] == '1)
       fail({"case ", case_name, " is shorter than its meta.hex says"});
     $display("case %s: %0d frames, model period %0d cycles", case_name, frame_total, model_period);
   endtask
@@ -1351,7 +1353,7 @@ module sccc_tb;
       else
         period_ns = 8.333;
     end
-    watchdog_ns = 6_000_000;
+    watchdog_ns = 2_000_000;
     $display("test %s, case %s, seed %0d, clk %.3f ns, ring_clk %.3f ns", test_name, case_name, seed,
              period_ns, ring_period_ns);
     load_case();
