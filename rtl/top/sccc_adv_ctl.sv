@@ -20,20 +20,53 @@ module sccc_adv_ctl #(
   localparam int WRITE_DELAY = 3;
   localparam int CW = $clog2(Q + 5);
 
-  // emissions of step tau
-  logic signed [14:0] read_step;
-  logic signed [14:0] write_step;
-  logic               read_valid;
-  logic               write_valid;
-  logic [4:0]         read_offset;
-  logic [4:0]         write_offset;
+  // banks hit at step tau, indexed by tau mod 32 so that no adder sits in
+  // front of the tables
+  typedef logic [1:0] bank_table_t [128];
 
-  assign read_step = 15'(tau) + 15'(PREFETCH);
-  assign write_step = 15'(tau) - 15'(WRITE_DELAY);
-  assign read_valid = (read_step >= 0) && (read_step <= $signed({2'b00, fwd_last_step}));
-  assign write_valid = (write_step >= 32) && (write_step <= $signed({2'b00, fwd_last_step}) + 15'sd32);
-  assign read_offset = read_step[4:0];
-  assign write_offset = ~write_step[4:0];
+  function automatic bank_table_t read_banks();
+    bank_table_t banks;
+    for (int p = 0; p < 4; p++) begin
+      for (int t = 0; t < 32; t++) begin
+        banks[32 * p + t] = BANK[32 * p + ((t + PREFETCH) % 32)];
+      end
+    end
+    return banks;
+  endfunction
+
+  function automatic bank_table_t write_banks();
+    bank_table_t banks;
+    for (int p = 0; p < 4; p++) begin
+      for (int t = 0; t < 32; t++) begin
+        banks[32 * p + t] = BANK[32 * p + 31 - ((t + 32 - WRITE_DELAY) % 32)];
+      end
+    end
+    return banks;
+  endfunction
+
+  localparam bank_table_t READ_BANK = read_banks();
+  localparam bank_table_t WRITE_BANK = write_banks();
+
+  // last steps with reads and writes, registered because fwd_last_step
+  // settles long before it matters
+  logic signed [14:0] read_limit;
+  logic signed [14:0] write_limit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_limit <= '0;
+      write_limit <= '0;
+    end else begin
+      read_limit <= $signed({2'b00, fwd_last_step}) - 15'sd20;
+      write_limit <= $signed({2'b00, fwd_last_step}) + 15'sd35;
+    end
+  end
+
+  logic read_valid;
+  logic write_valid;
+
+  assign read_valid = (15'(tau) >= -15'sd20) && (15'(tau) <= read_limit);
+  assign write_valid = (15'(tau) >= 15'sd35) && (15'(tau) <= write_limit);
 
   // requests per queue, 0..3 read queues of array B, 4..7 write queues of array A
   logic [7:0][CW-1:0] arrivals;
@@ -41,11 +74,13 @@ module sccc_adv_ctl #(
   always_comb begin
     arrivals = '0;
     for (int p = 0; p < 4; p++) begin
-      if (read_valid) begin
-        arrivals[BANK[{2'(p), read_offset}]] = arrivals[BANK[{2'(p), read_offset}]] + CW'(1);
-      end
-      if (write_valid) begin
-        arrivals[4 + BANK[{2'(p), write_offset}]] = arrivals[4 + BANK[{2'(p), write_offset}]] + CW'(1);
+      for (int b = 0; b < 4; b++) begin
+        if (read_valid && READ_BANK[{2'(p), tau[4:0]}] == 2'(b)) begin
+          arrivals[b] = arrivals[b] + CW'(1);
+        end
+        if (write_valid && WRITE_BANK[{2'(p), tau[4:0]}] == 2'(b)) begin
+          arrivals[4 + b] = arrivals[4 + b] + CW'(1);
+        end
       end
     end
   end
@@ -53,12 +88,14 @@ module sccc_adv_ctl #(
   // virtual queue counters, each the occupancy of its queue six cycles later
   logic [7:0][CW-1:0] count;
   logic [7:0][CW-1:0] kept;
+  logic [7:0][CW-1:0] room;
   logic [7:0]         fits;
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
       kept[q] = (count[q] != '0) ? count[q] - CW'(1) : count[q];
-      fits[q] = kept[q] + arrivals[q] <= CW'(Q);
+      room[q] = CW'(Q) - kept[q];
+      fits[q] = arrivals[q] <= room[q];
     end
   end
 
