@@ -18,27 +18,7 @@ module sccc_packer (
   localparam int SLOTS = 8;
   localparam int BURST = 4;
 
-  // input register, part of the frozen pipeline
-  logic [3:0]       in_valid;
-  logic [3:0][5:0]  in_window;
-  logic [3:0][31:0] in_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_valid <= '0;
-    end else if (run) begin
-      in_valid <= hd_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (run) begin
-      in_window <= hd_window;
-      in_data <= hd_data;
-    end
-  end
-
-  // reorder slots
+  // partition p only ever sends windows 4n+p, so it owns slots p and p+4
   logic [SLOTS-1:0]       slot_valid;
   logic [SLOTS-1:0][31:0] slot_data;
   logic [5:0]             next_window;
@@ -49,15 +29,9 @@ module sccc_packer (
   assign take = slot_valid[next_window[2:0]] && (!dec_tvalid || dec_tready);
 
   always_comb begin
-    slot_set = '0;
-    for (int p = 0; p < 4; p++) begin
-      if (run && in_valid[p]) begin
-        slot_set[in_window[p][2:0]] = 1'b1;
-      end
-    end
-    slot_clear = '0;
-    if (take) begin
-      slot_clear[next_window[2:0]] = 1'b1;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_set[slot] = run && hd_valid[slot % 4] && (hd_window[slot % 4][2] == slot[2]);
+      slot_clear[slot] = take && (next_window[2:0] == 3'(slot));
     end
   end
 
@@ -74,9 +48,9 @@ module sccc_packer (
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (run && in_valid[p]) begin
-        slot_data[in_window[p][2:0]] <= in_data[p];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_set[slot]) begin
+        slot_data[slot] <= hd_data[slot % 4];
       end
     end
   end
@@ -105,16 +79,13 @@ module sccc_packer (
 
   always_comb begin
     occupancy = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      occupancy = occupancy + 4'(slot_valid[i]);
-    end
-    for (int p = 0; p < 4; p++) begin
-      occupancy = occupancy + 4'(in_valid[p]);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      occupancy = occupancy + 4'(slot_valid[slot]);
     end
   end
 
   assign freeze_request = occupancy > 4'(SLOTS - BURST);
-  assign empty = (slot_valid == '0) && (in_valid == '0) && !dec_tvalid;
+  assign empty = (slot_valid == '0) && !dec_tvalid;
 
   // checks
   logic checks_off;
@@ -125,8 +96,11 @@ module sccc_packer (
     (slot_set & slot_valid & ~slot_clear) == '0);
 
   for (genvar p = 0; p < 4; p++) begin : g_window_check
+    a_window_owner: assert property (@(posedge clk) disable iff (checks_off)
+      (run && hd_valid[p]) |-> (hd_window[p][1:0] == 2'(p)));
+
     a_window_in_reach: assert property (@(posedge clk) disable iff (checks_off)
-      (run && in_valid[p]) |-> (6'(in_window[p] - next_window) < 6'(SLOTS)));
+      (run && hd_valid[p]) |-> (6'(hd_window[p] - next_window) < 6'(SLOTS)));
   end
 
 endmodule
