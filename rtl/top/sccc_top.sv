@@ -381,6 +381,7 @@ module sccc_top #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .run            (run),
+    .test_enable    (test_enable),
     .inr_valid      (inr_valid),
     .inr_addr       (inr_addr),
     .inr_tag        (inr_tag),
