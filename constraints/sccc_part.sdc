@@ -54,8 +54,5 @@ set_input_delay {*}$arrival -min 0.1 $data_inputs
 set_output_delay {*}$arrival -max $outside [all_outputs]
 set_output_delay {*}$arrival -min 0.0 [all_outputs]
 
-# part_id is tied at the top and never changes while the clock runs: its
-# paths into the window sequencer keep only a bound of one period from the
-# port, and no hold check
-set_max_delay -ignore_clock_latency $period -from [get_ports part_id*]
-set_false_path -hold -from [get_ports part_id*]
+# part_id is tied at the top: it is settled a tie cell's delay after any edge
+set_input_delay {*}$arrival 0.1 [get_ports part_id*]

@@ -25,13 +25,13 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 
 # floorplan
 export PART_UTILIZATION    = 0.54
-export PART_MACRO_CHANNEL  = 60.48
+export PART_MACRO_CHANNEL  = 100.8
 export PRE_FLOORPLAN_TCL   = $(PART_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PART_DIR)/scan_swap.tcl
 export SCAN_MAP_TCL        = $(COMMON_DIR)/scan_map.tcl
 export MAKE_TRACKS         = $(COMMON_DIR)/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(PART_DIR)/macros.tcl
-export MACRO_PLACE_HALO    = 10 10
+export MACRO_PLACE_HALO    = 5 5
 export FOOTPRINT_TCL       = $(PART_DIR)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export PDN_TCL             = $(PART_DIR)/pdn.tcl
