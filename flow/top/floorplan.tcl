@@ -41,7 +41,8 @@ proc add_rows {block site x0 y0 x1 y1 rails} {
   }
 }
 
-set rails [list [expr {$notch_y - $ring_band}] $notch_y]
+# rails right below the wide pair found no via to the grid, so six more rows stay clear
+set rails [list [expr {$notch_y - $ring_band - 6 * $row_h}] $notch_y]
 set part0_top [expr {$core_y0 + 2 * $part_h + $gap_01 + $row_h}]
 add_rows $block $site $core_x0 $part0_top $hub_x0 $core_y1 $rails
 set strip_x1 [expr {$strip_x + $strip_w}]

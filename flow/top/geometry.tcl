@@ -52,8 +52,9 @@ set strap_pitch [expr {[lindex $vdd_x 1] - [lindex $vdd_x 0]}]
 set strap_offset [expr {fmod([lindex $vdd_x 0], $strap_pitch)}]
 set strap_vss_offset [expr {fmod([lindex $vss_x 0], $strap_pitch)}]
 
-# ring outside the core, rows and sites
-set ring_width 10.0
+# ring outside the core, rows and sites; the ring is wide because its long sides are thin Metal5
+# and carry each tap's current sideways
+set ring_width 30.0
 set ring_spacing 2.0
 set ring_offset 2.0
 set site_w 0.48

@@ -18,15 +18,15 @@ foreach inst $partitions {
 }
 report_power -digits 4
 
-# six taps per rail on the ring: under each leg partition of the long leg, above u_part0 and
-# the hub, and on the right edge beside u_part3
+# six taps per rail on the ring: under each partition of the long leg, above u_part0 and the
+# hub, and on the right edge level with the band under the notch
 set top_metal [[ord::get_db_tech] findLayer TopMetal1]
 set bottom_x [list \
   [expr {$core_x0 + $part_w / 2}] \
   [expr {[lindex [dict get $part_place u_part2] 0] + $part_w / 2}] \
   [expr {[lindex [dict get $part_place u_part3] 0] + $part_w / 2}]]
 set top_x [list [expr {$core_x0 + $part_w / 2}] [expr {$strip_x + $strip_w / 2}]]
-set right_y [expr {$core_y0 + $part_h / 2}]
+set right_y [expr {($core_y0 + $part_h + $notch_y) / 2}]
 
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]

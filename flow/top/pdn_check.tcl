@@ -74,13 +74,16 @@ foreach net_name {VDD VSS} {
       }
       set reach [expr {max($reach, [lindex $span 1])}]
     }
-    if {[lindex $column 1] > round($notch_x * $dbu)} {
+    # a track within spacing of the notch ends on the rails under it
+    if {[lindex $column 1] + [$top_metal getSpacing] > round($notch_x * $dbu)} {
       set top [expr {round(($notch_y - $ring_band) * $dbu)}]
     } else {
       set top [expr {round($core_y1 * $dbu)}]
     }
     if {$low >= $bottom || $reach < $top} {
       incr misses
+      utl::warn FLW 14 [format "%s strap at x %.2f um runs from %.2f to %.2f um only" $net_name \
+        [expr {[lindex $column 0] / double($dbu)}] [expr {$low / double($dbu)}] [expr {$reach / double($dbu)}]]
     }
   }
 }
