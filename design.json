@@ -94,8 +94,10 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/sccc_top.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_frame_cycles",

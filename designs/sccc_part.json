@@ -83,8 +83,10 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "flow/part/config.mk",
+    "sdc": [
+      "constraints/sccc_part.sdc"
+    ]
   },
   "goal": {
     "figure": null,

@@ -886,13 +886,13 @@ module sccc_tb;
     reg_write(REG_CTRL, ctrl_vectors[0]);
     ctrl_current = ctrl_vectors[0];
     wait_llr_ready(20000);
-    send_frames(0, 2);
+    send_frames(0, 1);
     finish_frames(200000);
 
     // BIST with the decoder idle, then the first frame after it
     run_bist_once(first);
     wait_llr_ready(20000);
-    send_frames(2, 2);
+    send_frames(1, 2);
     finish_frames(200000);
 
     // BIST while a frame decodes and the next is half loaded
