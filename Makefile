@@ -124,7 +124,7 @@ check-place-part: $(PART_PLACED)
 
 # partition views for the top: abstract and one Liberty file a corner
 CELL_TYP     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-PART_VIEWS   := $(BUILD)/flow_part/views
+PART_VIEWS   := $(abspath $(BUILD))/flow_part/views
 view_libs_slow = $(CELL_SLOW) $(call sram_libs,$(SRAM_PART),slow_1p08V_125C)
 view_libs_typ  = $(CELL_TYP) $(call sram_libs,$(SRAM_PART),typ_1p20V_25C)
 view_libs_fast = $(CELL_FAST) $(call sram_libs,$(SRAM_PART),fast_1p32V_m55C)
@@ -197,3 +197,56 @@ check-floorplan-bad: $(PART_LEGAL)
 .PHONY: equiv-part
 equiv-part: $(PART_LEGAL)
 	$(EQUIV_CMD) sccc_part $(PART_STAGES)/3_5_place_dp.v $(BUILD)/flow_part/equiv "$(PART_SLOW_LIBS)" $(PART_RTL)
+
+# sign-off
+.PHONY: bench early-part early-top
+bench:
+	signoff run signoff/sccc_top.toml --only lock,design,bench
+early-part: $(PART_LEGAL)
+	signoff run signoff/sccc_part.toml --early $(PART_LEGAL)
+early-top: $(TOP_NETLIST)
+	signoff run signoff/sccc_top.toml --early $(TOP_NETLIST)
+
+# the test command of the project: every step runs, and the run fails if one did
+CI_STEPS = bench place-part check-place-part check-place-part-bad equiv-part early-part early-top \
+  check-floorplan check-floorplan-bad
+.PHONY: ci
+ci:
+	@failed=""; for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "=== $$step took $$(( $$(date +%s) - start )) s"; done; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; echo "ci passed"
+
+# full sign-off needs both levels routed to GDS, which the flow does not reach yet
+.PHONY: signoff
+signoff: early-part early-top
+	@for file in $(PART_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb; do \
+	  test -f $$file || { echo "signoff: $$file is missing, the flow stops at placement"; exit 1; }; done
+	signoff run signoff/sccc_part.toml
+	signoff run signoff/sccc_top.toml
+
+# hand-off views of the top
+HANDOFF := $(BUILD)/flow_part/handoff
+handoff_from = @test -f $(1) || { echo "$(2): $(1) is missing, the top is not routed yet"; exit 1; }; \
+  mkdir -p $(HANDOFF) && cp $(1) $(HANDOFF)/$(3) && echo "$(HANDOFF)/$(3)"
+.PHONY: gds lef lib netlist spef sdc
+gds:
+	$(call handoff_from,$(TOP_RESULTS)/6_final.gds,gds,sccc_top.gds)
+lef:
+	$(call handoff_from,$(TOP_RESULTS)/sccc_top.lef,lef,sccc_top.lef)
+lib:
+	$(call handoff_from,$(TOP_RESULTS)/sccc_top.lib,lib,sccc_top.lib)
+netlist:
+	$(call handoff_from,$(TOP_RESULTS)/6_final.v,netlist,sccc_top.v)
+spef:
+	$(call handoff_from,$(TOP_RESULTS)/6_final.spef,spef,sccc_top.spef)
+sdc:
+	$(call handoff_from,$(TOP_RESULTS)/6_final.sdc,sdc,sccc_top.sdc)
+
+# protocol models, outside CI
+ifeq ($(wildcard model/murphi/murphi.mk),)
+.PHONY: model
+model:
+	@echo "model: model/murphi/murphi.mk is missing, no protocol model to run"; exit 1
+endif
