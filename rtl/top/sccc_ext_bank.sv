@@ -127,27 +127,27 @@ module sccc_ext_bank #(
   assign otr_hit = inw_access && (inw_access_row == read_entry[0][8:0]);
 
   // macro ports, a forwarded read leaves the macro alone
-  logic        a_a_men;
-  logic        a_a_wen;
-  logic        a_a_ren;
-  logic [8:0]  a_a_addr;
-  logic [15:0] a_a_dout;
-  logic [15:0] a_b_dout;
-  logic        b_a_men;
-  logic [8:0]  b_a_addr;
-  logic [15:0] b_a_din;
-  logic [15:0] b_a_dout;
-  logic        b_b_men;
-  logic [15:0] b_b_dout;
+  logic        inner_read_men;
+  logic        inner_read_wen;
+  logic        inner_read_ren;
+  logic [8:0]  inner_read_addr;
+  logic [15:0] inner_read_dout;
+  logic [15:0] outer_write_dout;
+  logic        inner_write_men;
+  logic [8:0]  inner_write_addr;
+  logic [15:0] inner_write_din;
+  logic [15:0] inner_write_dout;
+  logic        outer_read_men;
+  logic [15:0] outer_read_dout;
 
-  assign a_a_ren = run && inr_access && !inr_hit && !clear_busy;
-  assign a_a_wen = clear_busy;
-  assign a_a_men = a_a_ren || a_a_wen;
-  assign a_a_addr = clear_busy ? clear_row : inr_access_row;
-  assign b_a_men = clear_busy || (run && inw_access);
-  assign b_a_addr = clear_busy ? clear_row : inw_access_row;
-  assign b_a_din = clear_busy ? '0 : inw_access_data;
-  assign b_b_men = read_issue && !otr_hit;
+  assign inner_read_ren = run && inr_access && !inr_hit && !clear_busy;
+  assign inner_read_wen = clear_busy;
+  assign inner_read_men = inner_read_ren || inner_read_wen;
+  assign inner_read_addr = clear_busy ? clear_row : inr_access_row;
+  assign inner_write_men = clear_busy || (run && inw_access);
+  assign inner_write_addr = clear_busy ? clear_row : inw_access_row;
+  assign inner_write_din = clear_busy ? '0 : inw_access_data;
+  assign outer_read_men = read_issue && !otr_hit;
 
   // self test
   logic [1:0]       bist_a_men;
@@ -162,10 +162,10 @@ module sccc_ext_bank #(
   logic [1:0][15:0] a_dout;
   logic [1:0][15:0] b_dout;
 
-  assign a_dout[0] = a_a_dout;
-  assign b_dout[0] = a_b_dout;
-  assign a_dout[1] = b_a_dout;
-  assign b_dout[1] = b_b_dout;
+  assign a_dout[0] = inner_read_dout;
+  assign b_dout[0] = outer_write_dout;
+  assign a_dout[1] = inner_write_dout;
+  assign b_dout[1] = outer_read_dout;
 
   for (genvar k = 0; k < 2; k++) begin : g_bist
     sccc_bank_bist u_bist (
@@ -192,13 +192,13 @@ module sccc_ext_bank #(
 
   sccc_sram_2p_512x16 u_array_a (
     .clk         (clk),
-    .a_men       (a_a_men),
-    .a_wen       (a_a_wen),
-    .a_ren       (a_a_ren),
-    .a_addr      (a_a_addr),
+    .a_men       (inner_read_men),
+    .a_wen       (inner_read_wen),
+    .a_ren       (inner_read_ren),
+    .a_addr      (inner_read_addr),
     .a_din       (16'h0000),
     .a_bm        (16'hffff),
-    .a_dout      (a_a_dout),
+    .a_dout      (inner_read_dout),
     .a_bist_en   (bist_en),
     .a_bist_men  (bist_a_men[0]),
     .a_bist_wen  (bist_a_wen[0]),
@@ -212,7 +212,7 @@ module sccc_ext_bank #(
     .b_addr      (write_entry[0][24:16]),
     .b_din       (write_entry[0][15:0]),
     .b_bm        (16'hffff),
-    .b_dout      (a_b_dout),
+    .b_dout      (outer_write_dout),
     .b_bist_en   (bist_en),
     .b_bist_men  (bist_b_men[0]),
     .b_bist_wen  (bist_b_wen[0]),
@@ -224,13 +224,13 @@ module sccc_ext_bank #(
 
   sccc_sram_2p_512x16 u_array_b (
     .clk         (clk),
-    .a_men       (b_a_men),
-    .a_wen       (b_a_men),
+    .a_men       (inner_write_men),
+    .a_wen       (inner_write_men),
     .a_ren       (1'b0),
-    .a_addr      (b_a_addr),
-    .a_din       (b_a_din),
+    .a_addr      (inner_write_addr),
+    .a_din       (inner_write_din),
     .a_bm        (16'hffff),
-    .a_dout      (b_a_dout),
+    .a_dout      (inner_write_dout),
     .a_bist_en   (bist_en),
     .a_bist_men  (bist_a_men[1]),
     .a_bist_wen  (bist_a_wen[1]),
@@ -238,13 +238,13 @@ module sccc_ext_bank #(
     .a_bist_addr (bist_addr[1]),
     .a_bist_din  (bist_din[1]),
     .a_bist_bm   (bist_bm[1]),
-    .b_men       (b_b_men),
+    .b_men       (outer_read_men),
     .b_wen       (1'b0),
-    .b_ren       (b_b_men),
+    .b_ren       (outer_read_men),
     .b_addr      (read_entry[0][8:0]),
     .b_din       (16'h0000),
     .b_bm        (16'hffff),
-    .b_dout      (b_b_dout),
+    .b_dout      (outer_read_dout),
     .b_bist_en   (bist_en),
     .b_bist_men  (bist_b_men[1]),
     .b_bist_wen  (bist_b_wen[1]),
@@ -305,8 +305,8 @@ module sccc_ext_bank #(
 
   // the macro output goes straight into the read register
   always_ff @(posedge run_clk) begin
-    inr_read <= a_a_dout;
-    otr_read <= b_b_dout;
+    inr_read <= inner_read_dout;
+    otr_read <= outer_read_dout;
   end
 
   assign inr_result_valid = inr_stage2;
@@ -321,7 +321,7 @@ module sccc_ext_bank #(
     clear_busy |-> !inr_access && !inw_access && !write_issue && !read_issue);
 
   a_same_row_read_off: assert property (@(posedge clk)
-    read_issue && inw_access && run && inw_access_row == read_entry[0][8:0] |-> !b_b_men);
+    read_issue && inw_access && run && inw_access_row == read_entry[0][8:0] |-> !outer_read_men);
 
   a_same_row_write_data: assert property (@(posedge clk iff run)
     $past(read_issue && inw_access && inw_access_row == read_entry[0][8:0], 2)
