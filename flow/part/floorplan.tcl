@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $::env(PART_UTILIZATION)}]
 
-# width of (n + 1/2) strap pitches, so that mirrored copies keep the top's
-# straps on their pins; height of whole rows, with one spare row above and
+# width of (n + 1/2) strap pitches, the nearest to a square core, so that
+# mirrored copies keep the top's straps on their pins; height of whole rows, with one spare row above and
 # below the core that keeps the rails' ends inside the die
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
@@ -32,7 +32,7 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set pitch $::env(GRID_STRAP_PITCH)
-set pitches [expr {max(ceil(sqrt($core_area) / $pitch - 0.5), ceil($macro_width / $pitch))}]
+set pitches [expr {max(round(sqrt($core_area) / $pitch - 0.5), ceil($macro_width / $pitch))}]
 set width [expr {($pitches + 0.5) * $pitch}]
 set height [expr {$row_height * ceil($core_area / $width / $row_height)}]
 
