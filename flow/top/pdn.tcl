@@ -36,7 +36,7 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $strap_pitc
 # the straps under the notch end on a rail pair along its lower edge
 add_pdn_stripe -grid top -layer Metal5 -width $ring_width -spacing $ring_spacing \
   -pitch [expr {$core_y1 - $core_y0}] -number_of_straps 1 -extend_to_core_ring \
-  -offset [expr {$notch_y - $core_y0 - $ring_offset - 2 * $ring_width - $ring_spacing}]
+  -offset [expr {$notch_y - $core_y0 - $ring_offset - 1.5 * $ring_width - $ring_spacing}]
 
 add_pdn_connect -grid top -layers {Metal1 Metal3}
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}

@@ -1,20 +1,60 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
-# The grid stops at the partitions, whose own TopMetal1 straps are their supply pins. Every gap
-# along a strap track, between the ring, the partitions' pins and the top's straps, is filled
-# here, so each partition strap runs on to the ring at both ends.
-set top_metal [[ord::get_db_tech] findLayer TopMetal1]
+# The grid stops at the partitions, whose own TopMetal1 straps are their supply pins. Each such
+# strap is carried on in TopMetal1 to the ring rail of its net below it and to the ring rail, or
+# the rail pair under the notch, above it, with vias onto the Metal5 rails. A strap that shares its
+# track with a top strap only has the gaps filled.
+set tech [ord::get_db_tech]
+set top_metal [$tech findLayer TopMetal1]
+set metal5 [$tech findLayer Metal5]
+set via [$tech findVia TopVia1EWNS]
+set spacing [$top_metal getSpacing]
+set cut_pitch [expr {round(0.84 * $dbu)}]
+set cut_margin [expr {round(0.82 * $dbu)}]
+
+proc fill_strap {swire layer x0 y0 x1 y1} {
+  odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+}
+
+proc via_array {swire via x0 y0 x1 y1 pitch margin} {
+  for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
+    for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
+      odb::dbSBox_create $swire $via $x $y STRIPE
+    }
+  }
+}
+
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
+  set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+
+  # top straps of this net by track, Metal5 rails of this net, TopMetal1 shapes of the other net
   set columns [dict create]
+  set rails {}
+  set blocked {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $top_metal} {
+      if {[$box isVia]} {
+        continue
+      }
+      if {[$box getTechLayer] eq $top_metal} {
         dict lappend columns "[$box xMin] [$box xMax]" [list [$box yMin] [$box yMax]]
+      } elseif {[$box getTechLayer] eq $metal5 && [$box getDX] > 10 * [$box getDY]
+                && [$box getDY] >= round($ring_width * $dbu)} {
+        lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  set pin_columns {}
+  foreach swire [$other getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top_metal} {
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  # partition straps, in top coordinates
+  set pin_spans [dict create]
   foreach inst $partitions {
     set transform [$inst getTransform]
     foreach iterm [$inst getITerms] {
@@ -29,7 +69,7 @@ foreach net_name {VDD VSS} {
           set rect [$geometry getBox]
           $transform apply $rect
           dict lappend columns "[$rect xMin] [$rect xMax]" [list [$rect yMin] [$rect yMax]]
-          lappend pin_columns "[$rect xMin] [$rect xMax]"
+          dict lappend pin_spans "[$rect xMin] [$rect xMax]" [list [$rect yMin] [$rect yMax]]
         }
       }
     }
@@ -37,20 +77,96 @@ foreach net_name {VDD VSS} {
 
   set swire [odb::dbSWire_create $net ROUTED]
   set filled 0
-  foreach column [lsort -unique $pin_columns] {
+  dict for {column pins} $pin_spans {
     lassign $column x0 x1
-    set spans [lsort -integer -index 0 [dict get $columns $column]]
-    set reach [lindex $spans 0 1]
-    foreach span [lrange $spans 1 end] {
+    set pin_low [tcl::mathfunc::min {*}[lmap span $pins {lindex $span 0}]]
+    set pin_high [tcl::mathfunc::max {*}[lmap span $pins {lindex $span 1}]]
+
+    # the nearest rail of the net below and above the partitions on this track; a track under the
+    # notch ends on the rail pair there, which is drawn on to it where the grid trimmed it short
+    set under_notch [expr {$x1 + $spacing > round($notch_x * $dbu)}]
+    set notch_low [expr {round(($notch_y - $ring_band) * $dbu)}]
+    set below {}
+    set above {}
+    foreach rail $rails {
+      lassign $rail rx0 ry0 rx1 ry1
+      set crossing [expr {$rx0 < $x1 && $rx1 > $x0}]
+      set notch_rail [expr {$ry0 >= $notch_low && $ry1 <= round($notch_y * $dbu)}]
+      if {$crossing && $ry1 <= $pin_low && ($below eq {} || $ry0 > [lindex $below 1])} {
+        set below $rail
+      }
+      if {($under_notch ? $notch_rail : $crossing) && $ry0 >= $pin_high
+          && ($above eq {} || $ry0 < [lindex $above 1] || [lindex $above 0] >= $x1 && $rx0 < [lindex $above 0])} {
+        set above $rail
+      }
+    }
+    if {$below eq {} || $above eq {}} {
+      utl::error FLW 15 [format "no %s rail above and below the strap at x %.2f um" $net_name [expr {$x0 / double($dbu)}]]
+    }
+    lassign $above rx0 ry0 rx1 ry1
+    if {$rx0 >= $x1} {
+      odb::dbSBox_create $swire $metal5 $x0 $ry0 $rx0 $ry1 STRIPE
+      lappend rails [list $x0 $ry0 $rx0 $ry1]
+    }
+    set bottom [lindex $below 1]
+    set top [lindex $above 3]
+
+    # pieces to add: from the lower rail, across the gaps, onto the upper rail
+    set spans {}
+    foreach span [dict get $columns $column] {
+      if {[lindex $span 1] > $bottom && [lindex $span 0] < $top} {
+        lappend spans $span
+      }
+    }
+    set spans [lsort -integer -index 0 $spans]
+    set pieces {}
+    set reach $bottom
+    foreach span $spans {
       lassign $span y0 y1
       if {$y0 > $reach} {
-        odb::dbSBox_create $swire $top_metal $x0 $reach $x1 $y0 STRIPE
-        incr filled
+        lappend pieces [list $reach $y0]
       }
       set reach [expr {max($reach, $y1)}]
     }
+    if {$reach < $top} {
+      lappend pieces [list $reach $top]
+    }
+
+    foreach piece $pieces {
+      lassign $piece y0 y1
+      foreach rect $blocked {
+        lassign $rect bx0 by0 bx1 by1
+        if {$bx0 < $x1 + $spacing && $bx1 > $x0 - $spacing && $by0 < $y1 && $by1 > $y0} {
+          utl::error FLW 16 [format "%s strap at x %.2f um would run into %s" \
+            $net_name [expr {$x0 / double($dbu)}] [$other getName]]
+        }
+      }
+      fill_strap $swire $top_metal $x0 $y0 $x1 $y1
+      incr filled
+    }
+
+    # vias onto both rails where the strap was not already a top strap; a rail may come in pieces
+    foreach target [list $below $above] {
+      set ry0 [lindex $target 1]
+      set ry1 [lindex $target 3]
+      set joined 0
+      foreach span [dict get $columns $column] {
+        if {[lindex $span 0] <= $ry0 && [lindex $span 1] >= $ry1} {
+          set joined 1
+        }
+      }
+      if {$joined} {
+        continue
+      }
+      foreach rail $rails {
+        lassign $rail rx0 by0 rx1 by1
+        if {$by0 == $ry0 && $by1 == $ry1 && $rx0 < $x1 && $rx1 > $x0} {
+          via_array $swire $via [expr {max($x0, $rx0)}] $ry0 [expr {min($x1, $rx1)}] $ry1 $cut_pitch $cut_margin
+        }
+      }
+    }
   }
-  utl::info FLW 13 "$net_name: $filled gaps filled along [llength [lsort -unique $pin_columns]] partition strap tracks"
+  utl::info FLW 13 "$net_name: $filled pieces added along [dict size $pin_spans] partition strap tracks"
 }
 
 source [file join [file dirname [info script]] pdn_check.tcl]
