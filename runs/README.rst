@@ -1,0 +1,33 @@
+Runs
+====
+
+Each run that decided something has a record beside this table: the
+partition's under its run name, the top's as ``top_*.rst``.
+
+Partition
+---------
+
+Runs of the partition flow (``sccc_part``), newest last. Timing is the slow
+corner (1.08 V, 125 C) in mode func with 5% derates and 0.25 ns setup
+uncertainty, on wires estimated from the placement and ideal clocks; bist
+reads the same in every run. Area is the placed cell area reported by the
+global placer, without the three macros (194,159 um2). No run has been routed
+yet, so there is no DRC count.
+
+=========  ===================  ========  ========  ========  =========  =====  ==========  ===============================
+Run        Stage reached        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Decided
+=========  ===================  ========  ========  ========  =========  =====  ==========  ===============================
+stub-1     global placement     -0.26     -3.49     n/a        0.099     n/a    169,175     pins placed before the grid
+part-1     global placement     0.00      0.00      -0.43      0.099     n/a    n/a         strap phase and partition width
+part-2     detailed placement   -0.04     -0.06     -0.42      0.099     n/a    n/a         (stepping stone)
+part-3     detailed placement   -0.47     -2.84     -0.33      0.099     n/a    447,529     alpha channel, part_id arrival
+exp-h5     global placement     -0.34     -0.70     -0.36      0.099     n/a    447,843     see part-3
+exp-ch80   global placement     -0.10     -0.36     -0.52      0.100     n/a    447,874     see part-3
+exp-ch100  global placement     0.00      0.00      -0.47      0.099     n/a    447,322     see part-3
+part-4     detailed placement   -0.16     -0.31     -0.43      0.099     n/a    448,003     current flow
+=========  ===================  ========  ========  ========  =========  =====  ==========  ===============================
+
+WNS, TNS and hold are read at global placement. Hold is before any hold
+repair and before the clock tree; the worst hold paths end at the SRAMs'
+address and BIST pins. stub-1 was a stand-in netlist used only to bring the
+flow up, and its figures are the placer's own estimate.
