@@ -8,15 +8,16 @@ foreach lib $::env(SYNTH_LIBS) { read_liberty $lib }
 read_lef $::env(SYNTH_TECH_LEF)
 set_dont_use $::env(SYNTH_DONT_USE)
 
-# sources
-read_rtl -top $top -no_translate_off {*}$::env(SYNTH_FILES)
+# sources; a hardened partition stays an instance of its own view
+set boxes {}
+foreach box $::env(SYNTH_BLACKBOXES) { lappend boxes -blackbox $box }
+read_rtl -top $top -no_translate_off {*}$boxes {*}$::env(SYNTH_FILES)
 
 # registers stay as written, by name and polarity, so that the sign-off rtl
 # check and the equivalence check can pair them
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-if {$::env(SYNTH_HIERARCHY) ne ""} { set_keep_hierarchy -in_place {*}$::env(SYNTH_HIERARCHY) }
 
 read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_HELPER)] $::env(SYNTH_SDC)
 
