@@ -82,7 +82,8 @@
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=malformed +seed=8",
       "+test=short +seed=9",
-      "+test=collide +seed=10"
+      "+test=collide +seed=10",
+      "+test=backpressure +seed=11 +case=early"
     ]
   },
   "spec": null,

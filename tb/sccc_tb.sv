@@ -216,11 +216,21 @@ module sccc_tb;
   always @(posedge clk) llr_accepted <= (llr_tvalid === 1'b1) && (llr_tready === 1'b1) && (rst_n === 1'b1);
 
   // decision sink
+  // short random toggles, and now and then a stall long enough to fill the packer
+  int stall_left = 0;
+
   always @(negedge clk) begin
-    if (!backpressure)
+    if (!backpressure) begin
       dec_tready = 1'b1;
-    else if (random_range(0, 99) < backpressure_pct)
+    end else if (stall_left > 0) begin
+      stall_left--;
+      dec_tready = 1'b0;
+    end else if (random_range(0, 1999) == 0) begin
+      stall_left = random_range(100, 1500);
+      dec_tready = 1'b0;
+    end else if (random_range(0, 99) < backpressure_pct) begin
       dec_tready = ~dec_tready;
+    end
   end
 
   always @(posedge clk) begin
@@ -285,6 +295,13 @@ module sccc_tb;
     ring_in_data = 8'h00;
   endtask
 
+  // each waiter looks again after it resumes, so two callers never both take the ring
+  task automatic claim_ring();
+    while (ring_busy)
+      @(negedge ring_clk);
+    ring_busy = 1'b1;
+  endtask
+
   // got = 0 when no response came within the time allowed
   task automatic ring_transfer(input logic [3:0] op, input logic [7:0] address, input logic [31:0] data,
                                output logic [31:0] read_data, output logic [7:0] status, output bit got,
@@ -293,8 +310,7 @@ module sccc_tb;
     logic [55:0] response;
     int waited;
     int epoch;
-    wait (ring_busy == 1'b0);
-    ring_busy = 1'b1;
+    claim_ring();
     epoch = ring_epoch;
     request = {8'h00, data, address, NODE, op};
     ring_responses.delete();
@@ -664,8 +680,7 @@ module sccc_tb;
 
     // packets for other nodes pass with a fixed latency
     for (int i = 0; i < 3; i++) begin
-      wait (ring_busy == 1'b0);
-      ring_busy = 1'b1;
+      claim_ring();
       packet = {random_next(), random_next()};
       packet[3:0] = 4'd1 + i;
       packet[7:4] = 4'd2 + i;
@@ -1154,6 +1169,18 @@ module sccc_tb;
       join
       finish_frames(200000);
     end
+
+    // a packet sent while the ring is in reset is neither answered nor passed on
+    ring_reset_assert();
+    repeat (2) @(negedge ring_clk);
+    ring_responses.delete();
+    ring_send({8'h00, 32'h0, REG_ID, NODE, OP_READ});
+    ring_send({8'h00, 32'h0, REG_ID, 4'h3, OP_READ});
+    ring_reset_release();
+    repeat (60) @(negedge ring_clk);
+    if (ring_responses.size() != 0)
+      fail($sformatf("ring gave %014h for a packet sent during its reset", ring_responses[0]));
+    reg_expect(REG_ID, ID_VALUE, "ID after a packet during ring reset");
 
     // the reset in each ring cycle of a write
     for (int offset = 0; offset <= length; offset++)
