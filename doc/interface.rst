@@ -1,0 +1,229 @@
+Sandbar-SCCC interface
+======================
+
+``sccc_top`` receives channel LLRs on a 48-bit AXI4-Stream port, sends 32-bit decision words on another, and is controlled
+over a byte-serial register ring in its own clock domain. Inside, four ``sccc_part`` copies exchange requests, responses,
+boundary values and frame control with the top. Everything that the ports show is specified here, including the outcome,
+or the freedom of order, wherever two requests meet on one address or resource.
+
+Top-level ports
+---------------
+
+==================  =====  =====  ==========  ==============================================================
+port                dir    bits   clock       function
+==================  =====  =====  ==========  ==============================================================
+clk                 in     1                  core clock, 120 MHz
+rst_n               in     1      async       core reset, active low
+ring_clk            in     1                  ring clock, 20 MHz, asynchronous to clk
+ring_rst_n          in     1      async       ring reset, active low
+ring_in_valid       in     1      ring_clk    byte valid from the previous node
+ring_in_data        in     8      ring_clk    packet byte from the previous node
+ring_out_valid      out    1      ring_clk    byte valid to the next node
+ring_out_data       out    8      ring_clk    packet byte to the next node
+llr_tdata           in     48     clk         one beat, 4 inner pairs of 2 LLRs
+llr_tvalid          in     1      clk         beat valid
+llr_tlast           in     1      clk         last beat of a frame (beat 511)
+llr_tready          out    1      clk         beat accepted when high with llr_tvalid
+dec_tdata           out    32     clk         decision word, bit i of word j is information bit 32j + i
+dec_tvalid          out    1      clk         word valid
+dec_tlast           out    1      clk         word 63 of a frame
+dec_tready          in     1      clk         backpressure from the frame synchronizer
+test_mode           in     1      static      scan test mode, bypasses the reset synchronizers
+scan_en             in     1      clk         scan shift enable
+scan_in             in     8      clk         scan chain inputs, one partition chain in each
+scan_out            out    8      clk         scan chain outputs
+==================  =====  =====  ==========  ==============================================================
+
+Parameters are ``COLLISION_DEPTH`` (default 4, at least 3, see the specification, section Queue bound and prefetch distance)
+and ``RING_NODE`` (default 4'h1).
+
+LLR stream
+~~~~~~~~~~
+
+A frame is 512 beats. Beat b carries inner pairs 4b to 4b+3, pair q in bits 12q+11 to 12q, with the LLR of the even bit in the
+low 6 bits of the pair. A beat transfers in a cycle in which llr_tvalid and llr_tready are both high. llr_tready is low during
+core reset, bank clearing and BIST, while the load half is still held by an undecoded frame, and while the partition's LLR port
+is busy with decode reads and boundary writes. A frame whose tlast is not on beat 511 is discarded and counted in COUNTS.
+Beats after the 512th without tlast are accepted but never written, and the next frame starts after the beat that carries
+tlast.
+
+Decision stream
+~~~~~~~~~~~~~~~
+
+Each frame gives 64 words in window order, tlast on word 63. A word transfers in a cycle with dec_tvalid and dec_tready high.
+dec_tvalid is low during core reset and bank clearing. Holding dec_tready low freezes the decode pipeline once the packer's FIFO
+is near full. Results do not depend on the backpressure pattern.
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition. ``fc_run`` and ``fc_adv`` gate the whole decode pipeline.
+
+==================  =====  =====  ==============================================================
+port                dir    bits   function
+==================  =====  =====  ==============================================================
+clk                 in     1      core clock
+rst_n               in     1      core reset, synchronized by the top
+test_mode           in     1      scan test mode
+scan_en             in     1      scan shift enable
+scan_in             in     2      scan chain inputs
+scan_out            out    2      scan chain outputs (tied 0 in RTL, stitched by the flow)
+part_id             in     2      window residue p, tied at the top
+llrw_valid          in     1      LLR macro write valid
+llrw_ready          out    1      write accepted (port free and target half inactive)
+llrw_addr           in     8      {half, local window[3:0], beat in window[2:0]}
+llrw_data           in     48     one LLR beat
+inr_valid           out    1      inner read of array A bank p
+inr_addr            out    9      row
+inr_tag             out    5      step[4:0]
+inr_rvalid          in     1      inner response valid
+inr_rtag            in     5      response tag
+inr_rdata           in     16     response word
+inw_valid           out    1      inner write to array B bank p
+inw_addr            out    9      row
+inw_data            out    16     word
+otr_valid           out    1      outer read of array B
+otr_step            out    11     outer step k, interleaved at the top
+otr_rvalid          in     1      outer response valid
+otr_rtag            in     5      response tag, step[4:0]
+otr_raddr           in     11     word address pi(k)
+otr_rdata           in     16     response word
+otw_valid           out    1      outer write to array A
+otw_addr            out    11     word address pi(k), as returned with the read
+otw_data            out    16     word
+nii_valid           out    1      boundary value out
+nii_kind            out    1      0 alpha (to window + 1), 1 beta (to window - 1)
+nii_window          out    6      destination window
+nii_value           out    48     {outer[23:0], inner[23:0]}
+nii_in_valid        in     1      boundary value in
+nii_in_kind         in     1      as nii_kind
+nii_in_window       in     6      destination window
+nii_in_value        in     48     as nii_value
+hd_valid            out    1      decision word valid
+hd_window           out    6      window
+hd_data             out    32     decisions of the window's 32 steps
+fc_run              in     1      global clock enable (freeze when low)
+fc_adv              in     1      advance one step
+fc_start            in     1      frame start, with the advance for tau = -20
+fc_parity           in     1      frame parity
+fc_final            in     1      current iteration is final
+fc_stat_valid       out    1      statistics of an iteration
+fc_stat_min         out    8      minimum mag over the partition's 512 steps
+fc_stat_sum         out    17     sum of mag over the partition's 512 steps
+cfg_valid           in     1      register access
+cfg_write           in     1      write when high
+cfg_addr            in     4      register
+cfg_wdata           in     32     write data
+cfg_rvalid          out    1      read data valid
+cfg_rdata           out    32     read data
+==================  =====  =====  ==============================================================
+
+The LLR macro address is {half, l[3:0], beat[2:0]}. Bits 47:0 of a word hold one input beat. The spare bits 63:48 of words 0 to
+2 of a window hold the alpha pair {A_out, A_in} (word 0 bits 15:0, word 1 bits 31:16, word 2 bits 47:32) and words 3 to 5 the
+beta pair. Input writes are masked to bits 47:0 and boundary writes to bits 63:48.
+
+Ring packets
+------------
+
+A packet is 7 bytes, one per ring_clk cycle with ring_in_valid high.
+
+=====  ==============================================================
+byte   content
+=====  ==============================================================
+0      {node[3:0], op[3:0]}, op 1 read, 2 write, answer op | 8
+1      register address
+2-5    data[31:0], least significant byte first
+6      status, 0 in a request
+=====  ==============================================================
+
+A packet for another node leaves on ring_out unchanged after a fixed latency. A packet for this node is answered with the same
+7 bytes, op | 8, the read data in bytes 2 to 5 for a read, and a status.
+
+======  ==============================================================
+status  meaning
+======  ==============================================================
+0       done
+1       core in reset, no access made
+2       unknown register, or a partition that did not answer
+======  ==============================================================
+
+Registers
+---------
+
+Addresses are 8 bits and data 32 bits. Writes to read-only registers are ignored and answered with status 0.
+
+=========  ==========  ======  =============================================================================
+address    name        access  fields
+=========  ==========  ======  =============================================================================
+0x00       ID          r       32'h5CCC_0001
+0x01       CTRL        rw      [3:0] max_iter (clamped to 1..8, default 8), [7:4] min_iter (default 1),
+                               [15:8] threshold (default 0), [16] early_en (default 0)
+0x02       BIST        rw      write [0] start; read [0] busy, [1] done, [2] fail
+0x03       STATUS0     r       [7:0] frame count mod 256, [11:8] iterations used, [12] early stop
+0x04       STATUS1     r       [7:0] frame count, [15:8] min_mag
+0x05       STATUS2     r       [7:0] frame count, [26:8] sum_mag
+0x06       COUNTS      r       [15:0] malformed frames discarded, [31:16] frames discarded by BIST start
+0x07       FRAMES      r       frames completed
+0x10-0x17  MISR        r       signatures of banks A0 to A3 and B0 to B3, both ports folded
+0x20-0x2F  PART        rw      partition p register r at 0x20 + 4p + r, see below
+=========  ==========  ======  =============================================================================
+
+STATUS0 to STATUS2 are one snapshot taken when a frame completes. The frame count in each lets a reader see that three reads
+belong to one frame.
+
+=======  ======  ======================================================================================
+offset   access  fields
+=======  ======  ======================================================================================
+0        rw      write [0] start BIST; read [0] busy, [1] done, [2] fail, [5:3] fail of LLR, alpha inner,
+                 alpha outer macro
+1        r       MISR signature of the LLR macro
+2        r       MISR signature of the inner alpha macro
+3        r       MISR signature of the outer alpha macro
+=======  ======  ======================================================================================
+
+Partition register 4 (part_id and version) is reached on the cfg port only.
+
+Where requests meet
+-------------------
+
+=========================================================  =============================================================
+case                                                       outcome
+=========================================================  =============================================================
+read and write of one extrinsic between the SISOs          The read returns the newest write whose T-cycle is at least
+                                                           one cycle before the read's bank access (the value rule). A
+                                                           write is seen by every read that leaves its partition in the
+                                                           same cycle or later.
+two writes of one word with one T-cycle                    The higher partition's write is the newer. It never happens
+                                                           in decoding, since each word is written once per iteration.
+two outer requests to one bank in one cycle                Both are enqueued in partition order and issue in that order,
+                                                           one per cycle. The order of responses between banks is free,
+                                                           and the tag and address identify them.
+both ports of a bank in one cycle                          Port A and port B never both write. A same-row read and write
+                                                           return the write data from the tracker and suppress the macro
+                                                           read. Different rows proceed independently.
+LLR macro port                                             Decode reads first, then boundary writes, then input writes.
+                                                           llrw_ready is low when an input write must wait.
+freeze (run low)                                           Every decode register holds. Results and run cycles per frame
+                                                           are those without freeze.
+core reset alone                                           The core, the partitions and the register file are reset. The
+                                                           frame in decode and the loaded frame are lost. Ring packets for
+                                                           this node get status 1 until the core is out of reset. Bank
+                                                           clearing follows, then llr_tready rises.
+ring reset alone                                           The ring node is reset and a packet in transit is lost. An
+                                                           access already passed to the core completes, its answer is
+                                                           dropped. Decoding goes on.
+both resets                                                Both domains start from reset. The core ignores a request
+                                                           until it has seen it low.
+BIST start during traffic                                  The LLR input closes, a partial frame is discarded and counted,
+                                                           a fully loaded frame and the frame in decode finish and leave
+                                                           the packer, then BIST runs. Further beats wait on llr_tready.
+BIST exit                                                  Banks are cleared, the beat counter and LLR halves reset and
+                                                           the parity returns to 0. CTRL and counters keep their values.
+BIST start while BIST runs                                 Ignored.
+ring packet while the node is busy                         Discarded without an answer. The ring carries one packet at a
+                                                           time.
+ring packet while the core is in reset                     Answered with status 1 and no access.
+CTRL written during a frame                                Takes effect at the next frame start.
+=========================================================  =============================================================
+
+Per-frame status is a snapshot, so a read during a frame sees the last completed frame.

@@ -1,0 +1,453 @@
+Sandbar-SCCC specification
+==========================
+
+Sandbar-SCCC decodes a serially concatenated convolutional code with frames of 2,048 information bits. It runs at 120 MHz on
+IHP SG13G2 and completes 8 iterations in about 5,400 cycles. Four identical SISO partitions (``sccc_part``, instances
+``u_part0`` to ``u_part3``) each run an inner and an outer max-log SISO at one trellis step per cycle. The top level
+(``sccc_top``) holds the extrinsic memory in eight two-port banks, the interleaver, the crossbar with its collision queues, the
+read-after-write tracker, frame control, the LLR input, the output packer, the control ring and the BIST of its banks. The
+partitions advance in lockstep from one advance signal of frame control, so the decoder's results depend only on the frame
+and the ring settings, and the reference model follows the schedule cycle by cycle.
+
+Ports, packets and registers are specified in the interface description. This document gives the function, the schedule, the
+memory ordering rules and the physical plan.
+
+Code
+----
+
+A frame holds K = 2048 information bits u[0] to u[2047].
+
+The outer code is the 4-state rate-1/2 feedforward code with generators 7 and 5 (octal), tail-biting. At outer step k the state
+is (m1, m2) = (u[k-1], u[k-2]) with index 2*m1 + m2, and step 0 starts in (u[2047], u[2046]). The coded pair is
+c0 = u ^ m1 ^ m2 and c1 = u ^ m2, and the next state is (u, m1).
+
+The pair-wise interleaver places outer pair k at inner pair position a = pi(k) = (P*k + D[k mod 128]) mod 2048 with P = 1057.
+The inner bit sequence is x[2a] = c0[k] and x[2a+1] = c1[k].
+
+The dither table D is drawn from the linear congruential generator x(n+1) = (1103515245*x(n) + 12345) mod 2^31 with x(0) = 1,
+where every draw returns the new x. A permutation sigma of 0 to 127 starts as the identity, and for i = 127 down to 1 the
+entries i and j = (draw >> 16) mod (i+1) are swapped. Then, for r = 0 to 127 in order, h = (draw >> 16) & 15 and
+D[r] = ((sigma[r] - P*r) mod 128) + 128*h. Because (P*r + D[r]) mod 128 = sigma[r], pi is a permutation of 0 to 2047. The
+table is not fitted to the bank mapping, because the link fixes the interleaver and the decoder must tolerate its collisions.
+The RTL package ``sccc_dither_pkg`` is generated from this rule by the reference model's generator.
+
+The inner code is the rate-1 recursive code 1/(1+D+D^2) over x[0] to x[4095]: s[n] = x[n] ^ s[n-1] ^ s[n-2] and y[n] = s[n],
+starting from s[-1] = s[-2] = 0 with a free end. The state at bit n is (s[n-1], s[n-2]) with index 2*s[n-1] + s[n-2]. The inner
+SISO works in radix 4, so inner step j takes x[2j], x[2j+1] and y[2j], y[2j+1] in one of 16 transitions. Both SISOs therefore
+have 2,048 steps per iteration.
+
+Channel values and quantization
+-------------------------------
+
+Every inner output bit y[n] has one 6-bit two's complement channel LLR Lc[n], positive for bit 0 (BPSK maps 0 to +1 and 1 to
+-1). The test frames use Lc = clamp(round(8*r), -31, +31) for a received symbol r, with halves rounded away from zero, so a
+noise-free symbol gives +8 or -8. The decoder is max-log, so the scale matters only through the clamps.
+
+Arithmetic
+----------
+
+All arithmetic is bit-exact between the reference model and the RTL.
+
+A bit with hypothesised value v and LLR L contributes -L when v = 1 and 0 otherwise. An inner branch metric adds the
+contributions of x0 and x1 with the a-priori values (La0, La1) read from array A at address j, and of y0 and y1 with Lc[2j] and
+Lc[2j+1]. An outer branch metric adds those of c0 and c1 with the a-priori values (Lb0, Lb1) read from array B at address
+pi(k). The information bit has no a-priori value.
+
+State metrics (alpha and beta) are 8-bit signed. A new metric is the maximum over the incoming transitions of old metric plus
+branch metric, and every state is then normalized to state 0 and saturated, m(s) = sat8(new(s) - new(0)) with sat8 to -128 and
++127, so m(0) is always 0. Beta takes the maximum over outgoing transitions. Equal metrics means all four states 0. The known
+start of the inner trellis (inner window 0, alpha_0) is 0 for state 0 and -128 for states 1 to 3.
+
+Outputs use alpha_s + gamma + beta_(s+1) in full precision. For a bit b, diff(b) is the maximum over transitions with b = 0
+minus the maximum over transitions with b = 1.
+
+Scaling and saturation
+----------------------
+
+An extrinsic value is e = diff(b) minus the bit's own a-priori value, scaled to floor(3*e/4) (an arithmetic shift of 3*e by
+2) and clamped to -63 and +63, so it fits the 7-bit field. The inner SISO writes its extrinsics on x0 and x1 to array B at
+address j, and the outer SISO writes those on c0 and c1 to array A at address pi(k). A word is
+{flag1, ext1[6:0], flag0, ext0[6:0]}.
+
+The outer information bit gives app = diff(u) in full precision. The decision is 1 when app < 0, and its magnitude is
+mag = min(abs(app), 255).
+
+Every extrinsic written in a frame carries the frame parity in both flags. A reader takes a half word as 0 when its flag
+differs from the current parity. Bank clearing writes 16'h0000. The parity register is 0 after reset and after BIST exit and
+toggles at every frame start, so the first frame has parity 1. The flag test is sound because every iteration writes all
+2,048 words of both arrays, so a word read in frame n was last written in frame n or n-1 and never in n-2. The message model
+fails when a frame may end without writing every word.
+
+Windows and schedule
+--------------------
+
+Both SISOs cut the frame into 64 windows of 32 steps, window w covering steps 32w to 32w+31. Window w belongs to partition
+p = w mod 4 as its local window l = w >> 2.
+
+Frame control counts advance steps tau from -R to tau_end with R = 20. For tau >= 0 the slot is sigma = tau >> 5 and the step
+within it s = tau & 31. Iteration i (from 1) covers slots 16(i-1) to 16(i-1)+15, and a frame of I iterations has 16I + 1 slots.
+In slot sigma < 16I partition p runs the forward pass of both SISOs on window w = 4*(sigma mod 16) + p, step s. In slot
+1 <= sigma <= 16I it runs the backward pass and outputs of the previous slot's window, step 31 - s. A window costs 32 steps
+per SISO and an iteration 512 steps.
+
+Requests and results of step tau leave the partition one cycle after the step executes.
+
+* The inner and the outer read fetch the a-priori values of forward step tau + R, while 0 <= tau + R < 512I.
+* The inner and the outer write carry the extrinsics of the backward step executed at tau - 3.
+* A window's 32-bit decision word leaves 3 steps after the window's last backward step (step 0), in the final iteration only.
+* The minimum and the sum of mag over the partition's 512 outer steps of iteration i leave at step 512i + 34.
+
+The last write leaves at tau_end = 512I + 34, so a frame has 512I + 55 advance steps.
+
+Boundary values
+---------------
+
+A boundary value is three 8-bit metrics of states 1 to 3 (24 bits, state 1 in the low byte). A_in(w,i) and A_out(w,i) are the
+inner and outer alpha_32 of window w in iteration i, and B_in(w,i) and B_out(w,i) the inner and outer beta_0.
+
+In iteration 1 every boundary starts from equal metrics, except inner alpha_0 of window 0, which is the known start. From
+iteration 2 on the values are taken from the previous iteration:
+
+=====================  ==================================  ==================================================
+boundary               window                              value in iteration i >= 2
+=====================  ==================================  ==================================================
+inner alpha_0          w >= 1                              A_in(w-1, i-1)
+inner alpha_0          w = 0                               known start
+inner beta_32          w <= 62                             B_in(w+1, i-1)
+inner beta_32          w = 63                              equal metrics
+outer alpha_0          w >= 1                              A_out(w-1, i-1)
+outer alpha_0          w = 0                               A_out(63, i-2) for i >= 3, equal metrics for i = 2
+outer beta_32          w <= 62                             B_out(w+1, i-1)
+outer beta_32          w = 63                              B_out(0, i), from the same iteration
+=====================  ==================================  ==================================================
+
+The choice between stored value and equal metrics depends on the iteration count only, never on what the memory holds. The
+outer alpha of window 63 ends at the last step of an iteration, when window 0 already needs its next value, so the wrap takes
+the value of two iterations back.
+
+At the end of a window's forward pass its partition sends {A_out, A_in} of window w towards window w+1 (kind alpha), and at the
+end of its backward pass {B_out, B_in} towards window w-1 (kind beta). The top passes alpha from partition p to p+1 and beta
+from p to p-1 (mod 4) through registers in run cycles. The receiver writes the value into the spare bits of its LLR macro, in
+the half being decoded.
+
+A value is read during the slot before the one that uses it. A value produced in slot sigma is used at the latest in slot
+sigma + 16 (alpha) and at the earliest in slot sigma + 15 (beta of window 4l+3, whose producer window 4l+4 is one local window
+further on, and the outer beta wrap from window 0 to window 63). At 15 slots the value is complete 449 steps before the first
+step of the slot that uses it, 480 steps between the two slot starts, and it is read 417 steps after it is complete. A newer
+value for the same window is produced at the end of the read slot at the earliest and lands several cycles into the next slot,
+so a read never sees half of each. Because the partitions advance in lockstep these margins are in steps and never shrink.
+The testbench asserts that every boundary value is written before it is read.
+
+Extrinsic memory
+----------------
+
+Array A holds the outer extrinsics (written by the outer SISOs, read by the inner SISOs) and array B the inner extrinsics
+(written by the inner SISOs, read by the outer SISOs). Both are stored in inner order at address a, with bank a[6:5] and row
+{a[10:7], a[4:0]}. Each array is four RM_IHPSG13_2P_512x16_c2_bm_bist macros. Port A of bank p serves the inner SISO of
+partition p, and port B serves the crossbar.
+
+=========================  =========  ==========  =============================================
+request                    array      port        path
+=========================  =========  ==========  =============================================
+inner read                 A bank p   A           fixed latency, no queue
+inner write                B bank p   A           fixed latency, no queue
+outer read                 B          B           read queue RQ[bank] of Q entries
+outer write                A          B           write queue WQ[bank] of Q entries
+=========================  =========  ==========  =============================================
+
+Q is the parameter ``COLLISION_DEPTH`` (default 4). Requests that reach one queue in one cycle are enqueued in partition order
+0 to 3. A queue issues its head to port B in every run cycle in which it is non-empty at the start of the cycle. During
+decoding each port of a bank either only reads or only writes, so the two ports of a bank never write in one cycle.
+
+Every request reaches the compare stage T exactly 3 cycles after it leaves its partition (top input register, interleaver
+register, T register), for every partition and every kind. This is the request's T-cycle. Outer requests are enqueued at the
+end of their T-cycle, inner requests access their bank in their T-cycle + 1, and an outer read accesses its bank in the cycle
+it issues, at T-cycle + 1 or later.
+
+The value rule
+~~~~~~~~~~~~~~
+
+A read that accesses its bank in cycle m returns, for each word, the data of the newest write to the same address whose
+T-cycle is m - 1 or earlier. The newest write is the one with the latest T-cycle, and within one T-cycle the one from the higher
+partition. The tracker implements the rule with two bypasses and no stall:
+
+* An inner read takes the newest matching entry of the write queue of its bank, the issuing head included.
+* An outer read compares its row, in the cycle it issues, with the inner write on port A of that bank in the same cycle. On a
+  match it takes the write data and the macro read is suppressed, because the macro leaves a read and a write of one row in
+  one cycle undefined.
+
+An inner write with T-cycle m - 2 or earlier is already in the bank, and one with T-cycle m - 1 is the write on the other port
+in cycle m. An outer write is either in the queue or already written. Nothing else is in flight, so the compare at T that the
+architecture describes reduces to these two bypasses.
+
+The macro's read data in cycle m is registered at the end of m + 1, passes the return crossbar register and the top output
+register, and is at the partition's input port in m + 3. A response carries the tag step[4:0] and the data, and an outer
+response also the word address pi(step).
+
+Latencies
+~~~~~~~~~
+
+A read that leaves its partition in cycle x has T-cycle x + 3 and, without waiting, accesses its bank in x + 4. Its response is
+at the partition's input port in x + 7 and in the input register in x + 8, which meets the requirement of 8 cycles.
+
+A write that leaves in cycle x_w is seen by a read leaving in x_r when x_w + 3 <= (x_r + 4) - 1, that is when x_r >= x_w. The
+extrinsic is computed at backward step tau - 3 and leaves one cycle after step tau, 4 cycles after it left the SISO. A write
+is therefore readable by every read that leaves its SISO 4 cycles later or after, as required.
+
+Lockstep advance and collision stalls
+-------------------------------------
+
+Frame control computes the advance signal ``adv`` in every run cycle t. It is registered in the top and again in each
+partition (``adv_r``), so step tau executes in t + 2, its requests leave in t + 3 and have T-cycle t + 6.
+
+For each of the 8 queues frame control keeps a virtual counter vcnt (0 to Q) that equals the occupancy the real queue will have
+6 cycles later. The bank of a request depends only on the partition and the step within the window,
+bank(p, s) = pi(32p + s)[6:5], because P*128n does not touch bits 6:5. The outer read of step tau goes to bank(p, (tau+R) mod 32)
+and the outer write to bank(p, 31 - ((tau-3) mod 32)). Let new_b be the number of requests that step tau sends to queue b.
+
+* adv(t) = frame active, and vcnt - (vcnt > 0) + new_b <= Q for every queue b.
+* vcnt(t+1) = vcnt(t) - (vcnt(t) > 0) + new_b when adv(t), otherwise without new_b.
+
+A stalled step is retried in the next cycle with the same new_b, and the queues go on draining.
+
+Queue bound and prefetch distance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because vcnt is exact, no queue ever holds more than Q entries and a read waits at most Q - 1 cycles in its queue. A read issued
+at step tau (executed in cycle c) is then in the partition's input register by c + 9 + (Q - 1) = c + 8 + Q. The outer SISO
+writes it into its reorder buffer and reads it out for the branch metric, and it must be there one cycle before step tau + R
+executes, which is c + R at the earliest. Hence 11 + Q <= R, which is 19 at Q = 8, and R = 20. The RTL asserts that every read
+response arrives in time.
+
+A step can advance only if new_b <= Q for every queue, since vcnt drains to 0 and then needs 0 + new_b <= Q. With the dither
+table above, 7 of the 32 step offsets send 3 reads to one bank (and likewise 3 writes), so Q must be at least 3. At Q = 2 the
+decoder never advances past such a step. The tracker model shows this with three partitions at depth 2.
+
+Frame length and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame starts from empty queues, so all frames of I iterations have the same advance pattern. A frame takes 512I + 55
+advance steps plus its stall cycles, and the next frame can start Q cycles after its last advance decision, when every vcnt is
+0 again. At 8 iterations the 5,400-cycle budget leaves 5,400 - 4,151 = 1,249 cycles for stalls. The rule above gives:
+
+====  ====================  ====================  ===================  ==================
+Q     run cycles, I = 1     run cycles, I = 8     stalls, I = 8        frame period, I = 8
+====  ====================  ====================  ===================  ==================
+3     831                   6,207                 2,056                6,210
+4     764                   5,692                 1,541                5,696
+5     697                   5,177                 1,026                5,182
+6     661                   4,917                 766                  4,923
+7     629                   4,661                 510                  4,668
+8     597                   4,405                 254                  4,413
+====  ====================  ====================  ===================  ==================
+
+The reference model gives the same 764 and 5,692 run cycles at Q = 4. At the default Q = 4 the frame period of 5,696 cycles
+(43.1 Mb/s at 120 MHz) is over the 5,400-cycle target, and Q = 5 is the smallest depth that meets it. The stalls come from the
+load itself: every queue receives one request per step on average and issues one per cycle, so each burst of 2 or 3 requests to
+one bank is paid for in cycles that the other queues cannot use.
+
+Frame start
+~~~~~~~~~~~
+
+Frame control starts a frame (the advance decision for tau = -R, with ``fc_start``) when all 512 beats of the frame are written,
+the previous frame has passed tau_end, every vcnt is 0, and neither bank clearing nor BIST is active. The parity toggles and the
+active LLR half swaps at frame start.
+
+Freeze
+------
+
+Output backpressure freezes the decode pipeline. ``run`` is a clock enable for every decode register at the top and in every
+partition: port registers, SISOs, buffers, sequencer, interleaver, queues, tracker, bank enables, read registers, return path,
+boundary exchange, vcnt and the frame counters. All of them hold in the same cycles. ``run`` falls when the packer's FIFO would
+lack room for the words produced during the freeze latency. Freeze cycles are invisible to the results: decisions, status and
+the run cycles of a frame are the same with and without backpressure, and the model counts run cycles only.
+
+Early stop and final iteration
+------------------------------
+
+At frame start the top copies max_iter (clamped to 1 to 8), min_iter, threshold and early_en from CTRL, so a ring write takes
+effect at the next frame. The statistics of iteration i arrive from all four partitions in the same cycle. The rule holds for
+iteration i when early_en is set, i >= min_iter and the minimum of mag over the frame is at least the threshold. Iteration j is
+final when j = max_iter or the rule held for iteration j - 1. ``fc_final`` is a level for the current iteration.
+
+The partitions latch ``fc_final`` at frame start for iteration 1 (final when max_iter = 1) and at step 512(j-1) + 64 for
+iteration j >= 2. That step is the deciding step. The statistics of iteration j - 1 leave the partitions at step
+512(j-1) + 34, 30 steps earlier, and the first decision word of iteration j (window 0, whose last backward step is
+512(j-1) + 63) leaves at step 512(j-1) + 66, 2 steps after the verdict is latched. Decision words are built in every iteration
+and released only in the final one, so no frame is buffered. The partitions share one advance signal and never drift, so
+these distances hold in every frame. An RTL assertion and the testbench check that the verdict is present at the deciding step.
+
+The status of a frame holds the iterations used I, the early flag (set when the rule made the final iteration), and min_mag
+and sum_mag of iteration I over all 2,048 magnitudes (sum in 19 bits).
+
+LLR input and frames
+--------------------
+
+The LLR stream carries 512 beats of 48 bits per frame. Beat b holds inner pairs 4b to 4b+3 (pair q in bits 12q+11 to 12q, the
+even bit's Lc in the low 6 bits) and goes to partition (b >> 3) & 3 at LLR address {load_half, b[8:5], b[2:0]}. A frame whose
+tlast is not on beat 511 is discarded and counted, beats past the 512th are never written, and the stream restarts after that
+tlast. The LLR macro's active half swaps at every frame start, and the first frame after reset or BIST loads half 0.
+
+Per 32-step window the LLR macro's single port serves 16 inner LLR reads (which bring the inner boundary values along), 3 outer
+boundary reads, 6 boundary writes and 4 input writes, 29 of 32 slots. Decode reads have priority, then boundary writes, then
+input writes. Four input writes per window load a frame in 4,096 cycles, inside the decoding of the previous frame.
+
+The packer sends the decision words of windows 0 to 63 in order, with tlast on word 63. Bit i of word j is information bit
+32j + i.
+
+Memory BIST
+-----------
+
+BIST covers all 20 macros through their BIST ports: the top's eight banks on both ports and each partition's three macros
+through its cfg port. A start from the ring closes the LLR input, discards and counts a partly received frame, lets the frame
+in decode finish and the packer drain, waits 2 idle cycles, raises BIST_EN on all macros, runs every engine, lowers BIST_EN,
+waits 2 idle cycles and runs the post-reset sequence (bank clearing, beat counter, LLR halves, frame parity). A frame that was
+completely received before the start is decoded and sent first, because frame control grants BIST only when no loaded frame
+remains.
+
+Every engine (``sccc_bist_engine``) runs March C- in LFSR address order:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), down(r0). The up order is the sequence of a maximal-length Galois LFSR of
+the address width, which visits every nonzero address, followed by address 0, and the down order is its reverse. Background 0
+is all zeros and background 1 all ones. Every read is compared for the fail flag and compacted into a 32-bit MISR with the
+polynomial x^32 + x^22 + x^2 + x + 1, the read data zero-extended or folded to 32 bits. The address order uses the
+Galois form of a maximal-length LFSR, which visits every nonzero state, as described in "Enhanced self-test and fault
+localization using a 32-bit LFSR" (section 3, LFSR-based test pattern generation). The compaction in a multiple-input
+signature register follows "On the design of BIST using LFSR" (section 5.1, Considerations on the pattern resistant logic),
+and "Low-power linear feedback shift register" (section IV, Tests) covers LFSR pattern generation for memory BIST. Pass or
+fail comes from the comparison, and the signatures are readable for diagnosis.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both assert asynchronously and deassert through two-flop
+synchronizers (``sccc_reset_sync``, bypassed in test_mode).
+
+A core reset alone clears frame control, the partitions, the queues, the register file (CTRL returns to its defaults, counters
+and status to 0), the LLR input and the packer. The frame in decode and any loaded frame are lost. After the reset ends, bank
+clearing writes 16'h0000 to all 512 rows of all 8 banks on port A in 512 cycles, and only then does llr_tready rise. During the
+reset the ring node goes on passing packets, and it answers packets for this node with status 1 without an access.
+
+A ring reset alone clears the ring node. A packet in transit is lost, and a request already handed to the core completes there
+but its answer is dropped. The core goes on decoding.
+
+Across the crossing only the request and acknowledge flops are reset. The request bundle (op, address, data) and the response
+bundle (data, status) load only while request and acknowledge are both low, and the core acts on a request only after it has
+seen the request low since its own reset. A core that leaves reset while a stale request is high therefore ignores it.
+
+Each reset must be held for at least 4 ring_clk periods (200 ns). The synchronized core-alive flag needs 2 ring_clk periods to
+reach the ring node, and the other domain's request or acknowledge synchronizer needs 2 periods of its clock to see the reset
+side's flop low. 4 ring_clk periods are 24 core cycles, which also covers the core's reset synchronizer.
+
+Clocks and modes
+----------------
+
+=======  ===========  ============  ===========================================
+mode     clk          ring_clk      held
+=======  ===========  ============  ===========================================
+func     8.333 ns     50 ns         test_mode 0, scan_en 0, BIST off
+bist     8.333 ns     50 ns         test_mode 0, scan_en 0, BIST enables on
+shift    50 ns        50 ns         test_mode 1, scan_en 1
+=======  ===========  ============  ===========================================
+
+The clock uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock in every mode. ``clk`` is the only clock in the
+partitions. ``ring_clk`` clocks the ring node and its synchronizers only, and the crossings have a maximum delay of one core
+period. The 8.333 ns period is set by the 2P macro's clock-to-output of about 6.4 ns at the slow corner, which goes straight
+into a register.
+
+Floorplan
+---------
+
+The top is an L: a bounding rectangle whose top-right notch, 40% of the width and half the height, is kept free on every layer
+for the demodulator. Two partitions sit on each leg. Every channel between two partitions, or between a partition and the hub,
+is 40 um at most.
+
+The macro sizes fix the hub and the partition width:
+
+========================================  ==================  =========  ==============
+macro                                     size (um)           count      area (mm2)
+========================================  ==================  =========  ==============
+RM_IHPSG13_2P_512x16_c2_bm_bist           402.61 x 219.77     8 (top)    0.708
+RM_IHPSG13_1P_64x64_c2_bm_bist            784.48 x 64.36      2 each     0.101 each
+RM_IHPSG13_1P_256x64_c2_bm_bist           784.48 x 118.78     1 each     0.093 each
+========================================  ==================  =========  ==============
+
+A partition's three macros (0.194 mm2) lie along its edge away from the pin corner, which needs at least 784.48 um of edge,
+and with 17,000 cells at 54% the partition comes to about 1.0 by 1.0 mm. The hub holds the eight banks as four strips of two
+(805.2 um wide, 219.77 um high), paired so that each pair's pin edges face one logic channel, in which the crossbar, queues and
+tracker sit. Only Metal5 and TopMetal1 cross the banks. With 0.71 mm2 of banks and about 0.29 mm2 of top cells at 50%, the top
+needs about 2.0 mm2 of its own area besides the partitions, which gives a bounding box of about 3.15 by 2.4 mm with the long
+leg horizontal. The die is sized again from every synthesis so that both utilizations hold.
+
+Each partition's pins lie on the two edges around its top-right corner. u_part1 is placed R0, u_part0 MX, and u_part2 and
+u_part3 MY, so that every pin corner faces the hub. LLR pins are on the notch edges, and the decision and ring pins on the long
+leg's outer edge. The packer and the ring node sit in the hub, and their registered signals run down a 40 um channel to those
+pins.
+
+Power grid
+----------
+
+Partitions route Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps across the macros' Metal4 pins, and TopMetal1
+straps that are the partition's supply pins. The top routes up to TopMetal1 and never uses TopMetal2, which belongs to the chip
+grid. The top's TopMetal1 straps share pitch and offset with the partitions' straps. A ring along the outer edges joins every
+TopMetal1 strap end, Metal5 and Metal3 straps carry the top's horizontal current, and the chip grid taps into the ring six
+times per rail.
+
+The static IR-drop limit is 2% per rail at 1.25 times the power of continuous decoding. Drop scales with current, so at the
+measured power the levels share 2% / 1.25 = 1.6%: 0.6% in a partition and 1.0% at the top. A partition's run takes its sources
+at its strap ends, where the top joins them, so the spreading from a tap is counted at one level only. The power workload
+decodes back-to-back frames at 8 iterations with every partition and bank active. Its window covers whole frames of that steady
+state, collision stalls included, and the drop report gives the busy fraction beside the figure. Decap goes wherever filler
+goes, and every level is filled.
+
+Scan and spare cells
+--------------------
+
+Scan uses mux-D flip-flops in 2 chains per partition and 8 at the top, each top chain carrying one partition chain, stitched by
+placement with a lockup latch where a chain changes clock. Spare cell clusters of at least 1.5% of each level's cell area are
+tied off, left unscanned and spaced so that every flip-flop is within 120 um of one.
+
+Ordering model
+--------------
+
+The memory ordering rules above were model-checked before the memory RTL, in two Murphi models of one bank index (its array A
+bank and its array B bank) at the smallest size where requests collide: 2 partitions, 2 rows and queues of depth 2. ``make
+model`` builds and runs both, and ``make model-faults`` runs seeded faults that must each fail.
+
+The message model lets every step, queue issue, bank access and response happen in any order that the protocol allows. Writes
+take their place in the order at T and reads at their bank access. It checks that every read returns the newest write before
+its access, that no older frame's word passes the flag test, that every response goes to the partition and address that asked
+for it, that no queue receives a request when full, and that no state is stuck. It includes frame starts and ends and the core
+reset. Each partition holds one read outstanding and writes each word once per frame.
+
+The tracker model is the cycle-by-cycle pipeline from the advance decision to the bank ports: the pending step, the delay
+line to T, the write queue and read queue, the inner access stage, the bank issue stage with the same-row suppression, and
+vcnt. Every request's row and every step's request count are free choices. A macro read of a row that the other port writes
+in the same cycle returns an undefined word. It checks the value rule on every read, that each vcnt equals its queue's
+occupancy DELAY cycles later, that no queue overflows, and that no step stalls for more than Q - 1 cycles.
+
+=========  ============================  ==========  ==========
+model      configuration                 states      run time
+=========  ============================  ==========  ==========
+messages   2 partitions, 2 rows, Q = 2   1,859,303   85 s
+tracker    2 partitions, 2 rows, Q = 2,  13,733,710  108 s
+           DELAY = 3
+=========  ============================  ==========  ==========
+
+The run times are on 4 threads. The tracker model shortens the 6 cycles from the advance decision to T to 3, because at 4 the
+run passes five minutes. The stages in between are plain delay registers, and the vcnt check holds for any delay. The tracker
+model leaves out freeze (a common clock enable), frames and the flag test (checked by the message model), and the real bank
+table, whose request counts are a subset of the free choices. The message model leaves out cycle timing, which the tracker
+model covers. Neither model has more than one bank index, because banks share nothing but the advance signal.
+
+The writer had to decide the following:
+
+* The value rule is taken as the reference for data. Reads take their place in the order at their bank access, writes at T.
+* Partition identity does not matter at one bank, so the tracker model counts requests per step and gives them partition
+  order within the step.
+* The message model admits a step only when the queue has room for it without counting the drain, the asynchronous form of
+  the vcnt rule. The exact rule, drain included, is checked in the tracker model.
+* Word contents are abstracted to newest, stale and undefined. Every write that passes T marks older copies of its word stale.
+
+The models found that the tracker needs no stall (two bypasses are enough), that the queue depth must be at least the largest
+number of requests one step sends to one queue (3 with this interleaver), and that the flag test needs every frame to write
+every word. The seeded faults and what each one produced are listed in the verification plan.
