@@ -183,6 +183,17 @@ module sccc_tb;
     fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
   end
 
+  // a register whose reset was already low at power-up clears only at its first clock edge,
+  // so outputs in reset are judged from the second edge on
+  int core_reset_edges = 0;
+  int ring_reset_edges = 0;
+
+  always @(posedge clk)
+    core_reset_edges <= (rst_n === 1'b1) ? 0 : core_reset_edges + 1;
+
+  always @(posedge ring_clk)
+    ring_reset_edges <= (ring_rst_n === 1'b1) ? 0 : ring_reset_edges + 1;
+
   // outputs must be known once a reset has acted
   always @(posedge clk) begin
     if (core_released) begin
@@ -191,7 +202,7 @@ module sccc_tb;
       if (dec_tvalid === 1'b1 && ($isunknown(dec_tdata) || $isunknown(dec_tlast)))
         fail("dec_tdata or dec_tlast unknown while dec_tvalid is high");
     end
-    if (rst_n === 1'b0 && core_released == 1'b0 && cycle > 2) begin
+    if (rst_n === 1'b0 && core_reset_edges >= 2) begin
       if (llr_tready === 1'b1)
         fail("llr_tready high while the core is in reset");
       if (dec_tvalid === 1'b1)
@@ -204,7 +215,7 @@ module sccc_tb;
       fail("ring_out_valid unknown after reset");
     if (ring_released && ring_out_valid === 1'b1 && $isunknown(ring_out_data))
       fail("ring_out_data unknown while ring_out_valid is high");
-    if (ring_rst_n === 1'b0 && ring_out_valid === 1'b1)
+    if (ring_rst_n === 1'b0 && ring_reset_edges >= 2 && ring_out_valid === 1'b1)
       fail("ring_out_valid high while the ring is in reset");
   end
 
@@ -512,18 +523,34 @@ module sccc_tb;
 
   // settings are copied at frame start, so a new value waits until the frame before has started
   task automatic set_ctrl_for(input int vector);
+    int epoch;
+    logic [31:0] value;
+    logic [7:0] status;
+    bit got;
+    epoch = core_epoch;
     if (ctrl_vectors[vector] !== ctrl_current) begin
       wait_outputs(1, 200000);
       repeat (200) @(negedge clk);
-      reg_write(REG_CTRL, ctrl_vectors[vector]);
+      if (epoch != core_epoch)
+        return;
+      ring_transfer(OP_WRITE, REG_CTRL, ctrl_vectors[vector], value, status, got);
+      if (epoch != core_epoch)
+        return;
+      if (status !== 8'h00)
+        fail($sformatf("write of register 01: status %0d", status));
       ctrl_current = ctrl_vectors[vector];
     end
   endtask
 
+  // a core reset ends the sequence
   task automatic send_frames(input int first, input int count);
     bit aborted;
+    int epoch;
+    epoch = core_epoch;
     for (int i = 0; i < count; i++) begin
       set_ctrl_for((first + i) % frame_total);
+      if (epoch != core_epoch)
+        return;
       send_frame((first + i) % frame_total, aborted);
       if (aborted)
         return;
@@ -542,6 +569,8 @@ module sccc_tb;
 
   // resets
   task automatic core_reset_assert();
+    if (trace)
+      $display("core reset at %0t, ring cycle %0d", $time, ring_cycle);
     core_released = 1'b0;
     rst_n = 1'b0;
     core_epoch++;
@@ -557,6 +586,8 @@ module sccc_tb;
   endtask
 
   task automatic core_reset_release();
+    if (trace)
+      $display("core reset ends at %0t, ring cycle %0d", $time, ring_cycle);
     rst_n = 1'b1;
     fork
       begin
@@ -568,6 +599,8 @@ module sccc_tb;
   endtask
 
   task automatic ring_reset_assert();
+    if (trace)
+      $display("ring reset at %0t, ring cycle %0d", $time, ring_cycle);
     ring_released = 1'b0;
     ring_rst_n = 1'b0;
     ring_epoch++;
@@ -576,6 +609,8 @@ module sccc_tb;
   endtask
 
   task automatic ring_reset_release();
+    if (trace)
+      $display("ring reset ends at %0t, ring cycle %0d", $time, ring_cycle);
     ring_rst_n = 1'b1;
     fork
       begin

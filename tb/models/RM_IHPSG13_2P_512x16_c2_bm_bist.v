@@ -84,6 +84,11 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
 
   reg        conflict_seen;
 
+  // the BIST_EN rule is checked once a port has been idle in functional mode, so that the
+  // random pin values before the first reset are not judged
+  reg        a_armed;
+  reg        b_armed;
+
   initial begin
     a_pending = 1'b0;
     b_pending = 1'b0;
@@ -92,6 +97,8 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     a_bist_last = 1'b0;
     b_bist_last = 1'b0;
     conflict_seen = 1'b0;
+    a_armed = 1'b0;
+    b_armed = 1'b0;
   end
 
   // a two-state simulator turns X into a constant, so corrupt the word instead
@@ -114,8 +121,10 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     a_row = a_addr;
     a_data = a_din;
     a_mask = a_bm;
-    if (A_BIST_EN !== a_bist_last && (a_active_last || a_men === 1'b1))
+    if (a_armed && A_BIST_EN !== a_bist_last && (a_active_last || a_men === 1'b1))
       $error("%m: port A accessed within one cycle of a BIST_EN change");
+    if (A_BIST_EN === 1'b0 && A_MEN === 1'b0 && A_BIST_MEN === 1'b0)
+      a_armed = 1'b1;
     a_active_last = (a_men === 1'b1);
     a_bist_last = A_BIST_EN;
   end
@@ -128,8 +137,10 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     b_row = b_addr;
     b_data = b_din;
     b_mask = b_bm;
-    if (B_BIST_EN !== b_bist_last && (b_active_last || b_men === 1'b1))
+    if (b_armed && B_BIST_EN !== b_bist_last && (b_active_last || b_men === 1'b1))
       $error("%m: port B accessed within one cycle of a BIST_EN change");
+    if (B_BIST_EN === 1'b0 && B_MEN === 1'b0 && B_BIST_MEN === 1'b0)
+      b_armed = 1'b1;
     b_active_last = (b_men === 1'b1);
     b_bist_last = B_BIST_EN;
   end
