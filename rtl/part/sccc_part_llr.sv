@@ -1,0 +1,235 @@
+module sccc_part_llr (
+  input  logic        clk,
+  input  logic        run_clk,
+  input  logic        step_clk,
+  input  logic        rst_n,
+  input  logic        run,
+  input  logic        step_valid,
+  input  logic        frame_start,
+  input  logic [4:0]  step,
+  input  logic [3:0]  fwd_window,
+  input  logic [3:0]  next_window,
+  input  logic [3:0]  bwd_window,
+  input  logic        active_half,
+  // input beats
+  input  logic        llrw_valid,
+  output logic        llrw_ready,
+  input  logic [7:0]  llrw_addr,
+  input  logic [47:0] llrw_data,
+  // boundary values received
+  input  logic        bound_valid,
+  input  logic        bound_kind,
+  input  logic [3:0]  bound_window,
+  input  logic [47:0] bound_value,
+  // channel values and stored boundaries
+  output logic [11:0] fwd_pair,
+  output logic [11:0] bwd_pair,
+  output logic [47:0] alpha_bound,
+  output logic [47:0] beta_bound,
+  // macro port
+  output logic        mem_enable,
+  output logic        mem_write,
+  output logic        mem_read,
+  output logic [7:0]  mem_addr,
+  output logic [63:0] mem_wdata,
+  output logic [63:0] mem_mask,
+  input  logic [63:0] mem_rdata
+);
+
+  logic        read_now;
+  logic [3:0]  read_window;
+  logic [2:0]  read_beat;
+  logic [47:0] fwd_word;
+  logic [47:0] bwd_word;
+  logic [47:0] bwd_stage;
+  logic [1:0]  fwd_select;
+  logic [1:0]  bwd_select;
+
+  logic [1:0]  bound_busy;
+  logic [3:0]  bound_local [2];
+  logic [47:0] bound_data [2];
+  logic [1:0]  bound_count [2];
+  logic        bound_write;
+  logic        bound_pick;
+  logic [2:0]  bound_beat;
+  logic [15:0] bound_chunk;
+
+  logic        input_held;
+  logic        input_write;
+  logic        input_take;
+  logic        input_held_next;
+  logic [7:0]  input_addr;
+  logic [47:0] input_data;
+  logic        peek_valid;
+  logic        peek_half;
+
+  // decode reads: odd steps carry channel words, steps 2 and 6 the rest of the next alpha boundary
+  always_comb begin
+    read_now = step_valid && (step[0] || step == 5'd2 || step == 5'd6);
+    read_window = fwd_window;
+    read_beat = 3'(step[4:2] + 3'd1);
+    if (step == 5'd29 || step == 5'd2 || step == 5'd6) begin
+      read_window = next_window;
+      read_beat = (step == 5'd29) ? 3'd0 : ((step == 5'd2) ? 3'd1 : 3'd2);
+    end else if (step[1:0] == 2'd3) begin
+      if (step == 5'd27) begin
+        read_beat = 3'd7;
+      end else if (step == 5'd31) begin
+        read_beat = 3'd6;
+      end else begin
+        read_window = bwd_window;
+        read_beat = 3'(3'd5 - step[4:2]);
+      end
+    end
+  end
+
+  // captures one step after each read
+  always_ff @(posedge step_clk) begin
+    if (step[1:0] == 2'd2) begin
+      fwd_word <= mem_rdata[47:0];
+      bwd_word <= bwd_stage;
+    end
+    if (step[1:0] == 2'd0) begin
+      bwd_stage <= mem_rdata[47:0];
+    end
+    if (step == 5'd10) begin
+      beta_bound[15:0] <= mem_rdata[63:48];
+    end
+    if (step == 5'd14) begin
+      beta_bound[31:16] <= mem_rdata[63:48];
+    end
+    if (step == 5'd18) begin
+      beta_bound[47:32] <= mem_rdata[63:48];
+    end
+    if (step == 5'd3) begin
+      alpha_bound[31:16] <= mem_rdata[63:48];
+    end
+    if (step == 5'd7) begin
+      alpha_bound[47:32] <= mem_rdata[63:48];
+    end
+    if (step == 5'd30) begin
+      alpha_bound[15:0] <= mem_rdata[63:48];
+    end
+  end
+
+  // pair for the precompute of the next forward and backward step
+  assign fwd_select = 2'(step[1:0] + 2'd1);
+  assign bwd_select = 2'(2'd2 - step[1:0]);
+  assign fwd_pair = fwd_word[12*fwd_select +: 12];
+  assign bwd_pair = bwd_word[12*bwd_select +: 12];
+
+  // boundary values wait here until the port is free
+  assign bound_write = run && !read_now && (bound_busy != 2'b00);
+  assign bound_pick = !bound_busy[0];
+  assign bound_beat = bound_pick ? 3'(3'd3 + {1'b0, bound_count[1]}) : {1'b0, bound_count[0]};
+  assign bound_chunk = bound_data[bound_pick][16*bound_count[bound_pick] +: 16];
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_busy <= 2'b00;
+      bound_count[0] <= 2'd0;
+      bound_count[1] <= 2'd0;
+    end else begin
+      if (bound_write) begin
+        bound_count[bound_pick] <= 2'(bound_count[bound_pick] + 2'd1);
+        if (bound_count[bound_pick] == 2'd2) begin
+          bound_busy[bound_pick] <= 1'b0;
+        end
+      end
+      if (bound_valid) begin
+        bound_busy[bound_kind] <= 1'b1;
+        bound_count[bound_kind] <= 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge run_clk) begin
+    if (bound_valid) begin
+      bound_local[bound_kind] <= bound_window;
+      bound_data[bound_kind] <= bound_value;
+    end
+  end
+
+  logic checks_off;
+
+  assign checks_off = !rst_n;
+
+  a_bound_overrun: assert property (@(posedge run_clk) disable iff (checks_off)
+      !bound_valid || !bound_busy[bound_kind] || (bound_write && bound_pick == bound_kind && bound_count[bound_kind] == 2'd2))
+    else $error("boundary value arrived before the previous one was stored");
+
+  // input beats, one held beat at a time
+  assign input_write = input_held && !read_now && !bound_write;
+  assign input_take = llrw_valid && llrw_ready;
+  assign input_held_next = input_take || (input_held && !input_write);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_held <= 1'b0;
+      llrw_ready <= 1'b0;
+      peek_valid <= 1'b0;
+      peek_half <= 1'b0;
+    end else begin
+      input_held <= input_held_next;
+      llrw_ready <= !input_held_next && peek_valid && (peek_half != active_half);
+      peek_valid <= llrw_valid;
+      peek_half <= llrw_addr[7];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!input_held) begin
+      input_addr <= llrw_addr;
+      input_data <= llrw_data;
+    end
+  end
+
+  // macro port: decode reads, then boundary writes, then input writes
+  always_comb begin
+    mem_enable = read_now || bound_write || input_write;
+    mem_read = read_now;
+    mem_write = !read_now && (bound_write || input_write);
+    mem_addr = {active_half, read_window, read_beat};
+    mem_wdata = {16'h0000, input_data};
+    mem_mask = {16'h0000, {48{1'b1}}};
+    if (!read_now && bound_write) begin
+      mem_addr = {active_half, bound_local[bound_pick], bound_beat};
+      mem_wdata = {bound_chunk, 48'h0};
+      mem_mask = {{16{1'b1}}, 48'h0};
+    end else if (!read_now && input_write) begin
+      mem_addr = input_addr;
+    end
+  end
+
+  // every stored boundary is read for its window before the next value replaces it
+  logic [15:0] bound_read [2];
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_read[0] <= '1;
+      bound_read[1] <= '1;
+    end else if (step_valid && frame_start) begin
+      bound_read[0] <= '1;
+      bound_read[1] <= '1;
+    end else begin
+      if (bound_write && bound_count[bound_pick] == 2'd0) begin
+        bound_read[bound_pick][bound_local[bound_pick]] <= 1'b0;
+      end
+      if (step_valid && step == 5'd29) begin
+        bound_read[0][next_window] <= 1'b1;
+      end
+      if (step_valid && step == 5'd17) begin
+        bound_read[1][fwd_window] <= 1'b1;
+      end
+    end
+  end
+
+  a_bound_read_first: assert property (@(posedge run_clk) disable iff (checks_off)
+      !(bound_write && bound_count[bound_pick] == 2'd0) || bound_read[bound_pick][bound_local[bound_pick]])
+    else $error("boundary value replaced before it was read");
+
+  a_input_half: assert property (@(posedge clk) disable iff (checks_off)
+      !input_write || input_addr[7] != active_half)
+    else $error("input beat written into the half being decoded");
+
+endmodule
