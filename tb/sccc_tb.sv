@@ -252,9 +252,15 @@ module sccc_tb;
         fail($sformatf("decision word %0d with no frame outstanding", output_word));
       record = expected_frames[0];
       vector = record_vector[record];
-      if (dec_tdata !== dec_vectors[vector*64 + output_word])
-        fail($sformatf("frame %0d (case frame %0d) word %0d: decisions %08h, model %08h",
-                       record, vector, output_word, dec_tdata, dec_vectors[vector*64 + output_word]));
+      if (dec_tdata !== dec_vectors[vector*64 + output_word]) begin
+        string hint;
+        hint = "";
+        for (int other = 0; other < frame_total; other++)
+          if (other != vector && dec_tdata === dec_vectors[other*64 + output_word])
+            hint = $sformatf(", the word of case frame %0d (a frame lost or out of order?)", other);
+        fail($sformatf("frame %0d (case frame %0d) word %0d: decisions %08h, model %08h%s",
+                       record, vector, output_word, dec_tdata, dec_vectors[vector*64 + output_word], hint));
+      end
       if (dec_tlast !== (output_word == 63))
         fail($sformatf("frame %0d word %0d: dec_tlast %b", record, output_word, dec_tlast));
       if (output_word == 63) begin
@@ -743,9 +749,10 @@ module sccc_tb;
   // frame timing
   task automatic report_loads(input int first_record);
     for (int record = first_record; record < record_count; record++)
-      $display("frame %0d: load %0d cycles (cycle %0d to %0d, longest wait for llr_tready %0d), decisions done at cycle %0d",
+      $display("frame %0d: load %0d cycles from first to last beat (cycle %0d to %0d), %0d without its longest wait for llr_tready, decisions done at cycle %0d",
                record, record_load_end[record] - record_load_start[record] + 1, record_load_start[record],
-               record_load_end[record], record_load_stall[record], record_tlast[record]);
+               record_load_end[record], record_load_end[record] - record_load_start[record] + 1 - record_load_stall[record],
+               record_tlast[record]);
   endtask
 
   // runs
@@ -881,9 +888,11 @@ module sccc_tb;
       for (int macro = 0; macro < 3; macro++)
         reg_read(REG_PART + 4*part + 1 + macro, signatures[8 + 3*part + macro]);
     end
-    for (int i = 0; i < 20; i++)
-      if (signatures[i] == 32'h0)
-        fail($sformatf("BIST signature %0d is zero", i));
+    // a 64-bit word folded to 32 bits cancels under all-zero and all-one backgrounds, so only the
+    // 16-bit banks must give a nonzero signature
+    for (int bank = 0; bank < 8; bank++)
+      if (signatures[bank] == 32'h0)
+        fail($sformatf("BIST signature of bank %0d is zero", bank));
     for (int bank = 1; bank < 8; bank++)
       if (signatures[bank] !== signatures[0])
         fail($sformatf("bank %0d signature %08h, bank 0 %08h", bank, signatures[bank], signatures[0]));
