@@ -32,3 +32,4 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)resize_post.tcl

@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $partitions] != 4 || [llength $banks] != 8} {
-  utl::error FLW 1 "expected 4 partitions and 8 banks, found [llength $partitions] and [llength $banks]"
+  utl::error FLW 401 "expected 4 partitions and 8 banks, found [llength $partitions] and [llength $banks]"
 }
 set part_master [[lindex $partitions 0] getMaster]
 set part_w [expr {[$part_master getWidth] / double($dbu)}]
@@ -46,7 +46,7 @@ foreach mterm [$part_master getMTerms] {
 set vdd_x [lsort -real [dict get $strap_x VDD]]
 set vss_x [lsort -real [dict get $strap_x VSS]]
 if {[llength $vdd_x] < 2 || [llength $vss_x] < 1} {
-  utl::error FLW 2 "sccc_part has no TopMetal1 supply straps to align the top grid with"
+  utl::error FLW 402 "sccc_part has no TopMetal1 supply straps to align the top grid with"
 }
 set strap_pitch [expr {[lindex $vdd_x 1] - [lindex $vdd_x 0]}]
 set strap_offset [expr {fmod([lindex $vdd_x 0], $strap_pitch)}]
@@ -63,17 +63,13 @@ set ring_band [expr {$ring_offset + 2 * ($ring_width + $ring_spacing)}]
 set margin_x [expr {ceil($ring_band / $site_w) * $site_w}]
 set margin_y [expr {ceil($ring_band / $row_h) * $row_h}]
 
-# channels: the decision channel and the gaps around the hub are the specification's limit
+# channels: the decision channel and the gaps around the hub are at the specification's limit
 set channel 40.0
 set gap_01 $channel
 set gap_hub $channel
 
-# u_part3 sits where its mirrored straps fall on the same grid as u_part2's
-set gap_23 [expr {fmod($strap_pitch - fmod($part_w, $strap_pitch), $strap_pitch)}]
-if {$gap_23 > $channel} {
-  utl::warn FLW 3 "no gap up to $channel um puts u_part3's straps on the grid; using $channel um"
-  set gap_23 $channel
-}
+# u_part3's left-edge pins need the same wiring channel
+set gap_23 $channel
 
 set die_w [um [expr {2 * $margin_x + ceil((3 * $part_w + $channel + $gap_23) / $site_w) * $site_w}]]
 set core_x0 $margin_x
@@ -107,9 +103,9 @@ if {[$die_box xMax] > [$die_box xMin]} {
   set height_band [expr {2 * ($margin_y + $part_h + $::env(TOP_MIN_BAND))}]
   set die_h [expr {max($height_by_area, $height_left, $height_hub, $height_band)}]
   set die_h [um [expr {2 * $margin_y + ceil(($die_h - 2 * $margin_y) / (2 * $row_h)) * 2 * $row_h}]]
-  utl::info FLW 6 [format "cells %.0f um2, banks %.0f um2, own area %.0f um2 at %.2f" \
+  utl::info FLW 406 [format "cells %.0f um2, banks %.0f um2, own area %.0f um2 at %.2f" \
     $cell_area $macro_area $own_area $utilization]
-  utl::info FLW 7 [format "die height %.1f um: area %.1f, left leg %.1f, hub %.1f, band %.1f" \
+  utl::info FLW 407 [format "die height %.1f um: area %.1f, left leg %.1f, hub %.1f, band %.1f" \
     $die_h $height_by_area $height_left $height_hub $height_band]
 }
 set core_x1 [um [expr {$die_w - $margin_x}]]
@@ -131,7 +127,7 @@ set hub_x1 $notch_x
 set hub_y1 $core_y1
 set strip_w [expr {2 * $bank_w}]
 if {$hub_x1 - $hub_x0 < $strip_w} {
-  utl::error FLW 4 "hub is [expr {$hub_x1 - $hub_x0}] um wide, the bank strips need $strip_w um"
+  utl::error FLW 404 "hub is [expr {$hub_x1 - $hub_x0}] um wide, the bank strips need $strip_w um"
 }
 set logic_channel [expr {($hub_y1 - $hub_y0 - 4 * $bank_h) / 2.0}]
 
@@ -160,7 +156,7 @@ proc partition {name} {
       return $inst
     }
   }
-  utl::error FLW 5 "no partition $name"
+  utl::error FLW 405 "no partition $name"
 }
 
 # a bank by array and index, e.g. b2, named u_bank_b2 or g_bank[2].u_bank.u_array_b
@@ -174,5 +170,5 @@ proc bank {key} {
       }
     }
   }
-  utl::error FLW 5 "no bank $key"
+  utl::error FLW 405 "no bank $key"
 }

@@ -86,7 +86,7 @@ foreach net_name {VDD VSS} {
     puts $file [format "%.3f, %.3f, %.1f, %.3f" {*}$tap 10.0 [expr {$net_name eq "VDD" ? $supply : 0.0}]]
   }
   close $file
-  utl::info FLW 20 "$net_name taps: $taps"
+  utl::info FLW 420 "$net_name taps: $taps"
 
   analyze_power_grid -net $net_name -vsrc $vsrc \
     -voltage_file [file join $::env(IR_DIR) $net_name.voltage.csv]

@@ -19,7 +19,8 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer Metal3 -width 1.0 -pitch [expr {6 * $row_h}] -starts_with GROUND \
   -offset [expr {2 * $row_h}] -spacing [expr {3 * $row_h - 1.0}]
 
-# the first strap of the pattern and the net it carries set pitch, spacing and order
+# TopMetal1 straps on the partitions' pitch and offset, in phase with u_part1 and u_part0 at the core's
+# left edge; the mirrored partitions' straps fall between and are carried on by themselves
 if {$strap_offset < $strap_vss_offset} {
   set first_net POWER
   set first_x $strap_offset
@@ -32,6 +33,12 @@ if {$strap_offset < $strap_vss_offset} {
 add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset $first_x -spacing [expr {$second_x - $first_x - $strap_width}] \
   -starts_with $first_net -extend_to_core_ring
+
+# The hub's rows start up to a pitch away from the first strap of each net; a pair at its left
+# edge feeds the rows' ends, which otherwise hang on long Metal1 and Metal3 runs.
+add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -spacing $strap_width \
+  -pitch [expr {$core_x1 - $core_x0}] -number_of_straps 1 -starts_with POWER -extend_to_core_ring \
+  -offset [expr {$hub_x0 - $core_x0 + $strap_width}]
 
 # the straps under the notch end on a rail pair along its lower edge
 add_pdn_stripe -grid top -layer Metal5 -width $ring_width -spacing $ring_spacing \

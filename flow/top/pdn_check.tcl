@@ -27,7 +27,7 @@ foreach term [$block getBTerms] {
   }
 }
 if {$intruders > 0} {
-  utl::error FLW 10 "$intruders grid or pin shapes lie in the notch"
+  utl::error FLW 410 "$intruders grid or pin shapes lie in the notch"
 }
 
 # every strap track of a partition runs unbroken from ring to ring, or to the rails under the notch
@@ -82,12 +82,12 @@ foreach net_name {VDD VSS} {
     }
     if {$low >= $bottom || $reach < $top} {
       incr misses
-      utl::warn FLW 14 [format "%s strap at x %.2f um runs from %.2f to %.2f um only" $net_name \
+      utl::warn FLW 414 [format "%s strap at x %.2f um runs from %.2f to %.2f um only" $net_name \
         [expr {[lindex $column 0] / double($dbu)}] [expr {$low / double($dbu)}] [expr {$reach / double($dbu)}]]
     }
   }
 }
 if {$misses > 0} {
-  utl::error FLW 11 "$misses partition TopMetal1 strap tracks do not run on to the ring"
+  utl::error FLW 411 "$misses partition TopMetal1 strap tracks do not run on to the ring"
 }
-utl::info FLW 12 "grid clear of the notch, every partition strap runs on to the ring"
+utl::info FLW 412 "grid clear of the notch, every partition strap runs on to the ring"

@@ -101,7 +101,7 @@ foreach net_name {VDD VSS} {
       }
     }
     if {$below eq {} || $above eq {}} {
-      utl::error FLW 15 [format "no %s rail above and below the strap at x %.2f um" $net_name [expr {$x0 / double($dbu)}]]
+      utl::error FLW 415 [format "no %s rail above and below the strap at x %.2f um" $net_name [expr {$x0 / double($dbu)}]]
     }
     lassign $above rx0 ry0 rx1 ry1
     if {$rx0 >= $x1} {
@@ -137,7 +137,7 @@ foreach net_name {VDD VSS} {
       foreach rect $blocked {
         lassign $rect bx0 by0 bx1 by1
         if {$bx0 < $x1 + $spacing && $bx1 > $x0 - $spacing && $by0 < $y1 && $by1 > $y0} {
-          utl::error FLW 16 [format "%s strap at x %.2f um would run into %s" \
+          utl::error FLW 416 [format "%s strap at x %.2f um would run into %s" \
             $net_name [expr {$x0 / double($dbu)}] [$other getName]]
         }
       }
@@ -166,7 +166,7 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  utl::info FLW 13 "$net_name: $filled pieces added along [dict size $pin_spans] partition strap tracks"
+  utl::info FLW 413 "$net_name: $filled pieces added along [dict size $pin_spans] partition strap tracks"
 }
 
 source [file join [file dirname [info script]] pdn_check.tcl]

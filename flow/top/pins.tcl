@@ -20,7 +20,7 @@ set x0 [expr {$x1 - round(1.0 * $dbu)}]
 foreach name $notch_pins {
   set term [$block findBTerm $name]
   if {$term eq "NULL"} {
-    utl::error FLW 9 "no port $name"
+    utl::error FLW 409 "no port $name"
   }
   set y [expr {round($first * $dbu)}]
   set pin [odb::dbBPin_create $term]
