@@ -9,9 +9,10 @@ to 3372.96 by 2729.16 um.
 
 With 40 um channels the mirrored partitions' straps cannot share one phase with
 u_part1 and u_part0: a width of 10.5 pitches plus 40 um leaves u_part2's and
-u_part3's straps 10.16 um off the top's straps. The grid script then stopped::
+u_part3's straps 10.16 um off the top's straps, and the grid left every
+partition unjoined::
 
-  [ERROR FLW-0415] no VDD rail above and below the strap at x 2035.40 um
+  [WARNING PSM-9098] Cut off from the main part of net VDD: 4 part(s) with 0 cell and 4 block pins.
 
 Each partition strap is now carried on in TopMetal1 to the ring rails of its
 net below and above the partitions, or to the rail pair under the notch, with
