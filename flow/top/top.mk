@@ -1,4 +1,3 @@
-FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOOL_THREADS ?= 4
@@ -27,7 +26,7 @@ TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib $(PART_SLOW_LIB)
 TOP_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib $(PART_SLOW_LIB)
-TOP_SHELL = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_PLACE_HALO="20 20" $(PNR_SHELL)
+TOP_SHELL = PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SHELL)
 
 # power assumption of the first drop estimate, scaled by 1.25 in the script: vectorless
 # activity of the top's inputs, and each partition's power while decoding
