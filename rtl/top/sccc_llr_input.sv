@@ -40,7 +40,10 @@ module sccc_llr_input (
       skid_valid <= 1'b0;
     end else begin
       accept_enable <= !hold;
-      if (pop) begin
+      if (discard) begin
+        head_valid <= 1'b0;
+        skid_valid <= 1'b0;
+      end else if (pop) begin
         head_valid <= skid_valid || accept;
         skid_valid <= 1'b0;
       end else if (accept) begin
@@ -70,7 +73,6 @@ module sccc_llr_input (
   // frame length check
   logic [8:0] beat;
   logic       overrun;
-  logic       skip;
   logic       load_half;
   logic       write_busy;
   logic       write_last;
@@ -80,27 +82,22 @@ module sccc_llr_input (
   logic       stored;
 
   assign write_done = |(llrw_valid & llrw_ready);
-  assign stored = !skip && !overrun;
+  assign stored = !overrun;
   assign pop = head_valid && !discard && !frame_loaded && !(write_busy && write_last) && (!stored || !write_busy || write_done);
   assign waiting = frame_loaded || write_last;
-  assign partial = !skip && (beat != 9'd0 || overrun || head_valid || skid_valid);
+  assign partial = beat != 9'd0 || overrun || head_valid || skid_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
       overrun <= 1'b0;
-      skip <= 1'b0;
       load_half <= 1'b0;
       frame_loaded <= 1'b0;
       malformed_count <= '0;
       discard_count <= '0;
     end else begin
       if (pop) begin
-        if (skip) begin
-          if (head_last) begin
-            skip <= 1'b0;
-          end
-        end else if (head_last) begin
+        if (head_last) begin
           beat <= '0;
           overrun <= 1'b0;
           if (overrun || beat != 9'd511) begin
@@ -123,7 +120,6 @@ module sccc_llr_input (
 
       if (discard) begin
         discard_count <= discard_count + 16'(waiting) + 16'(partial);
-        skip <= skip || partial;
         frame_loaded <= 1'b0;
         beat <= '0;
         overrun <= 1'b0;
