@@ -1,5 +1,5 @@
 module sccc_adv_ctl #(
-  parameter int COLLISION_DEPTH = 4
+  parameter int COLLISION_DEPTH = 5
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -115,7 +115,7 @@ module sccc_adv_ctl #(
 
 `ifndef SYNTHESIS
   for (genvar q = 0; q < 8; q++) begin : g_check
-    a_count_range: assert property (@(posedge clk) count[q] <= CW'(Q));
+    a_count_range: assert property (@(posedge clk) disable iff (!rst_n) count[q] <= CW'(Q));
   end
 `endif
 

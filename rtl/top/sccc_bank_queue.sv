@@ -71,7 +71,7 @@ module sccc_bank_queue #(
   end
 
 `ifndef SYNTHESIS
-  a_no_overflow: assert property (@(posedge clk)
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     count_next <= CW'(DEPTH));
 `endif
 

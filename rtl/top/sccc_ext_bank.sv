@@ -1,5 +1,5 @@
 module sccc_ext_bank #(
-  parameter int COLLISION_DEPTH = 4
+  parameter int COLLISION_DEPTH = 5
 ) (
   input  logic             clk,
   input  logic             run_clk,
@@ -317,17 +317,17 @@ module sccc_ext_bank #(
   assign otr_result_data = otr_hit2 ? otr_forward2 : otr_read;
 
 `ifndef SYNTHESIS
-  a_clear_idle: assert property (@(posedge clk)
+  a_clear_idle: assert property (@(posedge clk) disable iff (!rst_n)
     clear_busy |-> !inr_access && !inw_access && !write_issue && !read_issue);
 
-  a_same_row_read_off: assert property (@(posedge clk)
+  a_same_row_read_off: assert property (@(posedge clk) disable iff (!rst_n)
     read_issue && inw_access && run && inw_access_row == read_entry[0][8:0] |-> !outer_read_men);
 
-  a_same_row_write_data: assert property (@(posedge clk iff run)
+  a_same_row_write_data: assert property (@(posedge clk iff run) disable iff (!rst_n)
     $past(read_issue && inw_access && inw_access_row == read_entry[0][8:0], 2)
     |-> otr_result_data == $past(inw_access_data, 2));
 
-  a_inner_queue_forward: assert property (@(posedge clk iff run)
+  a_inner_queue_forward: assert property (@(posedge clk iff run) disable iff (!rst_n)
     $past(inr_access && write_issue && write_entry[0][24:16] == inr_access_row && write_valid[Q-1:1] == '0, 2)
     |-> inr_result_data == $past(write_entry[0][15:0], 2));
 `endif

@@ -1,5 +1,5 @@
 module sccc_ext_memory #(
-  parameter int COLLISION_DEPTH = 4
+  parameter int COLLISION_DEPTH = 5
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -440,24 +440,24 @@ module sccc_ext_memory #(
 
     assign inr_checked = written_a[inr_word[WORD_DELAY - 1]] <= run_cycle - READ_LATENCY - WRITE_LEAD;
 
-    a_inner_latency: assert property (@(posedge clk iff run)
+    a_inner_latency: assert property (@(posedge clk iff run) disable iff (!rst_n)
       run_cycle >= READ_LATENCY && $past(inr_valid[p], READ_LATENCY)
       |-> inr_rvalid[p] && inr_rtag[p] == $past(inr_tag[p], READ_LATENCY));
 
-    a_inner_unrequested: assert property (@(posedge clk iff run)
+    a_inner_unrequested: assert property (@(posedge clk iff run) disable iff (!rst_n)
       run_cycle >= READ_LATENCY && inr_rvalid[p] |-> $past(inr_valid[p], READ_LATENCY));
 
-    a_inner_visible: assert property (@(posedge clk iff run)
+    a_inner_visible: assert property (@(posedge clk iff run) disable iff (!rst_n)
       run_cycle >= READ_LATENCY + WRITE_LEAD && $past(inr_valid[p], READ_LATENCY)
       && inr_checked |-> inr_rdata[p] == shadow_a[inr_word[WORD_DELAY - 1]]);
 
-    a_outer_uncontended: assert property (@(posedge clk iff run)
+    a_outer_uncontended: assert property (@(posedge clk iff run) disable iff (!rst_n)
       otr_rvalid[p] && !otr_delayed[p][otr_rtag[p]] |-> otr_on_time[p]);
 
-    a_outer_bound: assert property (@(posedge clk iff run)
+    a_outer_bound: assert property (@(posedge clk iff run) disable iff (!rst_n)
       otr_rvalid[p] |-> otr_settled[p] && otr_in_bound[p]);
 
-    a_outer_visible: assert property (@(posedge clk iff run)
+    a_outer_visible: assert property (@(posedge clk iff run) disable iff (!rst_n)
       otr_rvalid[p] |-> otr_visible[p]);
   end
 `endif

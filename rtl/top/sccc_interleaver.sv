@@ -55,7 +55,7 @@ module sccc_interleaver (
 
 `ifndef SYNTHESIS
   for (genvar p = 0; p < 4; p++) begin : g_check
-    a_own_window: assert property (@(posedge clk)
+    a_own_window: assert property (@(posedge clk) disable iff (!rst_n)
       step_valid[p] |-> step[p][6:5] == 2'(p));
   end
 `endif

@@ -1,5 +1,5 @@
 module sccc_top #(
-  parameter int         COLLISION_DEPTH = 4,
+  parameter int         COLLISION_DEPTH = 5,
   parameter logic [3:0] RING_NODE = 4'h1
 ) (
   input  logic        clk,
