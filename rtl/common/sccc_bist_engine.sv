@@ -60,11 +60,20 @@ module sccc_bist_engine #(
     return ((a ^ (low ? TAPS : '0)) << 1) | ADDR_W'(low);
   endfunction
 
+  // each 32-bit chunk is offset by its index before the xor, so that
+  // uniform backgrounds do not cancel between the chunks of a wide word
   function automatic logic [31:0] fold(input logic [DATA_W-1:0] d);
     logic [31:0] f;
+    logic [31:0] chunk;
     f = '0;
-    for (int bit_index = 0; bit_index < DATA_W; bit_index++) begin
-      f[bit_index % 32] = f[bit_index % 32] ^ d[bit_index];
+    for (int chunk_index = 0; chunk_index * 32 < DATA_W; chunk_index++) begin
+      chunk = '0;
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        if (chunk_index * 32 + bit_index < DATA_W) begin
+          chunk[bit_index] = d[chunk_index * 32 + bit_index];
+        end
+      end
+      f = f ^ (chunk + 32'(chunk_index));
     end
     return f;
   endfunction
