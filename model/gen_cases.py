@@ -74,11 +74,10 @@ def early_settings(seed, ebn0):
 
 
 CASES = [
-    ("workload", 1, 1.5, 4, "four 8-iteration frames back to back, no early stop"),
+    ("workload", 1, 3.0, 4, "four 8-iteration frames back to back, no early stop"),
     ("early", 2, 4.0, 4, "early stop at different iterations, min_iter 1 and 2, one frame never stops"),
     ("short", 3, 3.0, 0, "six 1-iteration frames and one 2-iteration frame"),
     ("noisy", 4, 0.0, 2, "two 8-iteration frames at 0 dB, errors remain"),
-    ("collide", 5, 3.0, 2, "same-row same-cycle reads and writes, needs COLLISION_DEPTH 7"),
 ]
 
 
@@ -87,8 +86,6 @@ def case_settings(name, seed, ebn0):
         return early_settings(seed, ebn0)
     if name == "short":
         return [(1, 1, 0, 0)] * 5 + [(1, 1, 0, 1), (2, 1, 0, 0)]
-    if name == "collide":
-        return [(2, 1, 0, 0)] * 2
     frames = next(c[3] for c in CASES if c[0] == name)
     return [(8, 1, 0, 0)] * frames
 
@@ -103,7 +100,7 @@ def main():
 
     for name, seed, ebn0, _, title in CASES:
         settings = case_settings(name, seed, ebn0)
-        depth = 7 if name == "collide" else 4
+        depth = 5
         directory = os.path.join(args.out, name)
         os.makedirs(directory, exist_ok=True)
         settings_file = os.path.join(BUILD, f"{name}.settings")

@@ -1056,7 +1056,7 @@ Frame frame_from_beats(const std::vector<std::string> &lines, size_t first, cons
 }
 
 struct Options {
-    int depth = 4;
+    int depth = 5;
     int frames = 1;
     uint64_t seed = 1;
     double ebn0 = 1.5;
