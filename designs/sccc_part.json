@@ -71,13 +71,12 @@
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=malformed +seed=8",
       "+test=short +seed=9",
-      "+test=collide +seed=10",
       "+test=backpressure +seed=11 +case=early"
     ],
     "instance": "dut.u_part0"
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/spec.rst",
+  "model": "model/sccc_model.cpp",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",

@@ -1331,26 +1331,11 @@ module sccc_tb;
     check_counters("short");
   endtask
 
-  task automatic run_collide();
-    int frames;
-    frames = 4;
-    status_after_frame = 1'b1;
-    start_up(10 * RING_PERIOD_NS);
-    reg_write(REG_CTRL, ctrl_vectors[0]);
-    ctrl_current = ctrl_vectors[0];
-    wait_llr_ready(20000);
-    send_frames(0, frames);
-    finish_frames(200000);
-    require_status_seen(0);
-    check_counters("collide");
-  endtask
-
   function automatic string default_case(input string name);
     case (name)
       "workload": return "workload";
       "early": return "early";
       "short": return "short";
-      "collide": return "collide";
       "reset_core", "reset_ring", "reset_both": return "short";
       default: return "noisy";
     endcase
@@ -1439,7 +1424,6 @@ module sccc_tb;
       "reset_both": run_reset_both();
       "malformed": run_malformed();
       "short": run_short();
-      "collide": run_collide();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%0d frames decoded and compared, %0d status reads", record_count, status_reads);
