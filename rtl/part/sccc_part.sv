@@ -165,6 +165,7 @@ module sccc_part
   logic [8:0]  fetch_next;
   logic [4:0]  fetch_mod;
   logic [4:0]  prior_index;
+  logic [4:0]  reverse_index;
   logic        fwd_valid;
   logic        fwd_next_valid;
   logic        bwd_valid;
@@ -192,6 +193,7 @@ module sccc_part
     .fetch_next       (fetch_next),
     .fetch_mod        (fetch_mod),
     .prior_index      (prior_index),
+    .reverse_index    (reverse_index),
     .fwd_valid        (fwd_valid),
     .fwd_next_valid   (fwd_next_valid),
     .bwd_valid        (bwd_valid),
@@ -329,21 +331,23 @@ module sccc_part
   sccc_part_reverse #(
     .WIDTH (PRIOR_W)
   ) u_inner_reverse (
-    .step_clk (step_clk),
-    .step     (step),
-    .slot_odd (slot_odd),
-    .wdata    (inner_prior_store),
-    .rdata    (inner_prior_rev)
+    .step_clk   (step_clk),
+    .step       (step),
+    .slot_odd   (slot_odd),
+    .read_index (reverse_index),
+    .wdata      (inner_prior_store),
+    .rdata      (inner_prior_rev)
   );
 
   sccc_part_reverse #(
     .WIDTH (PRIOR_W)
   ) u_outer_reverse (
-    .step_clk (step_clk),
-    .step     (step),
-    .slot_odd (slot_odd),
-    .wdata    (outer_prior_store),
-    .rdata    (outer_prior_rev)
+    .step_clk   (step_clk),
+    .step       (step),
+    .slot_odd   (slot_odd),
+    .read_index (reverse_index),
+    .wdata      (outer_prior_store),
+    .rdata      (outer_prior_rev)
   );
 
   // window boundaries by iteration count
@@ -367,7 +371,7 @@ module sccc_part
   // inner siso
   logic [STATE_W-1:0] inner_alpha_state;
   logic [STATE_W-1:0] inner_alpha_end;
-  logic [STATE_W-1:0] inner_beta_state;
+  logic [STATE_W-1:0] inner_beta_end;
   logic [STATE_W-1:0] inner_alpha_back;
   logic [6:0]         inner_ext0;
   logic [6:0]         inner_ext1;
@@ -386,7 +390,7 @@ module sccc_part
     .prior_store (inner_prior_store),
     .alpha_state (inner_alpha_state),
     .alpha_end   (inner_alpha_end),
-    .beta_state  (inner_beta_state),
+    .beta_end    (inner_beta_end),
     .ext0        (inner_ext0),
     .ext1        (inner_ext1)
   );
@@ -394,7 +398,7 @@ module sccc_part
   // outer siso
   logic [STATE_W-1:0]     outer_alpha_state;
   logic [STATE_W-1:0]     outer_alpha_end;
-  logic [STATE_W-1:0]     outer_beta_state;
+  logic [STATE_W-1:0]     outer_beta_end;
   logic [STATE_W-1:0]     outer_alpha_back;
   logic [6:0]             outer_ext0;
   logic [6:0]             outer_ext1;
@@ -414,7 +418,7 @@ module sccc_part
     .prior_store (outer_prior_store),
     .alpha_state (outer_alpha_state),
     .alpha_end   (outer_alpha_end),
-    .beta_state  (outer_beta_state),
+    .beta_end    (outer_beta_end),
     .ext0        (outer_ext0),
     .ext1        (outer_ext1),
     .decision    (decision),
@@ -633,9 +637,10 @@ module sccc_part
     otw_data <= {parity, outer_ext1, parity, outer_ext0};
   end
 
-  // boundary values out: alpha after forward step 31, beta one step later
-  logic       beta_send;
-  logic [3:0] beta_window;
+  // boundary values out: alpha after forward step 31, beta held for one step
+  logic                 beta_send;
+  logic [3:0]           beta_window;
+  logic [2*STATE_W-1:0] beta_value;
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -644,6 +649,12 @@ module sccc_part
     end else if (step == 5'd31) begin
       beta_send <= bwd_valid;
       beta_window <= bwd_window;
+    end
+  end
+
+  always_ff @(posedge step_clk) begin
+    if (step == 5'd31) begin
+      beta_value <= {outer_beta_end, inner_beta_end};
     end
   end
 
@@ -663,7 +674,7 @@ module sccc_part
     end else if (step == 5'd0) begin
       nii_kind <= 1'b1;
       nii_window <= 6'({beta_window, part_id} - 6'd1);
-      nii_value <= {outer_beta_state, inner_beta_state};
+      nii_value <= beta_value;
     end
   end
 

@@ -6,8 +6,6 @@ module sccc_part_acs4
 );
 
   logic signed [CAND_W-1:0] sum [4][4];
-  logic signed [CAND_W-1:0] pair_low [4];
-  logic signed [CAND_W-1:0] pair_high [4];
   logic signed [CAND_W-1:0] best [4];
 
   // candidate index is source * 4 + destination
@@ -19,12 +17,31 @@ module sccc_part_acs4
     end
   end
 
-  // four-way maximum for every destination
+  // four-way maximum for every destination: all six comparisons side by side,
+  // then a one-hot pick of the lowest-index maximum
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      pair_low[n] = (sum[0][n] >= sum[1][n]) ? sum[0][n] : sum[1][n];
-      pair_high[n] = (sum[2][n] >= sum[3][n]) ? sum[2][n] : sum[3][n];
-      best[n] = (pair_low[n] >= pair_high[n]) ? pair_low[n] : pair_high[n];
+      logic ge01;
+      logic ge02;
+      logic ge03;
+      logic ge12;
+      logic ge13;
+      logic ge23;
+      logic [3:0] pick;
+      ge01 = sum[0][n] >= sum[1][n];
+      ge02 = sum[0][n] >= sum[2][n];
+      ge03 = sum[0][n] >= sum[3][n];
+      ge12 = sum[1][n] >= sum[2][n];
+      ge13 = sum[1][n] >= sum[3][n];
+      ge23 = sum[2][n] >= sum[3][n];
+      pick[0] = ge01 && ge02 && ge03;
+      pick[1] = !ge01 && ge12 && ge13;
+      pick[2] = !ge02 && !ge12 && ge23;
+      pick[3] = !ge03 && !ge13 && !ge23;
+      best[n] = '0;
+      for (int k = 0; k < 4; k++) begin
+        best[n] = best[n] | (sum[k][n] & {CAND_W{pick[k]}});
+      end
     end
   end
 

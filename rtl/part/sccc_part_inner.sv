@@ -14,7 +14,7 @@ module sccc_part_inner
   output logic [PRIOR_W-1:0]  prior_store,
   output logic [STATE_W-1:0]  alpha_state,
   output logic [STATE_W-1:0]  alpha_end,
-  output logic [STATE_W-1:0]  beta_state,
+  output logic [STATE_W-1:0]  beta_end,
   output logic [6:0]          ext0,
   output logic [6:0]          ext1
 );
@@ -30,7 +30,6 @@ module sccc_part_inner
   logic [STATE_W-1:0]    alpha;
   logic [STATE_W-1:0]    alpha_next;
   logic [STATE_W-1:0]    beta;
-  logic [STATE_W-1:0]    beta_in;
   logic [STATE_W-1:0]    beta_next;
   logic [16*CAND_W-1:0]  cand_fwd;
   logic [16*CAND_W-1:0]  cand_bwd;
@@ -126,7 +125,7 @@ module sccc_part_inner
   assign alpha_state = alpha;
   assign alpha_end = alpha_next;
 
-  // backward recursion over transposed branch metrics
+  // backward recursion over transposed branch metrics, the start of the next window loads after step 31
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       for (int n = 0; n < 4; n++) begin
@@ -135,9 +134,7 @@ module sccc_part_inner
     end
   end
 
-  assign beta_in = (step == 5'd0) ? beta_init : beta;
-
-  assign cand_bwd = candidates(beta_in, gamma_transposed);
+  assign cand_bwd = candidates(beta, gamma_transposed);
 
   sccc_part_acs4 u_acs_bwd (
     .cand        (cand_bwd),
@@ -147,12 +144,14 @@ module sccc_part_inner
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       beta <= '0;
+    end else if (step == 5'd31) begin
+      beta <= beta_init;
     end else begin
       beta <= beta_next;
     end
   end
 
-  assign beta_state = beta;
+  assign beta_end = beta_next;
 
   // output sums alpha(s) + gamma(s, n) + beta(n)
   always_comb begin

@@ -12,7 +12,7 @@ module sccc_part_outer
   output logic [PRIOR_W-1:0]  prior_store,
   output logic [STATE_W-1:0]  alpha_state,
   output logic [STATE_W-1:0]  alpha_end,
-  output logic [STATE_W-1:0]  beta_state,
+  output logic [STATE_W-1:0]  beta_end,
   output logic [6:0]          ext0,
   output logic [6:0]          ext1,
   output logic                decision,
@@ -31,7 +31,6 @@ module sccc_part_outer
   logic [STATE_W-1:0]       alpha;
   logic [STATE_W-1:0]       alpha_next;
   logic [STATE_W-1:0]       beta;
-  logic [STATE_W-1:0]       beta_in;
   logic [STATE_W-1:0]       beta_next;
   logic signed [METRIC_W-1:0] alpha_m [4];
   logic signed [METRIC_W-1:0] beta_m [4];
@@ -131,12 +130,10 @@ module sccc_part_outer
   assign alpha_state = alpha;
   assign alpha_end = alpha_next;
 
-  // backward recursion over u
-  assign beta_in = (step == 5'd0) ? beta_init : beta;
-
+  // backward recursion over u, the start of the next window loads after step 31
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      beta_m[s] = state_metric(beta_in, s);
+      beta_m[s] = state_metric(beta, s);
     end
     for (int s = 0; s < 4; s++) begin
       for (int u = 0; u < 2; u++) begin
@@ -152,12 +149,14 @@ module sccc_part_outer
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       beta <= '0;
+    end else if (step == 5'd31) begin
+      beta <= beta_init;
     end else begin
       beta <= beta_next;
     end
   end
 
-  assign beta_state = beta;
+  assign beta_end = beta_next;
 
   // output sums
   always_comb begin

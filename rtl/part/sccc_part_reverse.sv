@@ -4,18 +4,17 @@ module sccc_part_reverse #(
   input  logic             step_clk,
   input  logic [4:0]       step,
   input  logic             slot_odd,
+  input  logic [4:0]       read_index,
   input  logic [WIDTH-1:0] wdata,
   output logic [WIDTH-1:0] rdata
 );
 
   logic [WIDTH-1:0] entry [32];
   logic [4:0]       write_index;
-  logic [4:0]       read_index;
 
   // even windows fill upwards, odd windows downwards, so the backward read
-  // always meets the entry next to the one being overwritten
+  // (index 30 - s of the previous window) always meets the entry next to the one being overwritten
   assign write_index = slot_odd ? ~step : step;
-  assign read_index = slot_odd ? 5'(5'd30 - step) : 5'(step + 5'd1);
 
   always_ff @(posedge step_clk) begin
     entry[write_index] <= wdata;

@@ -16,6 +16,7 @@ module sccc_part_seq
   output logic [8:0]  fetch_next,
   output logic [4:0]  fetch_mod,
   output logic [4:0]  prior_index,
+  output logic [4:0]  reverse_index,
   output logic        fwd_valid,
   output logic        fwd_next_valid,
   output logic        bwd_valid,
@@ -42,7 +43,8 @@ module sccc_part_seq
   logic        final_seen;
   logic [3:0]  final_count;
 
-  assign tau = frame_start ? TAU_FIRST : tau_q;
+  // the counter rests at the first step between frames
+  assign tau = tau_q;
   assign step = tau[4:0];
   assign slot_odd = tau[5];
   assign slot = tau[13:5];
@@ -59,8 +61,26 @@ module sccc_part_seq
   assign read_step = fetch[8:0];
   assign fetch_next = 9'(tau_q + 14'd20);
 
-  // next forward step sits 19 behind the next fetch
-  assign prior_index = (fetch_mod >= 5'(REORDER_DEPTH - 5)) ? 5'(fetch_mod - 5'(REORDER_DEPTH - 5)) : 5'(fetch_mod + 5'd5);
+  // buffer read positions of the next step, registered: the reorder entry of the
+  // forward step after it, 19 behind the fetch, and the reversal entry of the backward step after it
+  logic [4:0] fetch_mod_next;
+  logic [4:0] prior_index_next;
+  logic [4:0] reverse_index_next;
+
+  always_comb begin
+    if (frame_end) begin
+      fetch_mod_next = '0;
+    end else if (frame_start) begin
+      fetch_mod_next = 5'd1;
+    end else if (fetch_mod == 5'(REORDER_DEPTH - 1)) begin
+      fetch_mod_next = '0;
+    end else begin
+      fetch_mod_next = 5'(fetch_mod + 5'd1);
+    end
+  end
+
+  assign prior_index_next = (fetch_mod_next >= 5'(REORDER_DEPTH - 5)) ? 5'(fetch_mod_next - 5'(REORDER_DEPTH - 5)) : 5'(fetch_mod_next + 5'd5);
+  assign reverse_index_next = tau_next[5] ? 5'(5'd30 - tau_next[4:0]) : 5'(tau_next[4:0] + 5'd1);
   assign read_valid = !fetch[13] && (!final_seen || fetch[12:9] < final_count);
   assign fwd_valid = !tau[13] && (!final_seen || tau[12:9] < final_count);
   assign fwd_next_valid = !fwd_next[4] && (!final_seen || fwd_next[3:0] < final_count);
@@ -80,8 +100,8 @@ module sccc_part_seq
   end
 
   assign outer_alpha_init = (part_id == 2'd0 && slot_next[3:0] == 4'd0) ? (slot_next[7:4] >= 4'd2) : (slot_next[7:4] != 4'd0);
-  assign inner_beta_init = (slot_prev[7:4] != 4'd0) && !(part_id == 2'd3 && slot_prev[3:0] == 4'd15);
-  assign outer_beta_init = (slot_prev[7:4] != 4'd0);
+  assign inner_beta_init = (slot[7:4] != 4'd0) && !(part_id == 2'd3 && slot[3:0] == 4'd15);
+  assign outer_beta_init = (slot[7:4] != 4'd0);
 
   // step counter, final latch at frame start and at step 64 of every later iteration
   assign frame_end = final_seen && tau[12:9] == final_count && tau[8:0] == 9'd34;
@@ -91,19 +111,15 @@ module sccc_part_seq
     if (!rst_n) begin
       tau_q <= TAU_FIRST;
       fetch_mod <= '0;
+      prior_index <= 5'd5;
+      reverse_index <= 5'd18;
       final_seen <= 1'b0;
       final_count <= 4'd1;
     end else begin
       tau_q <= tau_next;
-      if (frame_end) begin
-        fetch_mod <= '0;
-      end else if (frame_start) begin
-        fetch_mod <= 5'd1;
-      end else if (fetch_mod == 5'(REORDER_DEPTH - 1)) begin
-        fetch_mod <= '0;
-      end else begin
-        fetch_mod <= 5'(fetch_mod + 5'd1);
-      end
+      fetch_mod <= fetch_mod_next;
+      prior_index <= prior_index_next;
+      reverse_index <= reverse_index_next;
       if (frame_start) begin
         final_seen <= final_iteration;
         final_count <= 4'd1;
@@ -113,5 +129,12 @@ module sccc_part_seq
       end
     end
   end
+
+  logic checks_off;
+
+  assign checks_off = !rst_n;
+
+  a_start_position: assert property (@(posedge step_clk) disable iff (checks_off) !frame_start || tau_q == TAU_FIRST)
+    else $error("frame start while the step counter is inside a frame");
 
 endmodule
