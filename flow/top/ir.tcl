@@ -28,6 +28,26 @@ set bottom_x [list \
 set top_x [list [expr {$core_x0 + $part_w / 2}] [expr {$strip_x + $strip_w / 2}]]
 set right_y [expr {($core_y0 + $part_h + $notch_y) / 2}]
 
+# worst drop of a net for a set of taps, from the voltage at every instance pin
+proc worst_drop {net_name taps vsrc voltages supply} {
+  set file [open $vsrc w]
+  foreach tap $taps {
+    puts $file [format "%.3f, %.3f, %.1f, %.3f" {*}$tap 10.0 [expr {$net_name eq "VDD" ? $supply : 0.0}]]
+  }
+  close $file
+  analyze_power_grid -net $net_name -vsrc $vsrc -voltage_file $voltages
+  set file [open $voltages]
+  gets $file
+  set worst 0.0
+  while {[gets $file line] >= 0} {
+    set volts [lindex [split $line ,] 5]
+    set drop [expr {$net_name eq "VDD" ? $supply - $volts : $volts}]
+    set worst [expr {max($worst, $drop)}]
+  }
+  close $file
+  return $worst
+}
+
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set rails {}
@@ -80,14 +100,51 @@ foreach net_name {VDD VSS} {
   }
   lappend taps [list $right_x $right_y]
 
-  set vsrc [file join $::env(IR_DIR) $net_name.vsrc]
-  set file [open $vsrc w]
-  foreach tap $taps {
-    puts $file [format "%.3f, %.3f, %.1f, %.3f" {*}$tap 10.0 [expr {$net_name eq "VDD" ? $supply : 0.0}]]
-  }
-  close $file
-  utl::info FLW 420 "$net_name taps: $taps"
 
-  analyze_power_grid -net $net_name -vsrc $vsrc \
-    -voltage_file [file join $::env(IR_DIR) $net_name.voltage.csv]
+  # candidate tap points: every second strap crossing on the bottom and top rails, and every
+  # 100 um up the right side to the rails under the notch
+  set candidates {}
+  foreach rail_y [list $bottom_y $top_y] {
+    set xs {}
+    foreach rect $straps {
+      lassign $rect x0 y0 x1 y1
+      if {$y0 <= $rail_y && $y1 >= $rail_y} {
+        lappend xs [expr {($x0 + $x1) / 2}]
+      }
+    }
+    foreach {x skipped} [lsort -real -unique $xs] {
+      lappend candidates [list $x $rail_y]
+    }
+  }
+  for {set y [expr {$core_y0 + 50.0}]} {$y < $notch_y} {set y [expr {$y + 100.0}]} {
+    lappend candidates [list $right_x $y]
+  }
+
+  # The chip grid's taps are placed for the load: starting from the points above, each tap in
+  # turn moves to the candidate that lowers the worst drop most, for two rounds.
+  set vsrc [file join $::env(IR_DIR) $net_name.vsrc]
+  set voltages [file join $::env(IR_DIR) $net_name.voltage.csv]
+  set worst [worst_drop $net_name $taps $vsrc $voltages $supply]
+  set first $worst
+  for {set round 0} {$round < $::env(IR_TAP_ROUNDS)} {incr round} {
+    for {set index 0} {$index < [llength $taps]} {incr index} {
+      set best_tap [lindex $taps $index]
+      foreach candidate $candidates {
+        if {$candidate in $taps} {
+          continue
+        }
+        set trial [lreplace $taps $index $index $candidate]
+        set drop [worst_drop $net_name $trial $vsrc $voltages $supply]
+        if {$drop < $worst} {
+          set worst $drop
+          set best_tap $candidate
+        }
+      }
+      lset taps $index $best_tap
+    }
+  }
+  utl::info FLW 420 "$net_name taps: $taps"
+  utl::info FLW 421 [format "%s worst drop %.2f %% with the starting taps, %.2f %% with these" \
+    $net_name [expr {100 * $first / $supply}] [expr {100 * $worst / $supply}]]
+  worst_drop $net_name $taps $vsrc $voltages $supply
 }

@@ -33,6 +33,7 @@ TOP_SHELL = PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SHELL)
 TOP_IR_ACTIVITY ?= 0.2
 TOP_IR_PARTITION_W ?= 0.025
 TOP_IR_SUPPLY ?= 1.2
+TOP_IR_TAP_ROUNDS ?= 2
 
 .PHONY: place-top report-top ir-top image-top
 .SECONDEXPANSION:
@@ -57,10 +58,10 @@ report-top:
 ir-top:
 	mkdir -p $(TOP_REPORTS)/ir
 	IR_DB=$(TOP_RESULTS)/3_5_place_dp.odb IR_LIBS="$(TOP_TYP_LIBS)" IR_SDC=$(TOP_SDC) SDC_MODE=func \
-	  IR_SUPPLY=$(TOP_IR_SUPPLY) IR_ACTIVITY=$(TOP_IR_ACTIVITY) IR_PARTITION_W=$(TOP_IR_PARTITION_W) \
+	  IR_SUPPLY=$(TOP_IR_SUPPLY) IR_TAP_ROUNDS=$(TOP_IR_TAP_ROUNDS) IR_ACTIVITY=$(TOP_IR_ACTIVITY) IR_PARTITION_W=$(TOP_IR_PARTITION_W) \
 	  IR_DIR=$(TOP_REPORTS)/ir $(TOP_SHELL) flow/top/ir.tcl > $(TOP_REPORTS)/ir/ir.rpt 2>&1 \
 	  || { tail -5 $(TOP_REPORTS)/ir/ir.rpt; exit 1; }
-	grep -e 'taps' -e 'Net  ' -e 'Total power' -e 'Percentage drop' $(TOP_REPORTS)/ir/ir.rpt
+	grep -e FLW-0420 -e FLW-0421 -e "Total power" $(TOP_REPORTS)/ir/ir.rpt | sort -u
 
 image-top:
 	TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
