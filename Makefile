@@ -204,7 +204,7 @@ bench:
 	signoff run signoff/sccc_top.toml --only lock,design,bench
 early-part: $(PART_LEGAL)
 	signoff run signoff/sccc_part.toml --early $(PART_LEGAL)
-early-top: $(TOP_NETLIST)
+early-top: $(TOP_NETLIST) $(PART_VIEWS)/sccc_part.lef
 	signoff run signoff/sccc_top.toml --early $(TOP_NETLIST)
 
 # the test command of the project: every step runs, and the run fails if one did

@@ -55,6 +55,7 @@ module sccc_regfile (
   // request crossing
   logic req_sync;
   logic req_seen_low;
+  logic [1:0] sync_fill;
 
   sccc_sync2 #(.WIDTH(1)) u_req_sync (
     .clk   (clk),
@@ -67,9 +68,15 @@ module sccc_regfile (
     if (!rst_n) begin
       req_seen_low <= 1'b0;
       core_alive <= 1'b0;
+      sync_fill <= 2'd0;
     end else begin
       core_alive <= 1'b1;
-      if (!req_sync) begin
+      if (sync_fill != 2'd2) begin
+        sync_fill <= sync_fill + 2'd1;
+      end
+      // the synchronizer's reset value says nothing about the ring side
+      // until both stages have sampled req
+      if (sync_fill == 2'd2 && !req_sync) begin
         req_seen_low <= 1'b1;
       end
     end
