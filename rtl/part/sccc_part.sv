@@ -162,7 +162,6 @@ module sccc_part
   logic [3:0]  bwd_window;
   logic        read_valid;
   logic [8:0]  read_step;
-  logic [8:0]  fetch_next;
   logic [4:0]  fetch_mod;
   logic [4:0]  prior_index;
   logic [4:0]  reverse_index;
@@ -190,7 +189,6 @@ module sccc_part
     .bwd_window       (bwd_window),
     .read_valid       (read_valid),
     .read_step        (read_step),
-    .fetch_next       (fetch_next),
     .fetch_mod        (fetch_mod),
     .prior_index      (prior_index),
     .reverse_index    (reverse_index),
@@ -284,7 +282,7 @@ module sccc_part
     .clk         (run_clk),
     .rst_n       (rst_n),
     .write_valid (inner_resp_valid),
-    .write_index (reorder_index(fetch_mod, fetch_next[4:0], inner_resp_tag)),
+    .write_index (reorder_index(fetch_mod, read_step[4:0], inner_resp_tag)),
     .wdata       (inner_resp_prior),
     .step_valid  (step_valid),
     .consume     (fwd_next_valid),
@@ -298,7 +296,7 @@ module sccc_part
     .clk         (run_clk),
     .rst_n       (rst_n),
     .write_valid (outer_resp_valid),
-    .write_index (reorder_index(fetch_mod, fetch_next[4:0], outer_resp_tag)),
+    .write_index (reorder_index(fetch_mod, read_step[4:0], outer_resp_tag)),
     .wdata       (outer_resp_prior),
     .step_valid  (step_valid),
     .consume     (fwd_next_valid),
@@ -310,7 +308,7 @@ module sccc_part
   logic [WORD_ADDR_W-1:0] resp_addr_expected;
   logic [3:0]             resp_window;
 
-  assign resp_window = 4'((fetch_next - {4'h0, 5'(fetch_next[4:0] - outer_resp_tag)}) >> 5);
+  assign resp_window = 4'((read_step - {4'h0, 5'(read_step[4:0] - outer_resp_tag)}) >> 5);
 
   sccc_part_pi u_resp_pi (
     .window  (resp_window),

@@ -13,7 +13,6 @@ module sccc_part_seq
   output logic [3:0]  bwd_window,
   output logic        read_valid,
   output logic [8:0]  read_step,
-  output logic [8:0]  fetch_next,
   output logic [4:0]  fetch_mod,
   output logic [4:0]  prior_index,
   output logic [4:0]  reverse_index,
@@ -32,7 +31,6 @@ module sccc_part_seq
   localparam logic [13:0] TAU_FIRST = -14'sd20;
 
   logic [13:0] tau;
-  logic [13:0] tau_q;
   logic [13:0] tau_next;
   logic [13:0] fetch;
   logic [4:0]  fwd_next;
@@ -44,7 +42,6 @@ module sccc_part_seq
   logic [3:0]  final_count;
 
   // the counter rests at the first step between frames
-  assign tau = tau_q;
   assign step = tau[4:0];
   assign slot_odd = tau[5];
   assign slot = tau[13:5];
@@ -59,7 +56,6 @@ module sccc_part_seq
   assign fetch = tau + 14'd20;
   assign fwd_next = 5'((tau + 14'd1) >> 9);
   assign read_step = fetch[8:0];
-  assign fetch_next = 9'(tau_q + 14'd20);
 
   // buffer read positions of the next step, registered: the reorder entry of the
   // forward step after it, 19 behind the fetch, and the reversal entry of the backward step after it
@@ -109,14 +105,14 @@ module sccc_part_seq
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tau_q <= TAU_FIRST;
+      tau <= TAU_FIRST;
       fetch_mod <= '0;
       prior_index <= 5'd5;
       reverse_index <= 5'd18;
       final_seen <= 1'b0;
       final_count <= 4'd1;
     end else begin
-      tau_q <= tau_next;
+      tau <= tau_next;
       fetch_mod <= fetch_mod_next;
       prior_index <= prior_index_next;
       reverse_index <= reverse_index_next;
@@ -134,7 +130,7 @@ module sccc_part_seq
 
   assign checks_off = !rst_n;
 
-  a_start_position: assert property (@(posedge step_clk) disable iff (checks_off) !frame_start || tau_q == TAU_FIRST)
+  a_start_position: assert property (@(posedge step_clk) disable iff (checks_off) !frame_start || tau == TAU_FIRST)
     else $error("frame start while the step counter is inside a frame");
 
 endmodule
