@@ -228,6 +228,10 @@ module sccc_part_llr (
       !(bound_write && bound_count[bound_pick] == 2'd0) || bound_read[bound_pick][bound_local[bound_pick]])
     else $error("boundary value replaced before it was read");
 
+  a_port_single: assert property (@(posedge clk) disable iff (checks_off)
+      $onehot0({read_now, bound_write && !read_now, input_write}))
+    else $error("two accesses on the llr macro port in one cycle");
+
   a_input_half: assert property (@(posedge clk) disable iff (checks_off)
       !input_write || input_addr[7] != active_half)
     else $error("input beat written into the half being decoded");
