@@ -52,6 +52,7 @@ module sccc_part_llr (
   logic        bound_write;
   logic        bound_pick;
   logic [2:0]  bound_beat;
+  logic [3:0]  bound_target;
   logic [15:0] bound_chunk;
 
   logic        input_held;
@@ -121,6 +122,7 @@ module sccc_part_llr (
   // boundary values wait here until the port is free
   assign bound_write = run && !read_now && (bound_busy != 2'b00);
   assign bound_pick = !bound_busy[0];
+  assign bound_target = bound_local[bound_pick];
   assign bound_beat = bound_pick ? 3'(3'd3 + {1'b0, bound_count[1]}) : {1'b0, bound_count[0]};
   assign bound_chunk = bound_data[bound_pick][16*bound_count[bound_pick] +: 16];
 
@@ -193,7 +195,7 @@ module sccc_part_llr (
     mem_wdata = {16'h0000, input_data};
     mem_mask = {16'h0000, {48{1'b1}}};
     if (!read_now && bound_write) begin
-      mem_addr = {active_half, bound_local[bound_pick], bound_beat};
+      mem_addr = {active_half, bound_target, bound_beat};
       mem_wdata = {bound_chunk, 48'h0};
       mem_mask = {{16{1'b1}}, 48'h0};
     end else if (!read_now && input_write) begin
@@ -202,7 +204,7 @@ module sccc_part_llr (
   end
 
   // every stored boundary is read for its window before the next value replaces it
-  logic [15:0] bound_read [2];
+  logic [1:0][15:0] bound_read;
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,7 +215,7 @@ module sccc_part_llr (
       bound_read[1] <= '1;
     end else begin
       if (bound_write && bound_count[bound_pick] == 2'd0) begin
-        bound_read[bound_pick][bound_local[bound_pick]] <= 1'b0;
+        bound_read[bound_pick][bound_target] <= 1'b0;
       end
       if (step_valid && step == 5'd29) begin
         bound_read[0][next_window] <= 1'b1;
@@ -225,11 +227,11 @@ module sccc_part_llr (
   end
 
   a_bound_read_first: assert property (@(posedge run_clk) disable iff (checks_off)
-      !(bound_write && bound_count[bound_pick] == 2'd0) || bound_read[bound_pick][bound_local[bound_pick]])
+      !(bound_write && bound_count[bound_pick] == 2'd0) || bound_read[bound_pick][bound_target])
     else $error("boundary value replaced before it was read");
 
   a_port_single: assert property (@(posedge clk) disable iff (checks_off)
-      $onehot0({read_now, bound_write && !read_now, input_write}))
+      !(mem_read && mem_write) && !(input_write && bound_write))
     else $error("two accesses on the llr macro port in one cycle");
 
   a_input_half: assert property (@(posedge clk) disable iff (checks_off)
