@@ -90,7 +90,8 @@
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x16_c2_bm_bist"
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "sccc_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -88,16 +88,18 @@ module sccc_part
   assign step_valid = run && adv;
   assign test_enable = scan_en || test_mode;
 
+  // both gated clocks also run during reset, so the asynchronous reset of
+  // every register behind them is seen even without a falling reset edge
   sccc_clock_gate u_run_gate (
     .clk         (clk),
-    .enable      (run),
+    .enable      (run || !rst_n),
     .test_enable (test_enable),
     .gclk        (run_clk)
   );
 
   sccc_clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (step_valid),
+    .enable      (step_valid || !rst_n),
     .test_enable (test_enable),
     .gclk        (step_clk)
   );

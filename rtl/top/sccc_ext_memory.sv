@@ -50,7 +50,7 @@ module sccc_ext_memory #(
 
   sccc_clock_gate u_run_gate (
     .clk         (clk),
-    .enable      (run),
+    .enable      (run || !rst_n),
     .test_enable (test_enable),
     .gclk        (run_clk)
   );

@@ -50,9 +50,11 @@ module sccc_top #(
 
   assign test_enable = scan_en || test_mode;
 
+  // the gated clock also runs during reset, so the asynchronous reset of
+  // every register behind it is seen even without a falling reset edge
   sccc_clock_gate u_run_gate (
     .clk         (clk),
-    .enable      (run),
+    .enable      (run || !core_rst_n),
     .test_enable (test_enable),
     .gclk        (run_clk)
   );
