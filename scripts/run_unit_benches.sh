@@ -69,13 +69,12 @@ fi
 
 # four-state run
 echo "== sccc_ext_memory_tb, four-state simulator"
-simulator=$(printf 'show:\n\t@echo $(POPPY)\n' | make --no-print-directory -s -f tools/tools.mk -f - show)
-if [[ -z $simulator ]] || ! command -v "$simulator" > /dev/null; then
-  echo "no simulator in tools/tools.mk"
+if [[ ! -x tools/sim_four_state.sh ]]; then
+  echo "no four-state simulation hook in tools/"
   failed=1
 else
   status=0
-  timeout 600 "$simulator" sim --threads "$threads" --timescale 1ns/1ps --top sccc_ext_memory_tb --seed 1 \
+  timeout 600 tools/sim_four_state.sh "$threads" sccc_ext_memory_tb 1 \
     "${sources[@]}" $(printf -- '-v %s ' "${libraries[@]}") \
     > "$out/four_state_run.log" 2>&1 || status=$?
   verdict "$out/four_state_run.log" "$status" || failed=1
