@@ -17,6 +17,13 @@ SYNTH_TOOL_ENV = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT)
 # place and route: the flow's OpenROAD steps run in laypnr
 PNR_EXE        = $(shell command -v $(LAYPNR))
 PNR_FLOW_ENV   = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
+
+# the partition's tree takes laypnr's -max_skew, without which the builder
+# spent 600 ps of skew on timing; the other option repeats the flow's
+# CTS_CLUSTER_SIZE. After detailed routing laypnr's own repair runs on
+# extracted wires.
+PNR_PART_ENV   = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.2" \
+  POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/route_repair.tcl
 PNR_SHELL      = $(LAYPNR) -no_splash -exit -threads $(TOOL_THREADS)
 
 # equivalence of a layout netlist against the RTL
