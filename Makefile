@@ -80,11 +80,15 @@ PART_LOGS    := $(PART_ORFS)/logs/$(PLATFORM)/sccc_part/base
 PART_STAGES  := $(BUILD)/flow_part/stages
 PART_PLACED  := $(PART_STAGES)/3_3_place_gp.def
 PART_LEGAL   := $(PART_STAGES)/3_5_place_dp.def
-PART_FLOW_FILES = $(wildcard flow/part/*.tcl flow/part/*.mk flow/common/*)
+PART_FLOW_FILES = flow/part/config.mk $(addprefix flow/part/,floorplan.tcl macros.tcl pins.tcl pdn.tcl \
+  scan_swap.tcl scan_stitch.tcl spares.tcl global_place_post.tcl fastroute.tcl) \
+  $(addprefix flow/common/,grid.mk scan_map.tcl tracks.tcl)
 
-ORFS_PART = $(PNR_FLOW_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the platform's configuration sets its own fill rules after the design's,
+# so the partition's are given on the command line
+ORFS_PART = $(PNR_FLOW_ENV) $(PNR_PART_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/part/config.mk PROJECT_ROOT=$(PROJECT_ROOT) \
-  WORK_HOME=$(PROJECT_ROOT)/$(PART_ORFS)
+  WORK_HOME=$(PROJECT_ROOT)/$(PART_ORFS) FILL_CONFIG=$(PROJECT_ROOT)/flow/part/fill.json
 PART_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   2_floorplan 2_floorplan.sdc 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
@@ -110,6 +114,89 @@ $(PART_LEGAL): $(PART_PLACED)
 .PHONY: place-part
 place-part: $(PART_PLACED)
 
+# partition flow from the clock tree to the GDS: each stage starts from the
+# saved stage before it, and reruns when that or its own hooks change
+PART_CTS     := $(PART_STAGES)/4_cts.def
+PART_GRT     := $(PART_STAGES)/5_1_grt.def
+PART_ROUTED  := $(PART_STAGES)/5_route.def
+PART_FINAL   := $(PART_STAGES)/6_final.def
+PART_GDS     := $(PART_STAGES)/6_final.gds
+PART_FAST_LIBS = $(CELL_FAST) $(call sram_libs,$(SRAM_PART),fast_1p32V_m55C)
+
+part_stage  = $(ORFS_PART) $(addprefix do-,$(2)) > $(PART_STAGES)/$(1).log 2>&1 || { tail -40 $(PART_STAGES)/$(1).log; exit 1; }
+part_export = STAGE_DB=$(PART_RESULTS)/$(1).odb STAGE_OUT=$(PART_STAGES)/$(1) \
+  $(PNR_SHELL) flow/common/export.tcl > $(PART_STAGES)/$(1).export.log 2>&1
+# timing of a saved stage in every mode at the slow and the fast corner
+part_timing = for corner in slow fast; do for mode in func bist shift; do \
+  REPORT_DB=$(or $(3),$(PART_RESULTS)/$(1).odb) REPORT_LIBS="$$(if [ $$corner = slow ]; then echo '$(PART_SLOW_LIBS)'; else echo '$(PART_FAST_LIBS)'; fi)" \
+    REPORT_SDC=constraints/sccc_part.sdc SDC_MODE=$$mode REPORT_TREE=1 $(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+    $(PNR_SHELL) flow/common/report_timing.tcl > $(PART_STAGES)/timing_$(1)_$${mode}_$$corner.rpt 2>&1; \
+  echo "$(1) $$corner $$(grep "^timing $$mode: setup" $(PART_STAGES)/timing_$(1)_$${mode}_$$corner.rpt)"; done; done
+
+$(eval $(call content_stamp,cts-part,$(PNR_FLOW_ENV) $(PNR_PART_ENV),flow/part/cts_post.tcl flow/part/finish.mk))
+$(eval $(call content_stamp,grt-part,$(PNR_FLOW_ENV),flow/part/fastroute.tcl))
+$(eval $(call content_stamp,route-part,$(PNR_FLOW_ENV) $(PNR_PART_ENV),flow/part/decap.tcl flow/part/finish.mk tools/route_repair.tcl))
+
+$(PART_CTS): $(PART_PLACED) $(call stamp,cts-part)
+	$(call part_stage,cts,3_place 3_place.sdc 4_1_cts 4_cts)
+	$(call part_export,4_cts)
+	$(call part_timing,4_cts,)
+
+$(PART_GRT): $(PART_CTS) $(call stamp,grt-part)
+	$(call part_stage,grt,5_1_grt)
+	$(call part_export,5_1_grt)
+	$(call part_timing,5_1_grt,)
+	grep -h -e "GRT-0096" -e "overflow" -e "Total" $(PART_LOGS)/5_1_grt.log | tail -5
+
+$(PART_ROUTED): $(PART_GRT) $(call stamp,route-part)
+	$(call part_stage,route,5_2_route 5_3_fillcell 5_route 5_route.sdc)
+	$(call part_export,5_route)
+
+$(PART_FINAL): $(PART_ROUTED) flow/part/fill.json
+	$(call part_stage,final,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report)
+	cp $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.v $(PART_STAGES)/
+	$(call part_timing,6_final,REPORT_EXTRACT=1)
+
+$(PART_GDS): $(PART_FINAL)
+	$(call part_stage,gds,gds)
+	cp $(PART_RESULTS)/6_final.gds $@
+
+.PHONY: cts-part grt-part route-part final-part gds-part
+cts-part: $(PART_CTS)
+grt-part: $(PART_GRT)
+route-part: $(PART_ROUTED)
+final-part: $(PART_FINAL)
+gds-part: $(PART_GDS)
+
+# ECO round on the routed partition against sign-off's extracted parasitics:
+# repair, incremental global route, detailed route of the touched nets, then
+# fill, final report, GDS and the hand-off views, in a flow variant of its own
+PART_ECO_SPEF    ?= $(BUILD)/signoff/sccc_part/parasitics
+PART_ECO_SLOW    := $(PART_ECO_SPEF)/slow_1p08V_125C.spef
+PART_ECO_FAST    := $(PART_ECO_SPEF)/fast_1p32V_m40C.spef
+PART_ECO_RESULTS := $(PART_ORFS)/results/$(PLATFORM)/sccc_part/eco
+# It takes the routed database as it stands, with no rebuild, so that it
+# matches the parasitics that sign-off extracted from it.
+.PHONY: eco-part
+eco-part:
+	@test -f $(PART_RESULTS)/5_route.odb || { echo "eco-part: the partition is not routed"; exit 1; }
+	@for spef in $(PART_ECO_SLOW) $(PART_ECO_FAST); do test -f $$spef || \
+	  { echo "eco-part: $$spef is missing, run sign-off on the routed partition first"; exit 1; }; done
+	rm -rf $(PART_ECO_RESULTS) && mkdir -p $(PART_ECO_RESULTS)
+	ECO_DB=$(PART_RESULTS)/5_route.odb ECO_SDC=constraints/sccc_part.sdc SDC_MODE=func ECO_SPEF_SLOW=$(PART_ECO_SLOW) ECO_SPEF_FAST=$(PART_ECO_FAST) \
+	  ECO_SLOW_LIBS="$(PART_SLOW_LIBS)" ECO_FAST_LIBS="$(PART_FAST_LIBS)" ECO_OUT=$(PART_ECO_RESULTS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  DONT_USE_CELLS="$(DONT_USE)" SETUP_SLACK_MARGIN=0.0 HOLD_SLACK_MARGIN=0.1 \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	  $(PNR_SHELL) flow/part/eco.tcl > $(PART_STAGES)/eco.log 2>&1 || { tail -30 $(PART_STAGES)/eco.log; exit 1; }
+	grep "^eco" $(PART_STAGES)/eco.log
+	$(ORFS_PART) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	  > $(PART_STAGES)/eco_final.log 2>&1 || { tail -40 $(PART_STAGES)/eco_final.log; exit 1; }
+	cp $(PART_ECO_RESULTS)/6_final.def $(PART_STAGES)/eco_final.def
+	cp $(PART_ECO_RESULTS)/6_final.gds $(PART_STAGES)/eco_final.gds
+	$(call part_timing,eco_final,REPORT_EXTRACT=1,$(PART_ECO_RESULTS)/6_final.odb)
+	$(call part_views,$(PART_ECO_RESULTS)/6_final.odb)
+
 # the placed partition fails on an illegal macro, an unconnected supply, a
 # constraint that matches nothing or an unconstrained endpoint
 .PHONY: check-place-part
@@ -129,13 +216,14 @@ view_libs_slow = $(CELL_SLOW) $(call sram_libs,$(SRAM_PART),slow_1p08V_125C)
 view_libs_typ  = $(CELL_TYP) $(call sram_libs,$(SRAM_PART),typ_1p20V_25C)
 view_libs_fast = $(CELL_FAST) $(call sram_libs,$(SRAM_PART),fast_1p32V_m55C)
 
-$(PART_VIEWS)/sccc_part.lef: $(PART_PLACED) flow/part/views.tcl
-	mkdir -p $(PART_VIEWS)
-	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DB=$(PART_RESULTS)/3_5_place_dp.odb VIEW_SDC=constraints/sccc_part.sdc SDC_MODE=func \
-	    VIEW_OUT=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$$(case $$corner in slow) echo '$(view_libs_slow)';; \
-	    typ) echo '$(view_libs_typ)';; fast) echo '$(view_libs_fast)';; esac)" \
-	    $(PNR_SHELL) flow/part/views.tcl > $(PART_VIEWS)/$$corner.log 2>&1 || { tail $(PART_VIEWS)/$$corner.log; exit 1; }; done
+part_views = mkdir -p $(PART_VIEWS) && for corner in slow typ fast; do \
+  VIEW_CORNER=$$corner VIEW_DB=$(1) VIEW_SDC=constraints/sccc_part.sdc SDC_MODE=func \
+    VIEW_OUT=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$$(case $$corner in slow) echo '$(view_libs_slow)';; \
+    typ) echo '$(view_libs_typ)';; fast) echo '$(view_libs_fast)';; esac)" \
+    $(PNR_SHELL) flow/part/views.tcl > $(PART_VIEWS)/$$corner.log 2>&1 || { tail $(PART_VIEWS)/$$corner.log; exit 1; }; done
+
+$(PART_VIEWS)/sccc_part.lef: $(PART_FINAL) flow/part/views.tcl
+	$(call part_views,$(PART_RESULTS)/6_final.odb)
 
 .PHONY: views-part
 views-part: $(PART_VIEWS)/sccc_part.lef
@@ -149,6 +237,17 @@ image-part: $(PART_PLACED)
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(PART_PLACED) IMAGE_PNG=$(PART_STAGES)/placed.png IMAGE_RESOLUTION=1.6 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image.tcl > $(PART_STAGES)/image.log 2>&1
 	convert $(PART_STAGES)/placed.png -colors 32 -strip $(PART_IMAGE)
+
+# picture of the routed partition; ROUTED_DEF=$(PART_STAGES)/eco_final.def
+# after an ECO round
+PART_ROUTED_IMAGE := doc/images/sccc_part_routed.png
+ROUTED_DEF ?= $(PART_FINAL)
+.PHONY: image-routed-part
+image-routed-part: $(ROUTED_DEF)
+	mkdir -p $(dir $(PART_ROUTED_IMAGE))
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(ROUTED_DEF) IMAGE_PNG=$(PART_STAGES)/routed.png IMAGE_RESOLUTION=1.6 IMAGE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image.tcl > $(PART_STAGES)/image_routed.log 2>&1
+	convert $(PART_STAGES)/routed.png -resize 600x600 -colors 32 -strip $(PART_ROUTED_IMAGE)
 
 # the same checks on damaged copies must fail: an overlapping macro and a
 # supply pin off its net, a constraint that matches nothing and outputs

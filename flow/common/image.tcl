@@ -6,7 +6,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 }
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
+set wires [expr {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)}]
+gui::set_display_controls "Nets/Signal" visible $wires
+gui::set_display_controls "Nets/Clock" visible $wires
 gui::set_display_controls "Instances/StdCells/*" visible true
 save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)

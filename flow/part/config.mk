@@ -54,6 +54,13 @@ export SPARE_SHARE                   = 0.015
 export SPARE_REACH                   = 120
 
 # timing repair
+# sign-off times the slow corner with 1.12 times the extracted capacitance,
+# so repairs keep capacitance and slew 15 % under their limits
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+export CAP_MARGIN         = 15
+export SLEW_MARGIN        = 15
 export SKIP_REPORT_METRICS = 1
+
+# clock tree to GDS
+include $(PART_DIR)/finish.mk

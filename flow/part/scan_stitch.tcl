@@ -4,6 +4,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {int(60 * $dbu)}]
 
+# a buffer beside a scan port, because the flow buffers the ports before
+# the chains exist
+proc port_buffer {block bterm name} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 proc net_of {block iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -31,11 +45,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # scan input port to the first flip-flop
   set input [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$input getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $input connect $previous
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $port_net
   }
+  set buffer [port_buffer $block $input "scan_in_buf_$chain"]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm X] connect $previous
 
   foreach member $members {
     set inst [lindex $member 3]
@@ -44,7 +62,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # the RTL ties the scan output low: the tie goes and the last flip-flop
-  # drives the port
+  # drives the port through a buffer
   set output [$block findBTerm "scan_out\[$chain\]"]
   set tied [$output getNet]
   if {$tied ne "NULL"} {
@@ -54,6 +72,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $output connect $previous
+  set buffer [port_buffer $block $output "scan_out_buf_$chain"]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm X] connect $port_net
+  $output connect $port_net
   puts "scan: chain $chain holds [llength $members] flip-flops"
 }

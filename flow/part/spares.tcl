@@ -70,25 +70,35 @@ while {$area < $per_cluster} {
   incr index
 }
 
+# a tie cell drives at most eight spare inputs, the library's fanout limit
+set tie_master [$db findMaster sg13g2_tielo]
 set number 0
 set spare_area 0.0
 foreach site $sites {
   lassign $site x y
-  set tie_net [odb::dbNet_create $block "spare_tie_$number"]
   set offset 0
-  foreach name $contents {
+  set ties 0
+  set tie_loads 8
+  foreach name [lsearch -all -inline -not -exact $contents sg13g2_tielo] {
     set master [$db findMaster $name]
     set inst [odb::dbInst_create $block $master "spare_${number}_$offset"]
     $inst setLocation [expr {$x + $offset * 4 * $dbu}] $y
     $inst setPlacementStatus PLACED
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
-      set iterm [$inst findITerm [$mterm getName]]
-      if {$name eq "sg13g2_tielo"} {
-        $iterm connect $tie_net
-      } elseif {[$mterm getIoType] eq "INPUT"} {
-        $iterm connect $tie_net
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+      if {$tie_loads == 8} {
+        set tie_net [odb::dbNet_create $block "spare_tie_${number}_$ties"]
+        set tie [odb::dbInst_create $block $tie_master "spare_${number}_tie_$ties"]
+        $tie setLocation [expr {$x + $offset * 4 * $dbu}] [expr {$y + 4 * $dbu}]
+        $tie setPlacementStatus PLACED
+        [$tie findITerm L_LO] connect $tie_net
+        $tie setDoNotTouch 1
+        set spare_area [expr {$spare_area + double([$tie_master getWidth]) * [$tie_master getHeight] / $dbu / $dbu}]
+        set tie_loads 0
+        incr ties
       }
+      [$inst findITerm [$mterm getName]] connect $tie_net
+      incr tie_loads
     }
     if {[$master findMTerm CLK] eq "NULL"} { $inst setDoNotTouch 1 }
     set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]

@@ -1,0 +1,92 @@
+# timing and slew repair on the routed partition, against the parasitics that
+# sign-off extracted at each corner
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
+read_db $::env(ECO_DB)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+proc report_slack {label} {
+  puts [format "eco %s: setup %.3f ns, hold %.3f ns" $label [sta::worst_slack -max] [sta::worst_slack -min]]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_slack before
+
+# connections of every net, to find those the repair touches
+proc net_shapes {block} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+# repair
+remove_fillers
+set before [net_shapes $block]
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# wires of every changed net go, and the router lays them again
+set touched 0
+dict for {name pins} [net_shapes $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr touched
+}
+puts "eco: $touched nets touched"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 1
+
+# rerouted nets can break the antenna rules again
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# the database goes out ahead of extraction, which drops the router's patches
+write_db $::env(ECO_OUT)/5_route.odb
+write_sdc -no_timestamp $::env(ECO_OUT)/5_route.sdc
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+close [file tempfile spef .spef]
+write_spef $spef
+read_spef $spef
+file delete $spef
+report_slack after
