@@ -3,38 +3,44 @@ Design review
 
 The plan was reviewed by working concrete cases through it. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. R1 to R16 are from the review of the architecture. The rows after them
-come from a second review of the plan, from the change to lockstep advance, and from the ordering models.
+come from a second review of the plan, from the change to lockstep advance, from the ordering models and from the RTL.
 
 ===  ==========================================================  ========  ==========================================================  ===========================================================
 id   failing case                                                severity  fix                                                         covered by
 ===  ==========================================================  ========  ==========================================================  ===========================================================
-R1   With dec_tready low only the SISOs stopped. The queues      serious   ``run`` is a clock enable over the whole decode pipeline    test=backpressure, compared with the model and with the
-     drained on, so a queued read returned an older word and               with one fixed latency, and the packer has room for it.     same frames run without backpressure
-     inner responses had nowhere to go.
+R1   With dec_tready low only the SISOs stopped. The queues      serious   ``run`` gates the clocks of the whole decode pipeline with  test=backpressure (seeds 3 and 11, the second on the early
+     drained on, so a queued read returned an older word and               one fixed latency, and the packer has room for the words    case), compared with the model, and the freeze case of the
+     inner responses had nowhere to go.                                    produced in it.                                             extrinsic memory's unit testbench against an unfrozen twin
 R2   Window 0 started iteration i+1 before window 63's outer     serious   The wrap uses the value of iteration i-2 and equal metrics  test=workload and test=short (first frame after reset),
-     alpha of iteration i existed, and read spare bits of an               in iterations 1 and 2, by iteration count. Other values     test=bist (first frame after BIST), the testbench's
-     older frame, a BIST pattern or X.                                     arrive at least 449 steps ahead.                            boundary assertion, the four-state simulation
-R3   A read that waited 3 or 4 cycles in its queue issued in     serious   The row is compared again at issue with the other port's    tracker model (fault 1 reproduces it), test=collide with
-     the cycle when port A wrote the same row, which the macro             write, which is forwarded, and the macro read is            the bank wrapper returning X for a same-row read and write
-     leaves undefined.                                                     suppressed.
+     alpha of iteration i existed, and read spare bits of an               in iterations 1 and 2, by iteration count. Other values     test=bist (first frame after BIST), the partition's
+     older frame, a BIST pattern or X.                                     arrive at least 449 steps ahead.                            boundary assertions, the four-state simulation
+R3   A read that waited 3 or 4 cycles in its queue issued in     serious   The row is compared again at issue with the other port's    tracker model (fault 1 reproduces it), the extrinsic
+     the cycle when port A wrote the same row, which the macro             write, which is forwarded, and the macro read is            memory's unit testbench in two-state and four-state
+     leaves undefined.                                                     suppressed.                                                 simulation with the X-returning two-port macro model, queue
+                                                                                                                                       waits 0 to 7 at depths 4, 5 and 8. Real frames at depth 5
+                                                                                                                                       contain no such case (the reference model counts them).
 R4   BIST started in mid-traffic overwrote extrinsics and LLRs,  serious   A start closes the input, discards and counts a partial     test=bist
-     changed BIST_EN with active macros, and let a half-loaded             frame, lets the frame in decode finish and the packer
-     frame finish on March patterns.                                       drain, keeps 2 idle cycles around BIST_EN, and runs the
-                                                                           post-reset sequence on exit.
+     changed BIST_EN with active macros, and let a half-loaded             frame and a loaded frame not yet started, lets the frame
+     frame finish on March patterns.                                       in decode finish and the packer drain, keeps 2 idle cycles
+                                                                           around BIST_EN, and runs the post-reset sequence on exit.
+                                                                           The input then restarts at beat 0.
 R5   With the core in reset a ring request got no answer and     serious   Only req and ack are reset, bundles load while both are     test=reset_core, test=reset_ring, test=reset_both at the
-     could run in the core's first cycle after reset. A ring               low, the core acts only after seeing req low, and the node  minimum length in every cycle of a transfer, with an access
-     reset in mid-handshake could capture a changing bundle.               answers status 1 while the core is in reset.                in the first cycle after each reset
-R6   max_iter written as 3 during iteration 5 was never matched  serious   Settings are copied at frame start, max_iter clamped to     test=early (settings written in every iteration)
-     and the frame ran past 5,400 cycles.                                  1 to 8.
-R7   One input write per window loaded a frame in 16,384         serious   Boundary values are 24 bits, and a window's 32 port slots   test=workload prints each frame's load time
-     cycles, far over a frame's decode time.                               hold 4 input writes, so a frame loads in 4,096 cycles.
+     could run in the core's first cycle after reset. A ring               low, the core acts only after seeing req low once its       minimum length in every cycle of a transfer, with an access
+     reset in mid-handshake could capture a changing bundle.               synchronizer has filled, and the node answers status 1      in the first cycle after each reset
+                                                                           while the core is in reset.
+R6   max_iter written as 3 during iteration 5 was never matched  serious   Settings are copied at frame start, max_iter clamped to 1   test=early (settings written in every iteration)
+     and the frame ran past 5,400 cycles.                                  to 8.
+R7   One input write per window loaded a frame in 16,384         serious   Boundary values are 24 bits, so decode reads and boundary   test=workload prints each frame's load time
+     cycles, far over a frame's decode time.                               writes take 24 of a window's 32 port cycles and input
+                                                                           writes the rest. A frame loads in 1,686 cycles while the
+                                                                           previous one decodes.
 R8   A tap's current could not spread sideways over a            serious   Edge ring joining every TopMetal1 strap end, Metal5 and     the IR-drop runs of both levels and the drop scripts that
      partition, and neither level counted it (about 0.6% over).            Metal3 at the top, partition sources at the strap ends.     add the levels at 1.25 times the power
 R9   u_part1 and u_part2 were 160 um apart, against the 40 um    serious   Every gap is at most 40 um, the packer and ring node moved  the floorplan check in CI (channels, pin sides,
      limit.                                                                into the hub.                                               orientations)
 R10  The L gave the top 54% utilization, not 50%.                serious   Bounding box redrawn, sized again from every synthesis.     the floorplan check, utilization at both levels
-R11  The power workload included stall cycles, so its power      serious   None needed. Continuous decoding includes its stalls, and   the power run's window and the drop report
-     was below the all-busy figure.                                        the drop report gives the busy fraction.
+R11  The power workload included stall cycles, so its power was  serious   None needed. Continuous decoding includes its stalls, and   the power run's window and the drop report
+     below the all-busy figure.                                            the drop report gives the busy fraction.
 R12  The early-stop verdict for iteration i comes after the      minor     Decision words are built every iteration and released in    test=early
      first decisions of iteration i+1.                                     the final one, and the deciding step is specified.
 R13  A ring read could mix the status of two short frames.       minor     One snapshot with a frame count.                            test=short
@@ -43,18 +49,21 @@ R14  Without tlast on beat 511, beats 512 on were written into   minor     Beats
 R15  No estimate held the hold buffers of the SRAM inputs.       minor     Counted in the estimates, byte masks tied high where        synthesis and placement cell counts
                                                                            writes are whole words.
 R16  The sketch drew u_part1 taller than the other copies.       minor     Redrawn with one partition size.                            the floorplan check
-R17  Partitions drifting by their own stalls could finish        serious   Not applicable in this design. The partitions advance in    test=early, and an RTL assertion that the verdict is
-     window 0's decision word of iteration i+1 before the                  lockstep from one advance signal and never drift. The       latched before window 0's word is complete
-     early-stop verdict arrived, so the word was held and the              verdict is latched at step 64 of the iteration, 30 steps
-     packer waited for ever.                                               after the statistics leave and 2 before the word leaves.
-R18  Per-partition collision stalls of the architecture let      serious   Lockstep advance replaces them. Frame control stalls all    tracker model, the model's vcnt and deadline checks,
-     partitions drift, which cost boundary margins and the                 partitions at once, from virtual queue counters that know   test=workload, test=collide, test=early
-     early-stop timing.                                                    the occupancy 6 cycles ahead.
-R19  At COLLISION_DEPTH 2, steps that send 3 requests to one     serious   The depth must be at least 3, so the accepted range is 3    tracker model with 3 partitions at depth 2
-     queue can never advance, and the decoder hangs.                       to 8.
-R20  At the default depth of 4, 8 iterations take 5,692 run      serious   Open. Depth 5 gives a period of 5,182 cycles. The choice    test=workload reports the frame period
-     cycles and a period of 5,696, over the 5,400 target.                  is the depth's, which the requirements leave to trial
-                                                                           synthesis.
+R17  If the partitions drifted apart by their own stalls,        serious   Not applicable in this design. The partitions advance in    test=early, and the frame control assertion that the
+     window 0's decision word of iteration i+1 could be                    lockstep from one advance signal and cannot drift. The      verdict is present when step 64 advances
+     complete before the early-stop verdict arrived, so the                verdict is latched at step 64 of the iteration, 30 steps
+     word would be held and the packer would wait for ever.                after the statistics leave and 2 before the word leaves.
+R18  Per-partition collision stalls of the architecture let      serious   Lockstep advance replaces them. Frame control stalls all    tracker model, the model's vcnt and deadline checks, the
+     partitions drift, which cost boundary margins and the                 partitions at once, from virtual queue counters that know   RTL's counter and queue assertions, test=workload,
+     early-stop timing.                                                    the occupancy 6 cycles ahead.                               test=early, the extrinsic memory's unit testbench
+R19  At COLLISION_DEPTH 2, steps that send 3 requests to one     serious   The depth must be at least 3, so the usable range is 3 to   tracker model with 3 partitions at depth 2, the reference
+     queue can never advance, and the decoder hangs.                       8.                                                          model's deadlock check
+R20  At a depth of 4, 8 iterations take 5,692 run cycles and a   serious   Closed. The default depth is 5, the smallest whose period   test=workload measures the frame period
+     period of 5,696, over the 5,400 target.                               (5,182 cycles) meets the target.
 R21  A frame that did not write every word would let a word of   minor     None needed. Every iteration writes all 2,048 words of      message model (fault 3 reproduces it)
      two frames ago pass the flag test.                                    both arrays.
+R22  An outer response can wait up to Q - 1 cycles in its bank   minor     Open. The bound holds up to depth 6 and leaves 2 cycles at  test=workload and every other top-level run at depth 5.
+     queue and Q - 1 more in its partition's return queue. At              the default depth of 5. The partition asserts that every    Depths 7 and 8 have not been run at the top level.
+     depths 7 and 8 that bound misses the prefetch distance of             a-priori pair is present when its step executes.
+     20 steps.
 ===  ==========================================================  ========  ==========================================================  ===========================================================

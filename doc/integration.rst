@@ -22,8 +22,8 @@ two-flop synchronizers and are constrained with a maximum delay of one core peri
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` assert asynchronously and are synchronized on release inside the block. Each must be held for at
-least 4 ring_clk periods (200 ns), alone or together. Either may be applied alone at any time. After rst_n the block clears its
+``rst_n`` and ``ring_rst_n`` assert asynchronously and are synchronized on release inside the block. Each must be held for the
+minimum length given in the specification (section Resets), alone or together. Either may be applied alone at any time. After rst_n the block clears its
 eight banks for 512 core cycles before llr_tready rises. A ring read of BIST or STATUS is the way to see that the core is up,
 since the node answers status 1 while the core is in reset.
 

@@ -34,30 +34,35 @@ scan_in             in     8      clk         scan chain inputs, one partition c
 scan_out            out    8      clk         scan chain outputs
 ==================  =====  =====  ==========  ==============================================================
 
-Parameters are ``COLLISION_DEPTH`` (default 4, at least 3, see the specification, section Queue bound and prefetch distance)
-and ``RING_NODE`` (default 4'h1).
+Parameters are ``COLLISION_DEPTH`` (default 5, usable range 3 to 8, see the specification, section Queue bound and prefetch
+distance) and ``RING_NODE`` (default 4'h1).
 
 LLR stream
 ~~~~~~~~~~
 
 A frame is 512 beats. Beat b carries inner pairs 4b to 4b+3, pair q in bits 12q+11 to 12q, with the LLR of the even bit in the
 low 6 bits of the pair. A beat transfers in a cycle in which llr_tvalid and llr_tready are both high. llr_tready is low during
-core reset, bank clearing and BIST, while the load half is still held by an undecoded frame, and while the partition's LLR port
-is busy with decode reads and boundary writes. A frame whose tlast is not on beat 511 is discarded and counted in COUNTS.
-Beats after the 512th without tlast are accepted but never written, and the next frame starts after the beat that carries
-tlast.
+core reset and bank clearing, from a BIST start until the banks are cleared after it, while the load half is still held by an
+undecoded frame, and while the partition that takes the beat is busy. A partition takes at most one beat every 2 cycles. A
+frame whose tlast is not on beat 511 is discarded and counted in COUNTS. Beats after the 512th without tlast are accepted but
+never written, and the next frame starts after the beat that carries tlast.
+
+A BIST start discards a partly received frame and a completely received frame that has not started decoding, and counts each
+in COUNTS. After BIST the input expects beat 0 of a new frame, as after reset. If the source then sends the rest of the
+interrupted frame, its tlast comes early and that frame is discarded and counted as malformed.
 
 Decision stream
 ~~~~~~~~~~~~~~~
 
 Each frame gives 64 words in window order, tlast on word 63. A word transfers in a cycle with dec_tvalid and dec_tready high.
-dec_tvalid is low during core reset and bank clearing. Holding dec_tready low freezes the decode pipeline once the packer's FIFO
-is near full. Results do not depend on the backpressure pattern.
+dec_tvalid is low during core reset and bank clearing. The packer holds 8 words, and holding dec_tready low freezes the decode
+pipeline once more than 4 of them are waiting. Results do not depend on the backpressure pattern.
 
 Partition ports
 ---------------
 
-Every partition port is registered inside the partition. ``fc_run`` and ``fc_adv`` gate the whole decode pipeline.
+Every partition port is registered inside the partition. ``fc_run`` and ``fc_adv`` gate the clocks of the whole decode
+pipeline.
 
 ==================  =====  =====  ==============================================================
 port                dir    bits   function
@@ -70,7 +75,8 @@ scan_in             in     2      scan chain inputs
 scan_out            out    2      scan chain outputs (tied 0 in RTL, stitched by the flow)
 part_id             in     2      window residue p, tied at the top
 llrw_valid          in     1      LLR macro write valid
-llrw_ready          out    1      write accepted (port free and target half inactive)
+llrw_ready          out    1      write accepted (holding register free, target half inactive),
+                                  registered, high at most every second cycle
 llrw_addr           in     8      {half, local window[3:0], beat in window[2:0]}
 llrw_data           in     48     one LLR beat
 inr_valid           out    1      inner read of array A bank p
@@ -86,10 +92,10 @@ otr_valid           out    1      outer read of array B
 otr_step            out    11     outer step k, interleaved at the top
 otr_rvalid          in     1      outer response valid
 otr_rtag            in     5      response tag, step[4:0]
-otr_raddr           in     11     word address pi(k)
+otr_raddr           in     11     word address pi(k), checked against the step only
 otr_rdata           in     16     response word
 otw_valid           out    1      outer write to array A
-otw_addr            out    11     word address pi(k), as returned with the read
+otw_addr            out    11     word address pi(k), computed from the step
 otw_data            out    16     word
 nii_valid           out    1      boundary value out
 nii_kind            out    1      0 alpha (to window + 1), 1 beta (to window - 1)
@@ -102,7 +108,7 @@ nii_in_value        in     48     as nii_value
 hd_valid            out    1      decision word valid
 hd_window           out    6      window
 hd_data             out    32     decisions of the window's 32 steps
-fc_run              in     1      global clock enable (freeze when low)
+fc_run              in     1      clock enable, registered in the partition (freeze when low)
 fc_adv              in     1      advance one step
 fc_start            in     1      frame start, with the advance for tau = -20
 fc_parity           in     1      frame parity
@@ -136,21 +142,24 @@ byte   content
 6      status, 0 in a request
 =====  ==============================================================
 
-A packet for another node leaves on ring_out unchanged after a fixed latency. A packet for this node is answered with the same
-7 bytes, op | 8, the read data in bytes 2 to 5 for a read, and a status.
+A packet for another node, or with an op other than 1 and 2, leaves on ring_out unchanged 2 ring_clk cycles later. A packet
+for this node is answered with op | 8, the same address, the read data in bytes 2 to 5 for a read (the request's data for a
+write or a status 1 answer), and a status. A packet whose bytes are not on consecutive cycles is dropped. After a ring reset
+the node takes a header only after it has seen ring_in_valid low for a cycle.
 
 ======  ==============================================================
 status  meaning
 ======  ==============================================================
 0       done
-1       core in reset, no access made
+1       core in reset, no access remains in effect
 2       unknown register, or a partition that did not answer
 ======  ==============================================================
 
 Registers
 ---------
 
-Addresses are 8 bits and data 32 bits. Writes to read-only registers are ignored and answered with status 0.
+Addresses are 8 bits and data 32 bits. Writes to read-only registers are ignored and answered with status 0. Addresses not
+listed answer status 2.
 
 =========  ==========  ======  =============================================================================
 address    name        access  fields
@@ -174,14 +183,17 @@ belong to one frame.
 =======  ======  ======================================================================================
 offset   access  fields
 =======  ======  ======================================================================================
-0        rw      write [0] start BIST; read [0] busy, [1] done, [2] fail, [5:3] fail of LLR, alpha inner,
-                 alpha outer macro
+0        rw      write [0] start BIST; read [0] busy, [1] done, [2] fail of any macro, [3] fail of the
+                 LLR macro, [4] of the inner alpha macro, [5] of the outer alpha macro
 1        r       MISR signature of the LLR macro
 2        r       MISR signature of the inner alpha macro
 3        r       MISR signature of the outer alpha macro
 =======  ======  ======================================================================================
 
-Partition register 4 (part_id and version) is reached on the cfg port only.
+Partition register 4 holds the version (16'h0001) in bits 31:16 and part_id in bits 1:0. It is reached on the cfg port only,
+because the ring reaches offsets 0 to 3. A read answers on cfg_rvalid 2 cycles after cfg_valid. The register file answers a
+ring write of a partition register after 7 cycles with status 0, and a ring read when the partition answers, or with status 2
+when it has not answered within 255 cycles. Every signature reads 0 until its BIST is done.
 
 Where requests meet
 -------------------
@@ -198,6 +210,8 @@ two writes of one word with one T-cycle                    The higher partition'
 two outer requests to one bank in one cycle                Both are enqueued in partition order and issue in that order,
                                                            one per cycle. The order of responses between banks is free,
                                                            and the tag and address identify them.
+two outer responses for one partition in one cycle         Both enter the partition's return queue in bank order and
+                                                           reach the partition one per cycle, in that order.
 both ports of a bank in one cycle                          Port A and port B never both write. A same-row read and write
                                                            return the write data from the tracker and suppress the macro
                                                            read. Different rows proceed independently.
@@ -213,16 +227,21 @@ ring reset alone                                           The ring node is rese
                                                            access already passed to the core completes, its answer is
                                                            dropped. Decoding goes on.
 both resets                                                Both domains start from reset. The core ignores a request
-                                                           until it has seen it low.
-BIST start during traffic                                  The LLR input closes, a partial frame is discarded and counted,
-                                                           a fully loaded frame and the frame in decode finish and leave
-                                                           the packer, then BIST runs. Further beats wait on llr_tready.
+                                                           until its synchronizer has filled and it has seen the
+                                                           request low.
+BIST start during traffic                                  The LLR input closes. A partial frame and a loaded frame that
+                                                           has not started are discarded and each counted. The frame in
+                                                           decode finishes and leaves the packer, then BIST runs.
+                                                           Further beats wait on llr_tready.
+rest of an interrupted frame after BIST                    Taken as a new frame from beat 0. Its tlast comes early, so
+                                                           it is discarded and counted as malformed.
 BIST exit                                                  Banks are cleared, the beat counter and LLR halves reset and
                                                            the parity returns to 0. CTRL and counters keep their values.
 BIST start while BIST runs                                 Ignored.
-ring packet while the node is busy                         Discarded without an answer. The ring carries one packet at a
-                                                           time.
-ring packet while the core is in reset                     Answered with status 1 and no access.
+ring packet while the node is busy                         Discarded without an answer, also when it is for another
+                                                           node. The ring carries one packet at a time.
+ring packet while the core is in reset                     Answered with status 1. A request that the reset meets while
+                                                           the node waits for the core is answered with status 1 too.
 CTRL written during a frame                                Takes effect at the next frame start.
 =========================================================  =============================================================
 

@@ -2,7 +2,8 @@ Sandbar-SCCC specification
 ==========================
 
 Sandbar-SCCC decodes a serially concatenated convolutional code with frames of 2,048 information bits. It runs at 120 MHz on
-IHP SG13G2 and completes 8 iterations in about 5,400 cycles. Four identical SISO partitions (``sccc_part``, instances
+IHP SG13G2 and decodes a frame of 8 iterations every 5,182 cycles at the default collision depth, against a budget of
+5,400 cycles. Four identical SISO partitions (``sccc_part``, instances
 ``u_part0`` to ``u_part3``) each run an inner and an outer max-log SISO at one trellis step per cycle. The top level
 (``sccc_top``) holds the extrinsic memory in eight two-port banks, the interleaver, the crossbar with its collision queues, the
 read-after-write tracker, frame control, the LLR input, the output packer, the control ring and the BIST of its banks. The
@@ -136,7 +137,8 @@ further on, and the outer beta wrap from window 0 to window 63). At 15 slots the
 step of the slot that uses it, 480 steps between the two slot starts, and it is read 417 steps after it is complete. A newer
 value for the same window is produced at the end of the read slot at the earliest and lands several cycles into the next slot,
 so a read never sees half of each. Because the partitions advance in lockstep these margins are in steps and never shrink.
-The testbench asserts that every boundary value is written before it is read.
+The partition asserts that a stored boundary value has been read before the next value for the same window replaces it, and
+that a received value never arrives before the one before it of the same kind is stored.
 
 Extrinsic memory
 ----------------
@@ -155,7 +157,7 @@ outer read                 B          B           read queue RQ[bank] of Q entri
 outer write                A          B           write queue WQ[bank] of Q entries
 =========================  =========  ==========  =============================================
 
-Q is the parameter ``COLLISION_DEPTH`` (default 4). Requests that reach one queue in one cycle are enqueued in partition order
+Q is the parameter ``COLLISION_DEPTH`` (default 5). Requests that reach one queue in one cycle are enqueued in partition order
 0 to 3. A queue issues its head to port B in every run cycle in which it is non-empty at the start of the cycle. During
 decoding each port of a bank either only reads or only writes, so the two ports of a bank never write in one cycle.
 
@@ -182,13 +184,17 @@ architecture describes reduces to these two bypasses.
 
 The macro's read data in cycle m is registered at the end of m + 1, passes the return crossbar register and the top output
 register, and is at the partition's input port in m + 3. A response carries the tag step[4:0] and the data, and an outer
-response also the word address pi(step).
+response also the word address pi(step). Outer responses for one partition that leave two or more banks in one cycle are
+placed in that partition's return queue (Q entries, the output register being its head) in bank order and leave one per
+cycle, so an outer response can wait up to Q - 1 further cycles on its way back.
 
 Latencies
 ~~~~~~~~~
 
 A read that leaves its partition in cycle x has T-cycle x + 3 and, without waiting, accesses its bank in x + 4. Its response is
-at the partition's input port in x + 7 and in the input register in x + 8, which meets the requirement of 8 cycles.
+at the partition's input port in x + 7 and in the input register in x + 8, which meets the requirement of 8 cycles. The RTL
+asserts that an inner response arrives exactly 7 run cycles after its read left, and an outer response between 7 and
+7 + 2(Q - 1) run cycles after, and exactly 7 when it waited neither in its bank queue nor in its return queue.
 
 A write that leaves in cycle x_w is seen by a read leaving in x_r when x_w + 3 <= (x_r + 4) - 1, that is when x_r >= x_w. The
 extrinsic is computed at backward step tau - 3 and leaves one cycle after step tau, 4 cycles after it left the SISO. A write
@@ -201,9 +207,9 @@ Frame control computes the advance signal ``adv`` in every run cycle t. It is re
 partition (``adv_r``), so step tau executes in t + 2, its requests leave in t + 3 and have T-cycle t + 6.
 
 For each of the 8 queues frame control keeps a virtual counter vcnt (0 to Q) that equals the occupancy the real queue will have
-6 cycles later. The bank of a request depends only on the partition and the step within the window,
-bank(p, s) = pi(32p + s)[6:5], because P*128n does not touch bits 6:5. The outer read of step tau goes to bank(p, (tau+R) mod 32)
-and the outer write to bank(p, 31 - ((tau-3) mod 32)). Let new_b be the number of requests that step tau sends to queue b.
+6 cycles later. The bank of a request depends only on the partition and the step within the window, bank(p, s) = pi(32p +
+s)[6:5], because P*128n does not touch bits 6:5. The outer read of step tau goes to bank(p, (tau+R) mod 32) and the outer write
+to bank(p, 31 - ((tau-3) mod 32)). Let new_b be the number of requests that step tau sends to queue b.
 
 * adv(t) = frame active, and vcnt - (vcnt > 0) + new_b <= Q for every queue b.
 * vcnt(t+1) = vcnt(t) - (vcnt(t) > 0) + new_b when adv(t), otherwise without new_b.
@@ -213,15 +219,17 @@ A stalled step is retried in the next cycle with the same new_b, and the queues 
 Queue bound and prefetch distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Because vcnt is exact, no queue ever holds more than Q entries and a read waits at most Q - 1 cycles in its queue. A read issued
-at step tau (executed in cycle c) is then in the partition's input register by c + 9 + (Q - 1) = c + 8 + Q. The outer SISO
-writes it into its reorder buffer and reads it out for the branch metric, and it must be there one cycle before step tau + R
-executes, which is c + R at the earliest. Hence 11 + Q <= R, which is 19 at Q = 8, and R = 20. The RTL asserts that every read
-response arrives in time.
+Because vcnt is exact, no queue ever holds more than Q entries and a read waits at most Q - 1 cycles in its bank queue, and
+at most Q - 1 more in its return queue. A read issued at step tau (executed in cycle c) leaves in c + 1 and is then in the
+partition's input register by c + 9 + 2(Q - 1) = c + 7 + 2Q. It must be there one cycle before step tau + R executes, which
+is c + R at the earliest, so 2Q + 8 <= R. With R = 20 the bound holds up to Q = 6 and leaves 2 cycles at the default Q = 5.
+The partition asserts that the a-priori pair of every forward step is present when the step executes. The reference model,
+which does not model the return queue, reports a smallest slack of 8 cycles at Q = 5 and of 4 cycles at Q = 8.
 
 A step can advance only if new_b <= Q for every queue, since vcnt drains to 0 and then needs 0 + new_b <= Q. With the dither
 table above, 7 of the 32 step offsets send 3 reads to one bank (and likewise 3 writes), so Q must be at least 3. At Q = 2 the
-decoder never advances past such a step. The tracker model shows this with three partitions at depth 2.
+decoder never advances past such a step. The tracker model shows this with three partitions at depth 2. The usable range is
+therefore 3 to 8, and the deadline bound above covers 3 to 6. The RTL's elaboration check rejects only depths outside 2 to 8.
 
 Frame length and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,10 +249,10 @@ Q     run cycles, I = 1     run cycles, I = 8     stalls, I = 8        frame per
 8     597                   4,405                 254                  4,413
 ====  ====================  ====================  ===================  ==================
 
-The reference model gives the same 764 and 5,692 run cycles at Q = 4. At the default Q = 4 the frame period of 5,696 cycles
-(43.1 Mb/s at 120 MHz) is over the 5,400-cycle target, and Q = 5 is the smallest depth that meets it. The stalls come from the
-load itself: every queue receives one request per step on average and issues one per cycle, so each burst of 2 or 3 requests to
-one bank is paid for in cycles that the other queues cannot use.
+The reference model gives the same 697 and 5,177 run cycles at Q = 5. The default depth of 5 is the smallest that meets the
+budget, with a frame period of 5,182 cycles (47.4 Mb/s at 120 MHz), and Q = 4 gives 5,696 cycles (43.1 Mb/s). The stalls come
+from the load itself: every queue receives one request per step on average and issues one per cycle, so each burst of 2 or 3
+requests to one bank is paid for in cycles that the other queues cannot use.
 
 Frame start
 ~~~~~~~~~~~
@@ -256,26 +264,38 @@ active LLR half swaps at frame start.
 Freeze
 ------
 
-Output backpressure freezes the decode pipeline. ``run`` is a clock enable for every decode register at the top and in every
-partition: port registers, SISOs, buffers, sequencer, interleaver, queues, tracker, bank enables, read registers, return path,
-boundary exchange, vcnt and the frame counters. All of them hold in the same cycles. ``run`` falls when the packer's FIFO would
-lack room for the words produced during the freeze latency. Freeze cycles are invisible to the results: decisions, status and
+Output backpressure freezes the decode pipeline. ``run`` stops the clock of every decode register at the top and in every
+partition: port registers, SISOs, buffers, sequencer, interleaver, queues, tracker, bank enables, read registers, return
+path and boundary exchange. These registers sit behind clock gates (``sccc_clock_gate``) enabled by ``run``, and the
+partition's step pipeline (sequencer, SISOs, buffers and output tags) behind a second gate enabled by ``run`` and the
+registered advance. The gates are also enabled while the core reset is asserted, so every register behind them takes its
+reset even when the reset has no falling edge (at power-up in simulation). The advance counters and frame control stay on
+the free clock and hold with ``run`` as a clock enable. Freeze cycles are invisible to the results: decisions, status and
 the run cycles of a frame are the same with and without backpressure, and the model counts run cycles only.
+
+The packer holds 8 decision words, one slot per window modulo 8, so partition p fills only slots p and p + 4. It requests a
+freeze while more than 4 slots are full. The request is registered once in frame control (``fc_run``, which goes to the
+partitions) and once more, in the top as ``run`` and in each partition's own run register, so the whole pipeline holds 2
+cycles after the request, in the same cycle at both levels. A burst of decision words is at most 4 (one per partition) and
+bursts are 32 run cycles apart, so the 4 free slots take the words produced in those 2 cycles. The partition's advance
+register holds while frozen, so no step is lost or repeated.
 
 Early stop and final iteration
 ------------------------------
 
 At frame start the top copies max_iter (clamped to 1 to 8), min_iter, threshold and early_en from CTRL, so a ring write takes
 effect at the next frame. The statistics of iteration i arrive from all four partitions in the same cycle. The rule holds for
-iteration i when early_en is set, i >= min_iter and the minimum of mag over the frame is at least the threshold. Iteration j is
-final when j = max_iter or the rule held for iteration j - 1. ``fc_final`` is a level for the current iteration.
+iteration i when early_en is set, i >= min_iter and the minimum of mag over the iteration is at least the threshold. Iteration
+j is final when j = max_iter or the rule held for iteration j - 1. ``fc_final`` is a level for the current iteration.
 
 The partitions latch ``fc_final`` at frame start for iteration 1 (final when max_iter = 1) and at step 512(j-1) + 64 for
 iteration j >= 2. That step is the deciding step. The statistics of iteration j - 1 leave the partitions at step
 512(j-1) + 34, 30 steps earlier, and the first decision word of iteration j (window 0, whose last backward step is
 512(j-1) + 63) leaves at step 512(j-1) + 66, 2 steps after the verdict is latched. Decision words are built in every iteration
 and released only in the final one, so no frame is buffered. The partitions share one advance signal and never drift, so
-these distances hold in every frame. An RTL assertion and the testbench check that the verdict is present at the deciding step.
+these distances hold in every frame. Frame control asserts that the verdict of iteration j - 1 is present when the deciding
+step advances. The last statistics of a frame arrive after the next frame may have started, so the verdict uses its own copy
+of the settings, taken from the frame that produced the statistics.
 
 The status of a frame holds the iterations used I, the early flag (set when the rule made the final iteration), and min_mag
 and sum_mag of iteration I over all 2,048 magnitudes (sum in 19 bits).
@@ -288,55 +308,119 @@ even bit's Lc in the low 6 bits) and goes to partition (b >> 3) & 3 at LLR addre
 tlast is not on beat 511 is discarded and counted, beats past the 512th are never written, and the stream restarts after that
 tlast. The LLR macro's active half swaps at every frame start, and the first frame after reset or BIST loads half 0.
 
-Per 32-step window the LLR macro's single port serves 16 inner LLR reads (which bring the inner boundary values along), 3 outer
-boundary reads, 6 boundary writes and 4 input writes, 29 of 32 slots. Decode reads have priority, then boundary writes, then
-input writes. Four input writes per window load a frame in 4,096 cycles, inside the decoding of the previous frame.
+The input holds a two-entry skid buffer and writes one beat at a time to its partition. A partition takes a beat into a
+holding register and writes it to the LLR macro in the next cycle in which decode reads and boundary writes leave the port
+free. Its ``llrw_ready`` is registered, so a partition accepts at most one beat every 2 cycles. The partition's decode uses 24
+of the 32 port cycles of a window (18 reads and 6 boundary writes, see the section Partition), which leaves 8 for input writes.
+In test=workload a frame loads in 1,085 cycles into the idle decoder and in 1,686 cycles while the previous frame decodes.
 
 The packer sends the decision words of windows 0 to 63 in order, with tlast on word 63. Bit i of word j is information bit
 32j + i.
+
+Partition
+---------
+
+A partition holds one step counter, which rests at tau = -R between frames and steps once per executed step. Everything in
+this section is internal to the partition and shows at its ports only through the timing given above.
+
+The a-priori values of both SISOs come back in reorder buffers of 24 entries. The entry of a step is its fetch position modulo
+24, and a response finds its entry from its tag, because its step lies 1 to 20 steps behind the next fetch. The flag test is
+applied as a response enters the buffer. The forward step takes its pair from the buffer and also writes it into a window
+reversal buffer of 32 entries, from which the backward pass reads it in reverse order in the next slot. Even windows fill the
+reversal buffer upwards and odd windows downwards. Both kinds of buffer are flip-flops.
+
+The outer write address is computed again from the step with the dither table. The word address returned with an outer read
+response is only checked against the step (an assertion), never used.
+
+Each SISO keeps its forward metrics of a window in its alpha macro. Word k of a window is {alpha(2k+1), alpha(2k)} (48 of the
+64 bits) and is written at forward step 2k+1 for k = 0 to 14. The window parity (slot parity) is an address bit, so the
+forward pass of one window and the backward pass of the window before use separate halves. The last pair (steps 30 and 31)
+stays in flip-flops, and the backward pass reads word k at step 28 - 2k.
+
+The LLR macro is read in 18 of the 32 steps of a slot. Steps are numbered s within the slot:
+
+=====================  ========================================================================================
+step s                 read
+=====================  ========================================================================================
+1, 5, ..., 25          forward channel word, beat (s >> 2) + 1 of the forward window
+29                     beat 0 of the next forward window, with alpha boundary word 0
+2, 6                   words 1 and 2 of the next forward window, alpha boundary words 1 and 2
+9, 13, 17              (forward reads of beats 3, 4 and 5) also bring beta boundary words 3, 4 and 5
+3, 7, ..., 23          backward channel word, beat 5 - (s >> 2) of the backward window
+27, 31                 beats 7 and 6 of the forward window, for the backward pass of the next slot
+=====================  ========================================================================================
+
+Received boundary values wait in two holding registers (one for alpha, one for beta) and are written in three 16-bit
+writes each, in cycles without a decode read. Input beats take the cycles that remain. The alpha pair of a window is sent
+after its forward step 31. The beta pair is latched at the backward pass's last step (step 31 of the slot) and sent with
+step 0 of the next slot.
+
+The final-iteration flag is latched from ``fc_final`` at frame start and at step 512(j-1) + 64 of every later iteration j.
 
 Memory BIST
 -----------
 
 BIST covers all 20 macros through their BIST ports: the top's eight banks on both ports and each partition's three macros
-through its cfg port. A start from the ring closes the LLR input, discards and counts a partly received frame, lets the frame
-in decode finish and the packer drain, waits 2 idle cycles, raises BIST_EN on all macros, runs every engine, lowers BIST_EN,
-waits 2 idle cycles and runs the post-reset sequence (bank clearing, beat counter, LLR halves, frame parity). A frame that was
-completely received before the start is decoded and sent first, because frame control grants BIST only when no loaded frame
-remains.
+through its cfg port. A start from the ring closes the LLR input at once. In the next cycle the LLR input discards a partly
+received frame and a completely loaded frame that has not yet started, and counts each of them in COUNTS. The frame in decode
+finishes. When it has passed tau_end, the queues are idle and the last beat write is done, frame control waits 16 run cycles
+for the pipeline to flush, then for the packer to drain and the statistics to settle. It then waits 2 cycles, raises BIST_EN
+on the eight banks, waits 2 cycles and starts the eight bank engines and the partitions' BIST. When all have finished it waits
+2 cycles, lowers BIST_EN, waits 2 more cycles and runs the post-reset sequence (bank clearing, frame parity 0, load half 0).
+A partition runs the same sequence on its own three macros, with 2 idle cycles on each side of its BIST_EN edges, and sets
+its active half back to 1 on exit, so the first frame after BIST loads and decodes half 0.
 
-Every engine (``sccc_bist_engine``) runs March C- in LFSR address order:
-up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), down(r0). The up order is the sequence of a maximal-length Galois LFSR of
-the address width, which visits every nonzero address, followed by address 0, and the down order is its reverse. Background 0
-is all zeros and background 1 all ones. Every read is compared for the fail flag and compacted into a 32-bit MISR with the
-polynomial x^32 + x^22 + x^2 + x + 1, the read data zero-extended or folded to 32 bits. The address order uses the
-Galois form of a maximal-length LFSR, which visits every nonzero state, as described in "Enhanced self-test and fault
-localization using a 32-bit LFSR" (section 3, LFSR-based test pattern generation). The compaction in a multiple-input
-signature register follows "On the design of BIST using LFSR" (section 5.1, Considerations on the pattern resistant logic),
-and "Low-power linear feedback shift register" (section IV, Tests) covers LFSR pattern generation for memory BIST. Pass or
-fail comes from the comparison, and the signatures are readable for diagnosis.
+After BIST the LLR input starts again at beat 0 of a new frame, as after reset. A source that then sends the rest of the
+interrupted frame sends a frame whose tlast comes early, which is discarded and counted as malformed. A BIST start while BIST
+runs is ignored.
+
+The register file starts the partitions' BIST by a cfg write of register 0 to all four partitions, and then reads their
+register 0 every 31 cycles until every partition reports done and not busy. A poll that gets no answer from all four within
+255 cycles ends the wait and reports a failure.
+
+Every engine (``sccc_bist_engine``) runs March C- in LFSR address order: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+down(r1,w0), down(r0). The up order is the sequence of a maximal-length Galois LFSR of the address width, which visits every
+nonzero address, followed by address 0, and the down order is its reverse. Background 0 is all zeros and background 1 all ones.
+Every read is compared for the fail flag and compacted into a 32-bit MISR with the polynomial x^32 + x^22 + x^2 + x + 1. A
+16-bit word is zero-extended. A 64-bit word is cut into two 32-bit chunks, chunk n is increased by n, and the chunks are
+combined by exclusive or, so that the uniform backgrounds do not cancel to a zero signature. One engine per bank tests port A
+and then port B, and the bank's signature is the port A signature xor the port B signature rotated left by one bit, because
+both ports read the same patterns and equal signatures would cancel. The address order uses the Galois form of a maximal-length
+LFSR, which visits every nonzero state, as described in "Enhanced self-test and fault localization using a 32-bit LFSR"
+(section 3, LFSR-based test pattern generation). The compaction in a multiple-input signature register follows "On the design
+of BIST using LFSR" (section 5.1, Considerations on the pattern resistant logic), and "Low-power linear feedback shift
+register" (section IV, Tests) covers LFSR pattern generation for memory BIST. Pass or fail comes from the comparison, and the
+signatures are readable for diagnosis.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both assert asynchronously and deassert through two-flop
-synchronizers (``sccc_reset_sync``, bypassed in test_mode).
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both assert asynchronously and deassert on the second rising edge
+of their own clock after release, through two-flop synchronizers (``sccc_reset_sync``). In test_mode the synchronizers are
+bypassed and the pins drive the resets directly.
 
 A core reset alone clears frame control, the partitions, the queues, the register file (CTRL returns to its defaults, counters
 and status to 0), the LLR input and the packer. The frame in decode and any loaded frame are lost. After the reset ends, bank
 clearing writes 16'h0000 to all 512 rows of all 8 banks on port A in 512 cycles, and only then does llr_tready rise. During the
-reset the ring node goes on passing packets, and it answers packets for this node with status 1 without an access.
+reset the ring node goes on passing packets, and it answers packets for this node with status 1. A request that was waiting
+for the core when the reset came is answered with status 1 as well, and the reset undoes whatever part of it the core had
+done.
 
 A ring reset alone clears the ring node. A packet in transit is lost, and a request already handed to the core completes there
-but its answer is dropped. The core goes on decoding.
+but its answer is dropped. After the reset the node takes a byte as a packet header only after it has seen ring_in_valid low,
+so the tail of a packet cut by the reset is never read as a header. The core goes on decoding.
 
-Across the crossing only the request and acknowledge flops are reset. The request bundle (op, address, data) and the response
-bundle (data, status) load only while request and acknowledge are both low, and the core acts on a request only after it has
-seen the request low since its own reset. A core that leaves reset while a stale request is high therefore ignores it.
+Across the crossing only the request and acknowledge flops and their synchronizers are reset. The request bundle (op, address,
+data) and the response bundle (data, status) load only while request and acknowledge are both low. The core acts on a request
+only after it has seen the request low since its own reset, and it counts a low only once its two-stage request synchronizer
+has filled, two clocks after the reset, because the synchronizer's reset value says nothing about the ring side. A core that
+leaves reset while a stale request is high therefore ignores it. The ring node in turn accepts a packet only while its
+synchronized acknowledge is low.
 
-Each reset must be held for at least 4 ring_clk periods (200 ns). The synchronized core-alive flag needs 2 ring_clk periods to
-reach the ring node, and the other domain's request or acknowledge synchronizer needs 2 periods of its clock to see the reset
-side's flop low. 4 ring_clk periods are 24 core cycles, which also covers the core's reset synchronizer.
+Each reset must be held for at least 4 ring_clk periods (200 ns), alone or together with the other. The binding case is the
+core reset during a ring request: the core-alive flag must stay low long enough for the ring node's two-flop synchronizer to
+see it, or the node would wait for an acknowledge that the reset core never gives. The flag is low for the reset and 3 core
+cycles after it, and 200 ns covers one ring_clk period with margin. The testbench applies both resets at this length.
 
 Clocks and modes
 ----------------
@@ -371,12 +455,25 @@ RM_IHPSG13_1P_64x64_c2_bm_bist            784.48 x 64.36      2 each     0.101 e
 RM_IHPSG13_1P_256x64_c2_bm_bist           784.48 x 118.78     1 each     0.093 each
 ========================================  ==================  =========  ==============
 
-A partition's three macros (0.194 mm2) lie along its edge away from the pin corner, which needs at least 784.48 um of edge,
-and with 17,000 cells at 54% the partition comes to about 1.0 by 1.0 mm. The hub holds the eight banks as four strips of two
-(805.2 um wide, 219.77 um high), paired so that each pair's pin edges face one logic channel, in which the crossbar, queues and
-tracker sit. Only Metal5 and TopMetal1 cross the banks. With 0.71 mm2 of banks and about 0.29 mm2 of top cells at 50%, the top
-needs about 2.0 mm2 of its own area besides the partitions, which gives a bounding box of about 3.15 by 2.4 mm with the long
-leg horizontal. The die is sized again from every synthesis so that both utilizations hold.
+A partition's three macros (0.194 mm2) lie along its edge away from the pin corner, which needs at least 784.48 um of edge.
+The hub holds the eight banks as four strips of two (805.2 um wide, 219.77 um high), paired so that each pair's pin edges face
+one logic channel, in which the crossbar, queues and tracker sit. Only Metal5 and TopMetal1 cross the banks. The die of each
+level is sized again from every synthesis so that its utilization holds, and the top's own area (the core less the notch and
+the four partitions) is sized for its cells and banks at 50%.
+
+The plan assumed 17,000 cells per partition and 14,000 at the top. The first syntheses of the current RTL are larger:
+
+==========  =======  =======  ====================================================================
+level       planned  synth.   run
+==========  =======  =======  ====================================================================
+partition   17,000   21,876   synthesis of the current RTL with registers kept
+top         14,000   25,420   synthesis with the partitions as black boxes, ``COLLISION_DEPTH`` 5
+==========  =======  =======  ====================================================================
+
+These counts are estimates until placement. At the top, the eight bank BIST engines take about 3,800 cells, the four return
+queues about 2,850 and the eight bank queues about 4,900 at depth 5. In the partition, the reorder and reversal buffers are
+flip-flops, and the parallel four-way compare of the radix-4 recursion takes about 1,300 cells. The placed partition is about
+1.05 by 1.06 mm.
 
 Each partition's pins lie on the two edges around its top-right corner. u_part1 is placed R0, u_part0 MX, and u_part2 and
 u_part3 MY, so that every pin corner faces the hub. LLR pins are on the notch edges, and the decision and ring pins on the long
