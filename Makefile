@@ -300,14 +300,19 @@ equiv-part: $(PART_LEGAL)
 # sign-off
 .PHONY: bench early-part early-top
 bench:
-	signoff run signoff/sccc_top.toml --only lock,design,bench
+	signoff run signoff/sccc_top.toml --only lock,design,bench,coverage,mutants
+
+# extrinsic memory unit testbench (tracker forwarding, same-row reads and writes)
+.PHONY: unit
+unit:
+	scripts/run_unit_benches.sh
 early-part: $(PART_LEGAL)
 	signoff run signoff/sccc_part.toml --early $(PART_LEGAL)
 early-top: $(TOP_NETLIST) $(PART_VIEWS)/sccc_part.lef
 	signoff run signoff/sccc_top.toml --early $(TOP_NETLIST)
 
 # the test command of the project: every step runs, and the run fails if one did
-CI_STEPS = bench place-part check-place-part check-place-part-bad equiv-part early-part early-top \
+CI_STEPS = bench unit place-part check-place-part check-place-part-bad equiv-part early-part early-top \
   check-floorplan check-floorplan-bad
 .PHONY: ci
 ci:

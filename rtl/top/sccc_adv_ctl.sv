@@ -20,6 +20,32 @@ module sccc_adv_ctl #(
   localparam int WRITE_DELAY = 3;
   localparam int CW = $clog2(Q + 5);
 
+  // the most requests that one step sends to one bank
+  function automatic int busiest_bank();
+    int most;
+    int count;
+    most = 0;
+    for (int t = 0; t < 32; t++) begin
+      for (int b = 0; b < 4; b++) begin
+        count = 0;
+        for (int p = 0; p < 4; p++) begin
+          if (int'(BANK[32 * p + t]) == b) begin
+            count = count + 1;
+          end
+        end
+        if (count > most) begin
+          most = count;
+        end
+      end
+    end
+    return most;
+  endfunction
+
+  // a queue shallower than one step's requests to a bank never admits that step
+  if (Q < busiest_bank()) begin : g_depth_check
+    $error("COLLISION_DEPTH is below the requests one step sends to one bank, so the advance would never pass");
+  end
+
   // banks hit at step tau, indexed by tau mod 32 so that no adder sits in
   // front of the tables
   typedef logic [1:0] bank_table_t [128];
