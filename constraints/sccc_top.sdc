@@ -55,9 +55,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # synchronizers, so the ports keep a bound of one core period and no hold check
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# in shift the core reset bypasses its synchronizer and reaches the partitions' rst_n
+# pins, which have no check in their timing views; the same bound ends there
+if {$mode eq "shift"} {
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n] -to [get_pins u_part*/rst_n]
+}
 
 # port environment
-set driven [get_ports {clk ring_clk rst_n ring_rst_n llr_t* dec_tready ring_in_* test_mode scan_en scan_in*}]
+set driven [get_ports {clk ring_clk rst_n ring_rst_n llr_tdata* llr_tvalid llr_tlast dec_tready ring_in_* test_mode scan_en scan_in*}]
 if {![info exists ::env(SDC_FOR_VIEWS)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X $driven
 }
