@@ -33,3 +33,37 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)resize_post.tcl
+export MAKE_TRACKS = $(TOP_FLOW_DIR)../common/tracks.tcl
+
+# scan: flops swapped after the floorplan, chains and spare clusters after global placement
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)scan_swap.tcl
+export SCAN_MAP_TCL = $(TOP_FLOW_DIR)../common/scan_map.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)global_place_post.tcl
+export TOP_SCAN_CHAINS = 8
+export SPARE_SHARE = 0.015
+export SPARE_REACH = 120
+
+# timing repair
+# hold keeps 0.1 ns in hand, which the banks' address and data inputs need at the fast corner
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# the library's fanout limit of 8 binds the leaves too; the tree is balanced against the
+# partitions' own insertion delay, which their timing views carry
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(TOP_SDC)
+export POST_CTS_TCL = $(TOP_FLOW_DIR)cts_post.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)route_pre.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)decap.tcl
+export TOP_DECAP_PF = 200
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# finishing
+export USE_FILL = 1

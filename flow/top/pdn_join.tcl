@@ -169,4 +169,5 @@ foreach net_name {VDD VSS} {
   utl::info FLW 413 "$net_name: $filled pieces added along [dict size $pin_spans] partition strap tracks"
 }
 
+source [file join [file dirname [info script]] pdn_ring.tcl]
 source [file join [file dirname [info script]] pdn_check.tcl]

@@ -15,10 +15,12 @@ PART_TYP_LIB ?= $(PART_VIEWS)/sccc_part_typ.lib
 
 TOP_RESULTS  := $(TOP_WORK)/results/ihp-sg13g2/sccc_top/base
 TOP_REPORTS  := $(TOP_WORK)/placed
+# PNR_TOP_ENV carries the tree builder's own options, kept with the tools' settings
 TOP_FLOW = $(PNR_FLOW_ENV) SDC_MODE=flow $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_WORK) \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) PART_LEF=$(PART_LEF) PART_GDS=$(PART_GDS) \
-  PART_SLOW_LIB=$(PART_SLOW_LIB) PART_FAST_LIB=$(PART_FAST_LIB)
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) PART_LEF=$(PART_LEF) PART_GDS= \
+  PART_SLOW_LIB=$(PART_SLOW_LIB) PART_FAST_LIB=$(PART_FAST_LIB) \
+  FILL_CONFIG=$(abspath flow/top/fill.json) $(PNR_TOP_ENV)
 TOP_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   2_floorplan 2_floorplan.sdc 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
@@ -35,7 +37,7 @@ TOP_IR_PARTITION_W ?= 0.025
 TOP_IR_SUPPLY ?= 1.2
 TOP_IR_TAP_ROUNDS ?= 2
 
-.PHONY: place-top report-top ir-top image-top
+.PHONY: check-scan-top place-top report-top ir-top image-top cts-top grt-top route-top final-top gds-top merge-top image-routed-top
 .SECONDEXPANSION:
 
 place-top: $$(TOP_NETLIST)
@@ -44,7 +46,7 @@ place-top: $$(TOP_NETLIST)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) $(addprefix do-,$(TOP_STEPS)) > $(TOP_REPORTS)/flow.log 2>&1 || { tail -40 $(TOP_REPORTS)/flow.log; exit 1; }
-	for stage in 2_floorplan 3_3_place_gp 3_5_place_dp; do \
+	for stage in 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_5_place_dp; do \
 	  STAGE_DB=$(TOP_RESULTS)/$$stage.odb STAGE_OUT=$(TOP_REPORTS)/$$stage \
 	    $(PNR_SHELL) flow/common/export.tcl > $(TOP_REPORTS)/$$stage.export.log 2>&1; done
 
@@ -68,3 +70,64 @@ image-top:
 	  LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef $(PART_LEF)" \
 	  DEF=$(TOP_REPORTS)/3_5_place_dp.def IMAGE=doc/images/top_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/top/image.tcl > $(TOP_REPORTS)/image.log 2>&1
+
+# clock tree to the merged GDS: each target runs its stages on the saved stage before it,
+# writes a DEF of the stage and reports timing in every mode at both corners
+TOP_LOGS      := $(TOP_WORK)/logs/ihp-sg13g2/sccc_top/base
+TOP_FAST_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib $(PART_FAST_LIB)
+TOP_PART_GDS  ?= $(abspath build/flow_part/stages/6_final.gds)
+TOP_MERGED    := $(TOP_REPORTS)/sccc_top_merged.gds
+
+top_stage  = $(TOP_FLOW) $(addprefix do-,$(2)) > $(TOP_REPORTS)/$(1).log 2>&1 || { tail -40 $(TOP_REPORTS)/$(1).log; exit 1; }
+top_export = STAGE_DB=$(TOP_RESULTS)/$(1).odb STAGE_OUT=$(TOP_REPORTS)/$(1) \
+  $(PNR_SHELL) flow/common/export.tcl > $(TOP_REPORTS)/$(1).export.log 2>&1
+top_timing = for corner in slow fast; do for mode in func bist shift; do \
+  REPORT_DB=$(TOP_RESULTS)/$(1).odb REPORT_SDC=$(TOP_SDC) SDC_MODE=$$mode REPORT_TREE=1 $(2) \
+    REPORT_LIBS="$$(if [ $$corner = slow ]; then echo '$(TOP_SLOW_LIBS)'; else echo '$(TOP_FAST_LIBS)'; fi)" \
+    $(TOP_SHELL) flow/common/report_timing.tcl > $(TOP_REPORTS)/timing_$(1)_$${mode}_$$corner.rpt 2>&1; \
+  echo "$(1) $$corner $$(grep "^timing $$mode: setup" $(TOP_REPORTS)/timing_$(1)_$${mode}_$$corner.rpt)"; done; done
+
+cts-top:
+	$(call top_stage,cts,3_place 3_place.sdc 4_1_cts 4_cts)
+	$(call top_export,4_cts)
+	$(call top_timing,4_cts,)
+
+grt-top:
+	$(call top_stage,grt,5_1_grt)
+	$(call top_export,5_1_grt)
+	$(call top_timing,5_1_grt,)
+	grep -h -e FLW-0440 -e "GRT-0096" -e "overflow" -e "Total" $(TOP_LOGS)/5_1_grt.log | tail -8
+
+route-top:
+	$(call top_stage,route,5_2_route 5_3_fillcell 5_route 5_route.sdc)
+	$(call top_export,5_route)
+	grep -h -e "DRT-0199" -e "antenna" -e "Number of violations" $(TOP_LOGS)/5_2_route.log | tail -6
+
+final-top:
+	$(call top_stage,final,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_REPORTS)/
+	$(call top_timing,6_final,REPORT_EXTRACT=1)
+
+# the partitions stay empty in the top's own GDS and come in with the merge
+gds-top:
+	$(TOP_FLOW) GDS_ALLOW_EMPTY='RM_IHPSG13_[0-9]P_BITKIT_16x2_.*|sccc_part' do-gds > $(TOP_REPORTS)/gds.log 2>&1 \
+	  || { tail -40 $(TOP_REPORTS)/gds.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/6_final.gds
+
+merge-top:
+	$(PYTHON_EXE) flow/top/merge.py $(TOP_REPORTS)/6_final.gds $(TOP_PART_GDS) $(TOP_MERGED) \
+	  > $(TOP_REPORTS)/merge.log 2>&1 || { tail -20 $(TOP_REPORTS)/merge.log; exit 1; }
+	tail -4 $(TOP_REPORTS)/merge.log
+
+image-routed-top:
+	IMAGE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef $(PART_LEF)" \
+	  IMAGE_DEF=$(TOP_REPORTS)/6_final.def IMAGE_PNG=$(TOP_REPORTS)/routed.png IMAGE_RESOLUTION=4 IMAGE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image.tcl > $(TOP_REPORTS)/image_routed.log 2>&1
+	convert $(TOP_REPORTS)/routed.png -resize 700x700 -colors 32 -strip doc/images/top_routed.png
+
+# the chains as stitched, on the database after the clock tree
+check-scan-top:
+	CHECK_DB=$(TOP_RESULTS)/4_cts.odb TOP_SCAN_CHAINS=8 $(PNR_SHELL) flow/top/scan_check.tcl \
+	  > $(TOP_REPORTS)/scan_check.log 2>&1 || { tail -20 $(TOP_REPORTS)/scan_check.log; exit 1; }
+	tail -9 $(TOP_REPORTS)/scan_check.log

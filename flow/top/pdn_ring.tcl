@@ -1,0 +1,94 @@
+# The ring's long sides and the rail pair under the notch are Metal5, five times the sheet
+# resistance of TopMetal1, and they carry each tap's current sideways to the strap ends.
+# TopMetal1 now runs over every wide Metal5 rail of its own net, joined by TopVia1 arrays, and
+# breaks where a strap of the other net crosses, which the rail passes under in Metal5.
+set tech [ord::get_db_tech]
+set top_metal [$tech findLayer TopMetal1]
+set metal5 [$tech findLayer Metal5]
+set via [$tech findVia TopVia1EWNS]
+set clearance [expr {round(5.0 * $dbu)}]
+set end_clearance [expr {round(1.8 * $dbu)}]
+set via_step_x [expr {round(5.0 * $dbu)}]
+set via_step_y [expr {round(2.0 * $dbu)}]
+set via_margin [expr {round(1.0 * $dbu)}]
+set notch_box [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+  [expr {round($die_w * $dbu)}] [expr {round($die_h * $dbu)}]]
+
+# pieces of [x0, x1] left after taking out the given intervals
+proc subtract {x0 x1 cuts} {
+  set pieces [list [list $x0 $x1]]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut c0 c1
+    set next {}
+    foreach piece $pieces {
+      lassign $piece p0 p1
+      if {$c1 <= $p0 || $c0 >= $p1} {
+        lappend next $piece
+        continue
+      }
+      if {$c0 > $p0} { lappend next [list $p0 $c0] }
+      if {$c1 < $p1} { lappend next [list $c1 $p1] }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+  set swire [lindex [$net getSWires] 0]
+
+  set rails {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $metal5 && [$box getDX] > 10 * [$box getDY]
+          && [$box getDY] >= round($ring_width * $dbu)} {
+        lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set blocked [list $notch_box]
+  foreach wire [$other getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top_metal} {
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $top_metal} {
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set length 0
+  set pieces 0
+  set rail_length 0
+  foreach rail $rails {
+    lassign $rail x0 y0 x1 y1
+    incr rail_length [expr {$x1 - $x0}]
+    set cuts {}
+    foreach box $blocked {
+      lassign $box bx0 by0 bx1 by1
+      if {$by1 + $end_clearance > $y0 && $by0 - $end_clearance < $y1} {
+        lappend cuts [list [expr {$bx0 - $clearance}] [expr {$bx1 + $clearance}]]
+      }
+    }
+    foreach piece [subtract $x0 $x1 $cuts] {
+      lassign $piece p0 p1
+      if {$p1 - $p0 < 4 * $via_step_x} continue
+      odb::dbSBox_create $swire $top_metal $p0 $y0 $p1 $y1 STRIPE
+      for {set x [expr {$p0 + $via_margin + $via_step_x / 2}]} {$x < $p1 - $via_margin} {incr x $via_step_x} {
+        for {set y [expr {$y0 + $via_margin + $via_step_y / 2}]} {$y < $y1 - $via_margin} {incr y $via_step_y} {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+      }
+      incr length [expr {$p1 - $p0}]
+      incr pieces
+    }
+  }
+  utl::info FLW 414 [format "%s: TopMetal1 over its Metal5 rails in %d pieces, %.0f of %.0f um" $net_name $pieces \
+    [expr {$length / double($dbu)}] [expr {$rail_length / double($dbu)}]]
+}
