@@ -60,3 +60,27 @@ input_ns = [0.1, 25.0]
 output_ns = [0.0, 25.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[vars]
+layout = "6_final"
+
+[files]
+synth = "build/flow_part/synth_top/sccc_top.v"
+def = "build/flow_top/placed/$layout.def"
+gds = "build/flow_top/placed/sccc_top_merged.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flip-flops after the floorplan and stitches eight chains by location after global placement, each through one partition chain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7_clk", "scan_lockup_7_ring_clk"]
+reason = "lockup latches where the last scan chain passes from clk to ring_clk and back"
+
+# the chip grid's taps on the top's ring, six per rail
+[power]
+sources.VDD = [["TopMetal1", 241.80, 19.04], ["TopMetal1", 2328.20, 19.04], ["TopMetal1", 2749.80, 19.04], ["TopMetal1", 1846.92, 19.04], ["TopMetal1", 342.12, 2755.48], ["TopMetal1", 1646.28, 2755.48]]
+sources.VSS = [["TopMetal1", 793.56, 51.04], ["TopMetal1", 2092.64, 51.04], ["TopMetal1", 2779.64, 51.04], ["TopMetal1", 492.60, 2723.48], ["TopMetal1", 1691.36, 2723.48], ["TopMetal1", 3323.72, 1318.04]]
