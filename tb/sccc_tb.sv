@@ -530,6 +530,7 @@ module sccc_tb;
   // settings are copied at frame start, so a new value waits until the frame before has started
   task automatic set_ctrl_for(input int vector);
     int epoch;
+    int ring_before;
     logic [31:0] value;
     logic [7:0] status;
     bit got;
@@ -537,11 +538,20 @@ module sccc_tb;
     if (ctrl_vectors[vector] !== ctrl_current) begin
       wait_outputs(1, 200000);
       repeat (200) @(negedge clk);
+      // a transfer in progress can outlast a core reset, so look at the epoch once the ring is free
+      while (ring_busy)
+        @(negedge ring_clk);
       if (epoch != core_epoch)
         return;
-      ring_transfer(OP_WRITE, REG_CTRL, ctrl_vectors[vector], value, status, got);
-      if (epoch != core_epoch)
-        return;
+      // a ring reset loses the packet or its answer, so the write is sent again
+      do begin
+        ring_before = ring_epoch;
+        ring_transfer(OP_WRITE, REG_CTRL, ctrl_vectors[vector], value, status, got);
+        if (epoch != core_epoch)
+          return;
+        if (ring_before != ring_epoch)
+          wait (ring_released);
+      end while (ring_before != ring_epoch);
       if (status !== 8'h00)
         fail($sformatf("write of register 01: status %0d", status));
       ctrl_current = ctrl_vectors[vector];
@@ -875,6 +885,21 @@ module sccc_tb;
     finish_frames(200000);
     require_status_seen(0);
     check_counters("backpressure");
+
+    // a core reset while the decisions of a frame hold the pipeline frozen, then frames from the reset state
+    backpressure_pct = 0;
+    dec_tready = 1'b0;
+    send_frames(1 % frame_total, 1);
+    repeat (8000) @(negedge clk);
+    if (expected_frames.size() == 0)
+      fail("the frame was decoded through a stall of 8000 cycles");
+    pulse_core_reset(RESET_MIN_NS);
+    backpressure_pct = 8;
+    resume_after_reset();
+    send_frames(2 % frame_total, 2);
+    finish_frames(200000);
+    require_status_seen(0);
+    check_counters("backpressure after a core reset");
   endtask
 
   task automatic read_signatures(output logic [31:0] signatures [20]);
@@ -933,6 +958,25 @@ module sccc_tb;
     read_signatures(signatures);
   endtask
 
+  // after a core reset no BIST has run: every status bit and signature reads zero
+  task automatic expect_bist_cleared(input string what);
+    logic [31:0] value;
+    read_after_reset(REG_BIST, value);
+    if (value !== 32'h0)
+      fail($sformatf("%s: BIST register %08h", what, value));
+    for (int bank = 0; bank < 8; bank++) begin
+      reg_read(REG_BANK_MISR + bank, value);
+      if (value !== 32'h0)
+        fail($sformatf("%s: bank %0d signature %08h", what, bank, value));
+    end
+    for (int part = 0; part < 4; part++)
+      for (int index = 0; index < 4; index++) begin
+        reg_read(REG_PART + 4*part + index, value);
+        if (value !== 32'h0)
+          fail($sformatf("%s: partition %0d BIST register %0d reads %08h", what, part, index, value));
+      end
+  endtask
+
   task automatic run_bist();
     logic [31:0] first [20];
     logic [31:0] second [20];
@@ -965,6 +1009,17 @@ module sccc_tb;
     if (expected_frames.size() == 0)
       fail("the frame before BIST was done before BIST could start");
     bist_discards++;
+
+    // the decisions of that frame back up behind dec_tready, and BIST waits until they are out
+    backpressure = 1'b1;
+    backpressure_pct = 0;
+    dec_tready = 1'b0;
+    fork
+      begin
+        repeat (9000) @(negedge clk);
+        backpressure = 1'b0;
+      end
+    join_none
     run_bist_once(second);
     for (int i = 0; i < 20; i++)
       if (second[i] !== first[i])
@@ -1112,6 +1167,57 @@ module sccc_tb;
     ctrl_current = ctrl_vectors[vector];
   endtask
 
+  // clk cycles from the release of rst_n, half a cycle before a rising edge, to llr_tready high:
+  // 2 in the reset synchronizer, 512 clearing writes and 3 to start them and reopen the input
+  localparam int RESET_TO_READY = 517;
+
+  task automatic check_reset_to_ready();
+    int cycles;
+    @(negedge clk);
+    core_reset_assert();
+    repeat (30) @(negedge clk);
+    core_reset_release();
+    cycles = 0;
+    while (llr_tready !== 1'b1 && cycles < 2 * RESET_TO_READY) begin
+      @(negedge clk);
+      cycles++;
+    end
+    $display("llr_tready high %0d cycles after the core reset ends", cycles);
+    if (cycles != RESET_TO_READY)
+      fail($sformatf("llr_tready high %0d cycles after the core reset ends, expected %0d", cycles, RESET_TO_READY));
+  endtask
+
+  // a ring write whose request is still up when a core reset of 60 ns ends: the core must ignore it and
+  // the node answers status 1. the reset is below the 200 ns minimum, because a longer one lets the node
+  // see the core in reset and drop the request first
+  task automatic stale_request_after_short_reset();
+    logic [31:0] value;
+    logic [7:0] status;
+    bit got;
+    fork
+      ring_transfer(OP_WRITE, REG_CTRL, 32'h0001_0453, value, status, got, 400);
+      begin
+        // the node raises the request at the ninth rising edge after the first byte is driven
+        @(negedge ring_clk);
+        repeat (9) @(posedge ring_clk);
+        #1;
+        core_reset_assert();
+        #60;
+        core_reset_release();
+      end
+    join
+    if (!got || status !== 8'h01)
+      fail($sformatf("write request held across a short core reset: answered %0d, status %0d", got, status));
+    wait (core_released);
+    read_after_reset(REG_CTRL, value);
+    if (value !== CTRL_DEFAULT)
+      fail($sformatf("write request held across a short core reset was made: CTRL %08h", value));
+    reg_write(REG_CTRL, 32'h0001_0453);
+    reg_expect(REG_CTRL, 32'h0001_0453, "CTRL written after a short core reset");
+    reg_write(REG_CTRL, CTRL_DEFAULT);
+    ctrl_current = CTRL_DEFAULT;
+  endtask
+
   task automatic run_reset_core();
     int length;
     logic [31:0] value;
@@ -1123,6 +1229,11 @@ module sccc_tb;
     ctrl_current = ctrl_vectors[0];
     wait_llr_ready(20000);
     measure_transfer(length);
+    check_reset_to_ready();
+    stale_request_after_short_reset();
+    resume_after_reset();
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
 
     // in mid-traffic, at the minimum length, with accesses in the first cycle after it
     for (int round = 0; round < 2; round++) begin
@@ -1191,6 +1302,38 @@ module sccc_tb;
     check_counters("reset_core");
   endtask
 
+  // a packet whose first byte is driven this many ring cycles after ring_rst_n rises, both on a falling
+  // edge, is the first one the node takes: 2 in the reset synchronizer and 1 for the gap it waits for
+  localparam int RING_RELEASE_TO_PACKET = 3;
+
+  task automatic check_ring_release();
+    logic [55:0] request;
+    bit answered;
+    string outcome;
+    request = {8'h00, 32'h0, REG_ID, NODE, OP_READ};
+    for (int offset = 1; offset <= RING_RELEASE_TO_PACKET + 1; offset++) begin
+      claim_ring();
+      @(negedge ring_clk);
+      ring_reset_assert();
+      repeat (5) @(negedge ring_clk);
+      ring_reset_release();
+      repeat (offset - 1) @(negedge ring_clk);
+      ring_responses.delete();
+      ring_response_cycle.delete();
+      ring_send(request);
+      repeat (60) @(negedge ring_clk);
+      answered = ring_responses.size() != 0;
+      outcome = answered ? "answered" : "not taken";
+      $display("packet %0d ring cycles after the ring reset: %s", offset, outcome);
+      if (answered != (offset >= RING_RELEASE_TO_PACKET))
+        fail($sformatf("packet %0d ring cycles after the ring reset %s, the first taken should be at %0d", offset,
+                       outcome, RING_RELEASE_TO_PACKET));
+      if (answered && ring_responses[0] !== {8'h00, ID_VALUE, REG_ID, NODE, OP_READ | 4'd8})
+        fail($sformatf("packet %0d ring cycles after the ring reset: answer %014h", offset, ring_responses[0]));
+      ring_busy = 1'b0;
+    end
+  endtask
+
   task automatic run_reset_ring();
     int length;
     status_after_frame = 1'b1;
@@ -1225,6 +1368,7 @@ module sccc_tb;
     if (ring_responses.size() != 0)
       fail($sformatf("ring gave %014h for a packet sent during its reset", ring_responses[0]));
     reg_expect(REG_ID, ID_VALUE, "ID after a packet during ring reset");
+    check_ring_release();
 
     // the reset in each ring cycle of a write
     for (int offset = 0; offset <= length; offset++)
@@ -1244,6 +1388,7 @@ module sccc_tb;
     // from the start state of power-up, both at their minimum length
     status_after_frame = 1'b1;
     start_up(RESET_MIN_NS);
+    expect_bist_cleared("power-up");
     reg_write(REG_CTRL, ctrl_vectors[0]);
     ctrl_current = ctrl_vectors[0];
     wait_llr_ready(20000);
