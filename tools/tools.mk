@@ -24,6 +24,8 @@ PNR_FLOW_ENV   = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 # extracted wires.
 PNR_PART_ENV   = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.2" \
   POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/route_repair.tcl
+# the top's tree takes the same skew bound and cluster size as the partition's
+PNR_TOP_ENV    = CTS_ARGS="-sink_clustering_size 8 -max_skew 0.2"
 PNR_SHELL      = $(LAYPNR) -no_splash -exit -threads $(TOOL_THREADS)
 
 # equivalence of a layout netlist against the RTL
