@@ -14,5 +14,57 @@ file delete $spef
 set_propagated_clock [all_clocks]
 write_timing_model -library_name sccc_part_$::env(VIEW_CORNER) $::env(VIEW_OUT)/sccc_part_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/sccc_part.lef
+  # abstract
+  # The partition routes signals up to Metal5, so TopMetal1 holds only its supply straps and the
+  # metal fill, which the top's merge replaces. Its blockage is taken out so that the top routes over
+  # the partition between the straps, which stay blocked as pins.
+  set block [ord::get_db_block]
+  set top_metal [[ord::get_db_tech] findLayer TopMetal1]
+  set signal_shapes 0
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape getTechLayer] eq $top_metal} {
+        incr signal_shapes
+      }
+    }
+  }
+  if {$signal_shapes > 0} {
+    utl::error FLW 445 "$signal_shapes signal wire shapes on TopMetal1, which the abstract leaves to the top"
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $top_metal} {
+          utl::error FLW 446 "special wire of [$net getName] on TopMetal1"
+        }
+      }
+    }
+  }
+
+  set lef $::env(VIEW_OUT)/sccc_part.lef
+  write_abstract_lef -bloat_occupied_layers $lef.full
+  set in [open $lef.full]
+  set text [read $in]
+  close $in
+  set pattern {\n *LAYER TopMetal1 ;\n( *RECT [^\n]*\n)+}
+  set obstruction [regexp -inline -indices {\n *OBS *\n.*?\n *END *\n} $text]
+  if {![llength $obstruction] || ![regexp $pattern [string range $text {*}[lindex $obstruction 0]]]} {
+    utl::error FLW 447 "no TopMetal1 blockage found in the abstract's OBS section"
+  }
+  lassign [lindex $obstruction 0] first last
+  regsub $pattern [string range $text $first $last] "\n" section
+  set out [open $lef w]
+  puts -nonewline $out [string replace $text $first $last $section]
+  close $out
+  file delete $lef.full
 }
