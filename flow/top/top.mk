@@ -37,7 +37,7 @@ TOP_IR_PARTITION_W ?= 0.025
 TOP_IR_SUPPLY ?= 1.2
 TOP_IR_TAP_ROUNDS ?= 2
 
-.PHONY: check-scan-top place-top report-top ir-top image-top cts-top grt-top route-top final-top gds-top merge-top image-routed-top
+.PHONY: check-scan-top place-top report-top ir-top image-top cts-top grt-top congestion-top route-top final-top gds-top merge-top image-routed-top
 .SECONDEXPANSION:
 
 place-top: $$(TOP_NETLIST)
@@ -98,6 +98,13 @@ grt-top:
 	$(call top_export,5_1_grt)
 	$(call top_timing,5_1_grt,)
 	grep -h -e FLW-0440 -e "GRT-0096" -e "overflow" -e "Total" $(TOP_LOGS)/5_1_grt.log | tail -8
+
+# congestion of the last global route, over the placed partitions and banks
+TOP_CONGESTION = $(TOP_WORK)/reports/ihp-sg13g2/sccc_top/base/congestion.rpt
+congestion-top:
+	python3 flow/top/congestion_map.py $(TOP_CONGESTION) $(TOP_REPORTS)/4_cts.def $(TOP_REPORTS)/congestion.ppm \
+	  $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef $(PART_LEF)
+	convert $(TOP_REPORTS)/congestion.ppm -resize 700x -colors 32 -strip $(TOP_REPORTS)/congestion.png
 
 route-top:
 	$(call top_stage,route,5_2_route 5_3_fillcell 5_route 5_route.sdc)
