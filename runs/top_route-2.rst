@@ -159,23 +159,33 @@ bank strip between that corner and the logic that serves the partitions.
 Trials not kept
 ---------------
 
-============================================  ========  ===============  ================
-Trial                                         Overflow  Die above 100 %  Setup, slow (ns)
-============================================  ========  ===============  ================
-after the change, as committed                112,090   16.5 %           +0.101
-u_part0 turned R0                             91,822    14.7 %           -0.348
-59 um column between the banks of each strip  106,279   16.1 %           -0.554
-============================================  ========  ===============  ================
+=====================================================  ========  ===============  ================
+Trial                                                  Overflow  Die above 100 %  Setup, slow (ns)
+=====================================================  ========  ===============  ================
+after the change, as committed                         112,090   16.5 %           +0.101
+u_part0 turned R0                                      91,822    14.7 %           -0.348
+59 um column between the banks of each strip           106,279   16.1 %           -0.554
+three logic channels, the lowest one below the strips  104,081   16.9 %           -0.385
+=====================================================  ========  ===============  ================
 
 Turning u_part0 to R0 moves its pin corner beside the upper logic channel,
 and its nets into the lower channel fall from 412 to 131. It turns u_part0's
 pins away from the L's corner, against the requirements, so it stays a
 measurement for the floorplan review. The column between the banks gains
 little, because the strips are crowded on TopMetal1 over their whole width.
-A third trial, with the lower logic channel moved below the lower strip so
-that it meets the partitions' corners, stopped at the power grid (the
-partition straps in the hub ended on the rail pair under the notch) and was
-not measured.
+The third trial puts a logic channel of 216 um below the lower strip, where
+it meets the partitions' corners, and two more between and above the strips.
+It ran with the grid's strap check off, because the partition straps in the
+hub then end on the rail pair under the notch. The crowding only moves up to
+the strips above the new channel::
+
+  2052 nets must cross the edge of the area from (1108.8, 1440.0) to (3373.0, 2239.2) um, but at these settings the router counts 808 tracks across it
+
+Wherever the strips lie across the hub, the logic on their two sides is
+joined only by TopMetal1, and the traffic between the partitions' corner,
+the banks and the hub's logic needs several times those tracks. A floorplan
+that routes needs the review to change the bank arrangement, the partitions'
+pin count at the hub, or the channel limit.
 
 Not run or not checked
 ----------------------
