@@ -79,8 +79,8 @@ partition cells, the merge dropped all 6,804 and left none on 126/22.
 Global route
 ------------
 
-The top was rerun from the same netlist through placement, the clock tree and
-global routing, first with the partition views as they stand (pins along the
+The top was rerun from the netlist of the record top_route through placement,
+the clock tree and global routing, first with the partition views as they stand (pins along the
 edges, all layers blocked) and then with the new views. The first column
 repeats the record top_route, which used an older partition view.
 
@@ -193,7 +193,8 @@ Not run or not checked
 Detailed routing of the top, its fill over the partitions, and the merge of a
 routed top with the new partition GDS were not run. The partition was rerun in a build
 area of its own from the synthesized netlist that the partition flow already
-used. The partition's own hand-off views in the shared build still carry the
+used. The top's RTL has changed since its netlist was synthesized, and the
+newer netlist was not placed. The partition's own hand-off views in the shared build still carry the
 old pins until the partition flow is rerun. The antenna diodes left out because no
 row lies within 30 um rise from 1,032 to 1,149, since more pins now sit at
 the crossing. Timing at the top rests on the partitions' views from
