@@ -11,21 +11,29 @@ Runs of the partition flow (``sccc_part``), newest last. Timing is the slow
 corner (1.08 V, 125 C) in mode func with 5% derates and 0.25 ns setup
 uncertainty, on wires estimated from the placement and ideal clocks; bist
 reads the same in every run. Area is the placed cell area reported by the
-global placer, without the three macros (194,159 um2). No run has been routed
-yet, so there is no DRC count.
+global placer, without the three macros (194,159 um2). The sign-* rows are
+routed layouts judged by sign-off (record part-signoff-1): their timing is on
+extracted wires at every corner, hold is the worst of all corners (the fast
+one), area is sign-off's cell area without fill and decap, and DRC counts the
+kit deck's markers.
 
-=========  ===================  ========  ========  ========  =========  =====  ==========  ===============================
-Run        Stage reached        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Decided
-=========  ===================  ========  ========  ========  =========  =====  ==========  ===============================
-stub-1     global placement     -0.26     -3.49     n/a        0.099     n/a    169,175     pins placed before the grid
-part-1     global placement     0.00      0.00      -0.43      0.099     n/a    n/a         strap phase and partition width
-part-2     detailed placement   -0.04     -0.06     -0.42      0.099     n/a    n/a         (stepping stone)
-part-3     detailed placement   -0.47     -2.84     -0.33      0.099     n/a    447,529     alpha channel, part_id arrival
-exp-h5     global placement     -0.34     -0.70     -0.36      0.099     n/a    447,843     see part-3
-exp-ch80   global placement     -0.10     -0.36     -0.52      0.100     n/a    447,874     see part-3
-exp-ch100  global placement     0.00      0.00      -0.47      0.099     n/a    447,322     see part-3
-part-4     detailed placement   -0.16     -0.31     -0.43      0.099     n/a    448,003     current flow
-=========  ===================  ========  ========  ========  =========  =====  ==========  ===============================
+=========  ==================  ========  ========  =========  ========  ===  ==========  =================================
+Run        Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Decided
+=========  ==================  ========  ========  =========  ========  ===  ==========  =================================
+stub-1     global placement    -0.26     -3.49     n/a        0.099     n/a  169,175     pins placed before the grid
+part-1     global placement    0.00      0.00      -0.43      0.099     n/a  n/a         strap phase and partition width
+part-2     detailed placement  -0.04     -0.06     -0.42      0.099     n/a  n/a         (stepping stone)
+part-3     detailed placement  -0.47     -2.84     -0.33      0.099     n/a  447,529     alpha channel, part_id arrival
+exp-h5     global placement    -0.34     -0.70     -0.36      0.099     n/a  447,843     see part-3
+exp-ch80   global placement    -0.10     -0.36     -0.52      0.100     n/a  447,874     see part-3
+exp-ch100  global placement    0.00      0.00      -0.47      0.099     n/a  447,322     see part-3
+part-4     detailed placement  -0.16     -0.31     -0.43      0.099     n/a  448,003     placed flow
+sign-1     GDS                 0.00      0.00      +0.079     n/a       13   451,417     metal fill, scan port buffers
+sign-2     GDS                 0.00      0.00      -0.0001    n/a       0    452,869     repair margins at the slow corner
+sign-3     GDS after ECO       0.00      0.00      +0.137     n/a       0    456,955     ECO round on sign-off parasitics
+sign-4     GDS                 0.00      0.00      -0.00005   n/a       n/a  n/a         (timing only, for sign-5)
+sign-5     GDS after ECO       0.00      0.00      +0.131     n/a       0    456,748     current flow
+=========  ==================  ========  ========  =========  ========  ===  ==========  =================================
 
 WNS, TNS and hold are read at global placement. Hold is before any hold
 repair and before the clock tree; the worst hold paths end at the SRAMs'
