@@ -33,6 +33,7 @@ sign-2     GDS                 0.00      0.00      -0.0001    n/a       0    452
 sign-3     GDS after ECO       0.00      0.00      +0.137     n/a       0    456,955     ECO round on sign-off parasitics
 sign-4     GDS                 0.00      0.00      -0.00005   n/a       n/a  n/a         (timing only, for sign-5)
 sign-5     GDS after ECO       0.00      0.00      +0.131     n/a       0    456,748     current flow
+sign-6     GDS after ECO       0.00      0.00      +0.131     n/a       0    456,748     supply points at strap ends
 =========  ==================  ========  ========  =========  ========  ===  ==========  =================================
 
 WNS, TNS and hold are read at global placement. Hold is before any hold

@@ -4,8 +4,8 @@ part-signoff-1: the routed partition and its first sign-off
 The partition flow now runs from the placed partition through the clock
 tree, global and detailed routing, fill and the merged GDS, and an ECO round
 on the routed database repairs against the parasitics that sign-off
-extracted. The last layout (run 5 below) passes every check of the sign-off
-except ``record``, which asks for the partition's row in the figures table.
+extracted. The last layout passes sign-off (run 6 below, ``SIGNOFF PASS``),
+and its figures are recorded in the figures table.
 
 Flow
 ----
@@ -40,7 +40,7 @@ those again and refills the rows.
 Sign-off figures
 ----------------
 
-Run 5, the ECO layout of the RTL as committed, slack in ns:
+Runs 5 and 6, the ECO layout of the RTL as committed, slack in ns:
 
 ======  =====================  ==========  ==========
 Mode    Corner                 Setup WNS   Hold WNS
@@ -67,22 +67,23 @@ Wire length, vias              1,477,508 um, 202,365
 Clock latency, skew, slew      1.31 ns, 79 ps, 57 ps (typical)
 Port skew                      37 ps
 Power (workload)               39.5 mW, 9.2 mW of it in the macros
-IR drop                        VDD 0.246 % (2.96 mV), VSS 0.211 %
-                               (2.53 mV), limit 0.6 %
+IR drop                        VDD 0.250 % (3.00 mV), VSS 0.213 %
+                               (2.55 mV), limit 0.6 %
 DRC, LVS, antenna, routing     0 markers, clean, 0, 0
 =============================  =====================================
 
 The drop is computed with the supplies fed at the ends of the TopMetal1
 straps only, where the top joins them: one point on each strap's centre
-line, 2 um in from either end, 20 points for VDD and 22 for VSS. Sign-off
+line, 2 um in from either end, 20 points for VDD and 22 for VSS (runs 1
+to 5 had the upper points 9 um further in, which read 0.246 % on VDD). Sign-off
 takes such points as ideal sources (``[power] sources``); without them it
 would feed each net over its whole block pins.
 
 Failing items and fixes
 -----------------------
 
-Five runs (sign-1 to sign-5 in the table of runs) were made on four
-layouts. Runs 1 to 3 and 5 were whole runs;
+Six runs (sign-1 to sign-6 in the table of runs) were made on four
+layouts. Runs 1 to 3, 5 and 6 were whole runs;
 run 4 ran parasitics, slack, electrical and clocks only, to get the
 parasitics for the ECO round. The RTL of the partition was being changed
 while runs 1 to 3 went on, so their ``rtl``, ``bench``, ``coverage``,
@@ -110,6 +111,8 @@ Run  Layout                Failing items
 4    RTL as committed      slack: hold at fast -0.00005 ns, 1 endpoint
                            (``u_inner_alpha_mem.u_macro/A_DIN[27]``)
 5    ECO of run 4          record
+6    as run 5              none; supply points moved to the strap ends of
+                           this die, figures recorded
 ===  ====================  ===================================================
 
 The stock fill rules of the platform place only 2 x 5 um shapes 1 um from
@@ -139,7 +142,7 @@ with their reason: ``cfg_wdata[31:1]`` (a write uses bit 0 alone),
 and still have to be taken into the partition's sign-off configuration.
 
 =======================  ===========================  ===========================
-Check                    Run 1                        Run 5
+Check                    Run 1                        Run 6
 =======================  ===========================  ===========================
 drc                      3 of 11 items passed,        3 of 3 items passed
                          13 density markers
@@ -148,18 +151,18 @@ slack                    63 of 63 items passed        63 of 63 items passed
                          (hold +0.079 ns at fast)     (hold +0.131 ns at fast)
 equiv                    4 of 6 items passed          6 of 6 items passed
 structure                5 of 6 items passed          7 of 7 items passed
-ir                       0.243 % (VDD)                0.246 % (VDD)
-verdict                  FAIL, 9 checks               FAIL, record only
+ir                       0.243 % (VDD)                0.250 % (VDD)
+verdict                  FAIL, 9 checks               PASS
 =======================  ===========================  ===========================
 
-Run 5 closes with::
+Run 6 closes with::
 
-  PASS  slack        63 of 63 items passed, 624 s
-  PASS  ir           2 of 2 items passed, 685 s
-  PASS  drc          3 of 3 items passed, 1144 s
-  ERROR record       0 of 1 items passed, 0 s
+  PASS  slack        63 of 63 items passed, 1061 s
+  PASS  ir           2 of 2 items passed, 1126 s
+  PASS  drc          3 of 3 items passed, 1173 s
+  N/A   record       13 figures were written to runs/signoff.csv, not compared
   figures: ... setup_slack_ns=0.69295 hold_slack_ns=0.1308 ...
-  SIGNOFF FAIL sccc_part (not signed off): 28 passed; failed: record
+  SIGNOFF PASS sccc_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 Open points
 -----------
