@@ -1,15 +1,20 @@
 include = "signoff/sccc_part.limits.toml"
 design = "designs/sccc_part.json"
 
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+# final = "6_final" for the layout before the ECO round
+[vars]
+final = "eco_final"
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+[files]
+synth = "build/flow_part/synth/sccc_part.v"
+def = "build/flow_part/stages/$final.def"
+gds = "build/flow_part/stages/$final.gds"
 
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v"]
+# the top joins the partition's TopMetal1 straps at their ends: one point
+# on each strap's centre line, 2 um in from either end
+[power]
+sources.VDD = [["TopMetal1", 75.24, 5.50], ["TopMetal1", 75.24, 1064.50], ["TopMetal1", 175.56, 5.50], ["TopMetal1", 175.56, 1064.50], ["TopMetal1", 275.88, 5.50], ["TopMetal1", 275.88, 1064.50], ["TopMetal1", 376.20, 5.50], ["TopMetal1", 376.20, 1064.50], ["TopMetal1", 476.52, 5.50], ["TopMetal1", 476.52, 1064.50], ["TopMetal1", 576.84, 5.50], ["TopMetal1", 576.84, 1064.50], ["TopMetal1", 677.16, 5.50], ["TopMetal1", 677.16, 1064.50], ["TopMetal1", 777.48, 5.50], ["TopMetal1", 777.48, 1064.50], ["TopMetal1", 877.80, 5.50], ["TopMetal1", 877.80, 1064.50], ["TopMetal1", 978.12, 5.50], ["TopMetal1", 978.12, 1064.50]]
+sources.VSS = [["TopMetal1", 25.08, 5.50], ["TopMetal1", 25.08, 1064.50], ["TopMetal1", 125.40, 5.50], ["TopMetal1", 125.40, 1064.50], ["TopMetal1", 225.72, 5.50], ["TopMetal1", 225.72, 1064.50], ["TopMetal1", 326.04, 5.50], ["TopMetal1", 326.04, 1064.50], ["TopMetal1", 426.36, 5.50], ["TopMetal1", 426.36, 1064.50], ["TopMetal1", 526.68, 5.50], ["TopMetal1", 526.68, 1064.50], ["TopMetal1", 627.00, 5.50], ["TopMetal1", 627.00, 1064.50], ["TopMetal1", 727.32, 5.50], ["TopMetal1", 727.32, 1064.50], ["TopMetal1", 827.64, 5.50], ["TopMetal1", 827.64, 1064.50], ["TopMetal1", 927.96, 5.50], ["TopMetal1", 927.96, 1064.50], ["TopMetal1", 1028.28, 5.50], ["TopMetal1", 1028.28, 1064.50]]
 
 [[mode]]
 name = "func"
@@ -22,6 +27,12 @@ sdc = ["constraints/sccc_part.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sccc_part.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[timing.port]]
 name = "part_id*"
@@ -44,8 +55,18 @@ output_ns = [0.0, 25.3]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flip-flops after the floorplan and stitches two chains by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[1*]", "cfg_wdata[2*]", "cfg_wdata[3*]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]",
+         "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "nii_in_window[0]", "nii_in_window[1]", "otr_raddr"]
+reason = "ports of the partition's interface that it does not need: a cfg write uses bit 0 alone (BIST start), an outer read response is placed by its tag, and the two low bits of an incoming boundary window equal the partition's own number"
