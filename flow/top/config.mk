@@ -15,9 +15,8 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib $(PART
 export CORNERS = slow fast
 
 # floorplan; the die height comes from this utilization over the top's own area, and the
-# logic channels and the band under the notch keep at least these heights in um
+# band under the notch keeps at least this height in um
 export TOP_UTILIZATION = 0.50
-export TOP_MIN_LOGIC_CHANNEL = 60
 export TOP_MIN_BAND = 60
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)size.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)floorplan.tcl

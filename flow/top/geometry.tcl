@@ -71,6 +71,10 @@ set gap_hub $channel
 # u_part3's left-edge pins need the same wiring channel
 set gap_23 $channel
 
+# bank channels between facing pin edges in the column, and the notch edge kept for the llr pins below it
+set bank_channel 80.0
+set llr_edge 60.0
+
 set die_w [um [expr {2 * $margin_x + ceil((3 * $part_w + $channel + $gap_23) / $site_w) * $site_w}]]
 set core_x0 $margin_x
 set core_y0 $margin_y
@@ -97,9 +101,10 @@ if {[$die_box xMax] > [$die_box xMin]} {
   set intercept [expr {-2 * $margin_y * ($die_w - 2 * $margin_x) + $margin_y * (0.4 * $die_w - $margin_x) - 4 * $part_w * $part_h}]
   set height_by_area [expr {($own_area - $intercept) / $slope}]
 
-  # the left leg, the hub's four strips and the band under the notch set lower bounds
+  # the left leg, the bank column beside the notch with room for the llr pins below it, and the
+  # band under the notch set lower bounds
   set height_left [expr {2 * $margin_y + 2 * $part_h + $gap_01}]
-  set height_hub [expr {2 * $margin_y + $part_h + $gap_hub + 4 * $bank_h + 2 * $::env(TOP_MIN_LOGIC_CHANNEL)}]
+  set height_hub [expr {2 * ($margin_y + 5 * $bank_h + 2 * $bank_channel + $llr_edge)}]
   set height_band [expr {2 * ($margin_y + $part_h + $::env(TOP_MIN_BAND))}]
   set die_h [expr {max($height_by_area, $height_left, $height_hub, $height_band)}]
   set die_h [um [expr {2 * $margin_y + ceil(($die_h - 2 * $margin_y) / (2 * $row_h)) * 2 * $row_h}]]
@@ -125,30 +130,32 @@ set hub_x0 [um [expr {$core_x0 + $part_w + $gap_hub}]]
 set hub_y0 [um [expr {$core_y0 + $part_h + $gap_hub}]]
 set hub_x1 $notch_x
 set hub_y1 $core_y1
-set strip_w [expr {2 * $bank_w}]
-if {$hub_x1 - $hub_x0 < $strip_w} {
-  utl::error FLW 404 "hub is [expr {$hub_x1 - $hub_x0}] um wide, the bank strips need $strip_w um"
+
+# banks on the hub's far edges: a row of four along the top edge, reaching over u_part0, and a column
+# of four along the notch's vertical edge below it. Their pin edges face the hub's logic, which then
+# meets the partitions' pin corners and the band without a bank in between.
+set row_x0 [um [expr {$notch_x - 4 * $bank_w}]]
+if {$row_x0 < $core_x0} {
+  utl::error FLW 404 "the top edge holds [expr {$notch_x - $core_x0}] um left of the notch, the bank row needs [expr {4 * $bank_w}] um"
 }
-set logic_channel [expr {($hub_y1 - $hub_y0 - 4 * $bank_h) / 2.0}]
-
-# strips against u_part0's side keep that channel at its limit, the rest of the width lies by the notch
-set strip_x $hub_x0
-
-# strips from the bottom: pins up, channel, pins down, pins up, channel, pins down
-set strip_y [list \
-  [um $hub_y0] \
-  [um [expr {$hub_y0 + $bank_h + $logic_channel}]] \
-  [um [expr {$hub_y1 - 2 * $bank_h - $logic_channel}]] \
-  [um [expr {$hub_y1 - $bank_h}]]]
-set strip_orient {MX R0 MX R0}
-
-# lower channel serves the near partitions, upper channel the far ones
-set strip_banks {
-  {a1 a2}
-  {b1 b2}
-  {a0 a3}
-  {b0 b3}
+set row_y [um [expr {$core_y1 - $bank_h}]]
+set column_x [um [expr {$notch_x - $bank_w}]]
+set column_bottom [um [expr {$row_y - 4 * $bank_h - 2 * $bank_channel}]]
+if {$column_bottom - $notch_y < $llr_edge} {
+  utl::error FLW 417 "bank column ends [expr {$column_bottom - $notch_y}] um above the notch, the llr pins need $llr_edge um"
 }
+
+# a bank's two arrays lie side by side in the row or back to back in the column. The row's right-hand
+# array and the column's first face one channel, the column's two middle arrays another.
+set bank_place [dict create \
+  a1 [list $row_x0 $row_y R0] \
+  b1 [list [um [expr {$row_x0 + $bank_w}]] $row_y R0] \
+  a0 [list [um [expr {$row_x0 + 2 * $bank_w}]] $row_y R0] \
+  b0 [list $column_x $row_y R0] \
+  a3 [list $column_x [um [expr {$row_y - $bank_channel - $bank_h}]] MX] \
+  b3 [list $column_x [um [expr {$row_y - $bank_channel - 2 * $bank_h}]] R0] \
+  a2 [list $column_x [um [expr {$column_bottom + $bank_h}]] MX] \
+  b2 [list $column_x $column_bottom R0]]
 
 proc partition {name} {
   foreach inst $::partitions {

@@ -25,7 +25,7 @@ set bottom_x [list \
   [expr {$core_x0 + $part_w / 2}] \
   [expr {[lindex [dict get $part_place u_part2] 0] + $part_w / 2}] \
   [expr {[lindex [dict get $part_place u_part3] 0] + $part_w / 2}]]
-set top_x [list [expr {$core_x0 + $part_w / 2}] [expr {$strip_x + $strip_w / 2}]]
+set top_x [list [expr {$core_x0 + $part_w / 2}] [expr {($hub_x0 + $hub_x1) / 2}]]
 set right_y [expr {($core_y0 + $part_h + $notch_y) / 2}]
 
 # worst drop of a net for a set of taps, from the voltage at every instance pin

@@ -6,13 +6,10 @@ dict for {name spot} $part_place {
   place_macro -macro_name [[partition $name] getName] -location [list $x $y] -orientation $orient -exact
 }
 
-# banks in four strips of two, pin edges facing a logic channel
-foreach row $strip_banks y $strip_y orient $strip_orient {
-  set x $strip_x
-  foreach key $row {
-    place_macro -macro_name [[bank $key] getName] -location [list $x $y] -orientation $orient -exact
-    set x [expr {$x + $bank_w}]
-  }
+# banks along the top edge and the notch
+dict for {key spot} $bank_place {
+  lassign $spot x y orient
+  place_macro -macro_name [[bank $key] getName] -location [list $x $y] -orientation $orient -exact
 }
 
 foreach inst [concat $partitions $banks] {

@@ -83,7 +83,8 @@ foreach net_name {VDD VSS} {
     set pin_high [tcl::mathfunc::max {*}[lmap span $pins {lindex $span 1}]]
 
     # the nearest rail of the net below and above the partitions on this track; a track under the
-    # notch ends on the rail pair there, which is drawn on to it where the grid trimmed it short
+    # notch ends on the rail pair there, which is drawn on to it where the grid trimmed it short, and
+    # any other track passes over that pair to the ring
     set under_notch [expr {$x1 + $spacing > round($notch_x * $dbu)}]
     set notch_low [expr {round(($notch_y - $ring_band) * $dbu)}]
     set below {}
@@ -95,7 +96,7 @@ foreach net_name {VDD VSS} {
       if {$crossing && $ry1 <= $pin_low && ($below eq {} || $ry0 > [lindex $below 1])} {
         set below $rail
       }
-      if {($under_notch ? $notch_rail : $crossing) && $ry0 >= $pin_high
+      if {($under_notch ? $notch_rail : $crossing && !$notch_rail) && $ry0 >= $pin_high
           && ($above eq {} || $ry0 < [lindex $above 1] || [lindex $above 0] >= $x1 && $rx0 < [lindex $above 0])} {
         set above $rail
       }

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
-# llr stream, core clock and reset on the notch's vertical edge, level with the upper logic channel
+# llr stream, core clock and reset on the notch's vertical edge, between the notch's lower corner and
+# the bank column; the pins take two tracks each to fit there
 set metal3 [[ord::get_db_tech] findLayer Metal3]
 set notch_pins {}
 foreach term [$block getBTerms] {
@@ -10,10 +11,13 @@ foreach term [$block getBTerms] {
 }
 set notch_pins [concat [lsort -dictionary $notch_pins] clk rst_n]
 set track 0.42
-set pin_pitch [expr {4 * $track}]
-set center [expr {$hub_y1 - $bank_h - $logic_channel / 2.0}]
+set pin_pitch [expr {2 * $track}]
+set center [expr {($notch_y + $column_bottom) / 2.0}]
 set first [expr {round(($center - [llength $notch_pins] * $pin_pitch / 2.0) / $track) * $track}]
 set first [expr {max($first, $notch_y + $pin_pitch)}]
+if {$first + [llength $notch_pins] * $pin_pitch > $column_bottom} {
+  utl::error FLW 409 "[llength $notch_pins] pins on the notch edge reach past the bank column at $column_bottom um"
+}
 set half_width [expr {round(0.1 * $dbu)}]
 set x1 [expr {round($notch_x * $dbu)}]
 set x0 [expr {$x1 - round(1.0 * $dbu)}]

@@ -84,16 +84,22 @@ proc first_stage {inst} {
   regexp {\.meta\M|_reset\.stage\[0\]} [$inst getName]
 }
 
-# A first stage must neither end a chain nor follow a latch or a partition: it moves one
-# place inwards.
+# A first stage must neither end a chain nor follow a latch or a partition: it trades places with
+# the nearest member inside that is not one, since first stages can sit next to each other.
 proc keep_first_stages_inside {members} {
   set count [llength $members]
   if {$count < 3} { return $members }
-  foreach {index neighbour} [list [expr {$count - 1}] [expr {$count - 2}] 0 1] {
-    if {[first_stage [lindex $members $index]]} {
-      set held [lindex $members $index]
-      lset members $index [lindex $members $neighbour]
-      lset members $neighbour $held
+  foreach {index step} [list [expr {$count - 1}] -1 0 1] {
+    if {![first_stage [lindex $members $index]]} {
+      continue
+    }
+    for {set other [expr {$index + $step}]} {$other >= 0 && $other < $count} {incr other $step} {
+      if {![first_stage [lindex $members $other]]} {
+        set held [lindex $members $index]
+        lset members $index [lindex $members $other]
+        lset members $other $held
+        break
+      }
     }
   }
   if {[first_stage [lindex $members 0]] || [first_stage [lindex $members end]]} {
