@@ -157,6 +157,20 @@ b (ns)     0.29  0.72  0.14  0.16
 The worst, from a3 into ``u_ext_memory.g_bank[3].u_bank.g_bist[0].u_bist.u_engine.read_data[10]``,
 meets by 0.111 ns, so the read registers sit next to their banks.
 
+The first drop estimate was rerun on the new placement with the same power
+assumption as the record top_ir_ring. Its tap candidate over the hub now sits
+at the hub's middle (1,591.7 um), because the strips it referred to are gone.
+
+=====  ===================  ===================
+Rail   top_ir_ring          Banks on edges
+=====  ===================  ===================
+VDD    2.48 % / 2.19 %      2.52 % / 2.21 %
+VSS    2.58 % / 2.39 %      2.27 % / 1.81 %
+=====  ===================  ===================
+
+Each entry gives the drop with the starting taps and with the taps the
+script chose. The top's share of 1.0 % is still missed.
+
 Trials not kept
 ---------------
 
@@ -187,8 +201,8 @@ Not run or not checked
 ----------------------
 
 Detailed routing was not started, since 3.7 % of the die stays above capacity.
-The drop estimate, the timing with routed or extracted wires and the
-sign-off checks were not rerun on the new placement. The floorplan check of
+Timing with routed or extracted wires and the sign-off checks were not rerun
+on the new placement. The floorplan check of
 the repository holds targets for the partition only, so the new bank
 arrangement was checked by the flow's own checks (grid, scan trace,
 placement) and by the picture. The runs used the netlist and the partition
