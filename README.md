@@ -11,7 +11,8 @@ AXI4-Stream LLR input and decision output, the control ring and memory BIST. The
 ![placed top level](doc/images/top_placed.png)
 
 The picture is the top level after placement: the L with its notch (upper right) kept free for the demodulator, the
-four partitions along both legs and the eight banks in the hub.
+four partitions along both legs, the eight extrinsic banks along the top edge and the notch, and the hub's logic
+between them and the partitions' pin corners.
 
 **Status: not signed off.** The partition passes sign-off (`SIGNOFF PASS`); the top level is placed with its
 clock tree but does not route yet, so its layout checks and the hand-off views are open. Figures below come from
@@ -22,15 +23,15 @@ commit FIGCOMMIT and the runs named in each row; the records are in [runs/](runs
 | target | required | measured | run, state |
 |---|---|---|---|
 | core clock, slow corner (1.08 V, 125 C) | 8.333 ns, 5% OCV, 0.25 ns setup uncertainty | partition: setup +0.693 ns, hold +0.131 ns (fast), every mode | partition sign-off run 6, met |
-| | | top: setup +0.101 ns, hold +0.100 ns after the clock tree, estimated wires | top_route-2, not routed |
+| | | top: setup +0.111 ns, hold +0.100 ns (fast) after the clock tree, estimated wires | top_route-3, not routed |
 | throughput, 8 iterations | at most 5,400 cycles a frame | 5,182 cycles (47.4 Mb/s), collision depth 5 | bench workload, met |
 | extrinsic read latency without contention | within 8 cycles | 8 cycles (at the partition's input register) | RTL assertion in every bench run, unit bench case e, met |
 | write visibility | readable 4 cycles after leaving its SISO | 216 of 216 reads 4 or more cycles later return it | unit bench case f, met |
 | LLR input delay, decision output delay, ring I/O | 3.3 ns, 3.75 ns, 25 ns | constraints pass early sign-off at both levels | CI early-top; slack after routing open |
-| static IR drop, 1.25 x decoding power | 2% per rail (partition 0.6%, top 1.0%) | partition 0.250% VDD, 0.213% VSS; top estimate 2.19% / 2.39% | partition sign-off run 6 met; top_ir_ring missed |
+| static IR drop, 1.25 x decoding power | 2% per rail (partition 0.6%, top 1.0%) | partition 0.250% VDD, 0.213% VSS; top estimate 2.21% / 1.81% | partition sign-off run 6 met; top_route-3 missed |
 | spare cells | 1.5% of cell area, every flop within 120 um | partition 1.6% (68 clusters); top 1.59% (130 clusters) | part-4, top_route, met at placement |
 | starting utilization | partitions 54%, top 50% | partition 56.8% placed, 58.2% final; top 51.2% | part-4, top_floorplan |
-| channels between partitions | at most 40 um | 40.00 um | top_floorplan, met |
+| channels between partitions | at most 40 um | 40.00 um | top_floorplan, top_route-3, met |
 | decap, fill, density, antenna, DRC, LVS | clean on the final GDS | partition: 0 DRC markers, LVS clean, 0 antenna | partition sign-off run 6; top open |
 | cells | about 17,000 per partition, 14,000 top, 82,000 in all | 21,876 per partition, 25,420 top, 112,924 in all (synthesis) | first synthesis at depth 5, over |
 | testbench coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | CI coverage |
@@ -45,10 +46,14 @@ top on the designed floorplan, and the partition routed, filled and signed off.
 
 Open, each also in `signoff/pending` with its figure:
 
-- The top does not route. Global-route overflow is 112,090 over the lower bank strip, which 2,722 nets must cross on
-  768 tracks (runs top_route and top_route-2). The bank arrangement in the hub is the limit; the channels stay at the
-  required 40 um.
-- The top's static drop estimate is 2.19% (VDD) and 2.39% (VSS) against its 1.0% share, and it assumed 25 mW a
+- The top does not route. Three floorplans were tried: the first (bank strips in the hub) left a global-route
+  overflow of 112,090 over the bank strips; concentrating the partition pins at the pin corner and opening TopMetal1
+  over the partitions moved it (run top_route-2); moving the banks to the hub's far edges brought it to 22,769, 3.7%
+  of the die (run top_route-3). What is left sits in the 40 um channels where the pin corners meet: 526 nets on about
+  183 tracks between u_part1 and u_part2, and 388 on about 190 between u_part1 and u_part0. With 457 signal pins a
+  partition and channels held to 40 um, the corner partition cannot escape; the partition interface or the channel
+  limit needs a review decision.
+- The top's static drop estimate is 2.21% (VDD) and 1.81% (VSS) against its 1.0% share, and it assumed 25 mW a
   partition where the partition's own run measured 39.5 mW.
 - Without a routed top there is no top sign-off, no merged final GDS and no hand-off views; `make gds lef lib netlist
   spef sdc` stop with a message.
