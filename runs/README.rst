@@ -49,14 +49,14 @@ in mode func (bist reads the same) on wires estimated from the placement;
 hold is the fast corner after the clock tree. No top run has been routed, so
 there is no DRC count; overflow is the global router's total.
 
-==============  ================================  ========  ========  =========  ========  ===  ===============================================
-Run             Stage reached                     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Decided
-==============  ================================  ========  ========  =========  ========  ===  ===============================================
-top_floorplan   detailed placement                +0.388    0         n/a        n/a       n/a  the L, notch, partitions and bank strips; 51.2 %
-top_ir_estimate detailed placement                +0.388    0         n/a        n/a       n/a  first drop estimate 4.81 %, 30 um ring 2.93 %
-top_taps        detailed placement                +0.185    0         n/a        n/a       n/a  tap points by search: 2.53 / 2.01 %
-top_route       clock tree, global route fails    -0.272    -6.23     +0.101     115,395   n/a  floorplan limits routing
-top_ir_ring     detailed placement                n/a       n/a       n/a        n/a       n/a  TopMetal1 over the ring: 2.19 / 2.39 %
-top_route-2     clock tree, global route fails    +0.101    0         +0.100     112,090   n/a  pins at the partition corner, TopMetal1 open
-top_route-3     clock tree, global route fails    +0.111    0         +0.100     22,769    n/a  banks on the hub's edges; rest in the channels
-==============  ================================  ========  ========  =========  ========  ===  ===============================================
+================  ================================  ========  ========  =========  ========  ===  ===============================================
+Run               Stage reached                     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Decided
+================  ================================  ========  ========  =========  ========  ===  ===============================================
+top_floorplan     detailed placement                +0.388    0         n/a        n/a       n/a  the L, notch, partitions and bank strips; 51.2 %
+top_ir_estimate   detailed placement                +0.388    0         n/a        n/a       n/a  first drop estimate 4.81 %, 30 um ring 2.93 %
+top_taps          detailed placement                +0.185    0         n/a        n/a       n/a  tap points by search: 2.53 / 2.01 %
+top_route         clock tree, global route fails    -0.272    -6.23     +0.101     115,395   n/a  floorplan limits routing
+top_ir_ring       detailed placement                n/a       n/a       n/a        n/a       n/a  TopMetal1 over the ring: 2.19 / 2.39 %
+top_route-2       clock tree, global route fails    +0.101    0         +0.100     112,090   n/a  pins at the partition corner, TopMetal1 open
+top_route-3       clock tree, global route fails    +0.111    0         +0.100     22,769    n/a  banks on the hub's edges; rest in the channels
+================  ================================  ========  ========  =========  ========  ===  ===============================================
