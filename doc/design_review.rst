@@ -66,4 +66,12 @@ R22  An outer response can wait up to Q - 1 cycles in its bank   minor     Open.
      queue and Q - 1 more in its partition's return queue. At              the default depth of 5. The partition asserts that every    Depths 7 and 8 have not been run at the top level.
      depths 7 and 8 that bound misses the prefetch distance of             a-priori pair is present when its step executes.
      20 steps.
+R23  The four bank strips of the hub walled off its logic        serious   The banks stand along the top edge and the notch's          global route of the top, runs top_route-2 and top_route-3
+     channels, and only Metal5 and TopMetal1 cross a bank:                 vertical edge, so the hub's logic meets the partitions'
+     2,722 nets had 768 tracks into the lower channel                      pin corners and the band directly. Overflow fell to
+     (global-route overflow 112,090).                                      22,769.
+R24  With 457 signal pins a partition, the corner partition's    serious   Open. Partition pins sit within about 250 um of the pin     global route of the top, run top_route-3
+     nets leave only through two 40 um channels: 526 nets on               corner and TopMetal1 is open over the partitions, which
+     about 183 tracks, and 388 on about 190.                               is not enough. The partition interface or the channel
+                                                                           limit needs a decision.
 ===  ==========================================================  ========  ==========================================================  ===========================================================
