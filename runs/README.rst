@@ -34,6 +34,8 @@ sign-3     GDS after ECO       0.00      0.00      +0.137     n/a       0    456
 sign-4     GDS                 0.00      0.00      -0.00005   n/a       n/a  n/a         (timing only, for sign-5)
 sign-5     GDS after ECO       0.00      0.00      +0.131     n/a       0    456,748     current flow
 sign-6     GDS after ECO       0.00      0.00      +0.131     n/a       0    456,748     supply points at strap ends
+sign-7     GDS                 0.00      0.00      -0.0001    n/a       0    459,328     pins at the corner, before ECO
+sign-8     GDS after ECO       0.00      0.00      +0.133     n/a       0    459,328     pins at the corner; passes
 =========  ==================  ========  ========  =========  ========  ===  ==========  =================================
 
 WNS, TNS and hold are read at global placement. Hold is before any hold

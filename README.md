@@ -14,7 +14,7 @@ The picture is the top level after placement: the L with its notch (upper right)
 four partitions along both legs, the eight extrinsic banks along the top edge and the notch, and the hub's logic
 between them and the partitions' pin corners.
 
-**Status: not signed off.** The partition passes sign-off (`SIGNOFF PASS`); the top level is placed with its
+**Status: not signed off.** The partition passes sign-off (`SIGNOFF PASS`, run part-signoff-2); the top level is placed with its
 clock tree but does not route yet, so its layout checks and the hand-off views are open. Figures below come from
 commit FIGCOMMIT and the runs named in each row; the records are in [runs/](runs/README.rst).
 
@@ -22,17 +22,17 @@ commit FIGCOMMIT and the runs named in each row; the records are in [runs/](runs
 
 | target | required | measured | run, state |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 8.333 ns, 5% OCV, 0.25 ns setup uncertainty | partition: setup +0.693 ns, hold +0.131 ns (fast), every mode | partition sign-off run 6, met |
+| core clock, slow corner (1.08 V, 125 C) | 8.333 ns, 5% OCV, 0.25 ns setup uncertainty | partition: setup +0.486 ns, hold +0.133 ns (fast), every mode and corner | part-signoff-2, met |
 | | | top: setup +0.111 ns, hold +0.100 ns (fast) after the clock tree, estimated wires | top_route-3, not routed |
 | throughput, 8 iterations | at most 5,400 cycles a frame | 5,182 cycles (47.4 Mb/s), collision depth 5 | bench workload, met |
 | extrinsic read latency without contention | within 8 cycles | 8 cycles (at the partition's input register) | RTL assertion in every bench run, unit bench case e, met |
 | write visibility | readable 4 cycles after leaving its SISO | 216 of 216 reads 4 or more cycles later return it | unit bench case f, met |
 | LLR input delay, decision output delay, ring I/O | 3.3 ns, 3.75 ns, 25 ns | constraints pass early sign-off at both levels | CI early-top; slack after routing open |
-| static IR drop, 1.25 x decoding power | 2% per rail (partition 0.6%, top 1.0%) | partition 0.250% VDD, 0.213% VSS; top estimate 2.21% / 1.81% | partition sign-off run 6 met; top_route-3 missed |
+| static IR drop, 1.25 x decoding power | 2% per rail (partition 0.6%, top 1.0%) | partition 0.282%; top estimate 2.21% (VDD) / 1.81% (VSS) | part-signoff-2 met; top_route-3 missed |
 | spare cells | 1.5% of cell area, every flop within 120 um | partition 1.6% (68 clusters); top 1.59% (130 clusters) | part-4, top_route, met at placement |
-| starting utilization | partitions 54%, top 50% | partition 56.8% placed, 58.2% final; top 51.2% | part-4, top_floorplan |
+| starting utilization | partitions 54%, top 50% | partition 56.8% placed, 58.4% final; top 51.2% | part-4, part-signoff-2, top_floorplan |
 | channels between partitions | at most 40 um | 40.00 um | top_floorplan, top_route-3, met |
-| decap, fill, density, antenna, DRC, LVS | clean on the final GDS | partition: 0 DRC markers, LVS clean, 0 antenna | partition sign-off run 6; top open |
+| decap, fill, density, antenna, DRC, LVS | clean on the final GDS | partition: 0 DRC markers, LVS clean, 0 antenna | part-signoff-2; top open |
 | cells | about 17,000 per partition, 14,000 top, 82,000 in all | 21,876 per partition, 25,420 top, 112,924 in all (synthesis) | first synthesis at depth 5, over |
 | testbench coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | CI coverage |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | CI mutants |
