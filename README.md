@@ -16,7 +16,8 @@ between them and the partitions' pin corners.
 
 **Status: not signed off.** The partition passes sign-off (`SIGNOFF PASS`, run part-signoff-2); the top level is placed with its
 clock tree but does not route yet, so its layout checks and the hand-off views are open. Figures below come from
-commit FIGCOMMIT and the runs named in each row; the records are in [runs/](runs/README.rst).
+the runs named in each row: the partition's sign-off ran on commit 3c88b8f, the bench, coverage and mutant figures
+on a clean checkout of commit 00511e9, and the top's on the netlist and views of its records; the records are in [runs/](runs/README.rst).
 
 ## Targets and measured results
 
@@ -33,7 +34,7 @@ commit FIGCOMMIT and the runs named in each row; the records are in [runs/](runs
 | starting utilization | partitions 54%, top 50% | partition 56.8% placed, 58.4% final; top 51.2% | part-4, part-signoff-2, top_floorplan |
 | channels between partitions | at most 40 um | 40.00 um | top_floorplan, top_route-3, met |
 | decap, fill, density, antenna, DRC, LVS | clean on the final GDS | partition: 0 DRC markers, LVS clean, 0 antenna | part-signoff-2; top open |
-| cells | about 17,000 per partition, 14,000 top, 82,000 in all | 21,876 per partition, 25,420 top, 112,924 in all (synthesis) | first synthesis at depth 5, over |
+| cells | about 17,000 per partition, 14,000 top, 82,000 in all | 21,812 per partition, 25,420 top, 112,668 in all (synthesis) | first synthesis at depth 5, over |
 | testbench coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | CI coverage |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | CI mutants |
 
