@@ -36,7 +36,7 @@ on a clean checkout of commit 00511e9, and the top's on the netlist and views of
 | decap, fill, density, antenna, DRC, LVS | clean on the final GDS | partition: 0 DRC markers, LVS clean, 0 antenna | part-signoff-2; top open |
 | cells | about 17,000 per partition, 14,000 top, 82,000 in all | 21,812 per partition, 25,420 top, 112,668 in all (synthesis) | first synthesis at depth 5, over |
 | testbench coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | CI coverage |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | CI mutants |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | CI mutants |
 
 ## Closed and open
 
@@ -55,7 +55,7 @@ Open, each also in `signoff/pending` with its figure:
   partition and channels held to 40 um, the corner partition cannot escape; the partition interface or the channel
   limit needs a review decision.
 - The top's static drop estimate is 2.21% (VDD) and 1.81% (VSS) against its 1.0% share, and it assumed 25 mW a
-  partition where the partition's own run measured 39.5 mW.
+  partition where the partition's own run measured 40.3 mW.
 - Without a routed top there is no top sign-off, no merged final GDS and no hand-off views; `make gds lef lib netlist
   spef sdc` stop with a message.
 - Not run yet: the scan shift simulation through every chain, the four-state netlist simulation, flat timing across
