@@ -1,0 +1,98 @@
+# inputs: netlists, sign-off parasitics by corner, views and constraints
+FLAT_OUT             ?= $(BUILD)/flat
+FLAT_PART_NETLIST    ?= $(BUILD)/flow_part/orfs/results/$(PLATFORM)/sccc_part/eco/6_1_fill.v
+FLAT_PART_PARASITICS ?= $(BUILD)/signoff/sccc_part/parasitics
+FLAT_PART_VIEWS      ?= $(BUILD)/flow_part/views
+FLAT_PART_SDC        ?= constraints/sccc_part.sdc
+FLAT_TOP_RESULTS     ?= $(BUILD)/flow_top/results/$(PLATFORM)/sccc_top/base
+FLAT_TOP_NETLIST     ?= $(FLAT_TOP_RESULTS)/6_final.v
+FLAT_TOP_DB          ?= $(FLAT_TOP_RESULTS)/6_final.odb
+FLAT_TOP_PARASITICS  ?= $(BUILD)/signoff/sccc_top/parasitics
+FLAT_TOP_SDC         ?= constraints/sccc_top.sdc
+
+# what to run: the level (part, top or flat), modes and corners. FLAT_ESTIMATE=1
+# times the top on wires estimated from FLAT_TOP_DB before it is routed.
+FLAT_LEVEL    ?= flat
+FLAT_MODES    ?= func bist shift
+FLAT_CORNERS  ?= slow fast
+FLAT_ESTIMATE ?= 0
+
+# corners as sign-off names its parasitics, and the macros' corners
+FLAT_SPEF_slow := slow_1p08V_125C
+FLAT_SPEF_fast := fast_1p32V_m40C
+FLAT_SRAM_slow := slow_1p08V_125C
+FLAT_SRAM_fast := fast_1p32V_m55C
+
+# libraries by level and corner: the partition's view only on the top alone
+flat_libs = $(if $(filter slow,$(2)),$(CELL_SLOW),$(CELL_FAST)) \
+  $(call sram_libs,$(if $(filter top,$(1)),,$(SRAM_PART)) $(if $(filter part,$(1)),,$(SRAM_TOP)),$(FLAT_SRAM_$(2))) \
+  $(if $(filter top,$(1)),$(FLAT_PART_VIEWS)/sccc_part_$(2).lib)
+flat_estimate = $(if $(filter part,$(1)),0,$(FLAT_ESTIMATE))
+FLAT_ESTIMATED = $(FLAT_OUT)/estimate
+flat_top_netlist = $(if $(filter 1,$(FLAT_ESTIMATE)),$(FLAT_ESTIMATED)/sccc_top.v,$(FLAT_TOP_NETLIST))
+flat_top_spef = $(if $(filter 1,$(FLAT_ESTIMATE)),$(FLAT_ESTIMATED)/sccc_top.spef,$(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_$(1)).spef)
+
+# level, corner, mode
+flat_env = FLAT_LEVEL=$(1) FLAT_CORNER=$(2) SDC_MODE=$(3) FLAT_ESTIMATE=$(call flat_estimate,$(1)) \
+  FLAT_LIBS="$(strip $(call flat_libs,$(1),$(2)))" PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(FLAT_PART_PARASITICS)/$(FLAT_SPEF_$(2)).spef \
+  FLAT_TOP_NETLIST=$(flat_top_netlist) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
+  FLAT_SDC=$(if $(filter part,$(1)),$(FLAT_PART_SDC),$(FLAT_TOP_SDC))
+flat_needs_estimate = $(if $(filter 1,$(call flat_estimate,$(FLAT_LEVEL))),flat-estimate)
+
+# estimated parasitics and netlist of the top, written together from one database
+.PHONY: flat-estimate
+flat-estimate:
+	mkdir -p $(FLAT_ESTIMATED)
+	FLAT_STEP=estimate FLAT_LEVEL=top FLAT_CORNER=slow FLAT_LIBS="$(strip $(call flat_libs,top,slow))" \
+	  FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_TOP_SPEF=$(FLAT_ESTIMATED)/sccc_top.spef FLAT_TOP_NETLIST=$(FLAT_ESTIMATED)/sccc_top.v \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SHELL) flow/common/flat_timing.tcl > $(FLAT_ESTIMATED)/estimate.log 2>&1 \
+	  || { tail -5 $(FLAT_ESTIMATED)/estimate.log; exit 1; }
+	grep "^flat top estimate" $(FLAT_ESTIMATED)/estimate.log
+
+# every mode at every corner. A run fails when its script does, and the
+# table ends the target, which fails if any run did.
+FLAT_RUNS = $(FLAT_OUT)/$(FLAT_LEVEL)$(if $(filter 1,$(call flat_estimate,$(FLAT_LEVEL))),_estimate)
+flat_run = start=$$(date +%s); log=$(FLAT_RUNS)/$(2)_$(1).log; \
+  if $(call flat_env,$(FLAT_LEVEL),$(1),$(2)) $(PNR_SHELL) flow/common/flat_timing.tcl > $$log 2>&1 \
+    && row=$$(grep -m1 ': row: ' $$log); then \
+    echo "$${row\#*: row: }  $$(( $$(date +%s) - start )) s" >> $(FLAT_RUNS)/table.txt; \
+  else \
+    failed=$$((failed + 1)); \
+    printf '%-5s %-4s  %s\n' $(2) $(1) "$$(grep -m1 -e ': FAIL: ' -e '^Error' $$log || echo "no result in $$log")" >> $(FLAT_RUNS)/table.txt; \
+  fi;
+
+.PHONY: flat-timing
+flat-timing: $(flat_needs_estimate)
+	@mkdir -p $(FLAT_RUNS) && rm -f $(FLAT_RUNS)/table.txt
+	@failed=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_run,$(corner),$(mode)))) \
+	{ echo "timing of level $(FLAT_LEVEL), in ns; logs in $(FLAT_RUNS)"; \
+	  printf '%-11s%-50s%s\n' "" "all paths" "boundary"; \
+	  printf '%-5s %-4s %8s %9s %5s %8s %9s %5s %8s %8s  %-8s  %-9s  %s\n' mode cnr setup TNS ends hold TNS ends setup hold result wires time; \
+	  cat $(FLAT_RUNS)/table.txt; } | tee $(FLAT_RUNS)/summary.txt; \
+	test $$failed -eq 0
+
+# each check fails once on a bad input: a partition netlist that does not
+# link, a partition SPEF read for the wrong instance and one left out, a
+# missing top SPEF outside estimate mode, a partition whose ports have no
+# delays, so that its boundary sections stay empty, and a table run whose
+# parasitics are missing
+FLAT_BAD = $(FLAT_OUT)/bad
+flat_bad = ! $(call flat_env,$(1),slow,func) $(2) $(PNR_SHELL) flow/common/flat_timing.tcl > $(FLAT_BAD)/$(3).log 2>&1 \
+  && grep -m1 ': FAIL: ' $(FLAT_BAD)/$(3).log && grep -q $(4) $(FLAT_BAD)/$(3).log
+
+.PHONY: flat-timing-bad
+flat-timing-bad: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
+	mkdir -p $(FLAT_BAD)
+	sed 's/^module sccc_part /module sccc_part_renamed /' $(FLAT_PART_NETLIST) > $(FLAT_BAD)/renamed.v
+	$(call flat_bad,part,FLAT_PART_NETLIST=$(FLAT_BAD)/renamed.v,link,'FAIL: sccc_part does not link')
+	$(call flat_bad,flat,FLAT_PART_PATHS='u_part1 u_part1 u_part2 u_part3',wrong_path,'FAIL: .* -path u_part1 annotated no driver')
+	$(call flat_bad,flat,FLAT_PART_PATHS='u_part1 u_part2 u_part3',left_out,'FAIL: .* switching drivers lack parasitics')
+	$(call flat_bad,flat,FLAT_ESTIMATE=0 FLAT_TOP_SPEF=$(FLAT_BAD)/missing.spef,no_top_spef,"FAIL: the top's extracted SPEF is missing")
+	grep -v -e '^set_input_delay' -e '^set_output_delay' $(FLAT_PART_SDC) > $(FLAT_BAD)/no_port_delays.sdc
+	$(call flat_bad,part,FLAT_SDC=$(FLAT_BAD)/no_port_delays.sdc,no_boundary,'FAIL: boundary setup: no timed paths')
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_LEVEL=part FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_PART_PARASITICS=$(FLAT_BAD)/none FLAT_OUT=$(FLAT_BAD)/table > $(FLAT_BAD)/table.log 2>&1
+	grep 'FAIL: FLAT_PART_SPEF: .* is missing' $(FLAT_BAD)/table.log
+	@echo "flat timing checks fail on the bad inputs, as they must"
