@@ -16,6 +16,7 @@ FLAT_LEVEL    ?= flat
 FLAT_MODES    ?= func bist shift
 FLAT_CORNERS  ?= slow fast
 FLAT_ESTIMATE ?= 0
+CLOCK_MODE    ?= func
 
 # corners as sign-off names its parasitics, and the macros' corners
 FLAT_SPEF_slow := slow_1p08V_125C
@@ -73,11 +74,26 @@ flat-timing: $(flat_needs_estimate)
 	  cat $(FLAT_RUNS)/table.txt; } | tee $(FLAT_RUNS)/summary.txt; \
 	test $$failed -eq 0
 
+# insertion delay and skew on the partition alone, the top alone and the flat
+# hierarchy at each corner, where the flat run compares each partition with its view
+FLAT_CLOCKS = $(FLAT_OUT)/clock$(if $(filter 1,$(FLAT_ESTIMATE)),_estimate)
+clock_run = if $(call flat_env,$(2),$(1),$(CLOCK_MODE)) CLOCK_VIEW_LIB=$(FLAT_PART_VIEWS)/sccc_part_$(1).lib \
+    CLOCK_TOP_REPORT=$(FLAT_CLOCKS)/top_$(1).log $(PNR_SHELL) flow/common/clock_report.tcl > $(FLAT_CLOCKS)/$(2)_$(1).log 2>&1; \
+  then grep '^clock ' $(FLAT_CLOCKS)/$(2)_$(1).log >> $(FLAT_CLOCKS)/summary.txt; \
+  else failed=$$((failed + 1)); echo "clock $(2) $(1): FAIL: $$(grep -m1 -e ': FAIL: ' -e '^Error' $(FLAT_CLOCKS)/$(2)_$(1).log)" >> $(FLAT_CLOCKS)/summary.txt; fi;
+
+.PHONY: clock-report
+clock-report: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
+	@mkdir -p $(FLAT_CLOCKS) && rm -f $(FLAT_CLOCKS)/summary.txt
+	@failed=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach level,part top flat,$(call clock_run,$(corner),$(level)))) \
+	cat $(FLAT_CLOCKS)/summary.txt; test $$failed -eq 0
+
 # each check fails once on a bad input: a partition netlist that does not
 # link, a partition SPEF read for the wrong instance and one left out, a
 # missing top SPEF outside estimate mode, a partition whose ports have no
-# delays, so that its boundary sections stay empty, and a table run whose
-# parasitics are missing
+# delays, so that its boundary sections stay empty, a timing view without
+# clock tree path tables, and a table run whose parasitics are missing
 FLAT_BAD = $(FLAT_OUT)/bad
 flat_bad = ! $(call flat_env,$(1),slow,func) $(2) $(PNR_SHELL) flow/common/flat_timing.tcl > $(FLAT_BAD)/$(3).log 2>&1 \
   && grep -m1 ': FAIL: ' $(FLAT_BAD)/$(3).log && grep -q $(4) $(FLAT_BAD)/$(3).log
@@ -92,6 +108,10 @@ flat-timing-bad: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
 	$(call flat_bad,flat,FLAT_ESTIMATE=0 FLAT_TOP_SPEF=$(FLAT_BAD)/missing.spef,no_top_spef,"FAIL: the top's extracted SPEF is missing")
 	grep -v -e '^set_input_delay' -e '^set_output_delay' $(FLAT_PART_SDC) > $(FLAT_BAD)/no_port_delays.sdc
 	$(call flat_bad,part,FLAT_SDC=$(FLAT_BAD)/no_port_delays.sdc,no_boundary,'FAIL: boundary setup: no timed paths')
+	sed 's/_clock_tree_path;/_clock_tree_path_removed;/' $(FLAT_PART_VIEWS)/sccc_part_slow.lib > $(FLAT_BAD)/no_tree.lib
+	! $(call flat_env,part,slow,func) CLOCK_VIEW_LIB=$(FLAT_BAD)/no_tree.lib $(PNR_SHELL) flow/common/clock_report.tcl \
+	  > $(FLAT_BAD)/no_tree.log 2>&1 && grep -m1 ': FAIL: ' $(FLAT_BAD)/no_tree.log \
+	  && grep -q 'FAIL: no_tree.lib: pin clk has no min_clock_tree_path table' $(FLAT_BAD)/no_tree.log
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_LEVEL=part FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_PART_PARASITICS=$(FLAT_BAD)/none FLAT_OUT=$(FLAT_BAD)/table > $(FLAT_BAD)/table.log 2>&1
 	grep 'FAIL: FLAT_PART_SPEF: .* is missing' $(FLAT_BAD)/table.log

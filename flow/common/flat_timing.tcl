@@ -173,6 +173,7 @@ if {[llength $missing] > $limit} {
 set ::clock_tree_built 1
 read_sdc [input FLAT_SDC]
 set_propagated_clock [all_clocks]
+if {[info exists flat_load_only]} return
 
 # boundary: the partition's ports alone, the pins of its timing view on the
 # top, or the pins of each partition module in the flat case
