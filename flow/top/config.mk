@@ -18,9 +18,10 @@ export CORNERS = slow fast
 # band under the notch keeps at least this height in um
 export TOP_UTILIZATION = 0.50
 export TOP_MIN_BAND = 60
+
+# channel widths and the banks' halo come from top.mk, which the report scripts share
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)size.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)floorplan.tcl
-export MACRO_PLACE_HALO = 20 20
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)macros.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)pdn_join.tcl

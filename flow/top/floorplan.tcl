@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
-# notch kept free for the demodulator on every layer
+# Notch kept free for the demodulator on every metal layer. Cut layers are left out, since no
+# via fits without its metals, and a cut blockage counts as a neighbour of the rails' last vias.
 set notch [list $notch_x $notch_y $die_w $die_h]
 create_blockage -region $notch
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
+  if {[$layer getType] eq "ROUTING"} {
     odb::dbObstruction_create $block $layer \
       [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
       [expr {round($die_w * $dbu)}] [expr {round($die_h * $dbu)}]
@@ -70,7 +71,7 @@ proc add_rows {block site x0 y0 x1 y1 keepouts} {
   }
 }
 
-set part0_top [expr {$core_y0 + 2 * $part_h + $gap_01 + $row_h}]
+set part0_top [expr {[lindex [dict get $part_place u_part0] 1] + $part_h + $row_h}]
 add_rows $block $site $core_x0 $part0_top $hub_x0 $core_y1 $keepouts
 
 # the hub's rows below the notch run on through the band in one piece, because rows that abut at the

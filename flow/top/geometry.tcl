@@ -63,19 +63,17 @@ set ring_band [expr {$ring_offset + 2 * ($ring_width + $ring_spacing)}]
 set margin_x [expr {ceil($ring_band / $site_w) * $site_w}]
 set margin_y [expr {ceil($ring_band / $row_h) * $row_h}]
 
-# channels: the decision channel and the gaps around the hub are at the specification's limit
-set channel 40.0
-set gap_01 $channel
-set gap_hub $channel
-
-# u_part3's left-edge pins need the same wiring channel
-set gap_23 $channel
+# channels between partitions and the gaps around the hub; the config gives their widths
+set channel $::env(TOP_CHANNEL_12)
+set gap_01 $::env(TOP_CHANNEL_01)
+set gap_23 $::env(TOP_CHANNEL_23)
+set gap_hub $::env(TOP_GAP_HUB)
 
 # bank channels between facing pin edges in the column, and the notch edge kept for the llr pins below it
 set bank_channel 80.0
 set llr_edge 60.0
 
-set die_w [um [expr {2 * $margin_x + ceil((3 * $part_w + $channel + $gap_23) / $site_w) * $site_w}]]
+set die_w [um [expr {2 * $margin_x + ceil((3 * $part_w + $channel + $gap_23 + 2 * $site_w) / $site_w) * $site_w}]]
 set core_x0 $margin_x
 set core_y0 $margin_y
 
@@ -103,7 +101,7 @@ if {[$die_box xMax] > [$die_box xMin]} {
 
   # the left leg, the bank column beside the notch with room for the llr pins below it, and the
   # band under the notch set lower bounds
-  set height_left [expr {2 * $margin_y + 2 * $part_h + $gap_01}]
+  set height_left [expr {2 * $margin_y + 2 * $part_h + $gap_01 + $bank_h + [lindex $::env(MACRO_PLACE_HALO) 1]}]
   set height_hub [expr {2 * ($margin_y + 5 * $bank_h + 2 * $bank_channel + $llr_edge)}]
   set height_band [expr {2 * ($margin_y + $part_h + $::env(TOP_MIN_BAND))}]
   set die_h [expr {max($height_by_area, $height_left, $height_hub, $height_band)}]
@@ -118,12 +116,16 @@ set core_y1 [um [expr {$die_h - $margin_y}]]
 set notch_x [um [expr {$core_x0 + round((0.6 * $die_w - $core_x0) / $site_w) * $site_w}]]
 set notch_y [um [expr {$core_y0 + round((0.5 * $die_h - $core_y0) / $row_h) * $row_h}]]
 
-# partitions: two on each leg, pin corners toward the hub
+# partitions: two on each leg, pin corners toward the hub. A mirrored copy moves out to the next
+# place where its far edge, and so its pins, lie on the routing tracks (0.48 um across, 0.42 um up).
+proc on_track {near far pitch} {
+  return [um [expr {ceil(($near + $far) / $pitch - 1e-6) * $pitch - $far}]]
+}
 set part_place [dict create \
   u_part1 [list $core_x0 $core_y0 R0] \
-  u_part0 [list $core_x0 [um [expr {$core_y0 + $part_h + $gap_01}]] MX] \
-  u_part2 [list [um [expr {$core_x0 + $part_w + $channel}]] $core_y0 MY] \
-  u_part3 [list [um [expr {$core_x0 + 2 * $part_w + $channel + $gap_23}]] $core_y0 MY]]
+  u_part0 [list $core_x0 [on_track [expr {$core_y0 + $part_h + $gap_01}] $part_h 0.42] MX] \
+  u_part2 [list [on_track [expr {$core_x0 + $part_w + $channel}] $part_w 0.48] $core_y0 MY] \
+  u_part3 [list [on_track [expr {$core_x0 + 2 * $part_w + $channel + $gap_23}] $part_w 0.48] $core_y0 MY]]
 
 # hub right of u_part0 and above the long leg, up to the notch
 set hub_x0 [um [expr {$core_x0 + $part_w + $gap_hub}]]
@@ -139,6 +141,10 @@ if {$row_x0 < $core_x0} {
   utl::error FLW 404 "the top edge holds [expr {$notch_x - $core_x0}] um left of the notch, the bank row needs [expr {4 * $bank_w}] um"
 }
 set row_y [um [expr {$core_y1 - $bank_h}]]
+set part0_top [expr {[lindex [dict get $part_place u_part0] 1] + $part_h}]
+if {$row_x0 < $core_x0 + $part_w && $part0_top + [lindex $::env(MACRO_PLACE_HALO) 1] > $row_y} {
+  utl::error FLW 418 "the bank row at [expr {$row_y}] um reaches over u_part0, whose top is at $part0_top um"
+}
 set column_x [um [expr {$notch_x - $bank_w}]]
 set column_bottom [um [expr {$row_y - 4 * $bank_h - 2 * $bank_channel}]]
 if {$column_bottom - $notch_y < $llr_edge} {

@@ -19,7 +19,8 @@ if {$first + [llength $notch_pins] * $pin_pitch > $column_bottom} {
   utl::error FLW 409 "[llength $notch_pins] pins on the notch edge reach past the bank column at $column_bottom um"
 }
 set half_width [expr {round(0.1 * $dbu)}]
-set x1 [expr {round($notch_x * $dbu)}]
+# the pins stop short of the notch's blockage by more than the Metal3 spacing
+set x1 [expr {round(($notch_x - 0.3) * $dbu)}]
 set x0 [expr {$x1 - round(1.0 * $dbu)}]
 foreach name $notch_pins {
   set term [$block findBTerm $name]

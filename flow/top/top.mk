@@ -13,6 +13,16 @@ PART_SLOW_LIB ?= $(PART_VIEWS)/sccc_part_slow.lib
 PART_FAST_LIB ?= $(PART_VIEWS)/sccc_part_fast.lib
 PART_TYP_LIB ?= $(PART_VIEWS)/sccc_part_typ.lib
 
+# floorplan: widths in um of the channels between partitions (u_part1 to u_part2, u_part0 to
+# u_part1, u_part2 to u_part3), of the gaps between a partition and the hub, and the banks' halo
+TOP_CHANNEL_12 ?= 240
+TOP_CHANNEL_01 ?= 120
+TOP_CHANNEL_23 ?= 120
+TOP_GAP_HUB    ?= 40
+TOP_MACRO_HALO ?= 20 20
+TOP_GEOMETRY = TOP_CHANNEL_12=$(TOP_CHANNEL_12) TOP_CHANNEL_01=$(TOP_CHANNEL_01) \
+  TOP_CHANNEL_23=$(TOP_CHANNEL_23) TOP_GAP_HUB=$(TOP_GAP_HUB) MACRO_PLACE_HALO="$(TOP_MACRO_HALO)"
+
 TOP_RESULTS  := $(TOP_WORK)/results/ihp-sg13g2/sccc_top/base
 TOP_REPORTS  := $(TOP_WORK)/placed
 # PNR_TOP_ENV carries the tree builder's own options, kept with the tools' settings
@@ -20,7 +30,7 @@ TOP_FLOW = $(PNR_FLOW_ENV) SDC_MODE=flow $(MAKE) --no-print-directory -f $(FLOW_
   DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_WORK) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) PART_LEF=$(PART_LEF) PART_GDS= \
   PART_SLOW_LIB=$(PART_SLOW_LIB) PART_FAST_LIB=$(PART_FAST_LIB) \
-  FILL_CONFIG=$(abspath flow/top/fill.json) $(PNR_TOP_ENV)
+  FILL_CONFIG=$(abspath flow/top/fill.json) $(TOP_GEOMETRY) $(PNR_TOP_ENV)
 TOP_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   2_floorplan 2_floorplan.sdc 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
@@ -28,12 +38,12 @@ TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib $(PART_SLOW_LIB)
 TOP_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib $(PART_SLOW_LIB)
-TOP_SHELL = PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SHELL)
+TOP_SHELL = PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_GEOMETRY) $(PNR_SHELL)
 
 # power assumption of the first drop estimate, scaled by 1.25 in the script: vectorless
 # activity of the top's inputs, and each partition's power while decoding
 TOP_IR_ACTIVITY ?= 0.2
-TOP_IR_PARTITION_W ?= 0.025
+TOP_IR_PARTITION_W ?= 0.040
 TOP_IR_SUPPLY ?= 1.2
 TOP_IR_TAP_ROUNDS ?= 2
 
@@ -76,7 +86,7 @@ image-top:
 TOP_LOGS      := $(TOP_WORK)/logs/ihp-sg13g2/sccc_top/base
 TOP_FAST_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib $(PART_FAST_LIB)
-TOP_PART_GDS  ?= $(abspath build/flow_part/stages/6_final.gds)
+TOP_PART_GDS  ?= $(abspath build/flow_part/stages/eco_final.gds)
 TOP_MERGED    := $(TOP_REPORTS)/sccc_top_merged.gds
 
 top_stage  = $(TOP_FLOW) $(addprefix do-,$(2)) > $(TOP_REPORTS)/$(1).log 2>&1 || { tail -40 $(TOP_REPORTS)/$(1).log; exit 1; }
@@ -135,6 +145,6 @@ image-routed-top:
 
 # the chains as stitched, on the database after the clock tree
 check-scan-top:
-	CHECK_DB=$(TOP_RESULTS)/4_cts.odb TOP_SCAN_CHAINS=8 $(PNR_SHELL) flow/top/scan_check.tcl \
+	CHECK_DB=$(TOP_RESULTS)/4_cts.odb TOP_SCAN_CHAINS=8 $(TOP_GEOMETRY) $(PNR_SHELL) flow/top/scan_check.tcl \
 	  > $(TOP_REPORTS)/scan_check.log 2>&1 || { tail -20 $(TOP_REPORTS)/scan_check.log; exit 1; }
 	tail -9 $(TOP_REPORTS)/scan_check.log
