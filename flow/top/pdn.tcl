@@ -9,6 +9,22 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Rails and Metal3 straps that end at a partition's side edge sit on the tracks of its Metal3
+# pins and shut them in, and the gaps have no rows to feed, so a strip of 10 um beside each side
+# edge is blocked for the grid alone; pdn_join.tcl takes the blockage away again.
+set ::side_strips {}
+set strip [expr {round(10.0 * $dbu)}]
+foreach inst $partitions {
+  set edge [$inst getBBox]
+  foreach name {Metal1 Metal2 Metal3} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    lappend ::side_strips [odb::dbObstruction_create $block $layer \
+      [expr {[$edge xMin] - $strip}] [$edge yMin] [$edge xMin] [$edge yMax]]
+    lappend ::side_strips [odb::dbObstruction_create $block $layer \
+      [$edge xMax] [$edge yMin] [expr {[$edge xMax] + $strip}] [$edge yMax]]
+  }
+}
+
 # ring along the outer edges, straps on the partitions' TopMetal1 pitch
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid top -layers {Metal5 TopMetal1} -widths $ring_width -spacings $ring_spacing \

@@ -5,6 +5,11 @@ source [file join [file dirname [info script]] geometry.tcl]
 # the rail pair under the notch, above it, with vias onto the Metal5 rails. A strap that shares its
 # track with a top strap only has the gaps filled.
 set tech [ord::get_db_tech]
+
+# the strips beside the partitions' side edges were blocked only for the grid, see pdn.tcl
+foreach obstruction $::side_strips {
+  odb::dbObstruction_destroy $obstruction
+}
 set top_metal [$tech findLayer TopMetal1]
 set metal5 [$tech findLayer Metal5]
 set via [$tech findVia TopVia1EWNS]
@@ -16,12 +21,47 @@ proc fill_strap {swire layer x0 y0 x1 y1} {
   odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
 }
 
-proc via_array {swire via x0 y0 x1 y1 pitch margin} {
-  for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
-    for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
-    }
+# TopVia1 arrays from Metal5 to TopMetal1 as one via each, since the technology wants at least
+# two cuts in a via on a wire wider than 1.4 um
+proc cut_array {rows cols} {
+  set block [ord::get_db_block]
+  set name "TopVia1_${rows}x${cols}"
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
   }
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set params [odb::dbViaParams]
+  $params setBottomLayer [$tech findLayer Metal5]
+  $params setCutLayer [$tech findLayer TopVia1]
+  $params setTopLayer [$tech findLayer TopMetal1]
+  $params setXCutSize [expr {round(0.42 * $dbu)}]
+  $params setYCutSize [expr {round(0.42 * $dbu)}]
+  $params setXCutSpacing [expr {round(0.42 * $dbu)}]
+  $params setYCutSpacing [expr {round(0.42 * $dbu)}]
+  $params setXBottomEnclosure [expr {round(0.10 * $dbu)}]
+  $params setYBottomEnclosure [expr {round(0.10 * $dbu)}]
+  $params setXTopEnclosure [expr {round(0.54 * $dbu)}]
+  $params setYTopEnclosure [expr {round(0.54 * $dbu)}]
+  $params setNumCutRows $rows
+  $params setNumCutCols $cols
+  set via [odb::dbVia_create $block $name]
+  $via setViaParams $params
+  return $via
+}
+
+set ::via_regions {}
+proc via_array {swire via x0 y0 x1 y1 pitch margin} {
+  lappend ::via_regions [list $x0 $y0 $x1 $y1]
+  set cols [expr {($x1 - $x0 - 2 * $margin) / $pitch + 1}]
+  set rows [expr {($y1 - $y0 - 2 * $margin) / $pitch + 1}]
+  if {$cols < 1 || $rows < 1 || $cols * $rows < 2} {
+    return
+  }
+  set x [expr {($x0 + $x1) / 20 * 10}]
+  set y [expr {($y0 + $y1) / 20 * 10}]
+  odb::dbSBox_create $swire [cut_array $rows $cols] $x $y STRIPE
 }
 
 foreach net_name {VDD VSS} {
@@ -92,11 +132,12 @@ foreach net_name {VDD VSS} {
     foreach rail $rails {
       lassign $rail rx0 ry0 rx1 ry1
       set crossing [expr {$rx0 < $x1 && $rx1 > $x0}]
+      set short [expr {$rx1 <= $x0 && $x0 - $rx1 < round(100 * $dbu)}]
       set notch_rail [expr {$ry0 >= $notch_low && $ry1 <= round($notch_y * $dbu)}]
       if {$crossing && $ry1 <= $pin_low && ($below eq {} || $ry0 > [lindex $below 1])} {
         set below $rail
       }
-      if {($under_notch ? $notch_rail : $crossing && !$notch_rail) && $ry0 >= $pin_high
+      if {($under_notch ? $notch_rail : ($crossing || $short) && !$notch_rail) && $ry0 >= $pin_high
           && ($above eq {} || $ry0 < [lindex $above 1] || [lindex $above 0] >= $x1 && $rx0 < [lindex $above 0])} {
         set above $rail
       }
@@ -108,6 +149,13 @@ foreach net_name {VDD VSS} {
     if {$rx0 >= $x1} {
       odb::dbSBox_create $swire $metal5 $x0 $ry0 $rx0 $ry1 STRIPE
       lappend rails [list $x0 $ry0 $rx0 $ry1]
+    }
+
+    # the ring's upper side stops short of the notch, so a strap beside the notch's corner gets
+    # the rail drawn on to it
+    if {$rx1 <= $x0} {
+      odb::dbSBox_create $swire $metal5 $rx1 $ry0 $x1 $ry1 STRIPE
+      lappend rails [list $rx1 $ry0 $x1 $ry1]
     }
     set bottom [lindex $below 1]
     set top [lindex $above 3]

@@ -9,8 +9,9 @@ set via [$tech findVia TopVia1EWNS]
 set clearance [expr {round(5.0 * $dbu)}]
 set end_clearance [expr {round(1.8 * $dbu)}]
 set via_step_x [expr {round(5.0 * $dbu)}]
-set via_step_y [expr {round(2.0 * $dbu)}]
+set via_step_y [expr {round(2.5 * $dbu)}]
 set via_margin [expr {round(1.0 * $dbu)}]
+set cut_pitch [expr {round(0.84 * $dbu)}]
 set notch_box [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
   [expr {round($die_w * $dbu)}] [expr {round($die_h * $dbu)}]]
 
@@ -32,6 +33,30 @@ proc subtract {x0 x1 cuts} {
     set pieces $next
   }
   return $pieces
+}
+
+# Each via site is an array of two by two cuts, and a site next to a via array that the grid
+# already has is skipped.
+set arrays {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getTopLayer] getName] eq "TopMetal1"} {
+        lappend arrays [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set arrays [concat $arrays $::via_regions]
+proc free_site {x y arrays} {
+  set reach [expr {round(2.0 * $::dbu)}]
+  foreach box $arrays {
+    lassign $box bx0 by0 bx1 by1
+    if {$x + $reach > $bx0 && $x - $reach < $bx1 && $y + $reach > $by0 && $y - $reach < $by1} {
+      return 0
+    }
+  }
+  return 1
 }
 
 foreach net_name {VDD VSS} {
@@ -80,9 +105,10 @@ foreach net_name {VDD VSS} {
       lassign $piece p0 p1
       if {$p1 - $p0 < 4 * $via_step_x} continue
       odb::dbSBox_create $swire $top_metal $p0 $y0 $p1 $y1 STRIPE
-      for {set x [expr {$p0 + $via_margin + $via_step_x / 2}]} {$x < $p1 - $via_margin} {incr x $via_step_x} {
-        for {set y [expr {$y0 + $via_margin + $via_step_y / 2}]} {$y < $y1 - $via_margin} {incr y $via_step_y} {
-          odb::dbSBox_create $swire $via $x $y STRIPE
+      for {set x [expr {$p0 + $via_margin + $via_step_x / 2}]} {$x + $cut_pitch < $p1 - $via_margin} {incr x $via_step_x} {
+        for {set y [expr {$y0 + $via_margin + $via_step_y / 2}]} {$y + $cut_pitch < $y1 - $via_margin} {incr y $via_step_y} {
+          if {![free_site $x $y $arrays]} continue
+          odb::dbSBox_create $swire [cut_array 2 2] [expr {$x + $cut_pitch / 2}] [expr {$y + $cut_pitch / 2}] STRIPE
         }
       }
       incr length [expr {$p1 - $p0}]
