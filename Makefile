@@ -6,6 +6,9 @@ SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 include tools/tools.mk
 -include flow/top/top.mk
+-include scripts/targets.mk
+-include scripts/gatesim/gatesim.mk
+-include scripts/flat_timing.mk
 -include model/murphi/murphi.mk
 
 export SIGNOFF_SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/../sdc.tcl)
@@ -190,6 +193,12 @@ eco-part:
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 	  $(PNR_SHELL) flow/part/eco.tcl > $(PART_STAGES)/eco.log 2>&1 || { tail -30 $(PART_STAGES)/eco.log; exit 1; }
 	grep "^eco" $(PART_STAGES)/eco.log
+	$(MAKE) --no-print-directory eco-finish-part
+
+# fill, final report, GDS and views of the ECO's routed database
+.PHONY: eco-finish-part
+eco-finish-part:
+	@test -f $(PART_ECO_RESULTS)/5_route.odb || { echo "eco-finish-part: run eco-part first"; exit 1; }
 	$(ORFS_PART) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(PART_STAGES)/eco_final.log 2>&1 || { tail -40 $(PART_STAGES)/eco_final.log; exit 1; }
 	cp $(PART_ECO_RESULTS)/6_final.def $(PART_STAGES)/eco_final.def
@@ -322,31 +331,75 @@ ci:
 	  echo "=== $$step took $$(( $$(date +%s) - start )) s"; done; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; echo "ci passed"
 
-# full sign-off needs both levels routed to GDS, which the flow does not reach yet
-.PHONY: signoff
-signoff: early-part early-top
-	@for file in $(PART_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb; do \
-	  test -f $$file || { echo "signoff: $$file is missing, the flow stops at placement"; exit 1; }; done
+# Every level from the checkout to GDS, its sign-off and the project's own checks. Before its
+# ECO round the partition only has its parasitics extracted by sign-off, for the round to read.
+# Every step runs; the target fails if one did.
+PART_PRE_ECO := $(BUILD)/signoff/sccc_part_pre_eco
+SIGNOFF_STEPS = part-layout part-signoff top-layout top-signoff targets-part targets-top \
+  gatesim flat-timing clock-report handoff
+.PHONY: signoff part-layout part-signoff top-layout top-signoff handoff
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "=== $$step took $$(( $$(date +%s) - start )) s"; done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff steps passed"
+
+part-layout: $(PART_GDS)
+	signoff run signoff/sccc_part.toml -D final=6_final --only parasitics --out $(PART_PRE_ECO) \
+	  > $(PART_STAGES)/signoff_pre_eco.log 2>&1 || { tail -20 $(PART_STAGES)/signoff_pre_eco.log; exit 1; }
+	@for spef in slow_1p08V_125C fast_1p32V_m40C; do test -s $(PART_PRE_ECO)/parasitics/$$spef.spef || \
+	  { echo "part-layout: no $$spef.spef from the extraction before the ECO round"; exit 1; }; done
+	$(MAKE) --no-print-directory eco-part PART_ECO_SPEF=$(PART_PRE_ECO)/parasitics
+
+part-signoff:
 	signoff run signoff/sccc_part.toml
+
+top-layout:
+	$(MAKE) --no-print-directory place-top report-top cts-top check-scan-top grt-top route-top final-top gds-top merge-top
+
+top-signoff:
 	signoff run signoff/sccc_top.toml
 
-# hand-off views of the top
-HANDOFF := $(BUILD)/flow_part/handoff
-handoff_from = @test -f $(1) || { echo "$(2): $(1) is missing, the top is not routed yet"; exit 1; }; \
+handoff: gds lef lib netlist spef sdc
+
+# hand-off views of the top: the merged GDS, an abstract, Liberty at each corner written in a
+# session of its own, the routed netlist, the parasitics sign-off extracted and the constraints
+HANDOFF    := $(BUILD)/handoff
+TOP_VIEWS  := $(TOP_REPORTS)/views
+TOP_SIGNOFF_SPEF ?= $(BUILD)/signoff/sccc_top/parasitics
+top_view_libs = $(CELL_$(1)) $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_$(2).lib $(PART_VIEWS)/sccc_part_$(3).lib
+CELL_slow := $(CELL_SLOW)
+CELL_typ  := $(CELL_TYP)
+CELL_fast := $(CELL_FAST)
+handoff_from = @test -f $(1) || { echo "$(2): $(1) is missing, run the top's layout first"; exit 1; }; \
   mkdir -p $(HANDOFF) && cp $(1) $(HANDOFF)/$(3) && echo "$(HANDOFF)/$(3)"
-.PHONY: gds lef lib netlist spef sdc
+
+.PHONY: views-top gds lef lib netlist spef sdc
+views-top:
+	@test -f $(TOP_RESULTS)/6_final.odb || { echo "views-top: the top is not routed"; exit 1; }
+	mkdir -p $(TOP_VIEWS)
+	for spot in "slow slow_1p08V_125C" "typ typ_1p20V_25C" "fast fast_1p32V_m55C"; do set -- $$spot; \
+	  VIEW_CORNER=$$1 VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=constraints/sccc_top.sdc SDC_MODE=func \
+	    VIEW_OUT=$(TOP_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEW_LIBS="$$(case $$1 in slow) echo '$(call top_view_libs,slow,slow_1p08V_125C,slow)';; \
+	      typ) echo '$(call top_view_libs,typ,typ_1p20V_25C,typ)';; fast) echo '$(call top_view_libs,fast,fast_1p32V_m55C,fast)';; esac)" \
+	    $(PNR_SHELL) flow/top/views.tcl > $(TOP_VIEWS)/$$1.log 2>&1 || { tail $(TOP_VIEWS)/$$1.log; exit 1; }; done
 gds:
-	$(call handoff_from,$(TOP_RESULTS)/6_final.gds,gds,sccc_top.gds)
-lef:
-	$(call handoff_from,$(TOP_RESULTS)/sccc_top.lef,lef,sccc_top.lef)
-lib:
-	$(call handoff_from,$(TOP_RESULTS)/sccc_top.lib,lib,sccc_top.lib)
+	$(call handoff_from,$(TOP_MERGED),gds,sccc_top.gds)
+lef: views-top
+	$(call handoff_from,$(TOP_VIEWS)/sccc_top.lef,lef,sccc_top.lef)
+lib: views-top
+	$(call handoff_from,$(TOP_VIEWS)/sccc_top_slow.lib,lib,sccc_top_slow.lib)
+	$(call handoff_from,$(TOP_VIEWS)/sccc_top_typ.lib,lib,sccc_top_typ.lib)
+	$(call handoff_from,$(TOP_VIEWS)/sccc_top_fast.lib,lib,sccc_top_fast.lib)
 netlist:
 	$(call handoff_from,$(TOP_RESULTS)/6_final.v,netlist,sccc_top.v)
 spef:
-	$(call handoff_from,$(TOP_RESULTS)/6_final.spef,spef,sccc_top.spef)
+	$(call handoff_from,$(TOP_SIGNOFF_SPEF)/slow_1p08V_125C.spef,spef,sccc_top_slow.spef)
+	$(call handoff_from,$(TOP_SIGNOFF_SPEF)/fast_1p32V_m40C.spef,spef,sccc_top_fast.spef)
 sdc:
-	$(call handoff_from,$(TOP_RESULTS)/6_final.sdc,sdc,sccc_top.sdc)
+	$(call handoff_from,constraints/sccc_top.sdc,sdc,sccc_top.sdc)
 
 # protocol models, outside CI
 ifeq ($(wildcard model/murphi/murphi.mk),)
