@@ -1,5 +1,6 @@
 module sccc_sram_1p_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -16,9 +17,16 @@ module sccc_sram_1p_256x64 (
   input  logic [63:0] bist_bm
 );
 
+  // scan shift and capture leave the macro idle
+  logic men_held;
+  logic bist_men_held;
+
+  assign men_held = men && !test_enable;
+  assign bist_men_held = bist_men && !test_enable;
+
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (men),
+    .A_MEN       (men_held),
     .A_WEN       (wen),
     .A_REN       (ren),
     .A_ADDR      (addr),
@@ -28,7 +36,7 @@ module sccc_sram_1p_256x64 (
     .A_BM        (bm),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men),
+    .A_BIST_MEN  (bist_men_held),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),

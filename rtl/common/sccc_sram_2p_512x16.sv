@@ -1,5 +1,6 @@
 module sccc_sram_2p_512x16 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        a_men,
   input  logic        a_wen,
   input  logic        a_ren,
@@ -30,9 +31,20 @@ module sccc_sram_2p_512x16 (
   input  logic [15:0] b_bist_bm
 );
 
+  // scan shift and capture leave the macro idle
+  logic a_men_held;
+  logic a_bist_men_held;
+  logic b_men_held;
+  logic b_bist_men_held;
+
+  assign a_men_held = a_men && !test_enable;
+  assign a_bist_men_held = a_bist_men && !test_enable;
+  assign b_men_held = b_men && !test_enable;
+  assign b_bist_men_held = b_bist_men && !test_enable;
+
   RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (a_men),
+    .A_MEN       (a_men_held),
     .A_WEN       (a_wen),
     .A_REN       (a_ren),
     .A_ADDR      (a_addr),
@@ -42,14 +54,14 @@ module sccc_sram_2p_512x16 (
     .A_BM        (a_bm),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (a_bist_en),
-    .A_BIST_MEN  (a_bist_men),
+    .A_BIST_MEN  (a_bist_men_held),
     .A_BIST_WEN  (a_bist_wen),
     .A_BIST_REN  (a_bist_ren),
     .A_BIST_ADDR (a_bist_addr),
     .A_BIST_DIN  (a_bist_din),
     .A_BIST_BM   (a_bist_bm),
     .B_CLK       (clk),
-    .B_MEN       (b_men),
+    .B_MEN       (b_men_held),
     .B_WEN       (b_wen),
     .B_REN       (b_ren),
     .B_ADDR      (b_addr),
@@ -59,7 +71,7 @@ module sccc_sram_2p_512x16 (
     .B_BM        (b_bm),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (b_bist_en),
-    .B_BIST_MEN  (b_bist_men),
+    .B_BIST_MEN  (b_bist_men_held),
     .B_BIST_WEN  (b_bist_wen),
     .B_BIST_REN  (b_bist_ren),
     .B_BIST_ADDR (b_bist_addr),

@@ -526,7 +526,8 @@ module sccc_part
   );
 
   sccc_sram_1p_256x64 u_llr_mem (
-    .clk       (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .men       (llr_enable),
     .wen       (llr_write),
     .ren       (llr_read),
@@ -544,7 +545,8 @@ module sccc_part
   );
 
   sccc_sram_1p_64x64 u_inner_alpha_mem (
-    .clk       (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .men       (inner_alpha_enable),
     .wen       (inner_alpha_write),
     .ren       (inner_alpha_read),
@@ -562,7 +564,8 @@ module sccc_part
   );
 
   sccc_sram_1p_64x64 u_outer_alpha_mem (
-    .clk       (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .men       (outer_alpha_enable),
     .wen       (outer_alpha_write),
     .ren       (outer_alpha_read),

@@ -5,6 +5,7 @@ module sccc_ext_bank #(
   input  logic             run_clk,
   input  logic             rst_n,
   input  logic             run,
+  input  logic             test_enable,
   // inner read of array A and inner write of array B, compare stage
   input  logic             inr_valid,
   input  logic [8:0]       inr_row,
@@ -192,6 +193,7 @@ module sccc_ext_bank #(
 
   sccc_sram_2p_512x16 u_array_a (
     .clk         (clk),
+    .test_enable (test_enable),
     .a_men       (inner_read_men),
     .a_wen       (inner_read_wen),
     .a_ren       (inner_read_ren),
@@ -224,6 +226,7 @@ module sccc_ext_bank #(
 
   sccc_sram_2p_512x16 u_array_b (
     .clk         (clk),
+    .test_enable (test_enable),
     .a_men       (inner_write_men),
     .a_wen       (inner_write_men),
     .a_ren       (1'b0),

@@ -241,6 +241,7 @@ module sccc_ext_memory #(
       .run_clk          (run_clk),
       .rst_n            (rst_n),
       .run              (run),
+      .test_enable      (test_enable),
       .inr_valid        (inr_valid3[b]),
       .inr_row          (inr_row3[b]),
       .inr_tag          (inr_tag3[b]),
