@@ -191,7 +191,7 @@ eco-part:
 	  PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  DONT_USE_CELLS="$(DONT_USE)" SETUP_SLACK_MARGIN=0.0 HOLD_SLACK_MARGIN=0.1 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
-	  $(PNR_SHELL) flow/part/eco.tcl > $(PART_STAGES)/eco.log 2>&1 || { tail -30 $(PART_STAGES)/eco.log; exit 1; }
+	  $(PNR_SHELL) flow/common/eco.tcl > $(PART_STAGES)/eco.log 2>&1 || { tail -30 $(PART_STAGES)/eco.log; exit 1; }
 	grep "^eco" $(PART_STAGES)/eco.log
 	$(MAKE) --no-print-directory eco-finish-part
 

@@ -1,4 +1,4 @@
-# timing and slew repair on the routed partition, against the parasitics that
+# timing and slew repair on a routed level, against the parasitics that
 # sign-off extracted at each corner
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }

@@ -79,4 +79,31 @@ add_rows $block $site $core_x0 $part0_top $hub_x0 $core_y1 $keepouts
 add_rows $block $site $hub_x0 $hub_y0 $core_x1 $notch_y $keepouts
 add_rows $block $site $hub_x0 $notch_y $hub_x1 $core_y1 $keepouts
 
+# A long top wire into a partition input breaks the antenna rule unless a diode sits near the pin,
+# and the channels have no rows. The pin edge along the top or bottom gets a strip of rows just
+# outside the macro halo, under a soft blockage, so that only the diodes and the repairs that
+# legalization moves land there. A strip beside a side edge would hold rails that no strap crosses.
+set strip_offset [lindex $::env(MACRO_PLACE_HALO) 0]
+set strip_depth 10.0
+dict for {name spot} $part_place {
+  lassign $spot x0 y0 orient
+  set x1 [expr {$x0 + $part_w}]
+  set y1 [expr {$y0 + $part_h}]
+  set flip_x [expr {$orient in {MY R180}}]
+  set flip_y [expr {$orient in {MX R180}}]
+  set strips {}
+  if {$flip_y} {
+    lappend strips [list $x0 [expr {$y0 - $strip_offset - $strip_depth}] $x1 [expr {$y0 - $strip_offset}]]
+  } else {
+    lappend strips [list $x0 [expr {$y1 + $strip_offset}] $x1 [expr {$y1 + $strip_offset + $strip_depth}]]
+  }
+  foreach strip $strips {
+    lassign $strip sx0 sy0 sx1 sy1
+    add_rows $block $site $sx0 $sy0 $sx1 $sy1 $keepouts
+    set blockage [odb::dbBlockage_create $block [expr {round($sx0 * $dbu)}] [expr {round($sy0 * $dbu)}] \
+      [expr {round($sx1 * $dbu)}] [expr {round($sy1 * $dbu)}]]
+    $blockage setSoft
+  }
+}
+
 source [file join [file dirname [info script]] pins.tcl]

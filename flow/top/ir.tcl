@@ -78,6 +78,8 @@ foreach net_name {VDD VSS} {
       }
     } elseif {$x0 > $die_w / 2} {
       set right_x [expr {($x0 + $x1) / 2}]
+    } else {
+      set left_x [expr {($x0 + $x1) / 2}]
     }
   }
 
@@ -102,7 +104,7 @@ foreach net_name {VDD VSS} {
 
 
   # candidate tap points: every second strap crossing on the bottom and top rails, and every
-  # 100 um up the right side to the rails under the notch
+  # 100 um up the left side and up the right side to the rails under the notch
   set candidates {}
   foreach rail_y [list $bottom_y $top_y] {
     set xs {}
@@ -118,6 +120,9 @@ foreach net_name {VDD VSS} {
   }
   for {set y [expr {$core_y0 + 50.0}]} {$y < $notch_y} {set y [expr {$y + 100.0}]} {
     lappend candidates [list $right_x $y]
+  }
+  for {set y [expr {$core_y0 + 50.0}]} {$y < $core_y1} {set y [expr {$y + 100.0}]} {
+    lappend candidates [list $left_x $y]
   }
 
   # The chip grid's taps are placed for the load: starting from the points above, each tap in

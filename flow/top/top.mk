@@ -87,7 +87,7 @@ TOP_LOGS      := $(TOP_WORK)/logs/ihp-sg13g2/sccc_top/base
 TOP_FAST_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib $(PART_FAST_LIB)
 TOP_PART_GDS  ?= $(abspath build/flow_part/stages/eco_final.gds)
-TOP_MERGED    := $(TOP_REPORTS)/sccc_top_merged.gds
+TOP_MERGED    := $(TOP_REPORTS)/merged_6_final.gds
 
 top_stage  = $(TOP_FLOW) $(addprefix do-,$(2)) > $(TOP_REPORTS)/$(1).log 2>&1 || { tail -40 $(TOP_REPORTS)/$(1).log; exit 1; }
 top_export = STAGE_DB=$(TOP_RESULTS)/$(1).odb STAGE_OUT=$(TOP_REPORTS)/$(1) \
@@ -125,6 +125,31 @@ final-top:
 	$(call top_stage,final,6_1_fill 6_1_fill.sdc 6_final.sdc 6_report)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_REPORTS)/
 	$(call top_timing,6_final,REPORT_EXTRACT=1)
+
+# ECO round on the routed top against the parasitics of its sign-off, then fill, report, GDS
+# and merge of that layout, which sign-off takes with -D layout=eco_final
+TOP_ECO_SPEF    ?= $(abspath build/signoff/sccc_top/parasitics)
+TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/sccc_top/eco
+.PHONY: eco-top
+eco-top:
+	@test -f $(TOP_RESULTS)/5_route.odb || { echo "eco-top: the top is not routed"; exit 1; }
+	@for spef in slow_1p08V_125C fast_1p32V_m40C; do test -f $(TOP_ECO_SPEF)/$$spef.spef || \
+	  { echo "eco-top: $(TOP_ECO_SPEF)/$$spef.spef is missing, run the top's sign-off first"; exit 1; }; done
+	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
+	ECO_DB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_SDC) SDC_MODE=func ECO_OUT=$(TOP_ECO_RESULTS) \
+	  ECO_SPEF_SLOW=$(TOP_ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(TOP_ECO_SPEF)/fast_1p32V_m40C.spef \
+	  ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 DONT_USE_CELLS="$(DONT_USE)" \
+	  SETUP_SLACK_MARGIN=0.0 HOLD_SLACK_MARGIN=0.1 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	  $(TOP_SHELL) flow/common/eco.tcl > $(TOP_REPORTS)/eco.log 2>&1 || { tail -30 $(TOP_REPORTS)/eco.log; exit 1; }
+	grep "^eco" $(TOP_REPORTS)/eco.log
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+	  > $(TOP_REPORTS)/eco_final.log 2>&1 || { tail -40 $(TOP_REPORTS)/eco_final.log; exit 1; }
+	$(TOP_FLOW) FLOW_VARIANT=eco GDS_ALLOW_EMPTY='RM_IHPSG13_[0-9]P_BITKIT_16x2_.*|sccc_part' do-gds \
+	  > $(TOP_REPORTS)/eco_gds.log 2>&1 || { tail -40 $(TOP_REPORTS)/eco_gds.log; exit 1; }
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_REPORTS)/eco_final.def
+	$(PYTHON_EXE) flow/top/merge.py $(TOP_ECO_RESULTS)/6_final.gds $(TOP_PART_GDS) $(TOP_REPORTS)/merged_eco_final.gds \
+	  > $(TOP_REPORTS)/merge_eco.log 2>&1 || { tail -20 $(TOP_REPORTS)/merge_eco.log; exit 1; }
 
 # the partitions stay empty in the top's own GDS and come in with the merge
 gds-top:
