@@ -68,7 +68,7 @@ layout = "6_final"
 [files]
 synth = "build/flow_part/synth_top/sccc_top.v"
 def = "build/flow_top/placed/$layout.def"
-gds = "build/flow_top/placed/sccc_top_merged.gds"
+gds = "build/flow_top/placed/merged_$layout.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -85,3 +85,26 @@ reason = "lockup latches where the last scan chain passes from clk to ring_clk a
 [power]
 sources.VDD = [["TopMetal1", 241.80, 19.04], ["TopMetal1", 2328.20, 19.04], ["TopMetal1", 2749.80, 19.04], ["TopMetal1", 1846.92, 19.04], ["TopMetal1", 342.12, 2755.48], ["TopMetal1", 1646.28, 2755.48]]
 sources.VSS = [["TopMetal1", 793.56, 51.04], ["TopMetal1", 2092.64, 51.04], ["TopMetal1", 2779.64, 51.04], ["TopMetal1", 492.60, 2723.48], ["TopMetal1", 1691.36, 2723.48], ["TopMetal1", 3323.72, 1318.04]]
+
+# crossings between the core clock and the ring clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.ack", "u_regfile.core_alive", "u_ring_node.req"]
+reason = "four-phase request and acknowledge between the ring node and the register file, and the core's out-of-reset flag, each through two stages into the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage"]
+reason = "the ring reset is asserted asynchronously and released through two ring-clock stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage"]
+reason = "the core reset is asserted asynchronously and released through two core-clock stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.rsp_rdata", "u_regfile.rsp_status", "u_ring_node.req_addr", "u_ring_node.req_wdata", "u_ring_node.req_write"]
+reason = "request fields are held from before req rises until ack is seen, and response fields from before ack rises until req falls; each side loads them only on its synchronised handshake"
