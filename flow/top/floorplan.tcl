@@ -85,17 +85,21 @@ add_rows $block $site $hub_x0 $notch_y $hub_x1 $core_y1 $keepouts
 # legalization moves land there. A strip beside a side edge would hold rails that no strap crosses.
 set strip_offset [lindex $::env(MACRO_PLACE_HALO) 0]
 set strip_depth 10.0
+set strip_corner 150.0
 dict for {name spot} $part_place {
   lassign $spot x0 y0 orient
   set x1 [expr {$x0 + $part_w}]
   set y1 [expr {$y0 + $part_h}]
   set flip_x [expr {$orient in {MY R180}}]
   set flip_y [expr {$orient in {MX R180}}]
+  # the strip stops short of the pin corner, where the channels' wires turn into the hub
   set strips {}
+  set sx0 [expr {$flip_x ? $x0 + $strip_corner : $x0}]
+  set sx1 [expr {$flip_x ? $x1 : $x1 - $strip_corner}]
   if {$flip_y} {
-    lappend strips [list $x0 [expr {$y0 - $strip_offset - $strip_depth}] $x1 [expr {$y0 - $strip_offset}]]
+    lappend strips [list $sx0 [expr {$y0 - $strip_offset - $strip_depth}] $sx1 [expr {$y0 - $strip_offset}]]
   } else {
-    lappend strips [list $x0 [expr {$y1 + $strip_offset}] $x1 [expr {$y1 + $strip_offset + $strip_depth}]]
+    lappend strips [list $sx0 [expr {$y1 + $strip_offset}] $sx1 [expr {$y1 + $strip_offset + $strip_depth}]]
   }
   foreach strip $strips {
     lassign $strip sx0 sy0 sx1 sy1

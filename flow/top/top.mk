@@ -16,7 +16,7 @@ PART_TYP_LIB ?= $(PART_VIEWS)/sccc_part_typ.lib
 # floorplan: widths in um of the channels between partitions (u_part1 to u_part2, u_part0 to
 # u_part1, u_part2 to u_part3), of the gaps between a partition and the hub, and the banks' halo
 TOP_CHANNEL_12 ?= 240
-TOP_CHANNEL_01 ?= 120
+TOP_CHANNEL_01 ?= 160
 TOP_CHANNEL_23 ?= 120
 TOP_GAP_HUB    ?= 40
 TOP_MACRO_HALO ?= 20 20
