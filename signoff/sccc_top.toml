@@ -83,8 +83,8 @@ reason = "lockup latches where the last scan chain passes from clk to ring_clk a
 
 # the chip grid's taps on the top's ring, six per rail
 [power]
-sources.VDD = [["TopMetal1", 241.80, 19.04], ["TopMetal1", 2328.20, 19.04], ["TopMetal1", 2749.80, 19.04], ["TopMetal1", 1846.92, 19.04], ["TopMetal1", 342.12, 2755.48], ["TopMetal1", 1646.28, 2755.48]]
-sources.VSS = [["TopMetal1", 793.56, 51.04], ["TopMetal1", 2092.64, 51.04], ["TopMetal1", 2779.64, 51.04], ["TopMetal1", 492.60, 2723.48], ["TopMetal1", 1691.36, 2723.48], ["TopMetal1", 3323.72, 1318.04]]
+sources.VDD = [["TopMetal1", 241.80, 19.04], ["TopMetal1", 542.76, 19.04], ["TopMetal1", 1345.32, 19.04], ["TopMetal1", 241.80, 2755.48], ["TopMetal1", 1434.84, 2755.48], ["TopMetal1", 2950.44, 19.04]]
+sources.VSS = [["TopMetal1", 191.64, 51.04], ["TopMetal1", 85.86, 2723.48], ["TopMetal1", 2187.24, 51.04], ["TopMetal1", 492.60, 2723.48], ["TopMetal1", 1490.40, 2723.48], ["TopMetal1", 3059.88, 51.04]]
 
 # crossings between the core clock and the ring clock
 [[crossing]]
