@@ -1,5 +1,5 @@
-# gate-level simulations of the layout netlists: scan shift through every chain,
-# and the control outputs after a four-state reset
+# gate-level simulations of the layout netlists: scan shift through every chain with
+# every SRAM enable held low, and the control outputs after a four-state reset
 GATESIM            = $(BUILD)/gatesim
 PART_GATE_NETLIST ?= $(BUILD)/flow_part/orfs/results/ihp-sg13g2/sccc_part/eco/6_1_fill.v
 TOP_GATE_NETLIST  ?= $(BUILD)/flow_top/results/ihp-sg13g2/sccc_top/base/6_final.v

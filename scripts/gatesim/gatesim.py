@@ -18,6 +18,7 @@ TIMEOUT = 1200
 
 PART_MACROS = ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 TOP_MACRO = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+SRAM_ENABLES = {"A_MEN": "A_CLK", "A_BIST_MEN": "A_BIST_CLK", "B_MEN": "B_CLK", "B_BIST_MEN": "B_BIST_CLK"}
 
 
 class Failure(Exception):
@@ -296,6 +297,48 @@ def traced(args, work):
     return result
 
 
+# SRAM macros by module name, through the partition instances at the top
+def sram_pins(netlist_path, level, part_path=None):
+    modules, _ = netlist.read(netlist_path)
+    if level == "top":
+        part_modules, _ = netlist.read(part_path)
+        modules = {**part_modules, **modules}
+    directions, _ = library(level)
+    macros = PART_MACROS + [TOP_MACRO]
+    found = []
+
+    def walk(module, prefix):
+        for instance in module.instances.values():
+            if instance.cell in macros:
+                for pin, clock in SRAM_ENABLES.items():
+                    if pin in directions[instance.cell]:
+                        found.append({"path": prefix + [instance.name], "cell": instance.cell, "pin": pin,
+                                      "clock": clock})
+            elif instance.cell.startswith("RM_IHPSG13_"):
+                raise Failure(f"{instance.name} is a macro of unknown kind {instance.cell}")
+            elif instance.cell in modules:
+                walk(modules[instance.cell], prefix + [instance.name])
+
+    walk(modules["sccc_top" if level == "top" else "sccc_part"], [])
+    if not found:
+        raise Failure(f"{netlist_path} holds no SRAM macro")
+    return found
+
+
+def hierarchical(path):
+    return ".".join(part if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", part) else f"\\{part} " for part in path)
+
+
+def write_monitors(work, pins):
+    with open(os.path.join(work, "gatesim_macros.svh"), "w") as handle:
+        for number, pin in enumerate(pins):
+            macro = "dut." + hierarchical(pin["path"])
+            name = ".".join(pin["path"]) + " " + pin["pin"]
+            handle.write(f'gate_sram_idle #(.NAME("{name}")) u_sram_idle_{number} (.tester(clk), '
+                         f'.clock({macro}.{pin["clock"]}), .enable({macro}.{pin["pin"]}), '
+                         f'.active(shifting), .report(done));\n')
+
+
 # simulation
 def simulate(work, top, sources, defines, log_name, seed=1):
     listing = os.path.join(work, f"{top}.f")
@@ -351,17 +394,26 @@ def scan(args):
         handle.write(f"localparam int CHAIN_CYCLES = {max(lengths) + MARGIN};\n")
         handle.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{', '.join(map(str, lengths))}}};\n")
         handle.write(f"localparam bit CHAIN_INVERT [CHAIN_COUNT] = '{{{', '.join(map(str, inverted))}}};\n")
+    pins = sram_pins(args.netlist, args.level, args.part_netlist)
+    write_monitors(work, pins)
+    print(f"sram: {len({'.'.join(p['path']) for p in pins})} macros, {len(pins)} enable pins checked in shift")
     top = f"{args.level}_scan_tb"
-    benches = [os.path.join(ROOT, "tb", "gate", name) for name in ("gate_scan_shift.sv", f"{top}.sv")]
+    benches = [os.path.join(ROOT, "tb", "gate", name)
+               for name in ("gate_scan_shift.sv", "gate_sram_idle.sv", f"{top}.sv")]
     sources = design_sources(args, work, False) + benches
     code, text, elapsed, log = simulate(work, top, sources, ["FUNCTIONAL"], "scan.log")
     verdicts = {}
+    idle = {}
     for line in text.splitlines():
         match = re.match(r"gatesim scan: chain (\d+) (PASS|FAIL)\b(.*)", line)
         if match:
             verdicts[int(match.group(1))] = match.group(2)
             print(line)
         elif line.startswith("gatesim scan: cycles"):
+            print(line)
+        match = re.match(r"gatesim sram: (\S+) (\S+) (PASS|FAIL) (.*)", line)
+        if match:
+            idle[(match.group(1), match.group(2))] = (match.group(3), match.group(4))
             print(line)
     problems = list(result["faults"])
     if code != 0:
@@ -371,6 +423,12 @@ def scan(args):
             problems.append(f"no verdict for chain {chain}")
         elif verdicts[chain] != "PASS":
             problems.append(f"chain {chain} fails")
+    for pin in pins:
+        key = (".".join(pin["path"]), pin["pin"])
+        if key not in idle:
+            problems.append(f"no SRAM verdict for {key[0]} {key[1]}")
+        elif idle[key][0] != "PASS":
+            problems.append(f"SRAM {key[0]} {key[1]} not idle in shift: {idle[key][1]}")
     print(f"scan: simulation took {elapsed:.0f} s")
     return finish("scan", args.level, problems)
 
@@ -495,6 +553,44 @@ def damage(args):
         extra.append(" wire gatesim_damage_open;\n")
         reconnect(victim, "D", "gatesim_damage_open")
         note = f"{victim.name}, which drives {args.port}, takes D from a floating net"
+    elif args.kind == "sram-ungate":
+        # the enable of one macro pin comes from a copy of its gate with the test enable tied inactive
+        victim = next((i for i in module.instances.values() if i.cell == args.macro), None)
+        if victim is None:
+            raise Failure(f"no instance of {args.macro}")
+        _, driver, inverted = through_buffers(nets, nets.pin_net(victim, args.pin))
+        if driver is None or driver[0] == "port" or sequential.get(driver[0].cell):
+            raise Failure(f"{victim.name} {args.pin} is not driven by a gate")
+        gate, output = driver
+        gating = None
+        for pin, direction in directions[gate.cell].items():
+            if direction == "input" and pin in gate.pins:
+                value = test_enable_level(nets, nets.pin_net(gate, pin))
+                if value is not None:
+                    gating = (pin, value)
+        if gating is None:
+            raise Failure(f"{gate.name}, which drives {victim.name} {args.pin}, takes no test enable")
+        connections = []
+        for pin in gate.pins:
+            if pin == gating[0]:
+                net = "gatesim_damage_level"
+            elif pin == output:
+                net = "gatesim_damage_ungated"
+            else:
+                begin, end = pin_text(gate, pin)
+                net = text[begin:end]
+            connections.append(f".{pin}({net})")
+        tie = ("sg13g2_tiehi gatesim_damage_tie (.L_HI(gatesim_damage_level));" if gating[1] else
+               "sg13g2_tielo gatesim_damage_tie (.L_LO(gatesim_damage_level));")
+        extra.append(" wire gatesim_damage_level;\n wire gatesim_damage_ungated;\n wire gatesim_damage_enable;\n"
+                     f" {tie}\n {gate.cell} gatesim_damage_gate ({', '.join(connections)});\n")
+        if inverted:
+            extra.append(" sg13g2_inv_1 gatesim_damage_inv (.A(gatesim_damage_ungated), .Y(gatesim_damage_enable));\n")
+        else:
+            extra.append(" assign gatesim_damage_enable = gatesim_damage_ungated;\n")
+        reconnect(victim, args.pin, "gatesim_damage_enable")
+        note = (f"{victim.name} {args.pin} takes a copy of {gate.name} ({gate.cell}) whose {gating[0]} is tied to "
+                f"{gating[1]}, its level with test_enable low\ndamage: target {victim.name} {args.pin}")
     else:
         raise Failure(f"unknown damage {args.kind}")
 
@@ -511,6 +607,32 @@ def damage(args):
     return 0
 
 
+def test_enable_level(nets, net):
+    if net is None:
+        return None
+    _, driver, inverted = through_buffers(nets, net)
+    if driver is None or driver[0] == "port":
+        return None
+    gate = driver[0]
+    match = re.fullmatch(r"sg13g2_(or2|nor2|and2|nand2)_\d+", gate.cell)
+    if not match:
+        return None
+    inputs = {}
+    for pin in ("A", "B"):
+        net = nets.pin_net(gate, pin)
+        if net is None:
+            return None
+        _, source, flipped = through_buffers(nets, net)
+        if source is None or source[0] != "port":
+            return None
+        inputs[source[1]] = int(flipped)
+    if sorted(inputs) != ["scan_en", "test_mode"]:
+        return None
+    values = list(inputs.values())
+    level = {"or2": any(values), "nor2": not any(values), "and2": all(values), "nand2": not all(values)}[match.group(1)]
+    return int(level) ^ int(inverted)
+
+
 # each case must fail, and for its own reason
 BAD_CASES = [
     ("part", "scan-bypass", 0, None, "scan", False, r"scan: FAIL scan flip-flop \S+ lies on no chain"),
@@ -520,6 +642,8 @@ BAD_CASES = [
     ("top", "scan-bypass", 3, None, "scan", True, r"gatesim scan: chain 3 FAIL length \d+ traced, shifts as \d+ cycles"),
     ("top", "lockup-bypass", 7, None, "scan", False, r"trace: FAULT chain 7 changes from \S+ to \S+ at \S+ without a lockup latch"),
     ("top", "data-float", 0, "dec_tvalid", "reset", False, r"gatesim reset: dec_tvalid is [xz] at [\d.]+ ns"),
+    ("part", "sram-ungate", 0, "A_MEN", "scan", False,
+     r"scan: FAIL SRAM {target} not idle in shift: [1-9]\d* high, \d+ unknown"),
 ]
 
 
@@ -550,10 +674,15 @@ def bad(args):
         damaged = os.path.join(folder, os.path.basename(original))
         command = [sys.executable, script, "damage", "--level", level, "--kind", kind, "--netlist", original,
                    "--out", damaged, "--chain", str(chain)]
-        command += ["--port", port] if port else []
+        if port:
+            command += ["--pin" if kind == "sram-ungate" else "--port", port]
         command += ["--part-netlist", part] if level == "top" else []
         made = subprocess.run(command, capture_output=True, text=True)
-        print(f"bad case {number}: {made.stdout.strip()}")
+        for line in made.stdout.strip().splitlines():
+            print(f"bad case {number}: {line}")
+        target = re.search(r"^damage: target (.+)$", made.stdout, re.MULTILINE)
+        if target:
+            reason = reason.replace("{target}", re.escape(target.group(1)))
         if made.returncode != 0:
             problems.append(f"case {number}: no damaged netlist: {(made.stdout + made.stderr).strip()}")
             continue
@@ -601,6 +730,8 @@ def main():
     command.add_argument("--out", required=True)
     command.add_argument("--chain", type=int, default=0)
     command.add_argument("--port", default="hd_valid")
+    command.add_argument("--macro", default="RM_IHPSG13_1P_256x64_c2_bm_bist")
+    command.add_argument("--pin", default="A_MEN")
     command = commands.add_parser("bad")
     command.add_argument("--netlist", required=True)
     command.add_argument("--top-netlist")

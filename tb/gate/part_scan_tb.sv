@@ -7,12 +7,14 @@ module part_scan_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        test_mode = 1'b1;
   logic        scan_en = 1'b1;
   logic        start = 1'b0;
   logic [1:0]  scan_in;
   logic [1:0]  scan_out;
   logic        done;
   logic        failed;
+  logic        shifting;
 
   always #(PERIOD_NS / 2) clk = !clk;
 
@@ -20,7 +22,7 @@ module part_scan_tb;
   sccc_part dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .test_mode     (1'b1),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
@@ -83,6 +85,11 @@ module part_scan_tb;
     .failed   (failed)
   );
 
+  // shift window for the SRAM enable checks
+  assign shifting = start === 1'b1 && done === 1'b0 && scan_en === 1'b1 && test_mode === 1'b1;
+
+  `include "gatesim_macros.svh"
+
   // reset pulse in test mode, where the pin drives every register's reset
   initial begin
     repeat (4) @(negedge clk);
@@ -90,6 +97,7 @@ module part_scan_tb;
     repeat (2) @(negedge clk);
     start = 1'b1;
     wait (done === 1'b1);
+    #1;
     if (failed) $error("gatesim scan: a chain failed");
     $finish;
   end
