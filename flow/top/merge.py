@@ -24,19 +24,6 @@ source = part.cell(PART)
 if source.is_empty():
     sys.exit(f"{PART} is empty in {part_path}")
 
-# The top routes over the partitions on TopMetal1 and fills that layer there itself, since the
-# partition's abstract leaves it open between the supply straps. The partition's own TopMetal1
-# fill would short the top's wires, so it goes.
-TOP_METAL1_FILL = kdb.LayerInfo(126, 22)
-fill_index = part.find_layer(TOP_METAL1_FILL)
-dropped = 0
-if fill_index is not None:
-    for cell in part.each_cell():
-        dropped += cell.shapes(fill_index).size()
-        cell.shapes(fill_index).clear()
-print(f"partition TopMetal1 fill shapes dropped: {dropped}")
-
-
 def signature(layout, cell):
     shapes = []
     for index in layout.layer_indexes():
@@ -69,6 +56,7 @@ for cell in shared:
 mapping = kdb.CellMapping()
 mapping.from_names_full(shell, source)
 shell.copy_tree_shapes(source, mapping)
+
 
 # checks
 top_cell = top.top_cell()
