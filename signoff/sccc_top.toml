@@ -86,6 +86,10 @@ reason = "lockup latches where the last scan chain passes from clk to ring_clk a
 sources.VDD = [["TopMetal1", 241.80, 19.04], ["TopMetal1", 542.76, 19.04], ["TopMetal1", 1345.32, 19.04], ["TopMetal1", 241.80, 2755.48], ["TopMetal1", 1434.84, 2755.48], ["TopMetal1", 2950.44, 19.04]]
 sources.VSS = [["TopMetal1", 191.64, 51.04], ["TopMetal1", 85.86, 2723.48], ["TopMetal1", 2187.24, 51.04], ["TopMetal1", 492.60, 2723.48], ["TopMetal1", 1490.40, 2723.48], ["TopMetal1", 3059.88, 51.04]]
 
+# the kit's extra rules are left out, as a release of over 10,000 cells does
+[decks]
+extra_rules = false
+
 # crossings between the core clock and the ring clock
 [[crossing]]
 scheme = "synchroniser"
