@@ -355,8 +355,12 @@ part-layout: $(PART_GDS)
 part-signoff:
 	signoff run signoff/sccc_part.toml
 
+TOP_PRE_ECO := $(BUILD)/signoff/sccc_top_pre_eco
 top-layout:
 	$(MAKE) --no-print-directory place-top report-top cts-top check-scan-top grt-top route-top final-top gds-top merge-top
+	signoff run signoff/sccc_top.toml -D layout=6_final --only parasitics --out $(TOP_PRE_ECO) \
+	  > $(TOP_REPORTS)/signoff_pre_eco.log 2>&1 || { tail -20 $(TOP_REPORTS)/signoff_pre_eco.log; exit 1; }
+	$(MAKE) --no-print-directory eco-top TOP_ECO_SPEF=$(abspath $(TOP_PRE_ECO))/parasitics
 
 top-signoff:
 	signoff run signoff/sccc_top.toml
@@ -377,10 +381,10 @@ handoff_from = @test -f $(1) || { echo "$(2): $(1) is missing, run the top's lay
 
 .PHONY: views-top gds lef lib netlist spef sdc
 views-top:
-	@test -f $(TOP_RESULTS)/6_final.odb || { echo "views-top: the top is not routed"; exit 1; }
+	@test -f $(TOP_FINAL)/6_final.odb || { echo "views-top: the top has no final layout"; exit 1; }
 	mkdir -p $(TOP_VIEWS)
 	for spot in "slow slow_1p08V_125C" "typ typ_1p20V_25C" "fast fast_1p32V_m55C"; do set -- $$spot; \
-	  VIEW_CORNER=$$1 VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=constraints/sccc_top.sdc SDC_MODE=func \
+	  VIEW_CORNER=$$1 VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_SDC=constraints/sccc_top.sdc SDC_MODE=func \
 	    VIEW_OUT=$(TOP_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    VIEW_LIBS="$$(case $$1 in slow) echo '$(call top_view_libs,slow,slow_1p08V_125C,slow)';; \
 	      typ) echo '$(call top_view_libs,typ,typ_1p20V_25C,typ)';; fast) echo '$(call top_view_libs,fast,fast_1p32V_m55C,fast)';; esac)" \
@@ -394,7 +398,7 @@ lib: views-top
 	$(call handoff_from,$(TOP_VIEWS)/sccc_top_typ.lib,lib,sccc_top_typ.lib)
 	$(call handoff_from,$(TOP_VIEWS)/sccc_top_fast.lib,lib,sccc_top_fast.lib)
 netlist:
-	$(call handoff_from,$(TOP_RESULTS)/6_final.v,netlist,sccc_top.v)
+	$(call handoff_from,$(TOP_FINAL)/6_final.v,netlist,sccc_top.v)
 spef:
 	$(call handoff_from,$(TOP_SIGNOFF_SPEF)/slow_1p08V_125C.spef,spef,sccc_top_slow.spef)
 	$(call handoff_from,$(TOP_SIGNOFF_SPEF)/fast_1p32V_m40C.spef,spef,sccc_top_fast.spef)

@@ -3,14 +3,15 @@ TARGETS_OUT   ?= build/targets
 TARGET_PYTHON ?= $(PYTHON_EXE)
 TARGET_PNR    ?= $(PNR_SHELL)
 TARGET_TOP_RESULTS ?= $(or $(TOP_RESULTS),build/flow_top/results/ihp-sg13g2/sccc_top/base)
+TARGET_TOP_FINAL   ?= $(or $(TOP_FINAL),build/flow_top/results/ihp-sg13g2/sccc_top/eco)
 
 # inputs, each the flow's own output by default
 TARGET_PART_SIGNOFF   ?= build/signoff/sccc_part
 TARGET_TOP_SIGNOFF    ?= build/signoff/sccc_top
 TARGET_PART_GDS       ?= build/flow_part/stages/eco_final.gds
-TARGET_TOP_GDS        ?= $(or $(TOP_MERGED),build/flow_top/placed/merged_6_final.gds)
+TARGET_TOP_GDS        ?= $(or $(TOP_MERGED),build/flow_top/placed/merged_eco_final.gds)
 TARGET_PART_DB        ?= build/flow_part/stages/eco_final.def
-TARGET_TOP_DB         ?= $(TARGET_TOP_RESULTS)/6_final.odb
+TARGET_TOP_DB         ?= $(TARGET_TOP_FINAL)/6_final.odb
 TARGET_PART_FLOORPLAN ?= build/flow_part/stages/2_4_floorplan_pdn.def
 TARGET_TOP_FLOORPLAN  ?= $(TARGET_TOP_RESULTS)/2_floorplan.odb
 TARGET_PART_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \

@@ -62,8 +62,9 @@ output_ns = [0.0, 25.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# layout = "6_final" for the layout before the ECO round
 [vars]
-layout = "6_final"
+layout = "eco_final"
 
 [files]
 synth = "build/flow_part/synth_top/sccc_top.v"

@@ -87,7 +87,7 @@ TOP_LOGS      := $(TOP_WORK)/logs/ihp-sg13g2/sccc_top/base
 TOP_FAST_LIBS  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib $(PART_FAST_LIB)
 TOP_PART_GDS  ?= $(abspath build/flow_part/stages/eco_final.gds)
-TOP_MERGED    := $(TOP_REPORTS)/merged_6_final.gds
+TOP_MERGED_FLOW := $(TOP_REPORTS)/merged_6_final.gds
 
 top_stage  = $(TOP_FLOW) $(addprefix do-,$(2)) > $(TOP_REPORTS)/$(1).log 2>&1 || { tail -40 $(TOP_REPORTS)/$(1).log; exit 1; }
 top_export = STAGE_DB=$(TOP_RESULTS)/$(1).odb STAGE_OUT=$(TOP_REPORTS)/$(1) \
@@ -130,6 +130,10 @@ final-top:
 # and merge of that layout, which sign-off takes with -D layout=eco_final
 TOP_ECO_SPEF    ?= $(abspath build/signoff/sccc_top/parasitics)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/sccc_top/eco
+
+# the layout handed off and judged: the ECO round's
+TOP_FINAL  := $(TOP_ECO_RESULTS)
+TOP_MERGED := $(TOP_REPORTS)/merged_eco_final.gds
 .PHONY: eco-top
 eco-top:
 	@test -f $(TOP_RESULTS)/5_route.odb || { echo "eco-top: the top is not routed"; exit 1; }
@@ -158,7 +162,7 @@ gds-top:
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/6_final.gds
 
 merge-top:
-	$(PYTHON_EXE) flow/top/merge.py $(TOP_REPORTS)/6_final.gds $(TOP_PART_GDS) $(TOP_MERGED) \
+	$(PYTHON_EXE) flow/top/merge.py $(TOP_REPORTS)/6_final.gds $(TOP_PART_GDS) $(TOP_MERGED_FLOW) \
 	  > $(TOP_REPORTS)/merge.log 2>&1 || { tail -20 $(TOP_REPORTS)/merge.log; exit 1; }
 	tail -4 $(TOP_REPORTS)/merge.log
 

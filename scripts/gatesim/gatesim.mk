@@ -2,7 +2,7 @@
 # every SRAM enable held low, and the control outputs after a four-state reset
 GATESIM            = $(BUILD)/gatesim
 PART_GATE_NETLIST ?= $(BUILD)/flow_part/orfs/results/ihp-sg13g2/sccc_part/eco/6_1_fill.v
-TOP_GATE_NETLIST  ?= $(BUILD)/flow_top/results/ihp-sg13g2/sccc_top/base/6_final.v
+TOP_GATE_NETLIST  ?= $(BUILD)/flow_top/results/ihp-sg13g2/sccc_top/eco/6_final.v
 GATESIM_RUN        = TOOL_THREADS=$(TOOL_THREADS) python3 scripts/gatesim/gatesim.py
 
 .PHONY: gatesim gatesim-scan-part gatesim-scan-top gatesim-reset-part gatesim-reset-top gatesim-bad gatesim-netlist-top
