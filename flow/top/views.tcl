@@ -9,13 +9,48 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 write_timing_model -library_name sccc_top_$::env(VIEW_CORNER) $::env(VIEW_OUT)/sccc_top_$::env(VIEW_CORNER).lib
 
-# abstract; TopMetal2 stays free for the chip grid
+# Abstract. TopMetal2 belongs to the chip grid and holds no shape of the top, but the abstract's
+# bloated blockage covers it as well, so that blockage is taken out once the layer is seen empty.
 if {$::env(VIEW_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/sccc_top.lef
-  set in [open $::env(VIEW_OUT)/sccc_top.lef]
+  set block [ord::get_db_block]
+  set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
+  set shapes 0
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $top_metal2} {
+          incr shapes
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set items [odb::dbWireShapeItr]
+    $items begin $wire
+    while {[$items next $shape]} {
+      if {[$shape getTechLayer] eq $top_metal2} {
+        incr shapes
+      }
+    }
+  }
+  if {$shapes > 0} {
+    utl::error FLW 448 "$shapes shapes on TopMetal2, which belongs to the chip grid"
+  }
+
+  set lef $::env(VIEW_OUT)/sccc_top.lef
+  write_abstract_lef -bloat_occupied_layers $lef.full
+  set in [open $lef.full]
   set text [read $in]
   close $in
-  if {[string first "LAYER TopMetal2" $text] >= 0} {
-    utl::error FLW 448 "the top's abstract blocks TopMetal2, which belongs to the chip grid"
+  set count [regsub -all {\n *LAYER TopMetal2 ;\n( *RECT [^\n]*\n)+} $text "\n" text]
+  if {$count != 1} {
+    utl::error FLW 449 "expected one TopMetal2 blockage in the abstract, found $count"
   }
+  set out [open $lef w]
+  puts -nonewline $out $text
+  close $out
+  file delete $lef.full
 }
