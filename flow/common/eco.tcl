@@ -46,6 +46,29 @@ repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# A macro input that a weak gate drives from afar can stay over its slew limit, since the repair
+# finds no stronger cell of that gate; such a pin gets a buffer of its own beside it.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set buffered 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -load_pins [sta::find_pin $name] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+    -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+  incr buffered
+}
+puts "eco: $buffered macro inputs buffered for slew"
+
 # only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {

@@ -35,35 +35,33 @@ def signature(layout, cell):
     return str(cell.bbox()), sorted(shapes), children
 
 
-# A cell of the partition's file whose name the top also holds is taken from the top when
-# both agree in extent, shapes per layer and child cells. One that differs (the SRAMs share
-# inner cell names with other contents) is renamed, so that neither copy changes the other.
+# The partition's file is read into the top's layout, each of its cells taking the place of
+# the top's cell of the same name: the empty shell of the partition, and standard cells whose
+# copies agree in extent, shapes per layer and child cells. Where a name stands for other
+# contents (the SRAMs share inner cell names), the top's cell is renamed first, so that both
+# the top's banks and the partition stay exactly as their own files hold them.
 shared = []
 renamed = []
 for cell in list(part.each_cell()):
     if cell.name == PART or not top.has_cell(cell.name):
         continue
     if signature(part, cell) == signature(top, top.cell(cell.name)):
-        shared.append(cell)
+        shared.append(cell.name)
     else:
         renamed.append(cell.name)
-        cell.name = f"{PART}__{cell.name}"
+        top.cell(cell.name).name = f"sccc_top__{cell.name}"
 
-# shared cells keep the top's copy; emptied here, they map onto it and add nothing
-for cell in shared:
-    cell.clear()
-
-mapping = kdb.CellMapping()
-mapping.from_names_full(shell, source)
-shell.copy_tree_shapes(source, mapping)
-
+options = kdb.LoadLayoutOptions()
+options.cell_conflict_resolution = kdb.LoadLayoutOptions.OverwriteCell
+top.read(part_path, options)
+shell = top.cell(PART)
 
 # checks
 top_cell = top.top_cell()
 parts = sum(1 for inst in top_cell.each_inst() if inst.cell.name == PART)
 empty = [cell.name for cell in top.each_cell()
          if cell.is_empty() and not ALLOWED_EMPTY.match(cell.name)]
-print(f"shared cells taken from the top: {len(shared)}, renamed: {len(renamed)} {renamed[:10]}")
+print(f"cells in both files taken from the partition: {len(shared)}, top cells renamed: {len(renamed)} {renamed[:10]}")
 print(f"top cell {top_cell.name}: {parts} instances of {PART}, {top.cells()} cells in all")
 if parts != 4:
     sys.exit(f"expected 4 instances of {PART}, found {parts}")
