@@ -67,3 +67,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # finishing
 export USE_FILL = 1
+export POST_DENSITY_FILL_TCL = $(TOP_FLOW_DIR)fill_post.tcl
