@@ -4,6 +4,9 @@ PLATFORM     := ihp-sg13g2
 PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# Python with the klayout module, for the GDS merge and the target scripts
+PYTHON_EXE ?= python3
+
 include tools/tools.mk
 -include flow/top/top.mk
 -include scripts/targets.mk
