@@ -12,7 +12,7 @@ corner (1.08 V, 125 C) in mode func with 5% derates and 0.25 ns setup
 uncertainty, on wires estimated from the placement and ideal clocks; bist
 reads the same in every run. Area is the placed cell area reported by the
 global placer, without the three macros (194,159 um2). The sign-* rows are
-routed layouts judged by sign-off (record part-signoff-1): their timing is on
+routed layouts judged by sign-off (records part-signoff-1 to -3): their timing is on
 extracted wires at every corner, hold is the worst of all corners (the fast
 one), area is sign-off's cell area without fill and decap, and DRC counts the
 kit deck's markers.
@@ -36,6 +36,7 @@ sign-5     GDS after ECO       0.00      0.00      +0.131     n/a       0    456
 sign-6     GDS after ECO       0.00      0.00      +0.131     n/a       0    456,748     supply points at strap ends
 sign-7     GDS                 0.00      0.00      -0.0001    n/a       0    459,328     pins at the corner, before ECO
 sign-8     GDS after ECO       0.00      0.00      +0.133     n/a       0    459,328     pins at the corner; passes
+sign-9     GDS after ECO       0.00      0.00      +0.121     n/a       2    456,427     pins along the edges, SRAMs idle in test, no top-layer fill
 =========  ==================  ========  ========  =========  ========  ===  ==========  =================================
 
 WNS, TNS and hold are read at global placement. Hold is before any hold
@@ -48,8 +49,10 @@ Top
 
 Runs of the top flow (``sccc_top``), newest last. Timing is the slow corner
 in mode func (bist reads the same) on wires estimated from the placement;
-hold is the fast corner after the clock tree. No top run has been routed, so
-there is no DRC count; overflow is the global router's total.
+hold is the fast corner after the clock tree. Overflow is the global router's
+total. For top_route-4, timing is the flow's report on extracted wires after
+routing (0.00 means no violating path), and DRC counts the router's last
+check.
 
 ================  ================================  ========  ========  =========  ========  ===  ===============================================
 Run               Stage reached                     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Decided
@@ -61,4 +64,5 @@ top_route         clock tree, global route fails    -0.272    -6.23     +0.101  
 top_ir_ring       detailed placement                n/a       n/a       n/a        n/a       n/a  TopMetal1 over the ring: 2.19 / 2.39 %
 top_route-2       clock tree, global route fails    +0.101    0         +0.100     112,090   n/a  pins at the partition corner, TopMetal1 open
 top_route-3       clock tree, global route fails    +0.111    0         +0.100     22,769    n/a  banks on the hub's edges; rest in the channels
+top_route-4       routed, filled, merged GDS        0.00      0         0.00       0         0    channels 240, 120 and 120 um; grid vias
 ================  ================================  ========  ========  =========  ========  ===  ===============================================

@@ -27,6 +27,7 @@ sdc = ["constraints/sccc_top.sdc"]
 name = "sccc_part"
 lef = "build/flow_part/views/sccc_part.lef"
 gds = "build/flow_part/stages/eco_final.gds"
+netlist = "build/flow_part/views/sccc_part.cdl"
 lib = { slow = "build/flow_part/views/sccc_part_slow.lib", typical = "build/flow_part/views/sccc_part_typ.lib", fast = "build/flow_part/views/sccc_part_fast.lib" }
 
 [[timing.port]]

@@ -14,6 +14,17 @@ file delete $spef
 set_propagated_clock [all_clocks]
 write_timing_model -library_name sccc_part_$::env(VIEW_CORNER) $::env(VIEW_OUT)/sccc_part_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
+  # Transistor netlist, which the top's sign-off compares the merged partition with. Escaped
+  # brackets in net names become underscores, since some LVS tools merge such names.
+  write_cdl -masters $::env(VIEW_CDL) $::env(VIEW_OUT)/sccc_part.cdl.raw
+  set in [open $::env(VIEW_OUT)/sccc_part.cdl.raw]
+  set text [read $in]
+  close $in
+  set out [open $::env(VIEW_OUT)/sccc_part.cdl w]
+  puts -nonewline $out [string map [list "\\\[" _ "\\\]" _] $text]
+  close $out
+  file delete $::env(VIEW_OUT)/sccc_part.cdl.raw
+
   # abstract
   # The partition routes signals up to Metal5, so TopMetal1 holds only its supply straps and the
   # metal fill, which the top's merge replaces. Its blockage is taken out so that the top routes over
