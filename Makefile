@@ -228,9 +228,10 @@ view_libs_slow = $(CELL_SLOW) $(call sram_libs,$(SRAM_PART),slow_1p08V_125C)
 view_libs_typ  = $(CELL_TYP) $(call sram_libs,$(SRAM_PART),typ_1p20V_25C)
 view_libs_fast = $(CELL_FAST) $(call sram_libs,$(SRAM_PART),fast_1p32V_m55C)
 
-PART_CDL = $(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl $(foreach m,$(SRAM_PART),$(SRAM_DIR)/cdl/$(m).cdl)
+PART_CDL_MACROS = $(foreach m,$(SRAM_PART),$(SRAM_DIR)/cdl/$(m).cdl)
+PART_CDL = $(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl $(PART_CDL_MACROS)
 part_views = mkdir -p $(PART_VIEWS) && for corner in slow typ fast; do \
-  VIEW_CORNER=$$corner VIEW_DB=$(1) VIEW_SDC=constraints/sccc_part.sdc SDC_MODE=func VIEW_CDL="$(PART_CDL)" \
+  VIEW_CORNER=$$corner VIEW_DB=$(1) VIEW_SDC=constraints/sccc_part.sdc SDC_MODE=func VIEW_CDL="$(PART_CDL)" VIEW_CDL_MACROS="$(PART_CDL_MACROS)" \
     VIEW_OUT=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$$(case $$corner in slow) echo '$(view_libs_slow)';; \
     typ) echo '$(view_libs_typ)';; fast) echo '$(view_libs_fast)';; esac)" \
     $(PNR_SHELL) flow/part/views.tcl > $(PART_VIEWS)/$$corner.log 2>&1 || { tail $(PART_VIEWS)/$$corner.log; exit 1; }; done

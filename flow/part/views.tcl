@@ -22,6 +22,27 @@ if {$::env(VIEW_CORNER) eq "slow"} {
   close $in
   set out [open $::env(VIEW_OUT)/sccc_part.cdl w]
   puts -nonewline $out [string map [list "\\\[" _ "\\\]" _] $text]
+
+  # the SRAMs stand as black boxes: their pins, as the kit's netlist gives them
+  foreach cdl $::env(VIEW_CDL_MACROS) {
+    set name [file rootname [file tail $cdl]]
+    set in [open $cdl]
+    set header {}
+    while {[gets $in line] >= 0} {
+      if {$header eq {} && [string match ".SUBCKT $name *" $line]} {
+        set header $line
+      } elseif {$header ne {} && [string match "+*" $line]} {
+        append header "\n$line"
+      } elseif {$header ne {}} {
+        break
+      }
+    }
+    close $in
+    if {$header eq {}} {
+      utl::error FLW 452 "no subcircuit $name in $cdl"
+    }
+    puts $out "\n$header\n.ENDS $name"
+  }
   close $out
   file delete $::env(VIEW_OUT)/sccc_part.cdl.raw
 
