@@ -70,8 +70,22 @@ R23  The four bank strips of the hub walled off its logic        serious   The b
      channels, and only Metal5 and TopMetal1 cross a bank:                 vertical edge, so the hub's logic meets the partitions'
      2,722 nets had 768 tracks into the lower channel                      pin corners and the band directly. Overflow fell to
      (global-route overflow 112,090).                                      22,769.
-R24  With 457 signal pins a partition, the corner partition's    serious   Open. Partition pins sit within about 250 um of the pin     global route of the top, run top_route-3
-     nets leave only through two 40 um channels: 526 nets on               corner and TopMetal1 is open over the partitions, which
-     about 183 tracks, and 388 on about 190.                               is not enough. The partition interface or the channel
-                                                                           limit needs a decision.
+R24  With 457 signal pins a partition, the corner partition's    serious   Channels widened, and the 40 um limit missed: 240 um        global route of the top, runs top_route-3 and top_route-4
+     nets leave only through two 40 um channels: 526 nets on               between u_part1 and u_part2, 160 um between u_part0 and     (seven channel widths)
+     about 183 tracks, and 388 on about 190.                               u_part1, 120 um between u_part2 and u_part3. Global
+                                                                           routing then ends without overflow. u_part1 has no edge
+                                                                           that faces the hub, so at 40 um every one of its 457 nets,
+                                                                           and the nets of the two edges that face it, must pass the
+                                                                           crossing of two channels, about 370 tracks for 914 nets.
+                                                                           Meeting the limit needs a floorplan in which no partition
+                                                                           is boxed in, such as the hub's logic between u_part0 and
+                                                                           u_part1 and pins on one edge only; it stays open.
+R25  During scan shift the SRAM enables and BIST enables are     minor     Each SRAM wrapper holds MEN and BIST_MEN low while          gate-level scan runs of both levels (records gatesim-1 and
+     driven from scan flip-flops and follow the shifted                    test_enable (scan_en or test_mode) is high, so the macros   gatesim-2); bench, coverage and mutants after the change
+     pattern: one shift of the top made 1,963 bank accesses                stay idle in shift and capture. The functional and BIST
+     next to a BIST_EN change.                                             modes see no change.
+R26  Long top wires into partition inputs break the antenna      serious   A strip of rows under a soft blockage runs along each       antenna check of the top's sign-off, record top_signoff-2
+     rule (13 nets at sign-off, ratios up to 1,184 against                 partition's top or bottom pin edge, outside the halo and
+     200), because the channels hold no row for the diode that             short of the pin corner. The side edges have none, since
+     the flow puts beside each input.                                      no strap would reach their rails.
 ===  ==========================================================  ========  ==========================================================  ===========================================================

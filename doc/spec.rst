@@ -442,8 +442,12 @@ Floorplan
 ---------
 
 The top is an L: a bounding rectangle whose top-right notch, 40% of the width and half the height, is kept free on every layer
-for the demodulator. Two partitions sit on each leg. Every channel between two partitions, or between a partition and the hub,
-is 40 um at most.
+for the demodulator. Two partitions sit on each leg: u_part1 in the corner of the L, u_part0 above it, and u_part2 and u_part3
+to its right along the long leg. The gaps between a partition and the hub are 40 um. The channels between partitions are
+240 um (u_part1 to u_part2), 160 um (u_part0 to u_part1) and 120 um (u_part2 to u_part3), over the 40 um limit of the
+requirements:
+u_part1 faces no hub edge, and its nets and those of the two edges facing it do not fit through 40 um channels (design review,
+R24).
 
 The macro sizes fix the hub and the partition width:
 
@@ -456,10 +460,12 @@ RM_IHPSG13_1P_256x64_c2_bm_bist           784.48 x 118.78     1 each     0.093 e
 ========================================  ==================  =========  ==============
 
 A partition's three macros (0.194 mm2) lie along its edge away from the pin corner, which needs at least 784.48 um of edge.
-The hub holds the eight banks as four strips of two (805.2 um wide, 219.77 um high), paired so that each pair's pin edges face
-one logic channel, in which the crossbar, queues and tracker sit. Only Metal5 and TopMetal1 cross the banks. The die of each
-level is sized again from every synthesis so that its utilization holds, and the top's own area (the core less the notch and
-the four partitions) is sized for its cells and banks at 50%.
+The hub's banks stand on its far edges, so that its logic meets the partitions' pin corners directly: a row of four along the
+top edge (a1, b1, a0, b0, pins down) and a column of four under b0 along the notch's vertical edge, back to back in pairs with
+80 um channels between facing pin edges. Only Metal5 and TopMetal1 cross the banks. The die of each level is sized again from
+every synthesis so that its utilization holds, and the top's own area (the core less the notch and the four partitions) is
+sized for its cells and banks at 50%. The wider channels add own area that holds no cells, so the top's placed utilization
+falls below 50%.
 
 The plan assumed 17,000 cells per partition and 14,000 at the top. The first syntheses of the current RTL are larger:
 
@@ -477,8 +483,8 @@ flip-flops, and the parallel four-way compare of the radix-4 recursion takes abo
 
 Each partition's pins lie on the two edges around its top-right corner. u_part1 is placed R0, u_part0 MX, and u_part2 and
 u_part3 MY, so that every pin corner faces the hub. LLR pins are on the notch edges, and the decision and ring pins on the long
-leg's outer edge. The packer and the ring node sit in the hub, and their registered signals run down a 40 um channel to those
-pins.
+leg's outer edge. The packer and the ring node sit in the hub, and their registered signals run down the channel between
+u_part1 and u_part2 to those pins. A mirrored partition is placed so that its pins lie on the top's routing tracks.
 
 Power grid
 ----------

@@ -33,8 +33,10 @@ The channel between u_part1 and u_part2 carries the right-edge nets of both
 and needs 240 um. The one between u_part2 and u_part3 carries u_part3's
 right-edge nets and needs 120 um. A narrower die also narrows the hub, since
 the notch is 40 % of the width, and the bank row then crowds. The channels
-were set to 240, 120 and 120 um. All three miss the requirements' 40 um and
-stand in the pending list.
+were set to 240, 120 and 120 um first. With the diode strips of R26 the
+crossing overflowed again (519), and the channel between u_part0 and u_part1
+went to 160 um, which the die's height already holds. All three miss the
+requirements' 40 um and stand in the pending list.
 
 The same widths with the partition's pins gathered at its corner (the
 partition of part-signoff-2) overflowed 1,838, at the pin corners of u_part0

@@ -168,7 +168,7 @@ merge-top:
 
 image-routed-top:
 	IMAGE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef $(PART_LEF)" \
-	  IMAGE_DEF=$(TOP_REPORTS)/6_final.def IMAGE_PNG=$(TOP_REPORTS)/routed.png IMAGE_RESOLUTION=4 IMAGE_WIRES=1 \
+	  IMAGE_DEF=$(TOP_REPORTS)/eco_final.def IMAGE_PNG=$(TOP_REPORTS)/routed.png IMAGE_RESOLUTION=4 IMAGE_WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image.tcl > $(TOP_REPORTS)/image_routed.log 2>&1
 	convert $(TOP_REPORTS)/routed.png -resize 700x700 -colors 32 -strip doc/images/top_routed.png
 
