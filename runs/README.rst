@@ -52,7 +52,9 @@ in mode func (bist reads the same) on wires estimated from the placement;
 hold is the fast corner after the clock tree. Overflow is the global router's
 total. For top_route-4, timing is the flow's report on extracted wires after
 routing (0.00 means no violating path), and DRC counts the router's last
-check.
+check. For top_signoff-2 the figures are sign-off's, and DRC counts markers
+of the kit's geometric rules; its density rules and the off-grid pins inside
+the kit's SRAMs are in the record.
 
 ================  ================================  ========  ========  =========  ========  ===  ===============================================
 Run               Stage reached                     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Decided
@@ -64,5 +66,6 @@ top_route         clock tree, global route fails    -0.272    -6.23     +0.101  
 top_ir_ring       detailed placement                n/a       n/a       n/a        n/a       n/a  TopMetal1 over the ring: 2.19 / 2.39 %
 top_route-2       clock tree, global route fails    +0.101    0         +0.100     112,090   n/a  pins at the partition corner, TopMetal1 open
 top_route-3       clock tree, global route fails    +0.111    0         +0.100     22,769    n/a  banks on the hub's edges; rest in the channels
-top_route-4       routed, filled, merged GDS        0.00      0         0.00       0         0    channels 240, 120 and 120 um; grid vias
+top_route-4       routed, filled, merged GDS        0.00      0         0.00       0         0    channels 240, 160 and 120 um; grid vias
+top_signoff-2     sign-off after the ECO round      +0.013    0         +0.137     0         0    merge, slew buffer, notch fill; density open
 ================  ================================  ========  ========  =========  ========  ===  ===============================================

@@ -12,3 +12,17 @@ sccc_part,setup_slack_ns,0.595542
 sccc_part,synth_cells,21876
 sccc_part,timed_endpoints,26030
 sccc_part,wire_length_um,1.53324e+06
+sccc_top,bench_frame_cycles,5182
+sccc_top,cell_area_um2,629787
+sccc_top,core_area_um2,5.44397e+06
+sccc_top,die_area_um2,1.01374e+07
+sccc_top,excepted_endpoints,3224
+sccc_top,exceptions,11
+sccc_top,hold_slack_ns,0.137264
+sccc_top,max_delays_ns,8.333
+sccc_top,period_ns,8.333
+sccc_top,power_mw,78.876
+sccc_top,setup_slack_ns,0.013072
+sccc_top,synth_cells,24890
+sccc_top,timed_endpoints,41119
+sccc_top,wire_length_um,4.34262e+06
