@@ -59,11 +59,14 @@ The budgets apply in func and bist. The LLR inputs assume the abutting demodulat
 Physical view
 -------------
 
-LLR pins are on the notch edges, and decision and ring pins on the long leg's outer edge. The notch is free on every layer and
-may be used by the demodulator. The top routes up to TopMetal1 and leaves TopMetal2 to the chip grid. The chip grid taps into
+LLR pins are on the notch's vertical edge, 0.3 um inside it, and decision and ring pins on the long leg's outer edge. The notch
+is free on every layer, fill included, and may be used by the demodulator, whose layout must bring the chip's density there.
+The abstract blocks Metal1 to TopMetal1 over the L and leaves the notch and TopMetal2 open. The top routes up to TopMetal1 and leaves TopMetal2 to the chip grid. The chip grid taps into
 the top's power ring along the outer edges six times per rail, at the positions given in the top's pin view, and those taps
-are the sources of the IR-drop analysis. The static drop inside the block is at most 1.6% per rail at the power of continuous
-decoding. Keep 5 um between TopMetal2 lines wider than 5 um where they run side by side for over 50 um, straps included.
+are the sources of the IR-drop analysis; they stand in the top's sign-off configuration. The static drop inside the block is
+planned at 1.6% per rail at the power of continuous decoding, and the last runs measured 1.72% (the README lists it as open).
+Global density of TopMetal1 and TopMetal2 is left to the chip: the top fills TopMetal1 over the partitions, and TopMetal2
+holds no shape. Keep 5 um between TopMetal2 lines wider than 5 um where they run side by side for over 50 um, straps included.
 
 Scan
 ----

@@ -49,6 +49,30 @@ if {$::env(VIEW_CORNER) eq "slow"} {
   if {$count != 1} {
     utl::error FLW 449 "expected one TopMetal2 blockage in the abstract, found $count"
   }
+  # the blockage of each layer leaves the notch open for the demodulator
+  set die [$block getDieArea]
+  set notch {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] && [$box xMin] > [$die xMin]} {
+      set notch [list [$box xMin] [$box yMin]]
+    }
+  }
+  if {$notch eq {}} {
+    utl::error FLW 453 "no blockage in the die's upper right corner to take for the notch"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $notch notch_x notch_y
+  set width [format %g [expr {[$die xMax] / double($dbu)}]]
+  set height [format %g [expr {[$die yMax] / double($dbu)}]]
+  set full "RECT  0 0 $width $height ;"
+  set lower "RECT  0 0 $width [format %g [expr {$notch_y / double($dbu)}]] ;"
+  set upper "RECT  0 [format %g [expr {$notch_y / double($dbu)}]] [format %g [expr {$notch_x / double($dbu)}]] $height ;"
+  set count [regsub -all -line "^( *)[string map {. \\.} $full]\$" $text "\\1$lower\n\\1$upper" text]
+  if {$count == 0} {
+    utl::error FLW 454 "no blockage over the whole die in the abstract"
+  }
+
   set out [open $lef w]
   puts -nonewline $out $text
   close $out
