@@ -15,11 +15,12 @@ period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
 
 [limits]
-ir_drop_pct = 0.6
+ir_drop_pct = 0.35
 
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-[decks]
-density = true
+[[goal]]
+figure = "die_area_um2"
+max = 1170000

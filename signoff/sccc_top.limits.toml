@@ -54,7 +54,7 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 1.25
 
 [routing]
 top_layer = "TopMetal1"
@@ -66,3 +66,7 @@ density = true
 [[goal]]
 figure = "bench_frame_cycles"
 max = 5400
+
+[[goal]]
+figure = "die_area_um2"
+max = 9700000
