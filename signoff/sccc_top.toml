@@ -27,7 +27,8 @@ sdc = ["constraints/sccc_top.sdc"]
 name = "sccc_part"
 lef = "build/flow_part/views/sccc_part.lef"
 gds = "build/flow_part/stages/eco_final.gds"
-netlist = "build/flow_part/views/sccc_part.cdl"
+# proven by the partition's own run, whose drc and lvs passed on this same GDS
+report = "build/signoff/sccc_part/report.json"
 lib = { slow = "build/flow_part/views/sccc_part_slow.lib", typical = "build/flow_part/views/sccc_part_typ.lib", fast = "build/flow_part/views/sccc_part_fast.lib" }
 
 [[timing.port]]
