@@ -25,6 +25,7 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 
 # floorplan
 export PART_UTILIZATION    = 0.54
+export PART_DIE_WIDTH      = 1063.5
 export PART_MACRO_CHANNEL  = 100.8
 export PRE_FLOORPLAN_TCL   = $(PART_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PART_DIR)/scan_swap.tcl
@@ -40,8 +41,13 @@ export REMOVE_ABC_BUFFERS  = 1
 # routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PART_PIN_LAYER_H  = Metal3
-export PART_PIN_LAYER_V  = Metal2
+
+# pins
+export PART_PIN_ORDER  = clk rst test scan part fc llrw inr inw otr otw nii hd cfg
+export PART_PIN_LAYERS = Metal2 Metal4
+export PART_PIN_START  = 4.8
+export PART_PIN_PITCH  = 0.96
+export PART_DIODE_ROWS = 2
 export FASTROUTE_TCL     = $(PART_DIR)/fastroute.tcl
 
 # placement

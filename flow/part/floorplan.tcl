@@ -1,9 +1,14 @@
-# core size from the netlist: flip-flops count at their scan twin's area, so
-# that the core holds the partition at PART_UTILIZATION once scan is in
+# Core size from the netlist as the floorplan will hold it: flip-flops count
+# at their scan twin's area, a tie cell once for each pin it ties (the
+# floorplan gives every such pin a tie cell of its own), and the buffers that
+# the floorplan removes not at all. The core then holds the partition at
+# PART_UTILIZATION once scan is in.
 source $::env(SCAN_MAP_TCL)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ties [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
+set removed [expr {[info exists ::env(REMOVE_ABC_BUFFERS)] && $::env(REMOVE_ABC_BUFFERS)}]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -17,23 +22,34 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     set macro_width [expr {max($macro_width, double([$master getWidth]) / $dbu)}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
   }
+  if {$removed && [get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} continue
+  if {[$master getName] in $ties} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+    set area [expr {$area * max($loads, 1)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
 }
 set core_area [expr {($cell_area + $macro_area) / $::env(PART_UTILIZATION)}]
 
-# width of (n + 1/2) strap pitches, the nearest to a square core, so that
-# mirrored copies keep the top's straps on their pins; height of whole rows, with one spare row above and
+# the width is fixed, so that one partition and its channel at the top span
+# whole strap pitches; the height is whole rows, with one spare row above and
 # below the core that keeps the rails' ends inside the die
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set pitch $::env(GRID_STRAP_PITCH)
-set pitches [expr {max(round(sqrt($core_area) / $pitch - 0.5), ceil($macro_width / $pitch))}]
-set width [expr {($pitches + 0.5) * $pitch}]
+set width $::env(PART_DIE_WIDTH)
+if {$width < $macro_width} {
+  utl::error FLW 460 "partition width $width um is below the widest macro, $macro_width um"
+}
 set height [expr {$row_height * ceil($core_area / $width / $row_height)}]
 
 puts [format "partition: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
