@@ -9,6 +9,7 @@ FLAT_TOP_NETLIST     ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_DB          ?= $(FLAT_TOP_RESULTS)/6_final.odb
 FLAT_TOP_PARASITICS  ?= $(BUILD)/signoff/sccc_top/parasitics
 FLAT_TOP_SDC         ?= constraints/sccc_top.sdc
+FLAT_TOP_VIEWS       ?= $(BUILD)/flow_top/placed/views
 
 # what to run: the level (part, top or flat), modes and corners. FLAT_ESTIMATE=1
 # times the top on wires estimated from FLAT_TOP_DB before it is routed.
@@ -75,28 +76,47 @@ flat-timing: $(flat_needs_estimate)
 	test $$failed -eq 0
 
 # insertion delay and skew on the partition alone, the top alone and the flat
-# hierarchy at each corner, where the flat run compares each partition with its view
+# hierarchy at each corner, with sign-off's constraints. The flat run compares
+# each partition with its view as the top times it. A second session of the
+# partition alone and, on extracted wires, of the flat top compares each with
+# its own view, constrained as the view was written.
+CLOCK_VIEW_LIMIT ?= 0.020
 FLAT_CLOCKS = $(FLAT_OUT)/clock$(if $(filter 1,$(FLAT_ESTIMATE)),_estimate)
-clock_run = if $(call flat_env,$(2),$(1),$(CLOCK_MODE)) CLOCK_VIEW_LIB=$(FLAT_PART_VIEWS)/sccc_part_$(1).lib \
-    CLOCK_TOP_REPORT=$(FLAT_CLOCKS)/top_$(1).log $(PNR_SHELL) flow/common/clock_report.tcl > $(FLAT_CLOCKS)/$(2)_$(1).log 2>&1; \
-  then grep '^clock ' $(FLAT_CLOCKS)/$(2)_$(1).log >> $(FLAT_CLOCKS)/summary.txt; \
-  else failed=$$((failed + 1)); echo "clock $(2) $(1): FAIL: $$(grep -m1 -e ': FAIL: ' -e '^Error' $(FLAT_CLOCKS)/$(2)_$(1).log)" >> $(FLAT_CLOCKS)/summary.txt; fi;
+CLOCK_VIEW_LEVELS = part $(if $(filter 1,$(FLAT_ESTIMATE)),,flat)
+
+# corner, level, log name, settings
+clock_session = log=$(FLAT_CLOCKS)/$(3)_$(1).log; \
+  if $(call flat_env,$(2),$(1),$(CLOCK_MODE)) CLOCK_VIEW_LIMIT=$(CLOCK_VIEW_LIMIT) $(4) \
+    $(PNR_SHELL) flow/common/clock_report.tcl > $$log 2>&1; \
+  then grep '^clock ' $$log >> $(FLAT_CLOCKS)/summary.txt; \
+  else failed=$$((failed + 1)); grep '^clock .* against view: ' $$log >> $(FLAT_CLOCKS)/summary.txt; \
+    echo "clock $(3) $(1): FAIL: $$(grep -m1 -e ': FAIL: ' -e '^Error' $$log)" >> $(FLAT_CLOCKS)/summary.txt; fi;
+clock_run = $(call clock_session,$(1),$(2),$(2),CLOCK_TOP_REPORT=$(FLAT_CLOCKS)/top_$(1).log)
+clock_views_run = $(call clock_session,$(1),$(2),$(2)_views,CLOCK_VIEWS=1 CLOCK_PORT_REPORT=$(FLAT_CLOCKS)/$(2)_$(1).log \
+  CLOCK_VIEW_LIB=$(FLAT_PART_VIEWS)/sccc_part_$(1).lib CLOCK_TOP_LIB=$(FLAT_TOP_VIEWS)/sccc_top_$(1).lib)
 
 .PHONY: clock-report
 clock-report: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
 	@mkdir -p $(FLAT_CLOCKS) && rm -f $(FLAT_CLOCKS)/summary.txt
 	@failed=0; \
-	$(foreach corner,$(FLAT_CORNERS),$(foreach level,part top flat,$(call clock_run,$(corner),$(level)))) \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach level,part top flat,$(call clock_run,$(corner),$(level))) \
+	  $(foreach level,$(CLOCK_VIEW_LEVELS),$(call clock_views_run,$(corner),$(level)))) \
 	cat $(FLAT_CLOCKS)/summary.txt; test $$failed -eq 0
 
 # each check fails once on a bad input: a partition netlist that does not
 # link, a partition SPEF read for the wrong instance and one left out, a
 # missing top SPEF outside estimate mode, a partition whose ports have no
 # delays, so that its boundary sections stay empty, a timing view without
-# clock tree path tables, and a table run whose parasitics are missing
+# clock tree path tables, the partition's and the top's view of the other
+# corner, a top report whose insertion of u_part0 is off, and a table run
+# whose parasitics are missing
 FLAT_BAD = $(FLAT_OUT)/bad
 flat_bad = ! $(call flat_env,$(1),slow,func) $(2) $(PNR_SHELL) flow/common/flat_timing.tcl > $(FLAT_BAD)/$(3).log 2>&1 \
   && grep -m1 ': FAIL: ' $(FLAT_BAD)/$(3).log && grep -q $(4) $(FLAT_BAD)/$(3).log
+clock_bad_part = CLOCK_VIEWS=1 CLOCK_PORT_REPORT=$(FLAT_BAD)/part_ports.log
+clock_bad_flat = CLOCK_VIEWS=1 CLOCK_PORT_REPORT=$(FLAT_BAD)/flat_ports.log
+clock_bad = ! $(call flat_env,$(1),slow,$(CLOCK_MODE)) CLOCK_VIEW_LIMIT=$(CLOCK_VIEW_LIMIT) $(2) $(PNR_SHELL) flow/common/clock_report.tcl \
+  > $(FLAT_BAD)/$(3).log 2>&1 && grep -m1 ': FAIL: ' $(FLAT_BAD)/$(3).log && grep -q $(4) $(FLAT_BAD)/$(3).log
 
 .PHONY: flat-timing-bad
 flat-timing-bad: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
@@ -109,9 +129,17 @@ flat-timing-bad: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
 	grep -v -e '^set_input_delay' -e '^set_output_delay' $(FLAT_PART_SDC) > $(FLAT_BAD)/no_port_delays.sdc
 	$(call flat_bad,part,FLAT_SDC=$(FLAT_BAD)/no_port_delays.sdc,no_boundary,'FAIL: boundary setup: no timed paths')
 	sed 's/_clock_tree_path;/_clock_tree_path_removed;/' $(FLAT_PART_VIEWS)/sccc_part_slow.lib > $(FLAT_BAD)/no_tree.lib
-	! $(call flat_env,part,slow,func) CLOCK_VIEW_LIB=$(FLAT_BAD)/no_tree.lib $(PNR_SHELL) flow/common/clock_report.tcl \
-	  > $(FLAT_BAD)/no_tree.log 2>&1 && grep -m1 ': FAIL: ' $(FLAT_BAD)/no_tree.log \
-	  && grep -q 'FAIL: no_tree.lib: pin clk has no min_clock_tree_path table' $(FLAT_BAD)/no_tree.log
+	echo "clock part slow: clk port clk: slew 0.1000 / 0.1000 ns" > $(FLAT_BAD)/part_ports.log
+	$(call clock_bad,part,$(clock_bad_part) CLOCK_VIEW_LIB=$(FLAT_BAD)/no_tree.lib,no_tree,'FAIL: no_tree.lib: pin clk has no min_clock_tree_path table')
+	$(call clock_bad,part,$(clock_bad_part) CLOCK_VIEW_LIB=$(FLAT_PART_VIEWS)/sccc_part_fast.lib,part_other_corner,'FAIL: clk sccc_part: view and layout')
+	$(call flat_env,top,slow,$(CLOCK_MODE)) CLOCK_VIEW_LIMIT=$(CLOCK_VIEW_LIMIT) $(PNR_SHELL) flow/common/clock_report.tcl \
+	  > $(FLAT_BAD)/top_slow.log 2>&1
+	sed '/ u_part0 view: clk at /s/insertion .*/insertion 1.000 \/ 1.000 ns/' $(FLAT_BAD)/top_slow.log > $(FLAT_BAD)/top_off.log
+	$(call clock_bad,flat,CLOCK_TOP_REPORT=$(FLAT_BAD)/top_off.log,top_report_off,'FAIL: clk u_part0: view and layout differ by more than')
+ifneq ($(FLAT_ESTIMATE),1)
+	printf 'clock flat slow: %s port %s: slew 0.1000 / 0.1000 ns\n' clk clk ring_clk ring_clk > $(FLAT_BAD)/flat_ports.log
+	$(call clock_bad,flat,$(clock_bad_flat) CLOCK_TOP_LIB=$(FLAT_TOP_VIEWS)/sccc_top_fast.lib,top_other_corner,'FAIL: clk sccc_top.*: view and layout')
+endif
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_LEVEL=part FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_PART_PARASITICS=$(FLAT_BAD)/none FLAT_OUT=$(FLAT_BAD)/table > $(FLAT_BAD)/table.log 2>&1
 	grep 'FAIL: FLAT_PART_SPEF: .* is missing' $(FLAT_BAD)/table.log

@@ -1,8 +1,19 @@
-# the level, loaded and constrained as for flat timing
+# the level, loaded and constrained as for flat timing, or with CLOCK_VIEWS=1
+# as its timing view is written: without driving cells
+set views [expr {[info exists ::env(CLOCK_VIEWS)] && $::env(CLOCK_VIEWS) eq "1"}]
+if {$views} { set ::env(SDC_FOR_VIEWS) 1 }
 set flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 set tag "clock $level $corner"
 if {$estimate} { append tag " estimate" }
+if {$views} {
+  append tag " views"
+  if {$level eq "top"} { fail "CLOCK_VIEWS compares the partition alone or the flat top with its own view" }
+}
+if {![info exists ::env(CLOCK_VIEW_LIMIT)] || ![string is double -strict $::env(CLOCK_VIEW_LIMIT)]} {
+  fail "CLOCK_VIEW_LIMIT must give the allowed difference between view and layout in ns"
+}
+set limit $::env(CLOCK_VIEW_LIMIT)
 
 # early and late arrival of the clock edge at a pin, less the edge time. A
 # sink behind an inverter sees the other transition.
@@ -29,17 +40,29 @@ proc spread {times} {
     [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]
 }
 
+# earliest early and latest late arrival over sinks given as pin and edge
+proc extent {clock sinks} {
+  set times {}
+  foreach sink $sinks {
+    lassign $sink pin edge
+    set pair [arrival $pin $clock $edge]
+    if {![llength $pair]} { fail "[get_full_name $pin] has no arrival of [get_name $clock]" }
+    lappend times $pair
+  }
+  lassign [spread $times] early_min - - late_max
+  list $early_min $late_max
+}
+
 # skew is the spread of the late arrivals, window the latest late against
 # the earliest early arrival, OCV derates included
 proc report_group {clock name times} {
   lassign [spread $times] early_min early_max late_min late_max
-  dict set ::insertion [get_name $clock] $name [list $early_min $late_max]
   puts [format "%s: %s %s: %d sinks, early %.3f to %.3f ns, late %.3f to %.3f ns, skew %.3f ns, window %.3f ns" \
     $::tag [get_name $clock] $name [llength $times] $early_min $early_max $late_min $late_max \
     [expr {$late_max - $late_min}] [expr {$late_max - $early_min}]]
 }
 
-# a clock tree path table of the partition's timing view at a slew
+# a clock tree path table of a timing view at a slew
 proc view_tree_path {file pin kind slew} {
   set channel [open $file]
   set text [read $channel]
@@ -69,6 +92,7 @@ proc view_tree_path {file pin kind slew} {
 # sinks by group: the top's own registers and macros, each partition's own
 # in the flat case, and the clock pins of the partition's timing view
 set reported 0
+set sinks {}
 foreach clock [all_clocks] {
   set groups {}
   set inside {}
@@ -79,19 +103,25 @@ foreach clock [all_clocks] {
       set instance [get_cells -of_objects $pin]
       set group registers
       if {[get_property $instance is_macro] || [get_property $instance is_memory]} { set group macros }
+      set owner ""
       if {[get_property $instance ref_name] eq "sccc_part"} {
         set group "[get_full_name $instance] view"
       } elseif {$level eq "flat" && [regexp {^(u_part[^/]*)/} [get_full_name $pin] -> owner]} {
         set group "$owner $group"
-        dict lappend inside $owner $times
       } elseif {$level eq "part"} {
-        dict lappend inside sccc_part $times
+        set owner sccc_part
       }
       dict lappend groups $group $times
+      if {$owner ne ""} {
+        dict lappend inside $owner $times
+        dict lappend sinks "[get_name $clock] $owner" [list $pin $edge]
+      }
+      if {![string match "* view" $group]} { dict lappend sinks "[get_name $clock] all" [list $pin $edge] }
     }
   }
   if {![dict size $groups]} continue
   incr reported
+  if {$views} continue
   set registers {}
   foreach name [lsort [dict keys $groups]] {
     report_group $clock $name [dict get $groups $name]
@@ -108,68 +138,99 @@ foreach clock [all_clocks] {
 }
 if {!$reported} { fail "no clock reaches a register" }
 
-# insertion that the view foretells: the arrival at its clock pin plus its
-# clock tree path tables at the slew there. On the partition alone the clock
-# pin stands for the loads of the clock port, behind its driving cell, which
-# the view leaves out.
-set view_lib ""
-if {$level eq "part" && [info exists ::env(CLOCK_VIEW_LIB)]} { set view_lib [input CLOCK_VIEW_LIB] }
-if {$level eq "top"} { set view_lib [get_property [get_lib_cells -of_objects [lindex $instances 0]] filename] }
-set entries {}
-switch $level {
-  part {
-    foreach clock [all_clocks] {
-      foreach source [get_property $clock sources] {
-        foreach load [get_pins -of_objects [get_nets -of_objects $source]] {
-          if {[get_property $load direction] eq "input"} {
-            lappend entries [list sccc_part $clock [get_name $source] $load]
-          }
-        }
-      }
+# the slews that a clock port's driving cell gives, for the session without it
+if {!$views} {
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      puts [format "%s: %s port %s: slew %.4f / %.4f ns" $tag [get_name $clock] [get_full_name $port] \
+        [get_property $port slew_min_rise] [get_property $port slew_max_rise]]
     }
-  }
-  top {
-    foreach instance $instances {
-      foreach pin [get_pins [get_full_name $instance]/*] {
-        if {![get_property $pin is_register_clock]} continue
-        foreach clock [get_property $pin clocks] {
-          lappend entries [list [get_full_name $instance] $clock [get_property [get_property $pin liberty_port] name] $pin]
-        }
-      }
-    }
-  }
-}
-set foretold {}
-foreach entry $entries {
-  lassign $entry owner clock port pin
-  set times [arrival $pin $clock rise]
-  if {![llength $times]} { fail "[get_full_name $pin] has no arrival of [get_name $clock]" }
-  dict lappend foretold "$owner [get_name $clock] $port" [concat $times \
-    [get_property $pin slew_min_rise] [get_property $pin slew_max_rise]]
-}
-dict for {key values} $foretold {
-  lassign $key owner clock port
-  set early [tcl::mathfunc::min {*}[lmap value $values { lindex $value 0 }]]
-  set late [tcl::mathfunc::max {*}[lmap value $values { lindex $value 1 }]]
-  set slew_early [tcl::mathfunc::min {*}[lmap value $values { lindex $value 2 }]]
-  set slew_late [tcl::mathfunc::max {*}[lmap value $values { lindex $value 3 }]]
-  set tree_early [view_tree_path $view_lib $port min_clock_tree_path $slew_early]
-  set tree_late [view_tree_path $view_lib $port max_clock_tree_path $slew_late]
-  set view_early [expr {$early + $tree_early}]
-  set view_late [expr {$late + $tree_late}]
-  puts [format "%s: %s %s view: %s at %.3f / %.3f ns, slew %.3f ns, tree %.3f / %.3f ns, insertion %.3f / %.3f ns" \
-    $tag $clock $owner $port $early $late $slew_late $tree_early $tree_late $view_early $view_late]
-  if {$level eq "part"} {
-    lassign [dict get $insertion $clock "sccc_part sinks"] measured_early measured_late
-    puts [format "%s: %s sccc_part measured against view: early %.3f against %.3f ns (%+.3f), late %.3f against %.3f ns (%+.3f)" \
-      $tag $clock $measured_early $view_early [expr {$measured_early - $view_early}] \
-      $measured_late $view_late [expr {$measured_late - $view_late}]]
   }
 }
 
-# the flat partitions against the view, from the report of the top alone at
-# the same corner
-if {$level eq "flat" && [info exists ::env(CLOCK_TOP_REPORT)]} {
+# views against the layout
+# The clock tree path tables of a view written by write_timing_model leave
+# the derates out, so both sides are compared with the derates unset. A
+# view's insertion is the arrival at its clock pin plus the tables at the
+# slew there.
+unset_timing_derate
+
+proc foretell {file port early late slew} {
+  set tree_early [view_tree_path $file $port min_clock_tree_path $slew]
+  set tree_late [view_tree_path $file $port max_clock_tree_path $slew]
+  list $tree_early $tree_late [expr {$early + $tree_early}] [expr {$late + $tree_late}]
+}
+
+set misses {}
+proc compare {name measured foretold} {
+  lassign $measured early late
+  lassign $foretold view_early view_late
+  set early_gap [expr {$early - $view_early}]
+  set late_gap [expr {$late - $view_late}]
+  set verdict within
+  if {abs($early_gap) > $::limit || abs($late_gap) > $::limit} {
+    set verdict beyond
+    lappend ::misses $name
+  }
+  puts [format "%s: %s against view: early %.3f against %.3f ns (%+.3f), late %.3f against %.3f ns (%+.3f), %s %.3f ns" \
+    $::tag $name $early $view_early $early_gap $late $view_late $late_gap $verdict $::limit]
+}
+
+# the level's own view: each clock port at the slew its driver gave in the
+# session with sign-off's constraints, against every sink
+if {$views} {
+  set view_lib [input [expr {$level eq "part" ? "CLOCK_VIEW_LIB" : "CLOCK_TOP_LIB"}]]
+  set channel [open [input CLOCK_PORT_REPORT]]
+  set text [read $channel]
+  close $channel
+  set design [expr {$level eq "part" ? "sccc_part" : "sccc_top"}]
+  foreach clock [all_clocks] {
+    if {![dict exists $sinks "[get_name $clock] all"]} continue
+    foreach port [get_property $clock sources] {
+      set name [get_full_name $port]
+      if {![regexp -line "^clock $level $corner\[^:\]*: [get_name $clock] port $name: slew (\\S+) / (\\S+) ns\$" $text -> slew_early slew_late]} {
+        fail "[file tail $::env(CLOCK_PORT_REPORT)] gives no slew of port $name at the $corner corner"
+      }
+      set_input_transition -min $slew_early $port
+      set_input_transition -max $slew_late $port
+    }
+  }
+  foreach clock [all_clocks] {
+    if {![dict exists $sinks "[get_name $clock] all"]} continue
+    set measured [extent $clock [dict get $sinks "[get_name $clock] all"]]
+    foreach port [get_property $clock sources] {
+      lassign [arrival $port $clock rise] early late
+      lassign [foretell $view_lib [get_full_name $port] $early $late [get_property $port slew_max_rise]] \
+        tree_early tree_late view_early view_late
+      puts [format "%s: %s %s view: %s at %.3f / %.3f ns, slew %.3f ns, tree %.3f / %.3f ns, insertion %.3f / %.3f ns" \
+        $tag [get_name $clock] $design [get_full_name $port] $early $late [get_property $port slew_max_rise] \
+        $tree_early $tree_late $view_early $view_late]
+      compare "[get_name $clock] $design" $measured [list $view_early $view_late]
+    }
+  }
+}
+
+# the partitions' views as the top times them, and the flat partitions
+# against them
+if {!$views && $level eq "top"} {
+  foreach instance $instances {
+    set view_lib [get_property [get_lib_cells -of_objects $instance] filename]
+    foreach pin [get_pins [get_full_name $instance]/*] {
+      if {![get_property $pin is_register_clock]} continue
+      set port [get_property [get_property $pin liberty_port] name]
+      foreach clock [get_property $pin clocks] {
+        set times [arrival $pin $clock rise]
+        if {![llength $times]} { fail "[get_full_name $pin] has no arrival of [get_name $clock]" }
+        lassign $times early late
+        lassign [foretell $view_lib $port $early $late [get_property $pin slew_max_rise]] tree_early tree_late view_early view_late
+        puts [format "%s: %s %s view: %s at %.3f / %.3f ns, slew %.3f ns, tree %.3f / %.3f ns, insertion %.3f / %.3f ns" \
+          $tag [get_name $clock] [get_full_name $instance] $port $early $late [get_property $pin slew_max_rise] \
+          $tree_early $tree_late $view_early $view_late]
+      }
+    }
+  }
+}
+if {!$views && $level eq "flat" && [info exists ::env(CLOCK_TOP_REPORT)]} {
   set channel [open [input CLOCK_TOP_REPORT]]
   set text [read $channel]
   close $channel
@@ -177,12 +238,11 @@ if {$level eq "flat" && [info exists ::env(CLOCK_TOP_REPORT)]} {
   foreach line [split $text \n] {
     if {![regexp {^clock top (\S+)[^:]*: (\S+) (\S+) view: .* insertion (\S+) / (\S+) ns$} $line -> at clock owner early late]} continue
     if {$at ne $corner} { fail "[file tail $::env(CLOCK_TOP_REPORT)] holds the $at corner" }
-    if {![dict exists $insertion $clock "$owner sinks"]} { fail "$owner has no sinks of $clock in the flat netlist" }
-    lassign [dict get $insertion $clock "$owner sinks"] flat_early flat_late
-    puts [format "%s: %s %s flat against view: early %.3f against %.3f ns (%+.3f), late %.3f against %.3f ns (%+.3f)" \
-      $tag $clock $owner $flat_early $early [expr {$flat_early - $early}] $flat_late $late [expr {$flat_late - $late}]]
+    if {![dict exists $sinks "$clock $owner"]} { fail "$owner has no sinks of $clock in the flat netlist" }
+    compare "$clock $owner" [extent [get_clocks $clock] [dict get $sinks "$clock $owner"]] [list $early $late]
     incr compared
   }
   if {$compared != [llength $instances]} { fail "the top's report compares $compared of [llength $instances] partition instances" }
 }
+if {[llength $misses]} { fail "[join $misses {, }]: view and layout differ by more than $limit ns" }
 puts "$tag: done"
