@@ -305,8 +305,8 @@ class Checklist:
                 target = (f"slack at least 0 in {', '.join(self.arguments.modes)} at the {corner} corner, "
                           "extracted wires, 5 % OCV")
                 keys = item_keys(report, "slack", [i for i in report.items("slack") if i["name"].startswith(kind)])
-                if not report.data:
-                    self.add(item, LEVELS[key], target, report.reason, NOT_RUN, key, keys)
+                if report.check("slack") is None:
+                    self.add(item, LEVELS[key], target, report.absent("slack"), NOT_RUN, key, keys)
                     continue
                 found = {}
                 for name in report.data["figures"]:
