@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
+
 from checklist import DESIGNS, Report, Unparsed, grouped, read_pending, relative, rst_cell, target_log
 
 NOT_YET = "not measured yet"

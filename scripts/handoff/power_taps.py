@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
+
 from pin_table import Fault, notch_from, read_lef
 
 RAILS = ("VDD", "VSS")
