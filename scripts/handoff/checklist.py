@@ -332,7 +332,7 @@ class Checklist:
         else:
             self.flat_timing(summary, target)
         clocks = self.arguments.flat / "clock" / "summary.txt"
-        target = "partition clock insertion, flat against the timing views, within 0.02 ns"
+        target = "clock insertion of the timing views and the layout within 0.02 ns"
         if not clocks.is_file():
             self.add("Clock insertion across the hierarchy", "all", target, f"no clock report at {clocks}", NOT_RUN, "flat")
         else:
@@ -394,30 +394,31 @@ class Checklist:
         self.add("Flat timing", "all", target, "; ".join(parts), state, "flat")
 
     def clock_insertion(self, clocks, target):
-        pattern = re.compile(r"^clock flat (slow|fast): clk (\S+) flat against view: early (-?[\d.]+) against (-?[\d.]+) ns "
-                             r"\((-?[\d.+]+)\), late (-?[\d.]+) against (-?[\d.]+) ns \((-?[\d.+]+)\)")
+        pattern = re.compile(r"^clock (\w+) (slow|fast)[^:]*: (\S+) (\S+) (?:flat )?against view: "
+                             r"early (-?[\d.]+) against (-?[\d.]+) ns \(([-+\d.]+)\), "
+                             r"late (-?[\d.]+) against (-?[\d.]+) ns \(([-+\d.]+)\)")
         differences = []
         failures = []
         for line in clocks.read_text().splitlines():
             match = pattern.match(line)
             if match:
-                corner, instance = match.group(1), match.group(2)
-                for edge, value in (("early", match.group(5)), ("late", match.group(8))):
-                    differences.append((abs(float(value)), float(value), instance, corner, edge))
+                level, corner, clock, owner = match.group(1, 2, 3, 4)
+                for edge, value in (("early", match.group(7)), ("late", match.group(10))):
+                    differences.append((abs(float(value)), float(value), f"{clock} {owner}", edge, f"{level} {corner}"))
             elif re.match(r"^clock \S+ \S+: FAIL", line):
                 failures.append(clip(line, 120))
-        if failures:
-            self.add("Clock insertion across the hierarchy", "all", target, "; ".join(failures), MISSED, "flat")
-            return
-        if not differences:
+        if not differences and not failures:
             self.add("Clock insertion across the hierarchy", "all", target,
-                     f"{clocks} compares no partition with its view", NOT_RUN, "flat")
+                     f"{clocks} compares no view with the layout", NOT_RUN, "flat")
             return
-        largest = max(differences)
-        measured = (f"largest {signed(largest[1])} ns ({largest[2]}, {largest[4]}, {largest[3]} corner) "
-                    f"over {len(differences)} comparisons")
-        self.add("Clock insertion across the hierarchy", "all", target, measured,
-                 MET if largest[0] <= 0.02 + 1e-9 else MISSED, "flat")
+        parts = []
+        if differences:
+            largest = max(differences)
+            parts.append(f"largest {signed(largest[1])} ns ({largest[2]}, {largest[3]}, {largest[4]}) "
+                         f"over {len(differences)} comparisons")
+        parts += failures[:2]
+        state = MISSED if failures or max(differences)[0] > 0.02 + 1e-9 else MET
+        self.add("Clock insertion across the hierarchy", "all", target, "; ".join(parts), state, "flat")
 
     def port_budgets(self):
         budgets = {"part": "the partition's own input and output budgets in its limits",
