@@ -14,12 +14,9 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib $(PART
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib $(PART_FAST_LIB)
 export CORNERS = slow fast
 
-# floorplan; the die height comes from this utilization over the top's own area, and the
-# band under the notch keeps at least this height in um
+# floorplan; the die height comes from this utilization over the top's own area, the other
+# sizes from top.mk, which the report scripts share
 export TOP_UTILIZATION = 0.50
-export TOP_MIN_BAND = 60
-
-# channel widths and the banks' halo come from top.mk, which the report scripts share
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)size.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)macros.tcl

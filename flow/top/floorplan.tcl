@@ -12,22 +12,28 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# rows only where the top's logic goes: above u_part0 and in the hub and the band, clear of the banks'
-# halo and of the rail pair along the notch's lower edge; the gaps next to partitions stay wiring channels
+# rows wherever the hub's logic can go: the hub block around the banks, the band and the strip
 set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
   odb::dbRow_destroy $row
 }
 
-set halo [lindex $::env(MACRO_PLACE_HALO) 1]
+# Keep-outs: banks with their halo, partitions with a row's gap along the pin edge and a wider
+# one along the side edges, the channels between partitions, and the notch
 set keepouts {}
 dict for {key spot} $bank_place {
   lassign $spot x y
   lappend keepouts [list [expr {$x - $halo}] [expr {$y - $halo}] [expr {$x + $bank_w + $halo}] [expr {$y + $bank_h + $halo}]]
 }
-
-# rails right below the wide pair found no via to the grid, so six more rows stay clear
-lappend keepouts [list $core_x0 [expr {$notch_y - $ring_band - 6 * $row_h}] $core_x1 $notch_y]
+dict for {name spot} $part_place {
+  lassign $spot x y orient
+  set below [expr {$orient eq "MX" ? $row_h : 0}]
+  set above [expr {$orient eq "MX" ? 0 : $row_h}]
+  lappend keepouts [list [expr {$x - $side_gap}] [expr {$y - $below}] [expr {$x + $part_w + $side_gap}] [expr {$y + $part_h + $above}]]
+}
+lappend keepouts [list [expr {$core_x0 + $part_w}] [expr {$band_y1 - $row_h}] [expr {$core_x0 + $part_w + $channel}] $core_y1]
+lappend keepouts [list [expr {$hub_x1 + $part_w}] $core_y0 [expr {$hub_x1 + $part_w + $channel}] [expr {$band_y0 + $row_h}]]
+lappend keepouts [list $notch_x $notch_y $core_x1 $core_y1]
 
 proc add_rows {block site x0 y0 x1 y1 keepouts} {
   set dbu $::dbu
@@ -70,44 +76,43 @@ proc add_rows {block site x0 y0 x1 y1 keepouts} {
     }
   }
 }
+add_rows $block $site $core_x0 $core_y0 $core_x1 $core_y1 $keepouts
 
-set part0_top [expr {[lindex [dict get $part_place u_part0] 1] + $part_h + $row_h}]
-add_rows $block $site $core_x0 $part0_top $hub_x0 $core_y1 $keepouts
-
-# the hub's rows below the notch run on through the band in one piece, because rows that abut at the
-# notch's edge leave the grid without straps over the hub's part
-add_rows $block $site $hub_x0 $hub_y0 $core_x1 $notch_y $keepouts
-add_rows $block $site $hub_x0 $notch_y $hub_x1 $core_y1 $keepouts
-
-# A long top wire into a partition input breaks the antenna rule unless a diode sits near the pin,
-# and the channels have no rows. The pin edge along the top or bottom gets a strip of rows just
-# outside the macro halo, under a soft blockage, so that only the diodes and the repairs that
-# legalization moves land there. A strip beside a side edge would hold rails that no strap crosses.
-set strip_offset [lindex $::env(MACRO_PLACE_HALO) 0]
-set strip_depth 10.0
-set strip_corner 150.0
-dict for {name spot} $part_place {
-  lassign $spot x0 y0 orient
-  set x1 [expr {$x0 + $part_w}]
-  set y1 [expr {$y0 + $part_h}]
-  set flip_x [expr {$orient in {MY R180}}]
-  set flip_y [expr {$orient in {MX R180}}]
-  # the strip stops short of the pin corner, where the channels' wires turn into the hub
-  set strips {}
-  set sx0 [expr {$flip_x ? $x0 + $strip_corner : $x0}]
-  set sx1 [expr {$flip_x ? $x1 : $x1 - $strip_corner}]
-  if {$flip_y} {
-    lappend strips [list $sx0 [expr {$y0 - $strip_offset - $strip_depth}] $sx1 [expr {$y0 - $strip_offset}]]
-  } else {
-    lappend strips [list $sx0 [expr {$y1 + $strip_offset}] $sx1 [expr {$y1 + $strip_offset + $strip_depth}]]
+# A long top wire into a partition input breaks the antenna rule unless a diode sits near the pin.
+# Along each pin edge's run of pins, the first rows of the band or the strip lie under a soft
+# blockage, so that only the diodes and what legalization moves land there.
+set diode_depth [expr {2 * $row_h}]
+set diode_reach 20.0
+set pin_x0 $part_w
+set pin_x1 0.0
+foreach mterm [$part_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
   }
-  foreach strip $strips {
-    lassign $strip sx0 sy0 sx1 sy1
-    add_rows $block $site $sx0 $sy0 $sx1 $sy1 $keepouts
-    set blockage [odb::dbBlockage_create $block [expr {round($sx0 * $dbu)}] [expr {round($sy0 * $dbu)}] \
-      [expr {round($sx1 * $dbu)}] [expr {round($sy1 * $dbu)}]]
-    $blockage setSoft
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pin_x0 [expr {min($pin_x0, [$box xMin] / double($dbu))}]
+      set pin_x1 [expr {max($pin_x1, [$box xMax] / double($dbu))}]
+    }
   }
 }
+set diode_strips {}
+dict for {name spot} $part_place {
+  lassign $spot x y orient
+  set sx0 [expr {max($x, $x + $pin_x0 - $diode_reach)}]
+  set sx1 [expr {min($x + $part_w, $x + $pin_x1 + $diode_reach)}]
+  if {$orient eq "MX"} {
+    set sy1 [expr {$y - $row_h}]
+    set sy0 [expr {$sy1 - $diode_depth}]
+  } else {
+    set sy0 [expr {$y + $part_h + $row_h}]
+    set sy1 [expr {$sy0 + $diode_depth}]
+  }
+  lappend diode_strips [list $sx0 $sy0 $sx1 $sy1]
+  set blockage [odb::dbBlockage_create $block [expr {round($sx0 * $dbu)}] [expr {round($sy0 * $dbu)}] \
+    [expr {round($sx1 * $dbu)}] [expr {round($sy1 * $dbu)}]]
+  $blockage setSoft
+}
+utl::info FLW 419 [format "diode rows along the pin edges from %.2f to %.2f um of each partition" $pin_x0 $pin_x1]
 
 source [file join [file dirname [info script]] pins.tcl]

@@ -62,20 +62,24 @@ set row_h 3.78
 set ring_band [expr {$ring_offset + 2 * ($ring_width + $ring_spacing)}]
 set margin_x [expr {ceil($ring_band / $site_w) * $site_w}]
 set margin_y [expr {ceil($ring_band / $row_h) * $row_h}]
-
-# channels between partitions and the gaps around the hub; the config gives their widths
-set channel $::env(TOP_CHANNEL_12)
-set gap_01 $::env(TOP_CHANNEL_01)
-set gap_23 $::env(TOP_CHANNEL_23)
-set gap_hub $::env(TOP_GAP_HUB)
-
-# bank channels between facing pin edges in the column, and the notch edge kept for the llr pins below it
-set bank_channel 80.0
-set llr_edge 60.0
-
-set die_w [um [expr {2 * $margin_x + ceil((3 * $part_w + $channel + $gap_23 + 2 * $site_w) / $site_w) * $site_w}]]
 set core_x0 $margin_x
 set core_y0 $margin_y
+
+# channel between side-by-side partitions, banks' halo, the lane between the two bank columns,
+# and the rows kept off a partition's side edge
+set channel $::env(TOP_CHANNEL)
+set halo $::env(TOP_BANK_HALO)
+set lane $::env(TOP_BANK_LANE)
+set side_gap 10.0
+
+# The vertical leg is two partitions and their channel wide. The hub block beside the bottom row
+# takes whole strap pitches, so that the bottom row's straps share the top row's tracks.
+set leg_w [expr {2 * $part_w + $channel}]
+set share $::env(TOP_LEG_SHARE)
+set hub_w [expr {round($leg_w * (1 - $share) / $share / $strap_pitch) * $strap_pitch}]
+set core_x1 [um [expr {$core_x0 + ceil(($hub_w + $leg_w) / $site_w - 1e-6) * $site_w}]]
+set die_w [um [expr {$core_x1 + $margin_x}]]
+set notch_x [um [expr {$core_x0 + $leg_w}]]
 
 # height from the die once it exists, else from the starting utilization
 set die_box [$block getDieArea]
@@ -94,74 +98,95 @@ if {[$die_box xMax] > [$die_box xMin]} {
   set utilization $::env(TOP_UTILIZATION)
   set own_area [expr {($cell_area + $macro_area) / $utilization}]
 
-  # own area = core - notch - partitions, linear in the die height
-  set slope [expr {0.8 * $die_w - 1.5 * $margin_x}]
-  set intercept [expr {-2 * $margin_y * ($die_w - 2 * $margin_x) + $margin_y * (0.4 * $die_w - $margin_x) - 4 * $part_w * $part_h}]
-  set height_by_area [expr {($own_area - $intercept) / $slope}]
+  # own area = core - notch - partitions; the notch takes the upper half of the die beside the leg
+  set core_w [expr {$core_x1 - $core_x0}]
+  set notch_w [expr {$core_x1 - $notch_x}]
+  set height_by_area [expr {($own_area + 4 * $part_w * $part_h) / ($core_w - $notch_w / 2)}]
 
-  # the left leg, the bank column beside the notch with room for the llr pins below it, and the
-  # band under the notch set lower bounds
-  set height_left [expr {2 * $margin_y + 2 * $part_h + $gap_01 + $bank_h + [lindex $::env(MACRO_PLACE_HALO) 1]}]
-  set height_hub [expr {2 * ($margin_y + 5 * $bank_h + 2 * $bank_channel + $llr_edge)}]
-  set height_band [expr {2 * ($margin_y + $part_h + $::env(TOP_MIN_BAND))}]
-  set die_h [expr {max($height_by_area, $height_left, $height_hub, $height_band)}]
-  set die_h [um [expr {2 * $margin_y + ceil(($die_h - 2 * $margin_y) / (2 * $row_h)) * 2 * $row_h}]]
+  # the strip under the notch and the band between the rows set lower bounds
+  set height_strip [expr {2 * ($part_h + $::env(TOP_MIN_STRIP))}]
+  set height_band [expr {2 * $part_h + $::env(TOP_MIN_BAND)}]
+  set core_h [expr {max($height_by_area, $height_strip, $height_band)}]
+  set die_h [um [expr {2 * $margin_y + ceil($core_h / (2 * $row_h)) * 2 * $row_h}]]
   utl::info FLW 406 [format "cells %.0f um2, banks %.0f um2, own area %.0f um2 at %.2f" \
     $cell_area $macro_area $own_area $utilization]
-  utl::info FLW 407 [format "die height %.1f um: area %.1f, left leg %.1f, hub %.1f, band %.1f" \
-    $die_h $height_by_area $height_left $height_hub $height_band]
+  utl::info FLW 407 [format "core height %.1f um: area %.1f, strip %.1f, band %.1f" \
+    $core_h $height_by_area $height_strip $height_band]
 }
-set core_x1 [um [expr {$die_w - $margin_x}]]
 set core_y1 [um [expr {$die_h - $margin_y}]]
-set notch_x [um [expr {$core_x0 + round((0.6 * $die_w - $core_x0) / $site_w) * $site_w}]]
+
+# rows: the hub block and the bottom row below the band, the top row above it
+set band_y0 [um [expr {$core_y0 + $part_h}]]
+set band_y1 [um [expr {$core_y1 - $part_h}]]
 set notch_y [um [expr {$core_y0 + round((0.5 * $die_h - $core_y0) / $row_h) * $row_h}]]
+set notch_y [expr {min(max($notch_y, $band_y0 + $::env(TOP_MIN_STRIP)), $band_y1)}]
 
-# partitions: two on each leg, pin corners toward the hub. A mirrored copy moves out to the next
-# place where its far edge, and so its pins, lie on the routing tracks (0.48 um across, 0.42 um up).
-proc on_track {near far pitch} {
-  return [um [expr {ceil(($near + $far) / $pitch - 1e-6) * $pitch - $far}]]
-}
+# hub block in the outer corner, the strip under the notch above the bottom row's far end
+set hub_x0 $core_x0
+set hub_y0 $core_y0
+set hub_x1 [um [expr {$core_x0 + $hub_w}]]
+set hub_y1 $band_y0
+set strip_x0 $notch_x
+set strip_x1 $core_x1
+set strip_y0 $band_y0
+set strip_y1 $notch_y
+
+# partitions: two on each leg, pin edges on the band or the strip, pin corners toward the hub block
 set part_place [dict create \
-  u_part1 [list $core_x0 $core_y0 R0] \
-  u_part0 [list $core_x0 [on_track [expr {$core_y0 + $part_h + $gap_01}] $part_h 0.42] MX] \
-  u_part2 [list [on_track [expr {$core_x0 + $part_w + $channel}] $part_w 0.48] $core_y0 MY] \
-  u_part3 [list [on_track [expr {$core_x0 + 2 * $part_w + $channel + $gap_23}] $part_w 0.48] $core_y0 MY]]
+  u_part0 [list $core_x0 $band_y1 MX] \
+  u_part1 [list [um [expr {$core_x0 + $part_w + $channel}]] $band_y1 MX] \
+  u_part2 [list $hub_x1 $core_y0 R0] \
+  u_part3 [list [um [expr {$hub_x1 + $part_w + $channel}]] $core_y0 R0]]
 
-# hub right of u_part0 and above the long leg, up to the notch
-set hub_x0 [um [expr {$core_x0 + $part_w + $gap_hub}]]
-set hub_y0 [um [expr {$core_y0 + $part_h + $gap_hub}]]
-set hub_x1 $notch_x
-set hub_y1 $core_y1
-
-# banks on the hub's far edges: a row of four along the top edge, reaching over u_part0, and a column
-# of four along the notch's vertical edge below it. Their pin edges face the hub's logic, which then
-# meets the partitions' pin corners and the band without a bank in between.
-set row_x0 [um [expr {$notch_x - 4 * $bank_w}]]
-if {$row_x0 < $core_x0} {
-  utl::error FLW 404 "the top edge holds [expr {$notch_x - $core_x0}] um left of the notch, the bank row needs [expr {4 * $bank_w}] um"
-}
-set row_y [um [expr {$core_y1 - $bank_h}]]
-set part0_top [expr {[lindex [dict get $part_place u_part0] 1] + $part_h}]
-if {$row_x0 < $core_x0 + $part_w && $part0_top + [lindex $::env(MACRO_PLACE_HALO) 1] > $row_y} {
-  utl::error FLW 418 "the bank row at [expr {$row_y}] um reaches over u_part0, whose top is at $part0_top um"
-}
-set column_x [um [expr {$notch_x - $bank_w}]]
-set column_bottom [um [expr {$row_y - 4 * $bank_h - 2 * $bank_channel}]]
-if {$column_bottom - $notch_y < $llr_edge} {
-  utl::error FLW 417 "bank column ends [expr {$column_bottom - $notch_y}] um above the notch, the llr pins need $llr_edge um"
+# supply straps of every copy in die coordinates, by partition and net
+set part_strap_x [dict create]
+dict for {name spot} $part_place {
+  foreach net {VDD VSS} {
+    dict set part_strap_x $name $net [lmap x [dict get $strap_x $net] {um [expr {[lindex $spot 0] + $x}]}]
+  }
 }
 
-# a bank's two arrays lie side by side in the row or back to back in the column. The row's right-hand
-# array and the column's first face one channel, the column's two middle arrays another.
+# Banks in two columns, the left one against the core's left edge, with a lane between them that
+# runs up to the band. Each column holds two facing pairs, the arrays of one bank index with their
+# pin edges across a logic channel; the pairs stand back to back. A left channel opens on the lane,
+# a right one on the lane and on the logic column beside u_part2.
+set bank_channel [um [expr {($band_y0 - $halo - $core_y0 - 4 * $bank_h) / 2}]]
+if {$bank_channel < $::env(TOP_MIN_BANK_CHANNEL)} {
+  utl::error FLW 404 [format "bank channels of %.1f um under a %.1f um partition row, %s um needed" \
+    $bank_channel $part_h $::env(TOP_MIN_BANK_CHANNEL)]
+}
+set column_l $core_x0
+set lane_x0 [um [expr {$column_l + $bank_w}]]
+set lane_x1 [um [expr {$lane_x0 + $lane}]]
+set column_r $lane_x1
+set logic_x0 [um [expr {$column_r + $bank_w}]]
+set logic_x1 [um [expr {$hub_x1 - $side_gap}]]
+if {$logic_x1 - $logic_x0 < 2 * $halo + 100} {
+  utl::error FLW 418 [format "logic column of %.1f um beside u_part2" [expr {$logic_x1 - $logic_x0}]]
+}
+set level_a $core_y0
+set level_b [um [expr {$level_a + $bank_h + $bank_channel}]]
+set level_c [um [expr {$level_b + $bank_h}]]
+set level_d [um [expr {$level_c + $bank_h + $bank_channel}]]
 set bank_place [dict create \
-  a1 [list $row_x0 $row_y R0] \
-  b1 [list [um [expr {$row_x0 + $bank_w}]] $row_y R0] \
-  a0 [list [um [expr {$row_x0 + 2 * $bank_w}]] $row_y R0] \
-  b0 [list $column_x $row_y R0] \
-  a3 [list $column_x [um [expr {$row_y - $bank_channel - $bank_h}]] MX] \
-  b3 [list $column_x [um [expr {$row_y - $bank_channel - 2 * $bank_h}]] R0] \
-  a2 [list $column_x [um [expr {$column_bottom + $bank_h}]] MX] \
-  b2 [list $column_x $column_bottom R0]]
+  a0 [list $column_l $level_c MX] b0 [list $column_l $level_d R0] \
+  a1 [list $column_r $level_c MX] b1 [list $column_r $level_d R0] \
+  a2 [list $column_r $level_a MX] b2 [list $column_r $level_b R0] \
+  a3 [list $column_l $level_a MX] b3 [list $column_l $level_b R0]]
+
+# logic channels between the facing pin edges, one per pair
+set bank_channels [dict create]
+foreach index {0 1 2 3} {
+  lassign [dict get $bank_place a$index] x y
+  dict set bank_channels $index [list $x [um [expr {$y + $bank_h}]] [um [expr {$x + $bank_w}]] [um [expr {$y + $bank_h + $bank_channel}]]]
+}
+
+# llr stream, clock and reset on the notch's vertical edge above the strip; decisions, ring and
+# scan on the bottom edge below the logic column
+set llr_y0 [um [expr {$notch_y + 4.0}]]
+set llr_y1 [um [expr {$band_y1 - 4.0}]]
+set bottom_pins_x0 [um [expr {$logic_x0 + $halo}]]
+set bottom_pins_x1 $logic_x1
 
 proc partition {name} {
   foreach inst $::partitions {

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
-# llr stream, core clock and reset on the notch's vertical edge, between the notch's lower corner and
-# the bank column; the pins take two tracks each to fit there
+# llr stream, core clock and reset on the notch's vertical edge, from the notch's inner corner up
+# toward u_part1; the pins take two tracks each
 set metal3 [[ord::get_db_tech] findLayer Metal3]
 set notch_pins {}
 foreach term [$block getBTerms] {
@@ -12,11 +12,9 @@ foreach term [$block getBTerms] {
 set notch_pins [concat [lsort -dictionary $notch_pins] clk rst_n]
 set track 0.42
 set pin_pitch [expr {2 * $track}]
-set center [expr {($notch_y + $column_bottom) / 2.0}]
-set first [expr {round(($center - [llength $notch_pins] * $pin_pitch / 2.0) / $track) * $track}]
-set first [expr {max($first, $notch_y + $pin_pitch)}]
-if {$first + [llength $notch_pins] * $pin_pitch > $column_bottom} {
-  utl::error FLW 409 "[llength $notch_pins] pins on the notch edge reach past the bank column at $column_bottom um"
+set first [expr {ceil($llr_y0 / $track) * $track}]
+if {$first + [llength $notch_pins] * $pin_pitch > $llr_y1} {
+  utl::error FLW 409 "[llength $notch_pins] pins on the notch edge reach past $llr_y1 um"
 }
 set half_width [expr {round(0.1 * $dbu)}]
 # the pins stop short of the notch's blockage by more than the Metal3 spacing
@@ -34,16 +32,14 @@ foreach name $notch_pins {
   set first [expr {$first + $pin_pitch}]
 }
 
-# decisions, ring and test ports at the bottom of the channel between u_part1 and u_part2
-set channel_x0 [expr {$core_x0 + $part_w}]
-set channel_x1 [expr {$channel_x0 + $channel}]
+# decisions, ring and test ports on the bottom edge below the logic column
 set bottom_pins {}
 foreach term [$block getBTerms] {
   if {[regexp {^(dec_|ring_|scan_|test_mode)} [$term getName]]} {
     lappend bottom_pins [$term getName]
   }
 }
-set_io_pin_constraint -pin_names $bottom_pins -region bottom:$channel_x0-$channel_x1
+set_io_pin_constraint -pin_names $bottom_pins -region bottom:$bottom_pins_x0-$bottom_pins_x1
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
 
 # pins stay where they are in later steps

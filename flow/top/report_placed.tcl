@@ -35,33 +35,81 @@ puts [format "die %.2f x %.2f um, notch from (%.2f, %.2f), own area %.0f um2" \
 puts [format "cells %.0f um2, banks %.0f um2, utilization %.1f %%" \
   $cell_area $bank_area [expr {100.0 * ($cell_area + $bank_area) / $own_area}]]
 
-# channels between partitions, and between partitions and the hub
-set boxes {}
-foreach inst [concat $partitions $banks] {
-  set box [$inst getBBox]
-  lappend boxes [list [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+# channels between side-by-side partitions
+foreach {left right} {u_part0 u_part1 u_part2 u_part3} {
+  set gap [expr {([[[partition $right] getBBox] xMin] - [[[partition $left] getBBox] xMax]) / double($dbu)}]
+  puts [format "channel %s to %s %.2f um" $left $right $gap]
 }
-foreach inst $partitions {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-  foreach other [concat $partitions $banks] {
-    if {$other eq $inst} {
-      continue
-    }
-    set obox [$other getBBox]
-    set overlap_y [expr {min($y1, [$obox yMax]) - max($y0, [$obox yMin])}]
-    set overlap_x [expr {min($x1, [$obox xMax]) - max($x0, [$obox xMin])}]
-    if {$overlap_y > 0 && [$obox xMin] >= $x1} {
-      set gap [expr {([$obox xMin] - $x1) / double($dbu)}]
-    } elseif {$overlap_x > 0 && [$obox yMin] >= $y1} {
-      set gap [expr {([$obox yMin] - $y1) / double($dbu)}]
-    } else {
-      continue
-    }
-    if {$gap <= 2 * $channel} {
-      puts [format "channel %s to %s %.2f um" $name [$other getName] $gap]
+
+# Nets across the track budget's cuts, from the placed pins: a net crosses a cut line when it has
+# pins on both sides, and leaves a region when it has pins inside and outside.
+set pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
   }
+  if {[llength $points] > 1} {
+    lappend pins $points
+  }
+}
+
+proc crossing_x {x} {
+  set count 0
+  foreach points $::pins {
+    set xs [lmap point $points {lindex $point 0}]
+    if {[tcl::mathfunc::min {*}$xs] < $x && [tcl::mathfunc::max {*}$xs] > $x} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc leaving {x0 y0 x1 y1} {
+  set count 0
+  foreach points $::pins {
+    set inside 0
+    set outside 0
+    foreach point $points {
+      lassign $point x y
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        incr inside
+      } else {
+        incr outside
+      }
+    }
+    if {$inside && $outside} {
+      incr count
+    }
+  }
+  return $count
+}
+
+puts [format "cut strip at the notch's left edge: %d nets, %.1f um" [crossing_x $notch_x] [expr {$strip_y1 - $strip_y0}]]
+puts [format "cut band at u_part2's left edge: %d nets, %.1f um" [crossing_x $hub_x1] [expr {$band_y1 - $band_y0}]]
+puts [format "cut hub block's edge: %d nets, %.1f um" [leaving $hub_x0 $hub_y0 $hub_x1 $hub_y1] [expr {$hub_x1 - $hub_x0}]]
+dict for {index box} $bank_channels {
+  lassign $box x0 y0 x1 y1
+  puts [format "cut bank pair %d: %d nets leave its banks and channel" $index \
+    [leaving $x0 [expr {$y0 - $bank_h}] $x1 [expr {$y1 + $bank_h}]]]
+}
+foreach inst $partitions {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      incr count
+    }
+  }
+  puts "cut pin edge of [$inst getName]: $count nets"
 }

@@ -13,15 +13,20 @@ PART_SLOW_LIB ?= $(PART_VIEWS)/sccc_part_slow.lib
 PART_FAST_LIB ?= $(PART_VIEWS)/sccc_part_fast.lib
 PART_TYP_LIB ?= $(PART_VIEWS)/sccc_part_typ.lib
 
-# floorplan: widths in um of the channels between partitions (u_part1 to u_part2, u_part0 to
-# u_part1, u_part2 to u_part3), of the gaps between a partition and the hub, and the banks' halo
-TOP_CHANNEL_12 ?= 240
-TOP_CHANNEL_01 ?= 160
-TOP_CHANNEL_23 ?= 120
-TOP_GAP_HUB    ?= 40
-TOP_MACRO_HALO ?= 20 20
-TOP_GEOMETRY = TOP_CHANNEL_12=$(TOP_CHANNEL_12) TOP_CHANNEL_01=$(TOP_CHANNEL_01) \
-  TOP_CHANNEL_23=$(TOP_CHANNEL_23) TOP_GAP_HUB=$(TOP_GAP_HUB) MACRO_PLACE_HALO="$(TOP_MACRO_HALO)"
+# floorplan: the channel between side-by-side partitions, the vertical leg's share of the core's
+# width, the lane between the two bank columns, the least bank channel, strip and band in um, and
+# the banks' halo, which the rows keep to; the macro placer's own halos stay off, since it would
+# close the dead-end bank channels with blockages
+TOP_CHANNEL          ?= 40
+TOP_LEG_SHARE        ?= 0.6
+TOP_BANK_LANE        ?= 120
+TOP_MIN_BANK_CHANNEL ?= 80
+TOP_MIN_STRIP        ?= 90
+TOP_MIN_BAND         ?= 150
+TOP_BANK_HALO        ?= 10
+TOP_GEOMETRY = TOP_CHANNEL=$(TOP_CHANNEL) TOP_LEG_SHARE=$(TOP_LEG_SHARE) TOP_BANK_LANE=$(TOP_BANK_LANE) \
+  TOP_MIN_BANK_CHANNEL=$(TOP_MIN_BANK_CHANNEL) TOP_MIN_STRIP=$(TOP_MIN_STRIP) TOP_MIN_BAND=$(TOP_MIN_BAND) \
+  TOP_BANK_HALO=$(TOP_BANK_HALO) MACRO_PLACE_HALO="0 0"
 
 TOP_RESULTS  := $(TOP_WORK)/results/ihp-sg13g2/sccc_top/base
 TOP_REPORTS  := $(TOP_WORK)/placed
@@ -66,6 +71,7 @@ report-top:
 	    $(TOP_SHELL) flow/top/report_placed.tcl > $(TOP_REPORTS)/$${stage}_$$mode.rpt 2>&1 \
 	    || { tail -5 $(TOP_REPORTS)/$${stage}_$$mode.rpt; exit 1; }; done; done
 	grep -h -A1 -e '^mode' -e '^worst slack' -e '^tns' -e '^cells' -e '^channel' $(TOP_REPORTS)/3_5_place_dp_*.rpt
+	grep -h '^cut' $(TOP_REPORTS)/3_5_place_dp_func.rpt
 
 ir-top:
 	mkdir -p $(TOP_REPORTS)/ir
@@ -177,3 +183,4 @@ check-scan-top:
 	CHECK_DB=$(TOP_RESULTS)/4_cts.odb TOP_SCAN_CHAINS=8 $(TOP_GEOMETRY) $(PNR_SHELL) flow/top/scan_check.tcl \
 	  > $(TOP_REPORTS)/scan_check.log 2>&1 || { tail -20 $(TOP_REPORTS)/scan_check.log; exit 1; }
 	tail -9 $(TOP_REPORTS)/scan_check.log
+
