@@ -39,7 +39,11 @@ set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 # repair
-remove_fillers
+# remove_fillers would take the decap cells too (class CORE SPACER), so only
+# the filler masters go
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} { odb::dbInst_destroy $inst }
+}
 set before [net_shapes $block]
 global_route -start_incremental
 repair_design
