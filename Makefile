@@ -370,7 +370,8 @@ top-layout:
 top-signoff:
 	signoff run signoff/sccc_top.toml
 
-handoff: gds lef lib netlist spef sdc
+.PHONY: views
+views handoff: gds lef lib netlist spef sdc
 
 # hand-off views of the top: the merged GDS, an abstract, Liberty at each corner written in a
 # session of its own, the routed netlist, the parasitics sign-off extracted and the constraints
@@ -409,6 +410,23 @@ spef:
 	$(call handoff_from,$(TOP_SIGNOFF_SPEF)/fast_1p32V_m40C.spef,spef,sccc_top_fast.spef)
 sdc:
 	$(call handoff_from,constraints/sccc_top.sdc,sdc,sccc_top.sdc)
+
+# hand-off checklist and the generated parts of the integration notes
+CHECKLIST_RUNS ?=
+FIGURE_SOURCE  ?= the last sign-off runs of both levels
+CHECKLIST_WORK ?= $(BUILD)/checklist
+HANDOFF_LEF    ?= $(HANDOFF)/sccc_top.lef
+HANDOFF_DEF    ?= $(TOP_REPORTS)/eco_final.def
+.PHONY: checklist checklist-bad
+checklist:
+	$(PYTHON_EXE) scripts/handoff/checklist.py --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECKLIST_RUNS)
+	python3 scripts/handoff/figures.py --source "$(FIGURE_SOURCE)"
+	python3 scripts/handoff/pin_table.py --lef $(HANDOFF_LEF) --def $(HANDOFF_DEF)
+	python3 scripts/handoff/power_taps.py --signoff $(BUILD)/signoff/sccc_top --lef $(HANDOFF_LEF)
+
+checklist-bad:
+	$(PYTHON_EXE) scripts/handoff/bad_inputs.py --report $(BUILD)/signoff/sccc_top/report.json \
+	  --lef $(HANDOFF_LEF) --signoff $(BUILD)/signoff/sccc_top --work $(CHECKLIST_WORK)/bad
 
 # protocol models, outside CI
 ifeq ($(wildcard model/murphi/murphi.mk),)
