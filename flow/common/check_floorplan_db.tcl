@@ -16,6 +16,8 @@ foreach inst [$block getInsts] {
     lappend faults "macro $name lies outside the core"
   }
   if {[$box xMin] % 5 || [$box yMin] % 5} { lappend faults "macro $name is off the manufacturing grid" }
+  # supply pins run upright on the macros' own layers only when the macro is not turned
+  if {[$inst getOrient] ni {R0 MX}} { lappend faults "macro $name is turned [$inst getOrient], not R0 or MX" }
   foreach other $macros {
     set obox [$other getBBox]
     if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
@@ -23,6 +25,37 @@ foreach inst [$block getInsts] {
     }
   }
   lappend macros $inst
+}
+
+# a hardened block's signal pins on the routing tracks of their layers
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne "sccc_part"} continue
+  set off 0
+  set grids {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {![dict exists $grids [$layer getName]]} {
+          set grid [$block findTrackGrid $layer]
+          set tracks {}
+          if {$grid ne "NULL"} {
+            set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+            foreach coordinate [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] { dict set tracks $coordinate 1 }
+          }
+          dict set grids [$layer getName] [list $vertical $tracks]
+        }
+        lassign [dict get $grids [$layer getName]] vertical tracks
+        set box [$iterm getBBox]
+        set centre [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        if {![dict exists $tracks $centre]} { incr off }
+        break
+      }
+      break
+    }
+  }
+  if {$off} { lappend faults "$off signal pins of [$inst getName] lie off the routing tracks of their layers" }
 }
 
 # supplies
@@ -37,7 +70,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net {VDD VSS} {
-  if {![check_power_grid -net $net]} { lappend faults "grid of $net has unconnected shapes" }
+  if {[catch {check_power_grid -net $net} connected] || !$connected} { lappend faults "grid of $net has unconnected shapes: $connected" }
 }
 
 foreach fault $faults { puts "FAIL: $fault" }

@@ -184,3 +184,30 @@ check-scan-top:
 	  > $(TOP_REPORTS)/scan_check.log 2>&1 || { tail -20 $(TOP_REPORTS)/scan_check.log; exit 1; }
 	tail -9 $(TOP_REPORTS)/scan_check.log
 
+# the top's floorplan database: macros fixed, legal, R0 or MX, partition pins on the tracks,
+# every supply shape joined
+.PHONY: check-place-top
+check-place-top:
+	CHECK_DB=$(TOP_RESULTS)/2_floorplan.odb $(PNR_SHELL) flow/common/check_floorplan_db.tcl \
+	  > $(TOP_REPORTS)/check_floorplan_db.log 2>&1 || { grep FAIL $(TOP_REPORTS)/check_floorplan_db.log; tail -3 $(TOP_REPORTS)/check_floorplan_db.log; exit 1; }
+	tail -1 $(TOP_REPORTS)/check_floorplan_db.log
+
+# floorplan check of the placed top (make check-floorplan LEVEL=top), and the same check on a
+# damaged copy, which must fail
+FLOORPLAN_DEF_top = $(TOP_REPORTS)/3_5_place_dp.def
+FLOORPLAN_LEFS_top = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef $(PART_LEF)
+TOP_FLOORPLAN_BAD := $(TOP_WORK)/floorplan_bad
+.PHONY: check-floorplan-top-bad
+check-floorplan-top-bad: $(FLOORPLAN_DEF_top)
+	mkdir -p $(TOP_FLOORPLAN_BAD)
+	tclsh tests/cases/floorplan_bad/damage_top.tcl $(FLOORPLAN_DEF_top) $(TOP_FLOORPLAN_BAD)/bad.def
+	! CHECK_LEVEL=top CHECK_DEF=$(TOP_FLOORPLAN_BAD)/bad.def CHECK_LEFS="$(FLOORPLAN_LEFS_top)" \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(TOP_FLOORPLAN_BAD)/check.log 2>&1
+	grep FAIL $(TOP_FLOORPLAN_BAD)/check.log
+	grep -q "FAIL: partition u_part1 faces the die edge" $(TOP_FLOORPLAN_BAD)/check.log
+	grep -q "FAIL: channel u_part2 to u_part3 is .* over 40" $(TOP_FLOORPLAN_BAD)/check.log
+	grep -q "FAIL: .* objects in the notch" $(TOP_FLOORPLAN_BAD)/check.log
+	grep -q "FAIL: bank b0 faces" $(TOP_FLOORPLAN_BAD)/check.log
+	grep -q "FAIL: .* of u_part3's .* strap pins have no top strap" $(TOP_FLOORPLAN_BAD)/check.log
+	@echo "top floorplan check fails on the damaged DEF, as it must"
