@@ -9,6 +9,7 @@ FLAT_TOP_NETLIST     ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_DB          ?= $(FLAT_TOP_RESULTS)/6_final.odb
 FLAT_TOP_PARASITICS  ?= $(BUILD)/signoff/sccc_top/parasitics
 FLAT_TOP_SDC         ?= constraints/sccc_top.sdc
+FLAT_TOP_DEF         ?= $(FLAT_TOP_RESULTS)/6_final.def
 FLAT_TOP_VIEWS       ?= $(BUILD)/flow_top/placed/views
 
 # what to run: the level (part, top or flat), modes and corners. FLAT_ESTIMATE=1
@@ -144,3 +145,17 @@ endif
 	  FLAT_PART_PARASITICS=$(FLAT_BAD)/none FLAT_OUT=$(FLAT_BAD)/table > $(FLAT_BAD)/table.log 2>&1
 	grep 'FAIL: FLAT_PART_SPEF: .* is missing' $(FLAT_BAD)/table.log
 	@echo "flat timing checks fail on the bad inputs, as they must"
+
+# the pins of the top's abstract against those of its final DEF, and an
+# abstract whose clock pin was moved, which the check must refuse
+.PHONY: check-top-lef check-top-lef-bad
+check-top-lef:
+	VIEW_CHECK_LEF=$(FLAT_TOP_VIEWS)/sccc_top.lef VIEW_DEF=$(FLAT_TOP_DEF) $(PNR_SHELL) flow/top/views.tcl
+
+check-top-lef-bad:
+	mkdir -p $(FLAT_BAD)
+	sed '/^  PIN clk$$/,/^  END clk$$/s/RECT  \([0-9]\)/RECT  1\1/' $(FLAT_TOP_VIEWS)/sccc_top.lef > $(FLAT_BAD)/moved_pin.lef
+	! cmp -s $(FLAT_BAD)/moved_pin.lef $(FLAT_TOP_VIEWS)/sccc_top.lef
+	! VIEW_CHECK_LEF=$(FLAT_BAD)/moved_pin.lef VIEW_DEF=$(FLAT_TOP_DEF) $(PNR_SHELL) flow/top/views.tcl > $(FLAT_BAD)/moved_pin.log 2>&1
+	grep -e 'pin fault: clk: shapes differ' -e 'FLW-0460' $(FLAT_BAD)/moved_pin.log
+	@echo "the pin check refuses the moved pin, as it must"
