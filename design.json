@@ -3,6 +3,8 @@
   "files": [
     "rtl/common/sccc_dither_pkg.sv",
     "rtl/common/sccc_bist_engine.sv",
+    "rtl/common/sccc_deserializer.sv",
+    "rtl/common/sccc_serializer.sv",
     "rtl/common/sccc_clock_gate.sv",
     "rtl/common/sccc_reset_sync.sv",
     "rtl/common/sccc_sram_1p_256x64.sv",

@@ -43,7 +43,8 @@ LLR stream
 A frame is 512 beats. Beat b carries inner pairs 4b to 4b+3, pair q in bits 12q+11 to 12q, with the LLR of the even bit in the
 low 6 bits of the pair. A beat transfers in a cycle in which llr_tvalid and llr_tready are both high. llr_tready is low during
 core reset and bank clearing, from a BIST start until the banks are cleared after it, while the load half is still held by an
-undecoded frame, and while the partition that takes the beat is busy. A partition takes at most one beat every 2 cycles. A
+undecoded frame, and while the partition that takes the beat holds two beats that it has not yet written. The top sends a
+beat to its partition in 2 cycles. A
 frame whose tlast is not on beat 511 is discarded and counted in COUNTS. Beats after the 512th without tlast are accepted but
 never written, and the next frame starts after the beat that carries tlast.
 
@@ -61,8 +62,10 @@ pipeline once more than 4 of them are waiting. Results do not depend on the back
 Partition ports
 ---------------
 
-Every partition port is registered inside the partition. ``fc_run`` and ``fc_adv`` gate the clocks of the whole decode
-pipeline.
+Every partition port is registered inside the partition, and the top registers every partition port at its own end.
+``fc_run`` and ``fc_adv`` gate the clocks of the whole decode pipeline. The ports that carry one word a window or less (LLR
+writes, boundary values, decision words, statistics and the register port) send each word in chunks over consecutive cycles,
+which brings a partition to 240 pins (see the specification, section Partition ports).
 
 ==================  =====  =====  ==============================================================
 port                dir    bits   function
@@ -74,11 +77,9 @@ scan_en             in     1      scan shift enable
 scan_in             in     2      scan chain inputs
 scan_out            out    2      scan chain outputs (tied 0 in RTL, stitched by the flow)
 part_id             in     2      window residue p, tied at the top
-llrw_valid          in     1      LLR macro write valid
-llrw_ready          out    1      write accepted (holding register free, target half inactive),
-                                  registered, high at most every second cycle
-llrw_addr           in     8      {half, local window[3:0], beat in window[2:0]}
-llrw_data           in     48     one LLR beat
+llrw_valid          in     1      LLR beat chunk valid
+llrw_ready          out    1      credit, high for one cycle for every beat written into the LLR macro
+llrw_data           in     28     LLR beat chunk
 inr_valid           out    1      inner read of array A bank p
 inr_addr            out    9      row
 inr_tag             out    5      step[4:0]
@@ -97,32 +98,70 @@ otr_rdata           in     16     response word
 otw_valid           out    1      outer write to array A
 otw_addr            out    11     word address pi(k), computed from the step
 otw_data            out    16     word
-nii_valid           out    1      boundary value out
-nii_kind            out    1      0 alpha (to window + 1), 1 beta (to window - 1)
-nii_window          out    6      destination window
-nii_value           out    48     {outer[23:0], inner[23:0]}
-nii_in_valid        in     1      boundary value in
-nii_in_kind         in     1      as nii_kind
-nii_in_window       in     6      destination window
-nii_in_value        in     48     as nii_value
-hd_valid            out    1      decision word valid
-hd_window           out    6      window
-hd_data             out    32     decisions of the window's 32 steps
+nii_valid           out    1      boundary value chunk valid
+nii_data            out    12     boundary value chunk
+nii_in_valid        in     1      boundary value chunk valid
+nii_in_data         in     12     boundary value chunk
+hd_valid            out    1      decision word chunk valid
+hd_data             out    8      decision word chunk
 fc_run              in     1      clock enable, registered in the partition (freeze when low)
 fc_adv              in     1      advance one step
 fc_start            in     1      frame start, with the advance for tau = -20
 fc_parity           in     1      frame parity
 fc_final            in     1      current iteration is final
-fc_stat_valid       out    1      statistics of an iteration
-fc_stat_min         out    8      minimum mag over the partition's 512 steps
-fc_stat_sum         out    17     sum of mag over the partition's 512 steps
-cfg_valid           in     1      register access
-cfg_write           in     1      write when high
-cfg_addr            in     4      register
-cfg_wdata           in     32     write data
-cfg_rvalid          out    1      read data valid
-cfg_rdata           out    32     read data
+fc_stat_valid       out    1      statistics chunk valid
+fc_stat_data        out    5      statistics chunk
+cfg_valid           in     1      register request chunk valid
+cfg_data            in     8      register request chunk
+cfg_rvalid          out    1      read data chunk valid
+cfg_rdata           out    8      read data chunk
 ==================  =====  =====  ==============================================================
+
+The partition has 240 signal pins: 151 on the ports kept at full width (clk, rst_n, test, scan, part_id, the four extrinsic
+ports and the frame control inputs) and 89 on the narrowed ports.
+
+Chunked transfers
+~~~~~~~~~~~~~~~~~
+
+A word is cut into chunks of the port's data width, least significant chunk first, and padded with zeros above its top bit.
+Its chunks occupy consecutive cycles with the port's valid high in each, and the next word may follow in the cycle after the
+last chunk. The receiver counts chunks from reset, so every word is sent whole. On the ports of the decode pipeline (nii_,
+nii_in_, hd_, fc_stat_) the cycles are run cycles, and sender and receiver hold together while ``run`` is low. The LLR and
+register ports run on every clk cycle.
+
+=============  =========================================  ======  ==========================================================
+port           word, most significant field first         chunks  timing
+=============  =========================================  ======  ==========================================================
+llrw_data      {data[47:0], address[7:0]}, 56 bits        2 x 28  A beat for partition p is sent only while the top holds a
+                                                                  credit for p. The top starts with 2 credits per
+                                                                  partition and spends one per beat, and each llrw_ready
+                                                                  pulse returns one. A partition thus holds at most 2 beats.
+nii_data,      {value[47:0], window[5:0], kind}, 55 bits  5 x 12  After forward step 31 the alpha pair of that window and
+nii_in_data                                                       then the beta pair of the window whose backward pass ended
+                                                                  in the same step, back to back, in the 10 run cycles
+                                                                  after the step (5 when only one of them exists).
+hd_data        {data[31:0], window[5:0]}, 38 bits         5 x 8   In the 5 run cycles after the step 3 steps after the
+                                                                  window's last backward step (step 2 of the next slot),
+                                                                  in the final iteration.
+fc_stat_data   {sum[16:0], min[7:0]}, 25 bits             5 x 5   In the 5 run cycles after step 512i + 34.
+cfg_data       {wdata[31:0], address[3:0], write},        5 x 8   One request at a time. The partition uses wdata bit 0 of a
+               37 bits                                            write to register 0 and ignores the rest of wdata.
+cfg_rdata      rdata[31:0]                                4 x 8   Chunk 0 comes 4 cycles after the last request chunk.
+=============  =========================================  ======  ==========================================================
+
+kind is 0 for an alpha pair (to window + 1) and 1 for a beta pair (to window - 1), and window is the destination window. The
+value is {outer[23:0], inner[23:0]}. The top routes a word by the kind in its first chunk, alpha from partition p to p + 1 and
+beta from p to p - 1, and passes each chunk on through one register, so a chunk leaves the top one run cycle after it arrived.
+Every partition sends its alpha and its beta in the same run cycles, so a partition never receives two chunks in one cycle.
+A partition drops a boundary value whose last chunk arrives while its step counter is outside the steps of a frame (tau < 0):
+such a value is a frame's last beta, which no step uses, and it must not be written into the next frame's half.
+
+A beat stays in the partition until the LLR macro port is free for it and its half is not the half being decoded, so a beat
+of the next frame that arrives before the frame start has swapped the halves waits for the swap. The top regards a frame as
+loaded when its last beat has been sent and every credit has come back, that is when every beat is in its LLR macro.
+
+The register file sends a partition request only when the lane is idle. It answers a ring write of a partition register
+after 7 cycles, when the request's 5 chunks have left, and a ring read when the read data is complete at the top.
 
 The LLR macro address is {half, l[3:0], beat[2:0]}. Bits 47:0 of a word hold one input beat. The spare bits 63:48 of words 0 to
 2 of a window hold the alpha pair {A_out, A_in} (word 0 bits 15:0, word 1 bits 31:16, word 2 bits 47:32) and words 3 to 5 the
@@ -191,9 +230,9 @@ offset   access  fields
 =======  ======  ======================================================================================
 
 Partition register 4 holds the version (16'h0001) in bits 31:16 and part_id in bits 1:0. It is reached on the cfg port only,
-because the ring reaches offsets 0 to 3. A read answers on cfg_rvalid 2 cycles after cfg_valid. The register file answers a
-ring write of a partition register after 7 cycles with status 0, and a ring read when the partition answers, or with status 2
-when it has not answered within 255 cycles. Every signature reads 0 until its BIST is done.
+because the ring reaches offsets 0 to 3. The register file answers a ring write of a partition register after 7 cycles with
+status 0, and a ring read when the partition's read data is complete, or with status 2 when it has not arrived within 255
+cycles. Every signature reads 0 until its BIST is done.
 
 Where requests meet
 -------------------
@@ -216,7 +255,8 @@ both ports of a bank in one cycle                          Port A and port B nev
                                                            return the write data from the tracker and suppress the macro
                                                            read. Different rows proceed independently.
 LLR macro port                                             Decode reads first, then boundary writes, then input writes.
-                                                           llrw_ready is low when an input write must wait.
+                                                           A beat waits in the partition, and its credit comes back on
+                                                           llrw_ready when it is written.
 freeze (run low)                                           Every decode register holds. Results and run cycles per frame
                                                            are those without freeze.
 core reset alone                                           The core, the partitions and the register file are reset. The

@@ -91,7 +91,9 @@ In slot sigma < 16I partition p runs the forward pass of both SISOs on window w 
 1 <= sigma <= 16I it runs the backward pass and outputs of the previous slot's window, step 31 - s. A window costs 32 steps
 per SISO and an iteration 512 steps.
 
-Requests and results of step tau leave the partition one cycle after the step executes.
+Requests and results of step tau leave the partition one cycle after the step executes. On the narrowed ports (boundary
+values, decision words, statistics) that is the first of the word's chunks, and the rest follow in the next run cycles
+(see Partition ports).
 
 * The inner and the outer read fetch the a-priori values of forward step tau + R, while 0 <= tau + R < 512I.
 * The inner and the outer write carry the extrinsics of the backward step executed at tau - 3.
@@ -127,18 +129,25 @@ outer alpha of window 63 ends at the last step of an iteration, when window 0 al
 the value of two iterations back.
 
 At the end of a window's forward pass its partition sends {A_out, A_in} of window w towards window w+1 (kind alpha), and at the
-end of its backward pass {B_out, B_in} towards window w-1 (kind beta). The top passes alpha from partition p to p+1 and beta
-from p to p-1 (mod 4) through registers in run cycles. The receiver writes the value into the spare bits of its LLR macro, in
-the half being decoded.
+end of its backward pass {B_out, B_in} towards window w-1 (kind beta). Both passes end at step 31 of a slot, and the partition
+sends the alpha and then the beta on its boundary lane in 5 chunks each. The top passes alpha from partition p to p+1 and beta
+from p to p-1 (mod 4) through one register in run cycles. A value produced in the step executed in run cycle c is complete in
+the receiver's input register in cycle c + 7, or c + 12 for a beta sent behind an alpha. The receiver writes the value into the
+spare bits of its LLR macro, in the half being decoded. It drops a value that completes while its step counter is outside a
+frame's steps (tau < 0). Only a frame's last beta can arrive that late, no step uses it, and it must not land in the next
+frame's half.
 
 A value is read during the slot before the one that uses it. A value produced in slot sigma is used at the latest in slot
 sigma + 16 (alpha) and at the earliest in slot sigma + 15 (beta of window 4l+3, whose producer window 4l+4 is one local window
-further on, and the outer beta wrap from window 0 to window 63). At 15 slots the value is complete 449 steps before the first
-step of the slot that uses it, 480 steps between the two slot starts, and it is read 417 steps after it is complete. A newer
-value for the same window is produced at the end of the read slot at the earliest and lands several cycles into the next slot,
-so a read never sees half of each. Because the partitions advance in lockstep these margins are in steps and never shrink.
-The partition asserts that a stored boundary value has been read before the next value for the same window replaces it, and
-that a received value never arrives before the one before it of the same kind is stored.
+further on, and the outer beta wrap from window 0 to window 63). At 15 slots the value is produced 449 steps before the first
+step of the slot that uses it, 480 steps between the two slot starts, and it is read 417 steps after it is produced. The
+transfer takes at most 12 run cycles and the three writes into the LLR macro a few more, so the value is stored at least
+about 400 steps before it is read. A newer value for the same window is produced at the end of the read slot at the earliest
+and lands at least 7 cycles into the next slot, so a read never sees half of each. Because the partitions advance in lockstep
+these margins are in steps and never shrink. The partition asserts that every stored value that a window uses (by the
+iteration count) was written after the read of the value before it, so that it arrived in time (design review, R2), that a
+stored value has been read before the next value for the same window replaces it, and that a received value never arrives
+before the one before it of the same kind is stored.
 
 Extrinsic memory
 ----------------
@@ -266,7 +275,7 @@ Freeze
 
 Output backpressure freezes the decode pipeline. ``run`` stops the clock of every decode register at the top and in every
 partition: port registers, SISOs, buffers, sequencer, interleaver, queues, tracker, bank enables, read registers, return
-path and boundary exchange. These registers sit behind clock gates (``sccc_clock_gate``) enabled by ``run``, and the
+path, boundary exchange, and the chunk senders and receivers of the boundary values, decision words and statistics. These registers sit behind clock gates (``sccc_clock_gate``) enabled by ``run``, and the
 partition's step pipeline (sequencer, SISOs, buffers and output tags) behind a second gate enabled by ``run`` and the
 registered advance. The gates are also enabled while the core reset is asserted, so every register behind them takes its
 reset even when the reset has no falling edge (at power-up in simulation). The advance counters and frame control stay on
@@ -276,8 +285,9 @@ the run cycles of a frame are the same with and without backpressure, and the mo
 The packer holds 8 decision words, one slot per window modulo 8, so partition p fills only slots p and p + 4. It requests a
 freeze while more than 4 slots are full. The request is registered once in frame control (``fc_run``, which goes to the
 partitions) and once more, in the top as ``run`` and in each partition's own run register, so the whole pipeline holds 2
-cycles after the request, in the same cycle at both levels. A burst of decision words is at most 4 (one per partition) and
-bursts are 32 run cycles apart, so the 4 free slots take the words produced in those 2 cycles. The partition's advance
+cycles after the request, in the same cycle at both levels. A burst of decision words is at most 4 (one per partition, whose
+last chunks reach the top in the same run cycle) and bursts are 32 run cycles apart, so the 4 free slots take the words
+completed in those 2 cycles. The partition's advance
 register holds while frozen, so no step is lost or repeated.
 
 Early stop and final iteration
@@ -292,7 +302,9 @@ The partitions latch ``fc_final`` at frame start for iteration 1 (final when max
 iteration j >= 2. That step is the deciding step. The statistics of iteration j - 1 leave the partitions at step
 512(j-1) + 34, 30 steps earlier, and the first decision word of iteration j (window 0, whose last backward step is
 512(j-1) + 63) leaves at step 512(j-1) + 66, 2 steps after the verdict is latched. Decision words are built in every iteration
-and released only in the final one, so no frame is buffered. The partitions share one advance signal and never drift, so
+and released only in the final one, so no frame is buffered. The statistics reach the top in 5 chunks and are complete there 6
+run cycles after their step executes, and the verdict is in the partitions' input register 4 run cycles later, at least 20 run
+cycles before the deciding step executes. The partitions share one advance signal and never drift, so
 these distances hold in every frame. Frame control asserts that the verdict of iteration j - 1 is present when the deciding
 step advances. The last statistics of a frame arrive after the next frame may have started, so the verdict uses its own copy
 of the settings, taken from the frame that produced the statistics.
@@ -308,11 +320,16 @@ even bit's Lc in the low 6 bits) and goes to partition (b >> 3) & 3 at LLR addre
 tlast is not on beat 511 is discarded and counted, beats past the 512th are never written, and the stream restarts after that
 tlast. The LLR macro's active half swaps at every frame start, and the first frame after reset or BIST loads half 0.
 
-The input holds a two-entry skid buffer and writes one beat at a time to its partition. A partition takes a beat into a
-holding register and writes it to the LLR macro in the next cycle in which decode reads and boundary writes leave the port
-free. Its ``llrw_ready`` is registered, so a partition accepts at most one beat every 2 cycles. The partition's decode uses 24
-of the 32 port cycles of a window (18 reads and 6 boundary writes, see the section Partition), which leaves 8 for input writes.
-In test=workload a frame loads in 1,085 cycles into the idle decoder and in 1,686 cycles while the previous frame decodes.
+The input holds a two-entry skid buffer and sends one beat at a time, in 2 chunks, on the LLR lane that all partitions share.
+A partition holds up to 2 beats and writes the oldest to the LLR macro in the next cycle in which decode reads and boundary
+writes leave the port free and its half is not the half being decoded. For every beat written it returns a credit on
+``llrw_ready``, and the top sends a partition a beat only while it holds one of that partition's 2 credits. A credit can be spent
+again 7 cycles after its beat left the skid buffer at the earliest, so a frame loads into an idle decoder at about 3 cycles a
+beat. The partition's decode
+uses 24 of the 32 port cycles of a window (18 reads and 6 boundary writes, see the section Partition), which leaves 8 for
+input writes. A frame counts as loaded when its last beat has been sent and every credit is back, that is when all 512 beats
+are in the LLR macros. In test=workload a frame loads in 1,594 cycles into the idle decoder and in 2,507 cycles while the
+previous frame decodes (without the wait for the load half), well inside the frame period.
 
 The packer sends the decision words of windows 0 to 63 in order, with tlast on word 63. Bit i of word j is information bit
 32j + i.
@@ -351,11 +368,45 @@ step s                 read
 =====================  ========================================================================================
 
 Received boundary values wait in two holding registers (one for alpha, one for beta) and are written in three 16-bit
-writes each, in cycles without a decode read. Input beats take the cycles that remain. The alpha pair of a window is sent
-after its forward step 31. The beta pair is latched at the backward pass's last step (step 31 of the slot) and sent with
-step 0 of the next slot.
+writes each, in cycles without a decode read. Input beats take the cycles that remain. The alpha pair of a window and the beta
+pair of the window before it are both taken at step 31 of the slot and sent one after the other on the boundary lane.
 
 The final-iteration flag is latched from ``fc_final`` at frame start and at step 512(j-1) + 64 of every later iteration j.
+
+Partition ports
+---------------
+
+A partition has 240 signal pins. Clock, reset, scan, part_id, the frame control inputs and the four extrinsic memory ports
+(inr_, inw_, otr_, otw_) keep their full width, 151 pins, because they carry a request or a response in nearly every cycle and
+the read bound of 8 cycles and the write visibility of 4 rest on them. The ports that carry one word a window or less send it
+in chunks over consecutive cycles, as the interface description gives:
+
+============  ==========  =====  ======  ==============================  ====
+port          word bits   chunk  chunks  words                           pins
+============  ==========  =====  ======  ==============================  ====
+llrw_         56          28     2       4 a window on average           30
+nii_          55          12     5       2 a window                      13
+nii_in_       55          12     5       2 a window                      13
+hd_           38          8      5       1 a window, final iteration     9
+fc_stat_      25          5      5       1 an iteration                  6
+cfg_ request  37          8      5       1 a register access             9
+cfg_ read     32          8      4       1 a register read               9
+============  ==========  =====  ======  ==============================  ====
+
+The reason is the track budget of the strip under the notch (architecture, Floorplan). Every net of u_part3, with those pins of
+u_part2 that lie right of the notch's edge, crosses the strip at that edge on Metal3 and Metal5, which give about 560 tracks
+there, about 330 of them usable at 70% after the power grid. At full width a partition had 457 pins, more than the strip
+holds. The 240 pins of u_part3 take about 73% of the 330 usable tracks, and the floorplan's track budget counts every cut in
+full.
+
+The narrowing moves no step of the schedule, so the frame period (5,182 run cycles at 8 iterations and depth 5), the read bound
+and the write visibility are unchanged. Words reach their receivers later. A decision word is complete at the top 6 run cycles
+after its step executes, 5 cycles later than with full-width ports, so the words on dec_tdata, the statistics, the verdict and
+the status snapshot all come 5 cycles later in the schedule. An LLR beat takes 2 cycles on its lane and a frame counts as loaded
+only when every beat is in its macro. In test=early, where each frame waits for its own load, the decisions of a frame are
+done 26 cycles after its last beat beyond the model's run cycles, against 13 with full-width ports: 5 of the 13 cycles are
+the decision word's and 8 the load's. The reference model gives the cycle in which each boundary value, decision word and statistics word is complete at its
+receiver, and the RTL matches it in every such word of the workload case.
 
 Memory BIST
 -----------

@@ -22,6 +22,9 @@ constexpr int R = 20;
 constexpr int WINDOWS = 64;
 constexpr int PARTS = 4;
 constexpr int MAX_ITER = 8;
+// narrowed partition ports: chunks of a boundary value, decision word and statistics word
+constexpr int BOUNDARY_CHUNKS = 5;
+constexpr int RESULT_CHUNKS = 5;
 
 [[noreturn]] void fail(const std::string &message)
 {
@@ -508,7 +511,7 @@ class Decoder {
     void new_requests(const FrameState &f, int tau, int counts[8]) const;
     void execute(FrameState &f, int tau, long cycle);
     void forward_step(FrameState &f, int p, int tau, long cycle);
-    void backward_step(FrameState &f, int p, int tau);
+    void backward_step(FrameState &f, int p, int tau, long cycle);
     void emit(FrameState &f, int p, int tau, long cycle);
     void memory_cycle(long cycle);
     void resolve_read(const Request &req, long access);
@@ -631,11 +634,13 @@ void Decoder::forward_step(FrameState &f, int p, int tau, long cycle)
         f.a_in[i][w] = part.alpha_in;
         f.a_out[i][w] = part.alpha_out;
         uint64_t value = (static_cast<uint64_t>(boundary_bits(part.alpha_out)) << 24) | boundary_bits(part.alpha_in);
-        trace_line(f, tau, p, 6, "na " + std::to_string((w + 1) % 64) + " " + hex(value, 12));
+        // complete in the receiver's input register: chunks leave from cycle + 1, two registers on the way
+        long arrival = cycle + BOUNDARY_CHUNKS + 2 - f.result.start;
+        trace_line(f, tau, p, 6, "na " + std::to_string((w + 1) % 64) + " " + hex(value, 12) + " " + std::to_string(arrival));
     }
 }
 
-void Decoder::backward_step(FrameState &f, int p, int tau)
+void Decoder::backward_step(FrameState &f, int p, int tau, long cycle)
 {
     const Interleaver &il = interleaver();
     int slot = tau >> 5, s = tau & 31;
@@ -671,7 +676,10 @@ void Decoder::backward_step(FrameState &f, int p, int tau)
         f.b_in[i][w] = part.beta_in;
         f.b_out[i][w] = part.beta_out;
         uint64_t value = (static_cast<uint64_t>(boundary_bits(part.beta_out)) << 24) | boundary_bits(part.beta_in);
-        trace_line(f, tau, p, 7, "nb " + std::to_string((w + 63) % 64) + " " + hex(value, 12));
+        // the beta follows the alpha of the same step on the partition's lane
+        bool alpha_first = tau < 512 * f.iterations;
+        long arrival = cycle + (alpha_first ? 2 : 1) * BOUNDARY_CHUNKS + 2 - f.result.start;
+        trace_line(f, tau, p, 7, "nb " + std::to_string((w + 63) % 64) + " " + hex(value, 12) + " " + std::to_string(arrival));
         if (f.input->info.size() == K && i <= MAX_ITER) {
             // bit errors of every iteration, for the error-rate report only
             auto &stat = f.result.per_iteration[i - 1];
@@ -740,14 +748,16 @@ void Decoder::emit(FrameState &f, int p, int tau, long cycle)
         int w = 4 * ((slot - 1) % 16) + p;
         if (i == f.iterations) {
             f.result.decisions[w] = part.decision_word[w];
-            trace_line(f, tau, p, 4, "hd " + std::to_string(w) + " " + hex(part.decision_word[w], 8));
+            long arrival = cycle + RESULT_CHUNKS + 1 - f.result.start;
+            trace_line(f, tau, p, 4, "hd " + std::to_string(w) + " " + hex(part.decision_word[w], 8) + " " + std::to_string(arrival));
         }
     }
 
     if (tau >= 512 + 34 && (tau - 34) % 512 == 0) {
         int i = (tau - 34) / 512;
         if (i <= f.iterations)
-            trace_line(f, tau, p, 5, "st " + hex(part.stat_min[i], 2) + " " + hex(part.stat_sum[i], 5));
+            trace_line(f, tau, p, 5, "st " + hex(part.stat_min[i], 2) + " " + hex(part.stat_sum[i], 5) + " " +
+                                         std::to_string(cycle + RESULT_CHUNKS + 1 - f.result.start));
     }
 }
 
@@ -758,7 +768,7 @@ void Decoder::execute(FrameState &f, int tau, long cycle)
         if (tau >= 0 && tau < frame_steps)
             forward_step(f, p, tau, cycle);
         if (tau >= 32 && tau < frame_steps + 32)
-            backward_step(f, p, tau);
+            backward_step(f, p, tau, cycle);
         emit(f, p, tau, cycle);
     }
     if (tau >= 512 + 34 && (tau - 34) % 512 == 0) {

@@ -12,8 +12,7 @@ module sccc_part
   input  logic [1:0]  part_id,
   input  logic        llrw_valid,
   output logic        llrw_ready,
-  input  logic [7:0]  llrw_addr,
-  input  logic [47:0] llrw_data,
+  input  logic [LLRW_CHUNK_W-1:0] llrw_data,
   output logic        inr_valid,
   output logic [8:0]  inr_addr,
   output logic [4:0]  inr_tag,
@@ -33,32 +32,22 @@ module sccc_part
   output logic [10:0] otw_addr,
   output logic [15:0] otw_data,
   output logic        nii_valid,
-  output logic        nii_kind,
-  output logic [5:0]  nii_window,
-  output logic [47:0] nii_value,
+  output logic [NII_CHUNK_W-1:0] nii_data,
   input  logic        nii_in_valid,
-  input  logic        nii_in_kind,
-  input  logic [5:0]  nii_in_window,
-  input  logic [47:0] nii_in_value,
+  input  logic [NII_CHUNK_W-1:0] nii_in_data,
   output logic        hd_valid,
-  output logic [5:0]  hd_window,
-  output logic [31:0] hd_data,
+  output logic [HD_CHUNK_W-1:0] hd_data,
   input  logic        fc_run,
   input  logic        fc_adv,
   input  logic        fc_start,
   input  logic        fc_parity,
   input  logic        fc_final,
   output logic        fc_stat_valid,
-  output logic [7:0]  fc_stat_min,
-  output logic [16:0] fc_stat_sum,
+  output logic [STAT_CHUNK_W-1:0] fc_stat_data,
   input  logic        cfg_valid,
-  input  logic        cfg_write,
-  input  logic [3:0]  cfg_addr,
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [31:0] cfg_wdata,
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic [CFG_CHUNK_W-1:0] cfg_data,
   output logic        cfg_rvalid,
-  output logic [31:0] cfg_rdata
+  output logic [CFG_CHUNK_W-1:0] cfg_rdata
 );
 
   // chains are stitched after placement
@@ -115,10 +104,6 @@ module sccc_part
   logic [4:0]  outer_resp_tag;
   logic [10:0] outer_resp_addr;
   logic [15:0] outer_resp_data;
-  logic        bound_valid;
-  logic        bound_kind;
-  logic [3:0]  bound_window;
-  logic [47:0] bound_value;
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,14 +112,12 @@ module sccc_part
       final_iteration <= 1'b0;
       inner_resp_valid <= 1'b0;
       outer_resp_valid <= 1'b0;
-      bound_valid <= 1'b0;
     end else begin
       start <= fc_start;
       parity <= fc_parity;
       final_iteration <= fc_final;
       inner_resp_valid <= inr_rvalid;
       outer_resp_valid <= otr_rvalid;
-      bound_valid <= nii_in_valid;
     end
   end
 
@@ -144,17 +127,11 @@ module sccc_part
     outer_resp_tag <= otr_rtag;
     outer_resp_addr <= otr_raddr;
     outer_resp_data <= otr_rdata;
-    bound_kind <= nii_in_kind;
-    bound_window <= nii_in_window[5:2];
-    bound_value <= nii_in_value;
   end
 
   logic checks_off;
 
   assign checks_off = !rst_n;
-
-  a_bound_target: assert property (@(posedge clk) disable iff (checks_off) !nii_in_valid || nii_in_window[1:0] == part_id)
-    else $error("boundary value for a window of another partition");
 
   // window sequencer
   logic [4:0]  step;
@@ -177,6 +154,8 @@ module sccc_part
   logic        outer_beta_init;
   logic        last_iteration;
   logic [3:0]  iterations;
+  logic        decoding;
+  logic        next_slot_valid;
 
   sccc_part_seq u_seq (
     .step_clk         (step_clk),
@@ -203,8 +182,40 @@ module sccc_part
     .inner_beta_init  (inner_beta_init),
     .outer_beta_init  (outer_beta_init),
     .last_iteration   (last_iteration),
-    .iterations       (iterations)
+    .iterations       (iterations),
+    .decoding         (decoding),
+    .next_slot_valid  (next_slot_valid)
   );
+
+  // boundary values in; the last ones of a frame can arrive after its end, when no step uses
+  // them, and are dropped then so that they never land in the next frame's half
+  logic                  bound_word_valid;
+  logic [NII_WORD_W-1:0] bound_word;
+  logic                  bound_valid;
+  logic                  bound_kind;
+  logic [3:0]            bound_window;
+  logic [47:0]           bound_value;
+
+  sccc_deserializer #(
+    .WORD_W  (NII_WORD_W),
+    .CHUNK_W (NII_CHUNK_W)
+  ) u_bound_receiver (
+    .clk        (run_clk),
+    .rst_n      (rst_n),
+    .enable     (1'b1),
+    .valid      (nii_in_valid),
+    .data       (nii_in_data),
+    .word_valid (bound_word_valid),
+    .word       (bound_word)
+  );
+
+  assign bound_valid = bound_word_valid && decoding;
+  assign bound_kind = bound_word[0];
+  assign bound_window = bound_word[6:3];
+  assign bound_value = bound_word[54:7];
+
+  a_bound_target: assert property (@(posedge run_clk) disable iff (checks_off) !bound_word_valid || bound_word[2:1] == part_id)
+    else $error("boundary value for a window of another partition");
 
   // llr half being decoded, the first frame after reset or bist decodes half 0
   logic active_half;
@@ -248,12 +259,13 @@ module sccc_part
     .active_half  (active_half),
     .llrw_valid   (llrw_valid),
     .llrw_ready   (llrw_ready),
-    .llrw_addr    (llrw_addr),
     .llrw_data    (llrw_data),
     .bound_valid  (bound_valid),
     .bound_kind   (bound_kind),
     .bound_window (bound_window),
     .bound_value  (bound_value),
+    .alpha_used   (next_slot_valid && (inner_alpha_init == 2'd1 || outer_alpha_init)),
+    .beta_used    (fwd_valid && (inner_beta_init || outer_beta_init)),
     .fwd_pair     (fwd_pair),
     .bwd_pair     (bwd_pair),
     .alpha_bound  (alpha_bound),
@@ -490,16 +502,54 @@ module sccc_part
   logic [63:0] outer_bist_din;
   logic [63:0] outer_bist_bm;
 
+  // register port: a request {wdata, addr, write} in five chunks, read data back in four
+  logic                  cfg_request_valid;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [CFG_WORD_W-1:0] cfg_request;
+  // verilator lint_on UNUSEDSIGNAL
+  logic                  cfg_read_valid;
+  logic [CFG_READ_W-1:0] cfg_read_data;
+
+  sccc_deserializer #(
+    .WORD_W  (CFG_WORD_W),
+    .CHUNK_W (CFG_CHUNK_W)
+  ) u_cfg_receiver (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (1'b1),
+    .valid      (cfg_valid),
+    .data       (cfg_data),
+    .word_valid (cfg_request_valid),
+    .word       (cfg_request)
+  );
+
+  // verilator lint_off PINCONNECTEMPTY
+  sccc_serializer #(
+    .WORD_W  (CFG_READ_W),
+    .CHUNK_W (CFG_CHUNK_W)
+  ) u_cfg_sender (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .load   (cfg_read_valid),
+    .length (3'(CFG_READ_W / CFG_CHUNK_W)),
+    .word   (cfg_read_data),
+    .busy   (),
+    .valid  (cfg_rvalid),
+    .data   (cfg_rdata)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
   sccc_part_bist u_bist (
     .clk             (clk),
     .rst_n           (rst_n),
     .part_id         (part_id),
-    .cfg_valid       (cfg_valid),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_start       (cfg_wdata[0]),
-    .cfg_rvalid      (cfg_rvalid),
-    .cfg_rdata       (cfg_rdata),
+    .cfg_valid       (cfg_request_valid),
+    .cfg_write       (cfg_request[0]),
+    .cfg_addr        (cfg_request[4:1]),
+    .cfg_start       (cfg_request[5]),
+    .cfg_rvalid      (cfg_read_valid),
+    .cfg_rdata       (cfg_read_data),
     .bist_exit       (bist_exit),
     .bist_en         (bist_en),
     .llr_bist_men    (llr_bist_men),
@@ -640,46 +690,38 @@ module sccc_part
     otw_data <= {parity, outer_ext1, parity, outer_ext0};
   end
 
-  // boundary values out: alpha after forward step 31, beta held for one step
-  logic                 beta_send;
-  logic [3:0]           beta_window;
-  logic [2*STATE_W-1:0] beta_value;
+  // boundary values out: at forward step 31 the alpha of that window, then the beta of the window
+  // whose backward pass ends in the same step, back to back on one lane
+  localparam int NII_SPAN_W = ((NII_WORD_W + NII_CHUNK_W - 1) / NII_CHUNK_W) * NII_CHUNK_W;
 
-  always_ff @(posedge step_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beta_send <= 1'b0;
-      beta_window <= '0;
-    end else if (step == 5'd31) begin
-      beta_send <= bwd_valid;
-      beta_window <= bwd_window;
-    end
-  end
+  logic [NII_SPAN_W-1:0]   alpha_word;
+  logic [NII_SPAN_W-1:0]   beta_word;
+  logic                    bound_send;
+  logic [3:0]              bound_chunks;
+  logic [2*NII_SPAN_W-1:0] bound_pair;
 
-  always_ff @(posedge step_clk) begin
-    if (step == 5'd31) begin
-      beta_value <= {outer_beta_end, inner_beta_end};
-    end
-  end
+  assign alpha_word = NII_SPAN_W'({outer_alpha_end, inner_alpha_end, 6'({fwd_window, part_id} + 6'd1), 1'b0});
+  assign beta_word = NII_SPAN_W'({outer_beta_end, inner_beta_end, 6'({bwd_window, part_id} - 6'd1), 1'b1});
+  assign bound_send = step_valid && step == 5'd31 && (fwd_valid || bwd_valid);
+  assign bound_pair = fwd_valid ? {beta_word, alpha_word} : {{NII_SPAN_W{1'b0}}, beta_word};
+  assign bound_chunks = (fwd_valid && bwd_valid) ? 4'd10 : 4'd5;
 
-  always_ff @(posedge run_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      nii_valid <= 1'b0;
-    end else begin
-      nii_valid <= step_valid && ((step == 5'd31 && fwd_valid) || (step == 5'd0 && beta_send));
-    end
-  end
-
-  always_ff @(posedge step_clk) begin
-    if (step == 5'd31) begin
-      nii_kind <= 1'b0;
-      nii_window <= 6'({fwd_window, part_id} + 6'd1);
-      nii_value <= {outer_alpha_end, inner_alpha_end};
-    end else if (step == 5'd0) begin
-      nii_kind <= 1'b1;
-      nii_window <= 6'({beta_window, part_id} - 6'd1);
-      nii_value <= beta_value;
-    end
-  end
+  // verilator lint_off PINCONNECTEMPTY
+  sccc_serializer #(
+    .WORD_W  (2 * NII_SPAN_W),
+    .CHUNK_W (NII_CHUNK_W)
+  ) u_bound_sender (
+    .clk    (run_clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .load   (bound_send),
+    .length (bound_chunks),
+    .word   (bound_pair),
+    .busy   (),
+    .valid  (nii_valid),
+    .data   (nii_data)
+  );
+  // verilator lint_on PINCONNECTEMPTY
 
   // decisions and statistics
   sccc_part_result u_result (
@@ -696,11 +738,9 @@ module sccc_part
     .last_iteration (last_iteration),
     .iterations     (iterations),
     .hd_valid       (hd_valid),
-    .hd_window      (hd_window),
     .hd_data        (hd_data),
     .stat_valid     (fc_stat_valid),
-    .stat_min       (fc_stat_min),
-    .stat_sum       (fc_stat_sum)
+    .stat_data      (fc_stat_data)
   );
 
 endmodule

@@ -1,4 +1,6 @@
-module sccc_part_llr (
+module sccc_part_llr
+  import sccc_part_pkg::*;
+(
   input  logic        clk,
   input  logic        run_clk,
   input  logic        step_clk,
@@ -12,15 +14,16 @@ module sccc_part_llr (
   input  logic [3:0]  bwd_window,
   input  logic        active_half,
   // input beats
-  input  logic        llrw_valid,
-  output logic        llrw_ready,
-  input  logic [7:0]  llrw_addr,
-  input  logic [47:0] llrw_data,
+  input  logic                    llrw_valid,
+  output logic                    llrw_ready,
+  input  logic [LLRW_CHUNK_W-1:0] llrw_data,
   // boundary values received
   input  logic        bound_valid,
   input  logic        bound_kind,
   input  logic [3:0]  bound_window,
   input  logic [47:0] bound_value,
+  input  logic        alpha_used,
+  input  logic        beta_used,
   // channel values and stored boundaries
   output logic [11:0] fwd_pair,
   output logic [11:0] bwd_pair,
@@ -57,12 +60,8 @@ module sccc_part_llr (
 
   logic        input_held;
   logic        input_write;
-  logic        input_take;
-  logic        input_held_next;
   logic [7:0]  input_addr;
   logic [47:0] input_data;
-  logic        peek_valid;
-  logic        peek_half;
 
   // decode reads: odd steps carry channel words, steps 2 and 6 the rest of the next alpha boundary
   always_comb begin
@@ -142,6 +141,9 @@ module sccc_part_llr (
         bound_busy[bound_kind] <= 1'b1;
         bound_count[bound_kind] <= 2'd0;
       end
+      if (step_valid && frame_start) begin
+        bound_busy <= 2'b00;
+      end
     end
   end
 
@@ -160,29 +162,49 @@ module sccc_part_llr (
       !bound_valid || !bound_busy[bound_kind] || (bound_write && bound_pick == bound_kind && bound_count[bound_kind] == 2'd2))
     else $error("boundary value arrived before the previous one was stored");
 
-  // input beats, one held beat at a time
-  assign input_write = input_held && !read_now && !bound_write;
-  assign input_take = llrw_valid && llrw_ready;
-  assign input_held_next = input_take || (input_held && !input_write);
+  // input beats: two chunks each, up to two held, a credit back on llrw_ready for every beat written
+  logic                             beat_valid;
+  logic [LLRW_WORD_W-1:0]           beat;
+  logic [1:0][LLRW_WORD_W-1:0]      beat_buffer;
+  logic [1:0]                       beat_count;
+  logic                             beat_head;
+
+  sccc_deserializer #(
+    .WORD_W  (LLRW_WORD_W),
+    .CHUNK_W (LLRW_CHUNK_W)
+  ) u_beat_receiver (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (1'b1),
+    .valid      (llrw_valid),
+    .data       (llrw_data),
+    .word_valid (beat_valid),
+    .word       (beat)
+  );
+
+  assign {input_data, input_addr} = beat_buffer[beat_head];
+  assign input_held = beat_count != 2'd0;
+
+  // a beat for the half still being decoded waits until the frame start swaps the halves
+  assign input_write = input_held && !read_now && !bound_write && input_addr[7] != active_half;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_held <= 1'b0;
+      beat_count <= 2'd0;
+      beat_head <= 1'b0;
       llrw_ready <= 1'b0;
-      peek_valid <= 1'b0;
-      peek_half <= 1'b0;
     end else begin
-      input_held <= input_held_next;
-      llrw_ready <= !input_held_next && peek_valid && (peek_half != active_half);
-      peek_valid <= llrw_valid;
-      peek_half <= llrw_addr[7];
+      beat_count <= 2'(beat_count + 2'(beat_valid) - 2'(input_write));
+      if (input_write) begin
+        beat_head <= !beat_head;
+      end
+      llrw_ready <= input_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!input_held) begin
-      input_addr <= llrw_addr;
-      input_data <= llrw_data;
+    if (beat_valid) begin
+      beat_buffer[beat_head ^ beat_count[0]] <= beat;
     end
   end
 
@@ -226,6 +248,32 @@ module sccc_part_llr (
     end
   end
 
+  // a stored value that a window will use arrived after the read before it, so at least one slot ahead
+  logic [1:0][15:0] bound_fresh;
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_fresh <= '0;
+    end else if (step_valid && frame_start) begin
+      bound_fresh <= '0;
+    end else begin
+      if (bound_write && bound_count[bound_pick] == 2'd2) begin
+        bound_fresh[bound_pick][bound_target] <= 1'b1;
+      end
+      if (step_valid && step == 5'd29) begin
+        bound_fresh[0][next_window] <= 1'b0;
+      end
+      if (step_valid && step == 5'd17) begin
+        bound_fresh[1][fwd_window] <= 1'b0;
+      end
+    end
+  end
+
+  a_bound_in_time: assert property (@(posedge run_clk) disable iff (checks_off)
+      !(step_valid && step == 5'd2 && alpha_used && !bound_fresh[0][next_window])
+      && !(step_valid && step == 5'd9 && beta_used && !bound_fresh[1][fwd_window]))
+    else $error("boundary value read before it arrived");
+
   a_bound_read_first: assert property (@(posedge run_clk) disable iff (checks_off)
       !(bound_write && bound_count[bound_pick] == 2'd0) || bound_read[bound_pick][bound_target])
     else $error("boundary value replaced before it was read");
@@ -233,6 +281,10 @@ module sccc_part_llr (
   a_port_single: assert property (@(posedge clk) disable iff (checks_off)
       !(mem_read && mem_write) && !(input_write && bound_write))
     else $error("two accesses on the llr macro port in one cycle");
+
+  a_beat_room: assert property (@(posedge clk) disable iff (checks_off)
+      !(beat_valid && beat_count == 2'd2))
+    else $error("input beat arrived with both beat buffers full");
 
   a_input_half: assert property (@(posedge clk) disable iff (checks_off)
       !input_write || input_addr[7] != active_half)

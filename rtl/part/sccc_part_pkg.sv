@@ -10,6 +10,20 @@ package sccc_part_pkg;
   localparam int EXT_SUM_W = 12;
   localparam int REORDER_DEPTH = 24;
 
+  // narrowed partition ports, each word sent in chunks over consecutive cycles
+  localparam int LLRW_CHUNK_W = 28;
+  localparam int LLRW_WORD_W = 56;
+  localparam int LLRW_CREDITS = 2;
+  localparam int NII_CHUNK_W = 12;
+  localparam int NII_WORD_W = 55;
+  localparam int HD_CHUNK_W = 8;
+  localparam int HD_WORD_W = 38;
+  localparam int STAT_CHUNK_W = 5;
+  localparam int STAT_WORD_W = 25;
+  localparam int CFG_CHUNK_W = 8;
+  localparam int CFG_WORD_W = 37;
+  localparam int CFG_READ_W = 32;
+
   // saturate a state difference to the stored 8-bit range
   function automatic logic signed [7:0] sat8(input logic signed [10:0] value);
     if (value > 11'sd127) begin

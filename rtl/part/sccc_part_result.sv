@@ -1,4 +1,6 @@
-module sccc_part_result (
+module sccc_part_result
+  import sccc_part_pkg::*;
+(
   input  logic        run_clk,
   input  logic        step_clk,
   input  logic        rst_n,
@@ -12,11 +14,9 @@ module sccc_part_result (
   input  logic        last_iteration,
   input  logic [3:0]  iterations,
   output logic        hd_valid,
-  output logic [5:0]  hd_window,
-  output logic [31:0] hd_data,
+  output logic [HD_CHUNK_W-1:0] hd_data,
   output logic        stat_valid,
-  output logic [7:0]  stat_min,
-  output logic [16:0] stat_sum
+  output logic [STAT_CHUNK_W-1:0] stat_data
 );
 
   logic [30:0] word;
@@ -46,26 +46,45 @@ module sccc_part_result (
     end
   end
 
-  // port registers
-  always_ff @(posedge run_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hd_valid <= 1'b0;
-      stat_valid <= 1'b0;
-    end else begin
-      hd_valid <= step_valid && word_done && final_window;
-      stat_valid <= step_valid && iteration_done;
-    end
-  end
+  // decision word {data, window} and statistics {sum, min}, sent in chunks from the cycle after the step
+  logic hd_send;
+  logic stat_send;
 
-  always_ff @(posedge step_clk) begin
-    if (word_done) begin
-      hd_window <= {out_slot[3:0], part_id};
-      hd_data <= {word, decision};
-    end
-    if (iteration_done) begin
-      stat_min <= min_next;
-      stat_sum <= sum_next;
-    end
-  end
+  assign hd_send = step_valid && word_done && final_window;
+  assign stat_send = step_valid && iteration_done;
+
+  // verilator lint_off PINCONNECTEMPTY
+  sccc_serializer #(
+    .WORD_W  (HD_WORD_W),
+    .CHUNK_W (HD_CHUNK_W)
+  ) u_hd_sender (
+    .clk    (run_clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .load   (hd_send),
+    .length (3'd5),
+    .word   ({word, decision, out_slot[3:0], part_id}),
+    .busy   (),
+    .valid  (hd_valid),
+    .data   (hd_data)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  // verilator lint_off PINCONNECTEMPTY
+  sccc_serializer #(
+    .WORD_W  (STAT_WORD_W),
+    .CHUNK_W (STAT_CHUNK_W)
+  ) u_stat_sender (
+    .clk    (run_clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .load   (stat_send),
+    .length (3'd5),
+    .word   ({sum_next, min_next}),
+    .busy   (),
+    .valid  (stat_valid),
+    .data   (stat_data)
+  );
+  // verilator lint_on PINCONNECTEMPTY
 
 endmodule

@@ -25,7 +25,9 @@ module sccc_part_seq
   output logic        inner_beta_init,
   output logic        outer_beta_init,
   output logic        last_iteration,
-  output logic [3:0]  iterations
+  output logic [3:0]  iterations,
+  output logic        decoding,
+  output logic        next_slot_valid
 );
 
   localparam logic [13:0] TAU_FIRST = -14'sd20;
@@ -82,6 +84,8 @@ module sccc_part_seq
   assign fwd_next_valid = !fwd_next[4] && (!final_seen || fwd_next[3:0] < final_count);
   assign bwd_valid = !slot_prev[8] && (!final_seen || slot_prev[7:4] < final_count);
   assign last_iteration = final_seen;
+  assign decoding = !tau[13];
+  assign next_slot_valid = !final_seen || slot_next[7:4] < final_count;
   assign iterations = final_count;
 
   // boundary selection by iteration count: inner alpha 0 equal, 1 memory, 2 known start

@@ -1,4 +1,6 @@
-module sccc_llr_input (
+module sccc_llr_input
+  import sccc_part_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic [47:0] llr_tdata,
@@ -13,8 +15,7 @@ module sccc_llr_input (
   output logic        idle,
   output logic [3:0]  llrw_valid,
   input  logic [3:0]  llrw_ready,
-  output logic [7:0]  llrw_addr,
-  output logic [47:0] llrw_data,
+  output logic [LLRW_CHUNK_W-1:0] llrw_data,
   output logic [15:0] malformed_count,
   output logic [15:0] discard_count
 );
@@ -74,16 +75,20 @@ module sccc_llr_input (
   logic [8:0] beat;
   logic       overrun;
   logic       load_half;
-  logic       write_busy;
   logic       write_last;
-  logic       write_done;
   logic       waiting;
   logic       partial;
   logic       stored;
+  logic       send;
+  logic       send_busy;
+  logic [1:0] target;
+  logic [3:0][1:0] credit;
+  logic       all_written;
 
-  assign write_done = |(llrw_valid & llrw_ready);
   assign stored = !overrun;
-  assign pop = head_valid && !discard && !frame_loaded && !(write_busy && write_last) && (!stored || !write_busy || write_done);
+  assign target = beat[4:3];
+  assign pop = head_valid && !discard && !frame_loaded && !write_last && (!stored || (!send_busy && credit[target] != 2'd0));
+  assign send = pop && stored;
   assign waiting = frame_loaded || write_last;
   assign partial = beat != 9'd0 || overrun || head_valid || skid_valid;
 
@@ -110,7 +115,7 @@ module sccc_llr_input (
         end
       end
 
-      if (write_done && write_last) begin
+      if (write_last && all_written) begin
         frame_loaded <= 1'b1;
       end
       if (frame_taken) begin
@@ -130,37 +135,58 @@ module sccc_llr_input (
     end
   end
 
-  // partition write port
+  // partition write port: a beat {data, address} in two chunks on the lane that all partitions share,
+  // at most two beats outstanding per partition, and one credit back on llrw_ready for each beat written
+  logic [3:0] ready_in;
+
+  assign all_written = credit == {4{2'(LLRW_CREDITS)}};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ready_in <= '0;
+      credit <= {4{2'(LLRW_CREDITS)}};
       llrw_valid <= '0;
-      write_busy <= 1'b0;
       write_last <= 1'b0;
     end else begin
-      if (write_done) begin
+      ready_in <= llrw_ready;
+      for (int p = 0; p < 4; p++) begin
+        credit[p] <= 2'(credit[p] - 2'(send && target == 2'(p)) + 2'(ready_in[p]));
+      end
+      if (send) begin
+        llrw_valid <= 4'b0001 << target;
+      end else if (!send_busy) begin
         llrw_valid <= '0;
-        write_busy <= 1'b0;
+      end
+      if (write_last && all_written) begin
         write_last <= 1'b0;
       end
       if (discard) begin
         write_last <= 1'b0;
       end
-      if (pop && stored) begin
-        llrw_valid <= 4'b0001 << beat[4:3];
-        write_busy <= 1'b1;
+      if (send) begin
         write_last <= head_last && beat == 9'd511;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop && stored) begin
-      llrw_addr <= {load_half, beat[8:5], beat[2:0]};
-      llrw_data <= head_data;
-    end
-  end
+  // verilator lint_off PINCONNECTEMPTY
+  sccc_serializer #(
+    .WORD_W  (LLRW_WORD_W),
+    .CHUNK_W (LLRW_CHUNK_W)
+  ) u_beat_sender (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .load   (send),
+    .length (2'd2),
+    .word   ({head_data, load_half, beat[8:5], beat[2:0]}),
+    .busy   (send_busy),
+    .valid  (),
+    .data   (llrw_data)
+  );
+  // verilator lint_on PINCONNECTEMPTY
 
-  assign idle = !write_busy;
+  assign idle = all_written;
 
   // checks
   logic checks_off;
@@ -171,7 +197,12 @@ module sccc_llr_input (
     $onehot0(llrw_valid));
 
   a_no_write_past_frame: assert property (@(posedge clk) disable iff (checks_off)
-    (pop && stored) |-> !overrun);
+    send |-> !overrun);
+
+  for (genvar p = 0; p < 4; p++) begin : g_credit_check
+    a_credit_range: assert property (@(posedge clk) disable iff (checks_off)
+      credit[p] <= 2'(LLRW_CREDITS));
+  end
 
   a_closed_in_hold: assert property (@(posedge clk) disable iff (checks_off)
     hold |=> !llr_tready);

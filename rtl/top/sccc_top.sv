@@ -1,4 +1,6 @@
-module sccc_top #(
+module sccc_top
+  import sccc_part_pkg::*;
+#(
   parameter int         COLLISION_DEPTH = 5,
   parameter logic [3:0] RING_NODE = 4'h1
 ) (
@@ -89,8 +91,7 @@ module sccc_top #(
   // partition port bundles
   logic [3:0]       llrw_valid;
   logic [3:0]       llrw_ready;
-  logic [7:0]       llrw_addr;
-  logic [47:0]      llrw_data;
+  logic [LLRW_CHUNK_W-1:0] llrw_data;
   logic [3:0]       inr_valid;
   logic [3:0][8:0]  inr_addr;
   logic [3:0][4:0]  inr_tag;
@@ -110,29 +111,21 @@ module sccc_top #(
   logic [3:0][10:0] otw_addr;
   logic [3:0][15:0] otw_data;
   logic [3:0]       nii_valid;
-  logic [3:0]       nii_kind;
-  logic [3:0][5:0]  nii_window;
-  logic [3:0][47:0] nii_value;
+  logic [3:0][NII_CHUNK_W-1:0] nii_data;
   logic [3:0]       nii_in_valid;
-  logic [3:0]       nii_in_kind;
-  logic [3:0][5:0]  nii_in_window;
-  logic [3:0][47:0] nii_in_value;
+  logic [3:0][NII_CHUNK_W-1:0] nii_in_data;
   logic [3:0]       hd_valid;
-  logic [3:0][5:0]  hd_window;
-  logic [3:0][31:0] hd_data;
+  logic [3:0][HD_CHUNK_W-1:0] hd_data;
   logic             fc_adv;
   logic             fc_start;
   logic             fc_parity;
   logic             fc_final;
   logic [3:0]       fc_stat_valid;
-  logic [3:0][7:0]  fc_stat_min;
-  logic [3:0][16:0] fc_stat_sum;
+  logic [3:0][STAT_CHUNK_W-1:0] fc_stat_data;
   logic [3:0]       cfg_valid;
-  logic             cfg_write;
-  logic [3:0]       cfg_addr;
-  logic [31:0]      cfg_wdata;
+  logic [CFG_CHUNK_W-1:0] cfg_data;
   logic [3:0]       cfg_rvalid;
-  logic [3:0][31:0] cfg_rdata;
+  logic [3:0][CFG_CHUNK_W-1:0] cfg_rdata;
   logic [7:0]       unused_scan_out;
 
   // partitions
@@ -146,7 +139,6 @@ module sccc_top #(
     .part_id       (2'd0),
     .llrw_valid    (llrw_valid[0]),
     .llrw_ready    (llrw_ready[0]),
-    .llrw_addr     (llrw_addr),
     .llrw_data     (llrw_data),
     .inr_valid     (inr_valid[0]),
     .inr_addr      (inr_addr[0]),
@@ -167,15 +159,10 @@ module sccc_top #(
     .otw_addr      (otw_addr[0]),
     .otw_data      (otw_data[0]),
     .nii_valid     (nii_valid[0]),
-    .nii_kind      (nii_kind[0]),
-    .nii_window    (nii_window[0]),
-    .nii_value     (nii_value[0]),
+    .nii_data      (nii_data[0]),
     .nii_in_valid  (nii_in_valid[0]),
-    .nii_in_kind   (nii_in_kind[0]),
-    .nii_in_window (nii_in_window[0]),
-    .nii_in_value  (nii_in_value[0]),
+    .nii_in_data   (nii_in_data[0]),
     .hd_valid      (hd_valid[0]),
-    .hd_window     (hd_window[0]),
     .hd_data       (hd_data[0]),
     .fc_run        (run_early),
     .fc_adv        (fc_adv),
@@ -183,12 +170,9 @@ module sccc_top #(
     .fc_parity     (fc_parity),
     .fc_final      (fc_final),
     .fc_stat_valid (fc_stat_valid[0]),
-    .fc_stat_min   (fc_stat_min[0]),
-    .fc_stat_sum   (fc_stat_sum[0]),
+    .fc_stat_data  (fc_stat_data[0]),
     .cfg_valid     (cfg_valid[0]),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .cfg_data      (cfg_data),
     .cfg_rvalid    (cfg_rvalid[0]),
     .cfg_rdata     (cfg_rdata[0])
   );
@@ -203,7 +187,6 @@ module sccc_top #(
     .part_id       (2'd1),
     .llrw_valid    (llrw_valid[1]),
     .llrw_ready    (llrw_ready[1]),
-    .llrw_addr     (llrw_addr),
     .llrw_data     (llrw_data),
     .inr_valid     (inr_valid[1]),
     .inr_addr      (inr_addr[1]),
@@ -224,15 +207,10 @@ module sccc_top #(
     .otw_addr      (otw_addr[1]),
     .otw_data      (otw_data[1]),
     .nii_valid     (nii_valid[1]),
-    .nii_kind      (nii_kind[1]),
-    .nii_window    (nii_window[1]),
-    .nii_value     (nii_value[1]),
+    .nii_data      (nii_data[1]),
     .nii_in_valid  (nii_in_valid[1]),
-    .nii_in_kind   (nii_in_kind[1]),
-    .nii_in_window (nii_in_window[1]),
-    .nii_in_value  (nii_in_value[1]),
+    .nii_in_data   (nii_in_data[1]),
     .hd_valid      (hd_valid[1]),
-    .hd_window     (hd_window[1]),
     .hd_data       (hd_data[1]),
     .fc_run        (run_early),
     .fc_adv        (fc_adv),
@@ -240,12 +218,9 @@ module sccc_top #(
     .fc_parity     (fc_parity),
     .fc_final      (fc_final),
     .fc_stat_valid (fc_stat_valid[1]),
-    .fc_stat_min   (fc_stat_min[1]),
-    .fc_stat_sum   (fc_stat_sum[1]),
+    .fc_stat_data  (fc_stat_data[1]),
     .cfg_valid     (cfg_valid[1]),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .cfg_data      (cfg_data),
     .cfg_rvalid    (cfg_rvalid[1]),
     .cfg_rdata     (cfg_rdata[1])
   );
@@ -260,7 +235,6 @@ module sccc_top #(
     .part_id       (2'd2),
     .llrw_valid    (llrw_valid[2]),
     .llrw_ready    (llrw_ready[2]),
-    .llrw_addr     (llrw_addr),
     .llrw_data     (llrw_data),
     .inr_valid     (inr_valid[2]),
     .inr_addr      (inr_addr[2]),
@@ -281,15 +255,10 @@ module sccc_top #(
     .otw_addr      (otw_addr[2]),
     .otw_data      (otw_data[2]),
     .nii_valid     (nii_valid[2]),
-    .nii_kind      (nii_kind[2]),
-    .nii_window    (nii_window[2]),
-    .nii_value     (nii_value[2]),
+    .nii_data      (nii_data[2]),
     .nii_in_valid  (nii_in_valid[2]),
-    .nii_in_kind   (nii_in_kind[2]),
-    .nii_in_window (nii_in_window[2]),
-    .nii_in_value  (nii_in_value[2]),
+    .nii_in_data   (nii_in_data[2]),
     .hd_valid      (hd_valid[2]),
-    .hd_window     (hd_window[2]),
     .hd_data       (hd_data[2]),
     .fc_run        (run_early),
     .fc_adv        (fc_adv),
@@ -297,12 +266,9 @@ module sccc_top #(
     .fc_parity     (fc_parity),
     .fc_final      (fc_final),
     .fc_stat_valid (fc_stat_valid[2]),
-    .fc_stat_min   (fc_stat_min[2]),
-    .fc_stat_sum   (fc_stat_sum[2]),
+    .fc_stat_data  (fc_stat_data[2]),
     .cfg_valid     (cfg_valid[2]),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .cfg_data      (cfg_data),
     .cfg_rvalid    (cfg_rvalid[2]),
     .cfg_rdata     (cfg_rdata[2])
   );
@@ -317,7 +283,6 @@ module sccc_top #(
     .part_id       (2'd3),
     .llrw_valid    (llrw_valid[3]),
     .llrw_ready    (llrw_ready[3]),
-    .llrw_addr     (llrw_addr),
     .llrw_data     (llrw_data),
     .inr_valid     (inr_valid[3]),
     .inr_addr      (inr_addr[3]),
@@ -338,15 +303,10 @@ module sccc_top #(
     .otw_addr      (otw_addr[3]),
     .otw_data      (otw_data[3]),
     .nii_valid     (nii_valid[3]),
-    .nii_kind      (nii_kind[3]),
-    .nii_window    (nii_window[3]),
-    .nii_value     (nii_value[3]),
+    .nii_data      (nii_data[3]),
     .nii_in_valid  (nii_in_valid[3]),
-    .nii_in_kind   (nii_in_kind[3]),
-    .nii_in_window (nii_in_window[3]),
-    .nii_in_value  (nii_in_value[3]),
+    .nii_in_data   (nii_in_data[3]),
     .hd_valid      (hd_valid[3]),
-    .hd_window     (hd_window[3]),
     .hd_data       (hd_data[3]),
     .fc_run        (run_early),
     .fc_adv        (fc_adv),
@@ -354,12 +314,9 @@ module sccc_top #(
     .fc_parity     (fc_parity),
     .fc_final      (fc_final),
     .fc_stat_valid (fc_stat_valid[3]),
-    .fc_stat_min   (fc_stat_min[3]),
-    .fc_stat_sum   (fc_stat_sum[3]),
+    .fc_stat_data  (fc_stat_data[3]),
     .cfg_valid     (cfg_valid[3]),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
+    .cfg_data      (cfg_data),
     .cfg_rvalid    (cfg_rvalid[3]),
     .cfg_rdata     (cfg_rdata[3])
   );
@@ -428,13 +385,9 @@ module sccc_top #(
     .run_clk       (run_clk),
     .rst_n         (core_rst_n),
     .nii_valid     (nii_valid),
-    .nii_kind      (nii_kind),
-    .nii_window    (nii_window),
-    .nii_value     (nii_value),
+    .nii_data      (nii_data),
     .nii_in_valid  (nii_in_valid),
-    .nii_in_kind   (nii_in_kind),
-    .nii_in_window (nii_in_window),
-    .nii_in_value  (nii_in_value)
+    .nii_in_data   (nii_in_data)
   );
 
   // input stream
@@ -462,11 +415,54 @@ module sccc_top #(
     .idle            (llr_idle),
     .llrw_valid      (llrw_valid),
     .llrw_ready      (llrw_ready),
-    .llrw_addr       (llrw_addr),
     .llrw_data       (llrw_data),
     .malformed_count (malformed_count),
     .discard_count   (bist_discard_count)
   );
+
+  // decision words {data, window} and statistics {sum, min} from the partitions, held in freeze like the
+  // partitions' senders
+  logic [3:0]                     word_valid;
+  logic [3:0][HD_WORD_W-1:0]      word;
+  logic [3:0]                     stat_valid;
+  logic [3:0][STAT_WORD_W-1:0]    stat_word;
+  logic [3:0][5:0]                word_window;
+  logic [3:0][31:0]               word_data;
+  logic [3:0][7:0]                stat_min;
+  logic [3:0][16:0]               stat_sum;
+
+  for (genvar p = 0; p < 4; p++) begin : g_result
+    sccc_deserializer #(
+      .WORD_W  (HD_WORD_W),
+      .CHUNK_W (HD_CHUNK_W)
+    ) u_hd_receiver (
+      .clk        (run_clk),
+      .rst_n      (core_rst_n),
+      .enable     (1'b1),
+      .valid      (hd_valid[p]),
+      .data       (hd_data[p]),
+      .word_valid (word_valid[p]),
+      .word       (word[p])
+    );
+
+    sccc_deserializer #(
+      .WORD_W  (STAT_WORD_W),
+      .CHUNK_W (STAT_CHUNK_W)
+    ) u_stat_receiver (
+      .clk        (run_clk),
+      .rst_n      (core_rst_n),
+      .enable     (1'b1),
+      .valid      (fc_stat_valid[p]),
+      .data       (fc_stat_data[p]),
+      .word_valid (stat_valid[p]),
+      .word       (stat_word[p])
+    );
+
+    assign word_window[p] = word[p][5:0];
+    assign word_data[p] = word[p][37:6];
+    assign stat_min[p] = stat_word[p][7:0];
+    assign stat_sum[p] = stat_word[p][24:8];
+  end
 
   // output stream
   logic freeze_request;
@@ -476,9 +472,9 @@ module sccc_top #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .run            (run),
-    .hd_valid       (hd_valid),
-    .hd_window      (hd_window),
-    .hd_data        (hd_data),
+    .hd_valid       (word_valid),
+    .hd_window      (word_window),
+    .hd_data        (word_data),
     .dec_tdata      (dec_tdata),
     .dec_tvalid     (dec_tvalid),
     .dec_tlast      (dec_tlast),
@@ -505,6 +501,12 @@ module sccc_top #(
   logic        part_bist_start;
   logic        part_bist_busy;
   logic        part_bist_fail;
+  logic [3:0]       request_valid;
+  logic             request_write;
+  logic [3:0]       request_addr;
+  logic [31:0]      request_wdata;
+  logic [3:0]       read_valid;
+  logic [3:0][31:0] read_data;
 
   sccc_frame_ctl u_frame_ctl (
     .clk               (clk),
@@ -527,9 +529,9 @@ module sccc_top #(
     .fc_start          (fc_start),
     .fc_parity         (fc_parity),
     .fc_final          (fc_final),
-    .stat_valid        (fc_stat_valid),
-    .stat_min          (fc_stat_min),
-    .stat_sum          (fc_stat_sum),
+    .stat_valid        (stat_valid),
+    .stat_min          (stat_min),
+    .stat_sum          (stat_sum),
     .max_iter          (max_iter),
     .min_iter          (min_iter),
     .threshold         (threshold),
@@ -584,16 +586,62 @@ module sccc_top #(
     .malformed_count    (malformed_count),
     .bist_discard_count (bist_discard_count),
     .bank_signature     (bank_signature),
-    .cfg_valid          (cfg_valid),
-    .cfg_write          (cfg_write),
-    .cfg_addr           (cfg_addr),
-    .cfg_wdata          (cfg_wdata),
-    .cfg_rvalid         (cfg_rvalid),
-    .cfg_rdata          (cfg_rdata),
+    .cfg_valid          (request_valid),
+    .cfg_write          (request_write),
+    .cfg_addr           (request_addr),
+    .cfg_wdata          (request_wdata),
+    .cfg_rvalid         (read_valid),
+    .cfg_rdata          (read_data),
     .part_bist_start    (part_bist_start),
     .part_bist_busy     (part_bist_busy),
     .part_bist_fail     (part_bist_fail)
   );
+
+  // register port to the partitions: a request {wdata, addr, write} in five chunks on the lane that all
+  // partitions share, read data back in four chunks from each
+  logic             cfg_busy;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_valid <= '0;
+    end else if (request_valid != 4'h0) begin
+      cfg_valid <= request_valid;
+    end else if (!cfg_busy) begin
+      cfg_valid <= '0;
+    end
+  end
+
+  // verilator lint_off PINCONNECTEMPTY
+  sccc_serializer #(
+    .WORD_W  (CFG_WORD_W),
+    .CHUNK_W (CFG_CHUNK_W)
+  ) u_cfg_sender (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .enable (1'b1),
+    .load   (request_valid != 4'h0),
+    .length (3'd5),
+    .word   ({request_wdata, request_addr, request_write}),
+    .busy   (cfg_busy),
+    .valid  (),
+    .data   (cfg_data)
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  for (genvar p = 0; p < 4; p++) begin : g_cfg
+    sccc_deserializer #(
+      .WORD_W  (CFG_READ_W),
+      .CHUNK_W (CFG_CHUNK_W)
+    ) u_cfg_receiver (
+      .clk        (clk),
+      .rst_n      (core_rst_n),
+      .enable     (1'b1),
+      .valid      (cfg_rvalid[p]),
+      .data       (cfg_rdata[p]),
+      .word_valid (read_valid[p]),
+      .word       (read_data[p])
+    );
+  end
 
   // the flow stitches the scan chains
   assign scan_out = 8'h00;

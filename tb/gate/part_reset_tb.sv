@@ -36,17 +36,13 @@ module part_reset_tb;
   logic [10:0] otw_addr;
   logic [15:0] otw_data;
   logic        nii_valid;
-  logic        nii_kind;
-  logic [5:0]  nii_window;
-  logic [47:0] nii_value;
+  logic [11:0] nii_data;
   logic        hd_valid;
-  logic [5:0]  hd_window;
-  logic [31:0] hd_data;
+  logic [7:0]  hd_data;
   logic        fc_stat_valid;
-  logic [7:0]  fc_stat_min;
-  logic [16:0] fc_stat_sum;
+  logic [4:0]  fc_stat_data;
   logic        cfg_rvalid;
-  logic [31:0] cfg_rdata;
+  logic [7:0]  cfg_rdata;
   logic [1:0]  scan_out;
 
   // functional mode, every input idle, run high and no advance
@@ -60,8 +56,7 @@ module part_reset_tb;
     .part_id       (2'd1),
     .llrw_valid    (1'b0),
     .llrw_ready    (llrw_ready),
-    .llrw_addr     (8'd0),
-    .llrw_data     (48'd0),
+    .llrw_data     (28'd0),
     .inr_valid     (inr_valid),
     .inr_addr      (inr_addr),
     .inr_tag       (inr_tag),
@@ -81,15 +76,10 @@ module part_reset_tb;
     .otw_addr      (otw_addr),
     .otw_data      (otw_data),
     .nii_valid     (nii_valid),
-    .nii_kind      (nii_kind),
-    .nii_window    (nii_window),
-    .nii_value     (nii_value),
+    .nii_data      (nii_data),
     .nii_in_valid  (1'b0),
-    .nii_in_kind   (1'b0),
-    .nii_in_window (6'd0),
-    .nii_in_value  (48'd0),
+    .nii_in_data   (12'd0),
     .hd_valid      (hd_valid),
-    .hd_window     (hd_window),
     .hd_data       (hd_data),
     .fc_run        (1'b1),
     .fc_adv        (1'b0),
@@ -97,12 +87,9 @@ module part_reset_tb;
     .fc_parity     (1'b0),
     .fc_final      (1'b0),
     .fc_stat_valid (fc_stat_valid),
-    .fc_stat_min   (fc_stat_min),
-    .fc_stat_sum   (fc_stat_sum),
+    .fc_stat_data  (fc_stat_data),
     .cfg_valid     (1'b0),
-    .cfg_write     (1'b0),
-    .cfg_addr      (4'd0),
-    .cfg_wdata     (32'd0),
+    .cfg_data      (8'd0),
     .cfg_rvalid    (cfg_rvalid),
     .cfg_rdata     (cfg_rdata)
   );
@@ -115,8 +102,8 @@ module part_reset_tb;
 
   assign controls = {cfg_rvalid, fc_stat_valid, hd_valid, nii_valid, otw_valid, otr_valid, inw_valid, inr_valid,
                      llrw_ready};
-  assign data_unknown = {$isunknown(cfg_rdata), $isunknown({fc_stat_min, fc_stat_sum}),
-                         $isunknown({hd_window, hd_data}), $isunknown({nii_kind, nii_window, nii_value}),
+  assign data_unknown = {$isunknown(cfg_rdata), $isunknown(fc_stat_data),
+                         $isunknown(hd_data), $isunknown(nii_data),
                          $isunknown({otw_addr, otw_data}), $isunknown(otr_step), $isunknown({inw_addr, inw_data}),
                          $isunknown({inr_addr, inr_tag}), 1'b0};
 
