@@ -149,7 +149,7 @@ Not checked
 All figures are from the old floorplan. The new layouts need their views
 written again, with the partition flow's and the top's view targets passing
 ``VIEW_SPEF``; until the make targets pass it, ``views-top`` stops with
-FLW-0455. The hand-off Liberty of the top in the hand-off folder is still the
+FLW-0470. The hand-off Liberty of the top in the hand-off folder is still the
 one without wires. The typical views have no flat run to be held against. The
 top's tree on the new floorplan is yet to be built against the corrected
 partition views. The sign-off extraction for the partition's views ran on

@@ -157,5 +157,5 @@ check-top-lef-bad:
 	sed '/^  PIN clk$$/,/^  END clk$$/s/RECT  \([0-9]\)/RECT  1\1/' $(FLAT_TOP_VIEWS)/sccc_top.lef > $(FLAT_BAD)/moved_pin.lef
 	! cmp -s $(FLAT_BAD)/moved_pin.lef $(FLAT_TOP_VIEWS)/sccc_top.lef
 	! VIEW_CHECK_LEF=$(FLAT_BAD)/moved_pin.lef VIEW_DEF=$(FLAT_TOP_DEF) $(PNR_SHELL) flow/top/views.tcl > $(FLAT_BAD)/moved_pin.log 2>&1
-	grep -e 'pin fault: clk: shapes differ' -e 'FLW-0460' $(FLAT_BAD)/moved_pin.log
+	grep -e 'pin fault: clk: shapes differ' -e 'FLW-0475' $(FLAT_BAD)/moved_pin.log
 	@echo "the pin check refuses the moved pin, as it must"

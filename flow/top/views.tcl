@@ -16,7 +16,7 @@ proc orient {orient x y} {
     FS { list $x [expr {-$y}] }
     FW { list [expr {-$y}] [expr {-$x}] }
     FE { list $y $x }
-    default { utl::error FLW 458 "pin orientation $orient is unknown" }
+    default { utl::error FLW 473 "pin orientation $orient is unknown" }
   }
 }
 
@@ -64,7 +64,7 @@ proc def_pins {file} {
     }
   }
   close $channel
-  if {$dbu eq "" || !$inside} { utl::error FLW 459 "[file tail $file] has no units or no PINS section" }
+  if {$dbu eq "" || !$inside} { utl::error FLW 474 "[file tail $file] has no units or no PINS section" }
   set pins {}
   foreach statement [split $section ";"] {
     set words [regexp -all -inline {\S+} $statement]
@@ -128,7 +128,7 @@ proc check_pins {lef def} {
   }
   if {[llength $faults]} {
     foreach fault [lrange $faults 0 9] { puts "pin fault: $fault" }
-    utl::error FLW 460 "[file tail $lef]: [llength $faults] pins differ from [file tail $def]"
+    utl::error FLW 475 "[file tail $lef]: [llength $faults] pins differ from [file tail $def]"
   }
   puts "[file tail $lef]: [dict size $drawn] pins, equal to those of [file tail $def]"
 }
@@ -154,7 +154,7 @@ read_sdc $::env(VIEW_SDC)
 # which flat timing reads as well. The flow's own extraction reaches timing
 # only through a SPEF, and a model written without one carried no wires.
 if {![info exists ::env(VIEW_SPEF)] || ![file readable $::env(VIEW_SPEF)]} {
-  utl::error FLW 455 "VIEW_SPEF must name sign-off's parasitics of this layout at the $::env(VIEW_CORNER) corner"
+  utl::error FLW 470 "VIEW_SPEF must name sign-off's parasitics of this layout at the $::env(VIEW_CORNER) corner"
 }
 read_spef $::env(VIEW_SPEF)
 
@@ -170,14 +170,14 @@ foreach line [split $text \n] {
   if {$term eq "NULL"} {
     set slash [string last / $name]
     set instance [$block findInst [string range $name 0 $slash-1]]
-    if {$instance eq "NULL"} { utl::error FLW 456 "unannotated driver $name is neither a port nor a pin of the layout" }
+    if {$instance eq "NULL"} { utl::error FLW 471 "unannotated driver $name is neither a port nor a pin of the layout" }
     set term [$instance findITerm [string range $name $slash+1 end]]
   }
   set net [$term getNet]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { lappend stale $name }
 }
 if {[llength $stale]} {
-  utl::error FLW 457 "[llength $stale] routed drivers lack parasitics in [file tail $::env(VIEW_SPEF)], first [lindex $stale 0]"
+  utl::error FLW 472 "[llength $stale] routed drivers lack parasitics in [file tail $::env(VIEW_SPEF)], first [lindex $stale 0]"
 }
 set_propagated_clock [all_clocks]
 write_timing_model -library_name sccc_top_$::env(VIEW_CORNER) $::env(VIEW_OUT)/sccc_top_$::env(VIEW_CORNER).lib
