@@ -207,7 +207,7 @@ eco-finish-part:
 	cp $(PART_ECO_RESULTS)/6_final.def $(PART_STAGES)/eco_final.def
 	cp $(PART_ECO_RESULTS)/6_final.gds $(PART_STAGES)/eco_final.gds
 	$(call part_timing,eco_final,REPORT_EXTRACT=1,$(PART_ECO_RESULTS)/6_final.odb)
-	$(call part_views,$(PART_ECO_RESULTS)/6_final.odb)
+	$(call part_views,$(PART_ECO_RESULTS)/6_final.odb,eco_final)
 
 # the placed partition fails on an illegal macro, an unconnected supply, a
 # constraint that matches nothing or an unconstrained endpoint
@@ -230,14 +230,25 @@ view_libs_fast = $(CELL_FAST) $(call sram_libs,$(SRAM_PART),fast_1p32V_m55C)
 
 PART_CDL_MACROS = $(foreach m,$(SRAM_PART),$(SRAM_DIR)/cdl/$(m).cdl)
 PART_CDL = $(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl $(PART_CDL_MACROS)
-part_views = mkdir -p $(PART_VIEWS) && for corner in slow typ fast; do \
+# The views are timed on sign-off's own extraction of the layout they describe
+# (argument 2 names it as sign-off's final), which flat timing reads too.
+PART_VIEW_SPEF := $(BUILD)/signoff/sccc_part_views
+view_spef_slow = slow_1p08V_125C
+view_spef_typ  = typ_1p20V_25C
+view_spef_fast = fast_1p32V_m40C
+part_views = mkdir -p $(PART_VIEWS) && \
+  signoff run signoff/sccc_part.toml -D final=$(2) --only parasitics --out $(PART_VIEW_SPEF) > $(PART_VIEWS)/parasitics.log 2>&1 \
+    || { tail -20 $(PART_VIEWS)/parasitics.log; exit 1; }; \
+  for corner in slow typ fast; do \
   VIEW_CORNER=$$corner VIEW_DB=$(1) VIEW_SDC=constraints/sccc_part.sdc SDC_MODE=func VIEW_CDL="$(PART_CDL)" VIEW_CDL_MACROS="$(PART_CDL_MACROS)" \
     VIEW_OUT=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$$(case $$corner in slow) echo '$(view_libs_slow)';; \
     typ) echo '$(view_libs_typ)';; fast) echo '$(view_libs_fast)';; esac)" \
+    VIEW_SPEF=$(PART_VIEW_SPEF)/parasitics/$$(case $$corner in slow) echo $(view_spef_slow);; \
+    typ) echo $(view_spef_typ);; fast) echo $(view_spef_fast);; esac).spef \
     $(PNR_SHELL) flow/part/views.tcl > $(PART_VIEWS)/$$corner.log 2>&1 || { tail $(PART_VIEWS)/$$corner.log; exit 1; }; done
 
 $(PART_VIEWS)/sccc_part.lef: $(PART_FINAL) flow/part/views.tcl
-	$(call part_views,$(PART_RESULTS)/6_final.odb)
+	$(call part_views,$(PART_RESULTS)/6_final.odb,6_final)
 
 .PHONY: views-part
 views-part: $(PART_VIEWS)/sccc_part.lef
@@ -341,7 +352,7 @@ ci:
 # Every step runs; the target fails if one did.
 PART_PRE_ECO := $(BUILD)/signoff/sccc_part_pre_eco
 SIGNOFF_STEPS = part-layout part-signoff top-layout top-signoff targets-part targets-top \
-  gatesim flat-timing clock-report handoff
+  gatesim flat-timing handoff clock-report
 .PHONY: signoff part-layout part-signoff top-layout top-signoff handoff
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -389,9 +400,9 @@ handoff_from = @test -f $(1) || { echo "$(2): $(1) is missing, run the top's lay
 views-top:
 	@test -f $(TOP_FINAL)/6_final.odb || { echo "views-top: the top has no final layout"; exit 1; }
 	mkdir -p $(TOP_VIEWS)
-	for spot in "slow slow_1p08V_125C" "typ typ_1p20V_25C" "fast fast_1p32V_m55C"; do set -- $$spot; \
+	for spot in "slow slow_1p08V_125C slow_1p08V_125C" "typ typ_1p20V_25C typ_1p20V_25C" "fast fast_1p32V_m55C fast_1p32V_m40C"; do set -- $$spot; \
 	  VIEW_CORNER=$$1 VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_SDC=constraints/sccc_top.sdc SDC_MODE=func \
-	    VIEW_OUT=$(TOP_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEW_OUT=$(TOP_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_SPEF=$(TOP_SIGNOFF_SPEF)/$$3.spef \
 	    VIEW_LIBS="$$(case $$1 in slow) echo '$(call top_view_libs,slow,slow_1p08V_125C,slow)';; \
 	      typ) echo '$(call top_view_libs,typ,typ_1p20V_25C,typ)';; fast) echo '$(call top_view_libs,fast,fast_1p32V_m55C,fast)';; esac)" \
 	    $(PNR_SHELL) flow/top/views.tcl > $(TOP_VIEWS)/$$1.log 2>&1 || { tail $(TOP_VIEWS)/$$1.log; exit 1; }; done
