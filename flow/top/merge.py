@@ -1,11 +1,23 @@
+import argparse
+import importlib.util
 import re
 import sys
+from pathlib import Path
 
 import klayout.db as kdb
 
-top_path, part_path, out_path = sys.argv[1:4]
 PART = "sccc_part"
 ALLOWED_EMPTY = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_")
+
+parser = argparse.ArgumentParser(prog="merge.py")
+parser.add_argument("top_gds")
+parser.add_argument("part_gds")
+parser.add_argument("out_gds")
+parser.add_argument("--def", dest="def_path")
+parser.add_argument("--keepout", action="append", default=[])
+parser.add_argument("--no-frontend-fill", action="store_true")
+arguments = parser.parse_args()
+top_path, part_path, out_path = arguments.top_gds, arguments.part_gds, arguments.out_gds
 
 top = kdb.Layout()
 top.read(top_path)
@@ -70,5 +82,51 @@ if empty:
 if shell.bbox().empty():
     sys.exit(f"{PART} is still empty")
 print(f"{PART} extent {shell.dbbox()}")
+
+
+# The notch is the hard placement blockage in the die's upper right corner of the top's DEF,
+# the same one the metal fill is taken out of.
+def notch(def_path):
+    if not def_path.is_file():
+        sys.exit(f"{def_path} is missing, give the notch with --keepout")
+    units = die = None
+    boxes = []
+    section = False
+    with def_path.open() as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(word) for word in words if re.fullmatch(r"-?\d+(\.\d+)?", word)]
+                die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif words[0] == "BLOCKAGES":
+                section = True
+            elif words[:2] == ["END", "BLOCKAGES"]:
+                break
+            elif section and "PLACEMENT" in words and "SOFT" not in words and "PARTIAL" not in words and "RECT" in words:
+                numbers = [float(word) for word in words[words.index("RECT"):] if re.fullmatch(r"-?\d+(\.\d+)?", word)]
+                boxes.append(numbers[:4])
+    if units is None or die is None:
+        sys.exit(f"{def_path}: no UNITS or DIEAREA")
+    corner = [box for box in boxes if box[2] == die[2] and box[3] == die[3] and box[0] > die[0]]
+    if len(corner) != 1:
+        sys.exit(f"{def_path}: {len(corner)} hard placement blockages in the die's upper right corner, expected one")
+    return ",".join(f"{value / units:.3f}" for value in corner[0])
+
+
+# front-end fill over the top's own area, in its channels and around its cells, banks and
+# partitions (which bring their own), never in the notch
+if not arguments.no_frontend_fill:
+    keepouts = arguments.keepout or [notch(Path(arguments.def_path or Path(top_path).with_suffix(".def")))]
+    print(f"front-end fill kept out of {keepouts}")
+    spec = importlib.util.spec_from_file_location("fill_frontend",
+                                                  Path(__file__).resolve().parent.parent / "common" / "fill_frontend.py")
+    frontend = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(frontend)
+    frontend.Filler(top, top_cell, keepouts=[frontend.parse_box(box) for box in keepouts]).run()
+
 top.write(out_path)
 print(f"wrote {out_path}")
