@@ -163,9 +163,13 @@ $(PART_FINAL): $(PART_ROUTED) flow/part/fill.json
 	cp $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.v $(PART_STAGES)/
 	$(call part_timing,6_final,REPORT_EXTRACT=1)
 
-$(PART_GDS): $(PART_FINAL)
+# front-end fill goes into the streamed GDS, in the partition's own cell
+part_fill_frontend = $(PYTHON_EXE) flow/part/fill_frontend.py $(1) $(2) > $(PART_STAGES)/$(3).log 2>&1 \
+  || { tail $(PART_STAGES)/$(3).log; exit 1; }; tail -1 $(PART_STAGES)/$(3).log
+
+$(PART_GDS): $(PART_FINAL) flow/part/fill_frontend.py
 	$(call part_stage,gds,gds)
-	cp $(PART_RESULTS)/6_final.gds $@
+	$(call part_fill_frontend,$(PART_RESULTS)/6_final.gds,$@,fill_frontend)
 
 .PHONY: cts-part grt-part route-part final-part gds-part
 cts-part: $(PART_CTS)
@@ -205,7 +209,7 @@ eco-finish-part:
 	$(ORFS_PART) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(PART_STAGES)/eco_final.log 2>&1 || { tail -40 $(PART_STAGES)/eco_final.log; exit 1; }
 	cp $(PART_ECO_RESULTS)/6_final.def $(PART_STAGES)/eco_final.def
-	cp $(PART_ECO_RESULTS)/6_final.gds $(PART_STAGES)/eco_final.gds
+	$(call part_fill_frontend,$(PART_ECO_RESULTS)/6_final.gds,$(PART_STAGES)/eco_final.gds,eco_fill_frontend)
 	$(call part_timing,eco_final,REPORT_EXTRACT=1,$(PART_ECO_RESULTS)/6_final.odb)
 	$(call part_views,$(PART_ECO_RESULTS)/6_final.odb,eco_final)
 
@@ -237,7 +241,7 @@ view_spef_slow = slow_1p08V_125C
 view_spef_typ  = typ_1p20V_25C
 view_spef_fast = fast_1p32V_m40C
 part_views = mkdir -p $(PART_VIEWS) && \
-  signoff run signoff/sccc_part.toml -D final=$(2) --only parasitics --out $(PART_VIEW_SPEF) > $(PART_VIEWS)/parasitics.log 2>&1 \
+  signoff run signoff/sccc_part.toml -j $(TOOL_THREADS) -D final=$(2) --only parasitics --out $(PART_VIEW_SPEF) > $(PART_VIEWS)/parasitics.log 2>&1 \
     || { tail -20 $(PART_VIEWS)/parasitics.log; exit 1; }; \
   for corner in slow typ fast; do \
   VIEW_CORNER=$$corner VIEW_DB=$(1) VIEW_SDC=constraints/sccc_part.sdc SDC_MODE=func VIEW_CDL="$(PART_CDL)" VIEW_CDL_MACROS="$(PART_CDL_MACROS)" \
@@ -362,14 +366,14 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff steps passed"
 
 part-layout: $(PART_GDS)
-	signoff run signoff/sccc_part.toml -D final=6_final --only parasitics --out $(PART_PRE_ECO) \
+	signoff run signoff/sccc_part.toml -j $(TOOL_THREADS) -D final=6_final --only parasitics --out $(PART_PRE_ECO) \
 	  > $(PART_STAGES)/signoff_pre_eco.log 2>&1 || { tail -20 $(PART_STAGES)/signoff_pre_eco.log; exit 1; }
 	@for spef in slow_1p08V_125C fast_1p32V_m40C; do test -s $(PART_PRE_ECO)/parasitics/$$spef.spef || \
 	  { echo "part-layout: no $$spef.spef from the extraction before the ECO round"; exit 1; }; done
 	$(MAKE) --no-print-directory eco-part PART_ECO_SPEF=$(PART_PRE_ECO)/parasitics
 
 part-signoff:
-	signoff run signoff/sccc_part.toml
+	signoff run signoff/sccc_part.toml -j $(TOOL_THREADS)
 
 TOP_PRE_ECO := $(BUILD)/signoff/sccc_top_pre_eco
 top-layout:

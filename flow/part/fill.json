@@ -20,10 +20,10 @@
       "space_to_outline": 0,
       "non-opc": {
         "datatype": 22,
-        "width": [5.0, 3.0, 2.0, 1.0],
-        "height": [5.0, 3.0, 2.0, 1.0],
-        "space_to_fill": 0.5,
-        "space_to_non_fill": 0.5
+        "width": [5.0, 3.0, 2.0, 1.0, 1.0, 0.6, 0.5],
+        "height": [5.0, 3.0, 2.0, 5.0, 1.0, 3.0, 1.5],
+        "space_to_fill": 0.42,
+        "space_to_non_fill": 0.42
       }
     },
     "Metal3": {
@@ -33,10 +33,10 @@
       "space_to_outline": 0,
       "non-opc": {
         "datatype": 22,
-        "width": [5.0, 3.0, 2.0, 1.0],
-        "height": [5.0, 3.0, 2.0, 1.0],
-        "space_to_fill": 0.5,
-        "space_to_non_fill": 0.5
+        "width": [5.0, 3.0, 2.0, 5.0, 1.0, 3.0, 1.5],
+        "height": [5.0, 3.0, 2.0, 1.0, 1.0, 0.6, 0.5],
+        "space_to_fill": 0.42,
+        "space_to_non_fill": 0.42
       }
     },
     "Metal4": {
@@ -61,8 +61,21 @@
         "datatype": 22,
         "width": [5.0, 3.0, 2.0, 1.0],
         "height": [5.0, 3.0, 2.0, 1.0],
-        "space_to_fill": 0.5,
+        "space_to_fill": 1.2,
         "space_to_non_fill": 0.5
+      }
+    },
+    "TopMetal1": {
+      "layer": 126,
+      "datatype": 0,
+      "name": "TopMetal1",
+      "space_to_outline": 0,
+      "non-opc": {
+        "datatype": 22,
+        "width": [10.0],
+        "height": [10.0],
+        "space_to_fill": 7.0,
+        "space_to_non_fill": 5.0
       }
     }
   },

@@ -9,7 +9,7 @@ export POST_CTS_TCL           = $(PART_DIR)/cts_post.tcl
 
 # routing
 export PRE_DETAIL_ROUTE_TCL = $(PART_DIR)/decap.tcl
-export PART_DECAP_PF        = 100
+export PART_DECAP_PF        = 400
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # margins of the repair on extracted wires after detailed routing
@@ -18,8 +18,9 @@ export PART_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 export PART_RCX_RULES    = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # finishing
-# metal fill (fill.json, given on the flow's command line) goes down to
-# squares of 1 um, 0.5 um from wires where the rules ask 0.42, because the
-# stock 2 x 5 um shapes left Metal1 to Metal5 at 20 to 31 % density against
-# the 35 % minimum
+# Metal fill (fill.json, given on the flow's command line) aims at about 44 %
+# on Metal1 to Metal5 and 31 % on TopMetal1 with its straps, what the top
+# needs over its whole area. Squares down to 1 um, and on Metal2 and Metal3
+# bars along the routing direction, fill between the wires; Metal5, with few
+# wires, and TopMetal1 keep wider spaces between their fill shapes.
 export USE_FILL = 1

@@ -5,12 +5,39 @@ read_db $::env(VIEW_DB)
 set ::env(SDC_FOR_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-close [file tempfile spef .spef]
-write_spef $spef
-read_spef $spef
-file delete $spef
+
+# parasitics
+# The view is timed on sign-off's extraction of this layout at this corner, which flat timing reads
+# as well. The flow's own extraction took the vias at a tenth of the kit's resistance and scaled no
+# capacitance by corner, so the clock tree came out 0.04 ns short at the slow corner.
+if {![info exists ::env(VIEW_SPEF)] || ![file readable $::env(VIEW_SPEF)]} {
+  utl::error FLW 476 "VIEW_SPEF must name sign-off's parasitics of this layout at the $::env(VIEW_CORNER) corner"
+}
+read_spef $::env(VIEW_SPEF)
+
+# A routed net left without parasitics means a SPEF of another layout. Only spare
+# cells and unread inputs, which carry no wire, may stay unannotated.
+set block [ord::get_db_block]
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set stale {}
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    set slash [string last / $name]
+    set instance [$block findInst [string range $name 0 $slash-1]]
+    if {$instance eq "NULL"} {
+      utl::error FLW 477 "unannotated driver $name is neither a port nor a pin of the layout"
+    }
+    set term [$instance findITerm [string range $name $slash+1 end]]
+  }
+  set net [$term getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { lappend stale $name }
+}
+if {[llength $stale]} {
+  utl::error FLW 478 "[llength $stale] routed drivers lack parasitics in [file tail $::env(VIEW_SPEF)], first [lindex $stale 0]"
+}
 set_propagated_clock [all_clocks]
 write_timing_model -library_name sccc_part_$::env(VIEW_CORNER) $::env(VIEW_OUT)/sccc_part_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
@@ -47,9 +74,9 @@ if {$::env(VIEW_CORNER) eq "slow"} {
   file delete $::env(VIEW_OUT)/sccc_part.cdl.raw
 
   # abstract
-  # The partition routes signals up to Metal5, so TopMetal1 holds only its supply straps and the
-  # metal fill, which the top's merge replaces. Its blockage is taken out so that the top routes over
-  # the partition between the straps, which stay blocked as pins.
+  # Signals stay on Metal5 and below. TopMetal1 holds the supply straps,
+  # which are the partition's supply pins, and metal fill, so the abstract
+  # blocks the layer to the top's signals.
   set block [ord::get_db_block]
   set top_metal [[ord::get_db_tech] findLayer TopMetal1]
   set signal_shapes 0
@@ -68,35 +95,7 @@ if {$::env(VIEW_CORNER) eq "slow"} {
     }
   }
   if {$signal_shapes > 0} {
-    utl::error FLW 445 "$signal_shapes signal wire shapes on TopMetal1, which the abstract leaves to the top"
+    utl::error FLW 445 "$signal_shapes signal wire shapes on TopMetal1, which carries only supply straps and fill"
   }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] eq $top_metal} {
-          utl::error FLW 446 "special wire of [$net getName] on TopMetal1"
-        }
-      }
-    }
-  }
-
-  set lef $::env(VIEW_OUT)/sccc_part.lef
-  write_abstract_lef -bloat_occupied_layers $lef.full
-  set in [open $lef.full]
-  set text [read $in]
-  close $in
-  set pattern {\n *LAYER TopMetal1 ;\n( *RECT [^\n]*\n)+}
-  set obstruction [regexp -inline -indices {\n *OBS *\n.*?\n *END *\n} $text]
-  if {![llength $obstruction] || ![regexp $pattern [string range $text {*}[lindex $obstruction 0]]]} {
-    utl::error FLW 447 "no TopMetal1 blockage found in the abstract's OBS section"
-  }
-  lassign [lindex $obstruction 0] first last
-  regsub $pattern [string range $text $first $last] "\n" section
-  set out [open $lef w]
-  puts -nonewline $out [string replace $text $first $last $section]
-  close $out
-  file delete $lef.full
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/sccc_part.lef
 }
