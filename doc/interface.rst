@@ -48,9 +48,10 @@ beat to its partition in 2 cycles. A
 frame whose tlast is not on beat 511 is discarded and counted in COUNTS. Beats after the 512th without tlast are accepted but
 never written, and the next frame starts after the beat that carries tlast.
 
-A BIST start discards a partly received frame and a completely received frame that has not started decoding, and counts each
-in COUNTS. After BIST the input expects beat 0 of a new frame, as after reset. If the source then sends the rest of the
-interrupted frame, its tlast comes early and that frame is discarded and counted as malformed.
+A BIST start discards a partly received frame and counts it in COUNTS. A frame whose 512 beats have all been accepted is
+kept, also when its last beats have not yet been written into the partitions, and it is decoded and its decisions are sent
+before BIST starts. After BIST the input expects beat 0 of a new frame, as after reset. If the source then sends the rest of
+the interrupted frame, its tlast comes early and that frame is discarded and counted as malformed.
 
 Decision stream
 ~~~~~~~~~~~~~~~
@@ -210,7 +211,7 @@ address    name        access  fields
 0x03       STATUS0     r       [7:0] frame count mod 256, [11:8] iterations used, [12] early stop
 0x04       STATUS1     r       [7:0] frame count, [15:8] min_mag
 0x05       STATUS2     r       [7:0] frame count, [26:8] sum_mag
-0x06       COUNTS      r       [15:0] malformed frames discarded, [31:16] frames discarded by BIST start
+0x06       COUNTS      r       [15:0] malformed frames discarded, [31:16] partial frames discarded by BIST start
 0x07       FRAMES      r       frames completed
 0x10-0x17  MISR        r       signatures of banks A0 to A3 and B0 to B3, both ports folded
 0x20-0x2F  PART        rw      partition p register r at 0x20 + 4p + r, see below
@@ -269,10 +270,10 @@ ring reset alone                                           The ring node is rese
 both resets                                                Both domains start from reset. The core ignores a request
                                                            until its synchronizer has filled and it has seen the
                                                            request low.
-BIST start during traffic                                  The LLR input closes. A partial frame and a loaded frame that
-                                                           has not started are discarded and each counted. The frame in
-                                                           decode finishes and leaves the packer, then BIST runs.
-                                                           Further beats wait on llr_tready.
+BIST start during traffic                                  The LLR input closes. A partial frame is discarded and
+                                                           counted. The frame in decode and a frame received whole
+                                                           behind it are both decoded and leave the packer, then BIST
+                                                           runs. Further beats wait on llr_tready.
 rest of an interrupted frame after BIST                    Taken as a new frame from beat 0. Its tlast comes early, so
                                                            it is discarded and counted as malformed.
 BIST exit                                                  Banks are cleared, the beat counter and LLR halves reset and

@@ -267,8 +267,8 @@ Frame start
 ~~~~~~~~~~~
 
 Frame control starts a frame (the advance decision for tau = -R, with ``fc_start``) when all 512 beats of the frame are written,
-the previous frame has passed tau_end, every vcnt is 0, and neither bank clearing nor BIST is active. The parity toggles and the
-active LLR half swaps at frame start.
+the previous frame has passed tau_end, every vcnt is 0, bank clearing is idle, and BIST has not gone past waiting for the
+decoder to empty (see Memory BIST). The parity toggles and the active LLR half swaps at frame start.
 
 Freeze
 ------
@@ -412,10 +412,14 @@ Memory BIST
 -----------
 
 BIST covers all 20 macros through their BIST ports: the top's eight banks on both ports and each partition's three macros
-through its cfg port. A start from the ring closes the LLR input at once. In the next cycle the LLR input discards a partly
-received frame and a completely loaded frame that has not yet started, and counts each of them in COUNTS. The frame in decode
-finishes. When it has passed tau_end, the queues are idle and the last beat write is done, frame control waits 16 run cycles
-for the pipeline to flush, then for the packer to drain and the statistics to settle. It then waits 2 cycles, raises BIST_EN
+through its cfg port. A start from the ring closes the LLR input at once: llr_tready is low from the next cycle on. In the
+cycle after that the LLR input discards the beats of a frame that it has not received whole and counts that frame once in
+COUNTS. A frame whose 512 beats were all accepted with tlast on beat 511 is kept, whether it is already loaded or its last
+one or two beats are still in the skid buffer or on their way to a partition. It is written, starts when the frame in decode
+has ended, as any frame does, and is decoded and its decisions sent before BIST takes the macros. At most one such frame
+exists, because the input writes no beat of a further frame while one waits to start. The frame in decode finishes too. When no frame
+is in decode and none is loaded, being written or waiting in the skid buffer, and the queues are idle, frame control waits
+16 run cycles for the pipeline to flush, then for the packer to drain and the statistics to settle. It then waits 2 cycles, raises BIST_EN
 on the eight banks, waits 2 cycles and starts the eight bank engines and the partitions' BIST. When all have finished it waits
 2 cycles, lowers BIST_EN, waits 2 more cycles and runs the post-reset sequence (bank clearing, frame parity 0, load half 0).
 A partition runs the same sequence on its own three macros, with 2 idle cycles on each side of its BIST_EN edges, and sets

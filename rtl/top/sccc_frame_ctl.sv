@@ -120,7 +120,9 @@ module sccc_frame_ctl (
   logic       rule;
   logic       next_final;
 
-  assign start_now = run && !active && frame_loaded && queues_idle && !clearing && (bist_state == B_IDLE) && !bist_request;
+  // a frame received whole before a BIST start is still decoded while BIST waits
+  assign start_now = run && !active && frame_loaded && queues_idle && !clearing
+                     && (bist_state == B_IDLE || bist_state == B_DRAIN) && !bist_request;
   assign frame_active = active || start_now;
   assign last_step = tau == ($signed({1'b0, iterations, 9'd0}) + 14'sd34);
   assign fwd_last_step = {iterations, 9'd0} - 13'd1;

@@ -30,6 +30,8 @@ module sccc_llr_input
   logic        skid_last;
   logic        accept;
   logic        pop;
+  logic        keep_head;
+  logic        keep_skid;
 
   assign llr_tready = accept_enable && !skid_valid;
   assign accept = llr_tvalid && llr_tready;
@@ -42,8 +44,8 @@ module sccc_llr_input
     end else begin
       accept_enable <= !hold;
       if (discard) begin
-        head_valid <= 1'b0;
-        skid_valid <= 1'b0;
+        head_valid <= keep_head;
+        skid_valid <= keep_skid;
       end else if (pop) begin
         head_valid <= skid_valid || accept;
         skid_valid <= 1'b0;
@@ -78,6 +80,8 @@ module sccc_llr_input
   logic       write_last;
   logic       waiting;
   logic       partial;
+  logic       head_ends;
+  logic       skid_ends;
   logic       stored;
   logic       send;
   logic       send_busy;
@@ -90,7 +94,23 @@ module sccc_llr_input
   assign pop = head_valid && !discard && !frame_loaded && !write_last && (!stored || (!send_busy && credit[target] != 2'd0));
   assign send = pop && stored;
   assign waiting = frame_loaded || write_last;
-  assign partial = beat != 9'd0 || overrun || head_valid || skid_valid;
+
+  // at a discard a frame whose 512 beats were all accepted stays and is decoded, and only the beats of a partial
+  // frame go; its last one or two beats can still be in the skid buffer
+  assign head_ends = head_valid && head_last && !overrun && beat == 9'd511;
+  assign skid_ends = head_valid && !head_last && !overrun && beat == 9'd510 && skid_valid && skid_last;
+  assign keep_head = !waiting && (head_ends || skid_ends);
+  assign keep_skid = !waiting && skid_ends;
+
+  always_comb begin
+    if (waiting) begin
+      partial = head_valid || skid_valid;
+    end else if (keep_head) begin
+      partial = skid_valid && !keep_skid;
+    end else begin
+      partial = beat != 9'd0 || overrun || head_valid || skid_valid;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,10 +144,11 @@ module sccc_llr_input
       end
 
       if (discard) begin
-        discard_count <= discard_count + 16'(waiting) + 16'(partial);
-        frame_loaded <= 1'b0;
-        beat <= '0;
-        overrun <= 1'b0;
+        discard_count <= discard_count + 16'(partial);
+        if (!keep_head) begin
+          beat <= '0;
+          overrun <= 1'b0;
+        end
       end
       if (restart) begin
         load_half <= 1'b0;
@@ -160,9 +181,6 @@ module sccc_llr_input
       if (write_last && all_written) begin
         write_last <= 1'b0;
       end
-      if (discard) begin
-        write_last <= 1'b0;
-      end
       if (send) begin
         write_last <= head_last && beat == 9'd511;
       end
@@ -186,7 +204,8 @@ module sccc_llr_input
   );
   // verilator lint_on PINCONNECTEMPTY
 
-  assign idle = all_written;
+  // nothing accepted is left to write or to decode
+  assign idle = all_written && !waiting && !head_valid && !skid_valid;
 
   // checks
   logic checks_off;
