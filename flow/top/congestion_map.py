@@ -58,6 +58,20 @@ for match in re.finditer(r"- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (
 if outlines == 0:
     sys.exit(f"no macro of {lef_paths} placed in {def_path}")
 
+# outline of the notch (grey), the hard placement blockage in the die's upper right corner
+if "\nBLOCKAGES" in text:
+    blockages = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")]
+    for match in re.finditer(r"- PLACEMENT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", blockages):
+        x0, y0, x1, y1 = (int(value) / units for value in match.groups())
+        if x1 < die[2] or y1 < die[3]:
+            continue
+        left, bottom = int(x0 / UM_PER_PIXEL), int(y0 / UM_PER_PIXEL)
+        right, top = min(int(x1 / UM_PER_PIXEL), width), min(int(y1 / UM_PER_PIXEL), height)
+        for column in (left, right - 1):
+            image[bottom:top, column] = (0.6, 0.6, 0.6)
+        for row in (bottom, top - 1):
+            image[row, left:right] = (0.6, 0.6, 0.6)
+
 pixels = (image[::-1] * 255).astype(np.uint8)
 with open(out_path, "wb") as out:
     out.write(b"P6 %d %d 255\n" % (width, height))

@@ -115,4 +115,9 @@ dict for {name spot} $part_place {
 }
 utl::info FLW 419 [format "diode rows along the pin edges from %.2f to %.2f um of each partition" $pin_x0 $pin_x1]
 
+# The first stretch of the strip holds no cells. The llr input and the band's logic otherwise
+# spread right of the notch's edge, and their nets crossed the strip's mouth beside u_part3's
+# (377 nets where u_part3 has 240 pins).
+create_blockage -region [list $notch_x $band_y0 [expr {$notch_x + $::env(TOP_STRIP_MOUTH)}] $notch_y]
+
 source [file join [file dirname [info script]] pins.tcl]

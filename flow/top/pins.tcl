@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
-# llr stream, core clock and reset on the notch's vertical edge, from the notch's inner corner up
-# toward u_part1; the pins take two tracks each
+# llr stream, core clock and reset on the notch's vertical edge, centred between the notch's inner
+# corner and u_part1; the pins take two tracks each
 set metal3 [[ord::get_db_tech] findLayer Metal3]
 set notch_pins {}
 foreach term [$block getBTerms] {
@@ -12,14 +12,16 @@ foreach term [$block getBTerms] {
 set notch_pins [concat [lsort -dictionary $notch_pins] clk rst_n]
 set track 0.42
 set pin_pitch [expr {2 * $track}]
-set first [expr {ceil($llr_y0 / $track) * $track}]
-if {$first + [llength $notch_pins] * $pin_pitch > $llr_y1} {
+set first [expr {round((($llr_y0 + $llr_y1) / 2 - [llength $notch_pins] * $pin_pitch / 2) / $track) * $track}]
+if {$first < $llr_y0 || $first + [llength $notch_pins] * $pin_pitch > $llr_y1} {
   utl::error FLW 409 "[llength $notch_pins] pins on the notch edge reach past $llr_y1 um"
 }
 set half_width [expr {round(0.1 * $dbu)}]
-# the pins stop short of the notch's blockage by more than the Metal3 spacing
+# The pins stop short of the notch's blockage by more than the Metal3 spacing. They reach 10 um
+# into the band, since the router counts no capacity in a routing cell that the notch mostly
+# covers, and pins 1 um long left 14 llr nets without a track there.
 set x1 [expr {round(($notch_x - 0.3) * $dbu)}]
-set x0 [expr {$x1 - round(1.0 * $dbu)}]
+set x0 [expr {$x1 - round(10.0 * $dbu)}]
 foreach name $notch_pins {
   set term [$block findBTerm $name]
   if {$term eq "NULL"} {

@@ -14,19 +14,20 @@ PART_FAST_LIB ?= $(PART_VIEWS)/sccc_part_fast.lib
 PART_TYP_LIB ?= $(PART_VIEWS)/sccc_part_typ.lib
 
 # floorplan: the channel between side-by-side partitions, the vertical leg's share of the core's
-# width, the lane between the two bank columns, the least bank channel, strip and band in um, and
-# the banks' halo, which the rows keep to; the macro placer's own halos stay off, since it would
-# close the dead-end bank channels with blockages
+# width, the lane between the two bank columns, the least bank channel, strip and band, the
+# cell-free mouth of the strip in um, and the banks' halo, which the rows keep to; the macro
+# placer's own halos stay off, since it would close the dead-end bank channels with blockages
 TOP_CHANNEL          ?= 40
 TOP_LEG_SHARE        ?= 0.6
 TOP_BANK_LANE        ?= 120
 TOP_MIN_BANK_CHANNEL ?= 80
 TOP_MIN_STRIP        ?= 90
 TOP_MIN_BAND         ?= 150
+TOP_STRIP_MOUTH      ?= 150
 TOP_BANK_HALO        ?= 10
 TOP_GEOMETRY = TOP_CHANNEL=$(TOP_CHANNEL) TOP_LEG_SHARE=$(TOP_LEG_SHARE) TOP_BANK_LANE=$(TOP_BANK_LANE) \
   TOP_MIN_BANK_CHANNEL=$(TOP_MIN_BANK_CHANNEL) TOP_MIN_STRIP=$(TOP_MIN_STRIP) TOP_MIN_BAND=$(TOP_MIN_BAND) \
-  TOP_BANK_HALO=$(TOP_BANK_HALO) MACRO_PLACE_HALO="0 0"
+  TOP_STRIP_MOUTH=$(TOP_STRIP_MOUTH) TOP_BANK_HALO=$(TOP_BANK_HALO) MACRO_PLACE_HALO="0 0"
 
 TOP_RESULTS  := $(TOP_WORK)/results/ihp-sg13g2/sccc_top/base
 TOP_REPORTS  := $(TOP_WORK)/placed
