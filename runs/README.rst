@@ -68,4 +68,6 @@ top_route-2       clock tree, global route fails    +0.101    0         +0.100  
 top_route-3       clock tree, global route fails    +0.111    0         +0.100     22,769    n/a  banks on the hub's edges; rest in the channels
 top_route-4       routed, filled, merged GDS        0.00      0         0.00       0         0    channels 240, 160 and 120 um; grid vias
 top_signoff-2     sign-off after the ECO round      +0.013    0         +0.137     0         0    merge, slew buffer, notch fill; density open
+top_floorplan-2   global route fails                +0.190    0         n/a        15,510    n/a  revised L, 457 pins: strip and band over u_part2
+top_floorplan-3   global route, 34 tracks over      +0.614    0         n/a        34        n/a  240 pins; llr pins, strip mouth; u_part2's corner
 ================  ================================  ========  ========  =========  ========  ===  ===============================================
