@@ -19,7 +19,14 @@ set text [swap $text $line [string map {") FS ;" ") N ;"} $line] u_part1]
 if {![regexp -line {^(\s*- u_part3 sccc_part \+ FIXED \( )(\d+)( \d+ \) N ;)} $text line head x tail]} { error "no u_part3 in $source" }
 set text [swap $text $line "$head[expr {$x + 20000}]$tail" u_part3]
 
-if {![regexp -line {^\s*- PLACEMENT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;} $text -> nx0 ny0 nx1 ny1]} { error "no notch blockage in $source" }
+# the notch is the hard placement blockage that reaches the die's upper right corner
+regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> width height
+set notch {}
+foreach {-> x0 y0 x1 y1} [regexp -all -inline -line {^\s*- PLACEMENT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;} $text] {
+  if {$x1 == $width && $y1 == $height} { set notch [list $x0 $y0 $x1 $y1] }
+}
+if {$notch eq {}} { error "no notch blockage in $source" }
+lassign $notch nx0 ny0 nx1 ny1
 if {![regexp -line {^(\s*- \S+ sg13g2_\w+ \+ PLACED \( )(\d+) (\d+)( \) \w+ ;)} $text line head x y tail]} { error "no placed cell in $source" }
 set text [swap $text $line "$head[expr {($nx0 + $nx1) / 2}] [expr {($ny0 + $ny1) / 2}]$tail" "placed cell"]
 
