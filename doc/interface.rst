@@ -34,8 +34,8 @@ scan_in             in     8      clk         scan chain inputs, one partition c
 scan_out            out    8      clk         scan chain outputs
 ==================  =====  =====  ==========  ==============================================================
 
-Parameters are ``COLLISION_DEPTH`` (default 5, usable range 3 to 8, see the specification, section Queue bound and prefetch
-distance) and ``RING_NODE`` (default 4'h1).
+Parameters are ``COLLISION_DEPTH`` (default 5, range 3 to 7, others refused at elaboration, see the specification, section
+Queue bound and prefetch distance) and ``RING_NODE`` (default 4'h1).
 
 LLR stream
 ~~~~~~~~~~

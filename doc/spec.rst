@@ -232,13 +232,20 @@ Because vcnt is exact, no queue ever holds more than Q entries and a read waits 
 at most Q - 1 more in its return queue. A read issued at step tau (executed in cycle c) leaves in c + 1 and is then in the
 partition's input register by c + 9 + 2(Q - 1) = c + 7 + 2Q. It must be there one cycle before step tau + R executes, which
 is c + R at the earliest, so 2Q + 8 <= R. With R = 20 the bound holds up to Q = 6 and leaves 2 cycles at the default Q = 5.
-The partition asserts that the a-priori pair of every forward step is present when the step executes. The reference model,
+It adds the longest wait in both queues, which need not meet in one read. Which reads wait, and how long, depends only on the
+bank tables bank(p, s), never on the data, and every frame of I iterations repeats the same pattern (freeze cycles only
+pause it), so the runs of the testbench see every case of a depth. The partition asserts that the a-priori pair of every
+forward step is present when the step executes. The testbench cannot set the depth, so its ten runs were made with the top's
+default set to each depth and with the test vectors that ``model/gen_cases.py --depth`` writes for it. They pass at depths 3,
+4, 5, 6 and 7, with the frame periods of the table below, and the latest outer response is written into the reorder buffer
+5, 4 and 3 cycles before the step that uses it at depths 5, 6 and 7. At depth 8 the assertion fails in every run, because a
+response of partition 1 arrives after its step. The RTL therefore refuses depths above 7 at elaboration. The reference model,
 which does not model the return queue, reports a smallest slack of 8 cycles at Q = 5 and of 4 cycles at Q = 8.
 
 A step can advance only if new_b <= Q for every queue, since vcnt drains to 0 and then needs 0 + new_b <= Q. With the dither
 table above, 7 of the 32 step offsets send 3 reads to one bank (and likewise 3 writes), so Q must be at least 3. At Q = 2 the
-decoder never advances past such a step. The tracker model shows this with three partitions at depth 2. The usable range is
-therefore 3 to 8, and the deadline bound above covers 3 to 6. The RTL's elaboration check rejects only depths outside 2 to 8.
+decoder never advances past such a step. The tracker model shows this with three partitions at depth 2, and the RTL refuses
+that depth at elaboration. The RTL serves depths 3 to 7.
 
 Frame length and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,7 +265,8 @@ Q     run cycles, I = 1     run cycles, I = 8     stalls, I = 8        frame per
 8     597                   4,405                 254                  4,413
 ====  ====================  ====================  ===================  ==================
 
-The reference model gives the same 697 and 5,177 run cycles at Q = 5. The default depth of 5 is the smallest that meets the
+The row for Q = 8 is the model's, for a depth that the RTL refuses. The reference model gives the same 697 and 5,177 run
+cycles at Q = 5, and test=workload measures the frame periods of depths 3 to 7 in the table. The default depth of 5 is the smallest that meets the
 budget, with a frame period of 5,182 cycles (47.4 Mb/s at 120 MHz), and Q = 4 gives 5,696 cycles (43.1 Mb/s). The stalls come
 from the load itself: every queue receives one request per step on average and issues one per cycle, so each burst of 2 or 3
 requests to one bank is paid for in cycles that the other queues cannot use.

@@ -93,6 +93,7 @@ def case_settings(name, seed, ebn0):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(REPO, "tests", "cases"))
+    parser.add_argument("--depth", type=int, default=5, help="COLLISION_DEPTH of the cases (the bench's top uses 5)")
     args = parser.parse_args()
 
     run(["make", "-s", "-C", MODEL_DIR, f"BUILD={BUILD}"])
@@ -100,7 +101,7 @@ def main():
 
     for name, seed, ebn0, _, title in CASES:
         settings = case_settings(name, seed, ebn0)
-        depth = 5
+        depth = args.depth
         directory = os.path.join(args.out, name)
         os.makedirs(directory, exist_ok=True)
         settings_file = os.path.join(BUILD, f"{name}.settings")

@@ -46,6 +46,13 @@ module sccc_adv_ctl #(
     $error("COLLISION_DEPTH is below the requests one step sends to one bank, so the advance would never pass");
   end
 
+  // At depth 8 an outer response that waits in its bank queue and then in its return queue reaches its partition
+  // after the step that uses it, 20 steps after the read. The timing depends on the bank tables only, and at depth 7
+  // the latest response still comes 3 cycles early.
+  if (Q > 7) begin : g_deadline_check
+    $error("COLLISION_DEPTH above 7 lets an outer read response arrive after the step that uses it");
+  end
+
   // banks hit at step tau, indexed by tau mod 32 so that no adder sits in
   // front of the tables
   typedef logic [1:0] bank_table_t [128];
