@@ -25,7 +25,7 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 
 # floorplan
 export PART_UTILIZATION    = 0.54
-export PART_DIE_WIDTH      = 1063.5
+export PART_DIE_WIDTH      = 1063.52
 export PART_MACRO_CHANNEL  = 100.8
 export PRE_FLOORPLAN_TCL   = $(PART_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PART_DIR)/scan_swap.tcl
@@ -37,6 +37,9 @@ export FOOTPRINT_TCL       = $(PART_DIR)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export PDN_TCL             = $(PART_DIR)/pdn.tcl
 export REMOVE_ABC_BUFFERS  = 1
+export SKIP_REPAIR_TIE_FANOUT = 1
+export PART_TIE_FANOUT     = 8
+export PART_TIE_CELLS      = $(TIEHI_CELL_AND_PORT) $(TIELO_CELL_AND_PORT)
 
 # routing layers
 export MIN_ROUTING_LAYER = Metal2
@@ -54,6 +57,7 @@ export FASTROUTE_TCL     = $(PART_DIR)/fastroute.tcl
 export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
+export PRE_GLOBAL_PLACE_TCL          = $(PART_DIR)/ties.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PART_DIR)/global_place_post.tcl
 export SCAN_CHAINS                   = 2
 export SPARE_SHARE                   = 0.015
