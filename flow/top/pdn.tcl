@@ -1,5 +1,13 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
+# Sizes from the drop estimate on the placed top (record top_ir_l). The top's own Metal5 stays
+# within 15 % of the height of the band, the strip and the bank channels, which the track budget
+# leaves to the grid.
+set ::top_strap_width 10.0
+set ::metal5_width 1.5
+set ::metal5_rows 6
+set ::stack_columns 20
+
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -9,64 +17,64 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and Metal3 straps that end at a partition's side edge sit on the tracks of its Metal3
-# pins and shut them in, and the gaps have no rows to feed, so a strip of 10 um beside each side
-# edge is blocked for the grid alone; pdn_join.tcl takes the blockage away again.
-set ::side_strips {}
-set strip [expr {round(10.0 * $dbu)}]
-foreach inst $partitions {
-  set edge [$inst getBBox]
-  foreach name {Metal1 Metal2 Metal3} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    lappend ::side_strips [odb::dbObstruction_create $block $layer \
-      [expr {[$edge xMin] - $strip}] [$edge yMin] [$edge xMin] [$edge yMax]]
-    lappend ::side_strips [odb::dbObstruction_create $block $layer \
-      [$edge xMax] [$edge yMin] [expr {[$edge xMax] + $strip}] [$edge yMax]]
+# The channels between side-by-side partitions and a strip beside every partition side edge hold
+# no rows, and straps there would only shut the channel's tracks. They are blocked for the grid
+# alone below TopMetal1; pdn_join.tcl takes the blockages away again.
+set ::grid_blocks {}
+set ::grid_block_boxes {}
+proc grid_block {x0 y0 x1 y1} {
+  lappend ::grid_block_boxes [list $x0 $y0 $x1 $y1]
+  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    lappend ::grid_blocks [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $name] \
+      [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
   }
 }
+dict for {name spot} $part_place {
+  lassign $spot x y
+  grid_block [expr {$x - $side_gap}] $y $x [expr {$y + $part_h}]
+  grid_block [expr {$x + $part_w}] $y [expr {$x + $part_w + $side_gap}] [expr {$y + $part_h}]
+}
+grid_block [expr {$core_x0 + $part_w}] $band_y1 [expr {$core_x0 + $part_w + $channel}] $core_y1
+grid_block [expr {$hub_x1 + $part_w}] $core_y0 [expr {$hub_x1 + $part_w + $channel}] $band_y0
 
-# ring along the outer edges, straps on the partitions' TopMetal1 pitch
+# ring along the outer edges; the notch's obstructions cut it open there
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid top -layers {Metal5 TopMetal1} -widths $ring_width -spacings $ring_spacing \
   -core_offsets $ring_offset
+
+# Rails, and Metal3 straps in the middle of a row. A strap over a rail of its own net would take
+# that rail's stacked vias, and meet the rail only through one via array along their whole overlap.
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-
-# Metal3 straps sit on rails of their own net, so they never cover a rail of the other one
 add_pdn_stripe -grid top -layer Metal3 -width 1.0 -pitch [expr {6 * $row_h}] -starts_with GROUND \
-  -offset [expr {2 * $row_h}] -spacing [expr {3 * $row_h - 1.0}]
+  -offset [expr {2.5 * $row_h - 0.5}] -spacing [expr {3 * $row_h - 1.0}]
 
-# TopMetal1 straps on the partitions' pitch and offset, in phase with u_part1 and u_part0 at the core's
-# left edge; the mirrored partitions' straps fall between and are carried on by themselves
-if {$strap_offset < $strap_vss_offset} {
-  set first_net POWER
-  set first_x $strap_offset
-  set second_x $strap_vss_offset
-} else {
+# TopMetal1 straps on the partitions' pitch and offset, in phase with u_part0, whose grid the hub
+# block's whole pitches carry on to u_part2
+set vss_centre [expr {[lindex [dict get $part_strap_x u_part0 VSS] 0] - $core_x0}]
+set vdd_centre [expr {[lindex [dict get $part_strap_x u_part0 VDD] 0] - $core_x0}]
+set vss_centre [expr {fmod($vss_centre, $strap_pitch)}]
+set vdd_centre [expr {fmod($vdd_centre, $strap_pitch)}]
+if {$vss_centre < $vdd_centre} {
   set first_net GROUND
-  set first_x $strap_vss_offset
-  set second_x $strap_offset
+  set first_x $vss_centre
+  set second_x $vdd_centre
+} else {
+  set first_net POWER
+  set first_x $vdd_centre
+  set second_x $vss_centre
 }
-add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
-  -offset $first_x -spacing [expr {$second_x - $first_x - $strap_width}] \
+add_pdn_stripe -grid top -layer TopMetal1 -width $::top_strap_width -pitch $strap_pitch \
+  -offset $first_x -spacing [expr {$second_x - $first_x - $::top_strap_width}] \
   -starts_with $first_net -extend_to_core_ring
 
-# The hub's rows start up to a pitch away from the first strap of each net; a pair at its left
-# edge feeds the rows' ends, which otherwise hang on long Metal1 and Metal3 runs.
-add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -spacing $strap_width \
-  -pitch [expr {$core_x1 - $core_x0}] -number_of_straps 1 -starts_with POWER -extend_to_core_ring \
-  -offset [expr {$hub_x0 - $core_x0 + $strap_width}]
-
-# the straps under the notch end on a rail pair along its lower edge
-add_pdn_stripe -grid top -layer Metal5 -width $ring_width -spacing $ring_spacing \
-  -pitch [expr {$core_y1 - $core_y0}] -number_of_straps 1 -extend_to_core_ring \
-  -offset [expr {$notch_y - $core_y0 - $ring_offset - 1.5 * $ring_width - $ring_spacing}]
-
-add_pdn_connect -grid top -layers {Metal1 Metal3}
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
-add_pdn_connect -grid top -layers {Metal3 TopMetal1}
+# Stacked vias from the rails take nearly the strap's width. Their cuts set most of the drop in the
+# dense logic beside u_part2 at four columns, and at this width they take about a fifth of the
+# Metal2 and Metal4 tracks of the top's own area.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns $::stack_columns
+add_pdn_connect -grid top -layers {Metal3 TopMetal1} -max_columns $::stack_columns
 add_pdn_connect -grid top -layers {Metal5 TopMetal1}
 
-# banks: Metal5 across their Metal4 supply pins, which also spreads the hub's current sideways
+# banks: Metal5 across their Metal4 supply pins
 define_pdn_grid -name banks -macro -cells [$bank_master getName] -grid_over_boundary
 add_pdn_stripe -grid banks -layer Metal5 -width 2.0 -pitch 15.0 -offset 4.0
 add_pdn_connect -grid banks -layers {Metal4 Metal5}

@@ -1,12 +1,12 @@
-# The ring's long sides and the rail pair under the notch are Metal5, five times the sheet
-# resistance of TopMetal1, and they carry each tap's current sideways to the strap ends.
-# TopMetal1 now runs over every wide Metal5 rail of its own net, joined by TopVia1 arrays, and
-# breaks where a strap of the other net crosses, which the rail passes under in Metal5.
+# The ring's long sides are Metal5, five times the sheet resistance of TopMetal1, and they carry
+# each tap's current sideways to the strap ends. TopMetal1 runs over every wide Metal5 rail of its
+# own net, joined by TopVia1 arrays, and breaks where a strap of the other net crosses, which the
+# rail passes under in Metal5. Along a partition it keeps the setback of pdn_join.tcl.
 set tech [ord::get_db_tech]
 set top_metal [$tech findLayer TopMetal1]
 set metal5 [$tech findLayer Metal5]
 set via [$tech findVia TopVia1EWNS]
-set clearance [expr {round(5.0 * $dbu)}]
+set clearance [expr {round(2.5 * $dbu)}]
 set end_clearance [expr {round(1.8 * $dbu)}]
 set via_step_x [expr {round(5.0 * $dbu)}]
 set via_step_y [expr {round(2.5 * $dbu)}]
@@ -101,12 +101,41 @@ foreach net_name {VDD VSS} {
         lappend cuts [list [expr {$bx0 - $clearance}] [expr {$bx1 + $clearance}]]
       }
     }
+    set split {}
     foreach piece [subtract $x0 $x1 $cuts] {
       lassign $piece p0 p1
+      set bounds [list $p0 $p1]
+      foreach outline $outlines {
+        foreach edge [list [expr {[lindex $outline 0] - $setback}] [expr {[lindex $outline 2] + $setback}]] {
+          if {$edge > $p0 && $edge < $p1} {
+            lappend bounds $edge
+          }
+        }
+      }
+      set bounds [lsort -integer -unique $bounds]
+      for {set index 1} {$index < [llength $bounds]} {incr index} {
+        lappend split [list [lindex $bounds [expr {$index - 1}]] [lindex $bounds $index]]
+      }
+    }
+    foreach piece $split {
+      lassign $piece p0 p1
       if {$p1 - $p0 < 4 * $via_step_x} continue
-      odb::dbSBox_create $swire $top_metal $p0 $y0 $p1 $y1 STRIPE
+      set low $y0
+      set high $y1
+      foreach outline $outlines {
+        lassign $outline ox0 oy0 ox1 oy1
+        if {$ox0 - $setback < $p1 && $ox1 + $setback > $p0} {
+          if {$oy0 >= $y1 && $oy0 - $y1 < $setback} {
+            set high [expr {$oy0 - $setback}]
+          }
+          if {$oy1 <= $y0 && $y0 - $oy1 < $setback} {
+            set low [expr {$oy1 + $setback}]
+          }
+        }
+      }
+      odb::dbSBox_create $swire $top_metal $p0 $low $p1 $high STRIPE
       for {set x [expr {$p0 + $via_margin + $via_step_x / 2}]} {$x + $cut_pitch < $p1 - $via_margin} {incr x $via_step_x} {
-        for {set y [expr {$y0 + $via_margin + $via_step_y / 2}]} {$y + $cut_pitch < $y1 - $via_margin} {incr y $via_step_y} {
+        for {set y [expr {$low + $via_margin + $via_step_y / 2}]} {$y + $cut_pitch < $high - $via_margin} {incr y $via_step_y} {
           if {![free_site $x $y $arrays]} continue
           odb::dbSBox_create $swire [cut_array 2 2] [expr {$x + $cut_pitch / 2}] [expr {$y + $cut_pitch / 2}] STRIPE
         }
