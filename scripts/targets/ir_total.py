@@ -162,6 +162,13 @@ def main(argv):
             raise Failure(f"top IR report missing: {needed}")
     top = read_level(top_directory, "top")
     print(f"top: {top['analysed_mw']:.4g} mW solved, workload {top['power_mw']:.4g} mW, scaled by {top['scale']}")
+
+    # Each copy counts in the top's power with its own run's power; a top whose sign-off names the
+    # partition's transistor netlist leaves that out, and its drop then stands for the top alone.
+    least_mw = len(instances) * part["power_mw"]
+    if top["power_mw"] < least_mw:
+        raise Failure(f"the top's power of {top['power_mw']:.4g} mW is below its {len(instances)} partitions at "
+                      f"{part['power_mw']:.4g} mW each ({least_mw:.4g} mW): sign-off left the partitions' own power out")
     if abs(top["supply"] - part["supply"]) > 1e-6:
         raise Failure(f"supplies differ: partition {part['supply']} V, top {top['supply']} V")
     supply = top["supply"]
