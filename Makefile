@@ -87,7 +87,7 @@ PART_STAGES  := $(BUILD)/flow_part/stages
 PART_PLACED  := $(PART_STAGES)/3_3_place_gp.def
 PART_LEGAL   := $(PART_STAGES)/3_5_place_dp.def
 PART_FLOW_FILES = flow/part/config.mk $(addprefix flow/part/,floorplan.tcl macros.tcl pins.tcl pdn.tcl \
-  scan_swap.tcl scan_stitch.tcl spares.tcl diodes.tcl global_place_post.tcl fastroute.tcl) \
+  scan_swap.tcl scan_stitch.tcl spares.tcl diodes.tcl ties.tcl global_place_post.tcl fastroute.tcl) \
   $(addprefix flow/common/,grid.mk scan_map.tcl tracks.tcl)
 
 # the platform's configuration sets its own fill rules after the design's,

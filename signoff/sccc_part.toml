@@ -13,8 +13,8 @@ gds = "build/flow_part/stages/$final.gds"
 # the top joins the partition's TopMetal1 straps at their ends: one point
 # on each strap's centre line, 2 um in from either end
 [power]
-sources.VDD = [["TopMetal1", 75.24, 5.50], ["TopMetal1", 75.24, 1064.50], ["TopMetal1", 175.56, 5.50], ["TopMetal1", 175.56, 1064.50], ["TopMetal1", 275.88, 5.50], ["TopMetal1", 275.88, 1064.50], ["TopMetal1", 376.20, 5.50], ["TopMetal1", 376.20, 1064.50], ["TopMetal1", 476.52, 5.50], ["TopMetal1", 476.52, 1064.50], ["TopMetal1", 576.84, 5.50], ["TopMetal1", 576.84, 1064.50], ["TopMetal1", 677.16, 5.50], ["TopMetal1", 677.16, 1064.50], ["TopMetal1", 777.48, 5.50], ["TopMetal1", 777.48, 1064.50], ["TopMetal1", 877.80, 5.50], ["TopMetal1", 877.80, 1064.50], ["TopMetal1", 978.12, 5.50], ["TopMetal1", 978.12, 1064.50]]
-sources.VSS = [["TopMetal1", 25.08, 5.50], ["TopMetal1", 25.08, 1064.50], ["TopMetal1", 125.40, 5.50], ["TopMetal1", 125.40, 1064.50], ["TopMetal1", 225.72, 5.50], ["TopMetal1", 225.72, 1064.50], ["TopMetal1", 326.04, 5.50], ["TopMetal1", 326.04, 1064.50], ["TopMetal1", 426.36, 5.50], ["TopMetal1", 426.36, 1064.50], ["TopMetal1", 526.68, 5.50], ["TopMetal1", 526.68, 1064.50], ["TopMetal1", 627.00, 5.50], ["TopMetal1", 627.00, 1064.50], ["TopMetal1", 727.32, 5.50], ["TopMetal1", 727.32, 1064.50], ["TopMetal1", 827.64, 5.50], ["TopMetal1", 827.64, 1064.50], ["TopMetal1", 927.96, 5.50], ["TopMetal1", 927.96, 1064.50], ["TopMetal1", 1028.28, 5.50], ["TopMetal1", 1028.28, 1064.50]]
+sources.VDD = [["TopMetal1", 75.24, 5.56], ["TopMetal1", 75.24, 1079.71], ["TopMetal1", 175.56, 5.56], ["TopMetal1", 175.56, 1079.71], ["TopMetal1", 275.88, 5.56], ["TopMetal1", 275.88, 1079.71], ["TopMetal1", 376.20, 5.56], ["TopMetal1", 376.20, 1079.71], ["TopMetal1", 476.52, 5.56], ["TopMetal1", 476.52, 1079.71], ["TopMetal1", 576.84, 5.56], ["TopMetal1", 576.84, 1079.71], ["TopMetal1", 677.16, 5.56], ["TopMetal1", 677.16, 1079.71], ["TopMetal1", 777.48, 5.56], ["TopMetal1", 777.48, 1079.71], ["TopMetal1", 877.80, 5.56], ["TopMetal1", 877.80, 1079.71], ["TopMetal1", 978.12, 5.56], ["TopMetal1", 978.12, 1079.71]]
+sources.VSS = [["TopMetal1", 25.08, 5.56], ["TopMetal1", 25.08, 1079.30], ["TopMetal1", 125.40, 5.56], ["TopMetal1", 125.40, 1079.30], ["TopMetal1", 225.72, 5.56], ["TopMetal1", 225.72, 1079.30], ["TopMetal1", 326.04, 5.56], ["TopMetal1", 326.04, 1079.30], ["TopMetal1", 426.36, 5.56], ["TopMetal1", 426.36, 1079.30], ["TopMetal1", 526.68, 5.56], ["TopMetal1", 526.68, 1079.30], ["TopMetal1", 627.00, 5.56], ["TopMetal1", 627.00, 1079.30], ["TopMetal1", 727.32, 5.56], ["TopMetal1", 727.32, 1079.30], ["TopMetal1", 827.64, 5.15], ["TopMetal1", 827.64, 1079.30], ["TopMetal1", 927.96, 5.15], ["TopMetal1", 927.96, 1079.30], ["TopMetal1", 1028.28, 5.15], ["TopMetal1", 1028.28, 1079.30]]
 
 [[mode]]
 name = "func"

@@ -1,13 +1,10 @@
 # Core size from the netlist as the floorplan will hold it: flip-flops count
-# at their scan twin's area, a tie cell once for each pin it ties (the
-# floorplan gives every such pin a tie cell of its own), and the buffers that
-# the floorplan removes not at all. The core then holds the partition at
-# PART_UTILIZATION once scan is in.
+# at their scan twin's area, and the buffers that the floorplan removes not at
+# all. The core then holds the partition at PART_UTILIZATION once scan is in.
 source $::env(SCAN_MAP_TCL)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ties [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
 set removed [expr {[info exists ::env(REMOVE_ABC_BUFFERS)] && $::env(REMOVE_ABC_BUFFERS)}]
 
 set cell_area 0.0
@@ -25,15 +22,6 @@ foreach inst [$block getInsts] {
     continue
   }
   if {$removed && [get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} continue
-  if {[$master getName] in $ties} {
-    set loads 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-      }
-    }
-    set area [expr {$area * max($loads, 1)}]
-  }
   set cell_area [expr {$cell_area + $area}]
 }
 set core_area [expr {($cell_area + $macro_area) / $::env(PART_UTILIZATION)}]
