@@ -67,6 +67,5 @@ reason = "the layout flow swaps in scan flip-flops after the floorplan and stitc
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata[1*]", "cfg_wdata[2*]", "cfg_wdata[3*]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]",
-         "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "nii_in_window[0]", "nii_in_window[1]", "otr_raddr"]
-reason = "ports of the partition's interface that it does not need: a cfg write uses bit 0 alone (BIST start), an outer read response is placed by its tag, and the two low bits of an incoming boundary window equal the partition's own number"
+names = ["cfg_data[6]", "cfg_data[7]"]
+reason = "a register request comes in chunks of 8 bits, the first of which holds the write flag, the address and bit 0 of the write data (BIST start), the only request bits the partition reads. Its bits 6 and 7 carry write data that the partition does not need"

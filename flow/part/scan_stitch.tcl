@@ -70,6 +70,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
       odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
       odb::dbNet_destroy $tied
+    } elseif {[$tied getName] eq [$output getName]} {
+      # a tied net that serves other pins must not keep the port's name,
+      # or the netlist ties the port as well
+      $tied rename "scan_out_tied_$chain"
     }
   }
   set buffer [port_buffer $block $output "scan_out_buf_$chain"]

@@ -16,7 +16,7 @@ foreach {name port} $::env(PART_TIE_CELLS) {
   foreach tie [$block getInsts] {
     if {[$tie getMaster] ne $master} continue
     set net [[$tie findITerm $port] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    if {$net eq "NULL"} continue
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm getInst] eq $tie} continue
@@ -24,11 +24,14 @@ foreach {name port} $::env(PART_TIE_CELLS) {
       set row [expr {$y / $band}]
       lappend loads [list $row [expr {$row % 2 ? -$x : $x}] $iterm]
     }
-    if {[llength $loads] <= $fanout} continue
+    # a tie that also drives ports keeps only the ports, which the scan
+    # stitch may take from it
+    set ports [llength [$net getBTerms]]
+    if {![llength $loads] || ([llength $loads] <= $fanout && !$ports)} continue
     set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
     for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
       set group [lrange $loads $first [expr {$first + $fanout - 1}]]
-      if {$first == 0} {
+      if {$first == 0 && !$ports} {
         set driver $tie
         set group_net $net
       } else {
