@@ -276,6 +276,11 @@ BIST start during traffic                                  The LLR input closes.
                                                            runs. Further beats wait on llr_tready.
 rest of an interrupted frame after BIST                    Taken as a new frame from beat 0. Its tlast comes early, so
                                                            it is discarded and counted as malformed.
+core reset during BIST                                     BIST stops. Every macro enable falls with the reset, BIST_EN
+                                                           on its third clk edge, so the macros are idle around the
+                                                           change. Afterwards BIST, MISR and partition BIST registers
+                                                           read 0 and BIST does not resume. Banks are cleared as after
+                                                           any core reset.
 BIST exit                                                  Banks are cleared, the beat counter and LLR halves reset and
                                                            the parity returns to 0. CTRL and counters keep their values.
 BIST start while BIST runs                                 Ignored.

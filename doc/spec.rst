@@ -433,7 +433,8 @@ on the eight banks, waits 2 cycles and starts the eight bank engines and the par
 A partition runs the same sequence on its own three macros, with 2 idle cycles on each side of its BIST_EN edges, and sets
 its active half back to 1 on exit, so the first frame after BIST loads and decodes half 0.
 
-After BIST the LLR input starts again at beat 0 of a new frame, as after reset. A source that then sends the rest of the
+A core reset during BIST is described in the section Resets. After BIST the LLR input starts again at beat 0 of a new frame,
+as after reset. A source that then sends the rest of the
 interrupted frame sends a frame whose tlast comes early, which is discarded and counted as malformed. A BIST start while BIST
 runs is ignored.
 
@@ -468,6 +469,27 @@ clearing writes 16'h0000 to all 512 rows of all 8 banks on port A in 512 cycles,
 reset the ring node goes on passing packets, and it answers packets for this node with status 1. A request that was waiting
 for the core when the reset came is answered with status 1 as well, and the reset undoes whatever part of it the core had
 done.
+
+A core reset during BIST stops it. The reset takes the enables of all 20 macros (functional and BIST) low at once, through the
+asynchronous assertion of the reset synchronizer, and returns the BIST engines, the BIST sequences of frame control and of the
+partitions and the register file's partition agent to their reset state. BIST_EN of the eight banks and of each partition's
+three macros stays as it was for the first rising clk edges of the reset and is low after the third: two flip-flops sample the
+reset and the third edge clears BIST_EN (after the fourth when rst_n falls within the setup time of the first edge). The
+macros are therefore idle on the two edges before BIST_EN changes and on every edge after it, through the reset and until
+bank clearing starts, as the SRAM datasheet asks of every BIST_EN change. This needs clk running for those three edges,
+which every reset of the minimum length (200 ns, 24 clk cycles) gives. The BIST_EN registers have no reset so that they can
+hold, and after power-up they are low from the third clk edge of the reset.
+
+The access that the reset cuts off may leave its word undefined. No macro word is used across a core reset: the banks are
+cleared before llr_tready rises, the partitions' LLR halves are loaded and their alpha words written before they are read in
+every frame, a frame chooses its boundary values by its iteration count, and BIST writes every word before it reads it.
+
+After a core reset during BIST every register reads as after power-up. The BIST register reads 0 (not busy, not done, no
+fail), every bank signature (0x10 to 0x17) and every partition register at 0x20 + 4p + 0 to 3 reads 0, COUNTS, FRAMES and
+STATUS0 to STATUS2 read 0, and CTRL holds its defaults. BIST does not resume. Bank clearing runs as after any core reset, and
+llr_tready rises 517 clk cycles after rst_n is released half a cycle before a rising edge (2 in the reset synchronizer, 512
+clearing writes and 3 to start them and open the input). The first frame after it loads half 0 and has parity 1. A BIST
+started later runs in full and gives the signatures of a BIST that was never interrupted.
 
 A ring reset alone clears the ring node. A packet in transit is lost, and a request already handed to the core completes there
 but its answer is dropped. After the reset the node takes a byte as a packet header only after it has seen ring_in_valid low,

@@ -632,6 +632,30 @@ module sccc_part
     .bist_bm   (outer_bist_bm)
   );
 
+  // every macro idle on the two edges before a bist_en change, on the edge of it and the two after
+  logic macro_active;
+  logic macro_active_1;
+  logic macro_active_2;
+  logic bist_en_before;
+  logic bist_en_changed_1;
+  logic bist_en_changed_2;
+
+  assign macro_active = llr_enable || inner_alpha_enable || outer_alpha_enable || llr_bist_men || inner_bist_men
+                        || outer_bist_men;
+
+  always_ff @(posedge clk) begin
+    macro_active_1 <= macro_active;
+    macro_active_2 <= macro_active_1;
+    bist_en_before <= bist_en;
+    bist_en_changed_1 <= bist_en != bist_en_before;
+    bist_en_changed_2 <= bist_en_changed_1;
+  end
+
+  a_macros_quiet: assert property (@(posedge clk) disable iff (checks_off)
+      !(bist_en != bist_en_before && (macro_active || macro_active_1 || macro_active_2))
+      && !((bist_en_changed_1 || bist_en_changed_2) && macro_active))
+    else $error("a macro is accessed within two cycles of a bist_en change");
+
   // output pipeline tags: valid, index in window, window slot
   logic       tag_valid [1:3];
   logic [4:0] tag_index [1:3];

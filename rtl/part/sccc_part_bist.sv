@@ -81,7 +81,6 @@ module sccc_part_bist (
     if (!rst_n) begin
       phase <= IDLE;
       settle <= '0;
-      bist_en <= 1'b0;
       engine_start <= 1'b0;
       engine_started <= 1'b0;
       finished <= 1'b0;
@@ -99,9 +98,6 @@ module sccc_part_bist (
         end
         ENTER: begin
           settle <= 2'(settle + 2'd1);
-          if (settle == 2'd1) begin
-            bist_en <= 1'b1;
-          end
           if (settle == 2'd3) begin
             phase <= RUN;
             engine_start <= 1'b1;
@@ -117,9 +113,6 @@ module sccc_part_bist (
         end
         WAIT: begin
           settle <= 2'(settle + 2'd1);
-          if (settle == 2'd1) begin
-            bist_en <= 1'b0;
-          end
           if (settle == 2'd3) begin
             phase <= LEAVE;
           end
@@ -134,6 +127,23 @@ module sccc_part_bist (
   end
 
   assign active = phase != IDLE;
+
+  // bist_en rises at the second cycle of ENTER and falls at the second cycle of WAIT. A core reset takes the
+  // macro enables low at once, but bist_en only on the third clock edge, after two stages have seen the reset,
+  // so that the macros are idle on the edges around its change even then. For that hold the register has no reset.
+  logic       bist_en_next;
+  logic [1:0] out_of_reset;
+
+  assign bist_en_next = (phase == ENTER && settle != 2'd0) || phase == RUN || (phase == WAIT && settle == 2'd0);
+
+  always_ff @(posedge clk) begin
+    out_of_reset <= {out_of_reset[0], rst_n};
+    if (!out_of_reset[1]) begin
+      bist_en <= 1'b0;
+    end else if (rst_n) begin
+      bist_en <= bist_en_next;
+    end
+  end
 
   sccc_bist_engine #(
     .ADDR_W (8),

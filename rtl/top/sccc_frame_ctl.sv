@@ -269,7 +269,6 @@ module sccc_frame_ctl (
     if (!rst_n) begin
       bist_state <= B_IDLE;
       bist_timer <= '0;
-      bist_en <= 1'b0;
       bist_busy <= 1'b0;
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
@@ -319,7 +318,6 @@ module sccc_frame_ctl (
         end
         B_ENABLE: begin
           if (bist_timer == 5'd0) begin
-            bist_en <= 1'b1;
             bist_timer <= 5'd2;
             bist_state <= B_START;
           end
@@ -341,7 +339,6 @@ module sccc_frame_ctl (
         end
         B_QUIET: begin
           if (bist_timer == 5'd0) begin
-            bist_en <= 1'b0;
             bist_timer <= 5'd2;
             bist_state <= B_DISABLE;
           end
@@ -366,6 +363,24 @@ module sccc_frame_ctl (
   end
 
   assign llr_hold = clearing || (bist_state != B_IDLE) || bist_request;
+
+  // BIST_EN is high from the end of B_ENABLE to the end of B_QUIET. A core reset takes every macro enable low
+  // at once, but BIST_EN only on the third clock edge, after two stages have seen the reset, so that the macros
+  // are idle on the edges around its change even then. For that hold the register has no reset.
+  logic       bist_en_next;
+  logic [1:0] out_of_reset;
+
+  assign bist_en_next = (bist_state == B_ENABLE && bist_timer == 5'd0) || bist_state == B_START || bist_state == B_RUN
+                        || (bist_state == B_QUIET && bist_timer != 5'd0);
+
+  always_ff @(posedge clk) begin
+    out_of_reset <= {out_of_reset[0], rst_n};
+    if (!out_of_reset[1]) begin
+      bist_en <= 1'b0;
+    end else if (rst_n) begin
+      bist_en <= bist_en_next;
+    end
+  end
 
   // checks
   logic checks_off;
