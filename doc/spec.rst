@@ -412,9 +412,10 @@ and the write visibility are unchanged. Words reach their receivers later. A dec
 after its step executes, 5 cycles later than with full-width ports, so the words on dec_tdata, the statistics, the verdict and
 the status snapshot all come 5 cycles later in the schedule. An LLR beat takes 2 cycles on its lane and a frame counts as loaded
 only when every beat is in its macro. In test=early, where each frame waits for its own load, the decisions of a frame are
-done 26 cycles after its last beat beyond the model's run cycles, against 13 with full-width ports: 5 of the 13 cycles are
-the decision word's and 8 the load's. The reference model gives the cycle in which each boundary value, decision word and statistics word is complete at its
-receiver, and the RTL matches it in every such word of the workload case.
+done 26 cycles after its last beat beyond the model's run cycles, against 13 with full-width ports. Of the 13 cycles more, 5
+are the decision word's and the other 8 the load's. The reference model gives the cycle in which each boundary value,
+decision word and statistics word is complete at its receiver, and the RTL matches it in every such word of the workload
+case.
 
 Memory BIST
 -----------
