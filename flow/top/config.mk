@@ -38,7 +38,9 @@ export SCAN_MAP_TCL = $(TOP_FLOW_DIR)../common/scan_map.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)global_place_post.tcl
 export TOP_SCAN_CHAINS = 8
 export SPARE_SHARE = 0.015
-export SPARE_REACH = 120
+# clusters are seeded 100 um apart, so that legalization and repair still leave every flip-flop
+# within the 120 um that the test plan asks
+export SPARE_REACH = 100
 
 # timing repair
 # hold keeps 0.1 ns in hand, which the banks' address and data inputs need at the fast corner

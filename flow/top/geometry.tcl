@@ -72,9 +72,18 @@ set halo $::env(TOP_BANK_HALO)
 set lane $::env(TOP_BANK_LANE)
 set side_gap 10.0
 
+# Side-by-side copies stand whole strap pitches apart, so that every copy's straps and pins share
+# the top's grid and tracks; the channel is what the partition's width leaves of that step.
+set copy_step [expr {round(($part_w + $channel) / $strap_pitch) * $strap_pitch}]
+if {$copy_step - $part_w > $channel + 1e-6} {
+  utl::error FLW 410 [format "partition %.2f um wide leaves a %.2f um channel in %d strap pitches" \
+    $part_w [expr {$copy_step - $part_w}] [expr {round($copy_step / $strap_pitch)}]]
+}
+set channel [um [expr {$copy_step - $part_w}]]
+
 # The vertical leg is two partitions and their channel wide. The hub block beside the bottom row
 # takes whole strap pitches, so that the bottom row's straps share the top row's tracks.
-set leg_w [expr {2 * $part_w + $channel}]
+set leg_w [expr {$part_w + $copy_step}]
 set share $::env(TOP_LEG_SHARE)
 set hub_w [expr {round($leg_w * (1 - $share) / $share / $strap_pitch) * $strap_pitch}]
 set core_x1 [um [expr {$core_x0 + ceil(($hub_w + $leg_w) / $site_w - 1e-6) * $site_w}]]
@@ -134,9 +143,9 @@ set strip_y1 $notch_y
 # partitions: two on each leg, pin edges on the band or the strip, pin corners toward the hub block
 set part_place [dict create \
   u_part0 [list $core_x0 $band_y1 MX] \
-  u_part1 [list [um [expr {$core_x0 + $part_w + $channel}]] $band_y1 MX] \
+  u_part1 [list [um [expr {$core_x0 + $copy_step}]] $band_y1 MX] \
   u_part2 [list $hub_x1 $core_y0 R0] \
-  u_part3 [list [um [expr {$hub_x1 + $part_w + $channel}]] $core_y0 R0]]
+  u_part3 [list [um [expr {$hub_x1 + $copy_step}]] $core_y0 R0]]
 
 # supply straps of every copy in die coordinates, by partition and net
 set part_strap_x [dict create]

@@ -55,9 +55,11 @@ foreach entry $diodes {
 }
 utl::info FLW 440 "antenna diodes at partition pins and their loads: $kept kept, $dropped too far from a row"
 
-# global routing: the lower layers carry most local wiring, so they keep more room
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+# Global routing keeps a reserve on the lower layers for local wiring. The grid's Metal5 straps and
+# rail stacks already take a fifth of the band's and the strip's tracks, so a larger reserve there
+# (0.4 on Metal3, 0.15 above) overflowed 2,375 tracks where the partitions' nets cross.
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0.05
