@@ -33,7 +33,9 @@ dict for {name spot} $part_place {
 }
 lappend keepouts [list [expr {$core_x0 + $part_w}] [expr {$band_y1 - $row_h}] [expr {$core_x0 + $part_w + $channel}] $core_y1]
 lappend keepouts [list [expr {$hub_x1 + $part_w}] $core_y0 [expr {$hub_x1 + $part_w + $channel}] [expr {$band_y0 + $row_h}]]
-lappend keepouts [list $notch_x $notch_y $core_x1 $core_y1]
+# The rows under the notch end a row below it: a row ending on its edge has its top rail cut away by
+# the notch's Metal1 obstruction, and the cells on that rail lose their supply.
+lappend keepouts [list $notch_x [expr {$notch_y - $row_h}] $core_x1 $core_y1]
 
 proc add_rows {block site x0 y0 x1 y1 keepouts} {
   set dbu $::dbu

@@ -46,10 +46,11 @@ TOP_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib $(PART_SLOW_LIB)
 TOP_SHELL = PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_GEOMETRY) $(PNR_SHELL)
 
-# power assumption of the first drop estimate, scaled by 1.25 in the script: vectorless
-# activity of the top's inputs, and each partition's power while decoding
+# power of the drop estimate, scaled by 1.25 in the script: vectorless activity of the top's
+# inputs scaled to the top's measured power, and each partition at its own run's power
 TOP_IR_ACTIVITY ?= 0.2
-TOP_IR_PARTITION_W ?= 0.040
+TOP_IR_TOP_W ?= 0.0789
+TOP_IR_PARTITION_W ?= 0.0394
 TOP_IR_SUPPLY ?= 1.2
 TOP_IR_TAP_ROUNDS ?= 2
 
@@ -77,7 +78,7 @@ report-top:
 ir-top:
 	mkdir -p $(TOP_REPORTS)/ir
 	IR_DB=$(TOP_RESULTS)/3_5_place_dp.odb IR_LIBS="$(TOP_TYP_LIBS)" IR_SDC=$(TOP_SDC) SDC_MODE=func \
-	  IR_SUPPLY=$(TOP_IR_SUPPLY) IR_TAP_ROUNDS=$(TOP_IR_TAP_ROUNDS) IR_ACTIVITY=$(TOP_IR_ACTIVITY) IR_PARTITION_W=$(TOP_IR_PARTITION_W) \
+	  IR_SUPPLY=$(TOP_IR_SUPPLY) IR_TAP_ROUNDS=$(TOP_IR_TAP_ROUNDS) IR_ACTIVITY=$(TOP_IR_ACTIVITY) IR_TOP_W=$(TOP_IR_TOP_W) IR_PARTITION_W=$(TOP_IR_PARTITION_W) \
 	  IR_DIR=$(TOP_REPORTS)/ir $(TOP_SHELL) flow/top/ir.tcl > $(TOP_REPORTS)/ir/ir.rpt 2>&1 \
 	  || { tail -5 $(TOP_REPORTS)/ir/ir.rpt; exit 1; }
 	grep -e FLW-0420 -e FLW-0421 -e "Total power" $(TOP_REPORTS)/ir/ir.rpt | sort -u
