@@ -88,4 +88,9 @@ R26  Long top wires into partition inputs break the antenna      serious   A str
      rule (13 nets at sign-off, ratios up to 1,184 against                 partition's top or bottom pin edge, outside the halo and
      200), because the channels hold no row for the diode that             short of the pin corner. The side edges have none, since
      the flow puts beside each input.                                      no strap would reach their rails.
+R27  A boundary value overwritten before it is read, or its      serious   None needed. A value is complete 417 steps before its       the boundary check bound into every partition, which
+     three words read across two iterations, starts a window               read, and the next value for the same window lands after    compares each boundary read with the write of the iteration
+     from a value of the wrong iteration. Decisions then differ            the read slot, so a read never sees two values.             that the schedule names and requires each read in its slot
+     from the model's only where the metrics have not                                                                                  (five testbench runs), and the partition's own assertions
+     converged, so frame compares can miss it.
 ===  ==========================================================  ========  ==========================================================  ===========================================================

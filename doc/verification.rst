@@ -63,6 +63,51 @@ g, freeze                              21,649 responses checked, 0 failed, run c
 random traffic                         52,714 responses checked, 0 failed, 2,132 queue forwards
 =====================================  ==========================================================================
 
+Boundary value check
+--------------------
+
+The top-level testbench cannot look inside the design, so the boundary values that a partition keeps in the spare bits of its
+LLR macro are checked by a separate checker, ``tb/unit/sccc_boundary_check.sv``, which ``tb/unit/sccc_boundary_bind.sv``
+binds into every ``sccc_part``. It sees only the partition's ``fc_run``, ``fc_adv`` and ``fc_start`` inputs and the pins of
+the LLR macro, and counts the steps as the partition registers them.
+
+A decode read of a spare word within 4 steps of its place in the step table (section Partition of the specification) is a
+boundary read, and the iteration that it serves follows from its slot. The last write of that word in the frame must be the
+one of the iteration that the table of section Boundary values names, so a value overwritten before its read, a value not yet
+written and a read whose three words come from two iterations all fail. Every such read of every iteration that the frame
+runs must take place, checked one iteration later and at the frame's end. The checker also compares the spare bits read with
+those written, and requires boundary writes to be masked to bits 63:48 of words 0 to 5 of the half being decoded, and input
+writes to be masked to bits 47:0 of the other half. Boundary reads fall 0 to 1 steps after their place in the table.
+
+``tb/unit/run_boundary_check.sh`` builds the testbench with the checker in Verilator and runs five of its runs, on its own
+and outside ``make unit``. A run passes with the testbench's pass line and a pass line from each partition. On the RTL of the narrowed partition interface:
+
+===========================  ======================  ========
+run                          boundary reads checked  result
+===========================  ======================  ========
+test=workload, seed 1        16,266                  pass
+test=early, seed 2           7,024                   pass
+test=backpressure, seed 3    21,362                  pass
+test=bist, seed 4            35,243                  pass
+test=short, seed 9           826                     pass
+===========================  ======================  ========
+
+The checker was seen to fail on three faults seeded into a copy of the RTL, in every run that reached them:
+
+===============================================  ====================================================================
+fault                                            first failure
+===============================================  ====================================================================
+the alpha pair leaves after forward step 15      the partition's own assertion (boundary value read before it
+instead of 31, so it lands inside the read       arrived). With the RTL's assertions left out of the build: window 4
+slot of the window after                         alpha word 0 read for iteration 2 holds the value written in
+                                                 iteration 2, expected the one of iteration 1, while words 1 and 2
+                                                 of the same read held iteration 1
+a received value is stored one window too far    window 1 alpha word 1 read for iteration 2 holds the value written
+on                                               in iteration 0, expected the one of iteration 1
+alpha words 1 and 2 are read from the forward    window 4 alpha word 1 was not read in its slot for iteration 2
+window instead of the next one
+===============================================  ====================================================================
+
 Ordering model results
 ----------------------
 

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# top-level testbench runs in Verilator with sccc_boundary_check bound into every partition.
+# UNIT_RTL runs them against another copy of rtl/ (with the design description beside it),
+# UNIT_BUILD moves the outputs.
+set -euo pipefail
+
+cd "$(dirname "$0")/../.."
+rtl=${UNIT_RTL:-rtl}
+out=${UNIT_BUILD:-build/unit}/boundary
+threads=${UNIT_THREADS:-3}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+runs=(
+  "+test=workload +seed=1"
+  "+test=early +seed=2"
+  "+test=backpressure +seed=3"
+  "+test=bist +seed=4"
+  "+test=short +seed=9"
+)
+
+mapfile -t design < <(python3 -c '
+import json, sys
+for name in json.load(open(sys.argv[2]))["files"]:
+    print(sys.argv[1] + name[len("rtl"):] if name.startswith("rtl/") else name)
+' "$rtl" "$(dirname "$rtl")/design.json")
+sources=(
+  "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v
+  "${design[@]}"
+  tb/sccc_tb.sv
+  tb/unit/sccc_boundary_check.sv
+  tb/unit/sccc_boundary_bind.sv
+)
+libraries=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
+
+for file in "${sources[@]}" "${libraries[@]}"; do
+  [[ -f $file ]] || { echo "missing $file"; exit 1; }
+done
+mkdir -p "$out"
+
+echo "== boundary check, Verilator build"
+status=0
+timeout 900 verilator --binary --timing --assert -j "$threads" --timescale 1ns/1ps -DFUNCTIONAL \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  --top-module sccc_tb --Mdir "$out/verilator" -o sccc_tb \
+  tb/unit/verilator.vlt "${sources[@]}" $(printf -- '-v %s ' "${libraries[@]}") \
+  > "$out/build.log" 2>&1 || status=$?
+if [[ $status -ne 0 ]]; then
+  grep -A4 '%Error' "$out/build.log" | head -n 30
+  echo "build failed"
+  exit 1
+fi
+
+# a run passes with the bench's pass line and a pass line of the check from each of the four partitions
+failed=0
+for args in "${runs[@]}"; do
+  log="$out/run$(echo "$args" | tr -d '+ ' | tr '=' '_').log"
+  status=0
+  timeout 300 "$out/verilator/sccc_tb" $args +period_ns=8.333 > "$log" 2>&1 || status=$?
+  passes=$(grep -c '^BOUNDARY PASS' "$log" || true)
+  if [[ $status -eq 0 ]] && ! grep -q 'BOUNDARY FAIL\|BENCH FAIL\|%Error' "$log" \
+     && grep -qx 'BENCH PASS' "$log" && [[ $passes -eq 4 ]]; then
+    echo "$args: pass, $(grep '^BOUNDARY PASS' "$log" | awk '{s += $7} END {print s}') boundary reads checked"
+  else
+    echo "$args: FAIL (exit $status, $passes partitions passed)"
+    grep -m 3 'BOUNDARY FAIL\|BENCH FAIL\|%Error' "$log" || tail -n 5 "$log"
+    failed=1
+  fi
+done
+exit "$failed"
