@@ -29,13 +29,23 @@ proc grid_block {x0 y0 x1 y1} {
       [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
   }
 }
-dict for {name spot} $part_place {
-  lassign $spot x y
-  grid_block [expr {$x - $side_gap}] $y $x [expr {$y + $part_h}]
-  grid_block [expr {$x + $part_w}] $y [expr {$x + $part_w + $side_gap}] [expr {$y + $part_h}]
+set outlines [lmap inst $partitions {
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}
+}]
+foreach outline $outlines {
+  lassign $outline x0 y0 x1 y1
+  grid_block [expr {$x0 - $side_gap}] $y0 $x0 $y1
+  grid_block $x1 $y0 [expr {$x1 + $side_gap}] $y1
+
+  # the channel to a partition beside it in the same row
+  foreach other $outlines {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$oy0 == $y0 && $ox0 > $x1 && $ox0 - $x1 < 100.0} {
+      grid_block $x1 $y0 $ox0 $y1
+    }
+  }
 }
-grid_block [expr {$core_x0 + $part_w}] $band_y1 [expr {$core_x0 + $part_w + $channel}] $core_y1
-grid_block [expr {$hub_x1 + $part_w}] $core_y0 [expr {$hub_x1 + $part_w + $channel}] $band_y0
 
 # ring along the outer edges; the notch's obstructions cut it open there
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal1

@@ -33,7 +33,7 @@ foreach term [$block getBTerms] {
   }
 }
 if {$intruders > 0} {
-  utl::error FLW 410 "$intruders grid or pin shapes lie in the notch"
+  utl::error FLW 437 "$intruders grid or pin shapes lie in the notch"
 }
 if {$second > 0} {
   utl::error FLW 423 "$second grid shapes on TopMetal2, which the chip grid keeps"

@@ -178,9 +178,9 @@ proc cut_pieces {x0 x1 cuts} {
 }
 
 set keepouts $::grid_block_boxes
-dict for {name spot} $part_place {
-  lassign $spot x y
-  lappend keepouts [list [expr {$x - $side_gap}] [expr {$y - 1.0}] [expr {$x + $part_w + $side_gap}] [expr {$y + $part_h + 1.0}]]
+foreach outline $outlines {
+  lassign [lmap value $outline {expr {$value / double($dbu)}}] x0 y0 x1 y1
+  lappend keepouts [list [expr {$x0 - $side_gap}] [expr {$y0 - 1.0}] [expr {$x1 + $side_gap}] [expr {$y1 + 1.0}]]
 }
 dict for {key spot} $bank_place {
   lassign $spot x y
