@@ -372,8 +372,9 @@ part-layout: $(PART_GDS)
 	  { echo "part-layout: no $$spef.spef from the extraction before the ECO round"; exit 1; }; done
 	$(MAKE) --no-print-directory eco-part PART_ECO_SPEF=$(PART_PRE_ECO)/parasitics
 
+# PART_SIGNOFF_ARGS=--record writes the run's figures to the record
 part-signoff:
-	signoff run signoff/sccc_part.toml -j $(TOOL_THREADS)
+	signoff run signoff/sccc_part.toml -j $(TOOL_THREADS) $(PART_SIGNOFF_ARGS)
 
 TOP_PRE_ECO := $(BUILD)/signoff/sccc_top_pre_eco
 top-layout:

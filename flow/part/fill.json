@@ -20,8 +20,8 @@
       "space_to_outline": 0,
       "non-opc": {
         "datatype": 22,
-        "width": [5.0, 3.0, 2.0, 1.0, 1.0, 0.6, 0.5],
-        "height": [5.0, 3.0, 2.0, 5.0, 1.0, 3.0, 1.5],
+        "width": [5.0, 3.0, 2.0, 1.0, 1.0],
+        "height": [5.0, 3.0, 2.0, 5.0, 1.0],
         "space_to_fill": 0.42,
         "space_to_non_fill": 0.42
       }
@@ -33,8 +33,8 @@
       "space_to_outline": 0,
       "non-opc": {
         "datatype": 22,
-        "width": [5.0, 3.0, 2.0, 5.0, 1.0, 3.0, 1.5],
-        "height": [5.0, 3.0, 2.0, 1.0, 1.0, 0.6, 0.5],
+        "width": [5.0, 3.0, 2.0, 5.0, 1.0],
+        "height": [5.0, 3.0, 2.0, 1.0, 1.0],
         "space_to_fill": 0.42,
         "space_to_non_fill": 0.42
       }

@@ -76,10 +76,13 @@ for size in SIZES:
         room = (kdb.Region(polygon) - (placed + squares).sized(units(SPACE))).sized(-half)
         for part in room.each():
             box = part.bbox()
+            candidates = kdb.Region()
             for y in range(box.bottom, box.top + 1, step):
                 for x in range(box.left, box.right + 1, step):
                     if part.inside(kdb.Point(x, y)):
-                        squares.insert(kdb.Box(x - half, y - half, x + half, y + half))
+                        candidates.insert(kdb.Box(x - half, y - half, x + half, y + half))
+            # parts of one polygon can lie closer than the space
+            squares += candidates.not_interacting((placed + squares).sized(units(SPACE) - 1))
     placed += squares
     counts.append((size, squares.count()))
     top.shapes(filler).insert(squares)
