@@ -19,11 +19,12 @@ R3   A read that waited 3 or 4 cycles in its queue issued in     serious   The r
      leaves undefined.                                                     suppressed.                                                 simulation with the X-returning two-port macro model, queue
                                                                                                                                        waits 0 to 7 at depths 4, 5 and 8. Real frames at depth 5
                                                                                                                                        contain no such case (the reference model counts them).
-R4   BIST started in mid-traffic overwrote extrinsics and LLRs,  serious   A start closes the input, discards and counts a partial     test=bist
-     changed BIST_EN with active macros, and let a half-loaded             frame and a loaded frame not yet started, lets the frame
-     frame finish on March patterns.                                       in decode finish and the packer drain, keeps 2 idle cycles
-                                                                           around BIST_EN, and runs the post-reset sequence on exit.
-                                                                           The input then restarts at beat 0.
+R4   BIST started in mid-traffic overwrote extrinsics and LLRs,  serious   A start closes the input and discards and counts a partial  test=bist
+     changed BIST_EN with active macros, and let a half-loaded             frame. The frame in decode, and a frame received whole
+     frame finish on March patterns.                                       behind it (R28), finish and the packer drains. BIST_EN
+                                                                           changes with 2 idle cycles around it, and BIST exit runs
+                                                                           the post-reset sequence. The input then restarts at beat
+                                                                           0.
 R5   With the core in reset a ring request got no answer and     serious   Only req and ack are reset, bundles load while both are     test=reset_core, test=reset_ring, test=reset_both at the
      could run in the core's first cycle after reset. A ring               low, the core acts only after seeing req low once its       minimum length in every cycle of a transfer, with an access
      reset in mid-handshake could capture a changing bundle.               synchronizer has filled, and the node answers status 1      in the first cycle after each reset
@@ -93,4 +94,9 @@ R27  A boundary value overwritten before it is read, or its      serious   None 
      from a value of the wrong iteration. Decisions then differ            the read slot, so a read never sees two values.             that the schedule names and requires each read in its slot
      from the model's only where the metrics have not                                                                                  (five testbench runs), and the partition's own assertions
      converged, so frame compares can miss it.
+R28  A BIST start while a frame whose 512 beats had all been     serious   A frame received whole is kept, also while its last beats   test=bist: BIST behind a wholly received frame (both frames
+     accepted waited behind the frame in decode discarded that             are still on their way to a partition, and is decoded and   equal to the model, nothing discarded, signatures
+     frame and counted it, although the source had seen every              its decisions sent before BIST takes the macros. Only a     unchanged), and BIST starts placed by a search on a frame's
+     beat taken.                                                           partly received frame is discarded and counted. The RTL     last beats (whole frames decoded, cut ones counted and
+                                                                           has this behaviour.                                         their rest counted as malformed)
 ===  ==========================================================  ========  ==========================================================  ===========================================================

@@ -22,8 +22,10 @@ test=early, seed 2                 early     early stop at different iterations,
                                              register checks, pass-through latency of packets for other nodes
 test=backpressure, seed 3          noisy     random dec_tready and a stall of 3,000 cycles, results equal to the model's
 test=backpressure, seed 11         early     the same on the early-stop frames
-test=bist, seed 4                  noisy     BIST with the decoder idle, then while a frame decodes and the next is half
-                                             loaded, equal signatures in both runs, the frames after each BIST
+test=bist, seed 4                  noisy     BIST with the decoder idle, while a frame decodes and the next is half loaded,
+                                             while a frame decodes and the next is received whole, and started near the
+                                             last beat of a frame, equal signatures in every run, the frames after each
+                                             BIST
 test=reset_core, seed 5            short     core reset alone in mid-traffic at its minimum length, in every ring cycle of a
                                              transfer, access in the first cycle after it, status 1 during it
 test=reset_ring, seed 6            short     ring reset alone likewise, packets sent during it neither answered nor passed on
@@ -35,6 +37,31 @@ test=short, seed 9                 short     one-iteration frames back to back, 
 
 For the current RTL all ten runs pass in Verilator, and test=workload measures a frame period of 5,182 cycles, equal to the
 model's.
+
+Directed tests
+--------------
+
+Some cases of the design review need a particular order of events, which these tests set up. Each is part of a run above or
+has a script of its own.
+
+=================================  ========================  ====================================================  ========
+test                               where                     checks                                                result
+=================================  ========================  ====================================================  ========
+BIST behind a frame received       test=bist                 A frame decodes and the next is received whole when   pass
+whole (R28)                                                  BIST starts. Both frames equal the model's, COUNTS
+                                                             shows no discard, the signatures equal those of an
+                                                             idle BIST.
+BIST start on the last beats of a  test=bist                 BIST is started a number of beats before the end of   pass
+frame (R28)                                                  a frame, found by a search (16 to 64 beats, 7
+                                                             starts). A frame whose last beat was taken is
+                                                             decoded, one cut short is counted in COUNTS and its
+                                                             rest in the malformed count. The search ends with the
+                                                             frame kept at 18 beats and cut at 19.
+boundary values (R27)              run_boundary_check.sh     see Boundary value check                              pass
+=================================  ========================  ====================================================  ========
+
+Before the RTL kept a frame received whole, the first test failed with "1 of the two frames received before the BIST start
+were not decoded before BIST ended", and a start 27 beats before the end of a frame left a frame received whole undecoded.
 
 There is no run for same-row accesses or forwarded reads. At the default depth of 5 no read is forwarded from a write queue
 and no same-row access meets on the two ports of a bank in the frames of any case (the reference model counts them), and the

@@ -493,12 +493,10 @@ module sccc_tb;
   endtask
 
   // sends one good case frame and expects its decisions
-  task automatic send_frame(input int vector, output bit aborted);
+  // a frame whose 512 beats were accepted, expected back whole
+  task automatic register_frame(input int vector);
     int record;
     record = record_count;
-    send_beats(vector, 512, 511, aborted);
-    if (aborted)
-      return;
     if (record_count >= MAX_RECORDS)
       fail("too many frames for the bench's records");
     record_count++;
@@ -508,6 +506,12 @@ module sccc_tb;
     record_load_stall[record] = longest_stall;
     expected_frames.push_back(record);
     sent_since_reset.push_back(record);
+  endtask
+
+  task automatic send_frame(input int vector, output bit aborted);
+    send_beats(vector, 512, 511, aborted);
+    if (!aborted)
+      register_frame(vector);
   endtask
 
   task automatic send_malformed(input int vector, input int length, input int last_beat);
@@ -950,6 +954,8 @@ module sccc_tb;
         fail($sformatf("llr_tready high in cycle %0d while BIST runs", ready_at_request));
       if (cycle > limit)
         fail("BIST did not finish");
+      // leave the ring free for a while, so that the status reads of frames decoded meanwhile get through
+      repeat (4) @(negedge ring_clk);
     end while (value[1] !== 1'b1);
     if (value[2] !== 1'b0)
       fail($sformatf("BIST reports a failure: %08h", value));
@@ -980,8 +986,13 @@ module sccc_tb;
   task automatic run_bist();
     logic [31:0] first [20];
     logic [31:0] second [20];
+    logic [31:0] third [20];
     bit aborted;
+    bit whole;
     int vector;
+    int low;
+    int high;
+    int middle;
     status_after_frame = 1'b1;
     start_up(10 * RING_PERIOD_NS);
 
@@ -1031,6 +1042,83 @@ module sccc_tb;
     finish_frames(200000);
     require_status_seen(0);
     check_counters("bist");
+
+    // BIST while a frame decodes and the next one is wholly received: both are decoded and sent
+    // before BIST takes the macros, and neither is discarded
+    send_frames(9, 2);
+    if (expected_frames.size() != 2 || output_word != 0)
+      fail("bench: the frame in decode was done before BIST could start behind the loaded one");
+    run_bist_once(third);
+    for (int i = 0; i < 20; i++)
+      if (third[i] !== first[i])
+        fail($sformatf("BIST signature %0d %08h differs from the first run's %08h", i, third[i], first[i]));
+    if (expected_frames.size() != 0)
+      fail($sformatf("%0d of the two frames received before the BIST start were not decoded before BIST ended",
+                     expected_frames.size()));
+    $display("BIST behind a loaded frame: its decisions done at cycle %0d, BIST done by cycle %0d",
+             record_tlast[record_count - 1], cycle);
+    wait_llr_ready(20000);
+    send_frames(11, 1);
+    finish_frames(200000);
+    require_status_seen(0);
+    check_counters("bist behind a loaded frame");
+
+    // the start reaches the input some tens of cycles after the write begins: a search for the number of
+    // beats left at which a frame is just received whole places the start on its last beats
+    bist_at_frame_end(64, first, whole);
+    if (whole)
+      fail("BIST started 64 beats before the end of a frame, and the frame was received whole");
+    low = 0;
+    high = 64;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      bist_at_frame_end(middle, first, whole);
+      if (whole)
+        low = middle;
+      else
+        high = middle;
+    end
+    $display("a BIST start written %0d beats before the end of a frame keeps it, %0d beats before cuts it short", low, high);
+    wait_llr_ready(20000);
+    send_frames(0, 1);
+    finish_frames(200000);
+    check_counters("bist after the starts near a frame's end");
+  endtask
+
+  // BIST started near the last beats of a frame. A frame whose 512 beats were all accepted is decoded before
+  // BIST, one cut short is discarded and counted, and the rest of its beats then arrive as a malformed frame.
+  // The long wait for llr_tready that BIST causes tells the two apart.
+  task automatic bist_at_frame_end(input int beats_left, input logic [31:0] reference [20], output bit whole);
+    logic [31:0] signatures [20];
+    bit aborted;
+    int vector;
+    vector = beats_left % frame_total;
+    set_ctrl_for(vector);
+    beats_accepted = 0;
+    fork
+      begin
+        send_beats(vector, 512, 511, aborted);
+        whole = longest_stall < 2000;
+        if (whole) begin
+          register_frame(vector);
+          $display("BIST start with %0d beats left: the frame was received whole", beats_left);
+        end else begin
+          malformed_sent++;
+          bist_discards++;
+          $display("BIST start with %0d beats left: the frame was cut short", beats_left);
+        end
+      end
+      begin
+        wait (beats_accepted >= 512 - beats_left);
+        run_bist_once(signatures);
+      end
+    join
+    for (int i = 0; i < 20; i++)
+      if (signatures[i] !== reference[i])
+        fail($sformatf("BIST with %0d beats left: signature %0d %08h, first run %08h", beats_left, i, signatures[i],
+                       reference[i]));
+    finish_frames(200000);
+    check_counters($sformatf("BIST start with %0d beats of a frame left", beats_left));
   endtask
 
   // checks one access made right after a reset: answered correctly, or not at all
@@ -1554,7 +1642,7 @@ module sccc_tb;
       else
         period_ns = 8.333;
     end
-    watchdog_ns = 2_000_000;
+    watchdog_ns = (test_name == "bist") ? 5_000_000 : 2_000_000;
     $display("test %s, case %s, seed %0d, clk %.3f ns, ring_clk %.3f ns", test_name, case_name, seed,
              period_ns, ring_period_ns);
     load_case();
