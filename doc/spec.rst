@@ -385,27 +385,27 @@ Partition ports
 ---------------
 
 A partition has 240 signal pins. Clock, reset, scan, part_id, the frame control inputs and the four extrinsic memory ports
-(inr_, inw_, otr_, otw_) keep their full width, 151 pins, because they carry a request or a response in nearly every cycle and
+(``inr_``, ``inw_``, ``otr_``, ``otw_``) keep their full width, 151 pins, because they carry a request or a response in nearly every cycle and
 the read bound of 8 cycles and the write visibility of 4 rest on them. The ports that carry one word a window or less send it
 in chunks over consecutive cycles, as the interface description gives:
 
 ============  ==========  =====  ======  ==============================  ====
 port          word bits   chunk  chunks  words                           pins
 ============  ==========  =====  ======  ==============================  ====
-llrw_         56          28     2       4 a window on average           30
-nii_          55          12     5       2 a window                      13
-nii_in_       55          12     5       2 a window                      13
-hd_           38          8      5       1 a window, final iteration     9
-fc_stat_      25          5      5       1 an iteration                  6
-cfg_ request  37          8      5       1 a register access             9
-cfg_ read     32          8      4       1 a register read               9
+``llrw_``     56          28     2       4 a window on average           30
+``nii_``      55          12     5       2 a window                      13
+``nii_in_``   55          12     5       2 a window                      13
+``hd_``       38          8      5       1 a window, final iteration     9
+``fc_stat_``  25          5      5       1 an iteration                  6
+``cfg_`` in   37          8      5       1 a register access             9
+``cfg_`` out  32          8      4       1 a register read               9
 ============  ==========  =====  ======  ==============================  ====
 
-The reason is the track budget of the strip under the notch (architecture, Floorplan). Every net of u_part3, with those pins of
+The reason is the track budget of the strip under the notch (section Floorplan, Track budget). Every net of u_part3, with those pins of
 u_part2 that lie right of the notch's edge, crosses the strip at that edge on Metal3 and Metal5, which give about 560 tracks
 there, about 330 of them usable at 70% after the power grid. At full width a partition had 457 pins, more than the strip
-holds. The 240 pins of u_part3 take about 73% of the 330 usable tracks, and the floorplan's track budget counts every cut in
-full.
+holds. The 240 pins of u_part3 use 44% of the strip's 536 tracks after the grid, and the track budget counts every other cut
+too.
 
 The narrowing moves no step of the schedule, so the frame period (5,182 run cycles at 8 iterations and depth 5), the read bound
 and the write visibility are unchanged. Words reach their receivers later. A decision word is complete at the top 6 run cycles
@@ -528,14 +528,13 @@ Floorplan
 ---------
 
 The top is an L: a bounding rectangle whose top-right notch, 40% of the width and half the height, is kept free on every layer
-for the demodulator. Two partitions sit on each leg: u_part1 in the corner of the L, u_part0 above it, and u_part2 and u_part3
-to its right along the long leg. The gaps between a partition and the hub are 40 um. The channels between partitions are
-240 um (u_part1 to u_part2), 160 um (u_part0 to u_part1) and 120 um (u_part2 to u_part3), over the 40 um limit of the
-requirements:
-u_part1 faces no hub edge, and its nets and those of the two edges facing it do not fit through 40 um channels (design review,
-R24).
+for the demodulator. The long leg is horizontal. u_part0 and u_part1 stand side by side on the top edge of the vertical leg,
+placed MX, and u_part2 and u_part3 side by side on the bottom edge at the far end of the horizontal leg, placed R0. The hub
+fills the corner: the hub block with the eight banks in the outer corner, the band between the two rows of partitions, and the
+strip under the notch above u_part3. Every partition's pin edge faces the band or the strip, never another partition, and its
+macros lie on an outer edge. The channels between side-by-side partitions are 40 um and no pin faces them.
 
-The macro sizes fix the hub and the partition width:
+The macro sizes fix the partition's width and the hub block:
 
 ========================================  ==================  =========  ==============
 macro                                     size (um)           count      area (mm2)
@@ -545,32 +544,89 @@ RM_IHPSG13_1P_64x64_c2_bm_bist            784.48 x 64.36      2 each     0.101 e
 RM_IHPSG13_1P_256x64_c2_bm_bist           784.48 x 118.78     1 each     0.093 each
 ========================================  ==================  =========  ==============
 
-A partition's three macros (0.194 mm2) lie along its edge away from the pin corner, which needs at least 784.48 um of edge.
-The hub's banks stand on its far edges, so that its logic meets the partitions' pin corners directly: a row of four along the
-top edge (a1, b1, a0, b0, pins down) and a column of four under b0 along the notch's vertical edge, back to back in pairs with
-80 um channels between facing pin edges. Only Metal5 and TopMetal1 cross the banks. The die of each level is sized again from
-every synthesis so that its utilization holds, and the top's own area (the core less the notch and the four partitions) is
-sized for its cells and banks at 50%. The wider channels add own area that holds no cells, so the top's placed utilization
-falls below 50%.
+A partition is 1,063.52 um wide, so that a partition and one 40 um channel span exactly 11 pitches of the 100.32 um TopMetal1
+straps and the top's straps land on the strap pins of every copy. Its height follows from 54% starting utilization (about
+1.09 mm, under the 1.17 mm2 goal). Its signal pins lie on its top edge, in one order by interface, from the end nearer the
+hub block (the pin corner), and its three macros lie along the bottom edge. Since every copy is the same block, the pin order is
+the same in every copy; MX keeps the pin corner at the left in both rows.
 
-The plan assumed 17,000 cells per partition and 14,000 at the top. The first syntheses of the current RTL are larger:
+The hub block holds the banks as back-to-back pairs in two columns. The arrays A and B of one index face each other across a
+logic channel of about 100 um that opens on the lane between the columns and, in the right column, on the logic column beside
+u_part2. No bank strip lies between the band and the logic. Bank BIST, frame control, the packer and the ring node are in the
+hub block, with the decision and ring pins on the bottom edge below the logic column. The band holds the crossbar, the collision
+queues, the tracker, the interleaver, the LLR input and distribution, the boundary exchange, decision collection and each
+partition's port stages opposite it. The LLR pins are on the notch's vertical edge at the inner corner. Antenna diodes for the
+partitions' inputs stand in rows along the band's and the strip's edges, which every pin edge faces. Only Metal5 and TopMetal1
+cross a bank.
 
-==========  =======  =======  ====================================================================
-level       planned  synth.   run
-==========  =======  =======  ====================================================================
-partition   17,000   21,876   synthesis of the current RTL with registers kept
-top         14,000   25,420   synthesis with the partitions as black boxes, ``COLLISION_DEPTH`` 5
-==========  =======  =======  ====================================================================
+The die is sized from each synthesis so that the top's own area (the core less the notch and the partitions) holds its cells and
+banks at 50%, with the strip at least as tall as its track budget needs. The bounding rectangle must stay within 9.7 mm2.
 
-These counts are estimates until placement. At the top, the eight bank BIST engines take about 3,800 cells, the four return
-queues about 2,850 and the eight bank queues about 4,900 at depth 5. In the partition, the reorder and reversal buffers are
-flip-flops, and the parallel four-way compare of the radix-4 recursion takes about 1,300 cells. The placed partition is about
-1.05 by 1.06 mm.
+Track budget
+~~~~~~~~~~~~
 
-Each partition's pins lie on the two edges around its top-right corner. u_part1 is placed R0, u_part0 MX, and u_part2 and
-u_part3 MY, so that every pin corner faces the hub. LLR pins are on the notch edges, and the decision and ring pins on the long
-leg's outer edge. The packer and the ring node sit in the hub, and their registered signals run down the channel between
-u_part1 and u_part2 to those pins. A mirrored partition is placed so that its pins lie on the top's routing tracks.
+Every cut that the hub's nets cross is counted against the tracks of the layers that can cross it, less the power grid's share,
+at most 70% used. A horizontal cut is crossed by the vertical layers, a vertical cut by the horizontal ones. Metal2 and Metal4
+run vertically on 0.48 um tracks, Metal3 and Metal5 horizontally on 0.42 um tracks, and TopMetal1 vertically on 2.28 um tracks,
+which are the technology's pitches and the router's tracks. The table was drawn before the first routing run, for the first
+interface of 457 pins and the narrowed one of 240 (section Partition ports).
+
+======================================  ==============  ================  ======  =====  =====  ======  =====  =====
+cut                                     length (um)     layers            tracks  nets   use    tracks  nets   use
+                                        457 / 240                         457     457    457    240     240    240
+======================================  ==============  ================  ======  =====  =====  ======  =====  =====
+partition pin edge, along its pins      438.7 / 230.4   M2, M4, TM1       1,803   457    25%    947     240    25%
+strip at the notch's left edge          120.9 / 132.3   M3, M5            490     455    93%    536     238    44%
+band at u_part2's left edge             241.9 / 264.6   M3, M5            979     746    76%    1,071   426    40%
+band's edge on the hub block, queues    1,404.5         M2, M4, TM1       2,995   1,082  36%    2,995   757    25%
+and tracker in the band
+same, bank units with their queues in   1,404.5         M2, M4, TM1       2,995   1,638  55%    2,995   1,313  44%
+the hub block
+bank pair's channel, left column        105.5 / 101.7   M3, M5            427     161    38%    412     161    39%
+bank pair's channel, right column       2 x 105.5 /     M3, M5            854     161    19%    823     161    20%
+                                        2 x 101.7
+lane's end on the band                  120.0           M2, M4, TM1       780     322    41%    780     322    41%
+======================================  ==============  ================  ======  =====  =====  ======  =====  =====
+
+The grid takes 10% of Metal2 and Metal4 (the via stacks under the TopMetal1 straps), 15% of Metal3 and Metal5 (the top's own
+straps, at most that share in the strip, the band and the bank channels) and 18% of TopMetal1. Metal2 counts only because the
+grid joins its Metal1 rails to the Metal3 straps with separate vias. A via array along each strap's whole length, as the grid
+generator draws by default, leaves a Metal2 bar every 11.34 um, and the hub block's edge would then be at 69%. No Metal5 rail
+pair may lie in the strip.
+
+With 457 pins the strip and the band beside u_part2 are over 70%, and the strip would need 160.6 um, which raises the die to
+9.85 mm2. Most of those pins carry one transfer a window or less, so the interface was narrowed to 240 pins (section Partition
+ports), and every cut is then within its budget: the strip needs 84.0 um of its 132.3 um. The counts are the synthesized top
+netlist's, with the partitions and banks as fixed pins. Every net of u_part3 crosses the strip, since the notch is blocked on
+every layer and only the vertical TopMetal1 passes over a partition. A bank pair has 161 signal nets on its pins.
+
+Read bound of the far partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+u_part1's and u_part3's requests and responses travel about 3.3 mm each way. Each direction has one band register among the
+stages that the 8-cycle bound already counts. At the slow corner a buffered wire costs about 0.46 ns per mm, so one stage can
+cover about 10 mm in the 8.333 ns period less its register and margin. On the placed top, u_part3's stages cover 1.5 mm from its
+input register to its band register and 2.4 mm on to the compare stage (5.1 ns of slack), and the return stage 2.7 mm from a
+bank's forwarding register to the return crossbar (2.0 ns of slack), so the bound rests on the number of registers, not on
+distance.
+
+Cell counts
+~~~~~~~~~~~
+
+The requirements estimate 17,000 cells per partition and 14,000 at the top, 82,000 in all. Synthesis of the current RTL gives:
+
+==========  ========  ===========  ====================================================================
+level       estimate  synthesized  run
+==========  ========  ===========  ====================================================================
+partition   17,000    23,105       synthesis of the narrowed interface, registers kept
+top         14,000    25,733       synthesis with the partitions as black boxes, ``COLLISION_DEPTH`` 5
+all         82,000    118,153      four partitions and the top
+==========  ========  ===========  ====================================================================
+
+At the top, the eight bank BIST engines take about 3,800 cells, the four return queues about 2,850 and the eight bank queues
+about 4,900 at depth 5. In the partition, the reorder and reversal buffers are flip-flops, the parallel four-way compare of the
+radix-4 recursion takes about 1,300 cells, and the serializers of the narrowed ports about 1,200. The sign-off ceilings are
+34,000 per partition and 28,000 at the top, and both levels stay within them.
 
 Power grid
 ----------
@@ -578,15 +634,24 @@ Power grid
 Partitions route Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps across the macros' Metal4 pins, and TopMetal1
 straps that are the partition's supply pins. The top routes up to TopMetal1 and never uses TopMetal2, which belongs to the chip
 grid. The top's TopMetal1 straps share pitch and offset with the partitions' straps. A ring along the outer edges joins every
-TopMetal1 strap end, Metal5 and Metal3 straps carry the top's horizontal current, and the chip grid taps into the ring six
-times per rail.
+TopMetal1 strap end, Metal5 and Metal3 straps in the top's own area carry its horizontal current, and the chip grid taps into
+the ring six times per rail, with one more tap where the band meets the left edge. Each partition's straps run from the ring on
+its outer edge across it to the band, where the top's Metal5 and Metal3 straps join them, so the band is fed from both rows.
 
 The static IR-drop limit is 2% per rail at 1.25 times the power of continuous decoding. Drop scales with current, so at the
-measured power the levels share 2% / 1.25 = 1.6%: 0.6% in a partition and 1.0% at the top. A partition's run takes its sources
-at its strap ends, where the top joins them, so the spreading from a tap is counted at one level only. The power workload
-decodes back-to-back frames at 8 iterations with every partition and bank active. Its window covers whole frames of that steady
-state, collision stalls included, and the drop report gives the busy fraction beside the figure. Decap goes wherever filler
-goes, and every level is filled.
+measured power the levels share 2% / 1.25 = 1.6%: 0.35% in a partition and 1.25% at the top. The first full pass measured
+0.238% in the partition and 1.48% at the top, so the split moved from 0.6% and 1.0% to these figures with its sum unchanged.
+A partition's run takes its sources at both ends of its TopMetal1 straps, where the top joins them, so the spreading from a tap
+is counted at one level only. The top's run counts each partition at its own run's power. The power workload decodes
+back-to-back frames at 8 iterations with every partition and bank active. Its window covers whole frames of that steady state,
+collision stalls included, and the drop report gives the busy fraction beside the figure. Decap goes wherever filler goes,
+placed before detailed routing, and every level has metal and front-end fill.
+
+The kit's density rules are judged on the top's merged GDS, which holds the partitions' own fill; the partition's run does not
+apply them. Since the partitions make up 60% of the L, each partition's fill aims at what the top needs over it: about 44% on
+Metal1 to Metal5 and on Activ, 19% on GatPoly, and 31% on TopMetal1 with its straps. The notch stays empty for the demodulator
+and TopMetal2 for the chip grid, so windows lying mostly over the notch and the global TopMetal2 rule cannot be met by this
+block alone. They are listed from sign-off's own report, each failing window with its share over the notch.
 
 Scan and spare cells
 --------------------
