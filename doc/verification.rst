@@ -27,7 +27,8 @@ test=bist, seed 4                  noisy     BIST with the decoder idle, while a
                                              last beat of a frame, equal signatures in every run, the frames after each
                                              BIST
 test=reset_core, seed 5            short     core reset alone in mid-traffic at its minimum length, in every ring cycle of a
-                                             transfer, access in the first cycle after it, status 1 during it
+                                             transfer, access in the first cycle after it, status 1 during it, and at four
+                                             points of a BIST run
 test=reset_ring, seed 6            short     ring reset alone likewise, packets sent during it neither answered nor passed on
 test=reset_both, seed 7            short     both resets from a random power-up state (Verilator random reset), together and
                                              overlapping either way
@@ -57,11 +58,21 @@ frame (R28)                                                  a frame, found by a
                                                              decoded, one cut short is counted in COUNTS and its
                                                              rest in the malformed count. The search ends with the
                                                              frame kept at 18 beats and cut at 19.
+core reset during BIST             test=reset_core           A core reset of the minimum length at 1/8, 3/8, 5/8   pass
+                                                             and 7/8 of a BIST run. The bank model flags no
+                                                             access next to a BIST_EN change. llr_tready rises
+                                                             517 cycles after the release, the BIST, signature,
+                                                             partition BIST, status and count registers read 0,
+                                                             CTRL its defaults, the next frame equals the model's,
+                                                             and a later BIST gives the signatures of an
+                                                             undisturbed one.
 boundary values (R27)              run_boundary_check.sh     see Boundary value check                              pass
 =================================  ========================  ====================================================  ========
 
 Before the RTL kept a frame received whole, the first test failed with "1 of the two frames received before the BIST start
 were not decoded before BIST ended", and a start 27 beats before the end of a frame left a frame received whole undecoded.
+Before the BIST_EN registers held through the first edges of a core reset, the reset test failed at its first point, where
+the bank model saw port A accessed within one cycle of a BIST_EN change.
 
 There is no run for same-row accesses or forwarded reads. At the default depth of 5 no read is forwarded from a write queue
 and no same-row access meets on the two ports of a bank in the frames of any case (the reference model counts them), and the

@@ -1306,6 +1306,62 @@ module sccc_tb;
     ctrl_current = CTRL_DEFAULT;
   endtask
 
+  // a core reset at four points of a BIST run: BIST stops, its status and signatures read zero, the banks
+  // are cleared, and a later BIST gives the signatures of an undisturbed one
+  task automatic reset_during_bist();
+    logic [31:0] reference [20];
+    logic [31:0] again [20];
+    logic [31:0] value;
+    longint started;
+    longint length;
+    int cycles;
+    started = cycle;
+    run_bist_once(reference);
+    length = cycle - started;
+    wait_llr_ready(20000);
+    for (int point = 0; point < 4; point++) begin
+      reg_write(REG_BIST, 32'h1);
+      started = cycle;
+      reg_read(REG_BIST, value);
+      if (value[0] !== 1'b1)
+        fail($sformatf("BIST register %08h right after a start", value));
+      repeat (int'(length * (2 * point + 1) / 8)) @(negedge clk);
+      if (trace)
+        $display("core reset %0d cycles into BIST", cycle - started);
+      #(random_range(0, 999) * period_ns / 1000.0);
+      core_reset_assert();
+      #(RESET_MIN_NS);
+      @(negedge clk);
+      core_reset_release();
+      cycles = 0;
+      while (llr_tready !== 1'b1 && cycles < 2 * RESET_TO_READY) begin
+        @(negedge clk);
+        cycles++;
+      end
+      if (cycles != RESET_TO_READY)
+        fail($sformatf("core reset %0d/8 into BIST: llr_tready high %0d cycles after it ends, expected %0d",
+                       2 * point + 1, cycles, RESET_TO_READY));
+      wait (core_released);
+      expect_bist_cleared($sformatf("core reset %0d/8 into BIST", 2 * point + 1));
+      reg_expect(REG_CTRL, CTRL_DEFAULT, "CTRL after a core reset during BIST");
+      check_status();
+      check_counters("right after a core reset during BIST");
+      reg_write(REG_CTRL, ctrl_vectors[point % frame_total]);
+      ctrl_current = ctrl_vectors[point % frame_total];
+      send_frames(point % frame_total, 1);
+      finish_frames(200000);
+      check_counters("core reset during BIST");
+    end
+    run_bist_once(again);
+    for (int i = 0; i < 20; i++)
+      if (again[i] !== reference[i])
+        fail($sformatf("BIST after the resets: signature %0d %08h, undisturbed run %08h", i, again[i], reference[i]));
+    wait_llr_ready(20000);
+    send_frames(0, 2);
+    finish_frames(200000);
+    check_counters("BIST after core resets during BIST");
+  endtask
+
   task automatic run_reset_core();
     int length;
     logic [31:0] value;
@@ -1388,6 +1444,7 @@ module sccc_tb;
     send_frames(0, 2);
     finish_frames(200000);
     check_counters("reset_core");
+    reset_during_bist();
   endtask
 
   // a packet whose first byte is driven this many ring cycles after ring_rst_n rises, both on a falling
