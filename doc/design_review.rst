@@ -99,4 +99,8 @@ R28  A BIST start while a frame whose 512 beats had all been     serious   A fra
      frame and counted it, although the source had seen every              its decisions sent before BIST takes the macros. Only a     unchanged), and BIST starts placed by a search on a frame's
      beat taken.                                                           partly received frame is discarded and counted. The RTL     last beats (whole frames decoded, cut ones counted and
                                                                            has this behaviour.                                         their rest counted as malformed)
+R29  A core reset during BIST took BIST_EN low in the same       minor     Macro enables fall with the reset, and BIST_EN, a register  test=reset_core (a core reset at four points of a BIST run,
+     instant as every macro enable, one cycle after a BIST                 without reset, holds for the first clk edges of the reset   checked by the bank model and the partition's assertion on
+     access, against the datasheet's idle cycles around a                  and falls on the third, so the macros are idle around the   its macros, then registers, bank clearing, a frame and a
+     BIST_EN change.                                                       change. No macro word is used across a core reset.          full BIST)
 ===  ==========================================================  ========  ==========================================================  ===========================================================
