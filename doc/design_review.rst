@@ -18,7 +18,10 @@ R3   A read that waited 3 or 4 cycles in its queue issued in     serious   The r
      the cycle when port A wrote the same row, which the macro             write, which is forwarded, and the macro read is            memory's unit testbench in two-state and four-state
      leaves undefined.                                                     suppressed.                                                 simulation with the X-returning two-port macro model, queue
                                                                                                                                        waits 0 to 7 at depths 4, 5 and 8. Real frames at depth 5
-                                                                                                                                       contain no such case (the reference model counts them).
+                                                                                                                                       contain no such case (the reference model counts them). At
+                                                                                                                                       depth 7 the workload frames hold 504 inner reads that meet
+                                                                                                                                       their row's queued write as it issues, run at the top by
+                                                                                                                                       the depth-7 testbench.
 R4   BIST started in mid-traffic overwrote extrinsics and LLRs,  serious   A start closes the input and discards and counts a partial  test=bist
      changed BIST_EN with active macros, and let a half-loaded             frame. The frame in decode, and a frame received whole
      frame finish on March patterns.                                       behind it (R28), finish and the packer drains. BIST_EN
@@ -57,16 +60,17 @@ R17  If the partitions drifted apart by their own stalls,        serious   Not a
 R18  Per-partition collision stalls of the architecture let      serious   Lockstep advance replaces them. Frame control stalls all    tracker model, the model's vcnt and deadline checks, the
      partitions drift, which cost boundary margins and the                 partitions at once, from virtual queue counters that know   RTL's counter and queue assertions, test=workload,
      early-stop timing.                                                    the occupancy 6 cycles ahead.                               test=early, the extrinsic memory's unit testbench
-R19  At COLLISION_DEPTH 2, steps that send 3 requests to one     serious   The depth must be at least 3, so the usable range is 3 to   tracker model with 3 partitions at depth 2, the reference
-     queue can never advance, and the decoder hangs.                       8.                                                          model's deadlock check
+R19  At COLLISION_DEPTH 2, steps that send 3 requests to one     serious   The depth must be at least 3. The RTL refuses depth 2 at    tracker model with 3 partitions at depth 2, the reference
+     queue can never advance, and the decoder hangs.                       elaboration.                                                model's deadlock check, tb/unit/run_depth_check.sh
 R20  At a depth of 4, 8 iterations take 5,692 run cycles and a   serious   Closed. The default depth is 5, the smallest whose period   test=workload measures the frame period
      period of 5,696, over the 5,400 target.                               (5,182 cycles) meets the target.
 R21  A frame that did not write every word would let a word of   minor     None needed. Every iteration writes all 2,048 words of      message model (fault 3 reproduces it)
      two frames ago pass the flag test.                                    both arrays.
-R22  An outer response can wait up to Q - 1 cycles in its bank   minor     Open. The bound holds up to depth 6 and leaves 2 cycles at  test=workload and every other top-level run at depth 5.
-     queue and Q - 1 more in its partition's return queue. At              the default depth of 5. The partition asserts that every    Depths 7 and 8 have not been run at the top level.
-     depths 7 and 8 that bound misses the prefetch distance of             a-priori pair is present when its step executes.
-     20 steps.
+R22  An outer response can wait up to Q - 1 cycles in its bank   minor     Closed. At depth 8 a response of partition 1 arrives after  tb/unit/run_depth_check.sh (depths 2 and 8 refused, 3, 5
+     queue and Q - 1 more in its partition's return queue. At              its step, so the RTL refuses depths above 7 at              and 7 elaborate, in Verilator and the four-state
+     depths 7 and 8 that bound misses the prefetch distance of             elaboration. At depth 7 the latest response still comes 3   simulator), test=workload and test=backpressure at depth 7
+     20 steps.                                                             cycles early. The partition asserts that every a-priori     in the depth-7 testbench, every top-level run at depth 5
+                                                                           pair is present when its step executes.
 R23  The four bank strips of the hub walled off its logic        serious   The banks stand along the top edge and the notch's          global route of the top, runs top_route-2 and top_route-3
      channels, and only Metal5 and TopMetal1 cross a bank:                 vertical edge, so the hub's logic meets the partitions'
      2,722 nets had 768 tracks into the lower channel                      pin corners and the band directly. Overflow fell to

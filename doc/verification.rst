@@ -74,9 +74,34 @@ were not decoded before BIST ended", and a start 27 beats before the end of a fr
 Before the BIST_EN registers held through the first edges of a core reset, the reset test failed at its first point, where
 the bank model saw port A accessed within one cycle of a BIST_EN change.
 
-There is no run for same-row accesses or forwarded reads. At the default depth of 5 no read is forwarded from a write queue
-and no same-row access meets on the two ports of a bank in the frames of any case (the reference model counts them), and the
-testbench cannot set the depth. These orderings are covered by the unit testbench below.
+Collision depth
+---------------
+
+The RTL serves collision depths 3 to 7 and refuses 2 and 8 at elaboration. ``tb/unit/run_depth_check.sh`` elaborates
+``sccc_top`` at depths 2, 3, 5, 7 and 8 in Verilator and in the four-state simulator. Depths 2 and 8 must stop with the error
+that names ``COLLISION_DEPTH``, the others must elaborate, and all ten cases do. With the check for depth 8 removed from a
+copy of the RTL, the script reports depth 8 as not refused. Verilator reports the error as a warning, so a build with
+``-Wno-fatal``, as sign-off's, goes on past it.
+
+At the default depth of 5 no read is forwarded from a write queue and no same-row access meets on the two ports of a bank in
+the frames of any case (the reference model counts them). At depth 7 the workload case holds 504 inner reads per frame that
+meet the queued outer write of their row as it issues, and take its data. The testbench takes the depth from the define
+``SCCC_COLLISION_DEPTH``, which only a second testbench gives, so that the design's own testbench keeps the default. Its
+vectors are in ``tests/cases/depth7/``, written by ``python3 model/gen_cases.py --depth 7 --out tests/cases/depth7``
+(decisions and LLRs as at depth 5, periods and run cycles of depth 7).
+
+=============================================  ==========================================================  ========
+run, depth 7                                   content                                                     result
+=============================================  ==========================================================  ========
+test=workload, seed 1, case depth7/workload    back-to-back frames, period 4,668 cycles as the model's     pass
+test=backpressure, seed 3, case depth7/noisy   random dec_tready and long stalls, a core reset while       pass
+                                               frozen
+=============================================  ==========================================================  ========
+
+Both runs fail when the inner read no longer takes the issuing head of the write queue, a fault that the runs at depth 5 do
+not notice. The sign-off configuration does not
+name the second testbench, so these runs were made by hand in Verilator and are not part of ``make bench``. The orderings of
+every depth are also covered by the unit testbench below.
 
 Extrinsic memory unit testbench
 -------------------------------
@@ -184,4 +209,4 @@ A frame that leaves a word unwritten lets the word of two    messages fault 3   
 frames back pass the flag test.                                                         after reset and after BIST)
 ===========================================================  =========================  ==========================================
 
-The RTL's elaboration check accepts depths 2 to 8, so it does not reject the depth that hangs.
+The RTL refuses depth 2, which hangs, at elaboration (see Collision depth).

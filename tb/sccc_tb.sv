@@ -48,7 +48,12 @@ module sccc_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+  // a second testbench of the sign-off runs the top at another collision depth
+`ifdef SCCC_COLLISION_DEPTH
+  sccc_top #(.COLLISION_DEPTH(`SCCC_COLLISION_DEPTH)) dut (
+`else
   sccc_top dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
