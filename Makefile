@@ -379,12 +379,12 @@ part-signoff:
 TOP_PRE_ECO := $(BUILD)/signoff/sccc_top_pre_eco
 top-layout:
 	$(MAKE) --no-print-directory place-top report-top cts-top check-scan-top grt-top route-top final-top gds-top merge-top
-	signoff run signoff/sccc_top.toml -D layout=6_final --only parasitics --out $(TOP_PRE_ECO) \
+	signoff run signoff/sccc_top.toml -j $(TOOL_THREADS) -D layout=6_final --only parasitics --out $(TOP_PRE_ECO) \
 	  > $(TOP_REPORTS)/signoff_pre_eco.log 2>&1 || { tail -20 $(TOP_REPORTS)/signoff_pre_eco.log; exit 1; }
 	$(MAKE) --no-print-directory eco-top TOP_ECO_SPEF=$(abspath $(TOP_PRE_ECO))/parasitics
 
 top-signoff:
-	signoff run signoff/sccc_top.toml
+	signoff run signoff/sccc_top.toml -j $(TOOL_THREADS)
 
 .PHONY: views
 views handoff: gds lef lib netlist spef sdc

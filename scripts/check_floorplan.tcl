@@ -234,7 +234,9 @@ if {$level eq "top"} {
     }
     foreach bterm [$block getBTerms] {
       foreach pin [$bterm getBPins] {
-        if {[overlaps [$pin getBBox] $notch]} { lappend intruders "pin [$bterm getName]" }
+        foreach box [$pin getBoxes] {
+          if {[overlaps $box $notch]} { lappend intruders "pin [$bterm getName]"; break }
+        }
       }
     }
     foreach net [$block getNets] {

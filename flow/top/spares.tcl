@@ -61,8 +61,10 @@ foreach name $contents {
   set master [$db findMaster $name]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+# Clusters seeded closer than the reach are small, so each holds at least four gates beside its
+# flip-flop, whatever the share alone would leave.
 set index 0
-while {$area < $per_cluster} {
+while {$area < $per_cluster || $index < 4} {
   set name [lindex $menu [expr {$index % [llength $menu]}]]
   lappend contents $name
   set master [$db findMaster $name]

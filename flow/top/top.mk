@@ -214,6 +214,7 @@ check-floorplan-top-bad: $(FLOORPLAN_DEF_top)
 	grep -q "FAIL: partition u_part1 faces the die edge" $(TOP_FLOORPLAN_BAD)/check.log
 	grep -q "FAIL: channel u_part2 to u_part3 is .* over 40" $(TOP_FLOORPLAN_BAD)/check.log
 	grep -q "FAIL: .* objects in the notch" $(TOP_FLOORPLAN_BAD)/check.log
+	grep -q "FAIL: .* objects in the notch, first .*pin llr_tvalid" $(TOP_FLOORPLAN_BAD)/check.log
 	grep -q "FAIL: bank b0 faces" $(TOP_FLOORPLAN_BAD)/check.log
 	grep -q "FAIL: .* of u_part3's .* strap pins have no top strap" $(TOP_FLOORPLAN_BAD)/check.log
 	@echo "top floorplan check fails on the damaged DEF, as it must"
