@@ -7,6 +7,7 @@ set ::top_strap_width 10.0
 set ::metal5_width 1.5
 set ::metal5_rows 6
 set ::stack_columns 20
+set ::narrow_columns 10
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -92,6 +92,43 @@ proc gaps {low high spans} {
   return $open
 }
 
+# Near the partitions' pin edges the full-width stacks under the straps leave the router too few
+# Metal2 and Metal4 tracks, so there, in the band and the strip and within 20 um of them, each
+# stack below TopVia1 is taken down to a few cuts across, centred where it was.
+set narrow_low [expr {round(($band_y0 - 20.0) * $dbu)}]
+set narrow_high [expr {round(($band_y1 + 20.0) * $dbu)}]
+set narrowed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {![regexp {^via[1-4]_} [$via getName]] || [$box yMax] < $narrow_low || [$box yMin] > $narrow_high} {
+        continue
+      }
+      set params [$via getViaParams]
+      if {[$params getNumCutCols] <= $::narrow_columns} {
+        continue
+      }
+      set name "[$via getName]_$::narrow_columns"
+      set narrow [$block findVia $name]
+      if {$narrow eq "NULL"} {
+        $params setNumCutCols $::narrow_columns
+        set narrow [odb::dbVia_create $block $name]
+        $narrow setViaParams $params
+      }
+      lassign [$box getViaXY] x y
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $narrow $x $y $type
+      incr narrowed
+    }
+  }
+}
+utl::info FLW 438 "$narrowed stacked vias narrowed to $::narrow_columns cuts across along the band and the strip"
+
 # The grid generator trims the ring back to its last joint: the top side stops at the last strap
 # before the notch, and a side that runs beside a partition, where nothing joins it, is taken out.
 # Both come back: every side runs from corner to corner again, the top side up to the notch and
