@@ -57,9 +57,10 @@ utl::info FLW 440 "antenna diodes at partition pins and their loads: $kept kept,
 
 # Global routing keeps a reserve on the lower layers for local wiring. The grid's Metal5 straps and
 # rail stacks already take a fifth of the band's and the strip's tracks, so a larger reserve there
-# (0.4 on Metal3, 0.15 above) overflowed 2,375 tracks where the partitions' nets cross.
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.15
+# (0.4 on Metal3, 0.15 above) overflowed 2,375 tracks where the partitions' nets cross. Detailed
+# routing closes every signal net with this one in about a minute.
+set_global_routing_layer_adjustment Metal2 0.15
+set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0.05

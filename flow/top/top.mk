@@ -22,13 +22,13 @@ TOP_LEG_SHARE        ?= 0.6
 TOP_BANK_LANE        ?= 120
 TOP_MIN_BANK_CHANNEL ?= 80
 TOP_MIN_STRIP        ?= 90
-TOP_MIN_BAND         ?= 300
+TOP_MIN_BAND         ?= 309.9
 TOP_STRIP_MOUTH      ?= 150
 TOP_BANK_HALO        ?= 10
-# The band sets the die's height. Its cut at u_part2's pin corner carries about 740 nets, and the
-# grid's rail stacks under the TopMetal1 straps there leave about 20 horizontal tracks in each
-# 7.2 um of height; at the 264.6 um that the utilization gave, global routing overflowed 90 to
-# 250 tracks in those strap columns, at 300 um 3 to 5 (die 9.66 mm2).
+# The band sets the die's height, at the most that the 9.7 mm2 goal leaves (9.69 mm2). Its cut at
+# u_part2's pin corner carries about 700 nets, and the grid's rail stacks under the TopMetal1
+# straps there leave about 20 horizontal tracks in each 7.2 um of height; at the 264.6 um that
+# the utilization gave, global routing overflowed 90 to 250 tracks in those strap columns.
 TOP_GEOMETRY = TOP_CHANNEL=$(TOP_CHANNEL) TOP_LEG_SHARE=$(TOP_LEG_SHARE) TOP_BANK_LANE=$(TOP_BANK_LANE) \
   TOP_MIN_BANK_CHANNEL=$(TOP_MIN_BANK_CHANNEL) TOP_MIN_STRIP=$(TOP_MIN_STRIP) TOP_MIN_BAND=$(TOP_MIN_BAND) \
   TOP_STRIP_MOUTH=$(TOP_STRIP_MOUTH) TOP_BANK_HALO=$(TOP_BANK_HALO) MACRO_PLACE_HALO="0 0"
