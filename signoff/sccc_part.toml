@@ -67,5 +67,5 @@ reason = "the layout flow swaps in scan flip-flops after the floorplan and stitc
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_data[6]", "cfg_data[7]"]
-reason = "a register request comes in chunks of 8 bits, the first of which holds the write flag, the address and bit 0 of the write data (BIST start), the only request bits the partition reads. Its bits 6 and 7 carry write data that the partition does not need"
+names = ["cfg_data[6]", "cfg_data[7]", "otr_raddr"]
+reason = "ports of the partition's interface that it does not need. A register request comes in chunks of 8 bits, the first of which holds the write flag, the address and bit 0 of the write data (BIST start), the only request bits the partition reads, so data bits 6 and 7 are never read. An outer read response is placed by its tag, and its address is only checked by an assertion in simulation"

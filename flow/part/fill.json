@@ -20,8 +20,8 @@
       "space_to_outline": 0,
       "non-opc": {
         "datatype": 22,
-        "width": [5.0, 3.0, 2.0, 1.0, 1.0],
-        "height": [5.0, 3.0, 2.0, 5.0, 1.0],
+        "width": [5.0, 3.0, 2.0, 1.0, 1.0, 1.0, 1.0, 1.0],
+        "height": [5.0, 3.0, 2.0, 5.0, 4.0, 3.0, 2.0, 1.0],
         "space_to_fill": 0.42,
         "space_to_non_fill": 0.42
       }
@@ -33,8 +33,8 @@
       "space_to_outline": 0,
       "non-opc": {
         "datatype": 22,
-        "width": [5.0, 3.0, 2.0, 5.0, 1.0],
-        "height": [5.0, 3.0, 2.0, 1.0, 1.0],
+        "width": [5.0, 3.0, 2.0, 5.0, 4.0, 3.0, 2.0, 1.0],
+        "height": [5.0, 3.0, 2.0, 1.0, 1.0, 1.0, 1.0, 1.0],
         "space_to_fill": 0.42,
         "space_to_non_fill": 0.42
       }
@@ -61,7 +61,7 @@
         "datatype": 22,
         "width": [5.0, 3.0, 2.0, 1.0],
         "height": [5.0, 3.0, 2.0, 1.0],
-        "space_to_fill": 1.2,
+        "space_to_fill": 1.0,
         "space_to_non_fill": 0.5
       }
     },
