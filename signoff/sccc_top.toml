@@ -84,10 +84,12 @@ what = "latch"
 names = ["scan_lockup_7_clk", "scan_lockup_7_ring_clk"]
 reason = "lockup latches where the last scan chain passes from clk to ring_clk and back"
 
-# the chip grid's taps on the top's ring, six per rail
+# The chip grid's taps, the top's only sources: six per rail on the ring's outer sides and one where
+# the band meets the left edge, placed by the drop estimate on the placed top (record top_ir_l) with
+# the partitions' TopMetal1 straps 12 um wide. Each partition counts with its own run's power.
 [power]
-sources.VDD = [["TopMetal1", 241.80, 19.04], ["TopMetal1", 542.76, 19.04], ["TopMetal1", 1345.32, 19.04], ["TopMetal1", 241.80, 2755.48], ["TopMetal1", 1434.84, 2755.48], ["TopMetal1", 2950.44, 19.04]]
-sources.VSS = [["TopMetal1", 191.64, 51.04], ["TopMetal1", 85.86, 2723.48], ["TopMetal1", 2187.24, 51.04], ["TopMetal1", 492.60, 2723.48], ["TopMetal1", 1490.40, 2723.48], ["TopMetal1", 3059.88, 51.04]]
+sources.VDD = [["TopMetal1", 1332.74, 19.04], ["TopMetal1", 2221.24, 19.04], ["TopMetal1", 3232.74, 19.04], ["TopMetal1", 1032.74, 2566.48], ["TopMetal1", 1632.74, 2566.48], ["TopMetal1", 2432.74, 19.04], ["TopMetal1", 17.24, 1292.76]]
+sources.VSS = [["TopMetal1", 1278.24, 51.04], ["TopMetal1", 2078.24, 50.54], ["TopMetal1", 2478.24, 50.54], ["TopMetal1", 778.24, 51.04], ["TopMetal1", 1701.94, 2534.98], ["TopMetal1", 2978.24, 50.54], ["TopMetal1", 49.24, 1292.76]]
 
 # the kit's extra rules are left out, as a release of over 10,000 cells does
 [decks]
