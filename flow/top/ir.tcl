@@ -195,7 +195,12 @@ set start [list \
   [list top [expr {[lindex [dict get $part_place u_part1] 0] + $part_w / 2}]] \
   [list right [expr {($strip_y0 + $strip_y1) / 2}]]]
 
-foreach net_name $::env(IR_NETS) {
+# both rails unless IR_NETS names some, so that two runs can share them
+set nets {VDD VSS}
+if {[info exists ::env(IR_NETS)]} {
+  set nets $::env(IR_NETS)
+}
+foreach net_name $nets {
   set spans [tap_spans $net_name]
   set fixed [tap_at $spans left $band_tap]
 
