@@ -69,7 +69,7 @@
       "layer": 126,
       "datatype": 0,
       "name": "TopMetal1",
-      "space_to_outline": 0,
+      "space_to_outline": 5.0,
       "non-opc": {
         "datatype": 22,
         "width": [10.0],

@@ -97,5 +97,54 @@ if {$::env(VIEW_CORNER) eq "slow"} {
   if {$signal_shapes > 0} {
     utl::error FLW 445 "$signal_shapes signal wire shapes on TopMetal1, which carries only supply straps and fill"
   }
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/sccc_part.lef
+  set lef $::env(VIEW_OUT)/sccc_part.lef
+  write_abstract_lef -bloat_occupied_layers $lef.full
+
+  # The top's grid reaches each strap pin across the outline at both ends,
+  # so the TopMetal1 blockage leaves a window around every strap over the
+  # die's height, 3 um wider on each side than the pin. The fill keeps 5 um.
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set margin [expr {int(3.0 * $dbu)}]
+  set windows {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] ne $top_metal} continue
+        lappend windows [list [expr {max([$box xMin] - $margin, [$die xMin])}] [expr {min([$box xMax] + $margin, [$die xMax])}]]
+      }
+    }
+  }
+  if {![llength $windows]} {
+    utl::error FLW 447 "no supply pin on TopMetal1 to leave a window for"
+  }
+  set rects {}
+  set x [$die xMin]
+  foreach window [lsort -integer -index 0 $windows] {
+    lassign $window x0 x1
+    if {$x0 > $x} {
+      lappend rects [format "     RECT  %g %g %g %g ;" [expr {double($x) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+        [expr {double($x0) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    }
+    set x [expr {max($x, $x1)}]
+  }
+  if {$x < [$die xMax]} {
+    lappend rects [format "     RECT  %g %g %g %g ;" [expr {double($x) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+      [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  }
+  set in [open $lef.full]
+  set text [read $in]
+  close $in
+  set pattern {(\n *LAYER TopMetal1 ;\n)( *RECT [^\n]*\n)+}
+  set obstruction [regexp -inline -indices {\n *OBS *\n.*?\n *END *\n} $text]
+  if {![llength $obstruction] || ![regexp $pattern [string range $text {*}[lindex $obstruction 0]]]} {
+    utl::error FLW 448 "no TopMetal1 blockage found in the abstract's OBS section"
+  }
+  lassign [lindex $obstruction 0] first last
+  regsub $pattern [string range $text $first $last] "\\1[join $rects \n]\n" section
+  set out [open $lef w]
+  puts -nonewline $out [string replace $text $first $last $section]
+  close $out
+  file delete $lef.full
 }
