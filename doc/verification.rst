@@ -36,8 +36,8 @@ test=malformed, seed 8             noisy     early and late tlast, beats past 51
 test=short, seed 9                 short     one-iteration frames back to back, status snapshots read all the time
 =================================  ========  ====================================================================================
 
-For the current RTL all ten runs pass in Verilator, and test=workload measures a frame period of 5,182 cycles, equal to the
-model's.
+For the current RTL all ten runs pass in Verilator and in the four-state simulator, and test=workload measures a frame period
+of 5,182 cycles, equal to the model's. In sign-off's run the ten runs take 10.6 s of simulation.
 
 Directed tests
 --------------
@@ -98,10 +98,57 @@ test=backpressure, seed 3, case depth7/noisy   random dec_tready and long stalls
                                                frozen
 =============================================  ==========================================================  ========
 
-Both runs fail when the inner read no longer takes the issuing head of the write queue, a fault that the runs at depth 5 do
-not notice. The sign-off configuration does not
-name the second testbench, so these runs were made by hand in Verilator and are not part of ``make bench``. The orderings of
-every depth are also covered by the unit testbench below.
+Both runs fail when the inner read no longer takes the issuing head of the write queue, a fault with which the same two runs
+at depth 5 pass. The sign-off configuration does not name the second testbench, so these runs were made by hand in Verilator
+and in the four-state simulator, and are not part of ``make bench``. The orderings of every depth are also covered by the
+unit testbench below.
+
+Coverage and mutants
+--------------------
+
+Sign-off measures coverage and mutants over the ten runs, with ``signoff run signoff/sccc_top.toml --only
+lock,design,bench,coverage,mutants`` (the checks of ``make bench``). On the RTL of the narrowed partition interface:
+
+======================  ===============================  ======
+measure                 result                           bar
+======================  ===============================  ======
+lines                   98.3 % (1,531 of 1,557)          90 %
+branches                97.5 % (624 of 640)              90 %
+mutants, all            28 of 30 caught (93.3 %)         85 %
+mutants, control logic  17 of 20 caught (85 %)           70 %
+======================  ===============================  ======
+
+Two further mutants of the draw were set aside by sign-off's rule (a RAM's idle pins). Five survive:
+
+=======  ============================================  ====================================================================
+mutant   change                                        finding
+=======  ============================================  ====================================================================
+22       bit 6 of partition 0's running minimum of     It shows only where partition 0 holds an iteration's smallest
+         mag inverted                                  magnitude, or where the minimum reaches 64. Every case has min_mag
+                                                       10 or less. Frames of 8 iterations at 5 and 6 dB, written by the
+                                                       reference model (min_mag 137 to 152), catch it at the first frame's
+                                                       STATUS1 and pass on the RTL. They are not among the cases yet.
+24       the packer counts as empty whenever           BIST waits for the packer only after 16 run cycles of flush, by
+         dec_tvalid is low                             which every decision word of the frame is in the packer, and while
+                                                       words wait dec_tvalid is high, so no reachable state tells the two
+                                                       apart. Not proved: on the whole top with its partitions the
+                                                       equivalence tool found no relation between the registers within
+                                                       its 20-minute budget (no answer).
+93       frame control takes the statistics inputs     It differs only if the pipeline freezes in the cycle right after a
+         also while frozen                             statistics word completes. A freeze follows a burst of decision
+                                                       words by 3 cycles, and the last burst of a frame completes in the
+                                                       same cycle as its statistics word, so no run reaches it. Not
+                                                       proved, since it needs the same whole-top proof as mutant 24.
+108      a bank BIST engine's read register loses its  Proved equivalent: the equivalence tool found the engine with the
+         reset                                         mutant equal to the RTL engine behind the reset synchronizer
+                                                       (test_mode 0), from two clocked reset cycles, since the synchronizer
+                                                       holds the reset for two clk edges in which the register takes the
+                                                       cleared one before it. The proof's job is not in the repository.
+109      a BIST start no longer clears the fail flag   It shows only while a BIST runs after one that failed. No run makes
+                                                       a BIST fail, because the macro models have no fault, and the
+                                                       interface does not say what the fail bit reads while BIST is busy.
+                                                       A run with a fault in one bank model would catch it once it does.
+=======  ============================================  ====================================================================
 
 Extrinsic memory unit testbench
 -------------------------------
