@@ -342,7 +342,7 @@ early-top: $(TOP_NETLIST) $(PART_VIEWS)/sccc_part.lef
 
 # the test command of the project: every step runs, and the run fails if one did
 CI_STEPS = bench unit place-part check-place-part check-place-part-bad equiv-part early-part early-top \
-  check-floorplan check-floorplan-bad targets-bad
+  check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad targets-bad
 .PHONY: ci
 ci:
 	@failed=""; for step in $(CI_STEPS); do \

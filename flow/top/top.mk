@@ -204,6 +204,18 @@ FLOORPLAN_DEF_top = $(TOP_REPORTS)/3_5_place_dp.def
 FLOORPLAN_LEFS_top = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef $(PART_LEF)
 TOP_FLOORPLAN_BAD := $(TOP_WORK)/floorplan_bad
+
+# A clean checkout places the top first; an existing placement is kept, since place-top starts the
+# layout afresh.
+ifeq ($(wildcard $(FLOORPLAN_DEF_top)),)
+$(FLOORPLAN_DEF_top): $$(TOP_NETLIST) $$(PART_LEF)
+	$(MAKE) --no-print-directory place-top
+endif
+
+.PHONY: check-floorplan-top
+check-floorplan-top:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=top
+
 .PHONY: check-floorplan-top-bad
 check-floorplan-top-bad: $(FLOORPLAN_DEF_top)
 	mkdir -p $(TOP_FLOORPLAN_BAD)
