@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed by working concrete cases through it. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. R1 to R16 are from the review of the architecture. The rows after them
-come from a second review of the plan, from the change to lockstep advance, from the ordering models and from the RTL.
+come from a second review of the plan, from the change to lockstep advance, from the ordering models and from the RTL. F1 to
+F5 and the density decision D1 come from the review of the floorplan revision, which R30 answers.
 
 ===  ==========================================================  ========  ==========================================================  ===========================================================
 id   failing case                                                severity  fix                                                         covered by
@@ -40,8 +41,9 @@ R7   One input write per window loaded a frame in 16,384         serious   Bound
                                                                            previous one decodes.
 R8   A tap's current could not spread sideways over a            serious   Edge ring joining every TopMetal1 strap end, Metal5 and     the IR-drop runs of both levels and the drop scripts that
      partition, and neither level counted it (about 0.6% over).            Metal3 at the top, partition sources at the strap ends.     add the levels at 1.25 times the power
-R9   u_part1 and u_part2 were 160 um apart, against the 40 um    serious   Every gap is at most 40 um, the packer and ring node moved  the floorplan check in CI (channels, pin sides,
-     limit.                                                                into the hub.                                               orientations)
+R9   u_part1 and u_part2 were 160 um apart, against the 40 um    serious   Superseded by R24 and R30: in the revised L the only        the floorplan check in CI (channels, pin edges,
+     limit.                                                                channels are those between side-by-side partitions, 40 um,  orientations)
+                                                                           and the packer and ring node sit in the hub block.
 R10  The L gave the top 54% utilization, not 50%.                serious   Bounding box redrawn, sized again from every synthesis.     the floorplan check, utilization at both levels
 R11  The power workload included stall cycles, so its power was  serious   None needed. Continuous decoding includes its stalls, and   the power run's window and the drop report
      below the all-busy figure.                                            the drop report gives the busy fraction.
@@ -75,24 +77,19 @@ R23  The four bank strips of the hub walled off its logic        serious   The b
      channels, and only Metal5 and TopMetal1 cross a bank:                 vertical edge, so the hub's logic meets the partitions'
      2,722 nets had 768 tracks into the lower channel                      pin corners and the band directly. Overflow fell to
      (global-route overflow 112,090).                                      22,769.
-R24  With 457 signal pins a partition, the corner partition's    serious   Channels widened, and the 40 um limit missed: 240 um        global route of the top, runs top_route-3 and top_route-4
-     nets leave only through two 40 um channels: 526 nets on               between u_part1 and u_part2, 160 um between u_part0 and     (seven channel widths)
-     about 183 tracks, and 388 on about 190.                               u_part1, 120 um between u_part2 and u_part3. Global
-                                                                           routing then ends without overflow. u_part1 has no edge
-                                                                           that faces the hub, so at 40 um every one of its 457 nets,
-                                                                           and the nets of the two edges that face it, must pass the
-                                                                           crossing of two channels, about 370 tracks for 914 nets.
-                                                                           Meeting the limit needs a floorplan in which no partition
-                                                                           is boxed in, such as the hub's logic between u_part0 and
-                                                                           u_part1 and pins on one edge only; it stays open.
+R24  With 457 signal pins a partition, the corner partition's    serious   The first floorplan widened the channels to 240, 160 and    global route of the top, runs top_route-3 and top_route-4
+     nets leave only through two 40 um channels: 526 nets on               120 um. The revised L (R30) gives every partition a pin     (first floorplan) and top_floorplan-2 to top_floorplan-5
+     about 183 tracks, and 388 on about 190.                               edge facing the band or the strip, narrows the interface    (revised L)
+                                                                           to 240 pins and keeps the channels at 40 um.
 R25  During scan shift the SRAM enables and BIST enables are     minor     Each SRAM wrapper holds MEN and BIST_MEN low while          gate-level scan runs of both levels (records gatesim-1 and
      driven from scan flip-flops and follow the shifted                    test_enable (scan_en or test_mode) is high, so the macros   gatesim-2); bench, coverage and mutants after the change
      pattern: one shift of the top made 1,963 bank accesses                stay idle in shift and capture. The functional and BIST
      next to a BIST_EN change.                                             modes see no change.
-R26  Long top wires into partition inputs break the antenna      serious   A strip of rows under a soft blockage runs along each       antenna check of the top's sign-off, record top_signoff-2
-     rule (13 nets at sign-off, ratios up to 1,184 against                 partition's top or bottom pin edge, outside the halo and
-     200), because the channels hold no row for the diode that             short of the pin corner. The side edges have none, since
-     the flow puts beside each input.                                      no strap would reach their rails.
+R26  Long top wires into partition inputs break the antenna      serious   In the revised L every pin edge faces the band or the       antenna check of the top's sign-off, records top_signoff-2
+     rule (13 nets at sign-off, ratios up to 1,184 against                 strip, and rows for diodes run along both in front of each  (first floorplan) and top_signoff-3
+     200), because the channels hold no row for the diode that             pin run. The first floorplan had them only along top and
+     the flow puts beside each input.                                      bottom pin edges, and 16 side-edge nets stayed over the
+                                                                           ratio.
 R27  A boundary value overwritten before it is read, or its      serious   None needed. A value is complete 417 steps before its       the boundary check bound into every partition, which
      three words read across two iterations, starts a window               read, and the next value for the same window lands after    compares each boundary read with the write of the iteration
      from a value of the wrong iteration. Decisions then differ            the read slot, so a read never sees two values.             that the schedule names and requires each read in its slot
@@ -107,4 +104,35 @@ R29  A core reset during BIST took BIST_EN low in the same       minor     Macro
      instant as every macro enable, one cycle after a BIST                 without reset, holds for the first clk edges of the reset   checked by the bank model and the partition's assertion on
      access, against the datasheet's idle cycles around a                  and falls on the third, so the macros are idle around the   its macros, then registers, bank clearing, a frame and a
      BIST_EN change.                                                       change. No macro word is used across a core reset.          full BIST)
+R30  The first floorplan left u_part1 in the outer corner of     serious   The revised L: every partition's pins on one edge facing    track budget (specification, section Floorplan), global
+     the L with no edge facing the hub, so at 40 um its nets               the band or the strip, two partitions on each leg with 40   route of the top (records top_floorplan-2 to
+     and those of the two edges facing it had about 370 tracks             um channels between them, the hub block with the banks in   top_floorplan-5), the floorplan check in CI, the top's
+     for 914 nets (second review of the plan, case 3).                     the outer corner. The channels are 40 um and global         sign-off (record top_signoff-3)
+                                                                           routing ends without overflow.
+F1   The band's mouth into a hub block under the notch had       serious   The hub block moved to the outer corner with the banks and  track budget: hub block's edge 25% to 44%, strip 44%
+     about 396 usable tracks for some 1,320 partition nets.                meets the band along a horizontal edge of 1,404 um,         (specification, section Floorplan); global route with no
+                                                                           crossed by Metal2 and Metal4. The pinch moved to the        overflow (record top_floorplan-5 and the routed top)
+                                                                           strip, relieved by the narrowed interface of 240 pins.
+F2   Eight banks did not fit along the hub block's two outer     serious   The banks stand as back-to-back pairs in two columns        the floorplan check (each bank facing its partner across an
+     edges with their pins toward the logic.                               inside the hub block, each pair's pins facing one logic     open channel, orientations) and global routing (bank
+                                                                           channel that opens on the lane and the logic column; the    channels clear, record top_floorplan-5)
+                                                                           decision and ring pins lie below that column.
+F3   The measured drops (0.238% and 1.48%) added to 1.72%, over  serious   The partitions lie against the outer ring, which feeds      drop estimate on the placed top (record top_ir_l), sign-
+     the 1.6% that 2% at 1.25 times the power allows, and the              their TopMetal1 straps at the near end; a drop estimate on  off's drop at both levels, make targets-top (ir_total); the
+     new split asked the top to fall by 16%.                               the placed top set the taps and a tap where the band meets  top's share stays open (pending rows ir_top and ir_total)
+                                                                           the left edge. With the partitions' 4 um straps the
+                                                                           estimate reads 1.56% and 1.70%; 12 um straps would give
+                                                                           1.08% and 1.10%.
+F4   1.07 mm plus a 40 um channel is 11.06 strap pitches, so     minor     The partition is 1,063.52 um wide, so a partition and its   the floorplan check of both levels (width plus channel in
+     the top's straps could not land on both copies of a row.              40 um channel span exactly 11 pitches of 100.32 um.         whole pitches, the top's straps on every partition's strap
+                                                                                                                                       pins)
+F5   The die-area goal of 9.7 mm2 was called the outline, while  minor     The goal names the bounding rectangle, which is what sign-  sign-off's goals check at both levels (1.17 and 9.7 mm2)
+     the L is about 7.8 mm2.                                               off's die area measures.
+D1   Not applying the kit's density rules in the partition's     decision  The rules are judged on the top's merged GDS, which holds   drc of the top's sign-off (record top_signoff-3) and the
+     own run was held to be a waiver, and the top cannot reach             every partition shape, so nothing escapes them; a           pending rows of the top's density rules
+     them over the rectangle on its own fill.                              partition alone could never pass the global TopMetal2
+                                                                           rule. Each partition's fill aims at the top's needs over
+                                                                           the L, and windows mostly over the notch and the TopMetal2
+                                                                           rule are listed from sign-off's own report. No density
+                                                                           check of the project's own.
 ===  ==========================================================  ========  ==========================================================  ===========================================================
