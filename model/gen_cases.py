@@ -94,12 +94,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(REPO, "tests", "cases"))
     parser.add_argument("--depth", type=int, default=5, help="COLLISION_DEPTH of the cases (the bench's top uses 5)")
+    parser.add_argument("--case", action="append", choices=[c[0] for c in CASES], help="write only this case (repeatable)")
+    parser.add_argument("--ebn0", type=float, help="Eb/N0 in dB in place of each case's own")
     args = parser.parse_args()
 
     run(["make", "-s", "-C", MODEL_DIR, f"BUILD={BUILD}"])
     check_dither()
 
     for name, seed, ebn0, _, title in CASES:
+        if args.case and name not in args.case:
+            continue
+        if args.ebn0 is not None:
+            ebn0 = args.ebn0
         settings = case_settings(name, seed, ebn0)
         depth = args.depth
         directory = os.path.join(args.out, name)
