@@ -30,6 +30,7 @@ PNR_SHELL      = $(LAYPNR) -no_splash -exit -threads $(TOOL_THREADS)
 
 # equivalence of a layout netlist against the RTL
 EQUIV_CMD      = TOOL_THREADS=$(TOOL_THREADS) tools/eqcheck.sh
+MUTANT_PROOF_CMD = TOOL_THREADS=$(TOOL_THREADS) tools/mutant_proof.sh
 
 # a constraint that synthesis could not apply fails the run; the summary
 # line with cells, area and slack is printed
