@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # unit testbenches of the top's memory system, two-state in Verilator and
-# four-state in the simulator named by tools/tools.mk. UNIT_RTL runs them
-# against another copy of rtl/, UNIT_BUILD moves the outputs.
+# four-state in the simulator named by tools/tools.mk, then the collision
+# depth check. UNIT_RTL runs them against another copy of rtl/, UNIT_BUILD
+# moves the outputs.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -79,5 +80,9 @@ else
     > "$out/four_state_run.log" 2>&1 || status=$?
   verdict "$out/four_state_run.log" "$status" || failed=1
 fi
+
+# elaboration of the top at each collision depth
+echo "== collision depth check"
+tb/unit/run_depth_check.sh || failed=1
 
 exit "$failed"
