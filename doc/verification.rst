@@ -81,7 +81,7 @@ The RTL serves collision depths 3 to 7 and refuses 2 and 8 at elaboration. ``tb/
 ``sccc_top`` at depths 2, 3, 5, 7 and 8 in Verilator and in the four-state simulator. Depths 2 and 8 must stop with the error
 that names ``COLLISION_DEPTH``, the others must elaborate, and all ten cases do. With the check for depth 8 removed from a
 copy of the RTL, the script reports depth 8 as not refused. Verilator reports the error as a warning, so a build with
-``-Wno-fatal``, as sign-off's, goes on past it.
+``-Wno-fatal``, as sign-off's, goes on past it. ``make unit`` runs the script after the extrinsic memory unit testbench.
 
 At the default depth of 5 no read is forwarded from a write queue and no same-row access meets on the two ports of a bank in
 the frames of any case (the reference model counts them). At depth 7 the workload case holds 504 inner reads per frame that
@@ -124,10 +124,15 @@ Two further mutants of the draw were set aside by sign-off's rule (a RAM's idle 
 mutant   change                                        finding
 =======  ============================================  ====================================================================
 22       bit 6 of partition 0's running minimum of     It shows only where partition 0 holds an iteration's smallest
-         mag inverted                                  magnitude, or where the minimum reaches 64. Every case has min_mag
-                                                       10 or less. Frames of 8 iterations at 5 and 6 dB, written by the
-                                                       reference model (min_mag 137 to 152), catch it at the first frame's
-                                                       STATUS1 and pass on the RTL. They are not among the cases yet.
+         mag inverted                                  magnitude, or where the minimum reaches 64, and the cases of the ten
+                                                       runs have min_mag 10 or less. Case high_snr/workload holds the
+                                                       workload's frames at 6 dB (min_mag 136 to 174), written by ``python3
+                                                       model/gen_cases.py --case workload --ebn0 6 --out
+                                                       tests/cases/high_snr``. On it the run test=workload, seed 12 passes
+                                                       on the RTL in Verilator and in the four-state simulator, and fails
+                                                       at the first frame's STATUS1 (min_mag 8f, model ae) on a copy of the
+                                                       RTL with the mutant in both, as it does with sign-off's own build of
+                                                       the mutant. Sign-off's mutant check has not been run with it yet.
 24       the packer counts as empty whenever           BIST waits for the packer only after 16 run cycles of flush, by
          dec_tvalid is low                             which every decision word of the frame is in the packer, and while
                                                        words wait dec_tvalid is high, so no reachable state tells the two
@@ -139,11 +144,14 @@ mutant   change                                        finding
                                                        words by 3 cycles, and the last burst of a frame completes in the
                                                        same cycle as its statistics word, so no run reaches it. Not
                                                        proved, since it needs the same whole-top proof as mutant 24.
-108      a bank BIST engine's read register loses its  Proved equivalent: the equivalence tool found the engine with the
-         reset                                         mutant equal to the RTL engine behind the reset synchronizer
-                                                       (test_mode 0), from two clocked reset cycles, since the synchronizer
-                                                       holds the reset for two clk edges in which the register takes the
-                                                       cleared one before it. The proof's job is not in the repository.
+108      a bank BIST engine's read register loses its  Proved equivalent by ``tools/mutant_proof.sh 108 WORKDIR``, which
+         reset                                         makes the mutant from the RTL by an edit, synthesizes the engine
+                                                       behind the core reset synchronizer (test_mode 0) and proves it equal
+                                                       to the RTL engine from two clocked reset cycles (12 s). The
+                                                       synchronizer keeps the engine in reset across at least one clk edge,
+                                                       at which the register takes the cleared read_port. With the
+                                                       synchronizer bypassed in a copy of the RTL the proof fails, because
+                                                       a reset pulse between two edges leaves the register set.
 109      a BIST start no longer clears the fail flag   It shows only while a BIST runs after one that failed. No run makes
                                                        a BIST fail, because the macro models have no fault, and the
                                                        interface does not say what the fail bit reads while BIST is busy.
