@@ -340,8 +340,13 @@ early-part: $(PART_LEGAL)
 early-top: $(TOP_NETLIST) $(PART_VIEWS)/sccc_part.lef
 	signoff run signoff/sccc_top.toml --early $(TOP_NETLIST)
 
+# proof that a surviving mutant of sign-off's draw is equivalent to the RTL
+.PHONY: mutant-proof
+mutant-proof:
+	$(MUTANT_PROOF_CMD) 108 $(BUILD)/mutant_proof/108
+
 # the test command of the project: every step runs, and the run fails if one did
-CI_STEPS = bench unit place-part check-place-part check-place-part-bad equiv-part early-part early-top \
+CI_STEPS = bench unit mutant-proof place-part check-place-part check-place-part-bad equiv-part early-part early-top \
   check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad targets-bad
 .PHONY: ci
 ci:

@@ -84,7 +84,8 @@
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=malformed +seed=8",
       "+test=short +seed=9",
-      "+test=backpressure +seed=11 +case=early"
+      "+test=backpressure +seed=11 +case=early",
+      "+test=workload +seed=12 +case=high_snr/workload"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,7 +10,7 @@ in two Murphi models (the specification, section Ordering model).
 Testbench runs
 --------------
 
-The testbench has ten runs. Each takes a test, a seed and optionally a case, and must pass in the four-state simulator and in
+The testbench has eleven runs. Each takes a test, a seed and optionally a case, and must pass in the four-state simulator and in
 Verilator.
 
 =================================  ========  ====================================================================================
@@ -34,9 +34,11 @@ test=reset_both, seed 7            short     both resets from a random power-up 
                                              overlapping either way
 test=malformed, seed 8             noisy     early and late tlast, beats past 512, discard counts, good frames in between
 test=short, seed 9                 short     one-iteration frames back to back, status snapshots read all the time
+test=workload, seed 12             high_snr  four 8-iteration frames at 6 dB Eb/N0 without bit errors, whose magnitudes reach
+                                             the bits of the running minimum that noisier frames leave unused
 =================================  ========  ====================================================================================
 
-For the current RTL all ten runs pass in Verilator and in the four-state simulator, and test=workload measures a frame period
+For the current RTL all eleven runs pass in Verilator and in the four-state simulator, and test=workload measures a frame period
 of 5,182 cycles, equal to the model's. In sign-off's run the ten runs take 10.6 s of simulation.
 
 Directed tests
@@ -56,15 +58,15 @@ BIST start on the last beats of a  test=bist                 BIST is started a n
 frame (R28)                                                  a frame, found by a search (16 to 64 beats, 7
                                                              starts). A frame whose last beat was taken is
                                                              decoded, one cut short is counted in COUNTS and its
-                                                             rest in the malformed count. The search ends with the
-                                                             frame kept at 18 beats and cut at 19.
+                                                             rest in the malformed count. The search ends with
+                                                             the frame kept at 18 beats and cut at 19.
 core reset during BIST             test=reset_core           A core reset of the minimum length at 1/8, 3/8, 5/8   pass
                                                              and 7/8 of a BIST run. The bank model flags no
                                                              access next to a BIST_EN change. llr_tready rises
                                                              517 cycles after the release, the BIST, signature,
                                                              partition BIST, status and count registers read 0,
-                                                             CTRL its defaults, the next frame equals the model's,
-                                                             and a later BIST gives the signatures of an
+                                                             CTRL its defaults, the next frame equals the
+                                                             model's, and a later BIST gives the signatures of an
                                                              undisturbed one.
 boundary values (R27)              run_boundary_check.sh     see Boundary value check                              pass
 =================================  ========================  ====================================================  ========
@@ -99,8 +101,9 @@ test=backpressure, seed 3, case depth7/noisy   random dec_tready and long stalls
 =============================================  ==========================================================  ========
 
 Both runs fail when the inner read no longer takes the issuing head of the write queue, a fault with which the same two runs
-at depth 5 pass. The sign-off configuration does not name the second testbench, so these runs were made by hand in Verilator
-and in the four-state simulator, and are not part of ``make bench``. The orderings of every depth are also covered by the
+at depth 5 pass. The sign-off configuration names the second testbench (``[[extra_bench]]``), so sign-off's coverage and
+mutant checks, which ``make bench`` runs, include these two runs; its bench check runs the eleven runs of the design
+description. The orderings of every depth are also covered by the
 unit testbench below.
 
 Coverage and mutants
