@@ -12,7 +12,7 @@ corner (1.08 V, 125 C) in mode func with 5% derates and 0.25 ns setup
 uncertainty, on wires estimated from the placement and ideal clocks; bist
 reads the same in every run. Area is the placed cell area reported by the
 global placer, without the three macros (194,159 um2). The sign-* rows are
-routed layouts judged by sign-off (records part-signoff-1 to -3): their timing is on
+routed layouts judged by sign-off (records part-signoff-1 to -4): their timing is on
 extracted wires at every corner, hold is the worst of all corners (the fast
 one), area is sign-off's cell area without fill and decap, and DRC counts the
 kit deck's markers.
@@ -37,6 +37,11 @@ sign-6     GDS after ECO       0.00      0.00      +0.131     n/a       0    456
 sign-7     GDS                 0.00      0.00      -0.0001    n/a       0    459,328     pins at the corner, before ECO
 sign-8     GDS after ECO       0.00      0.00      +0.133     n/a       0    459,328     pins at the corner; passes
 sign-9     GDS after ECO       0.00      0.00      +0.121     n/a       2    456,427     pins along the edges, SRAMs idle in test, no top-layer fill
+part-5     global route        0.00      0.00      +0.102     13 tr.    n/a  n/a         revised floorplan, 457 pins, sizing
+part-6     GDS after ECO       0.00      0.00      +0.135     81 tr.    n/a  454,382     240 pins, tie cells, fill
+sign-10    GDS after ECO       0.00      0.00      +0.112     n/a       41k  479,790     filler widths, tie net named after a port
+sign-11    GDS after ECO       0.00      0.00      +0.106     n/a       0    480,916     unread input listed again
+sign-12    GDS after ECO       0.00      0.00      +0.106     n/a       0    480,916     revised floorplan, narrowed; passes
 =========  ==================  ========  ========  =========  ========  ===  ==========  =================================
 
 WNS, TNS and hold are read at global placement. Hold is before any hold

@@ -1,17 +1,17 @@
 name,figure,value
 sccc_part,bench_frame_cycles,5182
-sccc_part,cell_area_um2,456427
-sccc_part,core_area_um2,1.1186e+06
-sccc_part,die_area_um2,1.12682e+06
+sccc_part,cell_area_um2,480916
+sccc_part,core_area_um2,1.14539e+06
+sccc_part,die_area_um2,1.15377e+06
 sccc_part,excepted_endpoints,0
 sccc_part,exceptions,4
-sccc_part,hold_slack_ns,0.121242
+sccc_part,hold_slack_ns,0.106181
 sccc_part,period_ns,8.333
-sccc_part,power_mw,39.4479
-sccc_part,setup_slack_ns,0.595542
-sccc_part,synth_cells,21876
-sccc_part,timed_endpoints,26030
-sccc_part,wire_length_um,1.53324e+06
+sccc_part,power_mw,41.4957
+sccc_part,setup_slack_ns,0.390142
+sccc_part,synth_cells,23102
+sccc_part,timed_endpoints,27236
+sccc_part,wire_length_um,1.71145e+06
 sccc_top,bench_frame_cycles,5182
 sccc_top,cell_area_um2,629787
 sccc_top,core_area_um2,5.44397e+06
