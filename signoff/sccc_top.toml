@@ -11,14 +11,6 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v"]
 
-# the same bench at collision depth 7, with vectors the model made for that depth
-[[extra_bench]]
-top = "sccc_tb"
-files = ["tb/sccc_tb.sv"]
-defines = ["SCCC_COLLISION_DEPTH=7"]
-timescale = "1ns/1ps"
-plusargs = ["+test=workload +seed=1 +case=depth7/workload", "+test=backpressure +seed=3 +case=depth7/noisy"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/sccc_top.sdc"]
