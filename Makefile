@@ -340,6 +340,13 @@ early-part: $(PART_LEGAL)
 early-top: $(TOP_NETLIST) $(PART_VIEWS)/sccc_part.lef
 	signoff run signoff/sccc_top.toml --early $(TOP_NETLIST)
 
+# testbench runs outside sign-off's bench: the depth-7 vectors, and the boundary value
+# check bound into every partition (each about two minutes of Verilator build)
+.PHONY: bench-extra
+bench-extra:
+	tb/unit/run_depth7_bench.sh
+	tb/unit/run_boundary_check.sh
+
 # proof that a surviving mutant of sign-off's draw is equivalent to the RTL
 .PHONY: mutant-proof
 mutant-proof:
@@ -360,7 +367,7 @@ ci:
 # ECO round the partition only has its parasitics extracted by sign-off, for the round to read.
 # Every step runs; the target fails if one did.
 PART_PRE_ECO := $(BUILD)/signoff/sccc_part_pre_eco
-SIGNOFF_STEPS = part-layout part-signoff top-layout top-signoff targets-part targets-top \
+SIGNOFF_STEPS = bench-extra part-layout part-signoff top-layout top-signoff targets-part targets-top \
   gatesim flat-timing handoff clock-report
 .PHONY: signoff part-layout part-signoff top-layout top-signoff handoff
 signoff:
