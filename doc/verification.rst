@@ -101,27 +101,29 @@ test=backpressure, seed 3, case depth7/noisy   random dec_tready and long stalls
 =============================================  ==========================================================  ========
 
 Both runs fail when the inner read no longer takes the issuing head of the write queue, a fault with which the same two runs
-at depth 5 pass. The sign-off configuration names the second testbench (``[[extra_bench]]``), so sign-off's coverage and
-mutant checks, which ``make bench`` runs, include these two runs; its bench check runs the eleven runs of the design
-description. The orderings of every depth are also covered by the
+at depth 5 pass. Sign-off's mutant build cannot set the design's parameter from a second testbench, so these runs have a
+script of their own, ``tb/unit/run_depth7_bench.sh``, which ``make bench-extra`` and ``make signoff`` run in Verilator (about two
+minutes with the build). They are not part of CI. The orderings of every depth are also covered by the
 unit testbench below.
 
 Coverage and mutants
 --------------------
 
-Sign-off measures coverage and mutants over the ten runs, with ``signoff run signoff/sccc_top.toml --only
-lock,design,bench,coverage,mutants`` (the checks of ``make bench``). On the RTL of the narrowed partition interface:
+Sign-off measures coverage and mutants over the eleven runs, with ``signoff run signoff/sccc_top.toml --only
+lock,design,bench,coverage,mutants`` (the checks of ``make bench``). On the RTL of the narrowed partition interface, with the
+high-SNR run:
 
 ======================  ===============================  ======
 measure                 result                           bar
 ======================  ===============================  ======
-lines                   98.3 % (1,531 of 1,557)          90 %
-branches                97.5 % (624 of 640)              90 %
-mutants, all            28 of 30 caught (93.3 %)         85 %
+lines                   98.3 %                           90 %
+branches                97.5 %                           90 %
+mutants, all            29 of 30 caught (96.7 %)         85 %
 mutants, control logic  17 of 20 caught (85 %)           70 %
 ======================  ===============================  ======
 
-Two further mutants of the draw were set aside by sign-off's rule (a RAM's idle pins). Five survive:
+Two further mutants of the draw were set aside by sign-off's rule (a RAM's idle pins). Four survive; mutant 22, which
+survived the ten runs, is caught by the high-SNR run:
 
 =======  ============================================  ====================================================================
 mutant   change                                        finding
@@ -135,7 +137,7 @@ mutant   change                                        finding
                                                        on the RTL in Verilator and in the four-state simulator, and fails
                                                        at the first frame's STATUS1 (min_mag 8f, model ae) on a copy of the
                                                        RTL with the mutant in both, as it does with sign-off's own build of
-                                                       the mutant. Sign-off's mutant check has not been run with it yet.
+                                                       the mutant. Sign-off's mutant check now counts it caught.
 24       the packer counts as empty whenever           BIST waits for the packer only after 16 run cycles of flush, by
          dec_tvalid is low                             which every decision word of the frame is in the packer, and while
                                                        words wait dec_tvalid is high, so no reachable state tells the two
