@@ -435,9 +435,17 @@ netlist:
 	$(call handoff_from,$(TOP_FINAL)/6_final.v,netlist,sccc_top.v)
 spef:
 	$(call handoff_from,$(TOP_SIGNOFF_SPEF)/slow_1p08V_125C.spef,spef,sccc_top_slow.spef)
+	$(call handoff_from,$(TOP_SIGNOFF_SPEF)/typ_1p20V_25C.spef,spef,sccc_top_typ.spef)
 	$(call handoff_from,$(TOP_SIGNOFF_SPEF)/fast_1p32V_m40C.spef,spef,sccc_top_fast.spef)
 sdc:
-	$(call handoff_from,constraints/sccc_top.sdc,sdc,sccc_top.sdc)
+	@test -f $(TOP_FINAL)/6_final.odb || { echo "sdc: the top has no final layout"; exit 1; }
+	mkdir -p $(HANDOFF)
+	for mode in func bist shift; do \
+	  SDC_MODE=$$mode VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_SDC=constraints/sccc_top.sdc \
+	    VIEW_LIBS="$(call top_view_libs,slow,slow_1p08V_125C,slow)" VIEW_OUT=$(HANDOFF)/sccc_top_$$mode.sdc \
+	    $(PNR_SHELL) flow/top/write_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 \
+	    || { tail $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
+	  echo "$(HANDOFF)/sccc_top_$$mode.sdc"; done
 
 # hand-off checklist and the generated parts of the integration notes
 CHECKLIST_RUNS ?=
