@@ -159,7 +159,10 @@ dict for {name spot} $part_place {
 # runs up to the band. Each column holds two facing pairs, the arrays of one bank index with their
 # pin edges across a logic channel; the pairs stand back to back. A left channel opens on the lane,
 # a right one on the lane and on the logic column beside u_part2.
-set bank_channel [um [expr {($band_y0 - $halo - $core_y0 - 4 * $bank_h) / 2}]]
+# Back-to-back banks keep a gap: the macros' NWell and Metal2 reach their outlines, and abutted they
+# broke NW.b1 (8 markers) and M2.b (1,047) along the seam.
+set bank_gap 2.0
+set bank_channel [um [expr {($band_y0 - $halo - $core_y0 - 4 * $bank_h - $bank_gap) / 2}]]
 if {$bank_channel < $::env(TOP_MIN_BANK_CHANNEL)} {
   utl::error FLW 404 [format "bank channels of %.1f um under a %.1f um partition row, %s um needed" \
     $bank_channel $part_h $::env(TOP_MIN_BANK_CHANNEL)]
@@ -175,7 +178,7 @@ if {$logic_x1 - $logic_x0 < 2 * $halo + 100} {
 }
 set level_a $core_y0
 set level_b [um [expr {$level_a + $bank_h + $bank_channel}]]
-set level_c [um [expr {$level_b + $bank_h}]]
+set level_c [um [expr {$level_b + $bank_h + $bank_gap}]]
 set level_d [um [expr {$level_c + $bank_h + $bank_channel}]]
 set bank_place [dict create \
   a0 [list $column_l $level_c MX] b0 [list $column_l $level_d R0] \

@@ -141,6 +141,9 @@ final-top:
 # ECO round on the routed top against the parasitics of its sign-off, then fill, report, GDS
 # and merge of that layout, which sign-off takes with -D layout=eco_final
 TOP_ECO_SPEF    ?= $(abspath build/signoff/sccc_top/parasitics)
+# The router's extraction reads setup about 0.08 ns better than sign-off's, so the round repairs
+# against sign-off's parasitics with a margin: at none, sign-off saw +0.012 ns after it.
+TOP_ECO_SETUP_MARGIN ?= 0.1
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/sccc_top/eco
 
 # the layout handed off and judged: the ECO round's
@@ -156,7 +159,7 @@ eco-top:
 	  ECO_SPEF_SLOW=$(TOP_ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(TOP_ECO_SPEF)/fast_1p32V_m40C.spef \
 	  ECO_SLOW_LIBS="$(TOP_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 DONT_USE_CELLS="$(DONT_USE)" \
-	  SETUP_SLACK_MARGIN=0.0 HOLD_SLACK_MARGIN=0.1 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	  SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=0.1 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 	  $(TOP_SHELL) flow/common/eco.tcl > $(TOP_REPORTS)/eco.log 2>&1 || { tail -30 $(TOP_REPORTS)/eco.log; exit 1; }
 	grep "^eco" $(TOP_REPORTS)/eco.log
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
