@@ -395,8 +395,9 @@ top-layout:
 	  > $(TOP_REPORTS)/signoff_pre_eco.log 2>&1 || { tail -20 $(TOP_REPORTS)/signoff_pre_eco.log; exit 1; }
 	$(MAKE) --no-print-directory eco-top TOP_ECO_SPEF=$(abspath $(TOP_PRE_ECO))/parasitics
 
+# TOP_SIGNOFF_ARGS=--record writes the run's figures to the record
 top-signoff:
-	signoff run signoff/sccc_top.toml -j $(TOOL_THREADS)
+	signoff run signoff/sccc_top.toml -j $(TOOL_THREADS) $(TOP_SIGNOFF_ARGS)
 
 .PHONY: views
 views handoff: gds lef lib netlist spef sdc
