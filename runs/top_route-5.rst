@@ -32,8 +32,10 @@ Decap was placed before detailed routing (2,216 pF in 62,897 cells), and the fin
   [INFO DRT-0199]   Number of violations = 0.
 
 Two faults of the earlier runs were mended on the way. The banks of a back-to-back pair had abutted,
-and the macros' NWell and Metal2 reach their outlines: sign-off's DRC found NW.b1 (8 markers) and
-M2.b (1,047) along the seam, and the pairs now stand 2 um apart. That moved a TopMetal1 strap onto
+and the macros' NWell and Metal2 reach their outlines: the kit's deck, as sign-off ran it on the
+merged GDS, marked NW.b1 (8) and M2.b (1,047) along the seam. Sign-off counts no marker inside a
+kit macro's outline, so these did not fail its check, but the shapes of the two macros do meet
+there; the pairs now stand 2 um apart. That moved a TopMetal1 strap onto
 the right bank column's outer edge, where the bank grid's TopVia1 arrays and the top's Metal3 stacks
 met on it (38 cut markers); with the lane between the columns at 130 um instead of 120 the strap
 lies wholly over the bank. The 84 shorts on TopMetal1 of the first runs went with the partition
