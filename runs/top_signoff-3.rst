@@ -40,9 +40,16 @@ ir         Not run: three of the chip grid's taps in the configuration lie off t
   error drop/VDD: power.sources: ['TopMetal1', 1032.74, 2566.48] lies on no wire of VDD
   error drop/VSS: power.sources: ['TopMetal1', 1701.94, 2534.98] lies on no wire of VSS
 
-With the four stale pending rows taken out and the taps moved onto the ring, every failing item
-would stand on the pending list, and the drop would decide between an open verdict and a failing
-one. The drop was not measured here.
+With the three taps moved onto the ring's TopMetal1 in a copy of the configuration (the same x,
+y 2,596.72 for VDD and 2,565.22 for VSS; run with --only ir, not committed), the drop reads 1.272 %
+on VDD, 0.022 over the top's share of 1.25 %, at a cell in the band over u_part2 by the strip's
+mouth, and 1.226 % on VSS::
 
-Not checked: the drop at the top and its sum with the partition's, the kit's extra rules (left out
+  fail drop/VDD: 1.2724 % (at most 1.25), 15.3 mV at _35579_ (1777.39, 1334.71)
+  pass drop/VSS: 1.2256 % (at most 1.25), 14.7 mV at u_part0 (114.997, 1908.41)
+
+With the four stale pending rows taken out and the taps placed for this die, every other failing
+item stands on the pending list, and the drop decides between an open verdict and a failing one.
+
+Not checked: the drop's sum with the partition's, the kit's extra rules (left out
 for a release of this size) and the inside of the partitions and the banks (black boxes).
