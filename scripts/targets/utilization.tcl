@@ -66,7 +66,7 @@ if {[catch {
       $core_area $notch_area [expr {([$core xMax] - [$notch xMin]) / double($dbu)}] [expr {([$core yMax] - [$notch yMin]) / double($dbu)}] \
       [um2 [[lindex $partitions 0] getBBox]] $area]
 
-    # channels between facing partitions
+    # channels between side-by-side partitions
     set channels 0
     foreach a $partitions {
       foreach b $partitions {
@@ -81,8 +81,9 @@ if {[catch {
           set gap [list $x1 $y0 $x0 $y1]
           set width [expr {($x0 - $x1) / double($dbu)}]
         } elseif {$x1 > $x0 && $y1 <= $y0} {
-          set gap [list $x0 $y1 $x1 $y0]
-          set width [expr {($y0 - $y1) / double($dbu)}]
+          # the rows face each other across the band, which is hub placement area
+          puts [format "band %s-%s: %.2f um, placement area" [$a getName] [$b getName] [expr {($y0 - $y1) / double($dbu)}]]
+          continue
         } else {
           continue
         }
