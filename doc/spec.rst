@@ -524,6 +524,11 @@ partitions. ``ring_clk`` clocks the ring node and its synchronizers only, and th
 period. The 8.333 ns period is set by the 2P macro's clock-to-output of about 6.4 ns at the slow corner, which goes straight
 into a register.
 
+The top's clock tree is balanced for the partitions' own insertion from their timing views. A view is written for each
+corner in a session of its own, from sign-off's extraction of the layout it describes and from constraints without a
+driving cell, so its clock insertion must agree with flat timing across the hierarchy within 0.02 ns, early and late, at
+both corners; the top's own view must agree with flat timing likewise. ``make clock-report`` compares them.
+
 Floorplan
 ---------
 
