@@ -126,8 +126,8 @@ Chunked transfers
 
 A word is cut into chunks of the port's data width, least significant chunk first, and padded with zeros above its top bit.
 Its chunks occupy consecutive cycles with the port's valid high in each, and the next word may follow in the cycle after the
-last chunk. The receiver counts chunks from reset, so every word is sent whole. On the ports of the decode pipeline (nii_,
-nii_in_, hd_, fc_stat_) the cycles are run cycles, and sender and receiver hold together while ``run`` is low. The LLR and
+last chunk. The receiver counts chunks from reset, so every word is sent whole. On the ports of the decode pipeline (``nii_``,
+``nii_in_``, ``hd_``, ``fc_stat_``) the cycles are run cycles, and sender and receiver hold together while ``run`` is low. The LLR and
 register ports run on every clk cycle.
 
 =============  =========================================  ======  ==========================================================

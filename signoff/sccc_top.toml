@@ -84,14 +84,13 @@ what = "latch"
 names = ["scan_lockup_7_clk", "scan_lockup_7_ring_clk"]
 reason = "lockup latches where the last scan chain passes from clk to ring_clk and back"
 
-# The chip grid's taps, the top's only sources: six per rail on the ring's outer sides and one where
-# the band meets the left edge, placed by the drop estimate on the placed top (record top_ir_l). On
-# the routed top the top edge's taps sit on the ring of the taller die, and one bottom tap of VDD
-# stands under u_part2's strap below the band's worst point (record top_ir-2). Each partition
-# counts with its own run's power.
+# The chip grid's taps, the top's only sources: six per rail on the ring's outer sides, one of them
+# where the band meets the left edge. The bottom taps stand under the partitions' straps, one under
+# u_part2 below the band's worst point (record top_ir-3). Each partition counts with its own run's
+# power.
 [power]
-sources.VDD = [["TopMetal1", 1332.74, 19.04], ["TopMetal1", 1746.6, 19.04], ["TopMetal1", 3232.74, 19.04], ["TopMetal1", 1032.74, 2596.72], ["TopMetal1", 1632.74, 2596.72], ["TopMetal1", 2432.74, 19.04], ["TopMetal1", 17.24, 1292.76]]
-sources.VSS = [["TopMetal1", 1278.24, 51.04], ["TopMetal1", 2078.24, 50.54], ["TopMetal1", 2478.24, 50.54], ["TopMetal1", 778.24, 51.04], ["TopMetal1", 1701.94, 2565.22], ["TopMetal1", 2978.24, 50.54], ["TopMetal1", 49.24, 1292.76]]
+sources.VDD = [["TopMetal1", 1332.74, 19.04], ["TopMetal1", 1947.24, 19.04], ["TopMetal1", 3050.74, 19.04], ["TopMetal1", 1032.74, 2596.72], ["TopMetal1", 1632.74, 2596.72], ["TopMetal1", 17.24, 1292.76]]
+sources.VSS = [["TopMetal1", 778.24, 51.04], ["TopMetal1", 1278.24, 51.04], ["TopMetal1", 1997.4, 51.04], ["TopMetal1", 2978.24, 50.54], ["TopMetal1", 1701.94, 2565.22], ["TopMetal1", 49.24, 1292.76]]
 
 # the kit's extra rules are left out, as a release of over 10,000 cells does
 [decks]

@@ -6,101 +6,102 @@ at 120 MHz. Four hardened SISO partitions (`sccc_part`, each with three SRAMs) r
 at one trellis step per cycle in lockstep. The top (`sccc_top`) holds the extrinsic memory in eight two-port banks, the
 interleaver, the crossbar with its collision queues, the read-after-write tracker, frame control with early stop, the
 AXI4-Stream LLR input and decision output, the control ring and memory BIST. The design is described in
-[doc/spec.rst](doc/spec.rst), its ports and registers in [doc/interface.rst](doc/interface.rst).
+[doc/spec.rst](doc/spec.rst), its ports and registers in [doc/interface.rst](doc/interface.rst), and what chip
+integration needs in [doc/integration.rst](doc/integration.rst) and [doc/checklist.rst](doc/checklist.rst).
 
 ![routed top level](doc/images/top_routed.png)
 
-The picture is the routed top level: the L with its notch (upper right) kept free for the demodulator, the four
-partitions (pink) along both legs with the top's TopMetal1 straps running over them, the eight extrinsic banks along the
-top edge and the notch, and the hub's logic between the banks and the partitions.
+The picture is the routed top level on the revised floorplan: an L of 3,704.16 by 2,615.76 um whose notch (upper
+right) stays empty for the demodulator, u_part0 and u_part1 mirrored along the top edge of the vertical leg, u_part2 and
+u_part3 along the bottom edge of the horizontal leg with 40 um channels between them, the hub block with the eight banks
+in back-to-back pairs in the outer corner, the band between the rows and the strip under the notch (red and yellow are
+the hub's signal wiring), and the ring with the top's TopMetal1 straps.
 
-**Status: not signed off.** Both levels are routed, filled and merged into one GDS, and both have a full sign-off run.
-The partition's run (part-signoff-3) is open only on the density of TopMetal1 and TopMetal2 of the partition alone; the
-top's run (top_signoff-2) is SIGNOFF FAIL with 26 checks passing: drc fails only on density (the notch kept free and no front-end fill), on TopMetal2 left to the chip grid and on off-grid pins inside the kit's SRAMs, the transistor compare of the partitions did not finish in its 60-minute limit, and antenna is open; each stands in `signoff/pending` now. The channels between partitions are wider than the requirements allow. The
-figures below come from the runs named in each row; the sign-off runs are of commit 12bb4f2 (partition) and f20dec1 (top), and the records are in
-[runs/](runs/README.rst). The RTL is frozen at commit b62bc54.
+**Status: not signed off.** The partition is signed off (SIGNOFF PASS, record part-signoff-4). The top's whole sign-off
+(record top_signoff-4) passes every check but drc, which fails only on the kit's density rules in the pending list: the
+notch, a fifth of the bounding rectangle, is empty, TopMetal2 belongs to the chip grid, and three Activ windows over
+u_part3 and the strip fall short. That run fed each rail from seven taps; with the six that the chip grid gives, the
+top's drop misses its share by 0.07% (record top_ir-3). The figures below come from the runs named in each row, on commit 5eb5a92 for the
+top and its own scripts and commit 12cc471 for the partition; the records are in [runs/](runs/README.rst). The RTL
+changed after its freeze at b62bc54 for the narrowed partition interface and three review items, each commit giving its
+reason; the last RTL commit is 379bb3f. Release 1.0 is not made: the clean-checkout run of `make signoff` and the
+release runs of sign-off have not been done.
 
 ## Targets and measured results
 
 | target | required | measured | run, state |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 8.333 ns, 5% OCV, 0.25 ns setup uncertainty | partition: setup +0.596 ns, hold +0.121 ns (fast), every mode and corner | part-signoff-3, met |
-| | | top on the partition views: setup +0.013 ns, hold +0.137 ns (fast), every mode and corner | top_signoff-2, met |
-| | | flat across the hierarchy: setup +0.009 ns (slow), hold +0.121 ns (fast) | flat_timing-2, met |
+| core clock, slow corner (1.08 V, 125 C) | 8.333 ns, 5% OCV, 0.25 ns setup uncertainty | partition: setup +0.390 ns, hold +0.106 ns (fast), every mode and corner | part-signoff-4, met |
+| | | top on the partition views: setup +0.134 ns, hold +0.095 ns (fast), every mode and corner | top_signoff-4, met |
+| | | flat across the hierarchy: setup +0.133 ns (slow), hold +0.096 ns (fast); views and flat clocks agree within 0.002 ns | flat_timing-4, met |
 | throughput, 8 iterations | at most 5,400 cycles a frame | 5,182 cycles (47.4 Mb/s), collision depth 5 | bench workload, met |
 | extrinsic read latency without contention | within 8 cycles | 8 cycles (at the partition's input register) | RTL assertion in every bench run, unit bench case e, met |
 | write visibility | readable 4 cycles after leaving its SISO | 216 of 216 reads 4 or more cycles later return it | unit bench case f, met |
-| LLR input delay, decision output delay, ring I/O | 3.3 ns, 3.75 ns, 25 ns | port budgets met in sign-off's slack check | top_signoff-2, met |
-| static IR drop, 1.25 x decoding power | 2% per rail (partition 0.6%, top 1.0%) | partition 0.238%; top 1.48% (VDD) / 1.47% (VSS) with the partitions' power; sum at 1.25 x about 2.15% | part-signoff-3, top_signoff-2, targets-2, top missed |
-| spare cells | 1.5% of cell area, every flop within 120 um | partition 1.65% (63 clusters, farthest flop 87 um); top 1.55% (154 clusters), one flop 132.8 um from its cluster's centre | targets-1, targets-2; top missed |
-| starting utilization | partitions 54%, top 50% | partition 55.6% at the floorplan, 58.2% final; top 43.4% over its own area | targets-1, targets-2, missed |
-| channels between partitions | at most 40 um | 240, 160 and 120 um | top_route-4, missed |
-| TopMetal2 | none at either level | no shape in either GDS | targets-1, targets-2, met |
-| scan | 2 chains a partition, 8 at the top, each through a partition chain | every chain shifts at its traced length; SRAMs idle in shift | gatesim-2, met |
-| decap, fill, density, antenna, DRC, LVS | clean on the final GDS | partition: LVS clean, no antenna fault, DRC only TopMetal1 and TopMetal2 global density; top: no geometric marker; density below the kit's minimum over the notch and without front-end fill, and TopMetal2 left to the chip grid; LVS at the partitions' pins clean, the partitions' transistor compare unfinished; 16 nets over the antenna ratio | part-signoff-3, top_signoff-2, open |
-| cells | about 17,000 per partition, 14,000 top, 82,000 in all | 21,876 per partition, 24,890 top, 112,394 in all (synthesis) | part-signoff-3, top_signoff-2, over |
-| testbench coverage | 90% of lines and branches | 98.2% lines, 97.0% branches | top_signoff-2 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 (85%) in control | top_signoff-2 |
+| LLR input delay, decision output delay, ring I/O | 3.3 ns, 3.75 ns, 25 ns | port budgets met in sign-off's slack check | top_signoff-4, met |
+| static IR drop per level | partition 0.35%, top 1.25% per rail | partition 0.310% (VDD), 0.235% (VSS); top with six taps per rail 1.322% (VDD), 1.277% (VSS), each partition at its own run's power (seven taps: 1.239%, 1.226%) | part-signoff-4, top_ir-3; top missed |
+| static IR drop, 1.25 x decoding power | 2% per rail | six taps: 2.04% (VDD) as the plain sum of both levels' worst; seven taps: 1.86% (VDD), 1.83% (VSS) by make targets-top | top_ir-3, targets-3; missed |
+| spare cells | 1.5% of cell area, every flop within 120 um | partition 1.57% (63 clusters, farthest flop 101.7 um); top 2.73% (173 clusters, farthest flop 76.2 um) | make targets-part, targets-top, met |
+| starting utilization | partitions 54%, top 50% | partition 54.00%; top 52.2% over its own area | make targets-part, targets-top; top missed |
+| channels between partitions | at most 40 um | 40.00 um (u_part0 to u_part1, u_part2 to u_part3) | floorplan check, top_route-5, met |
+| die area (goal) | partition 1.17 mm2, top 9.7 mm2 | 1.154 mm2 (1,063.52 x 1,084.86 um); 9.689 mm2 | part-signoff-4, top_signoff-4, met |
+| TopMetal2 | none at either level | no shape in either GDS | make targets-part, targets-top, met |
+| scan | 2 chains a partition, 8 at the top, each through a partition chain | every chain shifts at its traced length; SRAMs idle in shift | gatesim-3, met |
+| decap, fill | before detailed routing; metal and front-end fill at every level | decap 11,584 cells (partition) and 62,893 (top) kept through the ECO rounds; metal, Activ and GatPoly fill at both levels | part-6, top_route-5, met |
+| antenna, DRC, LVS | clean on the final GDS | partition: all clean; top: antenna and LVS clean, DRC clean but for the kit's density rules over the notch, TopMetal2 and three Activ windows | part-signoff-4, top_signoff-4, top density open |
+| cells | about 17,000 per partition, 14,000 top, 82,000 in all | 23,102 per partition, 25,721 top, 118,129 in all (synthesis) | part-signoff-4, top_signoff-4, over the estimate, within the sign-off ceilings |
+| testbench coverage | 90% of lines and branches | 98.3% lines, 97.5% branches | make bench (eleven runs) |
+| mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 17 of 20 (85%) in control; one survivor proved equivalent | make bench, make mutant-proof |
 
 ## Closed and open
 
 Closed:
 
-- The specification, interface and integration notes, the design review table (R1 to R26), the ordering models
-  (`make model`), the bit-exact reference model and its cases.
-- The RTL of both levels at full size, frozen at commit b62bc54 (the SRAM wrappers holding their macros idle in test
-  was the last change, found by the gate-level scan run). From that commit on, an RTL change needs a reason from a
-  report, a review or a failing test, written in its commit.
-- The testbench with its ten runs, coverage and mutants in CI, the unit testbench of the extrinsic memory.
-- Both levels through the whole flow: scan, clock trees, routing, antenna repair, decap, fill, an ECO round on the
-  sign-off's parasitics, the merged GDS of the top with the four partitions, and a full sign-off run of each.
-- The project's own checks, each seen to fail on a damaged input: scan shift through every chain and the four-state
-  reset run of both netlists (`make gatesim`), flat timing and the clock report across the hierarchy
-  (`make flat-timing clock-report`), and the targets that sign-off does not measure (`make targets-part targets-top`).
-- The hand-off views: `make gds lef lib netlist spef sdc` copy the merged GDS, the top's abstract, its Liberty at
-  three corners (each written in a session of its own), the routed netlist, the extracted SPEF and the constraints.
+- The specification (with the revised floorplan's track budget), interface, integration notes, checklist, design review
+  (R1 to R30, F1 to F5 and the density decision), the ordering models (`make model`), the bit-exact reference model and
+  its cases.
+- The narrowed partition interface (240 pins from 457), for the track budget of the strip under the notch; a frame
+  received whole is decoded before BIST takes the macros; collision depths 2 and 8 are refused at elaboration; a core
+  reset during BIST keeps the macros idle around the BIST_EN change. Each is an RTL change after the freeze, with its
+  reason in its commit.
+- The testbench with eleven runs (a high-SNR case among them), the depth-7 runs and the boundary value check
+  (`make bench-extra`), coverage and mutants in CI, the extrinsic memory's unit testbench, the proof of the equivalent
+  mutant (`make mutant-proof`).
+- The partition on its revised floorplan, 1,063.52 um wide with every pin on its top edge, through the whole flow to
+  SIGNOFF PASS.
+- The top on the revised L: the hub block with the banks in the outer corner, the band and the strip, channels of 40 um,
+  routed with no router marker, merged with the partitions' GDS, an ECO round on sign-off's parasitics, timing, antenna
+  and LVS met.
+- The project's own checks, each seen to fail on a damaged input: gate-level scan shift and four-state reset
+  (`make gatesim`), flat timing and the clock report comparing every view with flat timing (`make flat-timing
+  clock-report`), the targets sign-off does not measure (`make targets-part targets-top`), the floorplan checks of both
+  levels, the abstract's pins against the final DEF (`make check-top-lef`).
+- The hand-off views: `make views` (or `gds lef lib netlist spef sdc`) writes the merged GDS, the top's abstract with
+  the notch and TopMetal2 open, its Liberty at three corners each from sign-off's parasitics in a session of its own,
+  the routed netlist, the SPEF of three corners and one SDC per mode.
 
-Open, each also in `signoff/pending` with its figure:
+Open, each also in `signoff/pending` with its figure where sign-off judges it:
 
-- The channels between partitions are 240, 160 and 120 um against 40 um. u_part1 sits in the corner of the L and
-  faces no edge of the hub, so at 40 um its nets and those of the two edges facing it cannot leave (design review
-  R24, runs top_route-3 and top_route-4). A floorplan with the hub's logic between u_part0 and u_part1 and the
-  pins on one partition edge would meet the limit; it is not built.
-- The top's utilization over its own area is 43.4% against 50%, since the wider channels hold no cells and the
-  die's height is set by the bank column; the partition starts at 55.6% against 54%, since the tie cells of the
-  scan swap come after the floorplan is sized.
-- 16 nets into the partitions' side-edge inputs exceed the antenna ratio (205 to 327 against 200). Diodes find rows
-  only along the partitions' top and bottom edges; the router's own antenna check sees none of these nets
-  (tools/README.rst).
-- The kit's global TopMetal1 and TopMetal2 density rules fail on the partition alone, and TopMetal2 on the top: the
-  requirements give TopMetal2 to the chip grid, and the top fills TopMetal1 over the partitions.
-- The top's static drop is 1.48% (VDD) and 1.47% (VSS) against its 1.0% share, worst at u_part0 at the far end of
-  the left leg; the sum with the partition's 0.238% comes to about 2.15% at 1.25 times the power, against 2%. Sign-off's
-  own figure in the last run, 0.78% and 0.81%, leaves the four partitions' power out once the partition's transistor
-  netlist is in the configuration (pending row `ir_top`, which starts with `tool:`); the earlier run of the same
-  layout, with that power, stands in.
-- The top's LVS compares every instance at its pins and passes there, but the transistor-level compare of the
-  partition inside the top did not finish: Magic's read of the flattened partition had not ended after 60 minutes.
-  The partition's own LVS passes.
-- 12,288 off-grid markers lie on the pin shapes of the kit's SRAMs inside the partitions; the partition's own run takes
-  these macros as the kit's black boxes and passes (pending row starting with `tool:`).
-- One flip-flop of the top lies 132.8 um from its spare cluster's centre against 120 um.
-- Both levels are over their planned cell counts: the reorder and reversal buffers of the partition and the bank
-  BIST engines, return queues and collision queues of the top are the main contributors. The locked limits plan
-  twice the requirements' estimates.
-- Flat setup at the slow corner has 9 ps to spare: the partitions' clocks arrive up to 0.095 ns later than their
-  timing views say (flat_timing-2).
-- Four mutants survive at the top (the packer's empty flag, the partition's beta boundary load step, the iteration
-  statistics capture while frozen, and an unreset BIST read flag); no port-visible effect was found, and none is
-  proved equivalent.
-- A core reset during BIST drops BIST_EN while a macro port may be active; the specification does not yet say what
-  such a reset guarantees, and the bench does not run it.
-- A collision depth of 2 never advances with this interleaver (three requests of one step reach one bank), so the
-  usable range is 3 to 8; the RTL refuses a smaller depth at elaboration.
+- The kit's density rules over the top's bounding rectangle: global Metal1 to Metal4 at 29.4 to 33.6% and Activ at
+  31.2% against 35%, since the notch (19.9% of the rectangle) is empty; 12 windows of 800 um per metal layer, each 61 to
+  100% over the notch; TopMetal2, which belongs to the chip grid. Three Activ windows lie only 37% over the notch, over
+  u_part3 and the strip: the partition's Activ is 37.4% against the 44% its fill aims at, since filler and decap cells
+  fill every row gap. More decap in place of filler cells in the partition would lift it to about 42%; not done.
+- The top's utilization over its own area is 52.2% against 50% at the floorplan: a die large enough for 50% would
+  break the 9.7 mm2 goal, which the band's height for routing already nearly fills.
+- Global routing of the top ends with 4 to 5 gcell edges one track over the router's reserve at u_part2's pin corner,
+  none over the raw capacity; detailed routing closes them (top_route-5).
+- The top's drop with six taps per rail is 1.322% (VDD) and 1.277% (VSS) against its 1.25% share, and the sum at 1.25
+  times the power 2.04% on VDD. Four tap sets were tried (top_ir-3); the band over u_part2 is fed through the
+  partitions' 4 um TopMetal1 straps, and 12 um straps would bring the top to about 1.1% (top_ir_l), which needs the
+  partition run again. The whole sign-off ran with seven taps per rail (1.239%, 1.226%).
+- Three top mutants survive: two with an argument of equivalence but no proof (a whole-top proof did not finish in 20
+  minutes), and one that needs a failing BIST, which the macro models cannot give.
+- Both levels are over the requirements' cell estimates (the reorder and reversal buffers of the partition, the
+  serializers of the narrowed ports, and the bank BIST engines, return queues and collision queues of the top).
 - The code decodes to low error rates only from about 3 dB Eb/N0 (reference model, 50 frames a point), which is the
   pair-wise interleaver with this rate-1 inner code, not the decoder.
-- Not run: capture cycles in the gate-level scan run, the gate-level runs in Verilator, and the top's sign-off with
-  the kit's extra DRC rules, which a release of this size leaves out too.
+- Not run: capture cycles in the gate-level scan run, the kit's extra DRC rules (left out for a design of this size),
+  `signoff run --release` on either level, and the release run of `make signoff` from a clean checkout.
 
 ## Building and testing
 
@@ -108,12 +109,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command on the RTL (lock, design description, testbench, coverage and mutants), the partition's
-synthesis and placement with its constraint and floorplan checks, the equivalence of the placed netlist to the RTL, the
-early sign-off of the constraints of both levels, the floorplan check of the partition, the target scripts on damaged
-inputs, and the extrinsic memory's unit testbench. `make signoff` builds every level from the checkout to the merged
-GDS, runs the sign-off of both levels and the project's own checks (`make gatesim`, `flat-timing`, `clock-report`,
-`targets-part`, `targets-top`) and writes the hand-off views (`make gds lef lib netlist spef sdc`); it takes over an hour. Other targets: `make model` (the ordering models, outside CI), `make part-layout`, `make top-layout`.
+It runs the sign-off command on the RTL (lock, design description, testbench, coverage and mutants), the extrinsic
+memory's unit testbench with the collision depth check, the proof of the equivalent mutant, the partition's synthesis and
+placement with its constraint and floorplan checks, the equivalence of the placed netlist to the RTL, the early sign-off
+of the constraints of both levels, the floorplan checks of the partition and of the placed top with their damaged
+inputs, and the target scripts on damaged inputs. `make signoff` runs the testbench runs outside sign-off's bench
+(`make bench-extra`), builds every level from the checkout to the merged GDS, runs the sign-off of both levels and the
+project's own checks (`make gatesim`, `flat-timing`, `clock-report`, `targets-part`, `targets-top`) and writes the
+hand-off views (`make views`); it takes a few hours. `make checklist` writes the checklist and the generated tables of
+the integration notes from those runs. Other targets: `make model` (the ordering models, outside CI),
+`make part-layout`, `make top-layout`.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/`), OpenROAD-flow-scripts with
 OpenROAD and KLayout, Verilator, and the IHP SG13G2 kit in `$PDK_ROOT`. Synthesis, place and route, simulation and
