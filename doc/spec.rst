@@ -594,7 +594,7 @@ lane's end on the band                  120.0           M2, M4, TM1       780   
 ======================================  ==============  ================  ======  =====  =====  ======  =====  =====
 
 The grid takes 10% of Metal2 and Metal4 (the via stacks under the TopMetal1 straps), 15% of Metal3 and Metal5 (the top's own
-straps, at most that share in the strip, the band and the bank channels) and 18% of TopMetal1. Metal2 counts only because the
+straps, at most that share in the strip, the band and the bank channels) and 24% of TopMetal1. Metal2 counts only because the
 grid joins its Metal1 rails to the Metal3 straps with separate vias. A via array along each strap's whole length, as the grid
 generator draws by default, leaves a Metal2 bar every 11.34 um, and the hub block's edge would then be at 69%. No Metal5 rail
 pair may lie in the strip.
@@ -642,6 +642,9 @@ grid. The top's TopMetal1 straps share pitch and offset with the partitions' str
 TopMetal1 strap end, Metal5 and Metal3 straps in the top's own area carry its horizontal current, and the chip grid taps into
 the ring six times per rail, with one more tap where the band meets the left edge. Each partition's straps run from the ring on
 its outer edge across it to the band, where the top's Metal5 and Metal3 straps join them, so the band is fed from both rows.
+The TopMetal1 straps are 12 um wide at both levels. A partition's current runs some 545 um along its straps to the ring or the
+band, and with 4 um straps that run alone took the top's drop over its share with six taps a rail. The rail stacks under them
+stay ten cuts across, as under a 4 um strap, so that the wider straps take no more Metal2 and Metal4 tracks.
 
 The static IR-drop limit is 2% per rail at 1.25 times the power of continuous decoding. Drop scales with current, so at the
 measured power the levels share 2% / 1.25 = 1.6%: 0.35% in a partition and 1.25% at the top. The first full pass measured
@@ -649,8 +652,9 @@ measured power the levels share 2% / 1.25 = 1.6%: 0.35% in a partition and 1.25%
 A partition's run takes its sources at both ends of its TopMetal1 straps, where the top joins them, so the spreading from a tap
 is counted at one level only. The top's run counts each partition at its own run's power. The power workload decodes
 back-to-back frames at 8 iterations with every partition and bank active. Its window covers whole frames of that steady state,
-collision stalls included, and the drop report gives the busy fraction beside the figure. Decap goes wherever filler goes,
-placed before detailed routing, and every level has metal and front-end fill.
+collision stalls included, and the drop report gives the busy fraction beside the figure. Decap cells take four fifths of the
+free row area at both levels, placed before detailed routing, and filler the rest, which the ECO rounds need for their
+buffers. Every level has metal and front-end fill.
 
 The kit's density rules are judged on the top's merged GDS, which holds the partitions' own fill; the partition's run does not
 apply them. Since the partitions make up 60% of the L, each partition's fill aims at what the top needs over it: about 44% on

@@ -3,5 +3,5 @@
 # VDD straps at (n + 3/4) pitches. A partition is (n + 1/2) pitches wide, so a
 # copy placed mirrored about the y axis keeps every strap on this grid.
 export GRID_STRAP_PITCH ?= 100.32
-export GRID_STRAP_WIDTH ?= 4.0
+export GRID_STRAP_WIDTH ?= 12.0
 export GRID_STRAP_LAYER ?= TopMetal1

@@ -8,8 +8,8 @@ export PART_SDC_FILE          = $(SDC_FILE)
 export POST_CTS_TCL           = $(PART_DIR)/cts_post.tcl
 
 # routing
-export PRE_DETAIL_ROUTE_TCL = $(PART_DIR)/decap.tcl
-export PART_DECAP_PF        = 400
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/decap.tcl
+export DECAP_MIN_PF         = 400
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # margins of the repair on extracted wires after detailed routing

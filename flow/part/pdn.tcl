@@ -16,7 +16,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins $layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer $layer -nets VSS -width $width -pitch $pitch -offset [expr {$pitch / 4}]
 add_pdn_stripe -grid core -layer $layer -nets VDD -width $width -pitch $pitch -offset [expr {3 * $pitch / 4}]
-add_pdn_connect -grid core -layers [list Metal1 $layer]
+
+# Rail stacks keep to ten cuts across, the width of a 4 um strap. The straps are 12 um wide for the
+# top's drop, and full-width stacks under them would block three times the Metal2 and Metal4 tracks.
+add_pdn_connect -grid core -layers [list Metal1 $layer] -max_columns 10
 
 # macro grid: Metal5 straps across the macros' upright Metal4 supply pins,
 # tied up to the TopMetal1 straps

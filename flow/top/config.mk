@@ -60,8 +60,8 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)cts_post.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)route_pre.tcl
-export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)decap.tcl
-export TOP_DECAP_PF = 200
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)../common/decap.tcl
+export DECAP_MIN_PF = 200
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # finishing

@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] geometry.tcl]
 
 # Sizes from the drop estimate on the placed top (record top_ir_l). The top's own Metal5 stays
 # within 15 % of the height of the band, the strip and the bank channels, which the track budget
-# leaves to the grid.
-set ::top_strap_width 10.0
+# leaves to the grid. The TopMetal1 straps are 10 um wide, or as wide as the partitions' strap pins
+# where those are wider, since each top strap lands on a pin's whole width.
+set ::top_strap_width [expr {max(10.0, $strap_width)}]
 set ::metal5_width 1.5
 set ::metal5_rows 6
 set ::stack_columns 20
