@@ -351,6 +351,7 @@ bench-extra:
 .PHONY: mutant-proof
 mutant-proof:
 	$(MUTANT_PROOF_CMD) 108 $(BUILD)/mutant_proof/108
+	$(MUTANT_PROOF_CMD) 93 $(BUILD)/mutant_proof/93
 
 # the test command of the project: every step runs, and the run fails if one did
 CI_STEPS = bench unit mutant-proof place-part check-place-part check-place-part-bad equiv-part early-part early-top \

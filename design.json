@@ -85,7 +85,8 @@
       "+test=malformed +seed=8",
       "+test=short +seed=9",
       "+test=backpressure +seed=11 +case=early",
-      "+test=workload +seed=12 +case=high_snr/workload"
+      "+test=workload +seed=12 +case=high_snr/workload",
+      "+test=bist_fault +seed=10 +sram_fault=g_bank[2].u_bank.u_array_b +sram_fault_row=300 +sram_fault_bit=5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -174,7 +174,8 @@ step  ring access
       offsets 1 to 3).
 ====  ===================================================================================================
 
-A BIST start discards a partly received frame and a loaded frame that has not started decoding, and counts each in COUNTS.
+A BIST start discards a partly received frame and counts it in COUNTS. A frame whose 512 beats have all been accepted is
+decoded, and its decisions are sent, before the test starts.
 After the test the banks are cleared, the LLR input expects beat 0 of a new frame and llr_tready rises again. CTRL and the
 counters keep their values. A start while BIST runs is ignored. Packets and register fields are given in the interface
 description (sections Ring packets and Registers).

@@ -217,6 +217,9 @@ address    name        access  fields
 0x20-0x2F  PART        rw      partition p register r at 0x20 + 4p + r, see below
 =========  ==========  ======  =============================================================================
 
+A BIST start clears done and fail. fail then reads 0 until a macro's test ends with a fault, and its value is final once
+done is set, so in a run in which no macro fails it reads 0 throughout.
+
 STATUS0 to STATUS2 are one snapshot taken when a frame completes. The frame count in each lets a reader see that three reads
 belong to one frame.
 

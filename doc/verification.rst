@@ -10,8 +10,8 @@ in two Murphi models (the specification, section Ordering model).
 Testbench runs
 --------------
 
-The testbench has eleven runs. Each takes a test, a seed and optionally a case, and must pass in the four-state simulator and in
-Verilator.
+The testbench has twelve runs, the most that sign-off's bench takes. Each takes a test, a seed and optionally a case, and must
+pass in the four-state simulator and in Verilator.
 
 =================================  ========  ====================================================================================
 run                                case      content
@@ -36,10 +36,23 @@ test=malformed, seed 8             noisy     early and late tlast, beats past 51
 test=short, seed 9                 short     one-iteration frames back to back, status snapshots read all the time
 test=workload, seed 12             high_snr  four 8-iteration frames at 6 dB Eb/N0 without bit errors, whose magnitudes reach
                                              the bits of the running minimum that noisier frames leave unused
+test=bist_fault, seed 10           noisy     BIST with a stuck bit in bank B2 that fails, then BIST once the bit is repaired,
+                                             which passes, a frame after each
 =================================  ========  ====================================================================================
 
-For the current RTL all eleven runs pass in Verilator and in the four-state simulator, and test=workload measures a frame period
-of 5,182 cycles, equal to the model's. In sign-off's run the ten runs take 10.6 s of simulation.
+The bank macro model takes a stuck bit from plusargs. ``+sram_fault=TEXT`` selects every instance whose hierarchical name
+contains TEXT, and ``+sram_fault_row``, ``+sram_fault_bit`` and ``+sram_fault_value`` (default 0 each) place the bit. Only BIST
+reads see it, so decoding is unaffected, and the model repairs it when BIST_EN falls after the first BIST run. The run
+test=bist_fault names ``g_bank[2].u_bank.u_array_b`` (bank B2), row 300 and bit 5, stuck at 0.
+
+In every BIST run without a stuck bit, in test=bist, test=reset_core and the second BIST of test=bist_fault, the
+testbench requires the fail bit of the BIST register to read 0 at every poll from the start until done is set, as the
+interface description states (section Registers). The run with the stuck bit checks fail only once done is set. On a
+copy of the RTL in which a start loads fail from done instead of clearing it, test=reset_core fails in Verilator with
+"BIST register 00000005 right after a start". Mutant 109 fails test=bist_fault (see Coverage and mutants).
+
+For the current RTL all twelve runs pass in Verilator and in the four-state simulator, and test=workload measures a frame period
+of 5,182 cycles, equal to the model's. In sign-off's run the twelve runs take 14.0 s of simulation.
 
 Directed tests
 --------------
@@ -68,6 +81,15 @@ core reset during BIST             test=reset_core           A core reset of the
                                                              CTRL its defaults, the next frame equals the
                                                              model's, and a later BIST gives the signatures of an
                                                              undisturbed one.
+BIST after a failed one            test=bist_fault           The first BIST, with a stuck bit in bank B2, ends     pass
+                                                             with done and fail set, the signature of B2 differs
+                                                             from the other seven, which agree, and the
+                                                             partitions pass. In the second, fail reads 0 at
+                                                             every poll until done is set, and the run ends with
+                                                             fail clear and every signature equal to that of the
+                                                             good macros in the first. The frame after each
+                                                             equals the model's. Without the stuck bit the run
+                                                             fails at the first BIST.
 boundary values (R27)              run_boundary_check.sh     see Boundary value check                              pass
 =================================  ========================  ====================================================  ========
 
@@ -109,21 +131,21 @@ unit testbench below.
 Coverage and mutants
 --------------------
 
-Sign-off measures coverage and mutants over the eleven runs, with ``signoff run signoff/sccc_top.toml --only
+Sign-off measures coverage and mutants over the twelve runs, with ``signoff run signoff/sccc_top.toml --only
 lock,design,bench,coverage,mutants`` (the checks of ``make bench``). On the RTL of the narrowed partition interface, with the
-high-SNR run:
+high-SNR and BIST fault runs:
 
 ======================  ===============================  ======
 measure                 result                           bar
 ======================  ===============================  ======
-lines                   98.3 %                           90 %
-branches                97.5 %                           90 %
+lines                   98.5 %                           90 %
+branches                97.7 %                           90 %
 mutants, all            29 of 30 caught (96.7 %)         85 %
-mutants, control logic  17 of 20 caught (85 %)           70 %
+mutants, control logic  18 of 20 caught (90 %)           70 %
 ======================  ===============================  ======
 
-Two further mutants of the draw were set aside by sign-off's rule (a RAM's idle pins). Four survive; mutant 22, which
-survived the ten runs, is caught by the high-SNR run:
+Two further mutants of the draw were set aside by sign-off's rule (a RAM's idle pins). Three survive (24, 93 and 108).
+Mutant 22, which survived the ten runs, is caught by the high-SNR run, and mutant 109 by the BIST fault run:
 
 =======  ============================================  ====================================================================
 mutant   change                                        finding
@@ -138,17 +160,44 @@ mutant   change                                        finding
                                                        at the first frame's STATUS1 (min_mag 8f, model ae) on a copy of the
                                                        RTL with the mutant in both, as it does with sign-off's own build of
                                                        the mutant. Sign-off's mutant check now counts it caught.
-24       the packer counts as empty whenever           BIST waits for the packer only after 16 run cycles of flush, by
-         dec_tvalid is low                             which every decision word of the frame is in the packer, and while
-                                                       words wait dec_tvalid is high, so no reachable state tells the two
-                                                       apart. Not proved: on the whole top with its partitions the
-                                                       equivalence tool found no relation between the registers within
-                                                       its 20-minute budget (no answer).
-93       frame control takes the statistics inputs     It differs only if the pipeline freezes in the cycle right after a
-         also while frozen                             statistics word completes. A freeze follows a burst of decision
-                                                       words by 3 cycles, and the last burst of a frame completes in the
-                                                       same cycle as its statistics word, so no run reaches it. Not
-                                                       proved, since it needs the same whole-top proof as mutant 24.
+24       the packer counts as empty whenever           Open. The mutant differs only where frame control is in B_EMPTY with
+         dec_tvalid is low                             stats_idle while a word waits in the packer and dec_tvalid is low.
+                                                       That needs a decision word arriving after the 16 run cycles of
+                                                       flush, or a gap in the packer's windows. The flush outlasts the path
+                                                       from the frame's last step to the packer, and the words arrive in
+                                                       whole bursts in window order, so no directed test was written.
+                                                       ``tools/mutant_proof.sh 24 WORKDIR`` proves the guard check (27 s),
+                                                       in which the RTL and the mutant packer and frame control on free
+                                                       inputs differ only after that state. Its second check, that the
+                                                       state is unreachable with the partitions, advance control, LLR input
+                                                       and receivers around the RTL pair, was undecided after 900 s of PDR,
+                                                       and after 1,400 s in a separate run, so the script fails. In the
+                                                       four-state simulator, over the twelve runs, a checker bound into the
+                                                       top never saw the state, and at the closest (test=bist) the last
+                                                       decision word arrived 14 cycles before the flush ended.
+93       frame control takes the statistics inputs     Proved equivalent by ``tools/mutant_proof.sh 93 WORKDIR`` (about 2
+         also while frozen                             minutes). The equivalence tool had given no answer within 600 s even
+                                                       on the packer, frame control and receivers behind model senders, so
+                                                       the script runs four model checks with Yosys and ABC's PDR instead,
+                                                       every register starting at zero and test_mode and scan_en held at 0.
+                                                       The guard check puts the RTL and the mutant packer and frame control
+                                                       on the same free inputs, and they differ only after stat_in_valid
+                                                       has been high while run is low. The freeze check shows that run
+                                                       falls only three cycles after a decision word was taken in a run
+                                                       cycle. The sender check shows, on four partitions whose inputs,
+                                                       decisions, magnitudes and macro outputs are free, that the decision
+                                                       and statistics senders load in the same run cycles and at least 8
+                                                       run cycles apart. The event check replaces the partitions by senders
+                                                       that load at such events and shows that no statistics word completes
+                                                       one or two run cycles after a decision word. A freeze in the cycle
+                                                       after a statistics load would need such a decision word, so the
+                                                       guard's condition is unreachable. All four pass. The guard check
+                                                       finds a difference when the mutant copy loads stat_in_min only while
+                                                       frozen, and the event check finds a trace with events 2 run cycles
+                                                       apart. As cover checks, a load of both senders, a freeze and a
+                                                       statistics word completing with a decision word are all reached. In
+                                                       the four-state simulator, over the twelve runs, a checker bound into
+                                                       the top saw stat_in_valid high while frozen in no cycle.
 108      a bank BIST engine's read register loses its  Proved equivalent by ``tools/mutant_proof.sh 108 WORKDIR``, which
          reset                                         makes the mutant from the RTL by an edit, synthesizes the engine
                                                        behind the core reset synchronizer (test_mode 0) and proves it equal
@@ -157,10 +206,20 @@ mutant   change                                        finding
                                                        at which the register takes the cleared read_port. With the
                                                        synchronizer bypassed in a copy of the RTL the proof fails, because
                                                        a reset pulse between two edges leaves the register set.
-109      a BIST start no longer clears the fail flag   It shows only while a BIST runs after one that failed. No run makes
-                                                       a BIST fail, because the macro models have no fault, and the
-                                                       interface does not say what the fail bit reads while BIST is busy.
-                                                       A run with a fault in one bank model would catch it once it does.
+109      a BIST start no longer clears the fail flag   A start clears fail in the idle state of frame control, and the
+                                                       mutant keeps the old value there. After a failed BIST, fail then
+                                                       reads 1 from the next start until the engines finish, and from then
+                                                       on the mutant and the RTL agree. In the RTL, too, fail reads 1 while
+                                                       busy once the engines of a failing run have finished, so only a run
+                                                       in which no macro fails tells them apart. The second BIST of
+                                                       test=bist_fault is such a run, and the testbench requires fail to
+                                                       read 0 at every poll until done is set, as the interface description
+                                                       states (section Registers). On a copy of the RTL with the mutant the
+                                                       run fails while that BIST is busy ("BIST register 00000005: fail set
+                                                       before done in a run without a faulty macro") in Verilator and in
+                                                       the four-state simulator, and it passes on the RTL in both.
+                                                       Sign-off's mutant check counts the mutant caught by test=bist_fault,
+                                                       seed 10.
 =======  ============================================  ====================================================================
 
 Extrinsic memory unit testbench

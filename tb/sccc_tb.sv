@@ -911,7 +911,7 @@ module sccc_tb;
     check_counters("backpressure after a core reset");
   endtask
 
-  task automatic read_signatures(output logic [31:0] signatures [20]);
+  task automatic read_signature_registers(output logic [31:0] signatures [20]);
     logic [31:0] value;
     for (int bank = 0; bank < 8; bank++)
       reg_read(REG_BANK_MISR + bank, signatures[bank]);
@@ -922,6 +922,20 @@ module sccc_tb;
       for (int macro = 0; macro < 3; macro++)
         reg_read(REG_PART + 4*part + 1 + macro, signatures[8 + 3*part + macro]);
     end
+  endtask
+
+  task automatic check_part_signatures(input logic [31:0] signatures [20]);
+    for (int part = 1; part < 4; part++)
+      for (int macro = 0; macro < 3; macro++)
+        if (signatures[8 + 3*part + macro] !== signatures[8 + macro])
+          fail($sformatf("partition %0d macro %0d signature %08h, partition 0 %08h", part, macro,
+                         signatures[8 + 3*part + macro], signatures[8 + macro]));
+    if (signatures[9] !== signatures[10])
+      fail("the two alpha macros of partition 0 give different signatures");
+  endtask
+
+  task automatic read_signatures(output logic [31:0] signatures [20]);
+    read_signature_registers(signatures);
     // a 64-bit word folded to 32 bits cancels under all-zero and all-one backgrounds, so only the
     // 16-bit banks must give a nonzero signature
     for (int bank = 0; bank < 8; bank++)
@@ -930,18 +944,12 @@ module sccc_tb;
     for (int bank = 1; bank < 8; bank++)
       if (signatures[bank] !== signatures[0])
         fail($sformatf("bank %0d signature %08h, bank 0 %08h", bank, signatures[bank], signatures[0]));
-    for (int part = 1; part < 4; part++)
-      for (int macro = 0; macro < 3; macro++)
-        if (signatures[8 + 3*part + macro] !== signatures[8 + macro])
-          fail($sformatf("partition %0d macro %0d signature %08h, partition 0 %08h", part, macro,
-                         signatures[8 + 3*part + macro], signatures[8 + macro]));
-    if (signatures[9] !== signatures[10])
-      fail("the two alpha macros of partition 0 give different signatures");
+    check_part_signatures(signatures);
     $display("BIST signatures: banks %08h, llr %08h, alpha %08h", signatures[0], signatures[8], signatures[9]);
   endtask
 
-  task automatic run_bist_once(output logic [31:0] signatures [20]);
-    logic [31:0] value;
+  // starts BIST and polls its register until done. In a run without a faulty macro fail must read 0 throughout.
+  task automatic bist_until_done(input bit fault_free, output logic [31:0] value);
     longint limit;
     bit busy_seen;
     longint started;
@@ -955,6 +963,8 @@ module sccc_tb;
       reg_read(REG_BIST, value);
       if (value[0])
         busy_seen = 1'b1;
+      if (fault_free && value[1] === 1'b0 && value[2] !== 1'b0)
+        fail($sformatf("BIST register %08h: fail set before done in a run without a faulty macro", value));
       if (value[0] && ready_at_request >= started)
         fail($sformatf("llr_tready high in cycle %0d while BIST runs", ready_at_request));
       if (cycle > limit)
@@ -962,10 +972,15 @@ module sccc_tb;
       // leave the ring free for a while, so that the status reads of frames decoded meanwhile get through
       repeat (4) @(negedge ring_clk);
     end while (value[1] !== 1'b1);
-    if (value[2] !== 1'b0)
-      fail($sformatf("BIST reports a failure: %08h", value));
     if (!busy_seen)
       $display("note: BIST done before its first status read");
+  endtask
+
+  task automatic run_bist_once(output logic [31:0] signatures [20]);
+    logic [31:0] value;
+    bist_until_done(1'b1, value);
+    if (value[2] !== 1'b0)
+      fail($sformatf("BIST reports a failure: %08h", value));
     read_signatures(signatures);
   endtask
 
@@ -1088,6 +1103,63 @@ module sccc_tb;
     send_frames(0, 1);
     finish_frames(200000);
     check_counters("bist after the starts near a frame's end");
+  endtask
+
+  // needs a stuck bit in one bank macro for the first BIST run (+sram_fault and its companions)
+  task automatic run_bist_fault();
+    logic [31:0] faulty [20];
+    logic [31:0] repaired [20];
+    logic [31:0] value;
+    int faulty_bank;
+    int agree;
+    status_after_frame = 1'b1;
+    start_up(10 * RING_PERIOD_NS);
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+    wait_llr_ready(20000);
+    send_frames(0, 1);
+    finish_frames(200000);
+
+    // first run fails in exactly one bank
+    bist_until_done(1'b0, value);
+    if (value[2:0] !== 3'b110)
+      fail($sformatf("BIST with a stuck bank bit: register %08h, expected done and fail", value));
+    read_signature_registers(faulty);
+    check_part_signatures(faulty);
+    faulty_bank = -1;
+    for (int bank = 0; bank < 8; bank++) begin
+      agree = 0;
+      for (int other = 0; other < 8; other++)
+        if (faulty[other] === faulty[bank])
+          agree++;
+      if (agree == 1 && faulty_bank < 0)
+        faulty_bank = bank;
+      else if (agree != 7)
+        fail($sformatf("BIST with a stuck bank bit: bank %0d signature %08h, %0d banks agree", bank, faulty[bank],
+                       agree));
+    end
+    if (faulty_bank < 0)
+      fail("BIST with a stuck bank bit: every bank signature is equal");
+    $display("BIST with a stuck bit: fail set, bank %0d signature %08h, the others %08h", faulty_bank,
+             faulty[faulty_bank], faulty[(faulty_bank + 1) % 8]);
+    wait_llr_ready(20000);
+    send_frames(1, 1);
+    finish_frames(200000);
+
+    // the model has repaired the bit, so fail reads 0 throughout the second run, which gives the signatures
+    // of the good banks
+    run_bist_once(repaired);
+    for (int i = 0; i < 20; i++)
+      if (i != faulty_bank && repaired[i] !== faulty[i])
+        fail($sformatf("BIST after the repair: signature %0d %08h, first run %08h", i, repaired[i], faulty[i]));
+    if (repaired[faulty_bank] !== faulty[(faulty_bank + 1) % 8])
+      fail($sformatf("BIST after the repair: bank %0d signature %08h, expected %08h", faulty_bank,
+                     repaired[faulty_bank], faulty[(faulty_bank + 1) % 8]));
+    wait_llr_ready(20000);
+    send_frames(2, 1);
+    finish_frames(200000);
+    require_status_seen(0);
+    check_counters("bist after a failed one");
   endtask
 
   // BIST started near the last beats of a frame. A frame whose 512 beats were all accepted is decoded before
@@ -1328,7 +1400,7 @@ module sccc_tb;
       reg_write(REG_BIST, 32'h1);
       started = cycle;
       reg_read(REG_BIST, value);
-      if (value[0] !== 1'b1)
+      if (value[0] !== 1'b1 || value[2] !== 1'b0)
         fail($sformatf("BIST register %08h right after a start", value));
       repeat (int'(length * (2 * point + 1) / 8)) @(negedge clk);
       if (trace)
@@ -1714,6 +1786,7 @@ module sccc_tb;
       "early": run_early();
       "backpressure": run_backpressure();
       "bist": run_bist();
+      "bist_fault": run_bist_fault();
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();

@@ -77,6 +77,9 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
   reg [15:0] b_data;
   reg [15:0] b_mask;
 
+  reg        a_bist;
+  reg        b_bist;
+
   reg        a_bist_last;
   reg        a_active_last;
   reg        b_bist_last;
@@ -101,6 +104,59 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     b_armed = 1'b0;
   end
 
+  // +sram_fault=TEXT gives every instance whose path contains TEXT a stuck bit
+  // (+sram_fault_row, +sram_fault_bit, +sram_fault_value), seen by BIST reads only and
+  // repaired when BIST_EN falls after the first BIST run, so that a second run passes
+  reg [8*256-1:0] fault_text;
+  reg [8*256-1:0] fault_path;
+  integer         fault_row;
+  integer         fault_bit;
+  integer         fault_value;
+  reg             fault_on;
+  reg             fault_used;
+  integer         text_length;
+  integer         path_length;
+  integer         offset;
+  integer         index;
+  reg             match;
+
+  initial begin
+    fault_on = 1'b0;
+    fault_used = 1'b0;
+    fault_text = 0;
+    if ($value$plusargs("sram_fault=%s", fault_text)) begin
+      if (!$value$plusargs("sram_fault_row=%d", fault_row))
+        fault_row = 0;
+      if (!$value$plusargs("sram_fault_bit=%d", fault_bit))
+        fault_bit = 0;
+      if (!$value$plusargs("sram_fault_value=%d", fault_value))
+        fault_value = 0;
+      $sformat(fault_path, "%m");
+
+      // substring search, both strings read from their last character
+      text_length = 0;
+      while (text_length < 256 && fault_text[8*text_length +: 8] != 8'h00)
+        text_length = text_length + 1;
+      path_length = 0;
+      while (path_length < 256 && fault_path[8*path_length +: 8] != 8'h00)
+        path_length = path_length + 1;
+      for (offset = 0; offset + text_length <= path_length && !fault_on; offset = offset + 1) begin
+        match = 1'b1;
+        for (index = 0; index < text_length; index = index + 1)
+          if (fault_path[8*(offset + index) +: 8] != fault_text[8*index +: 8])
+            match = 1'b0;
+        fault_on = match;
+      end
+      if (fault_on)
+        $display("note: %m: bit %0d of row %0d reads %0d in the first BIST run", fault_bit, fault_row,
+                 fault_value[0]);
+    end
+  end
+
+  always @(negedge A_BIST_EN or negedge B_BIST_EN)
+    if (fault_used && A_BIST_EN !== 1'b1 && B_BIST_EN !== 1'b1)
+      fault_on = 1'b0;
+
   // a two-state simulator turns X into a constant, so corrupt the word instead
   function [15:0] undefined_word(input [15:0] old);
     reg [15:0] probe;
@@ -121,6 +177,7 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     a_row = a_addr;
     a_data = a_din;
     a_mask = a_bm;
+    a_bist = (A_BIST_EN === 1'b1);
     if (a_armed && A_BIST_EN !== a_bist_last && (a_active_last || a_men === 1'b1))
       $error("%m: port A accessed within one cycle of a BIST_EN change");
     if (A_BIST_EN === 1'b0 && A_MEN === 1'b0 && A_BIST_MEN === 1'b0)
@@ -137,6 +194,7 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     b_row = b_addr;
     b_data = b_din;
     b_mask = b_bm;
+    b_bist = (B_BIST_EN === 1'b1);
     if (b_armed && B_BIST_EN !== b_bist_last && (b_active_last || b_men === 1'b1))
       $error("%m: port B accessed within one cycle of a BIST_EN change");
     if (B_BIST_EN === 1'b0 && B_MEN === 1'b0 && B_BIST_MEN === 1'b0)
@@ -207,6 +265,18 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
           B_DOUT = memory[b_row];
         else
           B_DOUT = b_old;
+      end
+
+      // injected fault
+      if (fault_on && a_pending && a_bist && a_read && !a_unknown) begin
+        fault_used = 1'b1;
+        if (a_row == fault_row)
+          A_DOUT[fault_bit] = fault_value[0];
+      end
+      if (fault_on && b_pending && b_bist && b_read && !b_unknown) begin
+        fault_used = 1'b1;
+        if (b_row == fault_row)
+          B_DOUT[fault_bit] = fault_value[0];
       end
 
       a_pending = 1'b0;
