@@ -14,6 +14,16 @@ if {$notch_box eq {}} {
   utl::error FLW 451 "no blockage in the die's upper right corner to take for the notch"
 }
 lassign $notch_box notch_x0 notch_y0
+
+# The flow fills the core alone, which left Metal1 to Metal4 empty under the ring, about a tenth
+# of the die. The fill is drawn again over the die, 1 um inside its edge.
+set dbu [$block getDbUnitsPerMicron]
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+density_fill -rules $::env(FILL_CONFIG) -area [list [expr {[$die xMin] / double($dbu) + 1.0}] \
+  [expr {[$die yMin] / double($dbu) + 1.0}] [expr {[$die xMax] / double($dbu) - 1.0}] [expr {[$die yMax] / double($dbu) - 1.0}]]
+
 set removed 0
 foreach fill [$block getFills] {
   set rect [$fill getRect]

@@ -19,7 +19,7 @@ PART_TYP_LIB ?= $(PART_VIEWS)/sccc_part_typ.lib
 # placer's own halos stay off, since it would close the dead-end bank channels with blockages
 TOP_CHANNEL          ?= 40
 TOP_LEG_SHARE        ?= 0.6
-TOP_BANK_LANE        ?= 130
+TOP_BANK_LANE        ?= 132
 TOP_MIN_BANK_CHANNEL ?= 80
 TOP_MIN_STRIP        ?= 90
 TOP_MIN_BAND         ?= 309.9
@@ -27,7 +27,9 @@ TOP_STRIP_MOUTH      ?= 150
 TOP_BANK_HALO        ?= 10
 # At a lane of 120 um a TopMetal1 strap straddled the right bank column's outer edge, where the
 # bank grid's TopVia1 arrays and the top's Metal3 stacks met on it (38 cut markers); at 130 um that
-# strap lies wholly over the bank.
+# strap lies wholly over the bank. With 12 um straps the VSS strap beside the right column's inner
+# edge reached 0.07 um into the bank at 130 um, with the same kind of markers (101), so the lane is
+# 132 um and that strap stands 1.93 um clear of the bank.
 # The band sets the die's height, at the most that the 9.7 mm2 goal leaves (9.69 mm2). Its cut at
 # u_part2's pin corner carries about 700 nets, and the grid's rail stacks under the TopMetal1
 # straps there leave about 20 horizontal tracks in each 7.2 um of height; at the 264.6 um that
