@@ -1,8 +1,10 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table: the
-partition's under its run name, the top's as ``top_*.rst``.
+Each run that decided something has a record beside these tables. The
+partition's runs are recorded under their run name and its sign-off runs under
+part-signoff-1 to -4. The top's are recorded as ``top_*.rst``, and the runs of
+the project's own check scripts under the script's name.
 
 Partition
 ---------
@@ -12,10 +14,19 @@ corner (1.08 V, 125 C) in mode func with 5% derates and 0.25 ns setup
 uncertainty, on wires estimated from the placement and ideal clocks; bist
 reads the same in every run. Area is the placed cell area reported by the
 global placer, without the three macros (194,159 um2). The sign-* rows are
-routed layouts judged by sign-off (records part-signoff-1 to -4): their timing is on
-extracted wires at every corner, hold is the worst of all corners (the fast
-one), area is sign-off's cell area without fill and decap, and DRC counts the
-kit deck's markers.
+routed layouts judged by sign-off. Their timing is on extracted wires at every
+corner, hold is the worst of all corners (the fast one), area is sign-off's
+cell area without fill and decap, and DRC counts the kit deck's markers. The
+sign-off records hold them as follows:
+
+===============  ===============  ==============================================
+Record           Rows             Runs
+===============  ===============  ==============================================
+part-signoff-1   sign-1 to -6     first routed layouts, run 4 for timing alone
+part-signoff-2   sign-7, sign-8   pins at the corner, before and after the ECO
+part-signoff-3   sign-9           pins along the edges, no top-layer fill
+part-signoff-4   sign-10 to -12   revised floorplan, narrowed interface
+===============  ===============  ==============================================
 
 =========  ==================  ========  ========  =========  ========  ===  ==========  =================================
 Run        Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Decided
@@ -53,26 +64,68 @@ Top
 ---
 
 Runs of the top flow (``sccc_top``), newest last. Timing is the slow corner
-in mode func (bist reads the same) on wires estimated from the placement;
+in mode func (bist reads the same) on wires estimated from the placement, and
 hold is the fast corner after the clock tree. Overflow is the global router's
-total. For top_route-4, timing is the flow's report on extracted wires after
-routing (0.00 means no violating path), and DRC counts the router's last
-check. For top_signoff-2 the figures are sign-off's, and DRC counts markers
-of the kit's geometric rules; its density rules and the off-grid pins inside
-the kit's SRAMs are in the record.
+total. Where two are given, the second is read after the repairs' reroutes.
+For top_route-4 and top_route-5, timing is the flow's report on extracted
+wires after routing (0.00 means no violating path), for top_route-5 after its
+ECO round, and DRC counts the router's last check. The DRC figure of
+top_floorplan-4 counts the router's TopMetal1 shorts at the partition's strap
+pins, and its record names one Metal5 spacing fault of the grid besides. In
+the top_signoff rows the figures are sign-off's, and DRC counts markers of the
+kit's geometric rules. Their density rules and the off-grid pins inside the
+kit's SRAMs are in the records. top_signoff-1 ran sign-off's constraint checks
+alone, since the top was not routed yet, and top_ir-2 and top_ir-3 ran its
+drop check alone on the layout of top_route-5. Drop figures in the last column
+are VDD / VSS.
 
-================  ================================  ========  ========  =========  ========  ===  ===============================================
-Run               Stage reached                     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Decided
-================  ================================  ========  ========  =========  ========  ===  ===============================================
-top_floorplan     detailed placement                +0.388    0         n/a        n/a       n/a  the L, notch, partitions and bank strips; 51.2 %
-top_ir_estimate   detailed placement                +0.388    0         n/a        n/a       n/a  first drop estimate 4.81 %, 30 um ring 2.93 %
-top_taps          detailed placement                +0.185    0         n/a        n/a       n/a  tap points by search: 2.53 / 2.01 %
-top_route         clock tree, global route fails    -0.272    -6.23     +0.101     115,395   n/a  floorplan limits routing
-top_ir_ring       detailed placement                n/a       n/a       n/a        n/a       n/a  TopMetal1 over the ring: 2.19 / 2.39 %
-top_route-2       clock tree, global route fails    +0.101    0         +0.100     112,090   n/a  pins at the partition corner, TopMetal1 open
-top_route-3       clock tree, global route fails    +0.111    0         +0.100     22,769    n/a  banks on the hub's edges; rest in the channels
-top_route-4       routed, filled, merged GDS        0.00      0         0.00       0         0    channels 240, 160 and 120 um; grid vias
-top_signoff-2     sign-off after the ECO round      +0.013    0         +0.137     0         0    merge, slew buffer, notch fill; density open
-top_floorplan-2   global route fails                +0.190    0         n/a        15,510    n/a  revised L, 457 pins: strip and band over u_part2
-top_floorplan-3   global route, 34 tracks over      +0.614    0         n/a        34        n/a  240 pins; llr pins, strip mouth; u_part2's corner
-================  ================================  ========  ========  =========  ========  ===  ===============================================
+==================  ==============================  ========  ========  =========  ========  ===  =========================================================
+Run                 Stage reached                   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Decided
+==================  ==============================  ========  ========  =========  ========  ===  =========================================================
+top_floorplan       detailed placement              +0.388    0         n/a        n/a       n/a  the L, notch, partitions and bank strips; 51.2 %
+top_ir_estimate     detailed placement              +0.388    0         n/a        n/a       n/a  first drop estimate 4.81 %, 30 um ring 2.78 %
+top_partition_view  detailed placement              +0.742    0         n/a        n/a       n/a  partition's own view, straps joined: 2.93 / 2.88 %
+top_constraints     detailed placement              +0.169    0         n/a        n/a       n/a  top's own constraints; shift leaves u_part*/rst_n untimed
+top_taps            detailed placement              +0.185    0         n/a        n/a       n/a  tap points by search: 2.35 / 2.12 %
+top_route           clock tree, global route fails  -0.272    -6.23     +0.101     115,395   n/a  floorplan limits routing
+top_ir_ring         detailed placement              n/a       n/a       n/a        n/a       n/a  TopMetal1 over the ring: 2.19 / 2.39 %
+top_signoff-1       clock tree, constraint checks   n/a       n/a       n/a        n/a       n/a  reset bound ends at u_part*/rst_n; slack needs routing
+top_route-2         clock tree, global route fails  +0.101    0         +0.100     112,090   n/a  pins at the partition corner, TopMetal1 open
+top_route-3         clock tree, global route fails  +0.111    0         +0.100     22,769    n/a  banks on the hub's edges; rest in the channels
+top_route-4         routed, filled, merged GDS      0.00      0         0.00       0         0    channels 240, 160 and 120 um; grid vias
+top_signoff-2       sign-off after the ECO round    +0.013    0         +0.137     0         0    merge, slew buffer, notch fill; density open
+top_floorplan-2     global route fails              +0.190    0         n/a        15,510    n/a  revised L, 457 pins: strip and band over u_part2
+top_floorplan-3     global route, 34 tracks over    +0.614    0         n/a        34        n/a  240 pins; llr pins, strip mouth; u_part2's corner
+top_floorplan-4     detailed route                  n/a       n/a       n/a        26        84   router's reserve lowered; narrower rail stacks asked
+top_floorplan-5     global route, 4 tracks over     +0.121    0         +0.085     3 / 4     n/a  partition at 1,063.52 um, band 309.9 um, 9.689 mm2
+top_ir_l            detailed placement              n/a       n/a       n/a        n/a       n/a  sign-off's taps; 1.56 / 1.70 % on 4 um partition straps
+top_route-5         merged GDS after the ECO round  +0.243    0         +0.103     4 / 5     0    bank pairs 2 um apart, 0.1 ns setup margin in the ECO
+top_signoff-3       sign-off, 4 checks fail         +0.134    0         +0.095     n/a       0    drop taps off the taller die's ring; stale pending rows
+top_ir-2            sign-off drop check alone       n/a       n/a       n/a        n/a       n/a  bottom tap under u_part2's strap: 1.239 / 1.226 %
+top_signoff-4       sign-off, open on density       +0.134    0         +0.095     n/a       0    every check but density passes, on seven taps a rail
+top_ir-3            sign-off drop check alone       n/a       n/a       n/a        n/a       n/a  six taps a rail (set E): 1.322 / 1.277 %, over 1.25 %
+==================  ==============================  ========  ========  =========  ========  ===  =========================================================
+
+Project checks
+--------------
+
+Runs of the project's own scripts, grouped by script and newest last within
+each: flat timing of the whole hierarchy, gate-level simulation of the layout
+netlists, and the targets that sign-off does not measure. Setup is the slow
+corner and hold the fast one, each the worst of every mode. Drop figures are
+VDD / VSS at 1.25 times the power, summed over both levels.
+
+=============  =======================================================  =====================================  ===================================================
+Run            Checked                                                  Result                                 Decided
+=============  =======================================================  =====================================  ===================================================
+flat_timing-1  flat timing after the top's clock tree, estimated wires  setup +0.112, hold +0.101 ns           every mode meets at both corners
+flat_timing-2  flat timing of the routed levels, extracted wires        setup +0.009, hold +0.121 ns           meets; partition clock 0.095 ns past its view
+flat_timing-3  partitions' clock insertion, views against flat          within 0.006 ns (was 0.095)            views timed on sign-off's SPEF, limit 0.020 ns
+flat_timing-4  flat timing and clock report, revised floorplan          setup +0.133, hold +0.096 ns           meets in every mode; views within 0.002 ns
+gatesim-1      scan shift and reset, partition ECO and top after CTS    10 chains and reset pass               bank enables follow the shifted pattern
+gatesim-2      scan, reset and SRAM enables in shift, routed netlists   56 enable pins low in shift            SRAM enables held low in shift at gate level
+gatesim-3      scan and reset, netlists of the revised floorplan        every chain and reset pass             routed netlists of both levels pass
+targets-1      drop total, TopMetal2, spares, utilization               utilization 55.57 % part, 54.38 % top  partition fill reaches TopMetal2; ties add area
+targets-2      targets on both routed levels                            drop 0.973 / 1.007 %                   drop sum about 2.15 % with partition power, pending
+targets-3      targets on part-signoff-4 and top_signoff-4              drop 1.862 / 1.826 %                   channels only between side-by-side partitions
+=============  =======================================================  =====================================  ===================================================
