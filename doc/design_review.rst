@@ -118,11 +118,12 @@ F2   Eight banks did not fit along the hub block's two outer     serious   The b
                                                                            channel that opens on the lane and the logic column; the    channels clear, record top_floorplan-5)
                                                                            decision and ring pins lie below that column.
 F3   The measured drops (0.238% and 1.48%) added to 1.72%, over  serious   The partitions lie against the outer ring, which feeds      drop estimate on the placed top (record top_ir_l), sign-
-     the 1.6% that 2% at 1.25 times the power allows, and the              their TopMetal1 straps at the near end; a drop estimate on  off's drop at both levels, make targets-top (ir_total); the
-     new split asked the top to fall by 16%.                               the placed top set the taps and a tap where the band meets  top's share stays open (pending rows ir_top and ir_total)
-                                                                           the left edge. With the partitions' 4 um straps the
-                                                                           estimate reads 1.56% and 1.70%; 12 um straps would give
-                                                                           1.08% and 1.10%.
+     the 1.6% that 2% at 1.25 times the power allows, and the              their TopMetal1 straps at the near end; a drop estimate on  off's drop at both levels with six taps a rail (records
+     new split asked the top to fall by 16%.                               the placed top set the taps and a tap where the band meets  top_ir-3, part-signoff-5, top_signoff-5, release-1), make
+                                                                           the left edge. With 4 um straps six taps gave 1.322% at     targets-top (ir_total)
+                                                                           the top, so the straps of both levels are 12 um wide:
+                                                                           0.243% in the partition and 0.839% (VDD) and 1.179% (VSS)
+                                                                           at the top.
 F4   1.07 mm plus a 40 um channel is 11.06 strap pitches, so     minor     The partition is 1,063.52 um wide, so a partition and its   the floorplan check of both levels (width plus channel in
      the top's straps could not land on both copies of a row.              40 um channel span exactly 11 pitches of 100.32 um.         whole pitches, the top's straps on every partition's strap
                                                                                                                                        pins)

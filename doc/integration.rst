@@ -107,8 +107,8 @@ Power
 -----
 
 VDD and VSS enter on TopMetal1. The top's TopMetal1 straps are vertical, at the 100.32 um pitch and offset of the
-partitions' own straps, so they run across each partition on its supply pins. A ring along the outer edges joins every
-strap end, and Metal5 and Metal3 straps carry the current sideways in the top's own area. The straps and the ring are the
+partitions' own straps and 12 um wide, as are the partitions' strap pins, so they run across each partition on its supply
+pins. A ring along the outer edges joins every strap end, and Metal5 and Metal3 straps carry the current sideways in the top's own area. The straps and the ring are the
 supply pins of the abstract (table under Pins).
 
 The chip grid feeds each rail at six taps on the ring, whose places come from a drop estimate on the placed top. The block's
@@ -129,8 +129,10 @@ wider than 5 um that run side by side for over 50 um.
 Fill and density
 ----------------
 
-Each level carries metal fill on Metal1 to TopMetal1 and front-end fill on Activ and GatPoly, and decap cells must stand
-wherever filler cells would go. The hand-off checklist counts the fill shapes and the decap cells of each final layout. A
+Each level carries metal fill on Metal1 to TopMetal1 and front-end fill on Activ and GatPoly. The top's metal fill covers
+the whole die to 1 um inside its edge, the notch excepted. Decap cells take four fifths of the free row area at each level,
+placed before detailed routing, and filler cells the rest, which is the room the ECO rounds take their buffers from. The
+hand-off checklist counts the fill shapes and the decap cells of each final layout. A
 partition's fill aims at about 44 % on Metal1 to Metal5 and on Activ, 19 % on GatPoly
 and 31 % on TopMetal1, straps included, which are the figures the top needs over the L. The kit's density rules are judged
 by sign-off on the top's merged GDS, which holds the partitions' fill.

@@ -26,6 +26,7 @@ part-signoff-1   sign-1 to -6     first routed layouts, run 4 for timing alone
 part-signoff-2   sign-7, sign-8   pins at the corner, before and after the ECO
 part-signoff-3   sign-9           pins along the edges, no top-layer fill
 part-signoff-4   sign-10 to -12   revised floorplan, narrowed interface
+part-signoff-5   sign-13, -14     12 um straps, decap; -14 is release-1
 ===============  ===============  ==============================================
 
 =========  ==================  ========  ========  =========  ========  ===  ==========  =================================
@@ -53,6 +54,8 @@ part-6     GDS after ECO       0.00      0.00      +0.135     81 tr.    n/a  454
 sign-10    GDS after ECO       0.00      0.00      +0.112     n/a       41k  479,790     filler widths, tie net named after a port
 sign-11    GDS after ECO       0.00      0.00      +0.106     n/a       0    480,916     unread input listed again
 sign-12    GDS after ECO       0.00      0.00      +0.106     n/a       0    480,916     revised floorplan, narrowed; passes
+sign-13    GDS after ECO       0.00      0.00      +0.100     n/a       0    479,651     12 um straps, decap; record figures
+sign-14    GDS after ECO       0.00      0.00      +0.100     n/a       0    479,651     release-1; passes
 =========  ==================  ========  ========  =========  ========  ===  ==========  =================================
 
 WNS, TNS and hold are read at global placement. Hold is before any hold
@@ -104,6 +107,8 @@ top_signoff-3       sign-off, 4 checks fail         +0.134    0         +0.095  
 top_ir-2            sign-off drop check alone       n/a       n/a       n/a        n/a       n/a  bottom tap under u_part2's strap: 1.239 / 1.226 %
 top_signoff-4       sign-off, open on density       +0.134    0         +0.095     n/a       0    every check but density passes, on seven taps a rail
 top_ir-3            sign-off drop check alone       n/a       n/a       n/a        n/a       n/a  six taps a rail (set E): 1.322 / 1.277 %, over 1.25 %
+top_signoff-5       sign-off, 4 checks fail         +0.433    0         +0.024     7         101  12 um straps: drop 0.839 / 1.179 %; bank lane, die fill
+release-1           sign-off, open on density       +0.230    0         +0.097     11        0    clean checkout; drop 1.013 / 1.180 %, Metal3 34.4 %
 ==================  ==============================  ========  ========  =========  ========  ===  =========================================================
 
 Project checks
@@ -128,4 +133,5 @@ gatesim-3      scan and reset, netlists of the revised floorplan        every ch
 targets-1      drop total, TopMetal2, spares, utilization               utilization 55.57 % part, 54.38 % top  partition fill reaches TopMetal2; ties add area
 targets-2      targets on both routed levels                            drop 0.973 / 1.007 %                   drop sum about 2.15 % with partition power, pending
 targets-3      targets on part-signoff-4 and top_signoff-4              drop 1.862 / 1.826 %                   channels only between side-by-side partitions
+release-1      targets, flat timing, scan and reset, clock report       drop 1.336 / 1.697 %; +0.230 / +0.098  utilization 52.17 % pending; rest passes
 =============  =======================================================  =====================================  ===================================================
