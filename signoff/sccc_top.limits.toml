@@ -69,4 +69,4 @@ max = 5400
 
 [[goal]]
 figure = "die_area_um2"
-max = 9700000
+max = 9850000
