@@ -141,7 +141,7 @@ part_timing = for corner in slow fast; do for mode in func bist shift; do \
 
 $(eval $(call content_stamp,cts-part,$(PNR_FLOW_ENV) $(PNR_PART_ENV),flow/part/cts_post.tcl flow/part/finish.mk))
 $(eval $(call content_stamp,grt-part,$(PNR_FLOW_ENV),flow/part/fastroute.tcl))
-$(eval $(call content_stamp,route-part,$(PNR_FLOW_ENV) $(PNR_PART_ENV),flow/common/decap.tcl flow/part/finish.mk tools/route_repair.tcl))
+$(eval $(call content_stamp,route-part,$(PNR_FLOW_ENV) $(PNR_PART_ENV),flow/common/decap.tcl flow/common/decap_fill.tcl flow/part/finish.mk tools/route_repair.tcl))
 
 $(PART_CTS): $(PART_PLACED) $(call stamp,cts-part)
 	$(call part_stage,cts,3_place 3_place.sdc 4_1_cts 4_cts)

@@ -30,7 +30,8 @@ targets-part:
 	@$(call target_step,part,tm2,$(target_python) scripts/targets/tm2.py part $(TARGET_PART_GDS))
 	@$(call target_step,part,spares,$(call target_layout,part,$(TARGET_PART_DB),$(TARGET_PART_LEFS),spares))
 	@$(call target_step,part,utilization,$(call target_layout,part,$(TARGET_PART_FLOORPLAN),$(TARGET_PART_LEFS),utilization))
-	@scripts/targets/summary.sh $(TARGETS_OUT)/part tm2 spares utilization
+	@$(call target_step,part,decap,$(call target_layout,part,$(TARGET_PART_DB),$(TARGET_PART_LEFS),decap))
+	@scripts/targets/summary.sh $(TARGETS_OUT)/part tm2 spares utilization decap
 
 # the drop of both levels is judged here, where the partition's adds to the top's
 targets-top:
@@ -39,7 +40,8 @@ targets-top:
 	@$(call target_step,top,tm2,$(target_python) scripts/targets/tm2.py top $(TARGET_TOP_GDS))
 	@$(call target_step,top,spares,$(call target_layout,top,$(TARGET_TOP_DB),$(TARGET_TOP_LEFS),spares))
 	@$(call target_step,top,utilization,$(call target_layout,top,$(TARGET_TOP_FLOORPLAN),$(TARGET_TOP_LEFS),utilization))
-	@scripts/targets/summary.sh $(TARGETS_OUT)/top ir_total tm2 spares utilization
+	@$(call target_step,top,decap,$(call target_layout,top,$(TARGET_TOP_DB),$(TARGET_TOP_LEFS),decap))
+	@scripts/targets/summary.sh $(TARGETS_OUT)/top ir_total tm2 spares utilization decap
 
 targets-bad:
 	TARGET_PNR="$(TARGET_PNR)" TARGET_PYTHON="$(TARGET_PYTHON)" PLATFORM_DIR=$(PLATFORM_DIR) \

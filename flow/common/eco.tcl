@@ -38,12 +38,53 @@ set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
-# repair
-# remove_fillers would take the decap cells too (class CORE SPACER), so only
-# the filler masters go
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} { odb::dbInst_destroy $inst }
+# Decap and filler make room for the repair's cells and diodes. The decap cells come back where
+# nothing landed, and the rest of the gaps get new decap, before the router runs.
+source [file join [file dirname [info script]] decap_fill.tcl]
+proc take_out_decap {block} {
+  set decaps {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match sg13g2_decap_* $name]} {
+      lappend decaps [list [$inst getName] [$inst getMaster] [$inst getOrient] {*}[$inst getLocation]]
+      odb::dbInst_destroy $inst
+    } elseif {[lsearch -exact $::env(FILL_CELLS) $name] >= 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  return $decaps
 }
+
+proc put_back_decap {block decaps prefix} {
+  set spans [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set restored 0
+  foreach decap $decaps {
+    lassign $decap name master orient x y
+    set x1 [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $spans $y]} {
+      foreach span [dict get $spans $y] {
+        if {[lindex $span 0] < $x1 && [lindex $span 1] > $x} { set free 0; break }
+      }
+    }
+    if {!$free} continue
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  set added [decap_fill $block $prefix]
+  puts "eco: [llength $decaps] decap cells taken out, $restored put back, $added added"
+  global_connect
+}
+
+# repair
+set decaps [take_out_decap $block]
 set before [net_shapes $block]
 global_route -start_incremental
 repair_design
@@ -86,6 +127,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
+put_back_decap $block $decaps ECO_DECAP
+
 # wires of every changed net go, and the router lays them again
 set touched 0
 dict for {name pins} [net_shapes $block] {
@@ -100,7 +143,9 @@ detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 1
 
 # rerouted nets can break the antenna rules again
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  set decaps [take_out_decap $block]
   repair_antennas
+  put_back_decap $block $decaps ECO_ANTENNA_DECAP_$round
   detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 1
 }
 

@@ -18,6 +18,7 @@ python3 $cases/ir_reports.py "$out/ir" || exit 1
 $TARGET_PYTHON $cases/tm2_gds.py "$out/tm2" || exit 1
 python3 $cases/spares_def.py "$out/spares" || exit 1
 python3 $cases/utilization_def.py "$out/utilization" || exit 1
+python3 $cases/decap_def.py "$out/decap" || exit 1
 
 bad=0
 # expect NAME pass|fail REASON... -- COMMAND...
@@ -78,6 +79,21 @@ expect utilization_clean pass -- layout top "$out/utilization/clean.def" "$top_l
 expect utilization_bad fail '^FAIL channel u_part1-u_part2: 60\.00 um' '37\.[0-9]+ % over its own area \(target 50 %\)' \
   -- layout top "$out/utilization/bad.def" "$top_lefs" utilization
 expect utilization_missing fail 'none\.def is missing' -- layout part "$out/utilization/none.def" "$lefs" utilization
+
+decap() {
+  env TARGET_LEVEL=part TARGET_DB="$out/decap/$2" TARGET_LEFS="$lefs" TARGET_DECAP_LISTED="$out/decap/$1" \
+    $TARGET_PNR scripts/targets/decap.tcl
+}
+expect decap_clean pass -- decap empty.txt clean.def
+expect decap_own_list pass -- layout part "$out/decap/clean.def" "$lefs" decap
+expect decap_bad fail '2 runs of plain filler' '3\.84 um at \(9\.60, 7\.56\)-\(13\.44, 11\.34\)' \
+  '2\.40 um at \(8\.16, 11\.34\)-\(10\.56, 15\.12\)' -- decap empty.txt bad.def
+expect decap_listed pass -- decap listed.txt bad.def
+expect decap_partial fail '^FAIL decap part: 1 run of plain filler .* first 3\.84 um at \(9\.60, 7\.56\)' \
+  'clock tree spare sites: 1 run' -- decap partial.txt bad.def
+expect decap_garbled fail 'unparsed line 1 of' -- decap garbled.txt clean.def
+expect decap_no_list fail 'none\.txt are missing' -- decap none.txt clean.def
+expect decap_missing fail 'none\.def is missing' -- decap empty.txt none.def
 
 if ((bad)); then
   echo "targets-bad: $bad cases did not behave"
