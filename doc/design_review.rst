@@ -127,7 +127,7 @@ F3   The measured drops (0.238% and 1.48%) added to 1.72%, over  serious   The p
 F4   1.07 mm plus a 40 um channel is 11.06 strap pitches, so     minor     The partition is 1,063.52 um wide, so a partition and its   the floorplan check of both levels (width plus channel in
      the top's straps could not land on both copies of a row.              40 um channel span exactly 11 pitches of 100.32 um.         whole pitches, the top's straps on every partition's strap
                                                                                                                                        pins)
-F5   The die-area goal of 9.7 mm2 was called the outline, while  minor     The goal names the bounding rectangle, which is what sign-  sign-off's goals check at both levels (1.17 and 9.7 mm2)
+F5   The die-area goal (9.7 mm2 then) was called the outline,     minor     The goal names the bounding rectangle, which is what sign-  sign-off's goals check at both levels (1.17 and 9.85 mm2)
      the L is about 7.8 mm2.                                               off's die area measures.
 D1   Not applying the kit's density rules in the partition's     decision  The rules are judged on the top's merged GDS, which holds   drc of the top's sign-off (record top_signoff-3) and the
      own run was held to be a waiver, and the top cannot reach             every partition shape, so nothing escapes them; a           pending rows of the top's density rules

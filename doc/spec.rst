@@ -564,8 +564,14 @@ partition's port stages opposite it. The LLR pins are on the notch's vertical ed
 partitions' inputs stand in rows along the band's and the strip's edges, which every pin edge faces. Only Metal5 and TopMetal1
 cross a bank.
 
-The die is sized from each synthesis so that the top's own area (the core less the notch and the partitions) holds its cells and
-banks at 50%, with the strip at least as tall as its track budget needs. The bounding rectangle must stay within 9.7 mm2.
+The die's height is sized from each synthesis so that the top's own area (the core less the notch and the partitions) holds its
+cells and banks at 50% as placement leaves them, with every flip-flop as its scan twin and the tie cells and spare clusters in.
+The floorplan script estimates that area from the netlist (the scan twins' area, one tie cell for each tied pin, the spares'
+share) and takes whole rows, with the strip and the band at least as tall as their track budgets need. The added height goes to
+the band, whose cut beside u_part2 carries the most nets per track, and to the strip by the notch's half height. The bounding
+rectangle must stay within the 9.85 mm2 goal, which caps the height: the rows that 50.0% asks for would make the die
+9.871 mm2, so the die is 3,704.16 x 2,657.34 um (9.843 mm2) and the placed top holds 50.2%, which meets the target at its whole
+percent. The band is then 351.5 um tall and the strip 177.7 um.
 
 Track budget
 ~~~~~~~~~~~~
@@ -573,16 +579,16 @@ Track budget
 Every cut that the hub's nets cross is counted against the tracks of the layers that can cross it, less the power grid's share,
 at most 70% used. A horizontal cut is crossed by the vertical layers, a vertical cut by the horizontal ones. Metal2 and Metal4
 run vertically on 0.48 um tracks, Metal3 and Metal5 horizontally on 0.42 um tracks, and TopMetal1 vertically on 2.28 um tracks,
-which are the technology's pitches and the router's tracks. The table was drawn before the first routing run, for the first
-interface of 457 pins and the narrowed one of 240 (section Partition ports).
+which are the technology's pitches and the router's tracks. The columns for the first interface of 457 pins were drawn before the
+first routing run, and those for the narrowed one of 240 (section Partition ports) give the lengths of the current floorplan.
 
 ======================================  ==============  ================  ======  =====  =====  ======  =====  =====
 cut                                     length (um)     layers            tracks  nets   use    tracks  nets   use
                                         457 / 240                         457     457    457    240     240    240
 ======================================  ==============  ================  ======  =====  =====  ======  =====  =====
 partition pin edge, along its pins      438.7 / 230.4   M2, M4, TM1       1,803   457    25%    947     240    25%
-strip at the notch's left edge          120.9 / 132.3   M3, M5            490     455    93%    536     238    44%
-band at u_part2's left edge             241.9 / 264.6   M3, M5            979     746    76%    1,071   426    40%
+strip at the notch's left edge          120.9 / 177.7   M3, M5            490     455    93%    719     238    33%
+band at u_part2's left edge             241.9 / 351.5   M3, M5            979     746    76%    1,423   426    30%
 band's edge on the hub block, queues    1,404.5         M2, M4, TM1       2,995   1,082  36%    2,995   757    25%
 and tracker in the band
 same, bank units with their queues in   1,404.5         M2, M4, TM1       2,995   1,638  55%    2,995   1,313  44%
@@ -599,9 +605,15 @@ grid joins its Metal1 rails to the Metal3 straps with separate vias. A via array
 generator draws by default, leaves a Metal2 bar every 11.34 um, and the hub block's edge would then be at 69%. No Metal5 rail
 pair may lie in the strip.
 
+The budget counts whole cuts, and a partition's pin corner is denser: all of its nets turn there toward the hub. In front of each
+pin corner, over 110 um of the band or the strip from the pin edge and from the side gap to 60 um along the pins, the grid has no
+rail stacks and its Metal3 and Metal5 straps stop at the box's sides. The rails there are fed from the straps beside the box.
+With the stacks in place, global routing ended with three gcell edges one track over its reserve in front of u_part2's corner
+(record top_floorplan-6).
+
 With 457 pins the strip and the band beside u_part2 are over 70%, and the strip would need 160.6 um, which raises the die to
 9.85 mm2. Most of those pins carry one transfer a window or less, so the interface was narrowed to 240 pins (section Partition
-ports), and every cut is then within its budget: the strip needs 84.0 um of its 132.3 um. The counts are the synthesized top
+ports), and every cut is then within its budget: the strip needs 84.0 um of its 177.7 um. The counts are the synthesized top
 netlist's, with the partitions and banks as fixed pins. Every net of u_part3 crosses the strip, since the notch is blocked on
 every layer and only the vertical TopMetal1 passes over a partition. A bank pair has 161 signal nets on its pins.
 

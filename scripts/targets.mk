@@ -13,7 +13,7 @@ TARGET_TOP_GDS        ?= $(or $(TOP_MERGED),build/flow_top/placed/merged_eco_fin
 TARGET_PART_DB        ?= build/flow_part/stages/eco_final.def
 TARGET_TOP_DB         ?= $(TARGET_TOP_FINAL)/6_final.odb
 TARGET_PART_FLOORPLAN ?= build/flow_part/stages/2_4_floorplan_pdn.def
-TARGET_TOP_FLOORPLAN  ?= $(TARGET_TOP_RESULTS)/2_floorplan.odb
+TARGET_TOP_FLOORPLAN  ?= $(TARGET_TOP_RESULTS)/3_5_place_dp.odb
 TARGET_PART_LEFS ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 TARGET_TOP_LEFS  ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \

@@ -89,12 +89,8 @@ reason = "lockup latches where the last scan chain passes from clk to ring_clk a
 # u_part2 below the band's worst point (record top_ir-3). Each partition counts with its own run's
 # power.
 [power]
-sources.VDD = [["TopMetal1", 1332.74, 19.04], ["TopMetal1", 1947.24, 19.04], ["TopMetal1", 3050.74, 19.04], ["TopMetal1", 1032.74, 2596.72], ["TopMetal1", 1632.74, 2596.72], ["TopMetal1", 17.24, 1292.76]]
-sources.VSS = [["TopMetal1", 778.24, 51.04], ["TopMetal1", 1278.24, 51.04], ["TopMetal1", 1997.4, 51.04], ["TopMetal1", 2978.24, 50.54], ["TopMetal1", 1701.94, 2565.22], ["TopMetal1", 49.24, 1292.76]]
-
-# the kit's extra rules are left out, as a release of over 10,000 cells does
-[decks]
-extra_rules = false
+sources.VDD = [["TopMetal1", 1332.74, 19.04], ["TopMetal1", 1947.24, 19.04], ["TopMetal1", 3050.74, 19.04], ["TopMetal1", 1032.74, 2638.30], ["TopMetal1", 1632.74, 2638.30], ["TopMetal1", 17.24, 1328.67]]
+sources.VSS = [["TopMetal1", 778.24, 51.04], ["TopMetal1", 1278.24, 51.04], ["TopMetal1", 1997.4, 51.04], ["TopMetal1", 2978.24, 50.54], ["TopMetal1", 1701.94, 2606.80], ["TopMetal1", 49.24, 1328.67]]
 
 # crossings between the core clock and the ring clock
 [[crossing]]

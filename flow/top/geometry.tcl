@@ -96,13 +96,39 @@ if {[$die_box xMax] > [$die_box xMin]} {
   set die_w [expr {[$die_box xMax] / double($dbu)}]
   set die_h [expr {[$die_box yMax] / double($dbu)}]
 } else {
+  # The own area is sized for the netlist as the floorplan and placement leave it: every flop
+  # swapped for its scan twin, one tie cell for each tied pin, and the spare clusters' share.
+  source $::env(SCAN_MAP_TCL)
+  set db [ord::get_db]
+  proc master_area {master} {
+    expr {[$master getWidth] * double([$master getHeight]) / $::dbu / $::dbu}
+  }
   set cell_area 0.0
+  set scan_area 0.0
+  set tie_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
-      set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} continue
+    set name [$master getName]
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[dict exists $scan_map $name]} {
+      set twin [master_area [$db findMaster [dict get $scan_map $name]]]
+      set scan_area [expr {$scan_area + $twin - [master_area $master]}]
+    }
+    if {$name in {sg13g2_tielo sg13g2_tiehi}} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+          set tie_area [expr {$tie_area + ($loads - 1) * [master_area $master]}]
+        }
+      }
     }
   }
+  set share $::env(SPARE_SHARE)
+  set spare_area [expr {$share / (1 - $share) * ($cell_area + $scan_area + $tie_area)}]
+  utl::info FLW 409 [format "netlist cells %.0f um2, scan %.0f um2, ties %.0f um2, spares %.0f um2" \
+    $cell_area $scan_area $tie_area $spare_area]
+  set cell_area [expr {$cell_area + $scan_area + $tie_area + $spare_area}]
   set macro_area [expr {[llength $banks] * $bank_w * $bank_h}]
   set utilization $::env(TOP_UTILIZATION)
   set own_area [expr {($cell_area + $macro_area) / $utilization}]
@@ -116,11 +142,16 @@ if {[$die_box xMax] > [$die_box xMin]} {
   set height_strip [expr {2 * ($part_h + $::env(TOP_MIN_STRIP))}]
   set height_band [expr {2 * $part_h + $::env(TOP_MIN_BAND)}]
   set core_h [expr {max($height_by_area, $height_strip, $height_band)}]
-  set die_h [um [expr {2 * $margin_y + ceil($core_h / (2 * $row_h)) * 2 * $row_h}]]
+
+  # The die's area goal caps the height, whole rows below it. Where it binds, the own area is a
+  # little short of the utilization's and the targets report the figure it gives.
+  set rows_by_goal [expr {floor(($::env(TOP_DIE_AREA_MAX) / $die_w - 2 * $margin_y) / $row_h + 1e-9)}]
+  set rows [expr {min(ceil($core_h / $row_h - 1e-9), $rows_by_goal)}]
+  set die_h [um [expr {2 * $margin_y + $rows * $row_h}]]
   utl::info FLW 406 [format "cells %.0f um2, banks %.0f um2, own area %.0f um2 at %.2f" \
     $cell_area $macro_area $own_area $utilization]
-  utl::info FLW 407 [format "core height %.1f um: area %.1f, strip %.1f, band %.1f" \
-    $core_h $height_by_area $height_strip $height_band]
+  utl::info FLW 407 [format "core height %.1f um: area %.1f, strip %.1f, band %.1f, die area goal %.1f" \
+    [expr {$rows * $row_h}] $height_by_area $height_strip $height_band [expr {$rows_by_goal * $row_h}]]
 }
 set core_y1 [um [expr {$die_h - $margin_y}]]
 

@@ -19,6 +19,49 @@ foreach obstruction $::grid_blocks {
   odb::dbObstruction_destroy $obstruction
 }
 
+# Every net of a partition's pins turns toward the hub at its pin corner, and the rail stacks under
+# the TopMetal1 strap there close the Metal2 and Metal4 tracks in each row. Global routing ended
+# three gcell edges one track over its reserve in front of u_part2's corner, under its first VSS
+# strap, so the stacks go from a box in front of every pin corner; the rails there are fed from the
+# straps beside it.
+set corner_reach 60.0
+set corner_depth 110.0
+set corner_stacks 0
+foreach inst $partitions {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - round($side_gap * $dbu)}]
+  set x1 [expr {[$box xMin] + round($corner_reach * $dbu)}]
+  if {[$inst getOrient] eq "MX"} {
+    set y0 [expr {[$box yMin] - round($corner_depth * $dbu)}]
+    set y1 [$box yMin]
+  } else {
+    set y0 [$box yMax]
+    set y1 [expr {[$box yMax] + round($corner_depth * $dbu)}]
+  }
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set doomed {}
+      foreach sbox [$swire getWires] {
+        set cx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {$cx <= $x0 || $cx >= $x1 || $cy <= $y0 || $cy >= $y1} continue
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+          if {[string match {via[1-5]_*} [$via getName]]} { lappend doomed $sbox }
+        } elseif {[[$sbox getTechLayer] getName] in {Metal2 Metal3 Metal4 Metal5}
+                  && [$sbox getDX] < $::top_strap_width * $dbu && [$sbox getDY] < $::top_strap_width * $dbu} {
+          # the stacks' own metal patches
+          lappend doomed $sbox
+        }
+      }
+      foreach sbox $doomed { odb::dbSBox_destroy $sbox }
+      incr corner_stacks [llength $doomed]
+    }
+  }
+}
+utl::info FLW 457 "$corner_stacks stacked vias and patches taken from the boxes in front of the pin corners"
+
 set top_metal [$tech findLayer TopMetal1]
 set metal5 [$tech findLayer Metal5]
 set spacing [$top_metal getSpacing]

@@ -25,18 +25,20 @@ TOP_MIN_STRIP        ?= 90
 TOP_MIN_BAND         ?= 309.9
 TOP_STRIP_MOUTH      ?= 150
 TOP_BANK_HALO        ?= 10
+TOP_DIE_AREA_MAX     ?= 9850000
 # At a lane of 120 um a TopMetal1 strap straddled the right bank column's outer edge, where the
 # bank grid's TopVia1 arrays and the top's Metal3 stacks met on it (38 cut markers); at 130 um that
 # strap lies wholly over the bank. With 12 um straps the VSS strap beside the right column's inner
 # edge reached 0.07 um into the bank at 130 um, with the same kind of markers (101), so the lane is
 # 132 um and that strap stands 1.93 um clear of the bank.
-# The band sets the die's height, at the most that the 9.7 mm2 goal leaves (9.69 mm2). Its cut at
+# The band's least height stands from release 1.0, when the band set the die's height. Its cut at
 # u_part2's pin corner carries about 700 nets, and the grid's rail stacks under the TopMetal1
-# straps there leave about 20 horizontal tracks in each 7.2 um of height; at the 264.6 um that
-# the utilization gave, global routing overflowed 90 to 250 tracks in those strap columns.
+# straps there leave about 20 horizontal tracks in each 7.2 um of height; at 264.6 um global
+# routing overflowed 90 to 250 tracks in those strap columns. The utilization now sets the height
+# (band 351.5 um), capped by the die's area goal.
 TOP_GEOMETRY = TOP_CHANNEL=$(TOP_CHANNEL) TOP_LEG_SHARE=$(TOP_LEG_SHARE) TOP_BANK_LANE=$(TOP_BANK_LANE) \
   TOP_MIN_BANK_CHANNEL=$(TOP_MIN_BANK_CHANNEL) TOP_MIN_STRIP=$(TOP_MIN_STRIP) TOP_MIN_BAND=$(TOP_MIN_BAND) \
-  TOP_STRIP_MOUTH=$(TOP_STRIP_MOUTH) TOP_BANK_HALO=$(TOP_BANK_HALO) MACRO_PLACE_HALO="0 0"
+  TOP_STRIP_MOUTH=$(TOP_STRIP_MOUTH) TOP_BANK_HALO=$(TOP_BANK_HALO) TOP_DIE_AREA_MAX=$(TOP_DIE_AREA_MAX) MACRO_PLACE_HALO="0 0"
 
 TOP_RESULTS  := $(TOP_WORK)/results/ihp-sg13g2/sccc_top/base
 TOP_REPORTS  := $(TOP_WORK)/placed
