@@ -24,6 +24,12 @@ ACTIV_SIZES = (1.0, 3.8)
 BAR_HEIGHTS = (0.7, 4.2)
 STEP = 0.1
 
+# A tile that the barred pattern leaves short of Activ (the ring band, channels and halos) takes
+# larger Activ squares with no GatPoly bar, since no bar could cover them with its end cap. GatPoly
+# has only a global minimum, which the cells and the other tiles meet.
+ACTIV_ALONE = 4.58
+ALONE_STEP = 0.02
+
 # The kit's filler rules outside its main deck: widths, spaces and the end cap of GatPoly
 # filler over Activ filler.
 ACTIV_MIN_SPACE = 0.42
@@ -32,6 +38,7 @@ END_CAP = 0.18
 assert round(SITE - ACTIV_SIZES[1], 3) >= ACTIV_MIN_SPACE
 assert round(SITE - max(BAR_WIDTH, BAR_HEIGHTS[1]), 3) >= POLY_MIN_SPACE
 assert round(min(BAR_WIDTH, BAR_HEIGHTS[1]) - ACTIV_SIZES[1], 3) >= 2 * END_CAP
+assert round(SITE - ACTIV_ALONE, 3) >= ACTIV_MIN_SPACE
 
 FRONT_END = ("Activ.drawing", "GatPoly.drawing", "Cont.drawing", "NWell.drawing", "pSD.drawing",
              "nSD.drawing", "TRANS.drawing", "nBuLay.drawing", "PWell.block")
@@ -61,7 +68,7 @@ def kit_layers():
 
 def kit_rules():
     rules = json.loads(kit_file("drc/rule_decks/sg13g2_tech_default.json").read_text())["drc_rules"]
-    names = ("AFil_c", "AFil_c1", "AFil_d", "AFil_e", "AFil_i", "GFil_d", "GFil_e", "GFil_f")
+    names = ("AFil_c", "AFil_c1", "AFil_d", "AFil_e", "AFil_g3", "AFil_i", "GFil_d", "GFil_e", "GFil_f")
     missing = [name for name in names if name not in rules]
     if missing:
         sys.exit(f"the kit's rule values lack {', '.join(missing)}")
@@ -239,7 +246,7 @@ class Filler:
     def pattern(self, square, bar):
         key = (square, bar)
         if key not in self.patterns:
-            name = f"{self.fill_name}_A{square * 10:02.0f}_G{bar * 10:02.0f}"
+            name = f"{self.fill_name}_A{square * 100:03.0f}_G{bar * 10:02.0f}"
             cell = self.layout.create_cell(name)
             site = self.units(SITE)
             if square > 0:
@@ -269,7 +276,7 @@ class Filler:
         extent = area.bbox()
         x0 = extent.left // site * site
         y0 = extent.bottom // site * site
-        counts = {"tiles": 0, "sites": 0, "short_activ": 0, "short_gatpoly": 0}
+        counts = {"tiles": 0, "sites": 0, "alone": 0, "short_activ": 0, "short_gatpoly": 0}
         fill_area = {"Activ": 0.0, "GatPoly": 0.0}
         for ty in range(y0, extent.top, tile):
             for tx in range(x0, extent.right, tile):
@@ -303,6 +310,11 @@ class Filler:
                 bar = bar_height(need_poly, sites, square)
                 counts["tiles"] += 1
                 if need_activ > sites * ACTIV_SIZES[1] ** 2:
+                    square = min(ACTIV_ALONE, math.sqrt(need_activ / sites))
+                    square = round(math.floor(square / ALONE_STEP + 1e-9) * ALONE_STEP, 2)
+                    bar = 0.0
+                    counts["alone"] += 1
+                if need_activ > sites * ACTIV_ALONE ** 2:
                     counts["short_activ"] += 1
                 if need_poly > sites * BAR_WIDTH * BAR_HEIGHTS[1]:
                     counts["short_gatpoly"] += 1
@@ -321,8 +333,8 @@ class Filler:
         print(f"front-end fill of {self.top.name}: {counts['sites']} sites in {counts['tiles']} tiles of "
               f"{self.tile:g} um with room, {len(self.patterns)} patterns, "
               f"Activ {fill_area['Activ']:.0f} um2, GatPoly {fill_area['GatPoly']:.0f} um2")
-        print(f"aim Activ {self.activ:.0%}, GatPoly {self.gatpoly:.0%}: tiles short of it at the densest pattern "
-              f"{counts['short_activ']} (Activ), {counts['short_gatpoly']} (GatPoly)")
+        print(f"aim Activ {self.activ:.0%}, GatPoly {self.gatpoly:.0%}: {counts['alone']} tiles with Activ alone, "
+              f"tiles short of it at the densest pattern {counts['short_activ']} (Activ), {counts['short_gatpoly']} (GatPoly)")
         return counts
 
 

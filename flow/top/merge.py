@@ -118,7 +118,9 @@ def notch(def_path):
 
 
 # front-end fill over the top's own area, in its channels and around its cells, banks and
-# partitions (which bring their own), never in the notch
+# partitions (which bring their own), never in the notch. Each 100 um tile aims at the kit's
+# largest Activ share of an 800 um window, so that no window can pass it, since the global Activ
+# density is short with the empty notch in the rectangle.
 if not arguments.no_frontend_fill:
     keepouts = arguments.keepout or [notch(Path(arguments.def_path or Path(top_path).with_suffix(".def")))]
     print(f"front-end fill kept out of {keepouts}")
@@ -126,7 +128,7 @@ if not arguments.no_frontend_fill:
                                                   Path(__file__).resolve().parent.parent / "common" / "fill_frontend.py")
     frontend = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(frontend)
-    frontend.Filler(top, top_cell, keepouts=[frontend.parse_box(box) for box in keepouts]).run()
+    frontend.Filler(top, top_cell, activ=frontend.kit_rules()["AFil_g3"], keepouts=[frontend.parse_box(box) for box in keepouts]).run()
 
 top.write(out_path)
 print(f"wrote {out_path}")
