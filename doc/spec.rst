@@ -539,6 +539,10 @@ fills the corner: the hub block with the eight banks in the outer corner, the ba
 strip under the notch above u_part3. Every partition's pin edge faces the band or the strip, never another partition, and its
 macros lie on an outer edge. The channels between side-by-side partitions are 40 um and no pin faces them.
 
+.. image:: images/top_routed.png
+   :alt: the routed top: u_part0 and u_part1 on the top edge of the vertical leg, u_part2 and u_part3 at the far end of the
+         horizontal leg, the eight banks in the outer corner, the band between the rows and the empty notch at the top right
+
 The macro sizes fix the partition's width and the hub block:
 
 ========================================  ==================  =========  ==============
@@ -554,6 +558,10 @@ straps and the top's straps land on the strap pins of every copy. Its height fol
 1.09 mm, under the 1.17 mm2 goal). Its signal pins lie on its top edge, in one order by interface, from the end nearer the
 hub block (the pin corner), and its three macros lie along the bottom edge. Since every copy is the same block, the pin order is
 the same in every copy; MX keeps the pin corner at the left in both rows.
+
+.. image:: images/sccc_part_routed.png
+   :alt: the routed partition: its signal pins at the left end of the top edge, its three macros along the bottom edge and its
+         TopMetal1 straps, which the top joins, running from edge to edge
 
 The hub block holds the banks as back-to-back pairs in two columns. The arrays A and B of one index face each other across a
 logic channel of about 100 um that opens on the lane between the columns and, in the right column, on the logic column beside
