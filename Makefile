@@ -350,7 +350,7 @@ bench-extra:
 # proof that a surviving mutant of sign-off's draw is equivalent to the RTL
 .PHONY: mutant-proof
 mutant-proof:
-	$(MUTANT_PROOF_CMD) 108 $(BUILD)/mutant_proof/108
+	$(MUTANT_PROOF_CMD) 109 $(BUILD)/mutant_proof/109
 	$(MUTANT_PROOF_CMD) 93 $(BUILD)/mutant_proof/93
 
 # the test command of the project: every step runs, and the run fails if one did

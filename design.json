@@ -83,7 +83,7 @@
       "+test=reset_ring +seed=6",
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=malformed +seed=8",
-      "+test=short +seed=9",
+      "+test=short +seed=9 +settings_change",
       "+test=backpressure +seed=11 +case=early",
       "+test=workload +seed=12 +case=high_snr/workload",
       "+test=bist_fault +seed=10 +sram_fault=g_bank[2].u_bank.u_array_b +sram_fault_row=300 +sram_fault_bit=5"

@@ -33,7 +33,8 @@ test=reset_ring, seed 6            short     ring reset alone likewise, packets 
 test=reset_both, seed 7            short     both resets from a random power-up state (Verilator random reset), together and
                                              overlapping either way
 test=malformed, seed 8             noisy     early and late tlast, beats past 512, discard counts, good frames in between
-test=short, seed 9                 short     one-iteration frames back to back, status snapshots read all the time
+test=short, seed 9                 short     one-iteration frames back to back, status snapshots read all the time, then the
+                                             settings change behind a frame of one iteration (below)
 test=workload, seed 12             high_snr  four 8-iteration frames at 6 dB Eb/N0 without bit errors, whose magnitudes reach
                                              the bits of the running minimum that noisier frames leave unused
 test=bist_fault, seed 10           noisy     BIST with a stuck bit in bank B2 that fails, then BIST once the bit is repaired,
@@ -49,10 +50,11 @@ In every BIST run without a stuck bit, in test=bist, test=reset_core and the sec
 testbench requires the fail bit of the BIST register to read 0 at every poll from the start until done is set, as the
 interface description states (section Registers). The run with the stuck bit checks fail only once done is set. On a
 copy of the RTL in which a start loads fail from done instead of clearing it, test=reset_core fails in Verilator with
-"BIST register 00000005 right after a start". Mutant 109 fails test=bist_fault (see Coverage and mutants).
+"BIST register 00000005 right after a start". The fail flag mutant (109 before the settings fix) fails test=bist_fault (see
+Coverage and mutants).
 
 For the current RTL all twelve runs pass in Verilator and in the four-state simulator, and test=workload measures a frame period
-of 5,182 cycles, equal to the model's. In sign-off's run the twelve runs take 14.0 s of simulation.
+of 5,182 cycles, equal to the model's. In sign-off's run the twelve runs take 14.3 s of simulation.
 
 Directed tests
 --------------
@@ -90,11 +92,27 @@ BIST after a failed one            test=bist_fault           The first BIST, wit
                                                              good macros in the first. The frame after each
                                                              equals the model's. Without the stuck bit the run
                                                              fails at the first BIST.
+settings change behind a frame of  test=short                After a core reset, frame A (max_iter 1) freezes with pass
+one iteration                                                its decisions in the packer (dec_tready low), CTRL
+                                                             takes frame B's settings (max_iter 2), and B loads
+                                                             all but its last beat. The last beat is released
+                                                             from 24 cycles before to 8 after A's tlast, and once
+                                                             before A resumes (34 trials). Both frames' words
+                                                             and status equal the model's, and FRAMES and COUNTS
+                                                             agree. On the RTL before the fix, 11 of 34 trials
+                                                             missed: A's status was never posted and B's came
+                                                             with the wrong sum.
 boundary values (R27)              run_boundary_check.sh     see Boundary value check                              pass
 =================================  ========================  ====================================================  ========
 
 Before the RTL kept a frame received whole, the first test failed with "1 of the two frames received before the BIST start
 were not decoded before BIST ended", and a start 27 beats before the end of a frame left a frame received whole undecoded.
+The settings test was written after a model-checking attempt on mutant 24 found that frame control took the next frame's
+settings for its verdict while the last statistics of a one-iteration frame were still on their way (the specification,
+section Early stop and final iteration, asks for the settings of the frame that produced them). Frame control now takes a
+frame's settings once, after its start and after the final verdict of the frame before it. Every trial in which B started 6
+to 8 cycles after A's last advance failed before the fix. With B's max_iter at 4 or 8 (cases made with the model, not kept),
+the partitions and frame control also disagreed on the number of iterations and most of B's words were wrong.
 Before the BIST_EN registers held through the first edges of a core reset, the reset test failed at its first point, where
 the bank model saw port A accessed within one cycle of a BIST_EN change.
 
@@ -144,8 +162,11 @@ mutants, all            29 of 30 caught (96.7 %)         85 %
 mutants, control logic  18 of 20 caught (90 %)           70 %
 ======================  ===============================  ======
 
-Two further mutants of the draw were set aside by sign-off's rule (a RAM's idle pins). Three survive (24, 93 and 108).
-Mutant 22, which survived the ten runs, is caught by the high-SNR run, and mutant 109 by the BIST fault run:
+Two further mutants of the draw were set aside by sign-off's rule (a RAM's idle pins). Three survive (24, 93 and 109).
+The settings fix of frame control (section Directed tests) added a register there, which changed the draw: the read register
+mutant of the bank BIST engines, 108 before, is now 109, and the mutant that was 109 (a BIST start no longer clears the fail
+flag) is no longer drawn. The figures above are the same before and after the fix. Mutant 22, which survived the ten runs, is
+caught by the high-SNR run, and the fail flag mutant was caught by the BIST fault run:
 
 =======  ============================================  ====================================================================
 mutant   change                                        finding
@@ -198,7 +219,7 @@ mutant   change                                        finding
                                                        statistics word completing with a decision word are all reached. In
                                                        the four-state simulator, over the twelve runs, a checker bound into
                                                        the top saw stat_in_valid high while frozen in no cycle.
-108      a bank BIST engine's read register loses its  Proved equivalent by ``tools/mutant_proof.sh 108 WORKDIR``, which
+109      a bank BIST engine's read register loses its  Proved equivalent by ``tools/mutant_proof.sh 109 WORKDIR``, which
          reset                                         makes the mutant from the RTL by an edit, synthesizes the engine
                                                        behind the core reset synchronizer (test_mode 0) and proves it equal
                                                        to the RTL engine from two clocked reset cycles (12 s). The
@@ -206,8 +227,9 @@ mutant   change                                        finding
                                                        at which the register takes the cleared read_port. With the
                                                        synchronizer bypassed in a copy of the RTL the proof fails, because
                                                        a reset pulse between two edges leaves the register set.
-109      a BIST start no longer clears the fail flag   A start clears fail in the idle state of frame control, and the
-                                                       mutant keeps the old value there. After a failed BIST, fail then
+(109)    a BIST start no longer clears the fail flag   Drawn before the settings fix only. A start clears fail in the idle
+         (before the settings fix)                     state of frame control, and the mutant keeps the old value there.
+                                                       After a failed BIST, fail then
                                                        reads 1 from the next start until the engines finish, and from then
                                                        on the mutant and the RTL agree. In the RTL, too, fail reads 1 while
                                                        busy once the engines of a failing run have finished, so only a run

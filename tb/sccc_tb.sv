@@ -122,6 +122,7 @@ module sccc_tb;
   int backpressure_pct = 0;
   int gap_pct = 0;
   bit llr_accepted = 1'b0;
+  bit hold_last_beat = 1'b0;
   int beats_accepted = 0;
   bit trace = 1'b0;
   longint last_ready_cycle = -1;
@@ -156,7 +157,18 @@ module sccc_tb;
 
   bit failed = 1'b0;
 
+  // a sweep keeps the first miss of each trial and goes on after a core reset
+  bit collect_misses = 1'b0;
+  string trial_miss = "";
+
   task automatic fail(string reason);
+    if (collect_misses) begin
+      if (trial_miss.len() == 0) begin
+        trial_miss = reason;
+        $display("miss: %s (at %0t, cycle %0d)", reason, $time, cycle);
+      end
+      return;
+    end
     if (failed)
       return;
     failed = 1'b1;
@@ -185,6 +197,7 @@ module sccc_tb;
   initial begin
     wait (watchdog_ns > 0);
     #(watchdog_ns * 1.0ns);
+    collect_misses = 1'b0;
     fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
   end
 
@@ -253,29 +266,31 @@ module sccc_tb;
     if (rst_n === 1'b1 && core_released && dec_tvalid === 1'b1 && dec_tready === 1'b1) begin
       int record;
       int vector;
-      if (expected_frames.size() == 0)
+      if (expected_frames.size() == 0) begin
         fail($sformatf("decision word %0d with no frame outstanding", output_word));
-      record = expected_frames[0];
-      vector = record_vector[record];
-      if (dec_tdata !== dec_vectors[vector*64 + output_word]) begin
-        string hint;
-        hint = "";
-        for (int other = 0; other < frame_total; other++)
-          if (other != vector && dec_tdata === dec_vectors[other*64 + output_word])
-            hint = $sformatf(", the word of case frame %0d (a frame lost or out of order?)", other);
-        fail($sformatf("frame %0d (case frame %0d) word %0d: decisions %08h, model %08h%s",
-                       record, vector, output_word, dec_tdata, dec_vectors[vector*64 + output_word], hint));
-      end
-      if (dec_tlast !== (output_word == 63))
-        fail($sformatf("frame %0d word %0d: dec_tlast %b", record, output_word, dec_tlast));
-      if (output_word == 63) begin
-        output_word = 0;
-        void'(expected_frames.pop_front());
-        record_tlast[record] = cycle;
-        completions++;
-        pending_status_checks++;
       end else begin
-        output_word++;
+        record = expected_frames[0];
+        vector = record_vector[record];
+        if (dec_tdata !== dec_vectors[vector*64 + output_word]) begin
+          string hint;
+          hint = "";
+          for (int other = 0; other < frame_total; other++)
+            if (other != vector && dec_tdata === dec_vectors[other*64 + output_word])
+              hint = $sformatf(", the word of case frame %0d (a frame lost or out of order?)", other);
+          fail($sformatf("frame %0d (case frame %0d) word %0d: decisions %08h, model %08h%s",
+                         record, vector, output_word, dec_tdata, dec_vectors[vector*64 + output_word], hint));
+        end
+        if (dec_tlast !== (output_word == 63))
+          fail($sformatf("frame %0d word %0d: dec_tlast %b", record, output_word, dec_tlast));
+        if (output_word == 63) begin
+          output_word = 0;
+          void'(expected_frames.pop_front());
+          record_tlast[record] = cycle;
+          completions++;
+          pending_status_checks++;
+        end else begin
+          output_word++;
+        end
       end
     end
   end
@@ -468,6 +483,14 @@ module sccc_tb;
     beats_accepted = 0;
     for (int beat = 0; beat < length; beat++) begin
       while (gap_pct > 0 && random_range(0, 99) < gap_pct) begin
+        llr_tvalid = 1'b0;
+        @(negedge clk);
+        if (epoch != core_epoch) begin
+          aborted = 1'b1;
+          return;
+        end
+      end
+      while (hold_last_beat && beat == length - 1) begin
         llr_tvalid = 1'b0;
         @(negedge clk);
         if (epoch != core_epoch) begin
@@ -1696,6 +1719,186 @@ module sccc_tb;
     check_status();
     $display("%0d status reads over %0d frames", status_reads, frames);
     check_counters("short");
+    if ($test$plusargs("settings_change"))
+      sweep_settings_change();
+  endtask
+
+  // the three status registers after the given number of frames since reset, which must be the newest
+  task automatic expect_status(input int frames);
+    logic [31:0] value;
+    for (int index = 0; index < 3; index++) begin
+      reg_read(REG_STATUS0 + index, value);
+      status_reads++;
+      if (value[7:0] != frames % 256)
+        fail($sformatf("STATUS%0d after frame %0d: frame count %0d (%08h)", index, frames, value[7:0], value));
+      else if (value !== status_expected(index, frames))
+        fail($sformatf("STATUS%0d of frame %0d (case frame %0d): %08h, model %08h", index, frames,
+                       record_vector[sent_since_reset[frames - 1]], value, status_expected(index, frames)));
+      else
+        record_status_seen[sent_since_reset[frames - 1]][index] = 1'b1;
+    end
+  endtask
+
+  // A frame of one iteration is held by dec_tready while the next frame, with other settings, loads behind
+  // it. The last beat of the second frame is held back too and released release_at cycles after dec_tready
+  // rises, or 200 cycles after the first frame's tlast when measure is set. Each trial starts from a core
+  // reset, so every trial decodes the same way.
+  task automatic settings_change_trial(input int first, input int second, input bit measure,
+                                       input longint release_at, output longint tlast_at,
+                                       output longint last_beat_after, output longint second_done_after);
+    bit aborted;
+    int record;
+    longint released;
+    longint limit;
+    trial_miss = "";
+    tlast_at = 0;
+    last_beat_after = 0;
+    second_done_after = 0;
+    pulse_core_reset(RESET_MIN_NS);
+    resume_after_reset();
+    reg_write(REG_CTRL, ctrl_vectors[first]);
+    ctrl_current = ctrl_vectors[first];
+
+    // the first frame's decisions wait in the packer and freeze the decoder
+    backpressure = 1'b1;
+    backpressure_pct = 0;
+    dec_tready = 1'b0;
+    record = record_count;
+    send_frame(first, aborted);
+    repeat (100) @(negedge clk);
+    reg_write(REG_CTRL, ctrl_vectors[second]);
+    ctrl_current = ctrl_vectors[second];
+
+    // all but the last beat of the second frame, then both frames released
+    hold_last_beat = 1'b1;
+    beats_accepted = 0;
+    fork
+      send_frame(second, aborted);
+      begin
+        limit = cycle + 20000;
+        while (beats_accepted < 511 && cycle < limit)
+          @(negedge clk);
+        if (beats_accepted < 511 || output_word != 0 || record_tlast[record] != 0) begin
+          collect_misses = 1'b0;
+          fail($sformatf("bench: %0d beats of the second frame taken, %0d decision words out while the first was held",
+                         beats_accepted, output_word));
+        end
+        backpressure = 1'b0;
+        released = cycle;
+        limit = cycle + 20000;
+        if (measure) begin
+          while (record_tlast[record] == 0 && trial_miss.len() == 0 && cycle < limit)
+            @(negedge clk);
+          repeat (200) @(negedge clk);
+        end else begin
+          while (cycle < released + release_at)
+            @(negedge clk);
+        end
+        hold_last_beat = 1'b0;
+      end
+    join
+
+    // both frames against the model, and the status of each while the next holds
+    limit = cycle + 40000;
+    while (record_tlast[record] == 0 && trial_miss.len() == 0 && cycle < limit)
+      @(negedge clk);
+    if (trial_miss.len() == 0 && record_tlast[record] != 0) begin
+      repeat (64) @(negedge clk);
+      expect_status(1);
+    end
+    while (record_tlast[record + 1] == 0 && trial_miss.len() == 0 && cycle < limit)
+      @(negedge clk);
+    if (record_tlast[record] != 0)
+      tlast_at = record_tlast[record] - released;
+    if (record_count > record + 1 && record_tlast[record] != 0)
+      last_beat_after = record_load_end[record + 1] - record_tlast[record];
+    if (trial_miss.len() == 0 && record_tlast[record + 1] != 0) begin
+      second_done_after = record_tlast[record + 1] - record_load_end[record + 1];
+      repeat (64) @(negedge clk);
+      expect_status(2);
+      check_counters("settings change");
+      require_status_seen(record);
+    end
+    if (trial_miss.len() == 0 && cycle >= limit)
+      fail($sformatf("%0d frames still undecoded after 40000 cycles", expected_frames.size()));
+    wait (ring_busy == 1'b0);
+  endtask
+
+  // the second frame's last beat swept across the end of the first frame, from a core reset in every trial
+  task automatic sweep_settings_change();
+    int first;
+    int second;
+    int offset_from;
+    int offset_to;
+    longint tlast_at;
+    longint measured_tlast;
+    longint last_beat_after;
+    longint second_done_after;
+    string misses;
+    int miss_count;
+    int trials;
+    first = -1;
+    second = -1;
+    for (int vector = 0; vector < frame_total; vector++) begin
+      if (first < 0 && ctrl_vectors[vector][3:0] == 4'd1)
+        first = vector;
+      if (second < 0 && ctrl_vectors[vector][3:0] != 4'd1)
+        second = vector;
+    end
+    if (first < 0 || second < 0)
+      fail($sformatf("case %s needs a frame with max_iter 1 and one with another max_iter", case_name));
+    if (!$value$plusargs("offset_from=%d", offset_from))
+      offset_from = -24;
+    if (!$value$plusargs("offset_to=%d", offset_to))
+      offset_to = 8;
+    $display("settings change: first frame case frame %0d (CTRL %08h), second case frame %0d (CTRL %08h)", first,
+             ctrl_vectors[first], second, ctrl_vectors[second]);
+    collect_misses = 1'b1;
+
+    // the first frame's tlast, in cycles after dec_tready rises
+    settings_change_trial(first, second, 1'b1, 0, measured_tlast, last_beat_after, second_done_after);
+    if (trial_miss.len() != 0) begin
+      collect_misses = 1'b0;
+      fail({"settings change with the second frame loaded after the first: ", trial_miss});
+    end
+    $display("second frame loaded after the first: first tlast %0d cycles after dec_tready rises, last beat %0d cycles after it, decisions %0d cycles after the last beat",
+             measured_tlast, last_beat_after, second_done_after);
+
+    // the second frame whole before dec_tready rises, then its last beat offset_from to offset_to cycles after
+    // the first frame's tlast
+    misses = "";
+    miss_count = 0;
+    trials = 0;
+    for (int offset = offset_from - 1; offset <= offset_to; offset++) begin
+      settings_change_trial(first, second, 1'b0, (offset < offset_from) ? 0 : measured_tlast + offset, tlast_at,
+                            last_beat_after, second_done_after);
+      trials++;
+
+      // decoding does not wait for input writes, so the first frame ends as in the first trial
+      if (tlast_at != 0 && tlast_at != measured_tlast) begin
+        collect_misses = 1'b0;
+        fail($sformatf("bench: first tlast %0d cycles after dec_tready rises, %0d in the first trial", tlast_at,
+                       measured_tlast));
+      end
+      if (trial_miss.len() != 0) begin
+        miss_count++;
+        misses = {misses, $sformatf(" %0d", last_beat_after)};
+        $display("last beat %0d cycles after the first frame's tlast: miss", last_beat_after);
+      end else begin
+        $display("last beat %0d cycles after the first frame's tlast: pass, decisions %0d cycles after the last beat",
+                 last_beat_after, second_done_after);
+      end
+    end
+    collect_misses = 1'b0;
+    if (miss_count != 0)
+      fail($sformatf("settings change: %0d of %0d trials miss, last beat at%s cycles after the first frame's tlast",
+                     miss_count, trials, misses));
+  endtask
+
+  task automatic run_settings_change();
+    start_up(10 * RING_PERIOD_NS);
+    wait_llr_ready(20000);
+    sweep_settings_change();
   endtask
 
   function automatic string default_case(input string name);
@@ -1703,7 +1906,7 @@ module sccc_tb;
       "workload": return "workload";
       "early": return "early";
       "short": return "short";
-      "reset_core", "reset_ring", "reset_both": return "short";
+      "reset_core", "reset_ring", "reset_both", "settings_change": return "short";
       default: return "noisy";
     endcase
   endfunction
@@ -1776,7 +1979,8 @@ module sccc_tb;
       else
         period_ns = 8.333;
     end
-    watchdog_ns = (test_name == "bist") ? 5_000_000 : 2_000_000;
+    watchdog_ns = (test_name == "bist" || test_name == "settings_change" || $test$plusargs("settings_change"))
+                  ? 5_000_000 : 2_000_000;
     $display("test %s, case %s, seed %0d, clk %.3f ns, ring_clk %.3f ns", test_name, case_name, seed,
              period_ns, ring_period_ns);
     load_case();
@@ -1792,6 +1996,7 @@ module sccc_tb;
       "reset_both": run_reset_both();
       "malformed": run_malformed();
       "short": run_short();
+      "settings_change": run_settings_change();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%0d frames decoded and compared, %0d status reads", record_count, status_reads);

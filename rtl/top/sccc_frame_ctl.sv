@@ -112,6 +112,7 @@ module sccc_frame_ctl (
   logic [18:0]      iteration_sum;
   logic [3:0] stats_iteration;
   logic       stats_final;
+  logic       stats_load;
   logic       stats_early;
   logic [3:0] stats_max;
   logic [3:0] stats_min_iter;
@@ -194,6 +195,8 @@ module sccc_frame_ctl (
   end
 
   // the last statistics of a frame arrive after the next frame may have started, so the verdict keeps its own settings
+  // they are taken once a frame has started and the frame before has had its final verdict, which for a frame of
+  // one iteration is still due while stats_iteration is 1
 
   assign rule = stats_early_en && (stats_iteration >= stats_min_iter) && (iteration_min >= stats_threshold);
   assign next_final = rule || (stats_iteration + 4'd1 == stats_max);
@@ -202,6 +205,7 @@ module sccc_frame_ctl (
     if (!rst_n) begin
       stats_iteration <= 4'd1;
       stats_final <= 1'b0;
+      stats_load <= 1'b0;
       stats_early <= 1'b0;
       stats_max <= 4'd8;
       stats_min_iter <= 4'd1;
@@ -223,18 +227,23 @@ module sccc_frame_ctl (
             status_min <= iteration_min;
             status_sum <= iteration_sum;
             stats_iteration <= 4'd1;
+            stats_final <= 1'b0;
             stats_early <= 1'b0;
           end else begin
             stats_iteration <= stats_iteration + 4'd1;
             stats_final <= next_final;
             stats_early <= rule;
           end
-        end else if (stats_iteration == 4'd1) begin
+        end else if (stats_load && stats_iteration == 4'd1 && !stats_final) begin
+          stats_load <= 1'b0;
           stats_final <= frame_max == 4'd1;
           stats_max <= frame_max;
           stats_min_iter <= frame_min;
           stats_threshold <= frame_threshold;
           stats_early_en <= frame_early_en;
+        end
+        if (start_now) begin
+          stats_load <= 1'b1;
         end
       end
     end
