@@ -16,8 +16,8 @@ macro_libs=($sram_lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
             $sram_lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
             $sram_lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib)
 
-# mutant 108: read_macro of a bank BIST engine is never reset
-edit_108() {
+# mutant 109: read_macro of a bank BIST engine is never reset
+edit_109() {
   python3 - "$1" "$2" <<'PY'
 import sys
 text = open(sys.argv[1]).read()
@@ -624,7 +624,7 @@ model_proof() {
 
 engine=eqcheck
 case $mutant in
-  108)
+  109)
     top=engine_sync_top
     edited=rtl/common/sccc_bist_engine.sv
     sources=(rtl/common/sccc_bist_engine.sv rtl/common/sccc_reset_sync.sv)
