@@ -4,7 +4,8 @@ Design review
 The plan was reviewed by working concrete cases through it. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. R1 to R16 are from the review of the architecture. The rows after them
 come from a second review of the plan, from the change to lockstep advance, from the ordering models and from the RTL. F1 to
-F5 and the density decision D1 come from the review of the floorplan revision, which R30 answers.
+F5 and the density decision D1 come from the review of the floorplan revision, which R30 answers. R31 came from a model-checking
+attempt on a surviving mutant.
 
 ===  ==========================================================  ========  ==========================================================  ===========================================================
 id   failing case                                                severity  fix                                                         covered by
@@ -109,6 +110,12 @@ R30  The first floorplan left u_part1 in the outer corner of     serious   The r
      and those of the two edges facing it had about 370 tracks             um channels between them, the hub block with the banks in   top_floorplan-5), the floorplan check in CI, the top's
      for 914 nets (second review of the plan, case 3).                     the outer corner. The channels are 40 um and global         sign-off (record top_signoff-3)
                                                                            routing ends without overflow.
+R31  Frame control reloaded its verdict settings whenever the    serious   The settings are taken once, after a frame's start and      test=short, settings change behind a frame of one iteration
+     statistics counter stood at 1. Behind a frame of one                  after the final verdict of the frame before it, as the      (11 of 34 trials failed before the fix)
+     iteration that is also while the frame's last statistics              specification's early stop section states.
+     are on their way, so a frame started then took its
+     settings first: the old frame's status was lost and the
+     new one's wrong (found by model checking mutant 24).
 F1   The band's mouth into a hub block under the notch had       serious   The hub block moved to the outer corner with the banks and  track budget: hub block's edge 25% to 44%, strip 44%
      about 396 usable tracks for some 1,320 partition nets.                meets the band along a horizontal edge of 1,404 um,         (specification, section Floorplan); global route with no
                                                                            crossed by Metal2 and Metal4. The pinch moved to the        overflow (record top_floorplan-5 and the routed top)
@@ -127,8 +134,8 @@ F3   The measured drops (0.238% and 1.48%) added to 1.72%, over  serious   The p
 F4   1.07 mm plus a 40 um channel is 11.06 strap pitches, so     minor     The partition is 1,063.52 um wide, so a partition and its   the floorplan check of both levels (width plus channel in
      the top's straps could not land on both copies of a row.              40 um channel span exactly 11 pitches of 100.32 um.         whole pitches, the top's straps on every partition's strap
                                                                                                                                        pins)
-F5   The die-area goal (9.7 mm2 then) was called the outline,     minor     The goal names the bounding rectangle, which is what sign-  sign-off's goals check at both levels (1.17 and 9.85 mm2)
-     the L is about 7.8 mm2.                                               off's die area measures.
+F5   The die-area goal (9.7 mm2 then) was called the outline,    minor     The goal names the bounding rectangle, which is what sign-  sign-off's goals check at both levels (1.17 and 9.85 mm2)
+     while the L is about 7.8 mm2.                                         off's die area measures.
 D1   Not applying the kit's density rules in the partition's     decision  The rules are judged on the top's merged GDS, which holds   drc of the top's sign-off (record top_signoff-3) and the
      own run was held to be a waiver, and the top cannot reach             every partition shape, so nothing escapes them; a           pending rows of the top's density rules
      them over the rectangle on its own fill.                              partition alone could never pass the global TopMetal2

@@ -92,16 +92,16 @@ BIST after a failed one            test=bist_fault           The first BIST, wit
                                                              good macros in the first. The frame after each
                                                              equals the model's. Without the stuck bit the run
                                                              fails at the first BIST.
-settings change behind a frame of  test=short                After a core reset, frame A (max_iter 1) freezes with pass
-one iteration                                                its decisions in the packer (dec_tready low), CTRL
-                                                             takes frame B's settings (max_iter 2), and B loads
-                                                             all but its last beat. The last beat is released
-                                                             from 24 cycles before to 8 after A's tlast, and once
-                                                             before A resumes (34 trials). Both frames' words
-                                                             and status equal the model's, and FRAMES and COUNTS
-                                                             agree. On the RTL before the fix, 11 of 34 trials
-                                                             missed: A's status was never posted and B's came
-                                                             with the wrong sum.
+settings change behind a frame of  test=short                After a core reset, frame A (max_iter 1) freezes      pass
+one iteration                                                with its decisions in the packer (dec_tready low),
+                                                             CTRL takes frame B's settings (max_iter 2), and B
+                                                             loads all but its last beat. The last beat is
+                                                             released from 24 cycles before to 8 after A's tlast,
+                                                             and once before A resumes (34 trials). Both frames'
+                                                             words and status equal the model's, and FRAMES and
+                                                             COUNTS agree. On the RTL before the fix, 11 of 34
+                                                             trials missed: A's status was never posted and B's
+                                                             came with the wrong sum.
 boundary values (R27)              run_boundary_check.sh     see Boundary value check                              pass
 =================================  ========================  ====================================================  ========
 

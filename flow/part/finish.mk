@@ -23,6 +23,7 @@ export PART_RCX_RULES    = $(PLATFORM_DIR)/rcx_patterns.rules
 # needs over its whole area. Squares down to 1 um, and on Metal2 and Metal3
 # bars along the routing direction, fill between the wires; Metal5, with few
 # wires, and TopMetal1 keep wider spaces between their fill shapes. Metal3,
-# the lowest of the metals, takes bars 1 to 5 um tall and up to 20 um long
-# (39.4 % over the die, against 37.1 % with bars of 5 um at most).
+# the lowest of the metals, takes every size from 1 to 5 um in each direction
+# (about 39 % over the die, against 37.1 % with the squares and 1 um bars
+# alone). No fill shape may be longer than 5 um (MFil.a2).
 export USE_FILL = 1

@@ -33,8 +33,8 @@
       "space_to_outline": 0,
       "non-opc": {
         "datatype": 22,
-        "width": [20.0, 10.0, 5.0, 20.0, 10.0, 4.0, 20.0, 10.0, 5.0, 3.0, 20.0, 10.0, 5.0, 2.5, 20.0, 10.0, 5.0, 3.0, 2.0, 20.0, 10.0, 5.0, 3.0, 2.0, 1.5, 20.0, 10.0, 5.0, 3.0, 2.0, 1.0],
-        "height": [5.0, 5.0, 5.0, 4.0, 4.0, 4.0, 3.0, 3.0, 3.0, 3.0, 2.5, 2.5, 2.5, 2.5, 2.0, 2.0, 2.0, 2.0, 2.0, 1.5, 1.5, 1.5, 1.5, 1.5, 1.5, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0],
+        "width": [5.0, 4.0, 3.0, 2.5, 2.0, 1.5, 1.0, 5.0, 4.0, 3.0, 2.5, 2.0, 1.5, 1.0, 5.0, 4.0, 3.0, 2.5, 2.0, 1.5, 1.0, 5.0, 4.0, 3.0, 2.5, 2.0, 1.5, 1.0, 5.0, 4.0, 3.0, 2.5, 2.0, 1.5, 1.0, 5.0, 4.0, 3.0, 2.5, 2.0, 1.5, 1.0, 5.0, 4.0, 3.0, 2.5, 2.0, 1.5, 1.0],
+        "height": [5.0, 5.0, 5.0, 5.0, 5.0, 5.0, 5.0, 4.0, 4.0, 4.0, 4.0, 4.0, 4.0, 4.0, 3.0, 3.0, 3.0, 3.0, 3.0, 3.0, 3.0, 2.5, 2.5, 2.5, 2.5, 2.5, 2.5, 2.5, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0, 2.0, 1.5, 1.5, 1.5, 1.5, 1.5, 1.5, 1.5, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0, 1.0],
         "space_to_fill": 0.42,
         "space_to_non_fill": 0.42
       }
