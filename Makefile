@@ -352,6 +352,7 @@ bench-extra:
 mutant-proof:
 	$(MUTANT_PROOF_CMD) 109 $(BUILD)/mutant_proof/109
 	$(MUTANT_PROOF_CMD) 93 $(BUILD)/mutant_proof/93
+	$(MUTANT_PROOF_CMD) 24 $(BUILD)/mutant_proof/24
 
 # the test command of the project: every step runs, and the run fails if one did
 CI_STEPS = bench unit mutant-proof place-part check-place-part check-place-part-bad equiv-part early-part early-top \

@@ -162,7 +162,8 @@ mutants, all            29 of 30 caught (96.7 %)         85 %
 mutants, control logic  18 of 20 caught (90 %)           70 %
 ======================  ===============================  ======
 
-Two further mutants of the draw were set aside by sign-off's rule (a RAM's idle pins). Three survive (24, 93 and 109).
+Two further mutants of the draw were set aside by sign-off's rule (a RAM's idle pins). Three survive (24, 93 and 109),
+and each is proved equivalent to the RTL (``make mutant-proof``, in CI).
 The settings fix of frame control (section Directed tests) added a register there, which changed the draw: the read register
 mutant of the bank BIST engines, 108 before, is now 109, and the mutant that was 109 (a BIST start no longer clears the fail
 flag) is no longer drawn. The figures above are the same before and after the fix. Mutant 22, which survived the ten runs, is
@@ -181,21 +182,29 @@ mutant   change                                        finding
                                                        at the first frame's STATUS1 (min_mag 8f, model ae) on a copy of the
                                                        RTL with the mutant in both, as it does with sign-off's own build of
                                                        the mutant. Sign-off's mutant check now counts it caught.
-24       the packer counts as empty whenever           Open. The mutant differs only where frame control is in B_EMPTY with
-         dec_tvalid is low                             stats_idle while a word waits in the packer and dec_tvalid is low.
-                                                       That needs a decision word arriving after the 16 run cycles of
-                                                       flush, or a gap in the packer's windows. The flush outlasts the path
-                                                       from the frame's last step to the packer, and the words arrive in
-                                                       whole bursts in window order, so no directed test was written.
-                                                       ``tools/mutant_proof.sh 24 WORKDIR`` proves the guard check (27 s),
-                                                       in which the RTL and the mutant packer and frame control on free
-                                                       inputs differ only after that state. Its second check, that the
-                                                       state is unreachable with the partitions, advance control, LLR input
-                                                       and receivers around the RTL pair, was undecided after 900 s of PDR,
-                                                       and after 1,400 s in a separate run, so the script fails. In the
-                                                       four-state simulator, over the twelve runs, a checker bound into the
-                                                       top never saw the state, and at the closest (test=bist) the last
-                                                       decision word arrived 14 cycles before the flush ended.
+24       the packer counts as empty whenever           Proved equivalent by ``tools/mutant_proof.sh 24 WORKDIR`` (about a
+         dec_tvalid is low                             minute). The mutant differs only where frame control is in B_EMPTY
+                                                       with stats_idle while a word waits in the packer and dec_tvalid is
+                                                       low, which needs a decision word arriving after the 16 run cycles of
+                                                       flush, or a gap in the packer's windows. The guard check, in which
+                                                       the RTL and the mutant packer and frame control on free inputs
+                                                       differ only after that state, is proved by PDR. That the state
+                                                       cannot be reached was undecided by PDR after 900 s and after 1,400
+                                                       s, with the partitions, advance control, LLR input and receivers
+                                                       around the RTL pair. The script instead proves an invariant of 52
+                                                       clauses over those registers by induction: the partitions' step
+                                                       counters against frame control's, the iteration and statistics
+                                                       counts and the verdict settings against where the statistics word is
+                                                       on its way, the window tags of the decision words, contiguous valid
+                                                       slots in the packer, and the work left when BIST flushes. It holds
+                                                       for 12 steps from reset, is kept by every step (k = 3) and excludes
+                                                       the guard's condition. A simulation of the same model from reset
+                                                       reaches B_EMPTY with valid slots and idle statistics, every clause
+                                                       holding. On a copy of the RTL with frame control's settings reload
+                                                       of release 1.0 the induction fails, and with the flush clause
+                                                       weakened the invariant no longer excludes the condition. A first
+                                                       form of the invariant failed on the RTL of release 1.0 at its
+                                                       settings clause, which was the fault of design review R31.
 93       frame control takes the statistics inputs     Proved equivalent by ``tools/mutant_proof.sh 93 WORKDIR`` (about 2
          also while frozen                             minutes). The equivalence tool had given no answer within 600 s even
                                                        on the packer, frame control and receivers behind model senders, so
