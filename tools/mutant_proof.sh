@@ -416,113 +416,6 @@ module event_check
   assign violation = core_rst_n && ref_out.run && stat_valid[0] && hd_before != 2'b00;
 endmodule
 SV
-
-  # the RTL pair with the parts of the top that decide when decision words arrive (partitions,
-  # advance control, LLR input, receivers), the rest of the top left free
-  cat > "$dir/skeleton_check.sv" <<'SV'
-module skeleton_check
-  import sccc_part_pkg::*;
-  import mutant_model_pkg::*;
-(
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [47:0] llr_tdata,
-  input  logic        llr_tvalid,
-  input  logic        llr_tlast,
-  input  logic [3:0]  llrw_ready,
-  input  logic [3:0]  inr_rvalid,
-  input  logic [4:0]  inr_rtag,
-  input  logic [15:0] inr_rdata,
-  input  logic [3:0]  otr_rvalid,
-  input  logic [4:0]  otr_rtag,
-  input  logic [10:0] otr_raddr,
-  input  logic [15:0] otr_rdata,
-  input  logic [3:0]  nii_in_valid,
-  input  logic [NII_CHUNK_W-1:0] nii_in_data,
-  input  logic [3:0]  cfg_valid,
-  input  logic [CFG_CHUNK_W-1:0] cfg_data,
-  input  pair_in_t    free,
-  output logic        violation
-);
-  logic      core_rst_n;
-  logic      run_clk;
-  pair_in_t  in;
-  pair_out_t ref_out;
-
-  sccc_reset_sync u_core_reset (.clk, .rst_n_in(rst_n), .test_mode(1'b0), .rst_n_out(core_rst_n));
-  sccc_clock_gate u_run_gate (.clk, .enable(ref_out.run || !core_rst_n), .test_enable(1'b0), .gclk(run_clk));
-
-  logic [3:0]                   llrw_valid;
-  logic [LLRW_CHUNK_W-1:0]      llrw_data;
-  logic [3:0]                   hd_valid;
-  logic [3:0][HD_CHUNK_W-1:0]   hd_data;
-  logic [3:0]                   fc_stat_valid;
-  logic [3:0][STAT_CHUNK_W-1:0] fc_stat_data;
-
-  for (genvar p = 0; p < 4; p++) begin : g_part
-    sccc_part u_part (
-      .clk, .rst_n(core_rst_n), .test_mode(1'b0), .scan_en(1'b0), .scan_in(2'b00), .scan_out(),
-      .part_id(2'(p)), .llrw_valid(llrw_valid[p]), .llrw_ready(), .llrw_data,
-      .inr_valid(), .inr_addr(), .inr_tag(), .inr_rvalid(inr_rvalid[p]), .inr_rtag, .inr_rdata,
-      .inw_valid(), .inw_addr(), .inw_data(),
-      .otr_valid(), .otr_step(), .otr_rvalid(otr_rvalid[p]), .otr_rtag, .otr_raddr, .otr_rdata,
-      .otw_valid(), .otw_addr(), .otw_data(),
-      .nii_valid(), .nii_data(), .nii_in_valid(nii_in_valid[p]), .nii_in_data,
-      .hd_valid(hd_valid[p]), .hd_data(hd_data[p]), .fc_run(ref_out.run_early), .fc_adv(ref_out.fc_adv),
-      .fc_start(ref_out.fc_start), .fc_parity(ref_out.fc_parity), .fc_final(ref_out.fc_final),
-      .fc_stat_valid(fc_stat_valid[p]), .fc_stat_data(fc_stat_data[p]), .cfg_valid(cfg_valid[p]), .cfg_data,
-      .cfg_rvalid(), .cfg_rdata());
-  end
-
-  logic adv;
-  logic queues_idle;
-  logic frame_loaded;
-  logic llr_idle;
-
-  sccc_adv_ctl u_adv_ctl (
-    .clk, .rst_n(core_rst_n), .run(ref_out.run), .frame_active(ref_out.frame_active), .tau(ref_out.tau),
-    .fwd_last_step(ref_out.fwd_last_step), .adv, .queues_idle);
-
-  sccc_llr_input u_llr_input (
-    .clk, .rst_n(core_rst_n), .llr_tdata, .llr_tvalid, .llr_tlast, .llr_tready(), .hold(ref_out.llr_hold),
-    .restart(ref_out.llr_restart), .discard(ref_out.llr_discard), .frame_taken(ref_out.frame_taken),
-    .frame_loaded, .idle(llr_idle), .llrw_valid, .llrw_ready, .llrw_data, .malformed_count(), .discard_count());
-
-  logic [3:0]                  word_valid;
-  logic [3:0][HD_WORD_W-1:0]   word;
-  logic [3:0]                  stat_valid;
-  logic [3:0][STAT_WORD_W-1:0] stat_word;
-
-  for (genvar p = 0; p < 4; p++) begin : g_link
-    sccc_deserializer #(.WORD_W(HD_WORD_W), .CHUNK_W(HD_CHUNK_W)) u_hd_receiver (
-      .clk(run_clk), .rst_n(core_rst_n), .enable(1'b1), .valid(hd_valid[p]), .data(hd_data[p]),
-      .word_valid(word_valid[p]), .word(word[p]));
-    sccc_deserializer #(.WORD_W(STAT_WORD_W), .CHUNK_W(STAT_CHUNK_W)) u_stat_receiver (
-      .clk(run_clk), .rst_n(core_rst_n), .enable(1'b1), .valid(fc_stat_valid[p]), .data(fc_stat_data[p]),
-      .word_valid(stat_valid[p]), .word(stat_word[p]));
-  end
-
-  always_comb begin
-    in = free;
-    in.word_valid = word_valid;
-    in.stat_valid = stat_valid;
-    in.frame_loaded = frame_loaded;
-    in.llr_idle = llr_idle;
-    in.adv = adv;
-    in.queues_idle = queues_idle;
-    for (int p = 0; p < 4; p++) begin
-      in.word_window[p] = word[p][5:0];
-      in.word_data[p] = word[p][37:6];
-      in.stat_min[p] = stat_word[p][7:0];
-      in.stat_sum[p] = stat_word[p][24:8];
-    end
-  end
-
-  frame_pair u_ref (.clk, .rst_n(core_rst_n), .in, .out(ref_out));
-
-  assign violation = core_rst_n && (`CONDITION);
-endmodule
-SV
 }
 
 # one check: 'violation' never rises. Partition decisions, magnitudes and macro outputs are free.
@@ -570,6 +463,632 @@ YS
   return 1
 }
 
+# reachability model for mutant 24: the RTL pair with the partitions, advance control and receivers
+# around it, and an invariant over their registers that excludes the guard's condition
+write_invariant() {
+  local dir=$1
+
+  cat > "$dir/packer_invariant.sv" <<'SV'
+`define FC u_ref.u_frame_ctl
+`define PK u_ref.u_packer
+`define PART(p) g_part[p].u_part
+
+module packer_invariant
+  import sccc_part_pkg::*;
+  import mutant_model_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        loaded,
+  input  logic        input_idle,
+  input  logic [3:0]  inr_rvalid,
+  input  logic [4:0]  inr_rtag,
+  input  logic [15:0] inr_rdata,
+  input  logic [3:0]  otr_rvalid,
+  input  logic [4:0]  otr_rtag,
+  input  logic [10:0] otr_raddr,
+  input  logic [15:0] otr_rdata,
+  input  logic [3:0]  nii_in_valid,
+  input  logic [NII_CHUNK_W-1:0] nii_in_data,
+  input  logic [3:0]  cfg_valid,
+  input  logic [CFG_CHUNK_W-1:0] cfg_data,
+  input  logic [3:0]  llrw_valid,
+  input  logic [LLRW_CHUNK_W-1:0] llrw_data,
+  input  pair_in_t    free,
+  output logic [51:0] hold,
+  output logic [2:0]  reach,
+  output logic        guard_hit
+);
+  localparam int FIRST = -20;
+
+  logic      core_rst_n;
+  logic      run_clk;
+  pair_in_t  in;
+  pair_out_t ref_out;
+  logic      sync_rst_n;
+
+  // the core reset is released on a falling edge. Released on the rising edge, it would let the flop model
+  // take values sampled under reset, which the reset removal check rules out in the layout.
+  sccc_reset_sync u_core_reset (.clk, .rst_n_in(rst_n), .test_mode(1'b0), .rst_n_out(sync_rst_n));
+
+  always_ff @(negedge clk or negedge sync_rst_n) begin
+    if (!sync_rst_n) begin
+      core_rst_n <= 1'b0;
+    end else begin
+      core_rst_n <= 1'b1;
+    end
+  end
+
+  sccc_clock_gate u_run_gate (.clk, .enable(ref_out.run || !core_rst_n), .test_enable(1'b0), .gclk(run_clk));
+
+  logic [3:0]                   hd_valid;
+  logic [3:0][HD_CHUNK_W-1:0]   hd_data;
+  logic [3:0]                   fc_stat_valid;
+  logic [3:0][STAT_CHUNK_W-1:0] fc_stat_data;
+
+  for (genvar p = 0; p < 4; p++) begin : g_part
+    sccc_part u_part (
+      .clk, .rst_n(core_rst_n), .test_mode(1'b0), .scan_en(1'b0), .scan_in(2'b00), .scan_out(),
+      .part_id(2'(p)), .llrw_valid(llrw_valid[p]), .llrw_ready(), .llrw_data,
+      .inr_valid(), .inr_addr(), .inr_tag(), .inr_rvalid(inr_rvalid[p]), .inr_rtag, .inr_rdata,
+      .inw_valid(), .inw_addr(), .inw_data(),
+      .otr_valid(), .otr_step(), .otr_rvalid(otr_rvalid[p]), .otr_rtag, .otr_raddr, .otr_rdata,
+      .otw_valid(), .otw_addr(), .otw_data(),
+      .nii_valid(), .nii_data(), .nii_in_valid(nii_in_valid[p]), .nii_in_data,
+      .hd_valid(hd_valid[p]), .hd_data(hd_data[p]), .fc_run(ref_out.run_early), .fc_adv(ref_out.fc_adv),
+      .fc_start(ref_out.fc_start), .fc_parity(ref_out.fc_parity), .fc_final(ref_out.fc_final),
+      .fc_stat_valid(fc_stat_valid[p]), .fc_stat_data(fc_stat_data[p]), .cfg_valid(cfg_valid[p]), .cfg_data,
+      .cfg_rvalid(), .cfg_rdata());
+  end
+
+  logic adv;
+  logic queues_idle;
+
+  sccc_adv_ctl u_adv_ctl (
+    .clk, .rst_n(core_rst_n), .run(ref_out.run), .frame_active(ref_out.frame_active), .tau(ref_out.tau),
+    .fwd_last_step(ref_out.fwd_last_step), .adv, .queues_idle);
+
+  logic [3:0]                  word_valid;
+  logic [3:0][HD_WORD_W-1:0]   word;
+  logic [3:0]                  stat_valid;
+  logic [3:0][STAT_WORD_W-1:0] stat_word;
+
+  for (genvar p = 0; p < 4; p++) begin : g_link
+    sccc_deserializer #(.WORD_W(HD_WORD_W), .CHUNK_W(HD_CHUNK_W)) u_hd_receiver (
+      .clk(run_clk), .rst_n(core_rst_n), .enable(1'b1), .valid(hd_valid[p]), .data(hd_data[p]),
+      .word_valid(word_valid[p]), .word(word[p]));
+    sccc_deserializer #(.WORD_W(STAT_WORD_W), .CHUNK_W(STAT_CHUNK_W)) u_stat_receiver (
+      .clk(run_clk), .rst_n(core_rst_n), .enable(1'b1), .valid(fc_stat_valid[p]), .data(fc_stat_data[p]),
+      .word_valid(stat_valid[p]), .word(stat_word[p]));
+  end
+
+  // free inputs, except that the LLR input is idle only without a loaded frame and max_iter holds 1 to 8,
+  // as the register file clamps it
+  always_comb begin
+    in = free;
+    in.word_valid = word_valid;
+    in.stat_valid = stat_valid;
+    in.frame_loaded = loaded;
+    in.llr_idle = input_idle && !loaded;
+    in.adv = adv;
+    in.queues_idle = queues_idle;
+    if (free.max_iter == 4'd0) begin
+      in.max_iter = 4'd1;
+    end else if (free.max_iter > 4'd8) begin
+      in.max_iter = 4'd8;
+    end
+    for (int p = 0; p < 4; p++) begin
+      in.word_window[p] = word[p][5:0];
+      in.word_data[p] = word[p][37:6];
+      in.stat_min[p] = stat_word[p][7:0];
+      in.stat_sum[p] = stat_word[p][24:8];
+    end
+  end
+
+  frame_pair u_ref (.clk, .rst_n(core_rst_n), .in, .out(ref_out));
+
+  // history
+  logic       settled;
+  logic       verdict_seen;
+  logic       land1;
+  logic       land2;
+  logic [3:0] fill1;
+  logic [3:0] fill2;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      settled <= 1'b0;
+      verdict_seen <= 1'b0;
+      land1 <= 1'b0;
+      land2 <= 1'b0;
+      fill1 <= '0;
+      fill2 <= '0;
+    end else begin
+      settled <= 1'b1;
+      if (`FC.run) begin
+        verdict_seen <= `FC.verdict_valid;
+      end
+      land1 <= `PK.slot_set != '0;
+      land2 <= land1;
+      fill1 <= `PK.occupancy;
+      fill2 <= fill1;
+    end
+  end
+
+  // stage of a word in flight, in run cycles after its load
+  function automatic int age(input logic ser_valid, input logic [2:0] ser_left, input logic des_valid,
+                             input logic [2:0] des_count, input logic in_valid, input logic verdict);
+    if (ser_valid) begin
+      return 5 - int'(ser_left);
+    end else if (des_valid) begin
+      return 6;
+    end else if (in_valid) begin
+      return 7;
+    end else if (verdict) begin
+      return 8;
+    end
+    return 0;
+  endfunction
+
+  function automatic logic stage_ok(input int a, input logic ser_valid, input logic [2:0] ser_left,
+                                    input logic des_valid, input logic [2:0] des_count, input logic in_valid,
+                                    input logic verdict);
+    logic [9:0] want;
+    case (a)
+      0: want = {1'b0, 3'd0, 1'b0, 3'd0, 1'b0, 1'b0};
+      1: want = {1'b1, 3'd4, 1'b0, 3'd0, 1'b0, 1'b0};
+      2: want = {1'b1, 3'd3, 1'b1, 3'd0, 1'b0, 1'b0};
+      3: want = {1'b1, 3'd2, 1'b1, 3'd1, 1'b0, 1'b0};
+      4: want = {1'b1, 3'd1, 1'b1, 3'd2, 1'b0, 1'b0};
+      5: want = {1'b1, 3'd0, 1'b1, 3'd3, 1'b0, 1'b0};
+      6: want = {1'b0, 3'd0, 1'b1, 3'd4, 1'b0, 1'b0};
+      7: want = {1'b0, 3'd0, 1'b0, 3'd0, 1'b1, 1'b0};
+      8: want = {1'b0, 3'd0, 1'b0, 3'd0, 1'b0, 1'b1};
+      default: want = '1;
+    endcase
+    return want == {ser_valid, ser_left, des_valid, des_count, in_valid, verdict};
+  endfunction
+
+  function automatic logic back_valid(input int x, input logic seen, input int count);
+    return x >= 32 && (!seen || (x / 32 - 1) / 16 < count);
+  endfunction
+
+  // invariant
+  int   ft, pt, pend, d, last, ns, v, sa, ha, nb, b0, work, wexp, fill, fm, it, si, fcnt;
+  logic same, wrapped, rest, in_frame, stat_now, stat_old, hd_now, hd_old, sl, padv, fs, sf;
+  logic [7:0] ring;
+  logic [7:0] mask;
+  logic [47:0] core_hold;
+
+  always_comb begin
+    core_hold = '1;
+
+    ft = int'(`FC.tau);
+    pt = int'($signed(`PART(0).u_seq.tau));
+    padv = `PART(0).adv;
+    pend = int'(`FC.fc_adv) + int'(padv);
+    d = ft - pend;
+    fs = `PART(0).u_seq.final_seen;
+    fcnt = int'(`PART(0).u_seq.final_count);
+    last = fcnt * 512 + 34;
+    fm = int'(`FC.frame_max);
+    it = int'(`FC.iterations);
+    si = int'(`FC.stats_iteration);
+    sf = `FC.stats_final;
+    sl = `FC.stats_load;
+    same = d >= FIRST;
+    wrapped = !same;
+    rest = same && pt == FIRST;
+    in_frame = same && pt > FIRST;
+
+    sa = age(`PART(0).u_result.u_stat_sender.valid, `PART(0).u_result.u_stat_sender.left,
+             g_link[0].u_stat_receiver.valid_in, g_link[0].u_stat_receiver.count, `FC.stat_in_valid,
+             `FC.verdict_valid);
+    ha = age(`PART(0).u_result.u_hd_sender.valid, `PART(0).u_result.u_hd_sender.left,
+             g_link[0].u_hd_receiver.valid_in, g_link[0].u_hd_receiver.count, 1'b0, 1'b0);
+    ns = (in_frame && pt >= 547) ? (pt - 35) / 512 : 0;
+    stat_now = sa != 0 && in_frame && ns >= 1 && pt % 512 >= 35 && pt % 512 <= 34 + sa;
+    stat_old = sa != 0 && same && pt <= FIRST - 1 + sa;
+    v = ns - int'(stat_now);
+    b0 = (fcnt - 1) * 512 + 66;
+    nb = (fs && !rest && pt > b0) ? (pt - b0 - 1) / 32 + 1 : 0;
+    hd_now = ha != 0 && fs && in_frame && pt > b0 && (pt - 3) % 32 < ha;
+    hd_old = ha != 0 && same && pt <= FIRST - 1 + ha;
+    wexp = hd_old ? 15 : nb - 1;
+    work = wrapped ? ((pt == last && padv) ? 7 : 8) : (ha != 0 ? 7 - ha : 0);
+    fill = int'(`PK.occupancy);
+    mask = 8'((9'd1 << fill) - 9'd1);
+    ring = 8'(({mask, mask} << `PK.next_window[2:0]) >> 8);
+
+    // reset and run
+    core_hold[0] = settled || (!`PART(0).run && !padv && !`FC.fc_adv && !`FC.active && ft == FIRST && pt == FIRST
+                          && sa == 0 && ha == 0 && fill == 0 && `PK.next_window == '0 && `FC.bist_state == 4'd0
+                          && !verdict_seen && !land1 && !land2 && si == 1 && fm == 8 && !sf && !sl
+                          && `FC.stats_max == 4'd8);
+    core_hold[1] = !settled || `PART(0).run == `FC.run;
+
+    // step order between frame control and the partitions
+    core_hold[2] = `FC.active || ft == FIRST;
+    core_hold[3] = !`FC.active || (ft > FIRST && ft <= it * 512 + 34);
+    core_hold[4] = !`FC.fc_start || (`FC.fc_adv && ft == FIRST + 1);
+    core_hold[5] = !(`FC.fc_adv && ft == FIRST + 1) || `FC.fc_start;
+    core_hold[6] = !`PART(0).start || (padv && pt == FIRST);
+    core_hold[7] = !(padv && pt == FIRST) || `PART(0).start;
+    core_hold[8] = same ? pt == d : (fs && pt == last + d + 21);
+    core_hold[9] = !in_frame || `FC.active;
+    core_hold[10] = fm >= 1 && fm <= 8 && it >= 1 && it <= fm && si >= 1 && si <= 8;
+
+    // window tags of the output pipeline
+    for (int i = 1; i <= 3; i++) begin
+      if (pt - i < FIRST) begin
+        core_hold[10 + i] = !`PART(0).tag_valid[i];
+      end else begin
+        core_hold[10 + i] = `PART(0).tag_valid[i] == back_valid(pt - i, fs, fcnt);
+      end
+    end
+
+    // statistics
+    core_hold[14] = stage_ok(sa, `PART(0).u_result.u_stat_sender.valid, `PART(0).u_result.u_stat_sender.left,
+                        g_link[0].u_stat_receiver.valid_in, g_link[0].u_stat_receiver.count, `FC.stat_in_valid,
+                        `FC.verdict_valid);
+    core_hold[15] = sa == 0 || stat_now || stat_old;
+    core_hold[16] = !wrapped || (fs && si == fcnt && fcnt >= 1 && fcnt <= 8 && sf && sa == 0 && ha == 0);
+    core_hold[17] = !stat_old || sf;
+    core_hold[18] = !same || stat_old || si == v + 1;
+    core_hold[19] = !(same && !stat_old && !sl && v == 0 && `FC.active) || (sf == (fm == 1) && int'(`FC.stats_max) == fm);
+    core_hold[20] = !(in_frame && v >= 1) || (int'(`FC.stats_max) == fm && sf == `FC.fc_final);
+    core_hold[21] = !((wrapped || (same && v == 0)) && `FC.active) || (it == fm && `FC.fc_final == (fm == 1));
+    core_hold[22] = !(in_frame && v >= 1) || (sf ? it == v + 1 : (it == fm && v + 1 < fm && !fs));
+    core_hold[23] = !in_frame || fs == ((v == 0) ? (fm == 1) : (sf && pt > ns * 512 + 64));
+    core_hold[24] = !(in_frame && fs) || fcnt == ns + 1;
+    core_hold[25] = (verdict_seen && si != 1) || `FC.fc_start || `PART(0).final_iteration == `FC.fc_final;
+    core_hold[26] = !verdict_seen || (sa == 0 && (si == 1 ? (same && pt <= FIRST + 8)
+                                                      : (in_frame && ns >= 1 && pt % 512 >= 35 && pt % 512 <= 43)));
+
+    // verdict settings, taken from the frame once the verdict before is final
+    core_hold[27] = sl || int'(`FC.stats_max) == fm;
+    core_hold[28] = !(same && !stat_old && !`FC.active) || !sf;
+    core_hold[29] = !sl || (`FC.active && (wrapped || (same && pt <= FIRST + 8)));
+    core_hold[30] = !(sl && same && !stat_old) || (!sf && si == 1);
+    core_hold[31] = !((`FC.active && (wrapped || stat_old)) || `FC.fc_start) || sl;
+
+    // decision words
+    core_hold[32] = stage_ok(ha, `PART(0).u_result.u_hd_sender.valid, `PART(0).u_result.u_hd_sender.left,
+                        g_link[0].u_hd_receiver.valid_in, g_link[0].u_hd_receiver.count, 1'b0, 1'b0);
+    core_hold[33] = ha == 0 || hd_now || hd_old;
+    core_hold[34] = 6'(`PK.next_window + 6'(fill) - 6'(4 * (nb - int'(ha != 0)))) == 6'd0;
+    core_hold[35] = `PK.slot_valid == ring && fill <= 8;
+    core_hold[36] = (land1 || fill <= int'(fill1)) && (land2 || fill1 <= fill2);
+    core_hold[37] = `FC.run_early == (fill1 <= 4'd4) && `FC.run == (fill2 <= 4'd4);
+    core_hold[38] = ha == 0 || (!land1 && !land2);
+    core_hold[39] = !land1 || (ha == 0 && ((pt >= 0 && pt % 32 >= 3 && pt % 32 <= 9) || (same && pt <= FIRST + 6)));
+    core_hold[40] = !land2 || (ha == 0 && ((pt >= 0 && pt % 32 >= 3 && pt % 32 <= 10) || (same && pt <= FIRST + 7)));
+    core_hold[41] = fill == 0 || `PK.dec_tvalid || land1;
+
+    // self-test sequence
+    core_hold[42] = `FC.bist_state <= 4'd9;
+    core_hold[43] = `FC.bist_state <= 4'd1 || !`FC.active;
+    core_hold[44] = `FC.bist_state != 4'd2 || work <= int'(`FC.bist_timer);
+    core_hold[45] = `FC.bist_state <= 4'd2 || (work == 0 && !land1);
+    core_hold[46] = !`FC.bist_clear || `FC.bist_state == 4'd9;
+
+    // partitions in step
+    core_hold[47] = `PART(1).run == `PART(0).run && `PART(2).run == `PART(0).run && `PART(3).run == `PART(0).run;
+  end
+
+  // words in flight carry window {w, p} in their first chunk
+  for (genvar p = 0; p < 4; p++) begin : g_lane
+    logic same_state;
+    logic window_ok;
+    logic [5:0] window;
+
+    assign same_state = `PART(p).adv == `PART(0).adv && `PART(p).start == `PART(0).start
+                        && `PART(p).final_iteration == `PART(0).final_iteration
+                        && `PART(p).u_seq.tau == `PART(0).u_seq.tau
+                        && `PART(p).u_seq.final_seen == `PART(0).u_seq.final_seen
+                        && `PART(p).u_seq.final_count == `PART(0).u_seq.final_count
+                        && `PART(p).tag_valid[1] == `PART(0).tag_valid[1]
+                        && `PART(p).tag_valid[2] == `PART(0).tag_valid[2]
+                        && `PART(p).tag_valid[3] == `PART(0).tag_valid[3]
+                        && `PART(p).u_result.u_hd_sender.valid == `PART(0).u_result.u_hd_sender.valid
+                        && `PART(p).u_result.u_hd_sender.left == `PART(0).u_result.u_hd_sender.left
+                        && `PART(p).u_result.u_stat_sender.valid == `PART(0).u_result.u_stat_sender.valid
+                        && `PART(p).u_result.u_stat_sender.left == `PART(0).u_result.u_stat_sender.left
+                        && g_link[p].u_hd_receiver.valid_in == g_link[0].u_hd_receiver.valid_in
+                        && g_link[p].u_hd_receiver.count == g_link[0].u_hd_receiver.count
+                        && g_link[p].u_stat_receiver.valid_in == g_link[0].u_stat_receiver.valid_in
+                        && g_link[p].u_stat_receiver.count == g_link[0].u_stat_receiver.count;
+
+    assign window = {4'(wexp), 2'(p)};
+
+    logic tag_ok;
+
+    always_comb begin
+      tag_ok = 1'b1;
+      for (int i = 1; i <= 3; i++) begin
+        if (`PART(p).tag_valid[i]) begin
+          tag_ok &= `PART(p).tag_index[i] == ~5'(pt - i) && `PART(p).tag_slot[i] == 8'((pt - i) / 32 - 1);
+        end
+      end
+    end
+
+    always_comb begin
+      case (ha)
+        1: window_ok = `PART(p).u_result.u_hd_sender.data[5:0] == window;
+        2: window_ok = g_link[p].u_hd_receiver.data_in[5:0] == window;
+        3: window_ok = g_link[p].u_hd_receiver.head[29:24] == window;
+        4: window_ok = g_link[p].u_hd_receiver.head[21:16] == window;
+        5: window_ok = g_link[p].u_hd_receiver.head[13:8] == window;
+        6: window_ok = g_link[p].u_hd_receiver.head[5:0] == window;
+        default: window_ok = 1'b1;
+      endcase
+    end
+  end
+
+  assign hold = {g_lane[3].window_ok && g_lane[3].same_state && g_lane[3].tag_ok,
+                 g_lane[2].window_ok && g_lane[2].same_state && g_lane[2].tag_ok,
+                 g_lane[1].window_ok && g_lane[1].same_state && g_lane[1].tag_ok,
+                 g_lane[0].window_ok && g_lane[0].tag_ok, core_hold};
+
+  assign guard_hit = `CONDITION;
+
+  assign reach = {`FC.bist_state == 4'd3 && `FC.stats_idle && `PK.slot_valid != '0, `PK.slot_valid != '0,
+                  `FC.bist_state == 4'd3};
+
+endmodule
+SV
+
+  # one named assertion per clause, so that a failure names it
+  {
+    cat <<'SV'
+module invariant_check (
+  input          clk,
+  input          rst_n,
+  input          loaded,
+  input          input_idle,
+  input  [3:0]   inr_rvalid,
+  input  [4:0]   inr_rtag,
+  input  [15:0]  inr_rdata,
+  input  [3:0]   otr_rvalid,
+  input  [4:0]   otr_rtag,
+  input  [10:0]  otr_raddr,
+  input  [15:0]  otr_rdata,
+  input  [3:0]   nii_in_valid,
+  input  [11:0]  nii_in_data,
+  input  [3:0]   cfg_valid,
+  input  [7:0]   cfg_data,
+  input  [3:0]   llrw_valid,
+  input  [27:0]  llrw_data,
+  input  [309:0] free
+);
+  wire [51:0] hold;
+  wire        guard_hit;
+
+  packer_invariant dut (.clk(clk), .rst_n(rst_n), .loaded(loaded), .input_idle(input_idle), .inr_rvalid(inr_rvalid),
+    .inr_rtag(inr_rtag), .inr_rdata(inr_rdata), .otr_rvalid(otr_rvalid), .otr_rtag(otr_rtag), .otr_raddr(otr_raddr),
+    .otr_rdata(otr_rdata), .nii_in_valid(nii_in_valid), .nii_in_data(nii_in_data), .cfg_valid(cfg_valid),
+    .cfg_data(cfg_data), .llrw_valid(llrw_valid), .llrw_data(llrw_data), .free(free), .hold(hold), .reach(),
+    .guard_hit(guard_hit));
+
+`ifdef IMPLY
+  always @* begin
+    invariant: assume (&hold);
+    guard: assert (!guard_hit);
+  end
+`else
+  always @* if ($initstate) assume (!rst_n);
+
+  always @* begin
+SV
+    local clause
+    for ((clause = 0; clause < 52; clause++)); do
+      echo "    clause_$clause: assert (hold[$clause]);"
+    done
+    printf '  end\n`endif\nendmodule\n'
+  } > "$dir/invariant_check.sv"
+
+  cat > "$dir/packer_witness.sv" <<'SV'
+module packer_witness
+  import mutant_model_pkg::*;
+(
+  input  logic        clk,
+  output logic [51:0] hold,
+  output logic [2:0]  reach,
+  output logic        guard_hit
+);
+  logic [3:0] cycle = '0;
+  logic       started = 1'b0;
+  logic       requested = 1'b0;
+  logic [3:0] waited = '0;
+  logic       stalled;
+  pair_in_t   free;
+
+  // one frame of one iteration with self-test requested while it runs. The last three decision words wait
+  // at the output until B_EMPTY has lasted 15 cycles.
+  always_ff @(posedge clk) begin
+    if (cycle != 4'd15) begin
+      cycle <= cycle + 4'd1;
+    end
+    if (u_inv.u_ref.u_frame_ctl.start_now && u_inv.u_ref.u_frame_ctl.run) begin
+      started <= 1'b1;
+    end
+    if (started) begin
+      requested <= 1'b1;
+    end
+    if (u_inv.u_ref.u_frame_ctl.bist_state == 4'd3 && waited != 4'd15) begin
+      waited <= waited + 4'd1;
+    end
+  end
+
+  assign stalled = u_inv.u_ref.u_packer.next_window >= 6'd61 && waited != 4'd15;
+
+  always_comb begin
+    free = '0;
+    free.max_iter = 4'd1;
+    free.dec_tready = !stalled;
+    free.bist_request = started && !requested;
+    free.bank_bist_done = '1;
+  end
+
+  packer_invariant u_inv (
+    .clk, .rst_n(cycle > 4'd3), .loaded(!started), .input_idle(started), .inr_rvalid('0), .inr_rtag('0),
+    .inr_rdata('0), .otr_rvalid('0), .otr_rtag('0), .otr_raddr('0), .otr_rdata('0), .nii_in_valid('0),
+    .nii_in_data('0), .cfg_valid('0), .cfg_data('0), .llrw_valid('0), .llrw_data('0), .free, .hold, .reach,
+    .guard_hit);
+endmodule
+SV
+
+  {
+    cat <<'SV'
+module witness_check (input clk);
+  wire [51:0] hold;
+  wire [2:0]  reach;
+  wire        guard_hit;
+  reg  [2:0]  seen = 3'd0;
+  reg  [11:0] cycle = 12'd0;
+
+  packer_witness u_witness (.clk(clk), .hold(hold), .reach(reach), .guard_hit(guard_hit));
+
+  always @(posedge clk) begin
+    seen <= seen | reach;
+    cycle <= cycle + 12'd1;
+  end
+
+  always @* begin
+    guard: assert (!guard_hit);
+    if (cycle == 12'd1190) reached: assert (&seen);
+SV
+    local clause
+    for ((clause = 0; clause < 52; clause++)); do
+      echo "    clause_$clause: assert (hold[$clause]);"
+    done
+    printf '  end\nendmodule\n'
+  } > "$dir/witness_check.sv"
+}
+
+# one job in the model folder once fewer than $threads run, judged later by its .ok file and log
+start_job() {
+  local name=$1
+  shift
+  while (( $(jobs -rp | wc -l) >= threads )); do
+    wait -n || true
+  done
+  (cd "$work/model" && timeout "$model_budget" "$@" > "$name.log" 2>&1 && touch "$name.ok") &
+}
+
+passed() {
+  [[ -e $work/model/$1.ok ]] && grep -q "Status: PASSED" "$work/model/$1.log"
+}
+
+# the invariant holds from reset (base case) and after every step from a state where it holds
+# (induction), and no state where it holds meets the guard's condition (implication). A directed
+# simulation of the model, with the macro outputs at zero, must reach B_EMPTY, valid slots, and both
+# with the statistics idle, and keep every clause on the way.
+invariant_proof() {
+  local dir=$work/model
+  local tool
+  for tool in yosys yosys-smtbmc yices-smt2; do
+    command -v "$tool" > /dev/null || { echo "mutant_proof: missing $tool"; return 1; }
+  done
+  write_invariant "$dir"
+
+  local files=("${model_sources[@]/#/$PWD/}" "$dir/icg.v" "$dir/model_pkg.sv" "$dir/frame_pair.sv"
+               "$dir/packer_invariant.sv")
+  local slang="read_slang --single-unit --ignore-timing --ignore-assertions -D CONDITION=$condition -I$PWD/rtl/part"
+  local name define
+  for name in invariant implication; do
+    define=""
+    [[ $name == implication ]] && define="-D IMPLY"
+    cat > "$dir/$name.ys" <<YS
+read_liberty -lib ${macro_libs[*]}
+$slang --top packer_invariant ${files[*]}
+read_verilog -formal $define invariant_check.sv
+hierarchy -top invariant_check
+proc
+flatten
+cutpoint w:*u_part.decision w:*u_part.magnitude
+delete t:RM_IHPSG13*
+memory_map
+setundef -undriven -anyseq
+clk2fflogic
+setundef -undriven -anyseq
+opt -fast
+opt_clean
+write_smt2 -wires $name.smt2
+YS
+  done
+  cat > "$dir/witness.ys" <<YS
+read_liberty -lib ${macro_libs[*]}
+$slang --top packer_witness ${files[*]} $dir/packer_witness.sv
+read_verilog -formal witness_check.sv
+hierarchy -top witness_check
+proc
+flatten
+chformal -lower
+delete t:RM_IHPSG13*
+memory_map
+setundef -undriven -zero
+opt -fast
+sim -clock clk -n 1200 -zinit -assert
+YS
+
+  # both models first, the simulation alongside
+  local builds=()
+  for name in invariant implication; do
+    start_job "$name.build" yosys "$name.ys"
+    builds+=($!)
+  done
+  start_job witness yosys witness.ys
+  local pid
+  for pid in "${builds[@]}"; do
+    while kill -0 "$pid" 2> /dev/null; do
+      wait -n || true
+    done
+  done
+  start_job base yosys-smtbmc -s yices -t 12 invariant.smt2
+  start_job induction yosys-smtbmc -s yices -i -t 3 --dump-vcd induction.vcd invariant.smt2
+  start_job implication yosys-smtbmc -s yices -i -t 0 implication.smt2
+  wait
+
+  local status=0
+  for name in invariant implication; do
+    if [[ ! -e $dir/$name.build.ok ]]; then
+      grep -h "ERROR" "$dir/$name.build.log" | head -n 5 || true
+      echo "mutant $mutant: the $name model could not be built"
+      status=1
+    fi
+  done
+  if passed base; then
+    echo "mutant $mutant: invariant holds in the first 12 steps from reset"
+  else
+    grep -h "Assert failed\|Status" "$dir/base.log" | tail -n 2 || true
+    echo "mutant $mutant: invariant base case not proved"
+    status=1
+  fi
+  if passed induction; then
+    echo "mutant $mutant: invariant proved inductive"
+  else
+    grep -h "Assert failed\|Status" "$dir/induction.log" | tail -n 3 || true
+    echo "mutant $mutant: invariant not proved inductive"
+    status=1
+  fi
+  if passed implication; then
+    echo "mutant $mutant: invariant excludes the guard condition"
+  else
+    grep -h "Assert failed\|Status" "$dir/implication.log" | tail -n 2 || true
+    echo "mutant $mutant: invariant not proved to exclude the guard condition"
+    status=1
+  fi
+  if [[ -e $dir/witness.ok ]]; then
+    echo "mutant $mutant: simulation reached B_EMPTY, valid slots and both with the statistics idle"
+  else
+    grep -o "ERROR: .*" "$dir/witness.log" | head -n 3 || true
+    echo "mutant $mutant: simulation did not reach the states or broke a clause"
+    status=1
+  fi
+  return $status
+}
+
 model_proof() {
   for file in "${model_sources[@]}"; do
     [[ -f $file ]] || { echo "mutant_proof: missing $file"; exit 1; }
@@ -609,8 +1128,7 @@ model_proof() {
       freeze)   check_model freeze freeze_check "" "${pair[@]}" "$model/freeze_check.sv" || status=1 ;;
       senders)  check_model senders sender_check "" "${pair[@]}" "$model/sender_check.sv" || status=1 ;;
       events)   check_model events event_check "" "${pair[@]}" "$model/event_check.sv" || status=1 ;;
-      skeleton) check_model skeleton skeleton_check "-D CONDITION=$condition" "${pair[@]}" "$model/skeleton_check.sv" \
-                  || status=1 ;;
+      invariant) invariant_proof || status=1 ;;
     esac
   done
 
@@ -658,7 +1176,7 @@ endmodule'
   24)
     engine=model
     edited=rtl/top/sccc_packer.sv
-    checks=(guard skeleton)
+    checks=(guard invariant)
     # bist_state 3 is B_EMPTY, the only state that reads the packer's empty flag
     condition="(u_ref.u_frame_ctl.bist_state==4'd3&&u_ref.u_frame_ctl.stats_idle&&u_ref.u_packer.slot_valid!=8'd0&&!u_ref.u_packer.dec_tvalid)"
     ;;
