@@ -129,13 +129,15 @@ wider than 5 um that run side by side for over 50 um.
 Fill and density
 ----------------
 
-Each level carries metal fill on Metal1 to TopMetal1 and front-end fill on Activ and GatPoly. The top's metal fill covers
-the whole die to 1 um inside its edge, the notch excepted. Decap cells take four fifths of the free row area at each level,
-placed before detailed routing, and filler cells the rest, which is the room the ECO rounds take their buffers from. The
-hand-off checklist counts the fill shapes and the decap cells of each final layout. A
-partition's fill aims at about 44 % on Metal1 to Metal5 and on Activ, 19 % on GatPoly
-and 31 % on TopMetal1, straps included, which are the figures the top needs over the L. The kit's density rules are judged
-by sign-off on the top's merged GDS, which holds the partitions' fill.
+Each level carries metal fill on Metal1 to TopMetal1 and front-end fill on Activ. The top's metal fill covers the whole die
+to 1 um inside its edge, the notch excepted. Decap cells stand in every gap of the free rows that the narrowest decap cell
+fits, placed before detailed routing, and filler cells only in the narrower gaps of one to three sites. An ECO round takes
+out the decap where it places a cell and puts the rest back before it routes. The hand-off checklist counts the fill shapes
+and the decap cells of each final layout. A partition's fill aims at about 44 % on Metal1 to Metal5, 19 % on GatPoly (its
+cells') and 31 % on TopMetal1, straps included, which are the figures the top needs over the L. The top's front-end fill
+aims each 100 um tile at the kit's largest Activ share of an 800 um window (65 %), with Activ squares and no GatPoly where
+the cells leave it short, since the L must average about 44 % Activ for 35 % over the rectangle. The kit's density rules
+are judged by sign-off on the top's merged GDS, which holds the partitions' fill.
 
 Because the notch is a fifth of the bounding rectangle and holds nothing, two kinds of rule are left to the chip. Windows
 lying mostly over the notch are brought to density by the demodulator's layout (a window half over the notch needs only 50 %
