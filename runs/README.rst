@@ -27,6 +27,7 @@ part-signoff-2   sign-7, sign-8   pins at the corner, before and after the ECO
 part-signoff-3   sign-9           pins along the edges, no top-layer fill
 part-signoff-4   sign-10 to -12   revised floorplan, narrowed interface
 part-signoff-5   sign-13, -14     12 um straps, decap; -14 is release-1
+part-signoff-6   sign-15 to -17   decap in every gap, Metal3 fill; -17 is release-2
 ===============  ===============  ==============================================
 
 =========  ==================  ========  ========  =========  ========  ===  ==========  =================================
@@ -56,6 +57,9 @@ sign-11    GDS after ECO       0.00      0.00      +0.106     n/a       0    480
 sign-12    GDS after ECO       0.00      0.00      +0.106     n/a       0    480,916     revised floorplan, narrowed; passes
 sign-13    GDS after ECO       0.00      0.00      +0.100     n/a       0    479,651     12 um straps, decap; record figures
 sign-14    GDS after ECO       0.00      0.00      +0.100     n/a       0    479,651     release-1; passes
+sign-15    GDS after ECO       0.00      0.00      +0.131     n/a       3k   481,302     Metal3 fill bars over 5 um (M3Fil.a2)
+sign-16    GDS after ECO       n/a       n/a       n/a        n/a       0    481,302     fill of 5 um at most, drc and lvs only
+sign-17    GDS after ECO       0.00      0.00      +0.131     n/a       0    481,302     release-2; passes
 =========  ==================  ========  ========  =========  ========  ===  ==========  =================================
 
 WNS, TNS and hold are read at global placement. Hold is before any hold
@@ -109,6 +113,8 @@ top_signoff-4       sign-off, open on density       +0.134    0         +0.095  
 top_ir-3            sign-off drop check alone       n/a       n/a       n/a        n/a       n/a  six taps a rail (set E): 1.322 / 1.277 %, over 1.25 %
 top_signoff-5       sign-off, 4 checks fail         +0.433    0         +0.024     7         101  12 um straps: drop 0.839 / 1.179 %; bank lane, die fill
 release-1           sign-off, open on density       +0.230    0         +0.097     11        0    clean checkout; drop 1.013 / 1.180 %, Metal3 34.4 %
+top_floorplan-6     global route, three attempts    +0.209    0         n/a        1 to 9    n/a  own area at 50 % within 9.85 mm2; pin corner stacks out
+release-2           sign-off, open on windows       +0.223    0         +0.137     9         0    clean checkout; drop 0.826 / 1.179 %, global density passes
 ==================  ==============================  ========  ========  =========  ========  ===  =========================================================
 
 Project checks
@@ -134,4 +140,7 @@ targets-1      drop total, TopMetal2, spares, utilization               utilizat
 targets-2      targets on both routed levels                            drop 0.973 / 1.007 %                   drop sum about 2.15 % with partition power, pending
 targets-3      targets on part-signoff-4 and top_signoff-4              drop 1.862 / 1.826 %                   channels only between side-by-side partitions
 release-1      targets, flat timing, scan and reset, clock report       drop 1.336 / 1.697 %; +0.230 / +0.098  utilization 52.17 % pending; rest passes
+decap-1        decap after routing, decap in every gap                  M1Fil.c 11,060, pSD.b 235, no M1.b     decap before routing, filler for 1 to 3 sites
+extra_rules-1  the kit's extra rules at both levels                     no marker                              the pending density windows alone
+release-2      targets, flat timing, scan and reset, clock report       drop 1.332 / 1.702 %; +0.210 / +0.131  every target passes, decap and utilization too
 =============  =======================================================  =====================================  ===================================================
