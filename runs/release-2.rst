@@ -87,4 +87,8 @@ The release runs
 ----------------
 
 ``signoff run signoff/NAME.toml --release`` on each level of this layout, each in a folder of its own, one after the
-other: RELEASE_RUNS
+other::
+
+    SIGNOFF PASS sccc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The partition's record check passed against the figures that release-2 wrote. TOP_RELEASE
