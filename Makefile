@@ -467,6 +467,19 @@ checklist-bad:
 	$(PYTHON_EXE) scripts/handoff/bad_inputs.py --report $(BUILD)/signoff/sccc_top/report.json \
 	  --lef $(HANDOFF_LEF) --signoff $(BUILD)/signoff/sccc_top --work $(CHECKLIST_WORK)/bad
 
+# The reset-value ECO of release 1.2 as patches on a copy of the committed tree, whose testbench
+# runs in sign-off's bench; the checkout itself stays release 1.1.
+ECO_SRC := $(BUILD)/eco/src
+.PHONY: eco-src eco-bench
+eco-src:
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	git archive HEAD | tar -x -C $(ECO_SRC)
+	for patch in rtl model tb doc; do patch -d $(ECO_SRC) -p1 --forward < eco/$$patch.patch > $(BUILD)/eco/$$patch.log \
+	  || { cat $(BUILD)/eco/$$patch.log; exit 1; }; done
+
+eco-bench: eco-src
+	cd $(ECO_SRC) && signoff run signoff/sccc_top.toml --only design,bench --out $(abspath $(BUILD))/eco/bench
+
 # protocol models, outside CI
 ifeq ($(wildcard model/murphi/murphi.mk),)
 .PHONY: model

@@ -107,3 +107,8 @@ Times are wall-clock. The Verilator runs went four at a time on the first design
 builds ran side by side, and the four-state simulator ran one at a time. On the current RTL the added step was also run
 first in test=reset_core, where it fails on CTRL min_iter 1 in both simulators. With its register checks taken out it
 fails on the first frame's STATUS0 (early flag 0 against the model's 1) in the four-state simulator.
+
+``make eco-bench`` applies the patches to a copy of the committed tree (``build/eco/src``) and runs sign-off's design and
+bench checks there. The twelve runs pass (bench, 16 of 16 items), but the design check fails: the added step reaches inside
+the design to read partition register 4 (``dut.u_regfile`` at two lines of the patched testbench), which sign-off refuses.
+The step must reach the partitions' version through the ports before the ECO is signed off.
