@@ -109,8 +109,10 @@ Open, each also in `signoff/pending` with its figure where sign-off judges it:
   pair-wise interleaver with this rate-1 inner code, not the decoder.
 - Not run: capture cycles in the gate-level scan run.
 - The metal-only ECO of release 1.2 is prepared only: the patches of the RTL, the model and the testbench for the new
-  reset values and revision IDs, and the study that sets the early-stop threshold to 24 (`eco/`, see its README). The
-  ECO scripts on the routed databases, their sign-off configurations and release 1.2 are not done.
+  reset values and revision IDs, and the study that sets the early-stop threshold to 24 (`eco/`, see its README).
+  `make eco-bench` runs the twelve runs on a patched copy, which pass, but its design check fails where the added test
+  reads the partitions' version by forcing a register file signal. The ECO scripts on the routed databases, their
+  sign-off configurations and release 1.2 are not done.
 
 ## Building and testing
 
