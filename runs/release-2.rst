@@ -91,4 +91,8 @@ other::
 
     SIGNOFF PASS sccc_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The partition's record check passed against the figures that release-2 wrote. TOP_RELEASE
+    SIGNOFF FAIL sccc_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+
+Both record checks passed against the figures that release-2 wrote (15 and 16 items). The top's drc fails on the same items
+as in the release run, the density windows over the notch and TopMetal2, since the release bars admit no open item; every
+other check of the top passes (2,959 s for drc).

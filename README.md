@@ -22,7 +22,8 @@ and the ring with the top's TopMetal1 straps.
 SIGNOFF OPEN: every check passes but drc, which fails only on the kit's density windows lying 59 to 100% over the notch and
 on TopMetal2, the rows of the pending list, since the notch, a fifth of the bounding rectangle, is empty and TopMetal2
 belongs to the chip grid. Global density of every layer the block draws passes over the rectangle. Every project check
-passes. `signoff run --release` then gave SIGNOFF PASS for the partition; the top's is not yet recorded. Every figure below comes from release-2 on commit 9d52fba unless its row names another run; the records are in [runs/](runs/README.rst), with a before-and-after table against release-1 in record release-2. The RTL
+passes. `signoff run --release` then gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, on the same density
+rows only, since the release bars admit no open item. Every figure below comes from release-2 on commit 9d52fba unless its row names another run; the records are in [runs/](runs/README.rst), with a before-and-after table against release-1 in record release-2. The RTL
 changed after its freeze at b62bc54 for the narrowed partition interface, three review items and, in this release, the
 frame control fault of design review R31, each commit giving its reason; the last RTL commit is aae7300.
 
