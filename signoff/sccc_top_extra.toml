@@ -1,4 +1,4 @@
-include = "signoff/sccc_top_setup.toml"
+include = "signoff/sccc_top_layout.toml"
 name = "sccc_top-extra"
 patience = 3
 

@@ -23,14 +23,6 @@ sdc = ["constraints/sccc_top.sdc"]
 name = "shift"
 sdc = ["constraints/sccc_top.sdc"]
 
-[[macro]]
-name = "sccc_part"
-lef = "build/flow_part/views/sccc_part.lef"
-gds = "build/flow_part/stages/eco_final.gds"
-# proven by the partition's own run, whose drc and lvs passed on this same GDS
-report = "build/signoff/sccc_part/report.json"
-lib = { slow = "build/flow_part/views/sccc_part_slow.lib", typical = "build/flow_part/views/sccc_part_typ.lib", fast = "build/flow_part/views/sccc_part_fast.lib" }
-
 [[timing.port]]
 name = "*"
 modes = ["func", "bist"]
@@ -63,15 +55,6 @@ input_ns = [0.1, 25.0]
 output_ns = [0.0, 25.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-# layout = "6_final" for the layout before the ECO round
-[vars]
-layout = "eco_final"
-
-[files]
-synth = "build/flow_part/synth_top/sccc_top.v"
-def = "build/flow_top/placed/$layout.def"
-gds = "build/flow_top/placed/merged_$layout.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
