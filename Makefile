@@ -240,16 +240,18 @@ PART_VIEW_SPEF := $(BUILD)/signoff/sccc_part_views
 view_spef_slow = slow_1p08V_125C
 view_spef_typ  = typ_1p20V_25C
 view_spef_fast = fast_1p32V_m40C
-part_views = mkdir -p $(PART_VIEWS) && \
-  signoff run signoff/sccc_part.toml -j $(TOOL_THREADS) -D final=$(2) --only parasitics --out $(PART_VIEW_SPEF) > $(PART_VIEWS)/parasitics.log 2>&1 \
-    || { tail -20 $(PART_VIEWS)/parasitics.log; exit 1; }; \
+# arguments: database, name of the layout for sign-off's extraction, and optionally the views'
+# folder and the extraction's folder (the partition's release 1.1 views by default)
+part_views = mkdir -p $(or $(3),$(PART_VIEWS)) && \
+  signoff run signoff/sccc_part.toml -j $(TOOL_THREADS) -D final=$(2) --only parasitics --out $(or $(4),$(PART_VIEW_SPEF)) \
+    > $(or $(3),$(PART_VIEWS))/parasitics.log 2>&1 || { tail -20 $(or $(3),$(PART_VIEWS))/parasitics.log; exit 1; }; \
   for corner in slow typ fast; do \
   VIEW_CORNER=$$corner VIEW_DB=$(1) VIEW_SDC=constraints/sccc_part.sdc SDC_MODE=func VIEW_CDL="$(PART_CDL)" VIEW_CDL_MACROS="$(PART_CDL_MACROS)" \
-    VIEW_OUT=$(PART_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$$(case $$corner in slow) echo '$(view_libs_slow)';; \
+    VIEW_OUT=$(or $(3),$(PART_VIEWS)) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$$(case $$corner in slow) echo '$(view_libs_slow)';; \
     typ) echo '$(view_libs_typ)';; fast) echo '$(view_libs_fast)';; esac)" \
-    VIEW_SPEF=$(PART_VIEW_SPEF)/parasitics/$$(case $$corner in slow) echo $(view_spef_slow);; \
+    VIEW_SPEF=$(or $(4),$(PART_VIEW_SPEF))/parasitics/$$(case $$corner in slow) echo $(view_spef_slow);; \
     typ) echo $(view_spef_typ);; fast) echo $(view_spef_fast);; esac).spef \
-    $(PNR_SHELL) flow/part/views.tcl > $(PART_VIEWS)/$$corner.log 2>&1 || { tail $(PART_VIEWS)/$$corner.log; exit 1; }; done
+    $(PNR_SHELL) flow/part/views.tcl > $(or $(3),$(PART_VIEWS))/$$corner.log 2>&1 || { tail $(or $(3),$(PART_VIEWS))/$$corner.log; exit 1; }; done
 
 $(PART_VIEWS)/sccc_part.lef: $(PART_FINAL) flow/part/views.tcl
 	$(call part_views,$(PART_RESULTS)/6_final.odb,6_final)
@@ -401,8 +403,8 @@ top-layout:
 top-signoff:
 	signoff run signoff/sccc_top.toml -j $(TOOL_THREADS) $(TOP_SIGNOFF_ARGS)
 
-.PHONY: views
-views handoff: gds lef lib netlist spef sdc
+.PHONY: handoff
+handoff: gds lef lib netlist spef sdc
 
 # hand-off views of the top: the merged GDS, an abstract, Liberty at each corner written in a
 # session of its own, the routed netlist, the parasitics sign-off extracted and the constraints
@@ -467,22 +469,12 @@ checklist-bad:
 	$(PYTHON_EXE) scripts/handoff/bad_inputs.py --report $(BUILD)/signoff/sccc_top/report.json \
 	  --lef $(HANDOFF_LEF) --signoff $(BUILD)/signoff/sccc_top --work $(CHECKLIST_WORK)/bad
 
-# The reset-value ECO of release 1.2 as patches on a copy of the committed tree, whose testbench
-# runs in sign-off's bench; the checkout itself stays release 1.1.
-ECO_SRC := $(BUILD)/eco/src
-.PHONY: eco-src eco-bench
-eco-src:
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	git archive HEAD | tar -x -C $(ECO_SRC)
-	for patch in rtl model tb doc; do patch -d $(ECO_SRC) -p1 --forward < eco/$$patch.patch > $(BUILD)/eco/$$patch.log \
-	  || { cat $(BUILD)/eco/$$patch.log; exit 1; }; done
-
-eco-bench: eco-src
-	cd $(ECO_SRC) && signoff run signoff/sccc_top.toml --only design,bench --out $(abspath $(BUILD))/eco/bench
-
 # protocol models, outside CI
 ifeq ($(wildcard model/murphi/murphi.mk),)
 .PHONY: model
 model:
 	@echo "model: model/murphi/murphi.mk is missing, no protocol model to run"; exit 1
 endif
+
+# ECO 1 (release 1.2) on release 1.1's layouts
+include eco/eco.mk

@@ -22,7 +22,7 @@ TARGET_TOP_LEFS  ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13
 # Without PYTHON_EXE the script's path would become the command, so the step fails instead.
 target_step   = scripts/targets/step.sh $(TARGETS_OUT)/$(1) $(2) $(3)
 target_python = $(if $(TARGET_PYTHON),$(TARGET_PYTHON),sh -c 'echo "FAIL $$1: PYTHON_EXE is not set"; exit 1' python)
-target_layout = env TARGET_LEVEL=$(1) TARGET_DB=$(2) TARGET_LEFS="$(3)" $(TARGET_PNR) scripts/targets/$(4).tcl
+target_layout = env TARGET_LEVEL=$(1) TARGET_DB=$(2) TARGET_LEFS="$(3)" TARGET_SPARES_USED="$(TARGET_SPARES_USED)" $(TARGET_PNR) scripts/targets/$(4).tcl
 
 .PHONY: targets-part targets-top targets-bad
 targets-part:

@@ -23,6 +23,19 @@ if {[catch {
   }
   proc is_spare {inst} { string match spare_* [$inst getName] }
 
+  # spares that an ECO has taken into the logic, from its table (cell, master, ..., kind)
+  set used [dict create]
+  if {[info exists ::env(TARGET_SPARES_USED)] && $::env(TARGET_SPARES_USED) ne ""} {
+    set in [open $::env(TARGET_SPARES_USED)]
+    gets $in
+    while {[gets $in line] >= 0} {
+      set fields [split $line \t]
+      if {[lindex $fields end] eq "spare"} { dict set used [lindex $fields 0] 0 }
+    }
+    close $in
+    if {![dict size $used]} { finish FAIL "no used spare listed in $::env(TARGET_SPARES_USED)" }
+  }
+
   # cells, spare clusters (spare_N_* in cluster N) and flip-flops
   set cell_area 0.0
   set spare_area 0.0
@@ -34,7 +47,9 @@ if {[catch {
     if {![counted_cell $master]} continue
     set area [area_um2 $master $dbu]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+    if {[dict exists $used [$inst getName]]} {
+      dict set used [$inst getName] 1
+    } elseif {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
       set spare_area [expr {$spare_area + $area}]
       lappend spares $inst
       dict lappend clusters $cluster $inst
@@ -43,6 +58,10 @@ if {[catch {
     }
   }
   if {![llength $spares]} { finish FAIL "no spare cell (spare_N_*) in [$block getName]" }
+  dict for {name found} $used {
+    if {!$found} { finish FAIL "used spare $name is not in [$block getName]" }
+  }
+  if {[dict size $used]} { puts "spares used by the ECO and left out: [join [dict keys $used] {, }]" }
 
   # tie-off, fanout and scan
   set faults [dict create open {} untied {} fanout {} scan {}]
@@ -139,6 +158,7 @@ if {[catch {
   }
 
   set figures [format "%.2f %% of cell area in %d clusters, farthest flip-flop %.1f um" [expr {100 * $share}] [dict size $clusters] $farthest]
+  if {[dict size $used]} { append figures ", [dict size $used] used by the ECO left out" }
   if {[llength $failed]} { finish FAIL "[join $failed {; }] ($figures)" }
   finish PASS "$figures, every spare tied off with no fanout and no scan connection"
 } message]} {

@@ -73,6 +73,13 @@ expect spares_bad fail 'inputs open: spare_0_0/RESET_B' 'inputs not tied off: sp
   'functional fanout: spare_0_1/Y' 'scan connections: spare_0_1/B on scan_en' 'spare cells 0\.[0-9]+ % of cell area' \
   'flip-flops over 120 um from a cluster' -- layout case "$out/spares/bad.def" "$lefs" spares
 expect spares_missing fail 'none\.def is missing' -- layout case "$out/spares/none.def" "$lefs" spares
+# an ECO's table of used spares that names a cell the layout lacks, or no spare at all
+printf 'cell\tmaster\tdistance_um\tregister\tuse\tkind\nspare_9_4\tsg13g2_mux2_1\t10.0\tr\tx\tspare\n' > "$out/spares/used_absent.tsv"
+printf 'cell\tmaster\tdistance_um\tregister\tuse\tkind\n_123_\tsg13g2_inv_1\t5.0\tr\tx\treused\n' > "$out/spares/used_none.tsv"
+expect spares_used_absent fail 'used spare spare_9_4 is not in' -- \
+  env TARGET_SPARES_USED="$out/spares/used_absent.tsv" bash -c "$(declare -f layout); layout case $out/spares/clean.def '$lefs' spares"
+expect spares_used_none fail 'no used spare listed' -- \
+  env TARGET_SPARES_USED="$out/spares/used_none.tsv" bash -c "$(declare -f layout); layout case $out/spares/clean.def '$lefs' spares"
 
 top_lefs="$lefs $out/utilization/sccc_part.lef"
 expect utilization_clean pass -- layout top "$out/utilization/clean.def" "$top_lefs" utilization
