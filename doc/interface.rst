@@ -204,9 +204,9 @@ listed answer status 2.
 =========  ==========  ======  =============================================================================
 address    name        access  fields
 =========  ==========  ======  =============================================================================
-0x00       ID          r       32'h5CCC_0001
-0x01       CTRL        rw      [3:0] max_iter (clamped to 1..8, default 8), [7:4] min_iter (default 1),
-                               [15:8] threshold (default 0), [16] early_en (default 0)
+0x00       ID          r       revision, see below
+0x01       CTRL        rw      [3:0] max_iter (clamped to 1..8), [7:4] min_iter, [15:8] threshold,
+                               [16] early_en; reset values below
 0x02       BIST        rw      write [0] start; read [0] busy, [1] done, [2] fail
 0x03       STATUS0     r       [7:0] frame count mod 256, [11:8] iterations used, [12] early stop
 0x04       STATUS1     r       [7:0] frame count, [15:8] min_mag
@@ -216,6 +216,23 @@ address    name        access  fields
 0x10-0x17  MISR        r       signatures of banks A0 to A3 and B0 to B3, both ports folded
 0x20-0x2F  PART        rw      partition p register r at 0x20 + 4p + r, see below
 =========  ==========  ======  =============================================================================
+
+The revisions differ only in these reset values. Release 1.2 is ECO 1 of release 1.1, made in the metal layers alone, so
+that a receiver that is never configured stops early by itself and software can tell the revisions apart.
+
+======================  ==============  ==============
+register                release 1.1     release 1.2
+======================  ==============  ==============
+ID                      32'h5CCC_0001   32'h5CCC_0002
+CTRL after reset        32'h0000_0018   32'h0001_1828
+  max_iter              8               8
+  min_iter              1               2
+  threshold             0               24
+  early_en              0               1
+partition register 4    32'h0001_000p   32'h0002_000p
+======================  ==============  ==============
+
+In partition register 4, p is the partition's part_id. A written CTRL acts the same in both revisions.
 
 A BIST start clears done and fail. fail then reads 0 until a macro's test ends with a fault, and its value is final once
 done is set, so in a run in which no macro fails it reads 0 throughout.
@@ -233,7 +250,8 @@ offset   access  fields
 3        r       MISR signature of the outer alpha macro
 =======  ======  ======================================================================================
 
-Partition register 4 holds the version (16'h0001) in bits 31:16 and part_id in bits 1:0. It is reached on the cfg port only,
+Partition register 4 holds the version (16'h0001 in release 1.1, 16'h0002 in release 1.2) in bits 31:16 and part_id in
+bits 1:0. It is reached on the cfg port only,
 because the ring reaches offsets 0 to 3. The register file answers a ring write of a partition register after 7 cycles with
 status 0, and a ring read when the partition's read data is complete, or with status 2 when it has not arrived within 255
 cycles. Every signature reads 0 until its BIST is done.

@@ -320,6 +320,23 @@ of the settings, taken from the frame that produced the statistics.
 The status of a frame holds the iterations used I, the early flag (set when the rule made the final iteration), and min_mag
 and sum_mag of iteration I over all 2,048 magnitudes (sum in 19 bits).
 
+Release 1.1 resets CTRL with early stop off (min_iter 1, threshold 0). Release 1.2 resets it to early_en 1, min_iter 2 and
+threshold 24, so that a receiver that is never configured stops early by itself. The threshold is the smallest value at
+which early stop changes no decision of the reference model against 8 full iterations, at that threshold and every higher
+one. The workload case lies at 3.0 dB, where the code begins to reach low error rates, so the study covers 1 dB either side
+of it. ``eco/threshold_study.py`` reproduces the table and fails if a decision changes at the chosen value.
+
+======  ====  ======  ===============================  =================================
+Eb/N0   seed  frames  mean iterations at threshold 24  frames changed at threshold 23
+======  ====  ======  ===============================  =================================
+2.0 dB  31    1,000   8.000                            0
+3.0 dB  32    1,000   8.000                            0
+4.0 dB  33    1,000   7.832                            1 (2 decisions)
+======  ====  ======  ===============================  =================================
+
+At 200 frames a point the smallest such threshold was 10, but a frame outside that sample (4.0 dB, seed 13) changes a
+decision at 10, so the study uses 1,000 frames a point.
+
 LLR input and frames
 --------------------
 
