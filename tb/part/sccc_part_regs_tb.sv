@@ -189,6 +189,7 @@ module sccc_part_regs_tb;
 
     if (errors != 0) $fatal(1, "part regs: FAIL %0d mismatches in %0d reads", errors, reads);
     $display("part regs: PASS %0d reads", reads);
+    $display("BENCH PASS");
     $finish;
   end
 
