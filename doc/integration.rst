@@ -6,7 +6,7 @@ Sandbar-SCCC integration notes
 ``sccc_top`` is the SCCC decoder of the telemetry receiver, hardened on IHP SG13G2 as one L-shaped block around the
 demodulator. It contains four placements of one hardened partition, ``sccc_part``, and the hub with the eight extrinsic
 banks. The block is delivered as a filled, merged GDS with its LEF abstract, a Liberty timing model at the slow, typical and
-fast corners, the routed netlist, the extracted SPEF and the constraints (``make handoff``). Its state against every target
+fast corners, the routed netlist, the extracted SPEF and the constraints (``make views``). Its state against every target
 is given in the hand-off checklist, and its ports, packets and registers in the interface description.
 
 The tables marked as generated are written from the runs by the scripts in ``scripts/handoff``, which also fill in the
@@ -227,6 +227,33 @@ The top's sign-off times the partitions by their own Liberty views, an abstract,
 so the top's power and drop are estimates. The flat timing of the whole hierarchy checks the views, and the clock insertion
 of the partitions in the flat run must agree with their views within 0.02 ns. The testbench simulates the two-port banks on
 the project's own model of the macro.
+
+Revisions
+---------
+
+Release 1.2 is ECO 1 of release 1.1. After a core reset CTRL now reads early_en 1, min_iter 2 and threshold 24, so that a
+receiver that is never configured stops early by itself, ID reads 32'h5CCC_0002 and each partition's register 4 reads
+version 16'h0002 (interface description, section Registers). No port, pin, register address or field changed, and the
+abstract, the outline and the pin order are those of release 1.1.
+
+The change is made in the metal and via layers alone. Both levels were rerouted on release 1.1's routed, filled
+databases, with spare cells and existing inverters reconnected, and no cell was added, removed, moved or resized.
+Sign-off's frozen check holds the base layers, fill on them included, the pins, pin order, outline and clock tree, and
+TopVia1 to TopMetal2, at both levels. A mask shop cuts Metal1 to Metal5 and Via1 to Via4 again, nine masks. The
+partition's change reaches all four placements through its one GDS.
+
+=========  ==============================================================  ===========================================
+level      cells reconnected                                               spares left
+=========  ==============================================================  ===========================================
+partition  2 spare mux2 (the version bits of register 4), 47 and 51 um     1.56 % of cell area in 63 clusters, every
+           from their flip-flops                                           flip-flop within 89.1 um of one
+top        1 spare nand2 and 2 spare mux2 (ID bits 0 and 1), 39 to 54 um    see the hand-off checklist
+           from their flip-flops; the inverters of 5 CTRL flip-flops
+           moved between D and Q for the new reset values
+=========  ==============================================================  ===========================================
+
+The hand-off views (``make views``) are those of release 1.2. Release 1.1 still builds from the same checkout, whose RTL
+is release 1.1's; the RTL, model and testbench of release 1.2 are patches in ``eco/``.
 
 Known limitations
 -----------------

@@ -144,3 +144,19 @@ views:
 
 # make signoff goes on from release 1.1's levels to the ECO at both levels
 SIGNOFF_STEPS += eco-synth eco1-part eco1-part-signoff eco1-top eco1-top-signoff eco1-checks views
+
+# the checklist and the generated tables of the integration notes from the ECO's runs; the
+# pending rows of release 1.1's configurations name runs that this one does not read
+ECO1_PENDING := $(BUILD)/checklist/pending_eco1
+ECO1_REPORTS := --report part=$(ECO_SIGNOFF)/sccc_part-eco1/report.json --report top=$(ECO_SIGNOFF)/sccc_top-eco1/report.json
+.PHONY: checklist-eco1
+checklist-eco1:
+	mkdir -p $(dir $(ECO1_PENDING))
+	grep -v -e '^sccc_top:' -e '^sccc_part:' signoff/pending > $(ECO1_PENDING)
+	$(PYTHON_EXE) scripts/handoff/checklist.py --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ECO1_REPORTS) \
+	  --targets $(BUILD)/targets_eco1 --flat $(BUILD)/flat_eco1 --gatesim $(BUILD)/gatesim_eco1 --pending $(ECO1_PENDING) \
+	  $(CHECKLIST_RUNS)
+	python3 scripts/handoff/figures.py --source "$(FIGURE_SOURCE)" $(ECO1_REPORTS) --targets $(BUILD)/targets_eco1 \
+	  --gatesim $(BUILD)/gatesim_eco1 --pending $(ECO1_PENDING)
+	python3 scripts/handoff/pin_table.py --lef $(HANDOFF_LEF) --def $(TOP_REPORTS)/eco1_final.def
+	python3 scripts/handoff/power_taps.py --signoff $(ECO_SIGNOFF)/sccc_top-eco1 --lef $(HANDOFF_LEF)
