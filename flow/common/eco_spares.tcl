@@ -1,11 +1,5 @@
-# Metal-only ECO on a routed, filled level: the level's edit script reconnects spare cells and
-# existing cells, and the router lays again the wires of every net whose pins changed.
-# No cell is added, removed, moved or resized; the metal fill is taken out before routing and
-# the flow's fill step draws it again. The edit script (ECO_EDITS) uses the procedures below.
-#
-# ECO_DB      the routed, filled database of the release the ECO starts from
-# ECO_EDITS   the level's edits
-# ECO_OUT     folder for 5_route.odb of the ECO's flow variant, eco_spares.tsv and eco_nets.txt
+# metal-only ECO of a routed, filled level from its list of edits (ECO_EDITS), on ECO_DB, into
+# ECO_OUT; the flow's fill step draws the metal fill again
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
   read_db $::env(ECO_DB)
@@ -252,4 +246,4 @@ set out [open $::env(ECO_OUT)/eco_nets.txt w]
 puts $out [join $touched \n]
 close $out
 write_db $::env(ECO_OUT)/5_route.odb
-puts "eco: [llength $::eco_used] spares used, [llength $::eco_reused] cells reused, [llength $touched] nets rerouted"
+puts "eco: [llength $::eco_used] spares used, [llength $::eco_reused] cells reused, [llength $touched] nets touched"
