@@ -100,12 +100,16 @@ PART_ECO1_NETLIST := $(PART_ECO1_RESULTS)/6_1_fill.v
 ECO1_LAYOUT = PART_VIEWS=$(PART_ECO1_VIEWS) TOP_PART_GDS=$(PART_ECO1_GDS) TOP_FINAL=$(TOP_ECO1_RESULTS) \
   TOP_MERGED=$(TOP_ECO1_MERGED) TOP_SIGNOFF_SPEF=$(ECO_SIGNOFF)/sccc_top-eco1/parasitics \
   TOP_VIEWS=$(TOP_REPORTS)/views_eco1
-ECO1_CHECKS = eco1-gatesim eco1-flat-timing eco1-clock-report eco1-targets-part eco1-targets-top
+ECO1_CHECKS = eco1-gatesim eco1-flat-timing eco1-clock-report eco1-targets-part eco1-targets-top eco1-mutant-proof
 .PHONY: eco1-checks $(ECO1_CHECKS) views-eco1
 eco1-checks:
 	@failed=""; for step in $(ECO1_CHECKS); do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "eco1 checks failed:$$failed"; exit 1; fi; echo "eco1 checks passed"
+
+# the proofs of sign-off's surviving mutants, on the patched RTL
+eco1-mutant-proof:
+	$(MAKE) --no-print-directory -C $(ECO_SRC) mutant-proof BUILD=build/eco_mutant_proof
 
 eco1-gatesim:
 	$(MAKE) --no-print-directory gatesim GATESIM=$(BUILD)/gatesim_eco1 \

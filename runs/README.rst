@@ -60,6 +60,8 @@ sign-14    GDS after ECO       0.00      0.00      +0.100     n/a       0    479
 sign-15    GDS after ECO       0.00      0.00      +0.131     n/a       3k   481,302     Metal3 fill bars over 5 um (M3Fil.a2)
 sign-16    GDS after ECO       n/a       n/a       n/a        n/a       0    481,302     fill of 5 um at most, drc and lvs only
 sign-17    GDS after ECO       0.00      0.00      +0.131     n/a       0    481,302     release-2; passes
+eco1-1     metal-only ECO 1    0.00      0.00      +0.131     n/a       0    481,302     spares rerouted around kept wires
+release-3  metal-only ECO 1    0.00      0.00      +0.131     n/a       0    481,302     release 1.2 (sccc_part-eco1); passes
 =========  ==================  ========  ========  =========  ========  ===  ==========  =================================
 
 WNS, TNS and hold are read at global placement. Hold is before any hold
@@ -115,6 +117,8 @@ top_signoff-5       sign-off, 4 checks fail         +0.433    0         +0.024  
 release-1           sign-off, open on density       +0.230    0         +0.097     11        0    clean checkout; drop 1.013 / 1.180 %, Metal3 34.4 %
 top_floorplan-6     global route, three attempts    +0.209    0         n/a        1 to 9    n/a  own area at 50 % within 9.85 mm2; pin corner stacks out
 release-2           sign-off, open on windows       +0.223    0         +0.137     9         0    clean checkout; drop 0.826 / 1.179 %, global density passes
+eco1-1              metal-only ECO 1, routed        n/a       n/a       n/a        n/a       0    tie nets' stubs shut spare pins in; their wires redone
+release-3           ECO 1 sign-off, open on windows +0.223    0         +0.137     n/a       0    release 1.2 (sccc_top-eco1); frozen and equiv pass
 ==================  ==============================  ========  ========  =========  ========  ===  =========================================================
 
 Project checks
@@ -143,4 +147,5 @@ release-1      targets, flat timing, scan and reset, clock report       drop 1.3
 decap-1        decap after routing, decap in every gap                  M1Fil.c 11,060, pSD.b 235, no M1.b     decap before routing, filler for 1 to 3 sites
 extra_rules-1  the kit's extra rules at both levels                     no marker                              the pending density windows alone
 release-2      targets, flat timing, scan and reset, clock report       drop 1.332 / 1.702 %; +0.210 / +0.131  every target passes, decap and utilization too
+release-3      the same on the layouts of ECO 1                         drop 1.332 / 1.702 %; +0.210 / +0.131  spares left 1.56 and 2.86 %; every target passes
 =============  =======================================================  =====================================  ===================================================

@@ -17,17 +17,37 @@ edge of the horizontal leg with 40 um channels between them, the hub block with 
 the outer corner, the band between the rows and the strip under the notch (red and yellow are the hub's signal wiring),
 and the ring with the top's TopMetal1 straps.
 
-**Release 1.1, not signed off at the top.** The release run (record release-2) built every level from a clean checkout of commit
-9d52fba with an empty build folder in 126 minutes. The partition is signed off (SIGNOFF PASS). The top's sign-off is
-SIGNOFF OPEN: every check passes but drc, which fails only on the kit's density windows lying 59 to 100% over the notch and
-on TopMetal2, the rows of the pending list, since the notch, a fifth of the bounding rectangle, is empty and TopMetal2
-belongs to the chip grid. Global density of every layer the block draws passes over the rectangle. Every project check
-passes. `signoff run --release` then gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, on the same density
-rows only, since the release bars admit no open item. Every figure below comes from release-2 on commit 9d52fba unless its row names another run; the records are in [runs/](runs/README.rst), with a before-and-after table against release-1 in record release-2. The RTL
-changed after its freeze at b62bc54 for the narrowed partition interface, three review items and, in this release, the
-frame control fault of design review R31, each commit giving its reason; the last RTL commit is aae7300.
+**Release 1.2, not signed off at the top.** Release 1.2 is ECO 1 of release 1.1, made in the metal and via layers alone:
+after a core reset CTRL now reads early_en 1, min_iter 2 and threshold 24, so that a receiver that is never configured
+stops early by itself, ID reads 32'h5CCC_0002 and the partition version 16'h0002 (interface description, section
+Registers). Spare cells and existing inverters were reconnected on release 1.1's routed, filled databases of both levels,
+no cell was added, removed, moved or resized, and sign-off's frozen check holds the base layers, fill on them included,
+pins, pin order, outline, clock tree and TopVia1 to TopMetal2 at both levels. A mask shop would cut Metal1 to Metal5 and
+Via1 to Via4 again, nine masks; the partition's one GDS carries its change to all four placements. The checkout stays
+release 1.1 and builds it as before; the RTL, model and testbench of release 1.2 are patches in [eco/](eco/README.rst),
+which make applies to a copy. Record release-3 has the ECO's steps of `make signoff` from a clean clone of commit
+22197d6: the partition's ECO is signed off (SIGNOFF PASS), and the top's is SIGNOFF OPEN on release 1.1's pending rows
+alone (the kit's density windows over the notch and TopMetal2), with frozen passing and equivalence proving both ECO'd
+layouts against the resynthesised patched RTL. `signoff run --release` on the ECO configurations is in record release-3
+as well. The hand-off views (`make views`) are release 1.2's. Figures marked release-3 come from that record, the others
+from release-2 on commit 9d52fba (release 1.1), which ECO 1 leaves as they were; the records are in
+[runs/](runs/README.rst). The RTL changed after its freeze at b62bc54 for the narrowed partition interface, three review
+items and the frame control fault of design review R31 (commit aae7300); release 1.2's RTL change is the patch.
 
-Against release 1.0:
+What changed from release 1.1 to 1.2:
+
+| figure | release 1.1 (release-2, 9d52fba) | release 1.2 (release-3, 22197d6) |
+|---|---|---|
+| ID, CTRL after reset, partition register 4 | 32'h5CCC_0001, 32'h0000_0018, 32'h0001_000p | 32'h5CCC_0002, 32'h0001_1828, 32'h0002_000p |
+| cells reconnected | | partition 2 spare mux2; top 1 spare nand2, 2 spare mux2 and 5 inverters moved between D and Q |
+| nets rerouted (sign-off's frozen figure) | | partition 235, top 35 |
+| layers changed | | Metal1 to Metal5, Via1 to Via4 |
+| partition setup, hold | +0.708 ns, +0.131 ns | +0.707 ns, +0.131 ns |
+| top setup, hold | +0.223 ns, +0.137 ns | +0.223 ns, +0.137 ns |
+| flat setup, hold | +0.210 ns, +0.131 ns | +0.210 ns, +0.131 ns |
+| spares left, partition and top | 1.57 %, 2.87 % | 1.56 %, 2.86 % |
+
+Release 1.1 against release 1.0:
 
 | figure | release-1 (9280449) | release-2 (9d52fba) |
 |---|---|---|
@@ -45,29 +65,49 @@ Against release 1.0:
 
 | target | required | measured | run, state |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 8.333 ns, 5% OCV, 0.25 ns setup uncertainty | partition: setup +0.708 ns, hold +0.131 ns (fast), every mode and corner | release-2, met |
-| | | top on the partition views: setup +0.223 ns, hold +0.137 ns (fast), every mode and corner | release-2, met |
-| | | flat across the hierarchy: setup +0.210 ns (slow), hold +0.131 ns (fast); views and flat clocks agree within 0.007 ns | release-2, met |
+| core clock, slow corner (1.08 V, 125 C) | 8.333 ns, 5% OCV, 0.25 ns setup uncertainty | partition: setup +0.707 ns, hold +0.131 ns (fast), every mode and corner | release-3, met |
+| | | top on the partition views: setup +0.223 ns, hold +0.137 ns (fast), every mode and corner | release-3, met |
+| | | flat across the hierarchy: setup +0.210 ns (slow), hold +0.131 ns (fast); views and flat clocks agree within 0.007 ns | release-3, met |
 | throughput, 8 iterations | at most 5,400 cycles a frame | 5,182 cycles (47.4 Mb/s), collision depth 5 | bench workload, met |
 | extrinsic read latency without contention | within 8 cycles | 8 cycles (at the partition's input register) | RTL assertion in every bench run, unit bench case e, met |
 | write visibility | readable 4 cycles after leaving its SISO | 216 of 216 reads 4 or more cycles later return it | unit bench case f, met |
-| LLR input delay, decision output delay, ring I/O | 3.3 ns, 3.75 ns, 25 ns | port budgets met in sign-off's slack check | release-2, met |
-| static IR drop per level | partition 0.35%, top 1.25% per rail | partition 0.244% (VDD), 0.182% (VSS); top 0.826% (VDD), 1.179% (VSS) with six taps per rail, each partition at its own run's power | release-2, met |
-| static IR drop, 1.25 x decoding power | 2% per rail | 1.332% (VDD), 1.702% (VSS) by make targets-top | release-2, met |
-| spare cells | 1.5% of cell area, every flop within 120 um | partition 1.57% (63 clusters, farthest flop 89.1 um); top 2.87% (183 clusters, farthest flop 73.1 um) | release-2, met |
+| LLR input delay, decision output delay, ring I/O | 3.3 ns, 3.75 ns, 25 ns | port budgets met in sign-off's slack check | release-3, met |
+| static IR drop per level | partition 0.35%, top 1.25% per rail | partition 0.244% (VDD), 0.182% (VSS); top 0.826% (VDD), 1.179% (VSS) with six taps per rail, each partition at its own run's power | release-3, met |
+| static IR drop, 1.25 x decoding power | 2% per rail | 1.332% (VDD), 1.702% (VSS) by make targets-top | release-3, met |
+| spare cells | 1.5% of cell area, every flop within 120 um | left after the ECO: partition 1.56% (63 clusters, 2 spares used, farthest flop 89.1 um); top 2.86% (183 clusters, 3 used, farthest flop 73.8 um) | release-3, met |
 | starting utilization | partitions 54%, top 50% | partition 54.00%; top 50.16% over its own area (placed, with scan flip-flops, ties and spares) | release-2, met |
 | channels between partitions | at most 40 um | 40.00 um (u_part0 to u_part1, u_part2 to u_part3) | floorplan check, met |
 | die area (goal) | partition 1.17 mm2, top 9.85 mm2 | 1.154 mm2 (1,063.52 x 1,084.86 um); 9.843 mm2 (3,704.16 x 2,657.34 um) | release-2, met |
 | TopMetal2 | none at either level | no shape in either GDS | release-2, met |
-| scan | 2 chains a partition, 8 at the top, each through a partition chain | every chain shifts at its traced length; SRAMs idle in shift | release-2 (make gatesim), met |
+| scan | 2 chains a partition, 8 at the top, each through a partition chain | every chain shifts at its traced length; SRAMs idle in shift | release-3 (gate-level runs of the ECO's netlists), met |
 | decap, fill | decap wherever filler goes; metal and front-end fill at every level | decap in every gap of the free rows that a decap cell fits (93.2% of the partition's free row area, 95.9% of the top's), plain filler only in gaps of one to three sites; metal fill at both levels, Activ fill at both, no GatPoly fill shapes (GatPoly 18% from the cells) | release-2, met but GatPoly fill |
 | density over the rectangle | the kit's rules | global Activ and Metal1 to Metal5 pass (Activ 35.0%, Metal3 36.2% by a KLayout measurement of the merged GDS); 12 windows per layer lying 59 to 100% over the notch, and TopMetal2, open | release-2, open (pending) |
 | antenna, DRC, LVS | clean on the final GDS | partition: all clean, the kit's extra rules too; top: antenna and LVS clean, DRC clean but for the density windows over the notch and TopMetal2, the extra rules without a marker | release-2, extra_rules-1 |
 | cells | about 17,000 per partition, 14,000 top, 82,000 in all | 23,102 per partition, 25,696 top, 118,104 in all (synthesis) | release-2, over the estimate, within the sign-off ceilings |
-| testbench coverage | 90% of lines and branches | 98.5% lines, 97.7% branches | release-2 (twelve runs), met |
-| mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%) in control; the three survivors are proved equivalent | release-2, make mutant-proof, met |
+| testbench coverage | 90% of lines and branches | top 98.5% lines, 97.7% branches on the patched RTL and testbench; partition 99.7%, 99.2% with its register bench | release-3, met |
+| mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 18 of 20 (90%) in control; the three survivors, release 1.1's, are proved equivalent on both RTLs | release-3, make mutant-proof, met |
 
 ## Closed and open
+
+Closed in release 1.2:
+
+- ECO 1 at both levels as a metal-only change of release 1.1's routed, filled layouts (`make eco1-part`, `eco1-top`):
+  spares found by query near the registers they serve, and for the CTRL bits the inverter each already had moved between
+  D and Q, routed with no violation; no cell added, removed, moved or resized (record eco1-1). How each changed
+  register's input cone maps onto the spares is in [eco/README.rst](eco/README.rst).
+- Each level's ECO has its own sign-off configuration (`signoff/sccc_part_eco1.toml`, `signoff/sccc_top_eco1.toml`) with
+  the locked limits, a `[frozen]` table and the resynthesised patched RTL as `files.synth`. Both pass frozen and
+  equivalence; the partition's is SIGNOFF PASS and the top's SIGNOFF OPEN on release 1.1's pending rows alone (record
+  release-3).
+- The testbench of release 1.2 tests every new reset value, decodes frames after a reset without a CTRL write with the
+  iterations the model gives, and tests the partition version at the partition's own ports; each reset alone and in
+  mid-traffic runs as before. The threshold of 24 comes from the reference model (specification, section Early stop and
+  final iteration).
+- The project's checks run on the ECO's layouts (`make eco1-checks`): scan shift through every chain and the four-state
+  reset at both levels, flat timing, the clock report, the targets with the spares left and the drop summed, and the
+  mutant proofs on the patched RTL.
+- `make signoff` goes on from release 1.1's levels to the ECO at both levels, and `make views` writes release 1.2's
+  hand-off views from the ECO'd top. The integration notes have a section on the revision.
 
 Closed in release 1.1:
 
@@ -109,11 +149,14 @@ Open, each also in `signoff/pending` with its figure where sign-off judges it:
 - The code decodes to low error rates only from about 3 dB Eb/N0 (reference model, 50 frames a point), which is the
   pair-wise interleaver with this rate-1 inner code, not the decoder.
 - Not run: capture cycles in the gate-level scan run.
-- The metal-only ECO of release 1.2 is prepared only: the patches of the RTL, the model and the testbench for the new
-  reset values and revision IDs, and the study that sets the early-stop threshold to 24 (`eco/`, see its README).
-  `make eco-bench` runs the twelve runs on a patched copy, which pass, but its design check fails where the added test
-  reads the partitions' version by forcing a register file signal. The ECO scripts on the routed databases, their
-  sign-off configurations and release 1.2 are not done.
+- Sign-off of the ECO runs in the patched copy of the project, where it finds no lock to compare (lock N/A); `make
+  eco-src` fails unless the copy's limits equal the checkout's, which sign-off compares with the lock in every other run.
+- The change request names, under `[frozen]` `layers`, the metal and via layers the ECO may change; sign-off holds the
+  layers named there unchanged, so the ECO's configurations name the layers it leaves alone (TopVia1 to TopMetal2), and
+  base_layers holds the rest below Metal1.
+- Release 1.2's record release-3 ran the ECO's steps of `make signoff` on a clean clone whose build folder held release
+  1.1's layouts from release-2 (same flow files); the whole `make signoff` from an empty build folder was last run for
+  release 1.1.
 
 ## Building and testing
 
@@ -127,11 +170,14 @@ placement with its constraint and floorplan checks, the equivalence of the place
 of the constraints of both levels, the floorplan checks of the partition and of the placed top with their damaged
 inputs, and the target scripts on damaged inputs. `make signoff` runs the testbench runs outside sign-off's bench
 (`make bench-extra`), builds every level from the checkout to the merged GDS, runs the sign-off of both levels and the
-project's own checks (`make gatesim`, `flat-timing`, `clock-report`, `targets-part`, `targets-top`) and writes the
-hand-off views (`make views`); it took 126 minutes for release-2, which ran it as `make signoff PART_SIGNOFF_ARGS=--record
-TOP_SIGNOFF_ARGS=--record`. The kit's extra DRC rules, which a release of over 10,000 cells leaves out, run in
-`signoff/sccc_part_extra.toml` and `signoff/sccc_top_extra.toml`. `make checklist` writes the checklist and the generated tables of
-the integration notes from those runs. Other targets: `make model` (the ordering models, outside CI),
+project's own checks (`make gatesim`, `flat-timing`, `clock-report`, `targets-part`, `targets-top`) and release 1.1's
+hand-off views (`make handoff`); it took 126 minutes for release-2, which ran it as `make signoff PART_SIGNOFF_ARGS=--record
+TOP_SIGNOFF_ARGS=--record`. It then synthesizes the patched RTL of release 1.2 in a copy (`make eco-synth`), makes ECO 1
+at both levels (`make eco1-part`, `eco1-top`), signs both off in the copy (`make eco1-part-signoff`, `eco1-top-signoff`),
+runs the project's checks on them (`make eco1-checks`) and writes release 1.2's hand-off views (`make views`); these steps
+took 79 minutes in release-3. The kit's extra DRC rules, which a release of over 10,000 cells leaves out, run in
+`signoff/sccc_part_extra.toml` and `signoff/sccc_top_extra.toml`. `make checklist-eco1` writes the checklist and the generated tables of
+the integration notes from release 1.2's runs (`make checklist` from release 1.1's). Other targets: `make model` (the ordering models, outside CI),
 `make part-layout`, `make top-layout`.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/`), OpenROAD-flow-scripts with
