@@ -234,7 +234,7 @@ Revisions
 Release 1.2 is ECO 1 of release 1.1. After a core reset CTRL now reads early_en 1, min_iter 2 and threshold 24, so that a
 receiver that is never configured stops early by itself, ID reads 32'h5CCC_0002 and each partition's register 4 reads
 version 16'h0002 (interface description, section Registers). No port, pin, register address or field changed, and the
-abstract, the outline and the pin order are those of release 1.1.
+LEF abstracts of the top and the partition are those of release 1.1, byte for byte (record release-3).
 
 The change is made in the metal and via layers alone. Both levels were rerouted on release 1.1's routed, filled
 databases, with spare cells and existing inverters reconnected, and no cell was added, removed, moved or resized.
@@ -247,8 +247,8 @@ level      cells reconnected                                               spare
 =========  ==============================================================  ===========================================
 partition  2 spare mux2 (the version bits of register 4), 47 and 51 um     1.56 % of cell area in 63 clusters, every
            from their flip-flops                                           flip-flop within 89.1 um of one
-top        1 spare nand2 and 2 spare mux2 (ID bits 0 and 1), 39 to 54 um    see the hand-off checklist
-           from their flip-flops; the inverters of 5 CTRL flip-flops
+top        1 spare nand2 and 2 spare mux2 (ID bits 0 and 1), 39 to 54 um   2.86 % of cell area in 183 clusters, every
+           from their flip-flops; the inverters of 5 CTRL flip-flops       flip-flop within 73.8 um of one
            moved between D and Q for the new reset values
 =========  ==============================================================  ===========================================
 

@@ -23,7 +23,7 @@ views               9         merged GDS, LEF, Liberty at three corners, netlist
 ==================  ========  ==========================================================================================
 
 Both ECO databases and the partition's resynthesised netlist equal those of the working runs of record eco1-1, file for
-file (DEF and Verilog compared byte for byte). The mutant proofs (``make mutant-proof``) were run on the patched copy of
+file (DEF and Verilog compared byte for byte). The LEF abstracts of both levels equal release-2's. The mutant proofs (``make mutant-proof``) were run on the patched copy of
 the working build, not in this run, and prove mutants 109, 93 and 24 equivalent there as on release 1.1's RTL.
 
 Figures
