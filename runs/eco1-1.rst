@@ -104,3 +104,13 @@ eco1       +0.707 ns  +0.131 ns  41.75 mW  1,758,310 um
 Sign-off runs in the patched copy (``build/eco/src``) of the project, where the RTL, the bench and the model are release
 1.2's. There it finds no lock to compare, and reads lock N/A; ``make eco-src`` fails if the copy's limits differ from the
 checkout's, which sign-off compares with the lock.
+
+Checks of the scripts
+---------------------
+
+``eco_spares.tcl`` fails when a cell differs from the start database: an edit list that moves spare_0_4 by one site
+stopped with ``eco: cells differ from the start database (1 changed, 74951 against 74951)``. It fails as well when the
+router leaves a violation, as the runs with the wires destroyed first did, and writes the database it could not close.
+``make eco-src`` compares the copy's limits with the checkout's: with a line added to a copy of the top's limits it
+stopped with ``eco: ... sccc_top.limits.toml differs from the checkout's``. The spares target fails on a table of used
+spares that names a cell the layout lacks and on one that lists no spare (``make targets-bad``).
