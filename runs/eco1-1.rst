@@ -1,10 +1,11 @@
 eco1-1: metal-only ECO 1 on release 1.1's layouts
 ==================================================
 
-ECO 1 changes the reset values of CTRL, ID and the partition version (eco/README.rst) in the metal and via layers of
+ECO 1 changes the reset values of CTRL, ID and the partition version (ECO 1, section The edits) in the metal and via layers of
 release 1.1's routed, filled databases. These runs were made on a working build whose release 1.1 layouts are those of
 the clean run release-2 (commit 9d52fba, same flow files), at four threads. The final form of the script and the
-edits is that of commit 22197d6; record release-3 has the runs from a clean clone.
+edits is that of commit 22197d6, and later commits change only the script's comments and its last message; record
+release-3 has the runs from a clean clone.
 
 Routing the edit
 ----------------
