@@ -63,4 +63,12 @@ TopMetal2 (TM2.c). Lock reads N/A, because sign-off runs in the patched copy, wh
 Release runs
 ------------
 
-``signoff run --release`` ran on each ECO configuration in the same copy after the run above, one after the other.
+``signoff run --release`` ran on each ECO configuration in the same copy after the run above, one after the other,
+from 10:20 UTC, comparing the figures with the record that the run above wrote.
+
+==============  ========  ===========================================================================================
+configuration   time (s)  result
+==============  ========  ===========================================================================================
+sccc_part-eco1  1,213     SIGNOFF PASS: 30 passed, the record check among them; not applicable: lock, rebuilt,
+                          levels, faults
+==============  ========  ===========================================================================================
