@@ -108,6 +108,11 @@ class Report:
     def name(self):
         return self.data["name"] if self.data else DESIGNS[self.key]
 
+    # the design whose locked limits the configuration includes, also under a configuration of another name
+    @property
+    def design(self):
+        return self.data.get("top", DESIGNS[self.key]) if self.data else DESIGNS[self.key]
+
     def check(self, name):
         return self.data["checks"].get(name) if self.data else None
 
@@ -536,7 +541,7 @@ class Checklist:
                 raise Unparsed(f"{report.path}: ir check has no drop item")
             power = report.figure("power_mw")
             measured = ", ".join(parts) + (f" at {power:.1f} mW" if power else "")
-            share = limit_value(report.name, "ir_drop_pct")
+            share = limit_value(report.design, "ir_drop_pct")
             if share is None and limits and None not in limits:
                 share = max(limits)
             state = check_state(report, "ir")
@@ -612,7 +617,7 @@ class Checklist:
     def area_goals(self):
         for key, report in self.level_reports():
             goal = None
-            for entry in limits(report.name).get("goal", []):
+            for entry in limits(report.design).get("goal", []):
                 if entry.get("figure") == "die_area_um2" and "max" in entry:
                     goal = float(entry["max"])
             for item in report.items("goals"):
