@@ -28,8 +28,9 @@ release 1.1 and builds it as before; the RTL, model and testbench of release 1.2
 which make applies to a copy. Record release-3 has the ECO's steps of `make signoff` from a clean clone of commit
 22197d6: the partition's ECO is signed off (SIGNOFF PASS), and the top's is SIGNOFF OPEN on release 1.1's pending rows
 alone (the kit's density windows over the notch and TopMetal2), with frozen passing and equivalence proving both ECO'd
-layouts against the resynthesised patched RTL. `signoff run --release` on the ECO configurations is in record release-3
-as well. The hand-off views (`make views`) are release 1.2's. Figures marked release-3 come from that record, the others
+layouts against the resynthesised patched RTL. `signoff run --release` then gave SIGNOFF PASS for the
+partition's ECO and SIGNOFF FAIL for the top's, on the same density rows only, since the release bars admit no open item
+(as for release 1.1). The hand-off views (`make views`) are release 1.2's. Figures marked release-3 come from that record, the others
 from release-2 on commit 9d52fba (release 1.1), which ECO 1 leaves as they were; the records are in
 [runs/](runs/README.rst). The RTL changed after its freeze at b62bc54 for the narrowed partition interface, three review
 items and the frame control fault of design review R31 (commit aae7300); release 1.2's RTL change is the patch.
