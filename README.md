@@ -11,7 +11,7 @@ integration needs in [doc/integration.rst](doc/integration.rst) and [doc/checkli
 
 ![routed top level](doc/images/top_routed.png)
 
-The picture is the routed top level: an L of 3,704.16 by 2,657.34 um whose notch (upper right) stays empty for the
+The picture is the routed top level of release 1.1, whose wiring ECO 1 changes in 35 nets: an L of 3,704.16 by 2,657.34 um whose notch (upper right) stays empty for the
 demodulator, u_part0 and u_part1 mirrored along the top edge of the vertical leg, u_part2 and u_part3 along the bottom
 edge of the horizontal leg with 40 um channels between them, the hub block with the eight banks in back-to-back pairs in
 the outer corner, the band between the rows and the strip under the notch (red and yellow are the hub's signal wiring),
