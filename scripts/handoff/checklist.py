@@ -139,9 +139,16 @@ class Report:
         return [name for name in self.data.get("inputs", {}) if name.endswith(suffix)]
 
 
+# A configuration that runs in a patched copy of the project has no lock beside it, so the
+# lock check compared nothing there, which the checklist does not count as met.
+def lock_not_compared(report, name):
+    check = report.check(name)
+    return name == "lock" and check is not None and check["status"] == "n/a" and report.name != report.design
+
+
 def check_state(report, name):
     check = report.check(name)
-    if check is None:
+    if check is None or lock_not_compared(report, name):
         return NOT_RUN
     return MET if check["status"] in ("pass", "n/a") else MISSED
 
@@ -150,6 +157,9 @@ def check_summary(report, name, limit=2):
     check = report.check(name)
     items = check.get("items", [])
     failed = [item for item in items if item["status"] != "pass"]
+    if lock_not_compared(report, name):
+        return ("not compared: the configuration runs in the patched copy of the project, which has no lock beside it; "
+                "make eco-src fails unless the copy's limits equal the checkout's, whose runs compare them with the lock")
     if check["status"] == "n/a" and not items:
         notes = check.get("notes") or ["nothing to judge"]
         return f"nothing to judge: {clip(notes[0])}"
