@@ -71,4 +71,14 @@ configuration   time (s)  result
 ==============  ========  ===========================================================================================
 sccc_part-eco1  1,213     SIGNOFF PASS: 30 passed, the record check among them; not applicable: lock, rebuilt,
                           levels, faults
+sccc_top-eco1   2,143     SIGNOFF FAIL (not signed off): 30 passed, record and levels among them; failed: drc, on the
+                          pending rows alone (AFil.g2, M1Fil.h to M5Fil.h over the notch, TM2.c); not applicable: lock,
+                          rebuilt, faults
 ==============  ========  ===========================================================================================
+
+The release bars admit no open item, so the top's pending density rows fail it, as they failed release 1.1's release run
+(record release-2). The checklist and the generated tables of the integration notes were then written from the release
+runs by ``make checklist-eco1``: 87 rows met, 3 missed (GatPoly fill at each level and the top's density windows, as in
+release 1.1), and 2 not run (the lock check of each level, which compared nothing in the patched copy). The checklist
+script first read no die-area goal for the ECO configurations, since it looked for the locked limits under the
+configuration's name; it now takes the design's.
