@@ -82,3 +82,11 @@ runs by ``make checklist-eco1``: 87 rows met, 3 missed (GatPoly fill at each lev
 release 1.1), and 2 not run (the lock check of each level, which compared nothing in the patched copy). The checklist
 script first read no die-area goal for the ECO configurations, since it looked for the locked limits under the
 configuration's name; it now takes the design's.
+
+Release 1.1 from the same checkout
+----------------------------------
+
+To show that the checkout still builds release 1.1, ``make part-layout`` and ``make top-layout`` ran on a clean clone of
+commit b19efd2 with an empty build folder (583 s and 685 s, beside other work). The final DEFs of both levels
+(``eco_final.def``, after release 1.1's ECO round) and the partition's LEF abstract equal release-2's byte for byte. Sign-off
+of these layouts was not run again.

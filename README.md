@@ -157,7 +157,8 @@ Open, each also in `signoff/pending` with its figure where sign-off judges it:
   base_layers holds the rest below Metal1.
 - Release 1.2's record release-3 ran the ECO's steps of `make signoff` on a clean clone whose build folder held release
   1.1's layouts from release-2 (same flow files); the whole `make signoff` from an empty build folder was last run for
-  release 1.1.
+  release 1.1. Release 1.1's layouts of both levels, rebuilt from this checkout in an empty build folder, equal
+  release-2's byte for byte (record release-3); their sign-off was not run again.
 
 ## Building and testing
 
