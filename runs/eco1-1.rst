@@ -85,8 +85,7 @@ The counts are changed shapes (wires and vias), each via counted on the layers i
 Sign-off checks on the way
 --------------------------
 
-The partition's ECO configuration at first named the metal and via layers that the ECO may change under ``layers``, as
-the change request words it. Sign-off holds the layers named there unchanged, so the frozen check failed on all nine. The
+The partition's ECO configuration at first named the metal and via layers that the ECO may change under ``layers``. Sign-off holds the layers named there unchanged, so the frozen check failed on all nine. The
 configurations now name TopVia1 to TopMetal2, which the ECO leaves alone, and base_layers holds everything below Metal1.
 
 The first whole run of sccc_part-eco1 failed coverage and mutants alone: the partition register bench printed its own

@@ -152,9 +152,9 @@ Open, each also in `signoff/pending` with its figure where sign-off judges it:
 - Not run: capture cycles in the gate-level scan run.
 - Sign-off of the ECO runs in the patched copy of the project, where it finds no lock to compare (lock N/A); `make
   eco-src` fails unless the copy's limits equal the checkout's, which sign-off compares with the lock in every other run.
-- The change request names, under `[frozen]` `layers`, the metal and via layers the ECO may change; sign-off holds the
-  layers named there unchanged, so the ECO's configurations name the layers it leaves alone (TopVia1 to TopMetal2), and
-  base_layers holds the rest below Metal1.
+- `[frozen]` `layers` was meant to list the metal and via layers the ECO may change, but sign-off holds the layers named
+  there unchanged, so the ECO's configurations name the layers it leaves alone (TopVia1 to TopMetal2), and base_layers
+  holds the rest below Metal1.
 - Release 1.2's record release-3 ran the ECO's steps of `make signoff` on a clean clone whose build folder held release
   1.1's layouts from release-2 (same flow files); the whole `make signoff` from an empty build folder was last run for
   release 1.1. Release 1.1's layouts of both levels, rebuilt from this checkout in an empty build folder, equal
