@@ -372,8 +372,8 @@ ci:
 # Every step runs; the target fails if one did.
 PART_PRE_ECO := $(BUILD)/signoff/sccc_part_pre_eco
 SIGNOFF_STEPS = bench-extra part-layout part-signoff top-layout top-signoff targets-part targets-top \
-  gatesim flat-timing handoff clock-report
-.PHONY: signoff part-layout part-signoff top-layout top-signoff handoff
+  gatesim flat-timing views clock-report
+.PHONY: signoff part-layout part-signoff top-layout top-signoff views
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; start=$$(date +%s); \
@@ -403,8 +403,8 @@ top-layout:
 top-signoff:
 	signoff run signoff/sccc_top.toml -j $(TOOL_THREADS) $(TOP_SIGNOFF_ARGS)
 
-.PHONY: handoff
-handoff: gds lef lib netlist spef sdc
+.PHONY: views
+views: gds lef lib netlist spef sdc
 
 # hand-off views of the top: the merged GDS, an abstract, Liberty at each corner written in a
 # session of its own, the routed netlist, the parasitics sign-off extracted and the constraints
@@ -476,5 +476,5 @@ model:
 	@echo "model: model/murphi/murphi.mk is missing, no protocol model to run"; exit 1
 endif
 
-# ECO 1 (release 1.2) on release 1.1's layouts
+# the copy step of a later metal-only change
 include eco/eco.mk

@@ -252,8 +252,8 @@ top        1 spare nand2 and 2 spare mux2 (ID bits 0 and 1), 39 to 54 um   2.86 
            moved between D and Q for the new reset values
 =========  ==============================================================  ===========================================
 
-The hand-off views (``make views``) are those of release 1.2. Release 1.1 still builds from the same checkout, whose RTL
-is release 1.1's; the RTL, model and testbench of release 1.2 are patches in ``eco/``.
+Release 1.3 is a new base-layer revision. Its RTL, model and testbench hold ECO 1's change, so its registers read as
+release 1.2's. Release 1.2 builds from its own commit, c1a1244, and release 1.1 from 9d52fba.
 
 Known limitations
 -----------------

@@ -218,11 +218,12 @@ address    name        access  fields
 =========  ==========  ======  =============================================================================
 
 The revisions differ only in these reset values. Release 1.2 is ECO 1 of release 1.1, made in the metal layers alone, so
-that a receiver that is never configured stops early by itself and software can tell the revisions apart.
+that a receiver that is never configured stops early by itself and software can tell the revisions apart. Release 1.3
+holds the same values in its RTL, so software reads it as release 1.2.
 
-======================  ==============  ==============
-register                release 1.1     release 1.2
-======================  ==============  ==============
+======================  ==============  ====================
+register                release 1.1     releases 1.2 and 1.3
+======================  ==============  ====================
 ID                      32'h5CCC_0001   32'h5CCC_0002
 CTRL after reset        32'h0000_0018   32'h0001_1828
   max_iter              8               8
@@ -230,9 +231,9 @@ CTRL after reset        32'h0000_0018   32'h0001_1828
   threshold             0               24
   early_en              0               1
 partition register 4    32'h0001_000p   32'h0002_000p
-======================  ==============  ==============
+======================  ==============  ====================
 
-In partition register 4, p is the partition's part_id. A written CTRL acts the same in both revisions.
+In partition register 4, p is the partition's part_id. A written CTRL acts the same in every revision.
 
 A BIST start clears done and fail. fail then reads 0 until a macro's test ends with a fault, and its value is final once
 done is set, so in a run in which no macro fails it reads 0 throughout.
@@ -250,7 +251,7 @@ offset   access  fields
 3        r       MISR signature of the outer alpha macro
 =======  ======  ======================================================================================
 
-Partition register 4 holds the version (16'h0001 in release 1.1, 16'h0002 in release 1.2) in bits 31:16 and part_id in
+Partition register 4 holds the version (16'h0001 in release 1.1, 16'h0002 in releases 1.2 and 1.3) in bits 31:16 and part_id in
 bits 1:0. It is reached on the cfg port only,
 because the ring reaches offsets 0 to 3. The register file answers a ring write of a partition register after 7 cycles with
 status 0, and a ring read when the partition's read data is complete, or with status 2 when it has not arrived within 255

@@ -320,7 +320,7 @@ of the settings, taken from the frame that produced the statistics.
 The status of a frame holds the iterations used I, the early flag (set when the rule made the final iteration), and min_mag
 and sum_mag of iteration I over all 2,048 magnitudes (sum in 19 bits).
 
-Release 1.1 resets CTRL with early stop off (min_iter 1, threshold 0). Release 1.2 resets it to early_en 1, min_iter 2 and
+Release 1.1 resets CTRL with early stop off (min_iter 1, threshold 0). Releases 1.2 and 1.3 reset it to early_en 1, min_iter 2 and
 threshold 24, so that a receiver that is never configured stops early by itself. The threshold is the smallest value at
 which early stop changes no decision of the reference model against 8 full iterations, at that threshold and every higher
 one. The workload case lies at 3.0 dB, where the code begins to reach low error rates, so the study covers 1 dB either side

@@ -56,21 +56,22 @@ Coverage and mutants).
 For the current RTL all twelve runs pass in Verilator and in the four-state simulator, and test=workload measures a frame period
 of 5,182 cycles, equal to the model's. In sign-off's run the twelve runs take 14.3 s of simulation.
 
-Release 1.2
------------
+Reset values of releases 1.2 and 1.3
+------------------------------------
 
-ECO 1 changes the reset values of CTRL, ID and the partition version (interface description, section Registers). Its
-testbench is the patch ``eco/tb.patch``, which make applies with the RTL and model patches to a copy of the project. At the
-end of test=reset_core it writes another CTRL value, applies a core reset, reads every CTRL field and ID, and decodes the
+ECO 1 changed the reset values of CTRL, ID and the partition version (interface description, section Registers), and
+release 1.3 holds them in its RTL. The testbench is release 1.2's, which is locked while the power of release 1.3 is
+recovered, and tests of release 1.3's new logic are benches of their own. At the end of
+test=reset_core it writes another CTRL value, applies a core reset, reads every CTRL field and ID, and decodes the
 four frames of case reset_ctrl (4.0 dB, seed 7) without a CTRL write, comparing their decisions and status, iterations
 and early flag included, with the model's. The model gives them 8 iterations with the early flag, 8 without it, 7, and 8
 with the flag. The step then repeats after a second core reset.
 
 The ring reaches partition offsets 0 to 3, so the partition version is tested at the partition's own ports by
-``tb/part/sccc_part_regs_tb.sv``, sign-off's extra bench of the partition's ECO configuration. For each part_id it resets the
+``tb/part/sccc_part_regs_tb.sv``, an extra bench of the partition's sign-off configuration, run with ``+version=0002``. For each part_id it resets the
 partition, reads register 4 through the cfg port and expects ``{version, 14'h0, part_id}``, with the version from
 ``+version`` (16'h0001 when absent), and reads register 0 and an unused address as 0. On release 1.1's RTL it passes with the
-default and fails with ``+version=0002``, and on the patched RTL it passes with ``+version=0002``, in Verilator and in the
+default and fails with ``+version=0002``, and on release 1.2's RTL it passes with ``+version=0002``, in Verilator and in the
 four-state simulator.
 
 Directed tests

@@ -1,86 +1,37 @@
-ECO 1
-=====
+Metal-only changes
+==================
 
-After a core reset the decoder of release 1.2 stops early by default. CTRL reads max_iter 8, min_iter 2, threshold 24 and
-early_en 1, ID reads 32'h5CCC_0002 and partition register 4 reads version 16'h0002. No port, register address or field
-changes, and a written CTRL acts as before. Release 1.2 is release 1.1 changed in its metal and via layers alone: spare
-cells and existing inverters are reconnected on release 1.1's routed, filled databases, and no cell is added, removed,
-moved or resized.
+A metal-only change (ECO) is made on a level's routed, filled database with spare cells and existing cells reconnected,
+no cell added, removed, moved or resized, so that only the metal and via masks are cut again. Release 1.2 was such a
+change of release 1.1 (ECO 1: the reset values of CTRL, ID and the partition version). Release 1.3 is a new base-layer
+revision that holds ECO 1's change in its RTL, so no ECO is applied in this checkout. Release 1.2 rebuilds from its own
+commit, c1a1244 (see the README).
 
-The checkout stays release 1.1, which make builds as before. The changed RTL, model and testbench are patches that make
-applies to a copy of the tracked files (``build/eco/src``), where the resynthesised netlist is the reference of the
-equivalence check and sign-off runs the ECO's configurations.
+Method
+------
 
-=================  =================================================================================================
-patch              content
-=================  =================================================================================================
-``rtl.patch``      reset values of min_iter, threshold and early_en in the register file, ID, and the version of the
-                   partition's register 4
-``model.patch``    the reference model's default settings follow CTRL after reset, the case generator asks for full
-                   decoding where it needs the statistics of 8 iterations, and writes the new case reset_ctrl
-``tb.patch``       the testbench's ID and CTRL values, a step at the end of test=reset_core, and the files of case
-                   reset_ctrl
-=================  =================================================================================================
+The RTL, model and testbench changes of an ECO are patches in ``eco/``, which ``make eco-src ECO_PATCHES="rtl model tb"``
+applies to a copy of the project (``build/eco/src``). The copy takes the tracked files and the untracked ones that git
+does not ignore, never ``build/``, whether that is a folder or a link, and its own ``build/`` links to the checkout's
+layout folders, which the ECO's sign-off configurations name. Synthesis of the patched RTL in the copy is the reference
+that equivalence proves the changed layouts against. Sign-off finds no lock to compare from the copy, so ``eco-src``
+fails unless the copy's limits equal the checkout's.
 
-The partition's version is tested at its own ports by ``tb/part/sccc_part_regs_tb.sv`` with ``+version=0002``, the extra
-bench of the partition's ECO configuration (verification plan, section Release 1.2). The interface description gives
-both revisions' reset values, and the specification's section Early stop and final iteration the threshold study.
+``flow/common/eco_spares.tcl`` loads the level's final database (``ECO_DB``), takes out the metal fill, sources the
+level's edit list (``ECO_EDITS``), proves that no cell changed, routes the nets whose pins changed with their old wires
+kept, and writes the routed database of a new flow variant, whose fill, report and GDS steps are the flow's own. A spare
+is found by query: a cell of a spare cluster of the wanted master whose inputs all lie on a spare tie net and whose
+output is free, the nearest one to the register it serves. No tool computes the patch: each edit follows from comparing
+the changed registers' input cones in the resynthesised netlist with those of the layout. ``ECO_TIE_WIRES=redo`` reroutes
+the spare tie nets that an edit touches, which the top needed (record eco1-1).
 
-Make targets
-------------
+Sign-off of an ECO uses a configuration with a ``[frozen]`` table: ``base_layers``, ``pins``, ``pin_order``, ``outline``
+and ``clock_tree`` kept, and ``layers`` naming the layers that stay unchanged (TopVia1 to TopMetal2 for ECO 1), since
+sign-off holds the layers listed there. Release 1.2's configurations, edit lists and make targets are in commit c1a1244,
+and the runs in records eco1-1 and release-3.
 
-=======================  ==========================================================================================
-target                   does
-=======================  ==========================================================================================
-``eco-src``              the patched copy, with links to the checkout's layouts, and a check that its limits
-                         equal the checkout's
-``eco-synth``            synthesis of the patched RTL at both levels, in the copy
-``eco1-part``            the partition's edits on release 1.1's final database, routing, fill, final report, GDS,
-                         front-end fill, timing and the views for the top
-``eco1-top``             the top's edits likewise, with the ECO'd partition's views, and the merge with its GDS
-``eco1-part-signoff``    sign-off of ``signoff/sccc_part_eco1.toml`` in the copy
-``eco1-top-signoff``     sign-off of ``signoff/sccc_top_eco1.toml`` in the copy
-``eco1-checks``          scan shift and four-state reset, flat timing, clock report and targets on the ECO's layouts
-``views``                the hand-off views of release 1.2, from the ECO'd top
-=======================  ==========================================================================================
-
-``make signoff`` runs them after release 1.1's steps.
-
-The edits
----------
-
-``flow/common/eco_spares.tcl`` loads the level's final database, takes out the metal fill, sources the level's edits
-(``flow/part/eco1.tcl``, ``flow/top/eco1.tcl``), proves that no cell changed, routes the nets whose pins changed, and
-writes the routed database of the flow variant ``eco1``, whose fill, report and GDS steps are the flow's own. A spare is
-found by query: a cell of a spare cluster of the wanted master whose inputs all lie on a spare tie net and whose output is
-free, the nearest one to the register it serves. No tool computes the patch. Each edit was derived by comparing the
-changed registers' input cones in the resynthesised netlist with those of release 1.1, and sign-off's equivalence check
-proves the result against the resynthesised netlist.
-
-==========================  =====================================================  ==========================================
-register                    change of its input cone                               edit
-==========================  =====================================================  ==========================================
-u_bist.cfg_rdata[16]        the term of request_addr == 4 (VERSION bit 0) goes     spare mux2: address 4 ? 0 : old cone
-u_bist.cfg_rdata[17]        the term of request_addr == 4 (VERSION bit 1) comes    spare mux2: address 4 ? 1 : old cone
-u_regfile.rsp_rdata[0]      the term of a taken request for address 0 (ID bit 0)   spare nand2 gives the select, low for that
-                            goes                                                   request; mux2: select ? old cone : 0
-u_regfile.rsp_rdata[1]      the same term comes (ID bit 1)                         spare mux2: select ? old cone : request
-u_regfile.min_iter[0]       reset 1 to 0: no longer stored inverted                its Q inverter moves to D
-u_regfile.min_iter[1]       reset 0 to 1: stored inverted                          its D inverter moves to Q
-u_regfile.threshold[3,4]    reset 0 to 1: stored inverted                          its D inverter moves to Q
-u_regfile.early_en          reset 0 to 1: stored inverted                          its D inverter moves to Q
-==========================  =====================================================  ==========================================
-
-The decodes exist in release 1.1's netlists: ``_10248_`` is request_addr == 4 in the partition, and at the top
-``_02038_`` is the request taken and ``_02191_`` address 0. Every flip-flop of the library resets to 0, so synthesis keeps
-a register that resets to 1 inverted, with an inverter at Q and the complement of the next state at D, as release 1.1 has
-min_iter[0] and the resynthesised netlist has the four new ones. Each changed CTRL bit keeps its flip-flop, and the one
-inverter it has moves to the other side. Scan-in pins stay on the flip-flop's own output, so no chain inverts. The
-registers keep the names of release 1.1. The records eco1-part-1 and eco1-top-1 give the spares used, the nets rerouted
-and the figures of the runs.
-
-Threshold
----------
+Threshold of ECO 1
+------------------
 
 The threshold is the smallest value at which early stop with min_iter 2 changes no decision against 8 full iterations, at
 that threshold and at every higher one. The specification's section Early stop and final iteration gives no Eb/N0 for the
@@ -128,15 +79,3 @@ stop hardly ever acts at 2.0 and 3.0 dB (8.00 iterations in the mean, to two dec
 threshold. ``python3 eco/threshold_study.py`` passes at 24 and fails at 23, where one frame at 4.0 dB changes 2
 decisions.
 
-Testbench
----------
-
-The step added to test=reset_core writes another CTRL value, applies a core reset, reads every CTRL field and ID, and
-decodes the four frames of case reset_ctrl (4.0 dB, seed 7) without a CTRL write. The model gives them 8 iterations with
-the early flag, 8 without it, 7, and 8 with the flag, and the testbench compares their decisions and status with the
-model's. The step then repeats after a second core reset. ``python3 model/gen_cases.py`` on the patched copy writes the
-existing cases byte for byte as committed.
-
-Before the ECO was made, the patched testbench was run in both simulators: all twelve runs pass on the patched RTL, and on
-release 1.1's RTL test=early, reset_core, reset_ring and reset_both fail on ID or CTRL. ``make eco-bench`` runs sign-off's
-design and bench checks on the patched copy.

@@ -33,7 +33,7 @@ def check_dither():
 
 def iteration_min_mags(seed, ebn0, frames):
     out = run([MODEL, "--frames", str(frames), "--seed", str(seed), "--ebn0", str(ebn0), "--max-iter", "8",
-               "--iteration-stats"])
+               "--min-iter", "1", "--threshold", "0", "--early", "0", "--iteration-stats"])
     mags = []
     for line in out.splitlines():
         if line.startswith("frame "):
@@ -78,12 +78,18 @@ CASES = [
     ("early", 2, 4.0, 4, "early stop at different iterations, min_iter 1 and 2, one frame never stops"),
     ("short", 3, 3.0, 0, "six 1-iteration frames and one 2-iteration frame"),
     ("noisy", 4, 0.0, 2, "two 8-iteration frames at 0 dB, errors remain"),
+    ("reset_ctrl", 7, 4.0, 4, "four frames at the CTRL values after reset, early stop with min_iter 2 and threshold 24"),
 ]
+
+# CTRL after reset: max_iter, min_iter, threshold, early_en
+RESET_SETTINGS = (8, 2, 24, 1)
 
 
 def case_settings(name, seed, ebn0):
     if name == "early":
         return early_settings(seed, ebn0)
+    if name == "reset_ctrl":
+        return [RESET_SETTINGS] * 4
     if name == "short":
         return [(1, 1, 0, 0)] * 5 + [(1, 1, 0, 1), (2, 1, 0, 0)]
     frames = next(c[3] for c in CASES if c[0] == name)

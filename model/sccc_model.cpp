@@ -339,11 +339,12 @@ void outer_output(const Metric &alpha, const Metric &beta, const OuterStep &step
 
 // decoder settings and results
 
+// defaults are the CTRL values after reset
 struct Settings {
     int max_iter = 8;
-    int min_iter = 1;
-    int threshold = 0;
-    int early_en = 0;
+    int min_iter = 2;
+    int threshold = 24;
+    int early_en = 1;
 
     uint32_t ctrl() const
     {

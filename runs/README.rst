@@ -118,7 +118,7 @@ release-1           sign-off, open on density       +0.230    0         +0.097  
 top_floorplan-6     global route, three attempts    +0.209    0         n/a        1 to 9    n/a  own area at 50 % within 9.85 mm2; pin corner stacks out
 release-2           sign-off, open on windows       +0.223    0         +0.137     9         0    clean checkout; drop 0.826 / 1.179 %, global density passes
 eco1-1              metal-only ECO 1, routed        n/a       n/a       n/a        n/a       0    tie nets' stubs shut spare pins in; their wires redone
-release-3           ECO 1 sign-off, open on windows +0.223    0         +0.137     n/a       0    release 1.2 (sccc_top-eco1); frozen and equiv pass
+release-3           ECO 1 sign-off, windows open    +0.223    0         +0.137     n/a       0    release 1.2 (sccc_top-eco1); frozen and equiv pass
 ==================  ==============================  ========  ========  =========  ========  ===  =========================================================
 
 Project checks
@@ -130,22 +130,23 @@ netlists, and the targets that sign-off does not measure. Setup is the slow
 corner and hold the fast one, each the worst of every mode. Drop figures are
 VDD / VSS at 1.25 times the power, summed over both levels.
 
-=============  =======================================================  =====================================  ===================================================
-Run            Checked                                                  Result                                 Decided
-=============  =======================================================  =====================================  ===================================================
-flat_timing-1  flat timing after the top's clock tree, estimated wires  setup +0.112, hold +0.101 ns           every mode meets at both corners
-flat_timing-2  flat timing of the routed levels, extracted wires        setup +0.009, hold +0.121 ns           meets; partition clock 0.095 ns past its view
-flat_timing-3  partitions' clock insertion, views against flat          within 0.006 ns (was 0.095)            views timed on sign-off's SPEF, limit 0.020 ns
-flat_timing-4  flat timing and clock report, revised floorplan          setup +0.133, hold +0.096 ns           meets in every mode; views within 0.002 ns
-gatesim-1      scan shift and reset, partition ECO and top after CTS    10 chains and reset pass               bank enables follow the shifted pattern
-gatesim-2      scan, reset and SRAM enables in shift, routed netlists   56 enable pins low in shift            SRAM enables held low in shift at gate level
-gatesim-3      scan and reset, netlists of the revised floorplan        every chain and reset pass             routed netlists of both levels pass
-targets-1      drop total, TopMetal2, spares, utilization               utilization 55.57 % part, 54.38 % top  partition fill reaches TopMetal2; ties add area
-targets-2      targets on both routed levels                            drop 0.973 / 1.007 %                   drop sum about 2.15 % with partition power, pending
-targets-3      targets on part-signoff-4 and top_signoff-4              drop 1.862 / 1.826 %                   channels only between side-by-side partitions
-release-1      targets, flat timing, scan and reset, clock report       drop 1.336 / 1.697 %; +0.230 / +0.098  utilization 52.17 % pending; rest passes
-decap-1        decap after routing, decap in every gap                  M1Fil.c 11,060, pSD.b 235, no M1.b     decap before routing, filler for 1 to 3 sites
-extra_rules-1  the kit's extra rules at both levels                     no marker                              the pending density windows alone
-release-2      targets, flat timing, scan and reset, clock report       drop 1.332 / 1.702 %; +0.210 / +0.131  every target passes, decap and utilization too
-release-3      the same on the layouts of ECO 1                         drop 1.332 / 1.702 %; +0.210 / +0.131  spares left 1.56 and 2.86 %; every target passes
-=============  =======================================================  =====================================  ===================================================
+================  =======================================================  =====================================  ===================================================
+Run               Checked                                                  Result                                 Decided
+================  =======================================================  =====================================  ===================================================
+flat_timing-1     flat timing after the top's clock tree, estimated wires  setup +0.112, hold +0.101 ns           every mode meets at both corners
+flat_timing-2     flat timing of the routed levels, extracted wires        setup +0.009, hold +0.121 ns           meets; partition clock 0.095 ns past its view
+flat_timing-3     partitions' clock insertion, views against flat          within 0.006 ns (was 0.095)            views timed on sign-off's SPEF, limit 0.020 ns
+flat_timing-4     flat timing and clock report, revised floorplan          setup +0.133, hold +0.096 ns           meets in every mode; views within 0.002 ns
+gatesim-1         scan shift and reset, partition ECO and top after CTS    10 chains and reset pass               bank enables follow the shifted pattern
+gatesim-2         scan, reset and SRAM enables in shift, routed netlists   56 enable pins low in shift            SRAM enables held low in shift at gate level
+gatesim-3         scan and reset, netlists of the revised floorplan        every chain and reset pass             routed netlists of both levels pass
+targets-1         drop total, TopMetal2, spares, utilization               utilization 55.57 % part, 54.38 % top  partition fill reaches TopMetal2; ties add area
+targets-2         targets on both routed levels                            drop 0.973 / 1.007 %                   drop sum about 2.15 % with partition power, pending
+targets-3         targets on part-signoff-4 and top_signoff-4              drop 1.862 / 1.826 %                   channels only between side-by-side partitions
+release-1         targets, flat timing, scan and reset, clock report       drop 1.336 / 1.697 %; +0.230 / +0.098  utilization 52.17 % pending; rest passes
+decap-1           decap after routing, decap in every gap                  M1Fil.c 11,060, pSD.b 235, no M1.b     decap before routing, filler for 1 to 3 sites
+extra_rules-1     the kit's extra rules at both levels                     no marker                              the pending density windows alone
+release-2         targets, flat timing, scan and reset, clock report       drop 1.332 / 1.702 %; +0.210 / +0.131  every target passes, decap and utilization too
+release-3         the same on the layouts of ECO 1                         drop 1.332 / 1.702 %; +0.210 / +0.131  spares left 1.56 and 2.86 %; every target passes
+clean_checkout-1  make signoff of release 1.2 from a clean checkout        ECO 1 sign-off finds no layout         the copy step leaves build/ out
+================  =======================================================  =====================================  ===================================================

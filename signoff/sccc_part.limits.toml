@@ -24,3 +24,7 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "die_area_um2"
 max = 1170000
+
+[[goal]]
+figure = "power_mw"
+max = 33.4

@@ -70,3 +70,7 @@ max = 5400
 [[goal]]
 figure = "die_area_um2"
 max = 9850000
+
+[[goal]]
+figure = "power_mw"
+max = 198

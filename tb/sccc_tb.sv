@@ -6,8 +6,8 @@ module sccc_tb;
   localparam int MAX_FRAMES = 64;
   localparam int MAX_RECORDS = 512;
   localparam logic [3:0] NODE = 4'h1;
-  localparam logic [31:0] CTRL_DEFAULT = 32'h0000_0018;
-  localparam logic [31:0] ID_VALUE = 32'h5CCC_0001;
+  localparam logic [31:0] CTRL_DEFAULT = 32'h0001_1828;
+  localparam logic [31:0] ID_VALUE = 32'h5CCC_0002;
   localparam real RING_PERIOD_NS = 50.0;
   localparam real RESET_MIN_NS = 4 * RING_PERIOD_NS;
 
@@ -1545,6 +1545,7 @@ module sccc_tb;
     finish_frames(200000);
     check_counters("reset_core");
     reset_during_bist();
+    reset_values_after_core_reset();
   endtask
 
   // a packet whose first byte is driven this many ring cycles after ring_rst_n rises, both on a falling
@@ -1899,6 +1900,65 @@ module sccc_tb;
     start_up(10 * RING_PERIOD_NS);
     wait_llr_ready(20000);
     sweep_settings_change();
+  endtask
+
+  // every field of CTRL, and ID, read back after a reset
+  task automatic expect_reset_values(input string what);
+    logic [31:0] value;
+    read_after_reset(REG_CTRL, value);
+    if (value[3:0] !== 4'd8)
+      fail($sformatf("%s: CTRL max_iter %0d, expected 8", what, value[3:0]));
+    if (value[7:4] !== 4'd2)
+      fail($sformatf("%s: CTRL min_iter %0d, expected 2", what, value[7:4]));
+    if (value[15:8] !== 8'd24)
+      fail($sformatf("%s: CTRL threshold %0d, expected 24", what, value[15:8]));
+    if (value[16] !== 1'b1)
+      fail($sformatf("%s: CTRL early_en %0d, expected 1", what, value[16]));
+    if (value !== CTRL_DEFAULT)
+      fail($sformatf("%s: CTRL %08h, expected %08h", what, value, CTRL_DEFAULT));
+    reg_expect(REG_ID, ID_VALUE, {what, ": ID"});
+
+    $display("%s: CTRL %08h, ID %08h", what, CTRL_DEFAULT, ID_VALUE);
+  endtask
+
+  // frames at the settings after reset, with no CTRL write since the reset
+  task automatic frames_at_reset_values(input string what);
+    int first_record;
+    first_record = record_count;
+    for (int vector = 0; vector < frame_total; vector++)
+      if (ctrl_vectors[vector] !== CTRL_DEFAULT)
+        fail($sformatf("case %s frame %0d has CTRL %08h, not the value after reset", case_name, vector,
+                       ctrl_vectors[vector]));
+    if (ctrl_current !== CTRL_DEFAULT)
+      fail("bench: CTRL written since the reset");
+    send_frames(0, frame_total);
+    finish_frames(200000);
+    require_status_seen(first_record);
+    for (int record = first_record; record < record_count; record++)
+      $display("%s: frame %0d, %0d iterations, early %0d, as the model gives", what, record,
+               status_vectors[record_vector[record]][47:44], status_vectors[record_vector[record]][40]);
+    check_counters(what);
+  endtask
+
+  // the frames of case reset_ctrl, taken in place of the run's own case once its frames are done
+  task automatic reset_values_after_core_reset();
+    reg_write(REG_CTRL, 32'h0000_0018);
+    reg_expect(REG_CTRL, 32'h0000_0018, "CTRL before the core reset");
+    ctrl_current = 32'h0000_0018;
+    pulse_core_reset(RESET_MIN_NS);
+    case_name = "reset_ctrl";
+    load_case();
+    resume_after_reset();
+    expect_reset_values("after a core reset");
+    frames_at_reset_values("after a core reset");
+
+    // a second core reset in the same run
+    reg_write(REG_CTRL, 32'h0001_0453);
+    ctrl_current = 32'h0001_0453;
+    pulse_core_reset(RESET_MIN_NS);
+    resume_after_reset();
+    expect_reset_values("after a second core reset");
+    frames_at_reset_values("after a second core reset");
   endtask
 
   function automatic string default_case(input string name);

@@ -36,7 +36,7 @@ module sccc_part_bist (
   input  logic [63:0] outer_bist_dout
 );
 
-  localparam logic [15:0] VERSION = 16'h0001;
+  localparam logic [15:0] VERSION = 16'h0002;
 
   typedef enum logic [2:0] {
     IDLE,

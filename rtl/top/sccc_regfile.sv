@@ -36,7 +36,7 @@ module sccc_regfile (
   output logic             part_bist_fail
 );
 
-  localparam logic [31:0] ID = 32'h5CCC_0001;
+  localparam logic [31:0] ID = 32'h5CCC_0002;
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_UNKNOWN = 2'd2;
   localparam logic [7:0] CFG_TIMEOUT = 8'd255;
@@ -282,9 +282,9 @@ module sccc_regfile (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       max_iter <= 4'd8;
-      min_iter <= 4'd1;
-      threshold <= 8'd0;
-      early_en <= 1'b0;
+      min_iter <= 4'd2;
+      threshold <= 8'd24;
+      early_en <= 1'b1;
       bist_request <= 1'b0;
       frames <= '0;
       snap_iterations <= '0;

@@ -17,23 +17,24 @@ edge of the horizontal leg with 40 um channels between them, the hub block with 
 the outer corner, the band between the rows and the strip under the notch (red and yellow are the hub's signal wiring),
 and the ring with the top's TopMetal1 straps.
 
-**Release 1.2, not signed off at the top.** Release 1.2 is ECO 1 of release 1.1, made in the metal and via layers alone:
-after a core reset CTRL now reads early_en 1, min_iter 2 and threshold 24, so that a receiver that is never configured
-stops early by itself, ID reads 32'h5CCC_0002 and the partition version 16'h0002 (interface description, section
-Registers). Spare cells and existing inverters were reconnected on release 1.1's routed, filled databases of both levels,
-no cell was added, removed, moved or resized, and sign-off's frozen check holds the base layers, fill on them included,
-pins, pin order, outline, clock tree and TopVia1 to TopMetal2 at both levels. A mask shop would cut Metal1 to Metal5 and
-Via1 to Via4 again, nine masks; the partition's one GDS carries its change to all four placements. The checkout stays
-release 1.1 and builds it as before; the RTL, model and testbench of release 1.2 are patches in [eco/](eco/README.rst),
-which make applies to a copy. Record release-3 has the ECO's steps of `make signoff` from a clean clone of commit
-22197d6: the partition's ECO is signed off (SIGNOFF PASS), and the top's is SIGNOFF OPEN on release 1.1's pending rows
-alone (the kit's density windows over the notch and TopMetal2), with frozen passing and equivalence proving both ECO'd
-layouts against the resynthesised patched RTL. `signoff run --release` then gave SIGNOFF PASS for the
-partition's ECO and SIGNOFF FAIL for the top's, on the same density rows only, since the release bars admit no open item
-(as for release 1.1). The hand-off views (`make views`) are release 1.2's. Figures marked release-3 come from that record, the others
-from release-2 on commit 9d52fba (release 1.1), which ECO 1 leaves as they were; the records are in
-[runs/](runs/README.rst). The RTL changed after its freeze at b62bc54 for the narrowed partition interface, three review
-items and the frame control fault of design review R31 (commit aae7300); release 1.2's RTL change is the patch.
+**Release 1.3 in progress; release 1.2 is the last release, not signed off at the top.** Release 1.3 lowers the power
+of continuous decoding by a fifth at both levels (the specification's goals of 33.4 mW for the partition and 198 mW for
+the top, sign-off's power figure on release 1.2's workload), with function, registers, ports, clocks, modes and every
+other target as release 1.2 has them. It is a new base-layer revision, so ECO 1's change (after a core reset CTRL reads
+early_en 1, min_iter 2 and threshold 24, ID 32'h5CCC_0002, partition version 16'h0002; interface description, section
+Registers) is now in the RTL, the model and the cases, and software reads the same registers as on release 1.2. The
+testbench is release 1.2's, locked while power is recovered; the partition's register bench runs from the partition's
+own sign-off configuration. At this commit the RTL is release 1.2's function with no power change yet; the layouts and
+figures below are still those of releases 1.1 and 1.2.
+
+Release 1.2 was ECO 1 of release 1.1, made in the metal and via layers alone (spare cells and existing inverters
+reconnected on release 1.1's routed, filled databases; sign-off's frozen check held the base layers, pins, outline, clock
+tree and TopVia1 to TopMetal2). It rebuilds from its own commit, c1a1244: clone it, make `build/` a link to an empty
+folder elsewhere (its ECO steps copy the project without a linked build folder only; record clean_checkout-1), and run
+`make signoff`. Its sign-off compares the lock of its own time, which has no power goals. Record release-3 holds its
+sign-off: the partition's ECO SIGNOFF PASS, the top's SIGNOFF OPEN on release 1.1's pending density rows alone. Figures
+marked release-3 come from that record, the others from release-2 on commit 9d52fba (release 1.1); the records are in
+[runs/](runs/README.rst). The method of a metal-only change stays in [eco/](eco/README.rst) for a later ECO.
 
 What changed from release 1.1 to 1.2:
 
@@ -90,7 +91,19 @@ Release 1.1 against release 1.0:
 
 ## Closed and open
 
-Closed in release 1.2:
+Closed toward release 1.3:
+
+- The specification's limits with the power goals are in `signoff/`, and the locked testbench is release 1.2's; lock,
+  design and bench pass at both levels (16 of 16 bench items at the top, 5,182 cycles a frame; 13 of 13 at the
+  partition with its register bench at version 16'h0002).
+- ECO 1's change is in the RTL, the reference model and the cases (case reset_ctrl); its patches, edit lists and
+  configurations left the checkout, and the copy step of a later ECO leaves `build/` out whether it is a folder or a link
+  (record clean_checkout-1).
+- GatPoly fill: the kit's only GatPoly density rule is the global minimum of 15% (GFil.g), over drawn GatPoly and GatPoly
+  filler together; its other GatPoly filler rules bound the shapes of filler where there is any. The cells' own GatPoly
+  gives 18% over the rectangle, so the kit's rules ask for no GatPoly fill shapes, and neither level draws any.
+
+Closed in release 1.2 (commit c1a1244, whose make targets are named here):
 
 - ECO 1 at both levels as a metal-only change of release 1.1's routed, filled layouts (`make eco1-part`, `eco1-top`):
   spares found by query near the registers they serve, and for the CTRL bits the inverter each already had moved between
@@ -143,22 +156,12 @@ Open, each also in `signoff/pending` with its figure where sign-off judges it:
   which the demodulator's layout fills, and the global TopMetal2 density, which belongs to the chip grid.
 - Global routing of the top ends with a few gcell edges one track over the router's reserve, all with free tracks, around
   u_part2's pin corner; detailed routing closes every net. Three attempts are in record top_floorplan-6.
-- Neither level's GDS has GatPoly fill shapes: the cells give 18% GatPoly over the rectangle against the kit's 15%, and the
-  top's front-end fill sites carry Activ alone, which the global Activ rule needs.
 - Both levels are over the requirements' cell estimates (the reorder and reversal buffers of the partition, the
   serializers of the narrowed ports, and the bank BIST engines, return queues and collision queues of the top).
 - The code decodes to low error rates only from about 3 dB Eb/N0 (reference model, 50 frames a point), which is the
   pair-wise interleaver with this rate-1 inner code, not the decoder.
 - Not run: capture cycles in the gate-level scan run.
-- Sign-off of the ECO runs in the patched copy of the project, where it finds no lock to compare (lock N/A); `make
-  eco-src` fails unless the copy's limits equal the checkout's, which sign-off compares with the lock in every other run.
-- `[frozen]` `layers` was meant to list the metal and via layers the ECO may change, but sign-off holds the layers named
-  there unchanged, so the ECO's configurations name the layers it leaves alone (TopVia1 to TopMetal2), and base_layers
-  holds the rest below Metal1.
-- Release 1.2's record release-3 ran the ECO's steps of `make signoff` on a clean clone whose build folder held release
-  1.1's layouts from release-2 (same flow files); the whole `make signoff` from an empty build folder was last run for
-  release 1.1. Release 1.1's layouts of both levels, rebuilt from this checkout in an empty build folder, equal
-  release-2's byte for byte (record release-3); their sign-off was not run again.
+- Release 1.3's power goals: no power change is in this commit yet.
 
 ## Building and testing
 
@@ -172,15 +175,12 @@ placement with its constraint and floorplan checks, the equivalence of the place
 of the constraints of both levels, the floorplan checks of the partition and of the placed top with their damaged
 inputs, and the target scripts on damaged inputs. `make signoff` runs the testbench runs outside sign-off's bench
 (`make bench-extra`), builds every level from the checkout to the merged GDS, runs the sign-off of both levels and the
-project's own checks (`make gatesim`, `flat-timing`, `clock-report`, `targets-part`, `targets-top`) and release 1.1's
-hand-off views (`make handoff`); it took 126 minutes for release-2, which ran it as `make signoff PART_SIGNOFF_ARGS=--record
-TOP_SIGNOFF_ARGS=--record`. It then synthesizes the patched RTL of release 1.2 in a copy (`make eco-synth`), makes ECO 1
-at both levels (`make eco1-part`, `eco1-top`), signs both off in the copy (`make eco1-part-signoff`, `eco1-top-signoff`),
-runs the project's checks on them (`make eco1-checks`) and writes release 1.2's hand-off views (`make views`); these steps
-took 79 minutes in release-3. The kit's extra DRC rules, which a release of over 10,000 cells leaves out, run in
-`signoff/sccc_part_extra.toml` and `signoff/sccc_top_extra.toml`. `make checklist-eco1` writes the checklist and the generated tables of
-the integration notes from release 1.2's runs (`make checklist` from release 1.1's). Other targets: `make model` (the ordering models, outside CI),
-`make part-layout`, `make top-layout`.
+project's own checks (`make gatesim`, `flat-timing`, `clock-report`, `targets-part`, `targets-top`) and the hand-off
+views (`make views`); it took 126 minutes for release-2, which ran it as `make signoff PART_SIGNOFF_ARGS=--record
+TOP_SIGNOFF_ARGS=--record`. The kit's extra DRC rules, which a release of over 10,000 cells leaves out, run in
+`signoff/sccc_part_extra.toml` and `signoff/sccc_top_extra.toml`. `make checklist` writes the checklist and the generated
+tables of the integration notes from the last runs. Other targets: `make model` (the ordering models, outside CI), `make
+part-layout`, `make top-layout`.
 
 The project needs the installed sign-off command `signoff` (configured in `signoff/`), OpenROAD-flow-scripts with
 OpenROAD and KLayout (`$FLOW_HOME`), Verilator, Yosys with ABC for two mutant proofs, a Python with the klayout module
@@ -200,4 +200,4 @@ step.
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, integration notes, design review, verification plan |
 | `runs/` | table and records of the runs that decided something |
-| `eco/` | patches and threshold study of the reset-value ECO (release 1.2), applied to a copy |
+| `eco/` | method of a metal-only change and the threshold study of ECO 1 (release 1.2) |
