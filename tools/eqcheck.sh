@@ -6,6 +6,7 @@
 # so it runs in the real work folder with its inputs in in/.
 set -euo pipefail
 top=$1; netlist=$2; work=$3; libs=$4; shift 4
+hints=${EQCHECK_HINTS:-}
 threads=${TOOL_THREADS:-4}
 budget=${EQCHECK_BUDGET_S:-900}
 
@@ -30,6 +31,15 @@ text = re.sub(r'^\s*sg13g2_\w+\s+spare_\d+_\d+\s*\(.*?\);\n', '', text, flags=re
 open(sys.argv[2], 'w').write(text)
 PY
 
+# the synthesis run's hints guide the search for the gated registers
+hint_line=""
+if [ -n "$hints" ]; then
+  [ -f "$hints/hints.lec" ] || { echo "equivalence: no hints.lec in $hints"; exit 1; }
+  cp -r "$hints" "$work/in/hints"
+  hint_line="hints: ['in/hints']"
+  while read -r key; do hint_line+=$'\n'"$key"; done < <(sed -n 's/^# the job needs //p' "$hints/hints.lec")
+fi
+
 # x of the reference is a don't-care only where the findings show one
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.found"; then golden_x=dont_care; fi
@@ -46,10 +56,11 @@ mode: replace
 golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
-constants: {scan_en: 0}
+constants: {scan_en: 0, test_mode: 0}
 threads: $threads
 budget_wall_s: $budget
 report_json: 'report.json'
+$hint_line
 log_file: 'eqcheck.log'
 JOB
 

@@ -32,9 +32,17 @@ foreach cell [get_cells -hierarchical *] {
 }
 if {[llength $gates]} { set_dont_touch $gates }
 
+# enables shared by at least SYNTH_CLOCK_GATE_MIN_BITS registers become kit
+# clock gates; a late enable keeps its multiplexer. The gate is barred from
+# logic mapping and repair, so it is freed here alone.
+unset_dont_use $::env(SYNTH_CLOCK_GATE)
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
+  -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_design_area > $out/area.txt
 write_netlist $out/$top.v
 write_register_record $out/registers.tsv
+write_hints $out/hints
