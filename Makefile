@@ -40,6 +40,10 @@ sram_libs     = $(foreach m,$(1),$(SRAM_DIR)/lib/$(m)_$(2).lib)
 TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 DONT_USE     := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate*
 CLOCK_GATE   := sg13g2_slgcp_1
+# clock gating in synthesis: the least group of registers on one enable, and
+# the most behind one gate, beyond which the clock tree builds below the gate
+CLOCK_GATE_MIN_BITS ?= 4
+CLOCK_GATE_MAX_BITS ?= 32
 
 # sources
 # sources: the file lists of the design descriptions, which sign-off reads too
@@ -55,7 +59,8 @@ TOP_NETLIST  := $(TOP_SYNTH)/sccc_top.v
 
 synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
   SYNTH_LIBS="$(5)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_DONT_USE="$(DONT_USE)" \
-  SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_BLACKBOXES="$(6)" SDC_MODE=flow \
+  SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
+  SYNTH_CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) SYNTH_BLACKBOXES="$(6)" SDC_MODE=flow \
   SIGNOFF_SDC_HELPER=$(SIGNOFF_SDC_HELPER) $(SYNTH_TOOL_ENV)
 
 PART_SYNTH_SETTINGS = $(call synth_env,sccc_part,$(PART_SYNTH),$(PART_RTL),constraints/sccc_part.sdc,$(CELL_SLOW) $(call sram_libs,$(SRAM_PART),slow_1p08V_125C),)
@@ -88,7 +93,7 @@ PART_PLACED  := $(PART_STAGES)/3_3_place_gp.def
 PART_LEGAL   := $(PART_STAGES)/3_5_place_dp.def
 PART_FLOW_FILES = flow/part/config.mk $(addprefix flow/part/,floorplan.tcl macros.tcl pins.tcl pdn.tcl \
   scan_swap.tcl scan_stitch.tcl spares.tcl diodes.tcl ties.tcl global_place_post.tcl fastroute.tcl) \
-  $(addprefix flow/common/,grid.mk scan_map.tcl tracks.tcl)
+  $(addprefix flow/common/,grid.mk scan_map.tcl gate_test_enable.tcl tracks.tcl)
 
 # the platform's configuration sets its own fill rules after the design's,
 # so the partition's are given on the command line
@@ -326,7 +331,7 @@ check-floorplan-bad: $(PART_LEGAL)
 # equivalence of the last placed netlist against the RTL
 .PHONY: equiv-part
 equiv-part: $(PART_LEGAL)
-	$(EQUIV_CMD) sccc_part $(PART_STAGES)/3_5_place_dp.v $(BUILD)/flow_part/equiv "$(PART_SLOW_LIBS)" $(PART_RTL)
+	EQCHECK_HINTS=$(PART_SYNTH)/hints $(EQUIV_CMD) sccc_part $(PART_STAGES)/3_5_place_dp.v $(BUILD)/flow_part/equiv "$(PART_SLOW_LIBS)" $(PART_RTL)
 
 # sign-off
 .PHONY: bench early-part early-top

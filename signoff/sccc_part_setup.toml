@@ -51,10 +51,10 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flip-flops after the floorplan and stitches two chains by location after global placement"
+reason = "the layout flow swaps in scan flip-flops after the floorplan and stitches two chains by location after global placement, and joins the test enable of every clock gate that synthesis added to that of the run gate"
 
 [[allow]]
 what = "unread_input"

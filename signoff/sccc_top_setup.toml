@@ -57,10 +57,10 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flip-flops after the floorplan and stitches eight chains by location after global placement, each through one partition chain"
+reason = "the layout flow swaps in scan flip-flops after the floorplan and stitches eight chains by location after global placement, each through one partition chain, and joins the test enable of every clock gate that synthesis added to that of the run gate"
 
 [[allow]]
 what = "latch"

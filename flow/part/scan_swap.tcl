@@ -24,3 +24,5 @@ foreach inst $plain {
   [$twin findITerm SCE] connect $scan_enable
 }
 puts "scan: [llength $plain] flip-flops swapped to scan flip-flops"
+
+source $::env(GATE_TEST_ENABLE_TCL)

@@ -35,6 +35,8 @@ export MAKE_TRACKS = $(TOP_FLOW_DIR)../common/tracks.tcl
 # scan: flops swapped after the floorplan, chains and spare clusters after global placement
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)scan_swap.tcl
 export SCAN_MAP_TCL = $(TOP_FLOW_DIR)../common/scan_map.tcl
+export GATE_TEST_ENABLE_TCL = $(TOP_FLOW_DIR)../common/gate_test_enable.tcl
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)global_place_post.tcl
 export TOP_SCAN_CHAINS = 8
 export SPARE_SHARE = 0.015
