@@ -41,8 +41,10 @@ TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 DONT_USE     := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate*
 CLOCK_GATE   := sg13g2_slgcp_1
 # clock gating in synthesis: the least group of registers on one enable, and
-# the most behind one gate, beyond which the clock tree builds below the gate
-CLOCK_GATE_MIN_BITS ?= 4
+# the most behind one gate, beyond which the clock tree builds below the gate.
+# Groups of 8 and more save 11.4 mW of the partition's 41.75 and 9.2 of the top's
+# own 80.4; groups of 4 to 7 would add 0.13 mW for 6 gates more (record power-1).
+CLOCK_GATE_MIN_BITS ?= 8
 CLOCK_GATE_MAX_BITS ?= 32
 
 # sources

@@ -149,4 +149,5 @@ extra_rules-1     the kit's extra rules at both levels                     no ma
 release-2         targets, flat timing, scan and reset, clock report       drop 1.332 / 1.702 %; +0.210 / +0.131  every target passes, decap and utilization too
 release-3         the same on the layouts of ECO 1                         drop 1.332 / 1.702 %; +0.210 / +0.131  spares left 1.56 and 2.86 %; every target passes
 clean_checkout-1  make signoff of release 1.2 from a clean checkout        ECO 1 sign-off finds no layout         the copy step leaves build/ out
+power-1           power of release 1.2's layouts by cell kind and unit     part 41.75 mW, top 247.41 mW           clock pins and tree half; gate groups of 8 up
 ================  =======================================================  =====================================  ===================================================
