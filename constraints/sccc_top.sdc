@@ -1,5 +1,6 @@
 # mode comes from sign-off (SIGNOFF_MODE) or the flow (SDC_MODE); the flow times
-# func with test_mode and scan_en left free, so shift paths get hold repair too
+# func with test_mode and scan_en left free, so shift paths get hold repair too,
+# and synthesis (synth) reads the flow's setting but for the resets
 set mode flow
 if {[info exists ::env(SDC_MODE)]} { set mode $::env(SDC_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
@@ -52,9 +53,17 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # resets
 # both resets assert asynchronously and are released through reset
-# synchronizers, so the ports keep a bound of one core period and no hold check
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# synchronizers, so the ports keep a bound of one core period and no hold check.
+# Synthesis times them as inputs of their own clock instead: it leaves every
+# enable behind a clear that has no plain timing as a multiplexer, and the test
+# bypass of the synchronizers makes that nearly every enable of the top
+if {$mode eq "synth"} {
+  set_input_delay -clock clk [expr {0.5 * $core_period}] [get_ports rst_n]
+  set_input_delay -clock ring_clk [expr {0.5 * $core_period}] [get_ports ring_rst_n]
+} else {
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
 # in shift the core reset bypasses its synchronizer and reaches the partitions' rst_n
 # pins, which have no check in their timing views; the same bound ends there
 if {$mode eq "shift"} {

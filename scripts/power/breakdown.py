@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import json
 import re
 import statistics
@@ -485,7 +486,7 @@ class Level:
     # blocks count with the power of their own sign-off run
     def block_figures(self):
         figures = {}
-        root = self.run.resolve().parent.parent.parent
+        root = Path(os.path.abspath(self.run)).parent.parent.parent
         for source in self.report.get("inputs", {}):
             if re.fullmatch(r"build/signoff/[^/]+/report\.json", source):
                 other = load_json(root / source)
