@@ -9,7 +9,8 @@ module sccc_deserializer #(
   input  logic               valid,
   input  logic [CHUNK_W-1:0] data,
   output logic               word_valid,
-  output logic [WORD_W-1:0]  word
+  output logic [WORD_W-1:0]  word,
+  output logic               busy
 );
 
   localparam int PAD_W = CHUNKS * CHUNK_W;
@@ -28,10 +29,12 @@ module sccc_deserializer #(
   end
 
   always_ff @(posedge clk) begin
-    if (enable) begin
+    if (enable && valid) begin
       data_in <= data;
     end
   end
+
+  assign busy = valid_in;
 
   // chunks arrive in order, the word is complete with its last one in the port register
   logic [COUNT_W-1:0]       count;

@@ -122,11 +122,15 @@ module sccc_part
   end
 
   always_ff @(posedge run_clk) begin
-    inner_resp_tag <= inr_rtag;
-    inner_resp_data <= inr_rdata;
-    outer_resp_tag <= otr_rtag;
-    outer_resp_addr <= otr_raddr;
-    outer_resp_data <= otr_rdata;
+    if (inr_rvalid) begin
+      inner_resp_tag <= inr_rtag;
+      inner_resp_data <= inr_rdata;
+    end
+    if (otr_rvalid) begin
+      outer_resp_tag <= otr_rtag;
+      outer_resp_addr <= otr_raddr;
+      outer_resp_data <= otr_rdata;
+    end
   end
 
   logic checks_off;
@@ -195,19 +199,39 @@ module sccc_part
   logic                  bound_kind;
   logic [3:0]            bound_window;
   logic [47:0]           bound_value;
+  logic                  bound_receiver_clk;
+  logic                  bound_receiver_enable;
+  logic                  bound_receiver_busy;
+
+  // receivers and senders are clocked only while they move a word
+  assign bound_receiver_enable = !rst_n || (run && (nii_in_valid || bound_receiver_busy));
+
+  sccc_clock_gate u_bound_receiver_gate (
+    .clk         (clk),
+    .enable      (bound_receiver_enable),
+    .test_enable (test_enable),
+    .gclk        (bound_receiver_clk)
+  );
 
   sccc_deserializer #(
     .WORD_W  (NII_WORD_W),
     .CHUNK_W (NII_CHUNK_W)
   ) u_bound_receiver (
-    .clk        (run_clk),
+    .clk        (bound_receiver_clk),
     .rst_n      (rst_n),
     .enable     (1'b1),
     .valid      (nii_in_valid),
     .data       (nii_in_data),
     .word_valid (bound_word_valid),
-    .word       (bound_word)
+    .word       (bound_word),
+    .busy       (bound_receiver_busy)
   );
+
+`ifndef SYNTHESIS
+  a_bound_receiver_gate: assert property (@(posedge clk) disable iff (checks_off)
+      run && !bound_receiver_enable |-> !nii_in_valid && !u_bound_receiver.valid_in)
+    else $error("boundary receiver clock gate shut while a chunk is pending");
+`endif
 
   assign bound_valid = bound_word_valid && decoding;
   assign bound_kind = bound_word[0];
@@ -510,39 +534,75 @@ module sccc_part
   logic                  cfg_read_valid;
   logic [CFG_READ_W-1:0] cfg_read_data;
 
+  logic                  cfg_receiver_clk;
+  logic                  cfg_receiver_enable;
+  logic                  cfg_receiver_busy;
+  logic                  cfg_sender_clk;
+  logic                  cfg_sender_enable;
+  logic                  cfg_sender_busy;
+
+  assign cfg_receiver_enable = !rst_n || cfg_valid || cfg_receiver_busy;
+
+  sccc_clock_gate u_cfg_receiver_gate (
+    .clk         (clk),
+    .enable      (cfg_receiver_enable),
+    .test_enable (test_enable),
+    .gclk        (cfg_receiver_clk)
+  );
+
   sccc_deserializer #(
     .WORD_W  (CFG_WORD_W),
     .CHUNK_W (CFG_CHUNK_W)
   ) u_cfg_receiver (
-    .clk        (clk),
+    .clk        (cfg_receiver_clk),
     .rst_n      (rst_n),
     .enable     (1'b1),
     .valid      (cfg_valid),
     .data       (cfg_data),
     .word_valid (cfg_request_valid),
-    .word       (cfg_request)
+    .word       (cfg_request),
+    .busy       (cfg_receiver_busy)
   );
 
-  // verilator lint_off PINCONNECTEMPTY
+  // the sender's valid falls in the cycle after its last busy one
+  assign cfg_sender_enable = !rst_n || cfg_read_valid || cfg_sender_busy || cfg_rvalid;
+
+  sccc_clock_gate u_cfg_sender_gate (
+    .clk         (clk),
+    .enable      (cfg_sender_enable),
+    .test_enable (test_enable),
+    .gclk        (cfg_sender_clk)
+  );
+
   sccc_serializer #(
     .WORD_W  (CFG_READ_W),
     .CHUNK_W (CFG_CHUNK_W)
   ) u_cfg_sender (
-    .clk    (clk),
+    .clk    (cfg_sender_clk),
     .rst_n  (rst_n),
     .enable (1'b1),
     .load   (cfg_read_valid),
     .length (3'(CFG_READ_W / CFG_CHUNK_W)),
     .word   (cfg_read_data),
-    .busy   (),
+    .busy   (cfg_sender_busy),
     .valid  (cfg_rvalid),
     .data   (cfg_rdata)
   );
-  // verilator lint_on PINCONNECTEMPTY
+
+`ifndef SYNTHESIS
+  a_cfg_receiver_gate: assert property (@(posedge clk) disable iff (checks_off)
+      !cfg_receiver_enable |-> !cfg_valid && !u_cfg_receiver.valid_in)
+    else $error("register request receiver clock gate shut while a chunk is pending");
+
+  a_cfg_sender_gate: assert property (@(posedge clk) disable iff (checks_off)
+      !cfg_sender_enable |-> !cfg_read_valid && u_cfg_sender.left == '0 && !u_cfg_sender.valid)
+    else $error("read data sender clock gate shut while a word is pending");
+`endif
 
   sccc_part_bist u_bist (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .part_id         (part_id),
     .cfg_valid       (cfg_request_valid),
     .cfg_write       (cfg_request[0]),
@@ -674,12 +734,18 @@ module sccc_part
   end
 
   always_ff @(posedge step_clk) begin
-    tag_index[1] <= ~step;
-    tag_slot[1] <= bwd_slot;
-    tag_index[2] <= tag_index[1];
-    tag_slot[2] <= tag_slot[1];
-    tag_index[3] <= tag_index[2];
-    tag_slot[3] <= tag_slot[2];
+    if (bwd_valid) begin
+      tag_index[1] <= ~step;
+      tag_slot[1] <= bwd_slot;
+    end
+    if (tag_valid[1]) begin
+      tag_index[2] <= tag_index[1];
+      tag_slot[2] <= tag_slot[1];
+    end
+    if (tag_valid[2]) begin
+      tag_index[3] <= tag_index[2];
+      tag_slot[3] <= tag_slot[2];
+    end
   end
 
   sccc_part_pi u_write_pi (
@@ -705,13 +771,17 @@ module sccc_part
   end
 
   always_ff @(posedge step_clk) begin
-    inr_addr <= read_step;
-    inr_tag <= read_step[4:0];
-    otr_step <= {read_step[8:5], part_id, read_step[4:0]};
-    inw_addr <= {tag_slot[3][3:0], tag_index[3]};
-    inw_data <= {parity, inner_ext1, parity, inner_ext0};
-    otw_addr <= outer_ext_addr;
-    otw_data <= {parity, outer_ext1, parity, outer_ext0};
+    if (read_valid) begin
+      inr_addr <= read_step;
+      inr_tag <= read_step[4:0];
+      otr_step <= {read_step[8:5], part_id, read_step[4:0]};
+    end
+    if (tag_valid[3]) begin
+      inw_addr <= {tag_slot[3][3:0], tag_index[3]};
+      inw_data <= {parity, inner_ext1, parity, inner_ext0};
+      otw_addr <= outer_ext_addr;
+      otw_data <= {parity, outer_ext1, parity, outer_ext0};
+    end
   end
 
   // boundary values out: at forward step 31 the alpha of that window, then the beta of the window
@@ -730,22 +800,39 @@ module sccc_part
   assign bound_pair = fwd_valid ? {beta_word, alpha_word} : {{NII_SPAN_W{1'b0}}, beta_word};
   assign bound_chunks = (fwd_valid && bwd_valid) ? 4'd10 : 4'd5;
 
-  // verilator lint_off PINCONNECTEMPTY
+  logic bound_sender_clk;
+  logic bound_sender_enable;
+  logic bound_sender_busy;
+
+  assign bound_sender_enable = !rst_n || bound_send || (run && (bound_sender_busy || nii_valid));
+
+  sccc_clock_gate u_bound_sender_gate (
+    .clk         (clk),
+    .enable      (bound_sender_enable),
+    .test_enable (test_enable),
+    .gclk        (bound_sender_clk)
+  );
+
   sccc_serializer #(
     .WORD_W  (2 * NII_SPAN_W),
     .CHUNK_W (NII_CHUNK_W)
   ) u_bound_sender (
-    .clk    (run_clk),
+    .clk    (bound_sender_clk),
     .rst_n  (rst_n),
     .enable (1'b1),
     .load   (bound_send),
     .length (bound_chunks),
     .word   (bound_pair),
-    .busy   (),
+    .busy   (bound_sender_busy),
     .valid  (nii_valid),
     .data   (nii_data)
   );
-  // verilator lint_on PINCONNECTEMPTY
+
+`ifndef SYNTHESIS
+  a_bound_sender_gate: assert property (@(posedge clk) disable iff (checks_off)
+      run && !bound_sender_enable |-> !bound_send && u_bound_sender.left == '0 && !u_bound_sender.valid)
+    else $error("boundary sender clock gate shut while a word is pending");
+`endif
 
   // decisions and statistics
   sccc_part_result u_result (

@@ -1,6 +1,7 @@
 module sccc_part_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [1:0]  part_id,
   input  logic        cfg_valid,
   input  logic        cfg_write,
@@ -60,9 +61,25 @@ module sccc_part_bist (
   logic [31:0] signature [3];
   logic        active;
   logic        finished;
+  logic        bist_clk;
+  logic        clock_enable;
+  logic [1:0]  out_of_reset;
+
+  assign active = phase != IDLE;
+
+  // the gate opens for a register request and stays open until the unit is idle. It is also open up to the first
+  // edge after a reset, which moves the engines' port registers to their idle address.
+  assign clock_enable = !rst_n || !out_of_reset[0] || cfg_valid || request_valid || cfg_rvalid || active || bist_exit;
+
+  sccc_clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gclk        (bist_clk)
+  );
 
   // register port
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
       request_write <= 1'b0;
@@ -70,14 +87,16 @@ module sccc_part_bist (
       request_start <= 1'b0;
     end else begin
       request_valid <= cfg_valid;
-      request_write <= cfg_write;
-      request_addr <= cfg_addr;
+      if (cfg_valid) begin
+        request_write <= cfg_write;
+        request_addr <= cfg_addr;
+      end
       request_start <= cfg_valid && cfg_write && cfg_addr == 4'd0 && cfg_start;
     end
   end
 
   // enable sequence: two quiet cycles on each side of the bist enable edges
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       settle <= '0;
@@ -126,13 +145,11 @@ module sccc_part_bist (
     end
   end
 
-  assign active = phase != IDLE;
-
   // bist_en rises at the second cycle of ENTER and falls at the second cycle of WAIT. A core reset takes the
   // macro enables low at once, but bist_en only on the third clock edge, after two stages have seen the reset,
   // so that the macros are idle on the edges around its change even then. For that hold the register has no reset.
+  // It and the two reset stages stay on the free clock.
   logic       bist_en_next;
-  logic [1:0] out_of_reset;
 
   assign bist_en_next = (phase == ENTER && settle != 2'd0) || phase == RUN || (phase == WAIT && settle == 2'd0);
 
@@ -150,7 +167,7 @@ module sccc_part_bist (
     .DATA_W (64),
     .WORDS  (256)
   ) u_bist_llr (
-    .clk       (clk),
+    .clk       (bist_clk),
     .rst_n     (rst_n),
     .start     (engine_start),
     .busy      (engine_busy[0]),
@@ -171,7 +188,7 @@ module sccc_part_bist (
     .DATA_W (64),
     .WORDS  (64)
   ) u_bist_inner (
-    .clk       (clk),
+    .clk       (bist_clk),
     .rst_n     (rst_n),
     .start     (engine_start),
     .busy      (engine_busy[1]),
@@ -192,7 +209,7 @@ module sccc_part_bist (
     .DATA_W (64),
     .WORDS  (64)
   ) u_bist_outer (
-    .clk       (clk),
+    .clk       (bist_clk),
     .rst_n     (rst_n),
     .start     (engine_start),
     .busy      (engine_busy[2]),
@@ -209,21 +226,43 @@ module sccc_part_bist (
   );
 
   // read data
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid <= 1'b0;
       cfg_rdata <= '0;
     end else begin
       cfg_rvalid <= request_valid && !request_write;
-      case (request_addr)
-        4'd0: cfg_rdata <= {26'h0, engine_fail, |engine_fail, finished && engine_done == 3'b111, active};
-        4'd1: cfg_rdata <= signature[0];
-        4'd2: cfg_rdata <= signature[1];
-        4'd3: cfg_rdata <= signature[2];
-        4'd4: cfg_rdata <= {VERSION, 14'h0, part_id};
-        default: cfg_rdata <= '0;
-      endcase
+      if (request_valid && !request_write) begin
+        case (request_addr)
+          4'd0: cfg_rdata <= {26'h0, engine_fail, |engine_fail, finished && engine_done == 3'b111, active};
+          4'd1: cfg_rdata <= signature[0];
+          4'd2: cfg_rdata <= signature[1];
+          4'd3: cfg_rdata <= signature[2];
+          4'd4: cfg_rdata <= {VERSION, 14'h0, part_id};
+          default: cfg_rdata <= '0;
+        endcase
+      end
     end
   end
+
+`ifndef SYNTHESIS
+  // with the gate shut every register of the unit would keep its value if clocked
+  logic [2:0] engine_at_rest;
+
+  assign engine_at_rest[0] = !u_bist_llr.busy && u_bist_llr.bist_addr == u_bist_llr.addr
+      && {u_bist_llr.data_bit, u_bist_llr.expect_port, u_bist_llr.expect_macro, u_bist_llr.expect_check}
+         == {4{u_bist_llr.op_value}};
+  assign engine_at_rest[1] = !u_bist_inner.busy && u_bist_inner.bist_addr == u_bist_inner.addr
+      && {u_bist_inner.data_bit, u_bist_inner.expect_port, u_bist_inner.expect_macro, u_bist_inner.expect_check}
+         == {4{u_bist_inner.op_value}};
+  assign engine_at_rest[2] = !u_bist_outer.busy && u_bist_outer.bist_addr == u_bist_outer.addr
+      && {u_bist_outer.data_bit, u_bist_outer.expect_port, u_bist_outer.expect_macro, u_bist_outer.expect_check}
+         == {4{u_bist_outer.op_value}};
+
+  a_bist_gate_idle: assert property (@(posedge clk) disable iff (!rst_n)
+      !clock_enable |-> phase == IDLE && !engine_start && !bist_exit && !request_valid && !request_start && !cfg_rvalid
+                        && engine_at_rest == 3'b111)
+    else $error("partition BIST clock gate shut while the unit is not idle");
+`endif
 
 endmodule

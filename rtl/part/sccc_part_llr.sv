@@ -169,6 +169,7 @@ module sccc_part_llr
   logic [1:0]                       beat_count;
   logic                             beat_head;
 
+  // verilator lint_off PINCONNECTEMPTY
   sccc_deserializer #(
     .WORD_W  (LLRW_WORD_W),
     .CHUNK_W (LLRW_CHUNK_W)
@@ -179,8 +180,10 @@ module sccc_part_llr
     .valid      (llrw_valid),
     .data       (llrw_data),
     .word_valid (beat_valid),
-    .word       (beat)
+    .word       (beat),
+    .busy       ()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   assign {input_data, input_addr} = beat_buffer[beat_head];
   assign input_held = beat_count != 2'd0;

@@ -1,6 +1,7 @@
 module sccc_bank_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        start,
   output logic        busy,
   output logic        done,
@@ -40,6 +41,24 @@ module sccc_bank_bist (
   logic        port_b;
   logic        fail_a;
   logic [31:0] signature_a;
+  logic        bist_clk;
+  logic        clock_enable;
+  logic        out_of_reset;
+
+  // the gate opens for a start and stays open until the unit is idle. It is also open up to the first edge after
+  // a reset, which moves the engine's port registers to their idle address.
+  always_ff @(posedge clk) begin
+    out_of_reset <= rst_n;
+  end
+
+  assign clock_enable = !rst_n || !out_of_reset || start || busy;
+
+  sccc_clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gclk        (bist_clk)
+  );
 
   assign engine_start = (phase == LAUNCH_A) || (phase == LAUNCH_B);
   assign port_b = (phase == LAUNCH_B) || (phase == TEST_B);
@@ -48,7 +67,7 @@ module sccc_bank_bist (
     .ADDR_W (9),
     .DATA_W (16)
   ) u_engine (
-    .clk       (clk),
+    .clk       (bist_clk),
     .rst_n     (rst_n),
     .start     (engine_start),
     .busy      (engine_busy),
@@ -72,7 +91,7 @@ module sccc_bank_bist (
   assign b_bist_wen = engine_wen && port_b;
   assign b_bist_ren = engine_ren && port_b;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       done <= 1'b0;
@@ -110,7 +129,7 @@ module sccc_bank_bist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (phase == TEST_A && engine_done && !engine_busy) begin
       signature_a <= engine_signature;
     end
@@ -121,5 +140,17 @@ module sccc_bank_bist (
   assign busy = (phase != IDLE);
   assign fail = done && (fail_a || engine_fail);
   assign signature = done ? signature_a ^ {engine_signature[30:0], engine_signature[31]} : '0;
+
+`ifndef SYNTHESIS
+  // with the gate shut every register of the unit would keep its value if clocked
+  logic engine_at_rest;
+
+  assign engine_at_rest = !u_engine.busy && u_engine.bist_addr == u_engine.addr
+      && {u_engine.data_bit, u_engine.expect_port, u_engine.expect_macro, u_engine.expect_check} == {4{u_engine.op_value}};
+
+  a_bist_gate_idle: assert property (@(posedge clk) disable iff (!rst_n)
+      !clock_enable |-> phase == IDLE && !start && engine_at_rest)
+    else $error("bank BIST clock gate shut while the unit is not idle");
+`endif
 
 endmodule

@@ -17,6 +17,7 @@ module sccc_bank_queue #(
   logic [CW-1:0] kept;
   logic [CW-1:0] count_next;
   logic [DEPTH-1:0][WIDTH-1:0] data_next;
+  logic [DEPTH-1:0] data_load;
 
   // the head leaves in every cycle in which the queue is not empty
   assign kept = (count != '0) ? count - 1'b1 : count;
@@ -35,7 +36,7 @@ module sccc_bank_queue #(
   end
 
   // entries move towards the head, arrivals land behind the kept ones in
-  // the order of their rank
+  // the order of their rank, and an entry that receives no word holds
   logic [DEPTH-1:0][3:0] land;
 
   always_comb begin
@@ -48,6 +49,7 @@ module sccc_bank_queue #(
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
+      data_load[i] = CW'(i) < kept || land[i] != '0;
       data_next[i] = '0;
       if (i + 1 < DEPTH && land[i] == '0) begin
         data_next[i] = entry_data[(i + 1) % DEPTH];
@@ -67,7 +69,11 @@ module sccc_bank_queue #(
   end
 
   always_ff @(posedge clk) begin
-    entry_data <= data_next;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (data_load[i]) begin
+        entry_data[i] <= data_next[i];
+      end
+    end
   end
 
 `ifndef SYNTHESIS

@@ -60,10 +60,14 @@ module sccc_ext_bank #(
   end
 
   always_ff @(posedge run_clk) begin
-    inr_access_row <= inr_row;
-    inr_access_tag <= inr_tag;
-    inw_access_row <= inw_row;
-    inw_access_data <= inw_data;
+    if (inr_valid) begin
+      inr_access_row <= inr_row;
+      inr_access_tag <= inr_tag;
+    end
+    if (inw_valid) begin
+      inw_access_row <= inw_row;
+      inw_access_data <= inw_data;
+    end
   end
 
   // collision queues
@@ -170,24 +174,25 @@ module sccc_ext_bank #(
 
   for (genvar k = 0; k < 2; k++) begin : g_bist
     sccc_bank_bist u_bist (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .start      (bist_start[k]),
-      .busy       (bist_busy[k]),
-      .done       (bist_done[k]),
-      .fail       (bist_fail[k]),
-      .signature  (bist_signature[k]),
-      .a_bist_men (bist_a_men[k]),
-      .a_bist_wen (bist_a_wen[k]),
-      .a_bist_ren (bist_a_ren[k]),
-      .b_bist_men (bist_b_men[k]),
-      .b_bist_wen (bist_b_wen[k]),
-      .b_bist_ren (bist_b_ren[k]),
-      .bist_addr  (bist_addr[k]),
-      .bist_din   (bist_din[k]),
-      .bist_bm    (bist_bm[k]),
-      .a_dout     (a_dout[k]),
-      .b_dout     (b_dout[k])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .start       (bist_start[k]),
+      .busy        (bist_busy[k]),
+      .done        (bist_done[k]),
+      .fail        (bist_fail[k]),
+      .signature   (bist_signature[k]),
+      .a_bist_men  (bist_a_men[k]),
+      .a_bist_wen  (bist_a_wen[k]),
+      .a_bist_ren  (bist_a_ren[k]),
+      .b_bist_men  (bist_b_men[k]),
+      .b_bist_wen  (bist_b_wen[k]),
+      .b_bist_ren  (bist_b_ren[k]),
+      .bist_addr   (bist_addr[k]),
+      .bist_din    (bist_din[k]),
+      .bist_bm     (bist_bm[k]),
+      .a_dout      (a_dout[k]),
+      .b_dout      (b_dout[k])
     );
   end
 
@@ -292,18 +297,26 @@ module sccc_ext_bank #(
   end
 
   always_ff @(posedge run_clk) begin
-    inr_tag1 <= inr_access_tag;
-    inr_tag2 <= inr_tag1;
-    inr_hit1 <= inr_hit;
-    inr_hit2 <= inr_hit1;
-    inr_forward1 <= inr_forward;
-    inr_forward2 <= inr_forward1;
-    otr_entry1 <= read_entry[0];
-    otr_entry2 <= otr_entry1;
-    otr_hit1 <= otr_hit;
-    otr_hit2 <= otr_hit1;
-    otr_forward1 <= inw_access_data;
-    otr_forward2 <= otr_forward1;
+    if (inr_access) begin
+      inr_tag1 <= inr_access_tag;
+      inr_hit1 <= inr_hit;
+      inr_forward1 <= inr_forward;
+    end
+    if (inr_stage1) begin
+      inr_tag2 <= inr_tag1;
+      inr_hit2 <= inr_hit1;
+      inr_forward2 <= inr_forward1;
+    end
+    if (read_valid[0]) begin
+      otr_entry1 <= read_entry[0];
+      otr_hit1 <= otr_hit;
+      otr_forward1 <= inw_access_data;
+    end
+    if (otr_stage1) begin
+      otr_entry2 <= otr_entry1;
+      otr_hit2 <= otr_hit1;
+      otr_forward2 <= otr_forward1;
+    end
   end
 
   // the macro output goes straight into the read register

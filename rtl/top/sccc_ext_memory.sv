@@ -83,13 +83,23 @@ module sccc_ext_memory #(
   end
 
   always_ff @(posedge run_clk) begin
-    inr_addr1 <= inr_addr;
-    inr_tag1 <= inr_tag;
-    inw_addr1 <= inw_addr;
-    inw_data1 <= inw_data;
-    otr_step1 <= otr_step;
-    otw_addr1 <= otw_addr;
-    otw_data1 <= otw_data;
+    for (int p = 0; p < 4; p++) begin
+      if (inr_valid[p]) begin
+        inr_addr1[p] <= inr_addr[p];
+        inr_tag1[p] <= inr_tag[p];
+      end
+      if (inw_valid[p]) begin
+        inw_addr1[p] <= inw_addr[p];
+        inw_data1[p] <= inw_data[p];
+      end
+      if (otr_valid[p]) begin
+        otr_step1[p] <= otr_step[p];
+      end
+      if (otw_valid[p]) begin
+        otw_addr1[p] <= otw_addr[p];
+        otw_data1[p] <= otw_data[p];
+      end
+    end
   end
 
   // interleaver register, the other requests keep pace
@@ -129,12 +139,20 @@ module sccc_ext_memory #(
   end
 
   always_ff @(posedge run_clk) begin
-    inr_addr2 <= inr_addr1;
-    inr_tag2 <= inr_tag1;
-    inw_addr2 <= inw_addr1;
-    inw_data2 <= inw_data1;
-    otw_addr2 <= otw_addr1;
-    otw_data2 <= otw_data1;
+    for (int p = 0; p < 4; p++) begin
+      if (inr_valid1[p]) begin
+        inr_addr2[p] <= inr_addr1[p];
+        inr_tag2[p] <= inr_tag1[p];
+      end
+      if (inw_valid1[p]) begin
+        inw_addr2[p] <= inw_addr1[p];
+        inw_data2[p] <= inw_data1[p];
+      end
+      if (otw_valid1[p]) begin
+        otw_addr2[p] <= otw_addr1[p];
+        otw_data2[p] <= otw_data1[p];
+      end
+    end
   end
 
   // queue slot order among requests to one bank in one cycle
@@ -187,17 +205,25 @@ module sccc_ext_memory #(
   end
 
   always_ff @(posedge run_clk) begin
-    inr_row3 <= inr_addr2;
-    inr_tag3 <= inr_tag2;
-    inw_row3 <= inw_addr2;
-    inw_data3 <= inw_data2;
-    otr_rank3 <= otr_rank2;
-    otw_rank3 <= otw_rank2;
     for (int p = 0; p < 4; p++) begin
-      otr_bank3[p] <= otr_addr2[p][6:5];
-      otr_entry3[p] <= {2'(p), otr_tag2[p], otr_addr2[p][10:7], otr_addr2[p][4:0]};
-      otw_bank3[p] <= otw_addr2[p][6:5];
-      otw_entry3[p] <= {otw_addr2[p][10:7], otw_addr2[p][4:0], otw_data2[p]};
+      if (inr_valid2[p]) begin
+        inr_row3[p] <= inr_addr2[p];
+        inr_tag3[p] <= inr_tag2[p];
+      end
+      if (inw_valid2[p]) begin
+        inw_row3[p] <= inw_addr2[p];
+        inw_data3[p] <= inw_data2[p];
+      end
+      if (otr_valid2[p]) begin
+        otr_rank3[p] <= otr_rank2[p];
+        otr_bank3[p] <= otr_addr2[p][6:5];
+        otr_entry3[p] <= {2'(p), otr_tag2[p], otr_addr2[p][10:7], otr_addr2[p][4:0]};
+      end
+      if (otw_valid2[p]) begin
+        otw_rank3[p] <= otw_rank2[p];
+        otw_bank3[p] <= otw_addr2[p][6:5];
+        otw_entry3[p] <= {otw_addr2[p][10:7], otw_addr2[p][4:0], otw_data2[p]};
+      end
     end
   end
 
@@ -281,8 +307,12 @@ module sccc_ext_memory #(
   end
 
   always_ff @(posedge run_clk) begin
-    inr_rtag <= inr_result_tag;
-    inr_rdata <= inr_result_data;
+    for (int b = 0; b < 4; b++) begin
+      if (inr_result_valid[b]) begin
+        inr_rtag[b] <= inr_result_tag[b];
+        inr_rdata[b] <= inr_result_data[b];
+      end
+    end
   end
 
   // outer responses, return crossbar and top output register

@@ -47,9 +47,11 @@ module sccc_interleaver (
   end
 
   always_ff @(posedge clk) begin
-    addr <= position;
     for (int p = 0; p < 4; p++) begin
-      addr_tag[p] <= step[p][4:0];
+      if (step_valid[p]) begin
+        addr[p] <= position[p];
+        addr_tag[p] <= step[p][4:0];
+      end
     end
   end
 

@@ -431,6 +431,7 @@ module sccc_top
   logic [3:0][7:0]                stat_min;
   logic [3:0][16:0]               stat_sum;
 
+  // verilator lint_off PINCONNECTEMPTY
   for (genvar p = 0; p < 4; p++) begin : g_result
     sccc_deserializer #(
       .WORD_W  (HD_WORD_W),
@@ -442,7 +443,8 @@ module sccc_top
       .valid      (hd_valid[p]),
       .data       (hd_data[p]),
       .word_valid (word_valid[p]),
-      .word       (word[p])
+      .word       (word[p]),
+      .busy       ()
     );
 
     sccc_deserializer #(
@@ -455,7 +457,8 @@ module sccc_top
       .valid      (fc_stat_valid[p]),
       .data       (fc_stat_data[p]),
       .word_valid (stat_valid[p]),
-      .word       (stat_word[p])
+      .word       (stat_word[p]),
+      .busy       ()
     );
 
     assign word_window[p] = word[p][5:0];
@@ -463,6 +466,7 @@ module sccc_top
     assign stat_min[p] = stat_word[p][7:0];
     assign stat_sum[p] = stat_word[p][24:8];
   end
+  // verilator lint_on PINCONNECTEMPTY
 
   // output stream
   logic freeze_request;
@@ -600,6 +604,9 @@ module sccc_top
   // register port to the partitions: a request {wdata, addr, write} in five chunks on the lane that all
   // partitions share, read data back in four chunks from each
   logic             cfg_busy;
+  logic             cfg_sender_valid;
+  logic             cfg_sender_clk;
+  logic             cfg_sender_enable;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -611,36 +618,71 @@ module sccc_top
     end
   end
 
-  // verilator lint_off PINCONNECTEMPTY
+  // the sender and the receivers are clocked only while they move a word, and the sender's valid falls one cycle
+  // after its last busy cycle
+  assign cfg_sender_enable = !core_rst_n || request_valid != 4'h0 || cfg_busy || cfg_sender_valid;
+
+  sccc_clock_gate u_cfg_sender_gate (
+    .clk         (clk),
+    .enable      (cfg_sender_enable),
+    .test_enable (test_enable),
+    .gclk        (cfg_sender_clk)
+  );
+
   sccc_serializer #(
     .WORD_W  (CFG_WORD_W),
     .CHUNK_W (CFG_CHUNK_W)
   ) u_cfg_sender (
-    .clk    (clk),
+    .clk    (cfg_sender_clk),
     .rst_n  (core_rst_n),
     .enable (1'b1),
     .load   (request_valid != 4'h0),
     .length (3'd5),
     .word   ({request_wdata, request_addr, request_write}),
     .busy   (cfg_busy),
-    .valid  (),
+    .valid  (cfg_sender_valid),
     .data   (cfg_data)
   );
-  // verilator lint_on PINCONNECTEMPTY
+
+`ifndef SYNTHESIS
+  a_cfg_sender_gate: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !cfg_sender_enable |-> request_valid == 4'h0 && u_cfg_sender.left == '0 && !u_cfg_sender.valid)
+    else $error("register request sender clock gate shut while a word is pending");
+`endif
 
   for (genvar p = 0; p < 4; p++) begin : g_cfg
+    logic receiver_clk;
+    logic receiver_enable;
+    logic receiver_busy;
+
+    assign receiver_enable = !core_rst_n || cfg_rvalid[p] || receiver_busy;
+
+    sccc_clock_gate u_cfg_receiver_gate (
+      .clk         (clk),
+      .enable      (receiver_enable),
+      .test_enable (test_enable),
+      .gclk        (receiver_clk)
+    );
+
     sccc_deserializer #(
       .WORD_W  (CFG_READ_W),
       .CHUNK_W (CFG_CHUNK_W)
     ) u_cfg_receiver (
-      .clk        (clk),
+      .clk        (receiver_clk),
       .rst_n      (core_rst_n),
       .enable     (1'b1),
       .valid      (cfg_rvalid[p]),
       .data       (cfg_rdata[p]),
       .word_valid (read_valid[p]),
-      .word       (read_data[p])
+      .word       (read_data[p]),
+      .busy       (receiver_busy)
     );
+
+`ifndef SYNTHESIS
+    a_cfg_receiver_gate: assert property (@(posedge clk) disable iff (!core_rst_n)
+        !receiver_enable |-> !cfg_rvalid[p] && !u_cfg_receiver.valid_in)
+      else $error("read data receiver clock gate shut while a chunk is pending");
+`endif
   end
 
   // the flow stitches the scan chains
