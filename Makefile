@@ -8,6 +8,7 @@ SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PYTHON_EXE ?= python3
 
 include tools/tools.mk
+include tb/power/power.mk
 -include flow/top/top.mk
 -include scripts/targets.mk
 -include scripts/gatesim/gatesim.mk
@@ -364,7 +365,7 @@ mutant-proof:
 	$(MUTANT_PROOF_CMD) 24 $(BUILD)/mutant_proof/24
 
 # the test command of the project: every step runs, and the run fails if one did
-CI_STEPS = bench unit mutant-proof place-part check-place-part check-place-part-bad equiv-part early-part early-top \
+CI_STEPS = bench unit power-bench mutant-proof place-part check-place-part check-place-part-bad equiv-part early-part early-top \
   check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad targets-bad
 .PHONY: ci
 ci:
@@ -378,8 +379,8 @@ ci:
 # ECO round the partition only has its parasitics extracted by sign-off, for the round to read.
 # Every step runs; the target fails if one did.
 PART_PRE_ECO := $(BUILD)/signoff/sccc_part_pre_eco
-SIGNOFF_STEPS = bench-extra part-layout part-signoff top-layout top-signoff targets-part targets-top \
-  gatesim flat-timing views clock-report
+SIGNOFF_STEPS = bench-extra power-bench part-layout part-signoff top-layout top-signoff targets-part targets-top \
+  gatesim flat-timing views clock-report gate-report
 .PHONY: signoff part-layout part-signoff top-layout top-signoff views
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -458,6 +459,34 @@ sdc:
 	    $(PNR_SHELL) flow/top/write_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 \
 	    || { tail $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
 	  echo "$(HANDOFF)/sccc_top_$$mode.sdc"; done
+
+# clock gates of both routed levels: each enable's setup at the slow corner and hold at the fast
+# one, in func and bist, on sign-off's parasitics, with the levels and sinks of the tree below
+# each gate; the run fails on a negative slack or a level without gates
+GATE_REPORT := $(BUILD)/gate_report
+gate_libs_part = $(if $(filter slow,$(1)),$(PART_SLOW_LIBS),$(PART_FAST_LIBS))
+gate_libs_top  = $(if $(filter slow,$(1)),$(call top_view_libs,slow,slow_1p08V_125C,slow),$(call top_view_libs,fast,fast_1p32V_m55C,fast))
+gate_spef = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).spef
+gate_db_part = $(PART_ECO_RESULTS)/6_final.odb
+gate_db_top  = $(TOP_FINAL)/6_final.odb
+gate_signoff_part = $(BUILD)/signoff/sccc_part/parasitics
+gate_signoff_top  = $(TOP_SIGNOFF_SPEF)
+.PHONY: gate-report
+gate-report:
+	mkdir -p $(GATE_REPORT)
+	for level in part top; do for corner in slow fast; do for mode in func bist; do \
+	  db=$$(case $$level in part) echo $(gate_db_part);; top) echo $(gate_db_top);; esac); \
+	  spef=$$(case $$level in part) echo $(gate_signoff_part);; top) echo $(gate_signoff_top);; esac)/$$( [ $$corner = slow ] && echo $(call gate_spef,slow) || echo $(call gate_spef,fast)); \
+	  libs=$$(case $$level-$$corner in part-slow) echo '$(call gate_libs_part,slow)';; part-fast) echo '$(call gate_libs_part,fast)';; \
+	    top-slow) echo '$(call gate_libs_top,slow)';; top-fast) echo '$(call gate_libs_top,fast)';; esac); \
+	  out=$(GATE_REPORT)/$${level}_$${mode}_$$corner.rpt; \
+	  REPORT_DB=$$db REPORT_SPEF=$$spef REPORT_LIBS="$$libs" REPORT_SDC=constraints/sccc_$$( [ $$level = part ] && echo part || echo top).sdc \
+	    SDC_MODE=$$mode CLOCK_GATE_CELL=$(CLOCK_GATE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_SHELL) flow/common/gate_report.tcl > $$out 2>&1 || { tail $$out; exit 1; }; \
+	  line=$$(grep "^gates $$mode:" $$out) || { echo "$$out: no summary"; exit 1; }; echo "$$level $$corner $$line"; \
+	  slack=$$( [ $$corner = slow ] && echo "$$line" | sed 's/.*enable setup \([-0-9.]*\).*/\1/' || echo "$$line" | sed 's/.*enable hold \([-0-9.]*\).*/\1/'); \
+	  case $$slack in -*) echo "$$out: negative enable slack $$slack"; exit 1;; esac; \
+	done; done; done
 
 # hand-off checklist and the generated parts of the integration notes
 CHECKLIST_RUNS ?=
