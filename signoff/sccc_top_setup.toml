@@ -68,12 +68,12 @@ names = ["scan_lockup_7_clk", "scan_lockup_7_ring_clk"]
 reason = "lockup latches where the last scan chain passes from clk to ring_clk and back"
 
 # The chip grid's taps, the top's only sources: six per rail on the ring's outer sides, one of them
-# where the band meets the left edge. The bottom taps stand under the partitions' straps, one under
+# where the band meets the left edge, at the band's middle height. The bottom taps stand under the partitions' straps, one under
 # u_part2 below the band's worst point (record top_ir-3). Each partition counts with its own run's
 # power.
 [power]
-sources.VDD = [["TopMetal1", 1332.74, 19.04], ["TopMetal1", 1947.24, 19.04], ["TopMetal1", 3050.74, 19.04], ["TopMetal1", 1032.74, 2638.30], ["TopMetal1", 1632.74, 2638.30], ["TopMetal1", 17.24, 1328.67]]
-sources.VSS = [["TopMetal1", 778.24, 51.04], ["TopMetal1", 1278.24, 51.04], ["TopMetal1", 1997.4, 51.04], ["TopMetal1", 2978.24, 50.54], ["TopMetal1", 1701.94, 2606.80], ["TopMetal1", 49.24, 1328.67]]
+sources.VDD = [["TopMetal1", 1332.74, 19.04], ["TopMetal1", 1947.24, 19.04], ["TopMetal1", 3050.74, 19.04], ["TopMetal1", 1032.74, 2566.48], ["TopMetal1", 1632.74, 2566.48], ["TopMetal1", 17.24, 1292.76]]
+sources.VSS = [["TopMetal1", 778.24, 51.04], ["TopMetal1", 1278.24, 51.04], ["TopMetal1", 1997.4, 51.04], ["TopMetal1", 2978.24, 50.54], ["TopMetal1", 1701.94, 2534.98], ["TopMetal1", 49.24, 1292.76]]
 
 # crossings between the core clock and the ring clock
 [[crossing]]

@@ -20,7 +20,10 @@ PART_TYP_LIB ?= $(PART_VIEWS)/sccc_part_typ.lib
 TOP_CHANNEL          ?= 40
 TOP_LEG_SHARE        ?= 0.6
 TOP_BANK_LANE        ?= 132
-TOP_MIN_BANK_CHANNEL ?= 80
+# A bank pair's channel carries 161 nets on Metal3 and Metal5 at 4.05 free tracks a um, so 60 um
+# keeps it at 66 %, within the track budget's 70 %; the partition row of release 1.3 leaves
+# 68.5 um, where release 1.2's left 96.9 um
+TOP_MIN_BANK_CHANNEL ?= 60
 TOP_MIN_STRIP        ?= 90
 TOP_MIN_BAND         ?= 309.9
 TOP_STRIP_MOUTH      ?= 150
