@@ -464,6 +464,8 @@ sdc:
 # one, in func and bist, on sign-off's parasitics, with the levels and sinks of the tree below
 # each gate; the run fails on a negative slack or a level without gates
 GATE_REPORT := $(BUILD)/gate_report
+# a damaged copy of the constraints (GATE_SDC_DIR) shows the report failing
+GATE_SDC_DIR ?= constraints
 gate_libs_part = $(if $(filter slow,$(1)),$(PART_SLOW_LIBS),$(PART_FAST_LIBS))
 gate_libs_top  = $(if $(filter slow,$(1)),$(call top_view_libs,slow,slow_1p08V_125C,slow),$(call top_view_libs,fast,fast_1p32V_m55C,fast))
 gate_spef = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).spef
@@ -480,7 +482,7 @@ gate-report:
 	  libs=$$(case $$level-$$corner in part-slow) echo '$(call gate_libs_part,slow)';; part-fast) echo '$(call gate_libs_part,fast)';; \
 	    top-slow) echo '$(call gate_libs_top,slow)';; top-fast) echo '$(call gate_libs_top,fast)';; esac); \
 	  out=$(GATE_REPORT)/$${level}_$${mode}_$$corner.rpt; \
-	  REPORT_DB=$$db REPORT_SPEF=$$spef REPORT_LIBS="$$libs" REPORT_SDC=constraints/sccc_$$( [ $$level = part ] && echo part || echo top).sdc \
+	  REPORT_DB=$$db REPORT_SPEF=$$spef REPORT_LIBS="$$libs" REPORT_SDC=$(GATE_SDC_DIR)/sccc_$$( [ $$level = part ] && echo part || echo top).sdc \
 	    SDC_MODE=$$mode CLOCK_GATE_CELL=$(CLOCK_GATE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_SHELL) flow/common/gate_report.tcl > $$out 2>&1 || { tail $$out; exit 1; }; \
 	  line=$$(grep "^gates $$mode:" $$out) || { echo "$$out: no summary"; exit 1; }; echo "$$level $$corner $$line"; \
