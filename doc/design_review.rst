@@ -5,7 +5,7 @@ The plan was reviewed by working concrete cases through it. Each row gives the f
 reason for none, and the test or run that covers it. R1 to R16 are from the review of the architecture. The rows after them
 come from a second review of the plan, from the change to lockstep advance, from the ordering models and from the RTL. F1 to
 F5 and the density decision D1 come from the review of the floorplan revision, which R30 answers. R31 came from a model-checking
-attempt on a surviving mutant.
+attempt on a surviving mutant. P1 to P6 come from the review of the power recovery of release 1.3.
 
 ===  ==========================================================  ========  ==========================================================  ===========================================================
 id   failing case                                                severity  fix                                                         covered by
@@ -143,4 +143,28 @@ D1   Not applying the kit's density rules in the partition's     decision  The r
                                                                            the L, and windows mostly over the notch and the TopMetal2
                                                                            rule are listed from sign-off's own report. No density
                                                                            check of the project's own.
+P1   A queue entry that loads only when it receives a word       serious   Only an entry's data loads on receipt, from an arrival or   the collision queue bench and the queue proof (tb/power,
+     never goes empty: with R1 at the head, R2 behind it and no            from its neighbour moving up. The count changes in every    every tag once and in order, valid entries equal pushes
+     arrival, R1 issues and the head loads R2, but the second              cycle in which a word enters or leaves.                     less pops); both fail with the entry's valid kept on
+     entry keeps its valid state and R2, so R2 issues twice                                                                            receipt; the locked bench at both levels
+     with one tag, and after five reads the queue shows full
+     for good.
+P2   A unit gated by its own mode does not see the mode end: a   serious   A whole-unit gate's enable is the unit's request or busy    the BIST benches of both levels (tb/power): two runs back
+     bank BIST gated by BIST_EN never returns to idle, keeps               state, open in the core reset and the cycle after it, so    to back with a macro fault in the second, a run stopped by
+     the macros' BIST inputs and reports its old signature in              the gate closes only once the unit is at rest and the unit  a reset and then a frame compared with the model; an
+     the next BIST. A serializer gated by its busy flag misses             holds its idle outputs.                                     assertion beside each gate; seeded faults of each kind fail
+     the edge that loads its first word.
+P3   The locked testbench and the RTL with ECO 1 folded in had   serious   The locked bench is release 1.2's. Tests of the new logic   lock, design and bench at both levels and CI on the first
+     to agree, and the new gating logic is invisible at the                are benches of their own, and a mutant that changes only    landing (commit f129cc0); the mutant report (no survivor in
+     ports, so its mutants could survive the bench.                        power is proved equivalent.                                 the gating logic of the top's draw; the partition's
+                                                                                                                                       survivors in the verification plan)
+P4   The gates to watch are those with the deepest tree below    minor     None needed in the design. The report names them.           make gate-report at both corners in func and bist: the
+     them, whose clock leads their registers most.                                                                                     partition's BIST gate (4 levels, 144 sinks) has the least
+                                                                                                                                       enable setup slack; sign-off's gating slack at every corner
+                                                                                                                                       and mode
+P5   The breakdown's per-pin figure did not match its groups.    minor     3 to 4 uW a clock pin was an estimate. The record takes     record power-1: 5.17 uW a still flip-flop's clock pin,
+                                                                           the figure from sign-off's instance table.                  clock pins and tree 55 % of each level's own power
+P6   The top's goal needs savings beyond the bank BIST and the   minor     Synthesis gates every enable group of 8 bits and more at    record power-2, before and after by kind at both levels
+     queues, which draw 14.9 mW, not all recoverable while                 the top too, and the partitions leave a margin under their
+     entries are valid.                                                    goal.
 ===  ==========================================================  ========  ==========================================================  ===========================================================

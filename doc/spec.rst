@@ -283,7 +283,8 @@ Freeze
 
 Output backpressure freezes the decode pipeline. ``run`` stops the clock of every decode register at the top and in every
 partition: port registers, SISOs, buffers, sequencer, interleaver, queues, tracker, bank enables, read registers, return
-path, boundary exchange, and the chunk senders and receivers of the boundary values, decision words and statistics. These registers sit behind clock gates (``sccc_clock_gate``) enabled by ``run``, and the
+path, boundary exchange, and the chunk senders and receivers of the boundary values, decision words and statistics. These registers sit behind clock gates (``sccc_clock_gate``) enabled by ``run``, the
+partition's boundary sender and receiver behind gates of their own whose enable holds ``run`` (section Power), and the
 partition's step pipeline (sequencer, SISOs, buffers and output tags) behind a second gate enabled by ``run`` and the
 registered advance. The gates are also enabled while the core reset is asserted, so every register behind them takes its
 reset even when the reset has no falling edge (at power-up in simulation). The advance counters and frame control stay on
@@ -571,8 +572,8 @@ RM_IHPSG13_1P_256x64_c2_bm_bist           784.48 x 118.78     1 each     0.093 e
 ========================================  ==================  =========  ==============
 
 A partition is 1,063.52 um wide, so that a partition and one 40 um channel span exactly 11 pitches of the 100.32 um TopMetal1
-straps and the top's straps land on the strap pins of every copy. Its height follows from 54% starting utilization (about
-1.09 mm, under the 1.17 mm2 goal). Its signal pins lie on its top edge, in one order by interface, from the end nearer the
+straps and the top's straps land on the strap pins of every copy. Its height follows from 54% starting utilization of the
+synthesized netlist (1,028.16 um in release 1.3, so 1.093 mm2 against the 1.17 mm2 goal). Its signal pins lie on its top edge, in one order by interface, from the end nearer the
 hub block (the pin corner), and its three macros lie along the bottom edge. Since every copy is the same block, the pin order is
 the same in every copy; MX keeps the pin corner at the left in both rows.
 
@@ -581,8 +582,9 @@ the same in every copy; MX keeps the pin corner at the left in both rows.
          TopMetal1 straps, which the top joins, running from edge to edge
 
 The hub block holds the banks as back-to-back pairs in two columns. The arrays A and B of one index face each other across a
-logic channel of about 100 um that opens on the lane between the columns and, in the right column, on the logic column beside
-u_part2. No bank strip lies between the band and the logic. Bank BIST, frame control, the packer and the ring node are in the
+logic channel that opens on the lane between the columns and, in the right column, on the logic column beside
+u_part2. The channel takes what a partition row leaves below four banks and their gaps, 68.5 um in release 1.3 (96.9 um in
+release 1.2), and must be at least 60 um, which its track budget needs. No bank strip lies between the band and the logic. Bank BIST, frame control, the packer and the ring node are in the
 hub block, with the decision and ring pins on the bottom edge below the logic column. The band holds the crossbar, the collision
 queues, the tracker, the interleaver, the LLR input and distribution, the boundary exchange, decision collection and each
 partition's port stages opposite it. The LLR pins are on the notch's vertical edge at the inner corner. Antenna diodes for the
@@ -594,9 +596,9 @@ cells and banks at 50% as placement leaves them, with every flip-flop as its sca
 The floorplan script estimates that area from the netlist (the scan twins' area, one tie cell for each tied pin, the spares'
 share) and takes whole rows, with the strip and the band at least as tall as their track budgets need. The added height goes to
 the band, whose cut beside u_part2 carries the most nets per track, and to the strip by the notch's half height. The bounding
-rectangle must stay within the 9.85 mm2 goal, which caps the height: the rows that 50.0% asks for would make the die
-9.871 mm2, so the die is 3,704.16 x 2,657.34 um (9.843 mm2) and the placed top holds 50.2%, which meets the target at its whole
-percent. The band is then 351.5 um tall and the strip 177.7 um.
+rectangle must stay within the 9.85 mm2 goal, which caps the height. In release 1.2 that cap bound, and the die was
+3,704.16 x 2,657.34 um (9.843 mm2). The gated netlists of release 1.3 need fewer rows: the die is 3,704.16 x 2,585.52 um
+(9.577 mm2), the band 393.1 um tall and the strip 196.6 um.
 
 Track budget
 ~~~~~~~~~~~~
@@ -630,6 +632,11 @@ grid joins its Metal1 rails to the Metal3 straps with separate vias. A via array
 generator draws by default, leaves a Metal2 bar every 11.34 um, and the hub block's edge would then be at 69%. No Metal5 rail
 pair may lie in the strip.
 
+The lengths above are those of release 1.2. In release 1.3 the partition row is 1,028.16 um high, so a bank pair's channel is
+68.5 um: 277 tracks for its 161 nets (58%) in the left column and 555 (29%) in the right one. A channel of 60 um would still
+hold them at 66%, which is the least the floorplan script accepts. The band and the strip grow to 393.1 and 196.6 um, which
+lowers their use to 27% and 30%.
+
 The budget counts whole cuts, and a partition's pin corner is denser: all of its nets turn there toward the hub. In front of each
 pin corner, over 110 um of the band or the strip from the pin edge and from the side gap to 60 um along the pins, the grid has no
 rail stacks and its Metal3 and Metal5 straps stop at the box's sides. The rails there are fed from the straps beside the box.
@@ -660,15 +667,53 @@ The requirements estimate 17,000 cells per partition and 14,000 at the top, 82,0
 ==========  ========  ===========  ====================================================================
 level       estimate  synthesized  run
 ==========  ========  ===========  ====================================================================
-partition   17,000    23,105       synthesis of the narrowed interface, registers kept
-top         14,000    25,733       synthesis with the partitions as black boxes, ``COLLISION_DEPTH`` 5
-all         82,000    118,153      four partitions and the top
+partition   17,000    16,891       clock gating from groups of 8 (release 1.2's RTL without it: 23,105)
+top         14,000    23,964       the partitions as black boxes, ``COLLISION_DEPTH`` 5 (release 1.2: 25,708)
+all         82,000    91,528       four partitions and the top (release 1.2: 118,128)
 ==========  ========  ===========  ====================================================================
 
 At the top, the eight bank BIST engines take about 3,800 cells, the four return queues about 2,850 and the eight bank queues
 about 4,900 at depth 5. In the partition, the reorder and reversal buffers are flip-flops, the parallel four-way compare of the
 radix-4 recursion takes about 1,300 cells, and the serializers of the narrowed ports about 1,200. The sign-off ceilings are
-34,000 per partition and 28,000 at the top, and both levels stay within them.
+34,000 per partition and 28,000 at the top, and both levels stay within them. Each clock gate replaces the enable
+multiplexers of its registers, which took the partition under its estimate; the top's queues gained the logic that loads an
+entry only on receipt.
+
+Power
+-----
+
+The power of continuous decoding, as sign-off's power check gives it at the typical corner on the bench's workload, is at
+most 33.4 mW for a partition and 198 mW for the top with its four partitions. Release 1.2 drew 41.75 and 247.4 mW. About half
+of each level's own power went to flip-flop clock pins and the clock tree, which toggle whether or not the data moves
+(record power-1), so release 1.3 stops the clock of registers that hold.
+
+Synthesis turns every enable shared by at least 8 register bits into a kit clock gate (``sg13g2_slgcp_1``), with at most 32
+bits behind one gate. Smaller groups would save about 0.1 mW at either level for their gates' area. An enable that arrives
+late keeps its multiplexer. The gates are sinks of the clock tree, which builds a branch below each gate among its
+registers, so the buffers behind a closed gate are still as well.
+
+Whole units that hold for a mode run behind clock-gate wrappers in the RTL. Each gate's enable is the unit's request or its
+busy state, held open while the core reset is asserted and in the first cycle after it, so that the unit sees its mode end
+and the gate closes only once the unit is at rest, holding its idle outputs. An assertion beside each gate checks that its
+enable is low only while its unit is at rest.
+
+=================================  ==========================================================================================
+unit                               gate enable
+=================================  ==========================================================================================
+partition BIST                     a configuration request or response in flight, the sequencer active or leaving BIST
+bank BIST (eight)                  start or busy
+configuration sender               load, busy, or the valid of the last chunk
+configuration receiver             a chunk arriving or a word being assembled
+boundary sender                    a send, or run with a word in flight
+boundary receiver                  run with a chunk arriving or a word being assembled
+=================================  ==========================================================================================
+
+An entry of a collision or return queue loads its data only when it receives a word, from an arrival or from its
+neighbour moving up, and the count changes in every cycle in which a word enters or leaves, so the queue's order, depth and
+full and empty behaviour are those of section Queue bound and prefetch distance. Data registers that travel with a valid bit
+load only with it. Every gate's test enable is ``scan_en`` or ``test_mode``: the wrappers take it from the RTL, and the layout
+flow joins the test enables of the gates that synthesis adds to the run gate's, so in shift every flip-flop is clocked and
+every chain keeps its length.
 
 Power grid
 ----------

@@ -164,6 +164,45 @@ script of their own, ``tb/unit/run_depth7_bench.sh``, which ``make bench-extra``
 minutes with the build). They are not part of CI. The orderings of every depth are also covered by the
 unit testbench below.
 
+Release 1.3
+-----------
+
+The locked testbench runs unchanged on release 1.3's RTL, at both levels with the same logs as on release 1.2's RTL
+(16 of 16 and 13 of 13 bench items, 5,182 cycles a frame) and in the four-state simulator. The clock gates, the queue
+entries that load only on receipt and the data registers that load with their valid are not visible at the ports, so they
+have benches of their own in ``tb/power`` (``make power-bench``, 48 s, in CI):
+
+==========================  =================================================================================  ========
+bench                       checks                                                                             result
+==========================  =================================================================================  ========
+collision queue             one queue at depth 5 with a tag in every word: two words and then no arrival on    pass
+                            every pair of ports, fill to the depth and drain with no arrival, a queue held
+                            full, a reset with words inside and 20,000 random cycles. Every cycle the valid
+                            entries are contiguous from the head and equal pushes less pops, each holds the
+                            expected tag, and no tag issues twice (design review P1)
+queue proof                 the same properties by k-induction on the queue module alone, unbounded            proved
+partition BIST              at the partition's ports: a BIST, a second one straight after it with a stuck      pass
+                            bit in a macro, which must fail, a BIST stopped by a reset, and a full one that
+                            gives the first run's signatures (P2)
+top BIST                    through the ring: a frame, a BIST, a second one with the stuck bit of bank B2,     pass
+                            which must fail, a frame, a BIST stopped by a core reset, a frame, a full BIST
+                            and a frame, every decision word compared with the model's (P2)
+==========================  =================================================================================  ========
+
+Each whole-unit gate has an assertion in the RTL that its enable is low only while its unit is at rest, which every bench
+run checks. Removing one term at a time from each of the eight enables made its assertion fire. ``make power-bench-faults``
+seeds the fault classes of design review P1 and P2 into copies of the RTL: a queue entry that keeps its valid state on
+receipt (the queue bench and the proof fail), a bank or partition BIST gated by its mode or with its phase kept, and a
+serializer gated by its busy flag (the BIST benches fail). A bank BIST gated by BIST_EN alone passes the top bench, since
+frame control holds BIST_EN until every bank unit is idle and a core reset clears the units, so only the gate assertion
+guards that enable.
+
+The gate-level scan and reset runs (``make gatesim``) shift every chain at its traced length with the gates' test enables on
+``scan_en`` or ``test_mode``. Sign-off's equiv and rtl checks compare the layouts with the gates' test enables held at 0 as
+scan_en is, and the placed partition is proved equal to the RTL with the synthesis hints (``make equiv-part``).
+``make gate-report`` ranks every gate's enable setup and hold slack at both corners in func and bist with the buffer levels
+and sinks below each gate (design review P4).
+
 Coverage and mutants
 --------------------
 
@@ -174,14 +213,18 @@ high-SNR and BIST fault runs:
 ======================  ===============================  ======
 measure                 result                           bar
 ======================  ===============================  ======
-lines                   98.5 %                           90 %
-branches                97.7 %                           90 %
+lines                   98.37 % (release 1.2: 98.5 %)    90 %
+branches                97.58 % (release 1.2: 97.7 %)    90 %
 mutants, all            29 of 30 caught (96.7 %)         85 %
 mutants, control logic  18 of 20 caught (90 %)           70 %
 ======================  ===============================  ======
 
 Two further mutants of the draw were set aside by sign-off's rule (a RAM's idle pins). Three survive (24, 93 and 109),
-and each is proved equivalent to the RTL (``make mutant-proof``, in CI).
+and each is proved equivalent to the RTL (``make mutant-proof``, in CI). Release 1.3's RTL changes the draw: the packer
+mutant is 25 there (the recipe ``24`` of ``tools/mutant_proof.sh`` makes the same edit by its text and proves it), 93 and 109
+are the same mutants, and the set-aside ones are 11 and 21. The two new misses of coverage are the register-4 and default
+arms of the partition BIST's read data, which only the partition's register bench reaches. No mutant of the new gating
+logic survives the twelve runs.
 The settings fix of frame control (section Directed tests) added a register there, which changed the draw: the read register
 mutant of the bank BIST engines, 108 before, is now 109, and the mutant that was 109 (a BIST start no longer clears the fail
 flag) is no longer drawn. The figures above are the same before and after the fix. Mutant 22, which survived the ten runs, is
