@@ -150,4 +150,5 @@ release-2         targets, flat timing, scan and reset, clock report       drop 
 release-3         the same on the layouts of ECO 1                         drop 1.332 / 1.702 %; +0.210 / +0.131  spares left 1.56 and 2.86 %; every target passes
 clean_checkout-1  make signoff of release 1.2 from a clean checkout        ECO 1 sign-off finds no layout         the copy step leaves build/ out
 power-1           power of release 1.2's layouts by cell kind and unit     part 41.75 mW, top 247.41 mW           clock pins and tree half; gate groups of 8 up
+power-2           power recovery of release 1.3, both levels, by step      part 30.39 mW, top 180.21 mW           both goals met; top synthesis times resets
 ================  =======================================================  =====================================  ===================================================
