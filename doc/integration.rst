@@ -216,7 +216,8 @@ LEF abstract            Die, notch and every signal pin against the final DEF   
 Liberty, three corners  Nothing. Each corner is written in a session of its own   The sign-off timing of the layout.
                         from the final layout.
 Netlist                 Proved equal to the synthesized netlist and to the RTL    Scan outputs and shift, which only the
-                        with scan_en at 0, and simulated at gate level.           gate-level scan run covers.
+                        with scan_en and the clock gates' test enables at 0,      gate-level scan run covers.
+                        and simulated at gate level.
 SPEF, slow and fast     Extracted by sign-off and used by its timing and by the   The typical corner, which is not delivered.
                         flat timing of the hierarchy.
 SDC                     Sign-off's checks of the constraints against the          Capture in test mode, which no mode times.
@@ -230,6 +231,15 @@ the project's own model of the macro.
 
 Revisions
 ---------
+
+Release 1.3 is a new base-layer revision that lowers the power of continuous decoding by a fifth at both levels. Its RTL
+holds ECO 1's change, so software reads its registers as release 1.2's, and its ports, clocks, modes and port budgets are
+release 1.2's. Synthesis turns register enables into clock gates, whole units that hold for a mode run behind gates of their
+own, and the queue entries load only on receipt (specification, section Power). Each level's outline follows its new
+netlist at the same starting utilization, so the abstract differs from release 1.2's: the partition is 1,063.52 x 1,028.16
+um, the top 3,704.16 x 2,585.52 um with the notch at half of the new height. The LLR pins on the notch's edges, clk and
+rst_n have moved with it, as have the supply taps on the top side and the left side (tables under Outline, Pins and Power).
+The decision, ring, scan and test pins keep the places of release 1.2. Release 1.2 builds from its commit, c1a1244.
 
 Release 1.2 is ECO 1 of release 1.1. After a core reset CTRL now reads early_en 1, min_iter 2 and threshold 24, so that a
 receiver that is never configured stops early by itself, ID reads 32'h5CCC_0002 and each partition's register 4 reads
