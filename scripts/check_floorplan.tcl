@@ -24,12 +24,13 @@ proc setting {name} {
   dict get $::settings $name
 }
 
-# targets of the level
+# targets of the level; a bank pair's channel holds its 161 nets within the track
+# budget's 70 % from 57 um on (specification, section Track budget)
 set targets [dict create \
   part {utilization {0.50 0.60} pin_edges {top} top_layer Metal5 supply_layer TopMetal1 chains 2 \
         spare_share 0.015 spare_reach 120} \
   top  {utilization {0.495 0.505} top_layer TopMetal1 channel_max 40 die_area_max 9.85e6 \
-        notch_width {0.35 0.45} notch_height {0.45 0.55} bank_channel_min 80 diode_reach 12}]
+        notch_width {0.35 0.45} notch_height {0.45 0.55} bank_channel_min 60 diode_reach 12}]
 if {![dict exists $targets $level]} { error "no targets for level $level" }
 set target [dict get $targets $level]
 
