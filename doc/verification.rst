@@ -161,7 +161,9 @@ test=backpressure, seed 3, case depth7/noisy   random dec_tready and long stalls
 Both runs fail when the inner read no longer takes the issuing head of the write queue, a fault with which the same two runs
 at depth 5 pass. Sign-off's mutant build cannot set the design's parameter from a second testbench, so these runs have a
 script of their own, ``tb/unit/run_depth7_bench.sh``, which ``make bench-extra`` and ``make signoff`` run in Verilator (about two
-minutes with the build). They are not part of CI. The orderings of every depth are also covered by the
+minutes with release 1.1's testbench). With release 1.2's testbench the build of this script and of the boundary value check
+takes about 16 minutes, over the 900 s time-out that both scripts set, so ``make bench-extra`` fails on release 1.3; copies
+with a longer time-out pass every run (record release-4). They are not part of CI. The orderings of every depth are also covered by the
 unit testbench below.
 
 Release 1.3
