@@ -29,8 +29,10 @@ software reads the same registers as on release 1.2. Each level's outline follow
 utilization, so the abstract changed (integration notes, section Revisions).
 
 Record release-4 holds `make signoff` from a clean checkout of commit 8160bba with `build/` an empty plain folder, and
-`signoff run --release` on each level: the partition is SIGNOFF PASS, and the top is SIGNOFF OPEN on the kit's density
-windows over the notch and TopMetal2 alone, which the release bars admit as FAIL, as for releases 1.1 and 1.2. The figures
+`signoff run --release` on each level. The partition is SIGNOFF PASS in both runs. The top is SIGNOFF OPEN in make
+signoff's run and SIGNOFF FAIL under the release bars, in each on the kit's density windows over the notch and TopMetal2
+alone (30 other checks pass), as for releases 1.1 and 1.2. `make bench-extra` failed on a time-out of its locked scripts
+(below). The figures
 below come from record release-4 unless another run is named; the records are in [runs/](runs/README.rst), and the power
 recovery step by step in record power-2.
 
