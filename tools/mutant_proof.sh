@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# equivalence of a sign-off mutant with the RTL: tools/mutant_proof.sh MUTANT WORKDIR
+# equivalence of a sign-off mutant with the RTL: tools/mutant_proof.sh MUTANT WORKDIR, where MUTANT is the
+# number in the top's draw or part-N in the partition's
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 mutant=${1:?mutant number}
+edit=edit_${mutant//-/_}
 work=${2:?work folder}
 threads=${TOOL_THREADS:-3}
 budget=${EQCHECK_BUDGET_S:-600}
@@ -59,18 +61,109 @@ open(sys.argv[2], "w").write(text.replace(old, new))
 PY
 }
 
+# partition mutants of release 1.3's draw, named part-N. MUTANT_PROOF_WRONG=1 makes each edit a
+# change that a port shows instead, on which the recipe must fail.
+wrong=${MUTANT_PROOF_WRONG:-0}
+
+# part-14: step[0] stuck at 1 in the inner alpha unit's 'step != 5'd30', so it also reads at step 30
+# (wrong: it reads at step 30 instead of step 28)
+edit_part_14() {
+  python3 - "$1" "$2" "$wrong" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+old = "  assign mem_read = !step[0] && (step != 5'd30);\n"
+new = "  assign mem_read = !step[0] && ({step[4:1], 1'b1} != 5'd30);\n"
+if sys.argv[3] == "1":
+    new = "  assign mem_read = !step[0] && (step != 5'd28);\n"
+if text.count(old) != 1:
+    sys.exit(f"mutant_proof: the edit no longer matches the RTL at '{old.strip()}'")
+open(sys.argv[2], "w").write(text.replace(old, new))
+PY
+}
+
+# part-15: '!test_enable' stuck at 1 in the LLR macro's men_held (wrong: the test enable not inverted)
+edit_part_15() {
+  python3 - "$1" "$2" "$wrong" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+old = "  assign men_held = men && !test_enable;\n"
+new = "  assign men_held = men;\n"
+if sys.argv[3] == "1":
+    new = "  assign men_held = men && test_enable;\n"
+if text.count(old) != 1:
+    sys.exit(f"mutant_proof: the edit no longer matches the RTL at '{old.strip()}'")
+open(sys.argv[2], "w").write(text.replace(old, new))
+PY
+}
+
+# part-28: test_mode stuck at 0 in 'scan_en || test_mode' (wrong: test_mode inverted)
+edit_part_28() {
+  python3 - "$1" "$2" "$wrong" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+old = "  assign test_enable = scan_en || test_mode;\n"
+new = "  assign test_enable = scan_en;\n"
+if sys.argv[3] == "1":
+    new = "  assign test_enable = scan_en || !test_mode;\n"
+if text.count(old) != 1:
+    sys.exit(f"mutant_proof: the edit no longer matches the RTL at '{old.strip()}'")
+open(sys.argv[2], "w").write(text.replace(old, new))
+PY
+}
+
+# part-90: the decision word shifts at every step, not only with out_valid (wrong: not at the first
+# index of a window)
+edit_part_90() {
+  python3 - "$1" "$2" "$wrong" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+old = "    if (out_valid) begin\n      word <= {word[29:0], decision};\n"
+new = "    word <= {word[29:0], decision};\n    if (out_valid) begin\n"
+if sys.argv[3] == "1":
+    new = "    if (out_valid && out_index != 5'd31) begin\n      word <= {word[29:0], decision};\n    end\n    if (out_valid) begin\n"
+if text.count(old) != 1:
+    sys.exit(f"mutant_proof: the edit no longer matches the RTL at '{old.strip()}'")
+open(sys.argv[2], "w").write(text.replace(old, new))
+PY
+}
+
+# part-103: running stuck at 0 in the inner alpha BIST engine's '!running', so busy falls once the
+# pipeline is empty. The edit makes the engine copy; which instance takes it is wired in the model.
+edit_part_103() {
+  python3 - "$1" "$2" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+old = "    end else if (busy && !running && !draining) begin\n"
+if text.count(old) != 1:
+    sys.exit(f"mutant_proof: the edit no longer matches the RTL at '{old.strip()}'")
+open(sys.argv[2], "w").write(text.replace(old, "    end else if (busy && !draining) begin\n"))
+PY
+}
+
+# part-105: start is never reset. The edit adds the mutant's register beside the RTL's, on the same
+# clock and input, for the model to compare (wrong: the added register on the free clock).
+edit_part_105() {
+  python3 - "$1" "$2" "$wrong" <<'PY'
+import sys
+text = open(sys.argv[1]).read()
+anchors = ["  always_ff @(posedge run_clk or negedge rst_n) begin\n    if (!rst_n) begin\n      start <= 1'b0;\n",
+           "    end else begin\n      start <= fc_start;\n"]
+for old in anchors:
+    if text.count(old) != 1:
+        sys.exit(f"mutant_proof: the edit no longer matches the RTL at '{old.strip()}'")
+clock = "clk" if sys.argv[3] == "1" else "run_clk"
+added = ("  logic start_mutant;\n\n"
+         f"  always_ff @(posedge {clock}) begin\n    start_mutant <= fc_start;\n  end\n\n")
+open(sys.argv[2], "w").write(text.replace(anchors[0], added + anchors[0]))
+PY
+}
+
 # models for mutants of the packer and frame control, which the equivalence tool leaves undecided.
 # The mutant parts from the RTL only after a condition that the other checks show unreachable.
 write_models() {
   local dir=$1
 
-  cat > "$dir/icg.v" <<'SV'
-module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
-  reg enable;
-  always @* if (!CLK) enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule
-SV
+  write_icg "$dir"
 
   cat > "$dir/model_pkg.sv" <<'SV'
 package mutant_model_pkg;
@@ -430,7 +523,7 @@ read_liberty -lib ${macro_libs[*]}
 read_slang --top $top --single-unit --ignore-timing --ignore-assertions $defines -I$PWD/rtl/part $*
 proc
 flatten
-cutpoint w:*u_part.decision w:*u_part.magnitude
+${model_cuts-cutpoint w:*u_part.decision w:*u_part.magnitude}
 delete t:RM_IHPSG13*
 memory_map
 setundef -undriven -anyseq
@@ -461,6 +554,598 @@ YS
   grep -h "asserted in frame\|Reached\|timeout" "$dir/$name.log" | tail -n 2 || true
   echo "mutant $mutant: $name not proved"
   return 1
+}
+
+# the kit's clock gate as a latch and an and gate
+write_icg() {
+  cat > "$1/icg.v" <<'SV'
+module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
+  reg enable;
+  always @* if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+SV
+}
+
+# models for the partition mutants: the RTL partition with the mutant's unit beside it on the same
+# signals, and a check whose 'violation' must never rise
+write_part_models() {
+  local dir=$1
+  write_icg "$dir"
+
+  cat > "$dir/part_env.svh" <<'SV'
+`define PART_INPUTS \
+  input  logic        clk, \
+  input  logic        rst_n, \
+  input  logic [1:0]  part_id, \
+  input  logic        llrw_valid, \
+  input  logic [LLRW_CHUNK_W-1:0] llrw_data, \
+  input  logic        inr_rvalid, \
+  input  logic [4:0]  inr_rtag, \
+  input  logic [15:0] inr_rdata, \
+  input  logic        otr_rvalid, \
+  input  logic [4:0]  otr_rtag, \
+  input  logic [10:0] otr_raddr, \
+  input  logic [15:0] otr_rdata, \
+  input  logic        nii_in_valid, \
+  input  logic [NII_CHUNK_W-1:0] nii_in_data, \
+  input  logic        fc_run, \
+  input  logic        fc_adv, \
+  input  logic        fc_start, \
+  input  logic        fc_parity, \
+  input  logic        fc_final, \
+  input  logic        cfg_valid, \
+  input  logic [CFG_CHUNK_W-1:0] cfg_data
+
+`define PART_OUTPUTS \
+  logic [1:0]  scan_out; \
+  logic        llrw_ready; \
+  logic        inr_valid; \
+  logic [8:0]  inr_addr; \
+  logic [4:0]  inr_tag; \
+  logic        inw_valid; \
+  logic [8:0]  inw_addr; \
+  logic [15:0] inw_data; \
+  logic        otr_valid; \
+  logic [10:0] otr_step; \
+  logic        otw_valid; \
+  logic [10:0] otw_addr; \
+  logic [15:0] otw_data; \
+  logic        nii_valid; \
+  logic [NII_CHUNK_W-1:0] nii_data; \
+  logic        hd_valid; \
+  logic [HD_CHUNK_W-1:0] hd_data; \
+  logic        fc_stat_valid; \
+  logic [STAT_CHUNK_W-1:0] fc_stat_data; \
+  logic        cfg_rvalid; \
+  logic [CFG_CHUNK_W-1:0] cfg_rdata;
+
+`define PART_INSTANCE sccc_part u_part (.*, .test_mode(1'b0), .scan_en(1'b0), .scan_in(2'b00));
+
+`define PART u_part
+
+// a frame start with the step counter inside a frame, which the partition's assertion a_start_position refuses
+`define START_INSIDE_FRAME (`PART.step_valid && `PART.start && `PART.u_seq.tau != `PART.u_seq.TAU_FIRST)
+SV
+
+  # the accesses of a single-port macro in the two designs. Their writes must agree; a read takes the
+  # same data in both when both read one address in the same cycle, else data of its own.
+  cat > "$dir/macro_pair.sv" <<'SV'
+module macro_pair #(
+  parameter int ADDR_W = 6
+) (
+  input  logic                  clk,
+  input  logic [2*ADDR_W+262:0] ref_pins,
+  input  logic [2*ADDR_W+262:0] mut_pins,
+  input  logic [63:0]           joint,
+  input  logic [63:0]           alone,
+  output logic [63:0]           ref_dout,
+  output logic [63:0]           mut_dout,
+  output logic                  differ
+);
+  typedef struct packed {
+    logic              men;
+    logic              wen;
+    logic              ren;
+    logic [ADDR_W-1:0] addr;
+    logic [63:0]       din;
+    logic [63:0]       bm;
+    logic              bist_en;
+    logic              bist_men;
+    logic              bist_wen;
+    logic              bist_ren;
+    logic [ADDR_W-1:0] bist_addr;
+    logic [63:0]       bist_din;
+    logic [63:0]       bist_bm;
+  } pins_t;
+
+  typedef struct packed {
+    logic              write;
+    logic              read;
+    logic [ADDR_W-1:0] addr;
+    logic [63:0]       data;
+    logic [63:0]       mask;
+  } access_t;
+
+  // the macro's own selection of its BIST port
+  function automatic access_t access(input pins_t pins);
+    access_t result;
+    result.write = pins.bist_en ? pins.bist_men && pins.bist_wen : pins.men && pins.wen;
+    result.read = pins.bist_en ? pins.bist_men && pins.bist_ren : pins.men && pins.ren;
+    result.addr = pins.bist_en ? pins.bist_addr : pins.addr;
+    result.mask = pins.bist_en ? pins.bist_bm : pins.bm;
+    result.data = (pins.bist_en ? pins.bist_din : pins.din) & result.mask;
+    return result;
+  endfunction
+
+  access_t ref_access;
+  access_t mut_access;
+
+  assign ref_access = access(ref_pins);
+  assign mut_access = access(mut_pins);
+
+  always_ff @(posedge clk) begin
+    if (ref_access.read) begin
+      ref_dout <= joint;
+    end
+    if (mut_access.read) begin
+      mut_dout <= (ref_access.read && ref_access.addr == mut_access.addr) ? joint : alone;
+    end
+  end
+
+  assign differ = ref_access.write != mut_access.write
+                  || (ref_access.write && {ref_access.addr, ref_access.mask, ref_access.data}
+                                          != {mut_access.addr, mut_access.mask, mut_access.data});
+endmodule
+SV
+
+  # part-14, SISO: its other outputs never differ, and the extrinsic values only after alpha_back
+  # differed at one of the last three steps
+  cat > "$dir/inner_check.sv" <<'SV'
+module inner_check
+  import sccc_part_pkg::*;
+(
+  input  logic               step_clk,
+  input  logic               rst_n,
+  input  logic [4:0]         step,
+  input  logic [PRIOR_W-1:0] prior_fwd,
+  input  logic [11:0]        llr_fwd,
+  input  logic [PRIOR_W-1:0] prior_rev,
+  input  logic [11:0]        llr_bwd,
+  input  logic [STATE_W-1:0] alpha_init,
+  input  logic [STATE_W-1:0] beta_init,
+  input  logic [STATE_W-1:0] ref_alpha_back,
+  input  logic [STATE_W-1:0] mut_alpha_back,
+  output logic               violation
+);
+  typedef struct packed {
+    logic [PRIOR_W-1:0] prior_store;
+    logic [STATE_W-1:0] alpha_state;
+    logic [STATE_W-1:0] alpha_end;
+    logic [STATE_W-1:0] beta_end;
+    logic [6:0]         ext0;
+    logic [6:0]         ext1;
+  } inner_out_t;
+
+  inner_out_t ref_out;
+  inner_out_t mut_out;
+
+  sccc_part_inner u_ref (
+    .step_clk, .rst_n, .step, .prior_fwd, .llr_fwd, .prior_rev, .llr_bwd, .alpha_init, .beta_init,
+    .alpha_back(ref_alpha_back), .prior_store(ref_out.prior_store), .alpha_state(ref_out.alpha_state),
+    .alpha_end(ref_out.alpha_end), .beta_end(ref_out.beta_end), .ext0(ref_out.ext0), .ext1(ref_out.ext1));
+
+  sccc_part_inner u_mut (
+    .step_clk, .rst_n, .step, .prior_fwd, .llr_fwd, .prior_rev, .llr_bwd, .alpha_init, .beta_init,
+    .alpha_back(mut_alpha_back), .prior_store(mut_out.prior_store), .alpha_state(mut_out.alpha_state),
+    .alpha_end(mut_out.alpha_end), .beta_end(mut_out.beta_end), .ext0(mut_out.ext0), .ext1(mut_out.ext1));
+
+  logic [2:0] back_differed;
+
+  always_ff @(posedge step_clk) begin
+    back_differed <= {back_differed[1:0], ref_alpha_back != mut_alpha_back};
+  end
+
+  assign violation = {ref_out.prior_store, ref_out.alpha_state, ref_out.alpha_end, ref_out.beta_end}
+                     != {mut_out.prior_store, mut_out.alpha_state, mut_out.alpha_end, mut_out.beta_end}
+                     || ({ref_out.ext0, ref_out.ext1} != {mut_out.ext0, mut_out.ext1} && back_differed == 3'b000);
+endmodule
+SV
+
+  # part-14, partition: the mutant's inner alpha unit on the partition's signals, with both designs'
+  # reads of the inner alpha macro. Its writes agree with the RTL's and no window is written within
+  # three steps of a differing alpha_back; with BIST_READ, the BIST engine takes equal read data. The
+  # lemmas say where the differences can be: the read data until the next read, the read pair until
+  # the next odd step, and after a reset the first steps of the lead-in, in which no window is written.
+  # For BIST_READ they tie the engine's reads to BIST_EN: an engine runs only in phase 2 (RUN), with
+  # BIST_EN high from the second cycle of phase 1 (ENTER).
+  cat > "$dir/alpha_check.sv" <<'SV'
+`include "part_env.svh"
+
+module alpha_check
+  import sccc_part_pkg::*;
+(
+  `PART_INPUTS,
+  input  logic [63:0] joint,
+  input  logic [63:0] alone,
+  output logic        violation
+);
+  `PART_OUTPUTS
+  `PART_INSTANCE
+
+  logic [STATE_W-1:0] alpha_back;
+  logic               mem_enable;
+  logic               mem_write;
+  logic               mem_read;
+  logic [5:0]         mem_addr;
+  logic [63:0]        mem_wdata;
+  logic [63:0]        ref_dout;
+  logic [63:0]        mut_dout;
+  logic               differ;
+
+  sccc_part_alpha_mutant u_mut_alpha (
+    .step_clk(`PART.step_clk), .step_valid(`PART.step_valid), .step(`PART.step), .slot_odd(`PART.slot_odd),
+    .alpha_state(`PART.inner_alpha_state), .alpha_back, .mem_enable, .mem_write, .mem_read, .mem_addr,
+    .mem_wdata, .mem_rdata(mut_dout[47:0]));
+
+  `define MEM `PART.u_inner_alpha_mem
+
+  macro_pair #(.ADDR_W(6)) u_pair (
+    .clk,
+    .ref_pins({`MEM.men_held, `MEM.wen, `MEM.ren, `MEM.addr, `MEM.din, `MEM.bm, `MEM.bist_en, `MEM.bist_men_held,
+               `MEM.bist_wen, `MEM.bist_ren, `MEM.bist_addr, `MEM.bist_din, `MEM.bist_bm}),
+    .mut_pins({mem_enable, mem_write, mem_read, mem_addr, mem_wdata, {64{1'b1}}, `MEM.bist_en, `MEM.bist_men_held,
+               `MEM.bist_wen, `MEM.bist_ren, `MEM.bist_addr, `MEM.bist_din, `MEM.bist_bm}),
+    .joint, .alone, .ref_dout, .mut_dout, .differ);
+
+  logic [2:0] back_differed;
+  logic       ext_taken_differ;
+  logic       read_taken_differ;
+
+  always_ff @(posedge `PART.step_clk) begin
+    back_differed <= {back_differed[1:0], alpha_back != `PART.inner_alpha_back};
+    if (`PART.tag_valid[3] && back_differed != 3'b000) begin
+      ext_taken_differ <= 1'b1;
+    end
+  end
+
+  `define ENGINE `PART.u_bist.u_bist_inner
+
+  always_ff @(posedge `PART.u_bist.bist_clk) begin
+    if (`ENGINE.read_macro && mut_dout != ref_dout) begin
+      read_taken_differ <= 1'b1;
+    end
+  end
+
+  logic [13:0] lead;
+  logic        lemmas;
+
+  assign lead = `PART.u_seq.tau - `PART.u_seq.TAU_FIRST;
+
+  assign lemmas = {`PART.u_inner_alpha.alpha_even, `PART.u_inner_alpha.last_pair}
+                  == {u_mut_alpha.alpha_even, u_mut_alpha.last_pair}
+                  && (mut_dout == ref_dout || `PART.step == 5'd31 || `PART.step == 5'd0 || lead == 14'd0)
+`ifdef BIST_READ
+                  && (!`ENGINE.read_macro || mut_dout == ref_dout)
+                  && `ENGINE.read_port == `ENGINE.bist_ren
+                  && (!`ENGINE.bist_ren || `ENGINE.bist_men)
+                  && (!(`ENGINE.running || `ENGINE.bist_men || `ENGINE.read_port || `ENGINE.read_macro)
+                      || `PART.u_bist.phase == 3'd2)
+                  && (`PART.u_bist.phase != 3'd2 || `PART.bist_en)
+                  && (`PART.u_bist.phase == 3'd0 || `PART.u_bist.out_of_reset == 2'b11)
+                  && (!(`PART.u_bist.phase == 3'd1 && `PART.u_bist.settle >= 2'd2) || `PART.bist_en);
+`else
+                  && (u_mut_alpha.read_pair == `PART.u_inner_alpha.read_pair || `PART.step == 5'd0
+                      || `PART.step == 5'd1 || lead <= 14'd1)
+                  && (alpha_back == `PART.inner_alpha_back || lead <= 14'd1)
+                  && (!back_differed[0] || lead <= 14'd2)
+                  && (!back_differed[1] || lead <= 14'd3)
+                  && (!back_differed[2] || lead <= 14'd4)
+                  && (!(`PART.u_seq.bwd_valid || `PART.tag_valid[1] || `PART.tag_valid[2] || `PART.tag_valid[3])
+                      || lead > 14'd4);
+`endif
+
+  // sequences of the interface: no step while the partition's BIST holds the macros, no macro access
+  // next to a BIST_EN change (assertion a_macros_quiet), and a frame start only at rest
+  logic condition;
+  logic seen;
+
+  assign condition = rst_n && ((`PART.step_valid && (`PART.u_bist.active || `PART.bist_en)) || `START_INSIDE_FRAME
+                     || (`PART.bist_en != `PART.bist_en_before
+                         && (`PART.macro_active || `PART.macro_active_1 || `PART.macro_active_2))
+                     || ((`PART.bist_en_changed_1 || `PART.bist_en_changed_2) && `PART.macro_active));
+
+  always_ff @(posedge clk) begin
+    if (condition) begin
+      seen <= 1'b1;
+    end
+  end
+
+`ifdef BIST_READ
+  assign violation = !seen && !condition && (read_taken_differ || !lemmas);
+`else
+  assign violation = !seen && !condition && (differ || ext_taken_differ || !lemmas);
+`endif
+endmodule
+SV
+
+  # part-90: the mutant's result unit on the partition's signals sends the same words and statistics.
+  # The lemmas: a window's indices run from 31 down on consecutive steps, and the word's bits of the
+  # window so far are equal.
+  cat > "$dir/result_check.sv" <<'SV'
+`include "part_env.svh"
+
+module result_check
+  import sccc_part_pkg::*;
+(
+  `PART_INPUTS,
+  output logic violation
+);
+  `PART_OUTPUTS
+  `PART_INSTANCE
+
+  logic                    mut_hd_valid;
+  logic [HD_CHUNK_W-1:0]   mut_hd_data;
+  logic                    mut_stat_valid;
+  logic [STAT_CHUNK_W-1:0] mut_stat_data;
+
+  `define RESULT `PART.u_result
+
+  sccc_part_result_mutant u_mut (
+    .run_clk(`RESULT.run_clk), .step_clk(`RESULT.step_clk), .rst_n(`RESULT.rst_n), .step_valid(`RESULT.step_valid),
+    .part_id(`RESULT.part_id), .out_valid(`RESULT.out_valid), .out_index(`RESULT.out_index),
+    .out_slot(`RESULT.out_slot), .decision(`RESULT.decision), .magnitude(`RESULT.magnitude),
+    .last_iteration(`RESULT.last_iteration), .iterations(`RESULT.iterations), .hd_valid(mut_hd_valid),
+    .hd_data(mut_hd_data), .stat_valid(mut_stat_valid), .stat_data(mut_stat_data));
+
+  logic [30:0] word_same;
+  logic        lemmas;
+
+  for (genvar b = 0; b < 31; b++) begin : g_bit
+    assign word_same[b] = !`PART.tag_valid[3] || 32'(b) + 32'(`PART.tag_index[3]) > 32'd30
+                          || `RESULT.word[b] == u_mut.word[b];
+  end
+
+  assign lemmas = &word_same
+                  && (!`PART.tag_valid[2] || `PART.tag_index[2] == 5'd31
+                      || (`PART.tag_valid[3] && `PART.tag_index[3] == 5'(`PART.tag_index[2] + 5'd1)))
+                  && (!`PART.tag_valid[1] || `PART.tag_index[1] == 5'd31
+                      || (`PART.tag_valid[2] && `PART.tag_index[2] == 5'(`PART.tag_index[1] + 5'd1)))
+                  && (!`PART.u_seq.bwd_valid || `PART.step == 5'd0
+                      || (`PART.tag_valid[1] && `PART.tag_index[1] == 5'(~`PART.step + 5'd1)));
+
+  logic condition;
+  logic seen;
+
+  assign condition = rst_n && `START_INSIDE_FRAME;
+
+  always_ff @(posedge clk) begin
+    if (condition) begin
+      seen <= 1'b1;
+    end
+  end
+
+  assign violation = !seen && !condition
+                     && ({hd_valid, hd_data, fc_stat_valid, fc_stat_data}
+                         != {mut_hd_valid, mut_hd_data, mut_stat_valid, mut_stat_data} || !lemmas);
+endmodule
+SV
+
+  # part-103: the unit with the mutant engine and the RTL unit on the same free inputs, test enable
+  # low. The lemmas: every register agrees but the inner engine's busy and done, its busy is high
+  # only while the RTL's is, and its done follows the RTL's. The conditions under which the lemmas
+  # are not claimed are shown never to hold in the RTL (REACH): the inner and outer engines' control
+  # runs in step, no engine is started while one is busy, and finished means every engine is done.
+  cat > "$dir/bist_check.sv" <<'SV'
+`define CONTROL(e) {e.running, e.element, e.second, e.addr, e.bist_men, e.bist_wen, e.bist_ren, e.bist_addr, \
+                    e.data_bit, e.read_port, e.read_macro, e.read_check, e.expect_port, e.expect_macro, \
+                    e.expect_check}
+`define ENGINE(e) {`CONTROL(e), e.read_data, e.fail, e.signature}
+`define SEQUENCE(u) {u.request_valid, u.request_write, u.request_addr, u.request_start, u.phase, u.settle, \
+                     u.engine_start, u.engine_started, u.finished, u.bist_exit, u.cfg_rvalid, u.cfg_rdata, \
+                     u.bist_en, u.out_of_reset}
+`define PORTS(u) {u.cfg_rvalid, u.cfg_rdata, u.bist_exit, u.bist_en, \
+                  u.llr_bist_men, u.llr_bist_wen, u.llr_bist_ren, u.llr_bist_addr, u.llr_bist_din, u.llr_bist_bm, \
+                  u.inner_bist_men, u.inner_bist_wen, u.inner_bist_ren, u.inner_bist_addr, u.inner_bist_din, \
+                  u.inner_bist_bm, u.outer_bist_men, u.outer_bist_wen, u.outer_bist_ren, u.outer_bist_addr, \
+                  u.outer_bist_din, u.outer_bist_bm}
+
+module bist_check (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [1:0]  part_id,
+  input  logic        cfg_valid,
+  input  logic        cfg_write,
+  input  logic [3:0]  cfg_addr,
+  input  logic        cfg_start,
+  input  logic [63:0] llr_bist_dout,
+  input  logic [63:0] inner_bist_dout,
+  input  logic [63:0] outer_bist_dout,
+  output logic        violation
+);
+  sccc_part_bist u_ref (
+    .clk, .rst_n, .test_enable(1'b0), .part_id, .cfg_valid, .cfg_write, .cfg_addr, .cfg_start, .cfg_rvalid(),
+    .cfg_rdata(), .bist_exit(), .bist_en(), .llr_bist_men(), .llr_bist_wen(), .llr_bist_ren(), .llr_bist_addr(),
+    .llr_bist_din(), .llr_bist_bm(), .llr_bist_dout, .inner_bist_men(), .inner_bist_wen(), .inner_bist_ren(),
+    .inner_bist_addr(), .inner_bist_din(), .inner_bist_bm(), .inner_bist_dout, .outer_bist_men(),
+    .outer_bist_wen(), .outer_bist_ren(), .outer_bist_addr(), .outer_bist_din(), .outer_bist_bm(),
+    .outer_bist_dout);
+
+  sccc_part_bist_mutant u_mut (
+    .clk, .rst_n, .test_enable(1'b0), .part_id, .cfg_valid, .cfg_write, .cfg_addr, .cfg_start, .cfg_rvalid(),
+    .cfg_rdata(), .bist_exit(), .bist_en(), .llr_bist_men(), .llr_bist_wen(), .llr_bist_ren(), .llr_bist_addr(),
+    .llr_bist_din(), .llr_bist_bm(), .llr_bist_dout, .inner_bist_men(), .inner_bist_wen(), .inner_bist_ren(),
+    .inner_bist_addr(), .inner_bist_din(), .inner_bist_bm(), .inner_bist_dout, .outer_bist_men(),
+    .outer_bist_wen(), .outer_bist_ren(), .outer_bist_addr(), .outer_bist_din(), .outer_bist_bm(),
+    .outer_bist_dout);
+
+  logic condition;
+  logic seen;
+  logic lemmas;
+
+  assign condition = {`CONTROL(u_ref.u_bist_inner), u_ref.u_bist_inner.busy, u_ref.u_bist_inner.done}
+                     != {`CONTROL(u_ref.u_bist_outer), u_ref.u_bist_outer.busy, u_ref.u_bist_outer.done}
+                     || (u_ref.engine_start && u_ref.engine_busy != 3'b000)
+                     || (u_ref.finished && u_ref.engine_done != 3'b111);
+
+  always_ff @(posedge clk) begin
+    if (condition) begin
+      seen <= 1'b1;
+    end
+  end
+
+  assign lemmas = `SEQUENCE(u_ref) == `SEQUENCE(u_mut)
+                  && {`ENGINE(u_ref.u_bist_llr), u_ref.u_bist_llr.busy, u_ref.u_bist_llr.done}
+                     == {`ENGINE(u_mut.u_bist_llr), u_mut.u_bist_llr.busy, u_mut.u_bist_llr.done}
+                  && {`ENGINE(u_ref.u_bist_outer), u_ref.u_bist_outer.busy, u_ref.u_bist_outer.done}
+                     == {`ENGINE(u_mut.u_bist_outer), u_mut.u_bist_outer.busy, u_mut.u_bist_outer.done}
+                  && `ENGINE(u_ref.u_bist_inner) == `ENGINE(u_mut.u_bist_inner)
+                  && (!u_mut.u_bist_inner.busy || u_ref.u_bist_inner.busy)
+                  && (!u_ref.u_bist_inner.busy || u_mut.u_bist_inner.busy || u_mut.u_bist_inner.done)
+                  && (!u_ref.u_bist_inner.done || u_mut.u_bist_inner.done);
+
+`ifdef REACH
+  assign violation = condition;
+`else
+  assign violation = !seen && !condition && (`PORTS(u_ref) != `PORTS(u_mut) || !lemmas);
+`endif
+endmodule
+SV
+
+  # part-105: the mutant's start, added beside the RTL's, is equal to it wherever start is read: with
+  # step_valid on clk (the active half) and on the run clock (the LLR unit), and by the sequencer at
+  # every step clock edge outside reset
+  cat > "$dir/start_check.sv" <<'SV'
+`include "part_env.svh"
+
+module start_check
+  import sccc_part_pkg::*;
+(
+  `PART_INPUTS,
+  output logic violation
+);
+  `PART_OUTPUTS
+  `PART_INSTANCE
+
+  logic       differ;
+  logic [2:0] taken_differ;
+
+  assign differ = `PART.start_mutant != `PART.start;
+
+  always_ff @(posedge clk) begin
+    if (`PART.step_valid && differ) begin
+      taken_differ[0] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge `PART.run_clk) begin
+    if (`PART.step_valid && differ) begin
+      taken_differ[1] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge `PART.step_clk) begin
+    if (rst_n && differ) begin
+      taken_differ[2] <= 1'b1;
+    end
+  end
+
+  assign violation = taken_differ != 3'b000;
+endmodule
+SV
+}
+# a copy of an RTL module under the name NAME_mutant, edited by its recipe
+mutant_copy() {
+  local file=$1 module=$2 out=$3
+  python3 - "$file" "$module" "$out.unedited" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+renamed, count = re.subn(rf"^module {sys.argv[2]}\b", f"module {sys.argv[2]}_mutant", text, flags=re.M)
+if count != 1:
+    sys.exit(f"mutant_proof: module {sys.argv[2]} not found in {sys.argv[1]}")
+open(sys.argv[3], "w").write(renamed)
+PY
+  "$edit" "$out.unedited" "$out"
+  if cmp -s "$out.unedited" "$out"; then
+    echo "mutant_proof: the edit changed nothing"
+    exit 1
+  fi
+  diff "$out.unedited" "$out" >> "$work/mutant.diff" || true
+  rm "$out.unedited"
+}
+
+part_model_proof() {
+  mapfile -t part_sources < <(python3 -c 'import json; print("\n".join(json.load(open("designs/sccc_part.json"))["files"]))')
+  for file in "${part_sources[@]}" "${macro_libs[@]}"; do
+    [[ -f $file ]] || { echo "mutant_proof: missing $file"; exit 1; }
+  done
+
+  rm -rf "$work" && mkdir -p "$work/model"
+  work=$(realpath "$work")
+  local model=$work/model
+  write_part_models "$model"
+  local rtl=("${part_sources[@]/#/$PWD/}")
+
+  local status=0
+  case $mutant in
+    part-14)
+      mutant_copy rtl/part/sccc_part_alpha.sv sccc_part_alpha "$model/alpha_mutant.sv"
+      model_cuts=""
+      check_model inner inner_check "" "$PWD/rtl/part/sccc_part_pkg.sv" "$PWD/rtl/part/sccc_part_acs4.sv" \
+        "$PWD/rtl/part/sccc_part_inner.sv" "$model/inner_check.sv" || status=1
+      # the RTL's inner alpha macro reads through the pair, and the forward state is free for both
+      model_cuts="cutpoint w:u_part.inner_alpha_state
+delete c:u_part.u_inner_alpha_mem.u_macro
+connect -set u_part.u_inner_alpha_mem.dout u_pair.ref_dout"
+      local pair=("${rtl[@]}" "$model/icg.v" "$model/macro_pair.sv" "$model/alpha_mutant.sv" "$model/alpha_check.sv")
+      check_model partition alpha_check "" "${pair[@]}" || status=1
+      check_model bist_read alpha_check "-D BIST_READ" "${pair[@]}" || status=1
+      ;;
+    part-90)
+      mutant_copy rtl/part/sccc_part_result.sv sccc_part_result "$model/result_mutant.sv"
+      model_cuts="cutpoint w:*u_part.decision w:*u_part.magnitude"
+      check_model result result_check "" "${rtl[@]}" "$model/icg.v" "$model/result_mutant.sv" \
+        "$model/result_check.sv" || status=1
+      ;;
+    part-103)
+      mutant_copy rtl/common/sccc_bist_engine.sv sccc_bist_engine "$model/engine_mutant.sv"
+      # the unit with the mutant engine in the inner alpha macro's place (in the LLR macro's for a wrong one)
+      local instance=u_bist_inner
+      [[ $wrong == 1 ]] && instance=u_bist_llr
+      python3 - rtl/part/sccc_part_bist.sv "$model/bist_mutant.sv" "$instance" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"^module sccc_part_bist\b", "module sccc_part_bist_mutant", text, flags=re.M)
+text, wired = re.subn(rf"  sccc_bist_engine #(\([^;]*?\)) {sys.argv[3]} \(", rf"  sccc_bist_engine_mutant #\1 {sys.argv[3]} (", text)
+if count != 1 or wired != 1:
+    sys.exit(f"mutant_proof: the BIST unit no longer has the engine instance {sys.argv[3]}")
+open(sys.argv[2], "w").write(text)
+PY
+      local unit=("$PWD/rtl/common/sccc_bist_engine.sv" "$PWD/rtl/common/sccc_clock_gate.sv" "$model/icg.v"
+                  "$PWD/rtl/part/sccc_part_bist.sv" "$model/engine_mutant.sv" "$model/bist_mutant.sv"
+                  "$model/bist_check.sv")
+      model_cuts=""
+      check_model conditions bist_check "-D REACH" "${unit[@]}" || status=1
+      check_model outputs bist_check "" "${unit[@]}" || status=1
+      ;;
+    part-105)
+      "$edit" rtl/part/sccc_part.sv "$model/sccc_part.sv"
+      diff rtl/part/sccc_part.sv "$model/sccc_part.sv" > "$work/mutant.diff" || true
+      local index
+      for index in "${!rtl[@]}"; do
+        [[ ${rtl[$index]} == "$PWD/rtl/part/sccc_part.sv" ]] && rtl[$index]=$model/sccc_part.sv
+      done
+      model_cuts=""
+      check_model start start_check "" "${rtl[@]}" "$model/icg.v" "$model/start_check.sv" || status=1
+      ;;
+  esac
+
+  if [[ $status -ne 0 ]]; then
+    echo "mutant $mutant: not proved equivalent"
+    exit 1
+  fi
+  echo "mutant $mutant: proved equivalent"
+  exit 0
 }
 
 # reachability model for mutant 24: the RTL pair with the partitions, advance control and receivers
@@ -1107,7 +1792,7 @@ model_proof() {
   done
   local copy=$work/model/$(basename "$edited" .sv)_mutant.sv
   cp "$copy" "$work/model/unedited.sv"
-  "edit_$mutant" "$work/model/unedited.sv" "$copy"
+  "$edit" "$work/model/unedited.sv" "$copy"
   if cmp -s "$work/model/unedited.sv" "$copy"; then
     echo "mutant_proof: the edit changed nothing"
     exit 1
@@ -1141,6 +1826,9 @@ model_proof() {
 }
 
 engine=eqcheck
+libs=("$lib")
+synth_options=()
+golden_x=free
 case $mutant in
   109)
     top=engine_sync_top
@@ -1170,8 +1858,27 @@ case $mutant in
   sccc_bist_engine #(.ADDR_W(9), .DATA_W(16)) u_engine (.rst_n(core_rst_n), .*);
 endmodule'
     constants='{test_mode: 0}'
-    reset='{rst_n: 0}'
-    reset_cycles=2
+    claim="mode: reset
+reset: {rst_n: 0}
+reset_cycles: 2"
+    ;;
+  part-15|part-28)
+    # the partition in the functional and BIST modes; the netlist keeps the registers by name and
+    # its hints guide the search
+    top=sccc_part
+    edited=rtl/part/sccc_part.sv
+    [[ $mutant == part-15 ]] && edited=rtl/common/sccc_sram_1p_256x64.sv
+    mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("designs/sccc_part.json"))["files"]))')
+    wrapper=""
+    libs=("$lib" "${macro_libs[0]}" "${macro_libs[1]}")
+    synth_options=(--registers keep --hints in/hints)
+    constants='{scan_en: 0, test_mode: 0}'
+    golden_x=findings
+    claim="mode: replace
+hints: ['in/hints']"
+    ;;
+  part-14|part-90|part-103|part-105)
+    engine=part_model
     ;;
   24)
     engine=model
@@ -1196,8 +1903,9 @@ if [[ $engine == model ]]; then
   mapfile -t model_sources < <(python3 -c 'import json; print("\n".join(f for f in json.load(open("design.json"))["files"] if not f.endswith("/sccc_top.sv")))')
   model_proof
 fi
+[[ $engine == part_model ]] && part_model_proof
 
-for file in "${sources[@]}" "$lib" "$lef"; do
+for file in "${sources[@]}" "${libs[@]}" "$lef"; do
   [[ -f $file ]] || { echo "mutant_proof: missing $file"; exit 1; }
 done
 
@@ -1207,9 +1915,11 @@ work=$(realpath "$work")
 # reference and mutant sources
 cp "${sources[@]}" "$work/rtl/"
 cp "${sources[@]}" "$work/mutant/"
-printf '%s\n' "$wrapper" > "$work/rtl/$top.sv"
-cp "$work/rtl/$top.sv" "$work/mutant/"
-"edit_$mutant" "$edited" "$work/mutant/$(basename "$edited")"
+if [[ -n $wrapper ]]; then
+  printf '%s\n' "$wrapper" > "$work/rtl/$top.sv"
+  cp "$work/rtl/$top.sv" "$work/mutant/"
+fi
+"$edit" "$edited" "$work/mutant/$(basename "$edited")"
 if cmp -s "$edited" "$work/mutant/$(basename "$edited")"; then
   echo "mutant_proof: the edit changed nothing"
   exit 1
@@ -1222,34 +1932,50 @@ for file in "${sources[@]}"; do
   rtl_files+=("$work/rtl/$(basename "$file")")
   mutant_files+=("$work/mutant/$(basename "$file")")
 done
-rtl_files+=("$work/rtl/$top.sv")
-mutant_files+=("$work/mutant/$top.sv")
+if [[ -n $wrapper ]]; then
+  rtl_files+=("$work/rtl/$top.sv")
+  mutant_files+=("$work/mutant/$top.sv")
+fi
+lib_options=()
+for file in "${libs[@]}"; do
+  lib_options+=(--lib "$file")
+done
 
 # mutant netlist
 echo "create_clock -name clk -period 8.333 [get_ports clk]" > "$work/synth/clk.sdc"
-gatesyn --top "$top" --lib "$lib" --lef "$lef" --sdc "$work/synth/clk.sdc" --same-polarity \
-  --threads "$threads" -o "$work/check/in/net.v" "${mutant_files[@]}" \
+(cd "$work/check" && gatesyn --top "$top" "${lib_options[@]}" --lef "$lef" --sdc "$work/synth/clk.sdc" \
+  --same-polarity "${synth_options[@]}" --threads "$threads" -o in/net.v "${mutant_files[@]}") \
   > "$work/synth/synth.log" 2>&1 || { tail -20 "$work/synth/synth.log"; echo "mutant_proof: synthesis failed"; exit 1; }
 
 # reference of the unedited RTL
-gatesyn ref --top "$top" --lib "$lib" --no-translate-off --threads "$threads" \
+gatesyn ref --top "$top" "${lib_options[@]}" --no-translate-off --threads "$threads" \
   -o "$work/check/in/ref.v" --findings "$work/check/in/ref.found" "${rtl_files[@]}" \
   > "$work/check/ref.log" 2>&1 || { tail -20 "$work/check/ref.log"; echo "mutant_proof: no reference"; exit 1; }
 
-# both sides from a reset held for two clock ticks, registers not paired; an x
-# of the reference must be matched whatever it holds
+# an x of the reference must be matched whatever it holds, or where the recipe asks, only if the
+# findings name none. A job key that the hints ask for is added.
+if [[ $golden_x == findings ]]; then
+  golden_x=free
+  if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/check/in/ref.found"; then
+    golden_x=dont_care
+  fi
+fi
+if [[ -f $work/check/in/hints/hints.lec ]]; then
+  while read -r key; do
+    claim+=$'\n'"$key"
+  done < <(sed -n 's/^# the job needs //p' "$work/check/in/hints/hints.lec")
+fi
+liberty=$(printf "'%s', " "${libs[@]}")
 cat > "$work/check/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
-liberty_files: ['$lib']
-mode: reset
-reset: $reset
-reset_cycles: $reset_cycles
+liberty_files: [${liberty%, }]
+$claim
 constants: $constants
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
 threads: $threads
