@@ -364,6 +364,13 @@ mutant-proof:
 	$(MUTANT_PROOF_CMD) 93 $(BUILD)/mutant_proof/93
 	$(MUTANT_PROOF_CMD) 24 $(BUILD)/mutant_proof/24
 
+# the partition's survivors of sign-off's draw, named part-N; about 7 minutes, so make signoff
+# runs them and CI does not
+.PHONY: mutant-proof-part
+mutant-proof-part:
+	for mutant in part-14 part-15 part-28 part-90 part-103 part-105; do \
+	  $(MUTANT_PROOF_CMD) $$mutant $(BUILD)/mutant_proof/$$mutant || exit 1; done
+
 # the test command of the project: every step runs, and the run fails if one did
 CI_STEPS = bench unit power-bench mutant-proof place-part check-place-part check-place-part-bad equiv-part early-part early-top \
   check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad targets-bad
@@ -379,7 +386,7 @@ ci:
 # ECO round the partition only has its parasitics extracted by sign-off, for the round to read.
 # Every step runs; the target fails if one did.
 PART_PRE_ECO := $(BUILD)/signoff/sccc_part_pre_eco
-SIGNOFF_STEPS = bench-extra power-bench part-layout part-signoff top-layout top-signoff targets-part targets-top \
+SIGNOFF_STEPS = bench-extra power-bench mutant-proof-part part-layout part-signoff top-layout top-signoff targets-part targets-top \
   gatesim flat-timing views clock-report gate-report
 .PHONY: signoff part-layout part-signoff top-layout top-signoff views
 signoff:

@@ -316,6 +316,94 @@ mutant   change                                        finding
                                                        seed 10.
 =======  ============================================  ====================================================================
 
+Mutants of the partition
+------------------------
+
+Sign-off's mutant check of the partition (``signoff run signoff/sccc_part.toml``) places each mutant in partition 0 of the
+testbench's runs and in the partition's extra bench. On the RTL of release 1.3 it caught 27 of the 30 mutants drawn over all
+modules (90 %, bar 85 %) and 17 of the 20 in control logic (85 %, bar 70 %). Nine mutants were set aside by sign-off's rule and
+redrawn, and its report counts one more set aside over all modules and one proved equivalent in control logic. The six
+survivors change nothing that the partition's ports show in the functional and BIST modes as the top runs them, so no bench
+was added for them. Each is proved equivalent to the RTL by ``tools/mutant_proof.sh part-N WORKDIR`` (``make mutant-proof-part``, a step of ``make signoff`` and not of CI; all six in about 7
+minutes at one thread). The partition's mutants are named
+part-N there, because the numbers of the top's draw are in use.
+
+Every recipe makes its mutant from a copy of the RTL by an edit that fails when its text is no longer found, and only a proof
+that ends with exit 0 counts. Mutants 15 and 28 change only what scan mode selects. Their recipes synthesize the partition
+with the mutant, the registers kept by name, and prove the netlist equal to the RTL with the synthesis hints, scan_en and
+test_mode held at 0, as the placed partition is proved. The four others are proved with Yosys and ABC's PDR on models that
+place the mutant's unit beside the RTL partition on the same signals. Every register starts at zero, test_mode and scan_en
+are 0 and every other input is free. Where the claim alone is not inductive, the check also claims lemmas that say where
+the two designs may differ. The equivalence checker gave no answer on mutant 105 (the partition, about 500 s in each of
+the modes replace and reset) and on mutant 103 (the BIST unit alone, 536 s). With ``MUTANT_PROOF_WRONG=1`` each edit makes a
+change that a port does show instead, and every recipe then fails.
+
+=======  ============================================  ====================================================================
+mutant   change                                        finding
+=======  ============================================  ====================================================================
+14       the inner alpha unit also reads its macro     The data of the extra read reach the read pair at step 31, and steps
+         at backward step 30                           0 and 1, the only ones before the pair loads again, take the last
+                                                       pair from registers. After a core reset in those steps the counter
+                                                       restarts at step 12 of the lead-in, where the SISO takes the read
+                                                       pair, but no window is written before step 35. The recipe proves
+                                                       that the SISO's outputs other than its extrinsic values never
+                                                       differ, and these only within three steps of a differing
+                                                       alpha_back. In the partition, with both designs' reads of the
+                                                       macro, the writes to it agree, no window is written within three
+                                                       steps of a differing alpha_back, and the BIST engine takes equal
+                                                       read data (about 4 minutes). The partition checks cover the port
+                                                       sequences in which the decoder does not step while the partition's
+                                                       own BIST holds the macros, no macro is accessed next to a BIST_EN
+                                                       change (assertion a_macros_quiet) and frames start only at rest
+                                                       (assertion a_start_position). Without the first rule PDR finds a
+                                                       trace that steps the decoder while BIST_EN is high, so that the
+                                                       functional read at step 0 is lost and the extra read's data reach
+                                                       the SISO. The top never steps a partition during its BIST and the
+                                                       specification gives no result for it (section Memory BIST).
+                                                       Whether a port then shows a difference was not tried. With the
+                                                       read of step 28 moved to step 30 both partition checks fail.
+15       the LLR macro's enable is no longer held low  It differs only while test_enable is high, in scan shift and
+         while test_enable is high                     capture. The netlist of the mutant is proved equal to the RTL with
+                                                       test_mode and scan_en at 0 (about 10 s). With the enable held by
+                                                       test_enable instead of its inverse the proof reports a difference
+                                                       at the macro's MEN pin.
+28       test_mode no longer in the test enable, so    It differs only in capture (test_mode 1, scan_en 0), which is not a
+         only scan_en opens the clock gates and holds  timed mode and is not simulated. Proved as 15 (about 10 s). With
+         the macros                                    test_mode inverted in the test enable the proof reports a
+                                                       difference.
+90       the decision word shifts at every step, not   A window's 32 outputs come on consecutive steps, so the 31 shifts
+         only with a valid output                      before a word is sent are the same in both designs. Proved on the
+                                                       partition with the mutant's result unit beside the RTL's, decisions
+                                                       and magnitudes free (about a minute), for frames that start only at
+                                                       rest (assertion a_start_position). The lemmas: each stage of the
+                                                       output pipeline holds the next index of the window, and the word's
+                                                       bits of the window so far agree. With the first index of a window
+                                                       not shifted in, the check fails.
+103      the inner alpha BIST engine's busy falls      The inner and outer alpha engines have the same size and start
+         once its pipeline is empty, while it still    together, so the outer one's busy covers the inner one's where the
+         runs                                          sequence waits for the engines, and done is read only with the
+                                                       finished flag. Two checks of the BIST unit on free inputs (about a
+                                                       minute): in the RTL the two engines' control runs in step, no
+                                                       engine starts while one is busy, and finished means that every
+                                                       engine is done; while these hold, the mutant unit's outputs equal
+                                                       the RTL's, with lemmas on the inner engine's busy and done. With the
+                                                       change in the LLR engine instead, whose busy falls last, the second
+                                                       check fails.
+105      start is never reset                          The register then differs from the RTL's only from a core reset up
+                                                       to the next run cycle, which loads it before adv can rise. start is
+                                                       read only as step_valid && start (the active half and the LLR unit)
+                                                       and by the sequencer on the step clock, which ticks outside reset
+                                                       only with step_valid. The recipe adds the mutant's register beside
+                                                       the RTL's and proves the two equal wherever start is read (about
+                                                       15 s). With the added register on the free clock the check fails.
+=======  ============================================  ====================================================================
+
+The checks with conditions (14, 90) claim nothing for port sequences that break the partition's own assertions or, for 14,
+that step the decoder during its BIST. That the three places named for 105 are the only reads of start was read from the
+RTL, not checked by the tool. Sign-off's mutant check still counts the six as survivors. The partition's mutant check
+was not run again.
+
+
 Extrinsic memory unit testbench
 -------------------------------
 

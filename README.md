@@ -86,7 +86,7 @@ What changed from release 1.2 to 1.3:
 | antenna, DRC, LVS | clean on the final GDS | partition: all clean, the kit's extra rules too; top: antenna and LVS clean, DRC clean but for the density windows over the notch and TopMetal2, the kit's extra rules without a marker | release-4, open (pending) |
 | cells | about 17,000 per partition, 14,000 top, 82,000 in all | 16,891 per partition, 23,964 top, 91,528 in all (synthesis) | release-4, top over its estimate, within the sign-off ceilings |
 | testbench coverage | 90% of lines and branches | top 98.37% lines, 97.58% branches; partition 99.71% lines, 99.26% branches with its register bench | release-4, met |
-| mutants | 85% of all, 70% in control | top 29 of 30 (96.7%), 18 of 20 (90%) in control, the three survivors proved equivalent (make mutant-proof); partition 27 of 30 (90%), 17 of 20 (85%) in control | release-4, met |
+| mutants | 85% of all, 70% in control | top 29 of 30 (96.7%), 18 of 20 (90%) in control, the three survivors proved equivalent (make mutant-proof); partition 27 of 30 (90%), 17 of 20 (85%) in control, the six survivors proved equivalent (make mutant-proof-part; mutant 14 under stated conditions, verification plan) | release-4, met |
 
 ## Closed and open
 
@@ -158,10 +158,9 @@ Open, each also in `signoff/pending` with its figure where sign-off judges it:
 - The code decodes to low error rates only from about 3 dB Eb/N0 (reference model, 50 frames a point), which is the
   pair-wise interleaver with this rate-1 inner code, not the decoder.
 - Not run: capture cycles in the gate-level scan run.
-- The partition's sign-off draw leaves six mutants uncaught (14, 15, 28, 90, 103 and 105; 14, 15, 90 and 103 are the
-  survivors of release 1.2's draw, 28 holds test_mode off the gates' test enable, 105 drops the reset of the partition's
-  start register). Neither a test nor a proof of equivalence stands for them in this release; the bars (85% and 70%)
-  are met.
+- The proof of partition mutant 14 holds where the decoder does not step while the partition's own BIST holds the
+  macros (and the assertions a_macros_quiet and a_start_position hold); outside that case, which the top never drives
+  and the specification leaves undefined, no port run was tried.
 - `make bench-extra` fails: the Verilator builds of the depth-7 bench and the boundary value check stop at the 900 s
   time-out of their locked scripts, compiling the locked testbench's initial process (record release-4).
 
