@@ -63,6 +63,9 @@ export PRE_GLOBAL_PLACE_TCL          = $(PART_DIR)/ties.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PART_DIR)/global_place_post.tcl
 export SCAN_CHAINS                   = 2
 export SPARE_SHARE                   = 0.015
+# the clock tree, repair and the ECO round added 4.7 % to the cell area after the spares
+# (425,569 to 445,439 um2), so the clusters are sized for 5 %
+export SPARE_GROWTH                  = 0.05
 export SPARE_REACH                   = 120
 
 # timing repair

@@ -52,21 +52,35 @@ foreach flop $flops {
 }
 
 # cluster contents: one flip-flop and gates in turn until the share is reached
-set menu {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_buf_2 sg13g2_nand3_1 sg13g2_o21ai_1}
-set target [expr {$::env(SPARE_SHARE) * $cell_area / (1 - $::env(SPARE_SHARE))}]
-set per_cluster [expr {$target / [llength $sites]}]
-set contents {sg13g2_dfrbpq_1 sg13g2_tielo}
-set area 0.0
-foreach name $contents {
-  set master [$db findMaster $name]
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+# The share counts the spare gates and flip-flops but not their ties, and is taken of the final cell
+# area. Clock tree, repair and hold buffers still add SPARE_GROWTH to the cell area after this.
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
+
+proc tied_inputs {name} {
+  set count 0
+  foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} { incr count }
+  }
+  return $count
+}
+
+set menu {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_buf_2 sg13g2_nand3_1 sg13g2_o21ai_1}
+set share [expr {$::env(SPARE_SHARE) * (1 + $::env(SPARE_GROWTH))}]
+set cell_per_cluster [expr {$cell_area / [llength $sites]}]
+set tie_area [master_area sg13g2_tielo]
+set contents {sg13g2_dfrbpq_1}
+set area [master_area sg13g2_dfrbpq_1]
+set inputs [tied_inputs sg13g2_dfrbpq_1]
 set index 0
-while {$area < $per_cluster} {
+while {$area < $share * ($cell_per_cluster + $area + ($inputs + 7) / 8 * $tie_area)} {
   set name [lindex $menu [expr {$index % [llength $menu]}]]
   lappend contents $name
-  set master [$db findMaster $name]
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {$area + [master_area $name]}]
+  incr inputs [tied_inputs $name]
   incr index
 }
 
@@ -74,12 +88,13 @@ while {$area < $per_cluster} {
 set tie_master [$db findMaster sg13g2_tielo]
 set number 0
 set spare_area 0.0
+set tie_total 0.0
 foreach site $sites {
   lassign $site x y
   set offset 0
   set ties 0
   set tie_loads 8
-  foreach name [lsearch -all -inline -not -exact $contents sg13g2_tielo] {
+  foreach name $contents {
     set master [$db findMaster $name]
     set inst [odb::dbInst_create $block $master "spare_${number}_$offset"]
     $inst setLocation [expr {$x + $offset * 4 * $dbu}] $y
@@ -93,7 +108,7 @@ foreach site $sites {
         $tie setPlacementStatus PLACED
         [$tie findITerm L_LO] connect $tie_net
         $tie setDoNotTouch 1
-        set spare_area [expr {$spare_area + double([$tie_master getWidth]) * [$tie_master getHeight] / $dbu / $dbu}]
+        set tie_total [expr {$tie_total + $tie_area}]
         set tie_loads 0
         incr ties
       }
@@ -107,5 +122,6 @@ foreach site $sites {
   incr number
 }
 global_connect
-puts [format "spares: %d clusters of %d cells, %.0f um2 = %.2f%% of cell area" \
-  $number [llength $contents] $spare_area [expr {100 * $spare_area / ($cell_area + $spare_area)}]]
+set total [expr {$cell_area + $spare_area + $tie_total}]
+puts [format "spares: %d clusters of %d cells and %d ties, %.0f um2 = %.2f%% of cell area, ties %.0f um2 more" \
+  $number [llength $contents] [expr {($inputs + 7) / 8}] $spare_area [expr {100 * $spare_area / $total}] $tie_total]

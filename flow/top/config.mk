@@ -40,6 +40,9 @@ export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)global_place_post.tcl
 export TOP_SCAN_CHAINS = 8
 export SPARE_SHARE = 0.015
+# the clock tree, repair and the ECO round added 4.5 % to the cell area after the spares
+# (636,936 to 665,736 um2), so the clusters are sized for 5 %
+export SPARE_GROWTH = 0.05
 # clusters are seeded 100 um apart, so that legalization and repair still leave every flip-flop
 # within the 120 um that the test plan asks
 export SPARE_REACH = 100

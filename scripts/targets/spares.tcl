@@ -36,10 +36,13 @@ if {[catch {
     if {![dict size $used]} { finish FAIL "no used spare listed in $::env(TARGET_SPARES_USED)" }
   }
 
-  # cells, spare clusters (spare_N_* in cluster N) and flip-flops
+  # cells, spare clusters (spare_N_* in cluster N), their ties and flip-flops
+  # The ties hold the spares' inputs low and are no spare logic, so they count toward cell area only.
   set cell_area 0.0
   set spare_area 0.0
+  set tie_area 0.0
   set spares {}
+  set ties {}
   set clusters [dict create]
   set flops {}
   foreach inst [$block getInsts] {
@@ -49,6 +52,9 @@ if {[catch {
     set cell_area [expr {$cell_area + $area}]
     if {[dict exists $used [$inst getName]]} {
       dict set used [$inst getName] 1
+    } elseif {[is_spare $inst] && [is_tie $master]} {
+      set tie_area [expr {$tie_area + $area}]
+      lappend ties $inst
     } elseif {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
       set spare_area [expr {$spare_area + $area}]
       lappend spares $inst
@@ -57,7 +63,7 @@ if {[catch {
       lappend flops $inst
     }
   }
-  if {![llength $spares]} { finish FAIL "no spare cell (spare_N_*) in [$block getName]" }
+  if {![llength $spares]} { finish FAIL "no spare gate or flip-flop (spare_N_*) in [$block getName]" }
   dict for {name found} $used {
     if {!$found} { finish FAIL "used spare $name is not in [$block getName]" }
   }
@@ -65,7 +71,7 @@ if {[catch {
 
   # tie-off, fanout and scan
   set faults [dict create open {} untied {} fanout {} scan {}]
-  foreach inst $spares {
+  foreach inst [concat $spares $ties] {
     set tie [is_tie [$inst getMaster]]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -111,9 +117,12 @@ if {[catch {
 
   # share of cell area
   set share [expr {$spare_area / $cell_area}]
+  set tied_share [expr {($spare_area + $tie_area) / $cell_area}]
   puts [format "spare cells: %d in %d clusters, %.0f of %.0f um2 cell area, %.2f %% (at least %.1f %%)" \
     [llength $spares] [dict size $clusters] $spare_area $cell_area [expr {100 * $share}] [expr {100 * $least_share}]]
-  if {$share < $least_share} { lappend failed [format "spare cells %.2f %% of cell area" [expr {100 * $share}]] }
+  puts [format "tie cells: %d, %.0f um2 more, %.2f %% of cell area with the spares (not counted)" \
+    [llength $ties] $tie_area [expr {100 * $tied_share}]]
+  if {$share < $least_share} { lappend failed [format "spare cells %.2f %% of cell area without ties" [expr {100 * $share}]] }
 
   # reach: each flip-flop to the nearest cluster's centroid
   set centroids {}
@@ -157,7 +166,8 @@ if {[catch {
     lappend failed [format "%d flip-flops over %.0f um from a cluster (farthest %.1f um)" [llength $far] $reach_um $farthest]
   }
 
-  set figures [format "%.2f %% of cell area in %d clusters, farthest flip-flop %.1f um" [expr {100 * $share}] [dict size $clusters] $farthest]
+  set figures [format "%.2f %% of cell area in %d clusters without %d ties (%.2f %% with them), farthest flip-flop %.1f um" \
+    [expr {100 * $share}] [dict size $clusters] [llength $ties] [expr {100 * $tied_share}] $farthest]
   if {[dict size $used]} { append figures ", [dict size $used] used by the ECO left out" }
   if {[llength $failed]} { finish FAIL "[join $failed {; }] ($figures)" }
   finish PASS "$figures, every spare tied off with no fanout and no scan connection"

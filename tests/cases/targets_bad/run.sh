@@ -72,6 +72,8 @@ expect spares_clean pass -- layout case "$out/spares/clean.def" "$lefs" spares
 expect spares_bad fail 'inputs open: spare_0_0/RESET_B' 'inputs not tied off: spare_0_0/D on logic_0' \
   'functional fanout: spare_0_1/Y' 'scan connections: spare_0_1/B on scan_en' 'spare cells 0\.[0-9]+ % of cell area' \
   'flip-flops over 120 um from a cluster' -- layout case "$out/spares/bad.def" "$lefs" spares
+expect spares_tied fail '^FAIL spares case: spare cells 1\.40 % of cell area' '1 ties \(1\.59 % with them\)' \
+  -- layout case "$out/spares/tied.def" "$lefs" spares
 expect spares_missing fail 'none\.def is missing' -- layout case "$out/spares/none.def" "$lefs" spares
 # an ECO's table of used spares that names a cell the layout lacks, or no spare at all
 printf 'cell\tmaster\tdistance_um\tregister\tuse\tkind\nspare_9_4\tsg13g2_mux2_1\t10.0\tr\tx\tspare\n' > "$out/spares/used_absent.tsv"

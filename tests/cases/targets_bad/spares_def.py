@@ -2,7 +2,9 @@
 # a level with two scan flip-flops and one spare cluster, clean and damaged.
 # The damaged copy opens a spare input, feeds one from logic and one from
 # scan_en, gives a spare output a load, moves a flip-flop 480 um away and
-# adds cells until the spares are under 1.5 % of cell area.
+# adds cells until the spares are under 1.5 % of cell area. A third copy is
+# clean but for 64 more buffers, so its spares are 1.40 % of cell area, or
+# 1.59 % if their tie were counted.
 import sys
 from pathlib import Path
 
@@ -12,7 +14,7 @@ out = Path(sys.argv[1])
 out.mkdir(parents=True, exist_ok=True)
 
 
-def level(damaged):
+def level(damaged, buffers):
     components = [
         ("spare_0_0", "sg13g2_dfrbpq_1", 20, 20),
         ("spare_0_1", "sg13g2_nand2_1", 34, 20),
@@ -21,7 +23,7 @@ def level(damaged):
         ("f1", "sg13g2_sdfrbpq_1", 360 if damaged else 60, 360 if damaged else 60),
         ("u_load", "sg13g2_inv_1", 50, 40),
     ]
-    components += [(f"u_buf_{index}", "sg13g2_buf_16", 100, 100) for index in range(200 if damaged else 20)]
+    components += [(f"u_buf_{index}", "sg13g2_buf_16", 100, 100) for index in range(buffers)]
     tie = [("spare_0_tie_0", "L_LO"), ("spare_0_0", "CLK"), ("spare_0_1", "A")]
     tie += [] if damaged else [("spare_0_0", "D"), ("spare_0_0", "RESET_B"), ("spare_0_1", "B")]
     nets = [
@@ -40,7 +42,7 @@ def level(damaged):
     return components, ports, nets
 
 
-for variant in ("clean", "bad"):
-    components, ports, nets = level(variant == "bad")
+for variant, buffers in (("clean", 20), ("bad", 200), ("tied", 84)):
+    components, ports, nets = level(variant == "bad", buffers)
     write_def(out / f"{variant}.def", "spares_case", (400, 400), components, ports, nets)
 print(f"DEFs written to {out}")
