@@ -98,6 +98,7 @@ module sccc_tb;
   int record_count = 0;
   int record_vector [MAX_RECORDS];
   longint record_load_start [MAX_RECORDS];
+  longint record_load_start_ns [MAX_RECORDS];
   longint record_load_end [MAX_RECORDS];
   longint record_load_stall [MAX_RECORDS];
   longint record_tlast [MAX_RECORDS];
@@ -127,6 +128,7 @@ module sccc_tb;
   bit trace = 1'b0;
   longint last_ready_cycle = -1;
   longint first_beat_cycle;
+  longint first_beat_ns;
   longint last_beat_cycle;
   longint longest_stall;
   bit ring_busy = 1'b0;
@@ -510,6 +512,7 @@ module sccc_tb;
       end while (!llr_accepted);
       if (beat == 0) begin
         first_beat_cycle = cycle - 1;
+        first_beat_ns = longint'($realtime - period_ns / 2.0);
         longest_stall = 0;
       end else if (cycle - 2 - last_beat_cycle > longest_stall) begin
         longest_stall = cycle - 2 - last_beat_cycle;
@@ -530,6 +533,7 @@ module sccc_tb;
     record_count++;
     record_vector[record] = vector;
     record_load_start[record] = first_beat_cycle;
+    record_load_start_ns[record] = first_beat_ns;
     record_load_end[record] = last_beat_cycle;
     record_load_stall[record] = longest_stall;
     expected_frames.push_back(record);
@@ -835,6 +839,18 @@ module sccc_tb;
       fail("workload case has too few frames for a steady state");
     $display("frame period measured from tlast to tlast over %0d frames", steady);
     $display("FIGURE frame_cycles %0d", sum / steady);
+
+    // power window: whole frame periods of the steady state, from the first beat of frame 2 to that of the
+    // last frame. The source never drops llr_tvalid, so each first beat is taken at the same point of its period.
+    for (int record = 3; record < frames; record++)
+      if (record_load_start[record] - record_load_start[record - 1] != record_load_start[3] - record_load_start[2])
+        fail($sformatf("frame %0d: first beat %0d cycles after the one before, frame 3 %0d", record,
+                       record_load_start[record] - record_load_start[record - 1],
+                       record_load_start[3] - record_load_start[2]));
+    if (record_count >= frames) begin
+      $display("FIGURE power_from_ns %0d", record_load_start_ns[2]);
+      $display("FIGURE power_to_ns %0d", record_load_start_ns[frames - 1]);
+    end
     require_status_seen(0);
     check_counters("workload");
   endtask
@@ -1126,6 +1142,7 @@ module sccc_tb;
     send_frames(0, 1);
     finish_frames(200000);
     check_counters("bist after the starts near a frame's end");
+    part_bist_checks();
   endtask
 
   // needs a stuck bit in one bank macro for the first BIST run (+sram_fault and its companions)
@@ -1704,6 +1721,7 @@ module sccc_tb;
     finish_frames(200000);
     require_status_seen(0);
     check_counters("malformed");
+    input_hold_checks();
   endtask
 
   task automatic run_short();
@@ -1722,6 +1740,20 @@ module sccc_tb;
     check_counters("short");
     if ($test$plusargs("settings_change"))
       sweep_settings_change();
+  endtask
+
+  task automatic run_part_bist();
+    status_after_frame = 1'b1;
+    start_up(10 * RING_PERIOD_NS);
+    wait_llr_ready(20000);
+    part_bist_checks();
+  endtask
+
+  task automatic run_input_hold();
+    status_after_frame = 1'b1;
+    start_up(10 * RING_PERIOD_NS);
+    wait_llr_ready(20000);
+    input_hold_checks();
   endtask
 
   // the three status registers after the given number of frames since reset, which must be the newest
@@ -1961,6 +1993,336 @@ module sccc_tb;
     frames_at_reset_values("after a second core reset");
   endtask
 
+  // a partition's own BIST, started by a ring write of 1 to its register 0, or refused with status 3
+  task automatic part_bist_request(input int part, input logic [7:0] expected, input string what);
+    logic [31:0] read_data;
+    logic [7:0] status;
+    bit got;
+    ring_transfer(OP_WRITE, REG_PART + 4*part, 32'h1, read_data, status, got);
+    if (status !== expected)
+      fail($sformatf("%s: start of partition %0d BIST answered with status %0d, expected %0d", what, part, status,
+                     expected));
+  endtask
+
+  // signatures first, then register 0, so a register 0 short of done means the signatures were read before done
+  task automatic read_part_bist(input int part, input string what, output logic [31:0] status_value,
+                                output logic [31:0] signatures [3], inout int early_reads);
+    for (int macro = 0; macro < 3; macro++)
+      reg_read(REG_PART + 4*part + 1 + macro, signatures[macro]);
+    reg_read(REG_PART + 4*part, status_value);
+    if (status_value[1] !== 1'b1) begin
+      early_reads++;
+      for (int macro = 0; macro < 3; macro++)
+        if (signatures[macro] !== 32'h0)
+          fail($sformatf("%s: partition %0d signature %0d reads %08h before its BIST is done (register 0 %08h)",
+                         what, part, macro + 1, signatures[macro], status_value));
+    end
+  endtask
+
+  // BIST of the whole block with every partition's signatures read while it runs
+  task automatic bist_with_signature_reads(output logic [31:0] signatures [20]);
+    logic [31:0] value;
+    logic [31:0] part_status;
+    logic [31:0] part_signatures [3];
+    int early_reads;
+    int rounds;
+    longint limit;
+    early_reads = 0;
+    rounds = 0;
+    reg_write(REG_BIST, 32'h1);
+    limit = cycle + 400000;
+    do begin
+      for (int part = 0; part < 4; part++)
+        read_part_bist(part, "BIST running", part_status, part_signatures, early_reads);
+      reg_read(REG_BIST, value);
+
+      // a partition's own start during the top's BIST is refused
+      if (rounds == 0)
+        part_bist_request(1, 8'h03, "BIST running");
+      rounds++;
+      if (cycle > limit)
+        fail("BIST did not finish");
+    end while (value[1] !== 1'b1);
+    if (value !== 32'h2)
+      fail($sformatf("BIST register %08h at the end of BIST, expected 00000002", value));
+    if (early_reads == 0)
+      fail("bench: every partition was done at its first read, so no signature was read during BIST");
+    $display("BIST: %0d partition signature reads before that partition was done, all zero", early_reads);
+    read_signatures(signatures);
+  endtask
+
+  // a partition's own BIST in an idle block: busy until done, the input closed meanwhile, then the signatures
+  task automatic own_bist(input int part, input string what, output logic [31:0] signatures [3]);
+    logic [31:0] value;
+    int early_reads;
+    longint started;
+    longint limit;
+    longint ready_at_request;
+    part_bist_request(part, 8'h00, what);
+    started = cycle;
+    limit = cycle + 100000;
+    early_reads = 0;
+    do begin
+      ready_at_request = last_ready_cycle;
+      read_part_bist(part, what, value, signatures, early_reads);
+      if (value[1:0] === 2'b00)
+        fail($sformatf("%s: partition %0d register 0 reads %08h after its BIST start, neither busy nor done", what,
+                       part, value));
+      if (value[0] === 1'b1 && ready_at_request >= started)
+        fail($sformatf("%s: llr_tready high in cycle %0d while partition %0d BIST runs", what, ready_at_request,
+                       part));
+      if (cycle > limit)
+        fail($sformatf("%s: partition %0d BIST did not finish", what, part));
+    end while (value[1] !== 1'b1);
+    if (value !== 32'h2)
+      fail($sformatf("%s: partition %0d register 0 reads %08h at the end of its BIST, expected 00000002", what,
+                     part, value));
+    if (early_reads == 0)
+      fail($sformatf("%s: partition %0d BIST done at its first read, busy never seen", what, part));
+    $display("%s: partition %0d BIST done by %0d cycles after its start, %0d reads while busy", what, part,
+             cycle - started, early_reads);
+  endtask
+
+  // frames that must be taken and decoded within the time given; a closed input fails instead of hanging
+  task automatic frames_within(input int first, input int count, input int timeout_cycles, input string what);
+    bit sent;
+    longint limit;
+    sent = 1'b0;
+    limit = cycle + timeout_cycles;
+    fork
+      begin
+        send_frames(first, count);
+        sent = 1'b1;
+      end
+      begin
+        while (!sent && cycle < limit)
+          @(negedge clk);
+        if (!sent)
+          fail($sformatf("%s: %0d beats of the frame taken in %0d cycles, llr_tready last high in cycle %0d", what,
+                         beats_accepted, timeout_cycles, last_ready_cycle));
+      end
+    join
+    finish_frames(timeout_cycles);
+  endtask
+
+  task automatic part_bist_checks();
+    logic [31:0] reference [20];
+    logic [31:0] again [20];
+    logic [31:0] own [4][3];
+    logic [31:0] value;
+    logic [31:0] previous;
+    longint limit;
+
+    // own BIST in an idle block after an odd and after an even number of frames, a frame after each
+    pulse_core_reset(RESET_MIN_NS);
+    resume_after_reset();
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+    frames_within(0, 1, 40000, "first frame after reset");
+    own_bist(1, "after one frame", own[1]);
+    frames_within(1 % frame_total, 1, 40000, "frame after partition 1 BIST");
+    own_bist(2, "after two frames", own[2]);
+    frames_within(0, 2, 60000, "frames after partition 2 BIST");
+
+    // refused while a frame decodes
+    reg_read(REG_PART + 12, previous);
+    send_frames(1 % frame_total, 1);
+    part_bist_request(3, 8'h03, "frame in decode");
+    if (expected_frames.size() == 0)
+      fail("bench: the frame was decoded before the start was answered");
+    reg_expect(REG_PART + 12, previous, "partition 3 register 0 after a refused start");
+    finish_frames(40000);
+
+    // refused while a frame is partly received
+    reg_read(REG_PART, previous);
+    beats_accepted = 0;
+    fork
+      send_frames(0, 1);
+      begin
+        wait (beats_accepted >= 64);
+        part_bist_request(0, 8'h03, "frame partly received");
+        if (beats_accepted == 512)
+          fail("bench: the frame was received whole before the start was answered");
+      end
+    join
+    reg_expect(REG_PART, previous, "partition 0 register 0 after a refused start");
+    finish_frames(40000);
+    check_counters("partition BIST");
+
+    // the top's BIST from reset refuses a partition's own start, and its signatures read zero until done
+    pulse_core_reset(RESET_MIN_NS);
+    resume_after_reset();
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+    bist_with_signature_reads(reference);
+    for (int part = 1; part < 3; part++)
+      for (int macro = 0; macro < 3; macro++)
+        if (own[part][macro] !== reference[8 + 3*part + macro])
+          fail($sformatf("partition %0d own BIST: signature %0d %08h, BIST of the block %08h", part, macro + 1,
+                         own[part][macro], reference[8 + 3*part + macro]));
+    wait_llr_ready(20000);
+    frames_within(0, 1, 40000, "frame after BIST");
+
+    // a top BIST start waits for a partition's own BIST, then runs as usual
+    part_bist_request(2, 8'h00, "before a BIST start");
+    reg_write(REG_BIST, 32'h1);
+    reg_read(REG_BIST, value);
+    if (value[1:0] !== 2'b01)
+      fail($sformatf("BIST register %08h right after a start during partition 2 BIST", value));
+    limit = cycle + 400000;
+    do begin
+      reg_read(REG_BIST, value);
+      if (value[2] !== 1'b0)
+        fail($sformatf("BIST register %08h during a BIST behind partition 2 BIST", value));
+      if (cycle > limit)
+        fail("BIST behind partition 2 BIST did not finish");
+      repeat (4) @(negedge ring_clk);
+    end while (value[1] !== 1'b1);
+    read_signatures(again);
+    for (int i = 0; i < 20; i++)
+      if (again[i] !== reference[i])
+        fail($sformatf("BIST behind partition 2 BIST: signature %0d %08h, BIST from reset %08h", i, again[i],
+                       reference[i]));
+    wait_llr_ready(20000);
+    frames_within(1 % frame_total, 1, 40000, "frame after BIST behind partition 2 BIST");
+    require_status_seen(0);
+    check_counters("BIST behind partition 2 BIST");
+  endtask
+
+  // a short frame at full rate, and the cycle in which each beat was taken
+  task automatic send_short(input int vector, input int length, output longint taken [16]);
+    for (int beat = 0; beat < length; beat++) begin
+      llr_tvalid = 1'b1;
+      llr_tdata = llr_vectors[vector*512 + beat];
+      llr_tlast = (beat == length - 1);
+      do
+        @(negedge clk);
+      while (!llr_accepted);
+      taken[beat] = cycle - 1;
+    end
+    llr_idle();
+  endtask
+
+  // A short frame whose tlast is taken while the input is still open is malformed, also when its beats are still
+  // in the skid buffer as the BIST start arrives, and a frame cut short is partial. The start reaches the core
+  // some cycles after its write begins, with the jitter of the ring crossing, so the frame is swept across it.
+  task automatic short_frames_at_bist_start();
+    logic [31:0] value;
+    longint taken [16];
+    longint offered;
+    longint write_cycle;
+    int close_after;
+    int tlast_delay [16];
+    int length;
+    int delay;
+    int early_beats;
+    int near_misses;
+    string outcome;
+
+    // cycles from the write's first byte to the input closing, with no frame offered
+    wait (ring_busy == 1'b0 && pending_status_checks == 0);
+    fork
+      bist_until_done(1'b1, value);
+      begin
+        wait (ring_in_valid === 1'b1);
+        write_cycle = cycle;
+        while (llr_tready === 1'b1)
+          @(negedge clk);
+        close_after = int'(cycle - write_cycle);
+      end
+    join
+    wait_llr_ready(20000);
+
+    // cycles from offering beat 0 to taking each beat, the same for every frame length
+    offered = cycle;
+    send_short(0, 13, taken);
+    malformed_sent++;
+    for (int beat = 0; beat < 13; beat++)
+      tlast_delay[beat + 1] = int'(taken[beat] - offered);
+    $display("BIST write closes the input %0d cycles after its first byte, tlast of a 13-beat frame taken after %0d cycles",
+             close_after, tlast_delay[13]);
+
+    near_misses = 0;
+    for (int target = -6; target <= 3; target++) begin
+      length = 4 + (target + 6) % 10;
+      delay = close_after + target - tlast_delay[length];
+      if (delay < 0)
+        fail("bench: the input closes too soon after the write for the sweep");
+      fork
+        bist_until_done(1'b1, value);
+        begin
+          wait (ring_in_valid === 1'b1);
+          write_cycle = cycle;
+          while (cycle < write_cycle + delay)
+            @(negedge clk);
+          send_short((target & 1) % frame_total, length, taken);
+        end
+      join
+
+      // a beat taken before the input closed for BIST is taken within some tens of cycles of the write
+      early_beats = 0;
+      for (int beat = 0; beat < length; beat++)
+        if (taken[beat] < write_cycle + close_after + 1000)
+          early_beats++;
+      malformed_sent++;
+      if (early_beats > 0 && early_beats < length)
+        bist_discards++;
+      outcome = (early_beats == length) ? "malformed" : (early_beats > 0) ? "partial, then the rest malformed" : "malformed after BIST";
+      if (early_beats == length && taken[length - 1] >= write_cycle + close_after - 4)
+        near_misses++;
+      $display("short frame of %0d beats, %0d taken before BIST, tlast %0d cycles after the write began: %s", length,
+               early_beats, taken[length - 1] - write_cycle, outcome);
+      wait_llr_ready(20000);
+      check_counters($sformatf("short frame of %0d beats, %0d of them taken before a BIST start", length, early_beats));
+    end
+    if (near_misses == 0)
+      fail("bench: no short frame had its tlast taken in the last cycles before the input closed");
+    $display("%0d short frames had their tlast taken in the last 4 cycles before the input closed", near_misses);
+  endtask
+
+  task automatic input_hold_checks();
+    logic [31:0] signatures [20];
+    int first;
+    longint lead;
+    longint taken;
+    for (int vector = 0; vector < frame_total; vector++)
+      if (ctrl_vectors[vector][16] !== 1'b0 || ctrl_vectors[vector][3:0] !== 4'd8)
+        fail($sformatf("case %s frame %0d has CTRL %08h, the input checks need 8 iterations without early stop",
+                       case_name, vector, ctrl_vectors[vector]));
+    gap_pct = 0;
+    pulse_core_reset(RESET_MIN_NS);
+    resume_after_reset();
+    reg_write(REG_CTRL, ctrl_vectors[0]);
+    ctrl_current = ctrl_vectors[0];
+
+    // three frames back to back: the third waits until the second starts, close to the first one's last word
+    first = record_count;
+    send_frames(0, 3);
+    finish_frames(60000);
+    lead = record_tlast[first] - record_load_start[first + 2];
+    $display("third frame: first beat taken %0d cycles before the last decision word of the first", lead);
+    if (lead > 100)
+      fail($sformatf("third frame: first beat taken %0d cycles before the last decision word of the first, the second frame still waiting to start",
+                     lead));
+
+    // a one-beat frame offered behind two: counted once its beat is taken, and not again by a BIST start
+    first = record_count;
+    send_frames(0, 2);
+    repeat (100) @(negedge clk);
+    send_malformed(0, 1, 0);
+    taken = last_beat_cycle;
+    reg_expect(REG_COUNTS, {bist_discards[15:0], malformed_sent[15:0]}, "one-beat frame just taken");
+    finish_frames(60000);
+    $display("one-beat frame taken %0d cycles before the last decision word of the first frame",
+             record_tlast[first] - taken);
+    run_bist_once(signatures);
+    wait_llr_ready(20000);
+    check_counters("BIST after a one-beat frame");
+
+    short_frames_at_bist_start();
+    require_status_seen(first);
+  endtask
+
   function automatic string default_case(input string name);
     case (name)
       "workload": return "workload";
@@ -2039,7 +2401,8 @@ module sccc_tb;
       else
         period_ns = 8.333;
     end
-    watchdog_ns = (test_name == "bist" || test_name == "settings_change" || $test$plusargs("settings_change"))
+    watchdog_ns = (test_name == "bist" || test_name == "settings_change" || $test$plusargs("settings_change")
+                   || test_name == "malformed" || test_name == "part_bist" || test_name == "input_hold")
                   ? 5_000_000 : 2_000_000;
     $display("test %s, case %s, seed %0d, clk %.3f ns, ring_clk %.3f ns", test_name, case_name, seed,
              period_ns, ring_period_ns);
@@ -2057,6 +2420,8 @@ module sccc_tb;
       "malformed": run_malformed();
       "short": run_short();
       "settings_change": run_settings_change();
+      "part_bist": run_part_bist();
+      "input_hold": run_input_hold();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%0d frames decoded and compared, %0d status reads", record_count, status_reads);

@@ -241,14 +241,12 @@ module sccc_part
   a_bound_target: assert property (@(posedge run_clk) disable iff (checks_off) !bound_word_valid || bound_word[2:1] == part_id)
     else $error("boundary value for a window of another partition");
 
-  // llr half being decoded, the first frame after reset or bist decodes half 0
+  // llr half being decoded, the first frame after reset decodes half 0. BIST leaves it, as it leaves the top's
+  // load half and frame parity.
   logic active_half;
-  logic bist_exit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_half <= 1'b1;
-    end else if (bist_exit) begin
       active_half <= 1'b1;
     end else if (step_valid && start) begin
       active_half <= !active_half;
@@ -610,7 +608,6 @@ module sccc_part
     .cfg_start       (cfg_request[5]),
     .cfg_rvalid      (cfg_read_valid),
     .cfg_rdata       (cfg_read_data),
-    .bist_exit       (bist_exit),
     .bist_en         (bist_en),
     .llr_bist_men    (llr_bist_men),
     .llr_bist_wen    (llr_bist_wen),

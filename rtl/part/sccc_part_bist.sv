@@ -9,7 +9,6 @@ module sccc_part_bist (
   input  logic        cfg_start,
   output logic        cfg_rvalid,
   output logic [31:0] cfg_rdata,
-  output logic        bist_exit,
   // llr macro
   output logic        bist_en,
   output logic        llr_bist_men,
@@ -61,6 +60,7 @@ module sccc_part_bist (
   logic [31:0] signature [3];
   logic        active;
   logic        finished;
+  logic        done;
   logic        bist_clk;
   logic        clock_enable;
   logic [1:0]  out_of_reset;
@@ -69,7 +69,7 @@ module sccc_part_bist (
 
   // the gate opens for a register request and stays open until the unit is idle. It is also open up to the first
   // edge after a reset, which moves the engines' port registers to their idle address.
-  assign clock_enable = !rst_n || !out_of_reset[0] || cfg_valid || request_valid || cfg_rvalid || active || bist_exit;
+  assign clock_enable = !rst_n || !out_of_reset[0] || cfg_valid || request_valid || cfg_rvalid || active;
 
   sccc_clock_gate u_bist_gate (
     .clk         (clk),
@@ -103,10 +103,8 @@ module sccc_part_bist (
       engine_start <= 1'b0;
       engine_started <= 1'b0;
       finished <= 1'b0;
-      bist_exit <= 1'b0;
     end else begin
       engine_start <= 1'b0;
-      bist_exit <= 1'b0;
       case (phase)
         IDLE: begin
           if (request_start) begin
@@ -139,7 +137,6 @@ module sccc_part_bist (
         default: begin
           phase <= IDLE;
           finished <= 1'b1;
-          bist_exit <= 1'b1;
         end
       endcase
     end
@@ -225,7 +222,9 @@ module sccc_part_bist (
     .bist_dout (outer_bist_dout)
   );
 
-  // read data
+  // read data; every signature reads 0 until done
+  assign done = finished && engine_done == 3'b111;
+
   always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid <= 1'b0;
@@ -234,10 +233,10 @@ module sccc_part_bist (
       cfg_rvalid <= request_valid && !request_write;
       if (request_valid && !request_write) begin
         case (request_addr)
-          4'd0: cfg_rdata <= {26'h0, engine_fail, |engine_fail, finished && engine_done == 3'b111, active};
-          4'd1: cfg_rdata <= signature[0];
-          4'd2: cfg_rdata <= signature[1];
-          4'd3: cfg_rdata <= signature[2];
+          4'd0: cfg_rdata <= {26'h0, engine_fail, |engine_fail, done, active};
+          4'd1: cfg_rdata <= done ? signature[0] : '0;
+          4'd2: cfg_rdata <= done ? signature[1] : '0;
+          4'd3: cfg_rdata <= done ? signature[2] : '0;
           4'd4: cfg_rdata <= {VERSION, 14'h0, part_id};
           default: cfg_rdata <= '0;
         endcase
@@ -260,7 +259,7 @@ module sccc_part_bist (
          == {4{u_bist_outer.op_value}};
 
   a_bist_gate_idle: assert property (@(posedge clk) disable iff (!rst_n)
-      !clock_enable |-> phase == IDLE && !engine_start && !bist_exit && !request_valid && !request_start && !cfg_rvalid
+      !clock_enable |-> phase == IDLE && !engine_start && !request_valid && !request_start && !cfg_rvalid
                         && engine_at_rest == 3'b111)
     else $error("partition BIST clock gate shut while the unit is not idle");
 `endif

@@ -7,8 +7,8 @@ module sccc_frame_ctl (
   input  logic              frame_loaded,
   output logic              frame_taken,
   input  logic              llr_idle,
+  input  logic              llr_no_frame,
   output logic              llr_hold,
-  output logic              llr_restart,
   output logic              llr_discard,
   input  logic              adv,
   input  logic              queues_idle,
@@ -46,6 +46,9 @@ module sccc_frame_ctl (
   output logic              part_bist_start,
   input  logic              part_bist_busy,
   input  logic              part_bist_fail,
+  input  logic              own_request,
+  output logic              own_grant,
+  output logic              own_refuse,
   input  logic              packer_empty
 );
 
@@ -62,7 +65,9 @@ module sccc_frame_ctl (
     B_RUN,
     B_QUIET,
     B_DISABLE,
-    B_CLEAR
+    B_CLEAR,
+    B_OWN_CHECK,
+    B_OWN_RUN
   } bist_state_t;
 
   bist_state_t bist_state;
@@ -139,8 +144,6 @@ module sccc_frame_ctl (
       frame_min <= 4'd1;
       frame_threshold <= '0;
       frame_early_en <= 1'b0;
-    end else if (bist_clear) begin
-      parity <= 1'b0;
     end else if (run) begin
       if (start_now) begin
         active <= 1'b1;
@@ -268,11 +271,30 @@ module sccc_frame_ctl (
     end
   end
 
-  // self-test sequence
+  // self-test sequence. A partition's own BIST, started from the ring, runs only in a block that is idle: no frame
+  // in decode, loaded or partly received, DRAIN_CYCLES run cycles since the decoder last stepped, so that the
+  // partitions' pipelines and senders are empty, no bank clearing and no other BIST. The input closes for the check,
+  // and stays closed while that BIST runs, so the LLR halves and the frame parity stay as they are. A top BIST
+  // started meanwhile waits for it.
   logic [4:0] bist_timer;
   logic       stats_idle;
+  logic       bist_pending;
+  logic [4:0] quiet;
+  logic       block_idle;
 
   assign stats_idle = (stats_iteration == 4'd1) && !stat_in_valid && !verdict_valid;
+  assign block_idle = !active && !frame_loaded && llr_no_frame && queues_idle && !clearing && stats_idle
+                      && quiet == DRAIN_CYCLES;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet <= '0;
+    end else if (active || start_now) begin
+      quiet <= '0;
+    end else if (run && quiet != DRAIN_CYCLES) begin
+      quiet <= quiet + 5'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -285,25 +307,64 @@ module sccc_frame_ctl (
       part_bist_start <= 1'b0;
       bist_clear <= 1'b0;
       llr_discard <= 1'b0;
-      llr_restart <= 1'b0;
+      bist_pending <= 1'b0;
+      own_grant <= 1'b0;
+      own_refuse <= 1'b0;
     end else begin
       bank_bist_start <= '0;
       part_bist_start <= 1'b0;
       bist_clear <= 1'b0;
       llr_discard <= 1'b0;
-      llr_restart <= 1'b0;
+      own_grant <= 1'b0;
+      own_refuse <= 1'b0;
       if (bist_timer != 5'd0) begin
         bist_timer <= bist_timer - 5'd1;
+      end
+      // a partition's own BIST start is answered in the check state alone
+      if (own_request && bist_state != B_IDLE) begin
+        own_refuse <= 1'b1;
+      end
+      // a top BIST start while a partition's own BIST is checked or runs waits for it
+      if (bist_request && (bist_state == B_OWN_CHECK || bist_state == B_OWN_RUN)) begin
+        bist_pending <= 1'b1;
+        bist_busy <= 1'b1;
+        bist_done <= 1'b0;
+        bist_fail <= 1'b0;
       end
 
       case (bist_state)
         B_IDLE: begin
-          if (bist_request) begin
+          if (bist_request || bist_pending) begin
+            bist_pending <= 1'b0;
             bist_busy <= 1'b1;
             bist_done <= 1'b0;
             bist_fail <= 1'b0;
             llr_discard <= 1'b1;
             bist_state <= B_DRAIN;
+            if (own_request) begin
+              own_refuse <= 1'b1;
+            end
+          end else if (own_request) begin
+            bist_timer <= 5'd2;
+            bist_state <= B_OWN_CHECK;
+          end
+        end
+        B_OWN_CHECK: begin
+          // the input has been closed for two cycles, so a beat taken before it closed shows in llr_no_frame
+          if (bist_timer == 5'd0) begin
+            if (block_idle && !bist_pending && !bist_request) begin
+              own_grant <= 1'b1;
+              bist_timer <= 5'd3;
+              bist_state <= B_OWN_RUN;
+            end else begin
+              own_refuse <= 1'b1;
+              bist_state <= B_IDLE;
+            end
+          end
+        end
+        B_OWN_RUN: begin
+          if (bist_timer == 5'd0 && !part_bist_busy) begin
+            bist_state <= B_IDLE;
           end
         end
         B_DRAIN: begin
@@ -355,7 +416,6 @@ module sccc_frame_ctl (
         B_DISABLE: begin
           if (bist_timer == 5'd0) begin
             bist_clear <= 1'b1;
-            llr_restart <= 1'b1;
             bist_state <= B_CLEAR;
           end
         end
@@ -371,7 +431,7 @@ module sccc_frame_ctl (
     end
   end
 
-  assign llr_hold = clearing || (bist_state != B_IDLE) || bist_request;
+  assign llr_hold = clearing || (bist_state != B_IDLE) || bist_request || bist_pending || own_request;
 
   // BIST_EN is high from the end of B_ENABLE to the end of B_QUIET. A core reset takes every macro enable low
   // at once, but BIST_EN only on the third clock edge, after two stages have seen the reset, so that the macros
@@ -413,5 +473,28 @@ module sccc_frame_ctl (
 
   a_stats_together: assert property (@(posedge clk) disable iff (checks_off)
     run |-> (stat_valid == 4'h0 || stat_valid == 4'hF));
+
+  // while a partition's own BIST runs no frame is loaded, decoded or received
+  a_own_quiet: assert property (@(posedge clk) disable iff (checks_off)
+    (bist_state == B_OWN_RUN) |-> (!active && !frame_loaded && llr_no_frame && !clearing && !bist_en));
+
+`ifndef SYNTHESIS
+  // the regfile waits for the answer, which comes four cycles after the request at the latest
+  logic [3:0] own_asked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_asked <= '0;
+    end else begin
+      own_asked <= {own_asked[2:0], own_request && bist_state == B_IDLE};
+    end
+  end
+
+  a_own_answer: assert property (@(posedge clk) disable iff (checks_off)
+    own_asked[3] |-> (own_grant || own_refuse));
+`endif
+
+  a_own_refused: assert property (@(posedge clk) disable iff (checks_off)
+    own_request && bist_state != B_IDLE |=> own_refuse);
 
 endmodule

@@ -8,11 +8,11 @@ module sccc_llr_input
   input  logic        llr_tlast,
   output logic        llr_tready,
   input  logic        hold,
-  input  logic        restart,
   input  logic        discard,
   input  logic        frame_taken,
   output logic        frame_loaded,
   output logic        idle,
+  output logic        no_frame,
   output logic [3:0]  llrw_valid,
   input  logic [3:0]  llrw_ready,
   output logic [LLRW_CHUNK_W-1:0] llrw_data,
@@ -30,10 +30,12 @@ module sccc_llr_input
   logic        skid_last;
   logic        accept;
   logic        pop;
-  logic        keep_head;
-  logic        keep_skid;
+  logic        keep;
+  logic        held;
 
-  assign llr_tready = accept_enable && !skid_valid;
+  // a frame whose 512th beat carried tlast holds the load half from that beat until it starts, so no beat of a
+  // further frame is taken before then
+  assign llr_tready = accept_enable && !skid_valid && !held;
   assign accept = llr_tvalid && llr_tready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -44,8 +46,8 @@ module sccc_llr_input
     end else begin
       accept_enable <= !hold;
       if (discard) begin
-        head_valid <= keep_head;
-        skid_valid <= keep_skid;
+        head_valid <= keep && head_valid;
+        skid_valid <= keep && skid_valid;
       end else if (pop) begin
         head_valid <= skid_valid || accept;
         skid_valid <= 1'b0;
@@ -73,15 +75,59 @@ module sccc_llr_input
     end
   end
 
-  // frame length check
+  // frame length check at the input: a frame is received when its tlast is taken, and is counted as malformed
+  // then unless that tlast was on beat 511
+  logic [8:0] in_beat;
+  logic       in_overrun;
+  logic       whole;
+  logic       partial;
+
+  assign whole = llr_tlast && in_beat == 9'd511 && !in_overrun;
+  // a frame has begun and its tlast has not been taken
+  assign partial = in_beat != 9'd0 || in_overrun;
+  // at a discard the beats still in the buffer stay only if they end a whole frame
+  assign keep = held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_beat <= '0;
+      in_overrun <= 1'b0;
+      held <= 1'b0;
+      malformed_count <= '0;
+      discard_count <= '0;
+    end else begin
+      if (accept) begin
+        if (llr_tlast) begin
+          in_beat <= '0;
+          in_overrun <= 1'b0;
+          if (!whole) begin
+            malformed_count <= malformed_count + 16'd1;
+          end
+        end else if (in_beat == 9'd511) begin
+          in_overrun <= 1'b1;
+        end else if (!in_overrun) begin
+          in_beat <= in_beat + 9'd1;
+        end
+      end
+      if (accept && whole) begin
+        held <= 1'b1;
+      end else if (frame_taken) begin
+        held <= 1'b0;
+      end
+      if (discard) begin
+        discard_count <= discard_count + 16'(partial);
+        in_beat <= '0;
+        in_overrun <= 1'b0;
+      end
+    end
+  end
+
+  // beat counter of the partition writes
   logic [8:0] beat;
   logic       overrun;
   logic       load_half;
   logic       write_last;
   logic       waiting;
-  logic       partial;
-  logic       head_ends;
-  logic       skid_ends;
   logic       stored;
   logic       send;
   logic       send_busy;
@@ -95,39 +141,19 @@ module sccc_llr_input
   assign send = pop && stored;
   assign waiting = frame_loaded || write_last;
 
-  // at a discard a frame whose 512 beats were all accepted stays and is decoded, and only the beats of a partial
-  // frame go; its last one or two beats can still be in the skid buffer
-  assign head_ends = head_valid && head_last && !overrun && beat == 9'd511;
-  assign skid_ends = head_valid && !head_last && !overrun && beat == 9'd510 && skid_valid && skid_last;
-  assign keep_head = !waiting && (head_ends || skid_ends);
-  assign keep_skid = !waiting && skid_ends;
-
-  always_comb begin
-    if (waiting) begin
-      partial = head_valid || skid_valid;
-    end else if (keep_head) begin
-      partial = skid_valid && !keep_skid;
-    end else begin
-      partial = beat != 9'd0 || overrun || head_valid || skid_valid;
-    end
-  end
-
+  // at a discard a frame whose 512 beats were all accepted stays and is decoded, and every other beat in the
+  // buffer goes: those of a partial frame, and those of a short frame, which was counted when its tlast was taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
       overrun <= 1'b0;
       load_half <= 1'b0;
       frame_loaded <= 1'b0;
-      malformed_count <= '0;
-      discard_count <= '0;
     end else begin
       if (pop) begin
         if (head_last) begin
           beat <= '0;
           overrun <= 1'b0;
-          if (overrun || beat != 9'd511) begin
-            malformed_count <= malformed_count + 16'd1;
-          end
         end else if (beat == 9'd511) begin
           overrun <= 1'b1;
         end else if (!overrun) begin
@@ -143,15 +169,9 @@ module sccc_llr_input
         load_half <= !load_half;
       end
 
-      if (discard) begin
-        discard_count <= discard_count + 16'(partial);
-        if (!keep_head) begin
-          beat <= '0;
-          overrun <= 1'b0;
-        end
-      end
-      if (restart) begin
-        load_half <= 1'b0;
+      if (discard && !keep) begin
+        beat <= '0;
+        overrun <= 1'b0;
       end
     end
   end
@@ -206,6 +226,8 @@ module sccc_llr_input
 
   // nothing accepted is left to write or to decode
   assign idle = all_written && !waiting && !head_valid && !skid_valid;
+  // and no beat of a further frame has been taken
+  assign no_frame = idle && !partial && !held;
 
   // checks
   logic checks_off;
@@ -225,5 +247,15 @@ module sccc_llr_input
 
   a_closed_in_hold: assert property (@(posedge clk) disable iff (checks_off)
     hold |=> !llr_tready);
+
+  a_no_accept_at_discard: assert property (@(posedge clk) disable iff (checks_off)
+    discard |-> !accept);
+
+  // a held frame's beats are all in the buffer or in the partitions, and it is the next to start
+  a_held_alone: assert property (@(posedge clk) disable iff (checks_off)
+    held |-> !partial && (!skid_valid || skid_last) && !(head_valid && skid_valid && head_last));
+
+  a_waiting_is_held: assert property (@(posedge clk) disable iff (checks_off)
+    waiting |-> held && !head_valid && !skid_valid);
 
 endmodule

@@ -33,12 +33,16 @@ module sccc_regfile (
   input  logic [3:0][31:0] cfg_rdata,
   input  logic             part_bist_start,
   output logic             part_bist_busy,
-  output logic             part_bist_fail
+  output logic             part_bist_fail,
+  output logic             own_request,
+  input  logic             own_grant,
+  input  logic             own_refuse
 );
 
   localparam logic [31:0] ID = 32'h5CCC_0002;
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_UNKNOWN = 2'd2;
+  localparam logic [1:0] STATUS_REFUSED = 2'd3;
   localparam logic [7:0] CFG_TIMEOUT = 8'd255;
   localparam logic [7:0] POLL_GAP = 8'd31;
 
@@ -47,7 +51,8 @@ module sccc_regfile (
     RING_CFG,
     ACK_HIGH,
     POLL,
-    SETTLE
+    SETTLE,
+    OWN_CHECK
   } state_t;
 
   state_t state;
@@ -126,6 +131,12 @@ module sccc_regfile (
   logic       poll_fail;
   logic [1:0] ring_partition;
   logic       settle_ring;
+  logic [3:0] agent_mask;
+  logic       own_start;
+
+  // a ring write of 1 to bit 0 of a partition's register 0 starts that partition's own BIST; frame control
+  // grants it only in an idle block, and the agent then polls that partition until its BIST has ended
+  assign own_start = partition_space && req_write && req_addr[1:0] == 2'd0 && req_wdata[0];
 
   // access sequencing
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,14 +156,18 @@ module sccc_regfile (
       part_bist_fail <= 1'b0;
       ring_partition <= '0;
       settle_ring <= 1'b0;
+      agent_mask <= '0;
+      own_request <= 1'b0;
     end else begin
       cfg_valid <= '0;
+      own_request <= 1'b0;
       if (timer != 8'd0) begin
         timer <= timer - 8'd1;
       end
       if (part_bist_start) begin
         agent_pending <= 1'b1;
         agent_active <= 1'b1;
+        agent_mask <= 4'hF;
       end
 
       case (state)
@@ -163,7 +178,10 @@ module sccc_regfile (
             cfg_write <= req_write;
             ring_partition <= partition;
             settle_ring <= 1'b1;
-            if (partition_space) begin
+            if (own_start) begin
+              own_request <= 1'b1;
+              state <= OWN_CHECK;
+            end else if (partition_space) begin
               cfg_valid[partition] <= 1'b1;
               if (req_write) begin
                 timer <= 8'd7;
@@ -187,13 +205,25 @@ module sccc_regfile (
             timer <= 8'd7;
             state <= SETTLE;
           end else if (agent_active && timer == 8'd0) begin
-            cfg_valid <= 4'hF;
+            cfg_valid <= agent_mask;
             cfg_write <= 1'b0;
             cfg_addr <= 4'd0;
             polled <= '0;
             poll_running <= 1'b0;
             timer <= CFG_TIMEOUT;
             state <= POLL;
+          end
+        end
+        OWN_CHECK: begin
+          if (own_grant) begin
+            cfg_valid[ring_partition] <= 1'b1;
+            agent_active <= 1'b1;
+            agent_mask <= 4'b0001 << ring_partition;
+            timer <= 8'd7;
+            state <= SETTLE;
+          end else if (own_refuse) begin
+            ack <= 1'b1;
+            state <= ACK_HIGH;
           end
         end
         RING_CFG: begin
@@ -231,7 +261,7 @@ module sccc_regfile (
               end
             end
           end
-          if (polled == 4'hF) begin
+          if ((polled | ~agent_mask) == 4'hF) begin
             if (!poll_running) begin
               agent_active <= 1'b0;
               part_bist_fail <= poll_fail;
@@ -260,6 +290,10 @@ module sccc_regfile (
     if (state == SETTLE && timer == 8'd0 && settle_ring) begin
       rsp_rdata <= req_wdata;
       rsp_status <= STATUS_OK;
+    end
+    if (state == OWN_CHECK && own_refuse) begin
+      rsp_rdata <= req_wdata;
+      rsp_status <= STATUS_REFUSED;
     end
     if (state == RING_CFG) begin
       rsp_rdata <= cfg_rdata[ring_partition];

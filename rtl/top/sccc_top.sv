@@ -395,7 +395,7 @@ module sccc_top
   logic        frame_taken;
   logic        llr_idle;
   logic        llr_hold;
-  logic        llr_restart;
+  logic        llr_no_frame;
   logic        llr_discard;
   logic [15:0] malformed_count;
   logic [15:0] bist_discard_count;
@@ -408,11 +408,11 @@ module sccc_top
     .llr_tlast       (llr_tlast),
     .llr_tready      (llr_tready),
     .hold            (llr_hold),
-    .restart         (llr_restart),
     .discard         (llr_discard),
     .frame_taken     (frame_taken),
     .frame_loaded    (frame_loaded),
     .idle            (llr_idle),
+    .no_frame        (llr_no_frame),
     .llrw_valid      (llrw_valid),
     .llrw_ready      (llrw_ready),
     .llrw_data       (llrw_data),
@@ -505,6 +505,9 @@ module sccc_top
   logic        part_bist_start;
   logic        part_bist_busy;
   logic        part_bist_fail;
+  logic        own_request;
+  logic        own_grant;
+  logic        own_refuse;
   logic [3:0]       request_valid;
   logic             request_write;
   logic [3:0]       request_addr;
@@ -521,8 +524,8 @@ module sccc_top
     .frame_loaded      (frame_loaded),
     .frame_taken       (frame_taken),
     .llr_idle          (llr_idle),
+    .llr_no_frame      (llr_no_frame),
     .llr_hold          (llr_hold),
-    .llr_restart       (llr_restart),
     .llr_discard       (llr_discard),
     .adv               (adv),
     .queues_idle       (queues_idle),
@@ -560,6 +563,9 @@ module sccc_top
     .part_bist_start   (part_bist_start),
     .part_bist_busy    (part_bist_busy),
     .part_bist_fail    (part_bist_fail),
+    .own_request       (own_request),
+    .own_grant         (own_grant),
+    .own_refuse        (own_refuse),
     .packer_empty      (packer_empty)
   );
 
@@ -598,7 +604,10 @@ module sccc_top
     .cfg_rdata          (read_data),
     .part_bist_start    (part_bist_start),
     .part_bist_busy     (part_bist_busy),
-    .part_bist_fail     (part_bist_fail)
+    .part_bist_fail     (part_bist_fail),
+    .own_request        (own_request),
+    .own_grant          (own_grant),
+    .own_refuse         (own_refuse)
   );
 
   // register port to the partitions: a request {wdata, addr, write} in five chunks on the lane that all

@@ -43,7 +43,7 @@ mkdir -p "$out"
 
 echo "== boundary check, Verilator build"
 status=0
-timeout 900 verilator --binary --timing --assert -j "$threads" --timescale 1ns/1ps -DFUNCTIONAL \
+timeout 3600 verilator --binary --timing --assert -j "$threads" --timescale 1ns/1ps -DFUNCTIONAL \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --top-module sccc_tb --Mdir "$out/verilator" -o sccc_tb \
   tb/unit/verilator.vlt "${sources[@]}" $(printf -- '-v %s ' "${libraries[@]}") \

@@ -14,6 +14,8 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 runs=(
   "+test=workload +seed=1 +case=depth7/workload"
   "+test=backpressure +seed=3 +case=depth7/noisy"
+  "+test=part_bist +seed=4 +case=depth7/noisy"
+  "+test=input_hold +seed=8 +case=depth7/noisy"
 )
 
 mapfile -t design < <(python3 -c '
@@ -38,7 +40,7 @@ mkdir -p "$out"
 
 echo "== depth 7, Verilator build"
 status=0
-timeout 900 verilator --binary --timing --assert -j "$threads" --timescale 1ns/1ps -DFUNCTIONAL -DSCCC_COLLISION_DEPTH=7 \
+timeout 3600 verilator --binary --timing --assert -j "$threads" --timescale 1ns/1ps -DFUNCTIONAL -DSCCC_COLLISION_DEPTH=7 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --top-module sccc_tb --Mdir "$out/verilator" -o sccc_tb \
   tb/unit/verilator.vlt "${sources[@]}" $(printf -- '-v %s ' "${libraries[@]}") \
