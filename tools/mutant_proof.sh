@@ -178,6 +178,7 @@ package mutant_model_pkg;
     logic             dec_tready;
     logic             frame_loaded;
     logic             llr_idle;
+    logic             llr_no_frame;
     logic             adv;
     logic             queues_idle;
     logic [3:0]       max_iter;
@@ -191,6 +192,7 @@ package mutant_model_pkg;
     logic [7:0]       bank_bist_fail;
     logic             part_bist_busy;
     logic             part_bist_fail;
+    logic             own_request;
   } pair_in_t;
 
   typedef struct packed {
@@ -201,7 +203,6 @@ package mutant_model_pkg;
     logic        run;
     logic        frame_taken;
     logic        llr_hold;
-    logic        llr_restart;
     logic        llr_discard;
     logic        frame_active;
     logic [13:0] tau;
@@ -223,6 +224,8 @@ package mutant_model_pkg;
     logic        bist_en;
     logic [7:0]  bank_bist_start;
     logic        part_bist_start;
+    logic        own_grant;
+    logic        own_refuse;
   } pair_out_t;
 
 endpackage
@@ -249,7 +252,7 @@ module frame_pair$suffix
 
   sccc_frame_ctl$suffix u_frame_ctl (
     .clk, .rst_n, .freeze_request, .run_early(out.run_early), .run(out.run), .frame_loaded(in.frame_loaded),
-    .frame_taken(out.frame_taken), .llr_idle(in.llr_idle), .llr_hold(out.llr_hold), .llr_restart(out.llr_restart),
+    .frame_taken(out.frame_taken), .llr_idle(in.llr_idle), .llr_no_frame(in.llr_no_frame), .llr_hold(out.llr_hold),
     .llr_discard(out.llr_discard), .adv(in.adv), .queues_idle(in.queues_idle), .frame_active(out.frame_active),
     .tau(out.tau), .fwd_last_step(out.fwd_last_step), .fc_adv(out.fc_adv), .fc_start(out.fc_start),
     .fc_parity(out.fc_parity), .fc_final(out.fc_final), .stat_valid(in.stat_valid), .stat_min(in.stat_min),
@@ -260,7 +263,8 @@ module frame_pair$suffix
     .clear_start(out.clear_start), .clear_busy(in.clear_busy), .clearing(out.clearing), .bist_en(out.bist_en),
     .bank_bist_start(out.bank_bist_start), .bank_bist_busy(in.bank_bist_busy), .bank_bist_done(in.bank_bist_done),
     .bank_bist_fail(in.bank_bist_fail), .part_bist_start(out.part_bist_start), .part_bist_busy(in.part_bist_busy),
-    .part_bist_fail(in.part_bist_fail), .packer_empty(empty));
+    .part_bist_fail(in.part_bist_fail), .own_request(in.own_request), .own_grant(out.own_grant),
+    .own_refuse(out.own_refuse), .packer_empty(empty));
 endmodule
 SV
   done
@@ -942,9 +946,9 @@ SV
                     e.expect_check}
 `define ENGINE(e) {`CONTROL(e), e.read_data, e.fail, e.signature}
 `define SEQUENCE(u) {u.request_valid, u.request_write, u.request_addr, u.request_start, u.phase, u.settle, \
-                     u.engine_start, u.engine_started, u.finished, u.bist_exit, u.cfg_rvalid, u.cfg_rdata, \
+                     u.engine_start, u.engine_started, u.finished, u.cfg_rvalid, u.cfg_rdata, \
                      u.bist_en, u.out_of_reset}
-`define PORTS(u) {u.cfg_rvalid, u.cfg_rdata, u.bist_exit, u.bist_en, \
+`define PORTS(u) {u.cfg_rvalid, u.cfg_rdata, u.bist_en, \
                   u.llr_bist_men, u.llr_bist_wen, u.llr_bist_ren, u.llr_bist_addr, u.llr_bist_din, u.llr_bist_bm, \
                   u.inner_bist_men, u.inner_bist_wen, u.inner_bist_ren, u.inner_bist_addr, u.inner_bist_din, \
                   u.inner_bist_bm, u.outer_bist_men, u.outer_bist_wen, u.outer_bist_ren, u.outer_bist_addr, \
@@ -965,7 +969,7 @@ module bist_check (
 );
   sccc_part_bist u_ref (
     .clk, .rst_n, .test_enable(1'b0), .part_id, .cfg_valid, .cfg_write, .cfg_addr, .cfg_start, .cfg_rvalid(),
-    .cfg_rdata(), .bist_exit(), .bist_en(), .llr_bist_men(), .llr_bist_wen(), .llr_bist_ren(), .llr_bist_addr(),
+    .cfg_rdata(), .bist_en(), .llr_bist_men(), .llr_bist_wen(), .llr_bist_ren(), .llr_bist_addr(),
     .llr_bist_din(), .llr_bist_bm(), .llr_bist_dout, .inner_bist_men(), .inner_bist_wen(), .inner_bist_ren(),
     .inner_bist_addr(), .inner_bist_din(), .inner_bist_bm(), .inner_bist_dout, .outer_bist_men(),
     .outer_bist_wen(), .outer_bist_ren(), .outer_bist_addr(), .outer_bist_din(), .outer_bist_bm(),
@@ -973,7 +977,7 @@ module bist_check (
 
   sccc_part_bist_mutant u_mut (
     .clk, .rst_n, .test_enable(1'b0), .part_id, .cfg_valid, .cfg_write, .cfg_addr, .cfg_start, .cfg_rvalid(),
-    .cfg_rdata(), .bist_exit(), .bist_en(), .llr_bist_men(), .llr_bist_wen(), .llr_bist_ren(), .llr_bist_addr(),
+    .cfg_rdata(), .bist_en(), .llr_bist_men(), .llr_bist_wen(), .llr_bist_ren(), .llr_bist_addr(),
     .llr_bist_din(), .llr_bist_bm(), .llr_bist_dout, .inner_bist_men(), .inner_bist_wen(), .inner_bist_ren(),
     .inner_bist_addr(), .inner_bist_din(), .inner_bist_bm(), .inner_bist_dout, .outer_bist_men(),
     .outer_bist_wen(), .outer_bist_ren(), .outer_bist_addr(), .outer_bist_din(), .outer_bist_bm(),
@@ -1451,10 +1455,10 @@ module packer_invariant
     core_hold[41] = fill == 0 || `PK.dec_tvalid || land1;
 
     // self-test sequence
-    core_hold[42] = `FC.bist_state <= 4'd9;
-    core_hold[43] = `FC.bist_state <= 4'd1 || !`FC.active;
+    core_hold[42] = `FC.bist_state <= 4'd11;
+    core_hold[43] = `FC.bist_state <= 4'd1 || `FC.bist_state == 4'd10 || !`FC.active;
     core_hold[44] = `FC.bist_state != 4'd2 || work <= int'(`FC.bist_timer);
-    core_hold[45] = `FC.bist_state <= 4'd2 || (work == 0 && !land1);
+    core_hold[45] = `FC.bist_state <= 4'd2 || `FC.bist_state >= 4'd10 || (work == 0 && !land1);
     core_hold[46] = !`FC.bist_clear || `FC.bist_state == 4'd9;
 
     // partitions in step
