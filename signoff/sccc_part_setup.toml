@@ -4,6 +4,10 @@ design = "designs/sccc_part.json"
 # the top joins the partition's TopMetal1 straps at their ends: one point
 # on each strap's centre line, 2 um in from either end
 [power]
+# whole frames of continuous decoding: from the first beat of frame 2 to the first beat of the
+# last frame, each taken as the frame before starts, so one frame decodes while the next loads
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 sources.VDD = [["TopMetal1", 75.24, 5.56], ["TopMetal1", 75.24, 1022.60], ["TopMetal1", 175.56, 5.56], ["TopMetal1", 175.56, 1022.60], ["TopMetal1", 275.88, 5.56], ["TopMetal1", 275.88, 1022.60], ["TopMetal1", 376.20, 5.56], ["TopMetal1", 376.20, 1022.60], ["TopMetal1", 476.52, 5.56], ["TopMetal1", 476.52, 1022.60], ["TopMetal1", 576.84, 5.56], ["TopMetal1", 576.84, 1022.60], ["TopMetal1", 677.16, 5.56], ["TopMetal1", 677.16, 1022.60], ["TopMetal1", 777.48, 5.56], ["TopMetal1", 777.48, 1022.60], ["TopMetal1", 877.80, 5.56], ["TopMetal1", 877.80, 1022.60], ["TopMetal1", 978.12, 5.56], ["TopMetal1", 978.12, 1022.60]]
 sources.VSS = [["TopMetal1", 25.08, 5.56], ["TopMetal1", 25.08, 1023.01], ["TopMetal1", 125.40, 5.56], ["TopMetal1", 125.40, 1023.01], ["TopMetal1", 225.72, 5.56], ["TopMetal1", 225.72, 1023.01], ["TopMetal1", 326.04, 5.56], ["TopMetal1", 326.04, 1023.01], ["TopMetal1", 426.36, 5.56], ["TopMetal1", 426.36, 1023.01], ["TopMetal1", 526.68, 5.56], ["TopMetal1", 526.68, 1023.01], ["TopMetal1", 627.00, 5.56], ["TopMetal1", 627.00, 1023.01], ["TopMetal1", 727.32, 5.56], ["TopMetal1", 727.32, 1023.01], ["TopMetal1", 827.64, 5.15], ["TopMetal1", 827.64, 1023.01], ["TopMetal1", 927.96, 5.15], ["TopMetal1", 927.96, 1023.01], ["TopMetal1", 1028.28, 5.15], ["TopMetal1", 1028.28, 1023.01]]
 
