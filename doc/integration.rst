@@ -171,18 +171,21 @@ step  ring access
 ====  ===================================================================================================
 1     Write 1 to BIST (0x02). The block stops taking LLR beats, lets the frame in decode leave the packer,
       then starts the bank engines and, over their cfg ports, the partitions' engines.
-2     Read BIST until done ([1]) is set. busy ([0]) is set while the test runs.
+2     Read BIST until done ([1]) is set. busy ([0]) is set from the start, including the wait for the
+      decoder and the packer to empty, until done. done is set when the bank clearing after the test has
+      ended, one cycle before llr_tready rises.
 3     fail ([2]) set means that a macro failed. PART offset 0 of partition p (0x20 + 4p) gives its own done
       and fail bits, and bits [3] to [5] name its failing macro.
 4     For diagnosis, read the bank signatures (MISR, 0x10 to 0x17) and the partitions' signatures (PART
       offsets 1 to 3).
 ====  ===================================================================================================
 
-A BIST start discards a partly received frame and counts it in COUNTS. A frame whose 512 beats have all been accepted is
-decoded, and its decisions are sent, before the test starts.
-After the test the banks are cleared, the LLR input expects beat 0 of a new frame and llr_tready rises again. CTRL and the
-counters keep their values. A start while BIST runs is ignored. Packets and register fields are given in the interface
-description (sections Ring packets and Registers).
+A BIST start discards a partly received frame (one whose tlast has not been taken) and counts it in COUNTS. A frame whose
+tlast was taken on beat 511 is decoded, and its decisions are sent, before the test starts. After the test the banks are
+cleared, the LLR input expects beat 0 of a new frame and llr_tready rises again. CTRL and the counters keep their values. A
+start while BIST runs is ignored. A partition's own BIST, started by a write of 1 to its PART offset 0, runs only while the
+block is idle and is otherwise refused with status 3. Packets and register fields are given in the interface description
+(sections Ring packets and Registers).
 
 Spare cells
 -----------
@@ -269,7 +272,6 @@ Known limitations
 -----------------
 
 Every target that the last runs missed stands in the pending list with its figure, and the table below is generated from it.
-The hand-off checklist gives the state of every other target. A core reset during BIST lowers BIST_EN while a macro port may
-be active. What it leaves in the macros is not specified, and the testbench does not run it.
+The hand-off checklist gives the state of every other target.
 
 .. include:: integration_pending.rst

@@ -41,17 +41,23 @@ LLR stream
 ~~~~~~~~~~
 
 A frame is 512 beats. Beat b carries inner pairs 4b to 4b+3, pair q in bits 12q+11 to 12q, with the LLR of the even bit in the
-low 6 bits of the pair. A beat transfers in a cycle in which llr_tvalid and llr_tready are both high. llr_tready is low during
-core reset and bank clearing, from a BIST start until the banks are cleared after it, while the load half is still held by an
-undecoded frame, and while the partition that takes the beat holds two beats that it has not yet written. The top sends a
-beat to its partition in 2 cycles. A
-frame whose tlast is not on beat 511 is discarded and counted in COUNTS. Beats after the 512th without tlast are accepted but
-never written, and the next frame starts after the beat that carries tlast.
+low 6 bits of the pair. A beat transfers in a cycle in which llr_tvalid and llr_tready are both high, and the top sends it to
+its partition in 2 cycles. A frame is received when its tlast is taken, and it is whole when that tlast is on beat 511.
 
-A BIST start discards a partly received frame and counts it in COUNTS. A frame whose 512 beats have all been accepted is
-kept, also when its last beats have not yet been written into the partitions, and it is decoded and its decisions are sent
-before BIST starts. After BIST the input expects beat 0 of a new frame, as after reset. If the source then sends the rest of
-the interrupted frame, its tlast comes early and that frame is discarded and counted as malformed.
+llr_tready is low during core reset and bank clearing, from a BIST start until the banks are cleared after it, while a
+partition's own BIST start is checked or its BIST runs (section Registers), from the cycle after a whole frame's tlast is
+taken until that frame starts, and while the partition that takes the beat holds two beats that it has not yet written.
+
+A frame whose tlast is not on beat 511 is discarded and counted in COUNTS[15:0] in the cycle after its tlast is taken,
+whether or not its beats are still in the skid buffer. Beats after the 512th without tlast are accepted but never written,
+and the next frame starts after the beat that carries tlast.
+
+A BIST start discards a partly received frame (one whose tlast has not been taken, whatever its length) and counts it in
+COUNTS[31:16]. Every beat in the skid buffer that does not belong to a whole frame is dropped too, and the beats of a short
+frame whose tlast was taken are not counted again. A whole frame is kept, also when its last beats are still in the skid
+buffer or not yet written into the partitions, and it is decoded and its decisions are sent before BIST starts. After BIST
+the input expects beat 0 of a new frame, as after reset. If the source then sends the rest of the interrupted frame, its
+tlast comes early and that frame is discarded and counted as malformed.
 
 Decision stream
 ~~~~~~~~~~~~~~~
@@ -184,8 +190,11 @@ byte   content
 
 A packet for another node, or with an op other than 1 and 2, leaves on ring_out unchanged 2 ring_clk cycles later. A packet
 for this node is answered with op | 8, the same address, the read data in bytes 2 to 5 for a read (the request's data for a
-write or a status 1 answer), and a status. A packet whose bytes are not on consecutive cycles is dropped. After a ring reset
-the node takes a header only after it has seen ring_in_valid low for a cycle.
+write or a status 1 answer), and a status. A status 2 answer to a read carries data 0 for an unknown register, and undefined
+data for a partition that did not answer. A packet whose bytes are not on consecutive cycles is dropped, and its bytes can
+leave on ring_out as fragments shorter than 7 bytes, which every node drops. After a ring reset the node takes a header only
+after it has seen ring_in_valid low for a cycle, sampled on an edge after the reset has ended (the third rising edge after
+the release or later), so a header on the first edge after the reset is dropped.
 
 ======  ==============================================================
 status  meaning
@@ -193,6 +202,7 @@ status  meaning
 0       done
 1       core in reset, no access remains in effect
 2       unknown register, or a partition that did not answer
+3       refused: a partition BIST start in a block that is not idle
 ======  ==============================================================
 
 Registers
@@ -205,14 +215,19 @@ listed answer status 2.
 address    name        access  fields
 =========  ==========  ======  =============================================================================
 0x00       ID          r       revision, see below
-0x01       CTRL        rw      [3:0] max_iter (clamped to 1..8), [7:4] min_iter, [15:8] threshold,
-                               [16] early_en; reset values below
-0x02       BIST        rw      write [0] start; read [0] busy, [1] done, [2] fail
-0x03       STATUS0     r       [7:0] frame count mod 256, [11:8] iterations used, [12] early stop
+0x01       CTRL        rw      [3:0] max_iter (a write stores it clamped to 1..8, and CTRL reads back the
+                               stored value), [7:4] min_iter, [15:8] threshold, [16] early_en; reset values
+                               below
+0x02       BIST        rw      write [0] start; read [0] busy, [1] done, [2] fail. busy is set from the
+                               start, including the wait for the decoder and the packer to empty, until
+                               done. done is set when the bank clearing after the test has ended, one cycle
+                               before llr_tready rises.
+0x03       STATUS0     r       [7:0] frame count, [11:8] iterations used, [12] early stop
 0x04       STATUS1     r       [7:0] frame count, [15:8] min_mag
 0x05       STATUS2     r       [7:0] frame count, [26:8] sum_mag
-0x06       COUNTS      r       [15:0] malformed frames discarded, [31:16] partial frames discarded by BIST start
-0x07       FRAMES      r       frames completed
+0x06       COUNTS      r       [15:0] malformed frames discarded, [31:16] partial frames discarded by BIST
+                               start, each count wraps at its width
+0x07       FRAMES      r       frames completed, the count wraps at its width
 0x10-0x17  MISR        r       signatures of banks A0 to A3 and B0 to B3, both ports folded
 0x20-0x2F  PART        rw      partition p register r at 0x20 + 4p + r, see below
 =========  ==========  ======  =============================================================================
@@ -238,24 +253,37 @@ In partition register 4, p is the partition's part_id. A written CTRL acts the s
 A BIST start clears done and fail. fail then reads 0 until a macro's test ends with a fault, and its value is final once
 done is set, so in a run in which no macro fails it reads 0 throughout.
 
-STATUS0 to STATUS2 are one snapshot taken when a frame completes. The frame count in each lets a reader see that three reads
-belong to one frame.
+STATUS0 to STATUS2 are one snapshot taken when a frame completes. The frame count in each is FRAMES[7:0] after the frame
+completed, so the first frame after reset reads 1, and it lets a reader see that three reads belong to one frame.
 
 =======  ======  ======================================================================================
 offset   access  fields
 =======  ======  ======================================================================================
-0        rw      write [0] start BIST; read [0] busy, [1] done, [2] fail of any macro, [3] fail of the
-                 LLR macro, [4] of the inner alpha macro, [5] of the outer alpha macro
+0        rw      write [0] start the partition's own BIST; read [0] busy, [1] done, [2] fail of any macro,
+                 [3] fail of the LLR macro, [4] of the inner alpha macro, [5] of the outer alpha macro
 1        r       MISR signature of the LLR macro
 2        r       MISR signature of the inner alpha macro
 3        r       MISR signature of the outer alpha macro
 =======  ======  ======================================================================================
 
-Partition register 4 holds the version (16'h0001 in release 1.1, 16'h0002 in releases 1.2 and 1.3) in bits 31:16 and part_id in
-bits 1:0. It is reached on the cfg port only,
-because the ring reaches offsets 0 to 3. The register file answers a ring write of a partition register after 7 cycles with
-status 0, and a ring read when the partition's read data is complete, or with status 2 when it has not arrived within 255
-cycles. Every signature reads 0 until its BIST is done.
+Every signature reads 0 until offset 0 of its partition shows done, also after a start while the test runs.
+
+A ring write of 1 to bit 0 of offset 0 (0x20 + 4p) starts partition p's own BIST, which runs only in an idle block: no frame
+in decode, loaded or partly received (no beat of a frame taken since the last tlast), at least 16 run cycles since the
+last frame's last step, so that none of its decision words and statistics is left in the partitions, no bank clearing, and
+neither the top's BIST nor another partition's own BIST requested or running. The register file asks frame
+control, which closes the LLR input (llr_tready low from the next cycle) and checks the block 2 cycles later, so that a beat
+taken before the input closed is seen. If the block is idle, the write is answered with status 0 and the start goes to that
+partition, whose offset 0 then reads busy until its test ends and then done. llr_tready stays low until the register file,
+which polls that offset 0 with gaps of 31 cycles, has read it back as not busy. The LLR halves and the frame parity are
+unchanged and the banks are not cleared, so the next frame loads and decodes as it would have without the BIST. Otherwise the
+start is refused. The write is answered with status 3, nothing starts, offset 0 keeps its value, and llr_tready has been low
+for at most 4 cycles.
+
+Partition register 4 holds the version (16'h0001 in release 1.1, 16'h0002 in releases 1.2 and 1.3) in bits 31:16 and part_id
+in bits 1:0. It is reached on the cfg port only, because the ring reaches offsets 0 to 3. The register file answers a ring
+write of a partition register other than a BIST start after 7 cycles with status 0, and a ring read when the partition's read
+data is complete, or with status 2 when it has not arrived within 255 cycles.
 
 Where requests meet
 -------------------
@@ -303,11 +331,23 @@ core reset during BIST                                     BIST stops. Every mac
                                                            change. Afterwards BIST, MISR and partition BIST registers
                                                            read 0 and BIST does not resume. Banks are cleared as after
                                                            any core reset.
-BIST exit                                                  Banks are cleared, the beat counter and LLR halves reset and
-                                                           the parity returns to 0. CTRL and counters keep their values.
+BIST exit                                                  Banks are cleared and the beat counter is 0. The LLR halves
+                                                           and the frame parity keep their values, as do CTRL and the
+                                                           counters.
 BIST start while BIST runs                                 Ignored.
-ring packet while the node is busy                         Discarded without an answer, also when it is for another
-                                                           node. The ring carries one packet at a time.
+partition BIST start                                       Runs in an idle block (section Registers). Refused with
+                                                           status 3 while a frame is loaded, in decode or partly
+                                                           received, within 16 run cycles of a frame's last step,
+                                                           while the top's BIST runs, and while a partition's own
+                                                           BIST is checked or runs.
+BIST start during a partition's own BIST                   A top BIST start (write 1 to 0x02) while a partition's own
+                                                           BIST is checked or runs sets BIST busy at once and clears
+                                                           done and fail. It waits until that partition's BIST has
+                                                           ended and then runs as usual.
+ring packet while the node is busy                         The node is busy from the header of a request for it until
+                                                           its answer's byte 5 is on ring_out. A packet that arrives in
+                                                           that time is discarded without an answer, also when it is
+                                                           for another node. The ring carries one packet at a time.
 ring packet while the core is in reset                     Answered with status 1. A request that the reset meets while
                                                            the node waits for the core is answered with status 1 too.
 CTRL written during a frame                                Takes effect at the next frame start.

@@ -74,8 +74,8 @@ The outer information bit gives app = diff(u) in full precision. The decision is
 mag = min(abs(app), 255).
 
 Every extrinsic written in a frame carries the frame parity in both flags. A reader takes a half word as 0 when its flag
-differs from the current parity. Bank clearing writes 16'h0000. The parity register is 0 after reset and after BIST exit and
-toggles at every frame start, so the first frame has parity 1. The flag test is sound because every iteration writes all
+differs from the current parity. Bank clearing writes 16'h0000. The parity register is 0 after reset only and toggles at
+every frame start, so the first frame after reset has parity 1. The flag test is sound because every iteration writes all
 2,048 words of both arrays, so a word read in frame n was last written in frame n or n-1 and never in n-2. The message model
 fails when a frame may end without writing every word.
 
@@ -342,9 +342,11 @@ LLR input and frames
 --------------------
 
 The LLR stream carries 512 beats of 48 bits per frame. Beat b holds inner pairs 4b to 4b+3 (pair q in bits 12q+11 to 12q, the
-even bit's Lc in the low 6 bits) and goes to partition (b >> 3) & 3 at LLR address {load_half, b[8:5], b[2:0]}. A frame whose
-tlast is not on beat 511 is discarded and counted, beats past the 512th are never written, and the stream restarts after that
-tlast. The LLR macro's active half swaps at every frame start, and the first frame after reset or BIST loads half 0.
+even bit's Lc in the low 6 bits) and goes to partition (b >> 3) & 3 at LLR address {load_half, b[8:5], b[2:0]}. A frame is
+received when its tlast is taken. One whose tlast is not on beat 511 is then discarded and counted as malformed, beats past
+the 512th are never written, and the stream restarts after that tlast. The LLR macro's active half swaps at every frame
+start, and the first frame after reset loads half 0. A whole frame (tlast on beat 511) holds the load half from the cycle
+after its tlast is taken until it starts. llr_tready is low in that time, and no beat is taken.
 
 The input holds a two-entry skid buffer and sends one beat at a time, in 2 chunks, on the LLR lane that all partitions share.
 A partition holds up to 2 beats and writes the oldest to the LLR macro in the next cycle in which decode reads and boundary
@@ -440,17 +442,19 @@ Memory BIST
 
 BIST covers all 20 macros through their BIST ports: the top's eight banks on both ports and each partition's three macros
 through its cfg port. A start from the ring closes the LLR input at once: llr_tready is low from the next cycle on. In the
-cycle after that the LLR input discards the beats of a frame that it has not received whole and counts that frame once in
-COUNTS. A frame whose 512 beats were all accepted with tlast on beat 511 is kept, whether it is already loaded or its last
-one or two beats are still in the skid buffer or on their way to a partition. It is written, starts when the frame in decode
-has ended, as any frame does, and is decoded and its decisions sent before BIST takes the macros. At most one such frame
-exists, because the input writes no beat of a further frame while one waits to start. The frame in decode finishes too. When no frame
-is in decode and none is loaded, being written or waiting in the skid buffer, and the queues are idle, frame control waits
-16 run cycles for the pipeline to flush, then for the packer to drain and the statistics to settle. It then waits 2 cycles, raises BIST_EN
-on the eight banks, waits 2 cycles and starts the eight bank engines and the partitions' BIST. When all have finished it waits
-2 cycles, lowers BIST_EN, waits 2 more cycles and runs the post-reset sequence (bank clearing, frame parity 0, load half 0).
-A partition runs the same sequence on its own three macros, with 2 idle cycles on each side of its BIST_EN edges, and sets
-its active half back to 1 on exit, so the first frame after BIST loads and decodes half 0.
+cycle after that the LLR input counts in COUNTS[31:16] a frame that has begun and whose tlast has not been taken, and drops
+every beat in its skid buffer that does not belong to a whole frame (tlast on beat 511 taken). The beats of a short frame
+whose tlast was taken are dropped without being counted again, because that frame was counted as malformed when its tlast
+was taken. A whole frame is kept, whether it is already loaded or its last one or two beats are still in the skid buffer or
+on their way to a partition. It is written, starts when the frame in decode has ended, as any frame does, and is decoded and
+its decisions sent before BIST takes the macros. At most one such frame exists, because the input takes no beat of a further
+frame while one waits to start. The frame in decode finishes too. When no frame is in decode and none is loaded, being
+written or waiting in the skid buffer, and the queues are idle, frame control waits 16 run cycles for the pipeline to flush,
+then for the packer to drain and the statistics to settle. It then waits 2 cycles, raises BIST_EN on the eight banks, waits
+2 cycles and starts the eight bank engines and the partitions' BIST. When all have finished it waits 2 cycles, lowers
+BIST_EN, waits 2 more cycles and clears the banks. A partition runs the same sequence on its own three macros, with 2 idle
+cycles on each side of its BIST_EN edges. BIST, the top's or a partition's own, leaves the LLR halves, the input's load half
+and the frame parity as they are.
 
 A core reset during BIST is described in the section Resets. After BIST the LLR input starts again at beat 0 of a new frame,
 as after reset. A source that then sends the rest of the
@@ -459,21 +463,23 @@ runs is ignored.
 
 The register file starts the partitions' BIST by a cfg write of register 0 to all four partitions, and then reads their
 register 0 every 31 cycles until every partition reports done and not busy. A poll that gets no answer from all four within
-255 cycles ends the wait and reports a failure.
+255 cycles ends the wait and reports a failure. A partition's own BIST, started from the ring, runs only in an idle block
+under the rules of the interface description (section Registers), and the register file then polls that partition alone.
 
 Every engine (``sccc_bist_engine``) runs March C- in LFSR address order: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
 down(r1,w0), down(r0). The up order is the sequence of a maximal-length Galois LFSR of the address width, which visits every
 nonzero address, followed by address 0, and the down order is its reverse. Background 0 is all zeros and background 1 all ones.
-Every read is compared for the fail flag and compacted into a 32-bit MISR with the polynomial x^32 + x^22 + x^2 + x + 1. A
-16-bit word is zero-extended. A 64-bit word is cut into two 32-bit chunks, chunk n is increased by n, and the chunks are
-combined by exclusive or, so that the uniform backgrounds do not cancel to a zero signature. One engine per bank tests port A
-and then port B, and the bank's signature is the port A signature xor the port B signature rotated left by one bit, because
-both ports read the same patterns and equal signatures would cancel. The address order uses the Galois form of a maximal-length
-LFSR, which visits every nonzero state, as described in "Enhanced self-test and fault localization using a 32-bit LFSR"
-(section 3, LFSR-based test pattern generation). The compaction in a multiple-input signature register follows "On the design
-of BIST using LFSR" (section 5.1, Considerations on the pattern resistant logic), and "Low-power linear feedback shift
-register" (section IV, Tests) covers LFSR pattern generation for memory BIST. Pass or fail comes from the comparison, and the
-signatures are readable for diagnosis.
+Every read is compared for the fail flag and compacted into a 32-bit MISR with the polynomial x^32 + x^22 + x^2 + x + 1. The
+MISR is 0 after a start and takes each read word d as m = {m[30:0], 1'b0} xor (m[31] ? 32'h0040_0007 : 0) xor fold(d). fold(d)
+zero-extends a 16-bit word. A 64-bit word is cut into two 32-bit chunks, chunk n is increased by n, and the chunks are combined
+by exclusive or, so that the uniform backgrounds do not cancel to a zero signature. One engine per bank tests port A and then
+port B, and the bank's signature is the port A signature xor the port B signature rotated left by one bit, because both ports
+read the same patterns and equal signatures would cancel. The address order uses the Galois form of a maximal-length LFSR,
+which visits every nonzero state, as described in "Enhanced self-test and fault localization using a 32-bit LFSR" (section 3,
+LFSR-based test pattern generation). The compaction in a multiple-input signature register follows "On the design of BIST using
+LFSR" (section 5.1, Considerations on the pattern resistant logic), and "Low-power linear feedback shift register" (section IV,
+Tests) covers LFSR pattern generation for memory BIST. Pass or fail comes from the comparison, and the signatures are readable
+for diagnosis.
 
 Resets
 ------
