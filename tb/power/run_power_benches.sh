@@ -215,8 +215,8 @@ run_faults() {
     expect_proof_failure "$define" "$dir/proof" "$entries" "-D $define" || failed=1
   done
 
-  for mutant in queue_data_on_arrival engine_restart part_gate_mode cfg_sender_gate_busy bank_gate_busy \
-                bank_phase_kept bist_en_mode_gate; do
+  for mutant in queue_data_on_arrival engine_restart part_gate_mode part_signature_bit_stuck cfg_sender_gate_busy \
+                bank_gate_busy bank_phase_kept bist_en_mode_gate; do
     echo "== mutant $mutant"
     dir=$out/faults/$mutant
     if ! python3 tb/power/faults/mutants.py "$mutant" "$rtl" "$dir/rtl"; then

@@ -12,9 +12,12 @@ module sccc_part_bist_tb;
   localparam int READ_CHUNKS = CFG_READ_W / CFG_CHUNK_W;
   localparam int REQUEST_CHUNKS = (CFG_WORD_W + CFG_CHUNK_W - 1) / CFG_CHUNK_W;
 
-  // stuck cell of the inner alpha macro in the second run
+  localparam int BUSY_READ_CYCLES = 1024;
+
+  // stuck cell of the inner alpha macro in the second run. It is placed so that bit 31 of the faulty signature
+  // is set, which a stuck-at-0 bit of the signature read would clear.
   localparam int FAULT_ROW = 37;
-  localparam int FAULT_BIT = 41;
+  localparam int FAULT_BIT = 42;
   localparam logic FAULT_VALUE = 1'b1;
 
   logic clk = 1'b0;
@@ -112,6 +115,13 @@ module sccc_part_bist_tb;
                        dut.u_inner_alpha_mem.u_macro.A_BIST_EN, dut.u_inner_alpha_mem.u_macro.A_BIST_MEN,
                        dut.u_outer_alpha_mem.u_macro.A_BIST_EN, dut.u_outer_alpha_mem.u_macro.A_BIST_MEN};
 
+  // signature registers of the three engines
+  logic [31:0] engine_signature [3];
+
+  assign engine_signature[0] = dut.u_bist.u_bist_llr.signature;
+  assign engine_signature[1] = dut.u_bist.u_bist_inner.signature;
+  assign engine_signature[2] = dut.u_bist.u_bist_outer.signature;
+
   // the stuck cell is written back after every edge, so that every read of the row sees it
   bit stuck = 1'b0;
 
@@ -171,21 +181,50 @@ module sccc_part_bist_tb;
     repeat (2) @(negedge clk);
   endtask
 
-  task automatic read_signatures(output logic [31:0] signatures [3]);
-    for (int macro = 0; macro < 3; macro++)
+  // after done every register reads its engine's signature
+  task automatic read_signatures(input string what, output logic [31:0] signatures [3]);
+    for (int macro = 0; macro < 3; macro++) begin
       read_register(4'(macro + 1), signatures[macro]);
+      if (signatures[macro] !== engine_signature[macro])
+        report_error($sformatf("%s: register %0d reads %08h, engine signature %08h", what, macro + 1,
+                               signatures[macro], engine_signature[macro]));
+    end
+  endtask
+
+  // while busy every signature register reads 0. The read is made once the alpha engines are done and the llr
+  // engine still runs, so that all three engine signatures are nonzero and the check can fail.
+  task automatic expect_hidden_signatures(input string what);
+    logic [31:0] value;
+    logic [31:0] status;
+    for (int macro = 0; macro < 3; macro++) begin
+      if (engine_signature[macro] === 32'h0)
+        report_error($sformatf("%s: engine signature %0d is 0 during the busy read", what, macro + 1));
+      read_register(4'(macro + 1), value);
+      if (value !== 32'h0)
+        report_error($sformatf("%s: register %0d reads %08h while busy, expected 0", what, macro + 1, value));
+    end
+    read_register(4'd0, status);
+    if (status[1:0] !== 2'b01)
+      report_error($sformatf("%s: status %08h after the busy read of the signatures, expected busy", what,
+                             status));
   endtask
 
   // status [0] busy, [1] done, [2] any fail, [3] llr, [4] inner alpha, [5] outer alpha
   task automatic bist_until_done(input string what, input bit fault_free, output logic [31:0] status,
                                  output longint length);
     longint started;
+    bit     hidden_checked;
     started = cycle;
+    hidden_checked = 1'b0;
     start_bist();
     read_register(4'd0, status);
     if (status[1:0] !== 2'b01 || status[5:2] !== 4'h0)
       report_error($sformatf("%s: status %08h right after the start, expected busy alone", what, status));
     do begin
+      if (!hidden_checked && cycle - started >= BUSY_READ_CYCLES) begin
+        expect_hidden_signatures(what);
+        hidden_checked = 1'b1;
+      end
       read_register(4'd0, status);
       if (fault_free && status[5:2] !== 4'h0)
         report_error($sformatf("%s: status %08h, fail set in a run without a fault", what, status));
@@ -193,6 +232,8 @@ module sccc_part_bist_tb;
         $fatal(1, "part bist: %s did not finish within %0d cycles (status %08h)", what, BIST_CYCLES, status);
     end while (status[1:0] !== 2'b10);
     length = cycle - started;
+    if (!hidden_checked)
+      report_error($sformatf("%s: done after %0d cycles, before the busy read of the signatures", what, length));
   endtask
 
   // a BIST that has ended leaves bist_en low and every macro's BIST port idle
@@ -228,7 +269,7 @@ module sccc_part_bist_tb;
     bist_until_done("first BIST", 1'b1, status, length);
     if (status[5:0] !== 6'b000010)
       report_error($sformatf("first BIST: status %08h, expected done without fail", status));
-    read_signatures(first);
+    read_signatures("first BIST", first);
     $display("part bist: first BIST, %0d cycles, signatures llr %08h inner %08h outer %08h", length, first[0],
              first[1], first[2]);
     expect_released("first BIST");
@@ -240,7 +281,10 @@ module sccc_part_bist_tb;
     if (status[5:0] !== 6'b010110)
       report_error($sformatf("second BIST: status %08h, expected done with fail of the inner alpha macro alone",
                              status));
-    read_signatures(faulty);
+    read_signatures("second BIST", faulty);
+    if (engine_signature[1][31] !== 1'b1)
+      report_error($sformatf("second BIST: inner alpha signature %08h has bit 31 clear, move the stuck cell to set it",
+                             engine_signature[1]));
     if (faulty[1] === first[1])
       report_error($sformatf("second BIST: inner alpha signature %08h equals that of the first run", faulty[1]));
     if (faulty[0] !== first[0] || faulty[2] !== first[2])
@@ -280,7 +324,7 @@ module sccc_part_bist_tb;
     bist_until_done("fourth BIST", 1'b1, status, length);
     if (status[5:0] !== 6'b000010)
       report_error($sformatf("fourth BIST: status %08h, expected done without fail", status));
-    read_signatures(last);
+    read_signatures("fourth BIST", last);
     for (int macro = 0; macro < 3; macro++)
       if (last[macro] !== first[macro])
         report_error($sformatf("fourth BIST: signature %0d %08h, first run %08h", macro + 1, last[macro],

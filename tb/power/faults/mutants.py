@@ -14,7 +14,12 @@ MUTANTS = {
     ),
     "part_gate_mode": (
         "the partition BIST clock is enabled by the BIST mode instead of the busy state",
-        [("part/sccc_part_bist.sv", "cfg_rvalid || active || bist_exit", "cfg_rvalid || bist_en || bist_exit", 1)],
+        [("part/sccc_part_bist.sv", "cfg_rvalid || active;", "cfg_rvalid || bist_en;", 1)],
+    ),
+    "part_signature_bit_stuck": (
+        "bit 31 of the inner alpha signature read is stuck at 0, which only a faulty inner alpha macro can show",
+        [("part/sccc_part_bist.sv", "4'd2: cfg_rdata <= done ? signature[1] : '0;",
+          "4'd2: cfg_rdata <= done ? {1'b0, signature[1][30:0]} : '0;", 1)],
     ),
     "cfg_sender_gate_busy": (
         "the partition's read data sender is clocked by its busy flag and misses the load of its first word",
