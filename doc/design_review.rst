@@ -5,7 +5,8 @@ The plan was reviewed by working concrete cases through it. Each row gives the f
 reason for none, and the test or run that covers it. R1 to R16 are from the review of the architecture. The rows after them
 come from a second review of the plan, from the change to lockstep advance, from the ordering models and from the RTL. F1 to
 F5 and the density decision D1 come from the review of the floorplan revision, which R30 answers. R31 came from a model-checking
-attempt on a surviving mutant. P1 to P6 come from the review of the power recovery of release 1.3.
+attempt on a surviving mutant. P1 to P6 come from the review of the power recovery of release 1.3, and T1 to T4 from
+tests at the top's ports of release 1.3.
 
 ===  ==========================================================  ========  ==========================================================  ===========================================================
 id   failing case                                                severity  fix                                                         covered by
@@ -27,9 +28,8 @@ R3   A read that waited 3 or 4 cycles in its queue issued in     serious   The r
 R4   BIST started in mid-traffic overwrote extrinsics and LLRs,  serious   A start closes the input and discards and counts a partial  test=bist
      changed BIST_EN with active macros, and let a half-loaded             frame. The frame in decode, and a frame received whole
      frame finish on March patterns.                                       behind it (R28), finish and the packer drains. BIST_EN
-                                                                           changes with 2 idle cycles around it, and BIST exit runs
-                                                                           the post-reset sequence. The input then restarts at beat
-                                                                           0.
+                                                                           changes with 2 idle cycles around it, and BIST exit clears
+                                                                           the banks. The input then restarts at beat 0.
 R5   With the core in reset a ring request got no answer and     serious   Only req and ack are reset, bundles load while both are     test=reset_core, test=reset_ring, test=reset_both at the
      could run in the core's first cycle after reset. A ring               low, the core acts only after seeing req low once its       minimum length in every cycle of a transfer, with an access
      reset in mid-handshake could capture a changing bundle.               synchronizer has filled, and the node answers status 1      in the first cycle after each reset
@@ -167,4 +167,20 @@ P5   The breakdown's per-pin figure did not match its groups.    minor     3 to 
 P6   The top's goal needs savings beyond the bank BIST and the   minor     Synthesis gates every enable group of 8 bits and more at    record power-2, before and after by kind at both levels
      queues, which draw 14.9 mW, not all recoverable while                 the top too, and the partitions leave a margin under their
      entries are valid.                                                    goal.
+T1   A partition's own BIST, started from the ring after an odd  serious   No BIST changes the LLR halves, the load half or the frame  test=bist and test=part_bist at depths 5 and 7: own BIST
+     number of frames, set that partition's active LLR half                parity. Frame control checks a partition's own start with   after one and after two frames with the next frames against
+     back to 1 while the top's load half stayed 1, so the next             the input closed and grants it only in an idle block, else  the model, starts refused during decode, in a partly
+     frame's beats waited for the half being decoded and the               it is refused with status 3. The input stays closed until   received frame and during the top's BIST, a top BIST behind
+     input stalled after 12 beats. The start also skipped the              the partition reads back not busy, and a top BIST start     an own one; assertions a_own_quiet and a_own_answer
+     wait for an idle decoder.                                             meanwhile waits for it.
+T2   llr_tready stayed high while a whole frame waited to        serious   A whole frame holds the input from the cycle after its      test=malformed and test=input_hold: three frames back to
+     start, so two beats of the next frame entered the skid                tlast is taken until it starts.                             back, the third's first beat taken no earlier than 100
+     buffer, and a BIST start then counted them as a partial                                                                           cycles before the first frame's last word
+     frame.
+T3   A short frame was counted only when its tlast left the      minor     Frames are counted at the input as their tlast is taken,    test=malformed and test=input_hold: a one-beat frame behind
+     skid buffer, and a BIST start counted the beats in the                and a BIST start counts a frame that has begun without its  two whole ones, and short frames of 4 to 13 beats swept
+     buffer as a partial frame also when they ended a short                tlast.                                                      across a BIST start, COUNTS compared exactly after each
+     frame.
+T4   A partition's signature registers returned the running      minor     Offsets 1 to 3 read 0 until offset 0 shows done.            test=bist: every partition's signatures read during the
+     MISR while its BIST ran.                                                                                                          top's BIST and during a partition's own BIST
 ===  ==========================================================  ========  ==========================================================  ===========================================================

@@ -17,7 +17,8 @@ pass in the four-state simulator and in Verilator.
 run                                case      content
 =================================  ========  ====================================================================================
 test=workload, seed 1              workload  back-to-back 8-iteration frames, load time of every frame, frame period measured
-                                             from tlast to tlast against the model's
+                                             from tlast to tlast against the model's, the power window (first beats of
+                                             frames 2 and 5, three whole periods)
 test=early, seed 2                 early     early stop at different iterations, settings written in every iteration of a frame,
                                              register checks, pass-through latency of packets for other nodes
 test=backpressure, seed 3          noisy     random dec_tready and a stall of 3,000 cycles, results equal to the model's
@@ -25,14 +26,15 @@ test=backpressure, seed 11         early     the same on the early-stop frames
 test=bist, seed 4                  noisy     BIST with the decoder idle, while a frame decodes and the next is half loaded,
                                              while a frame decodes and the next is received whole, and started near the
                                              last beat of a frame, equal signatures in every run, the frames after each
-                                             BIST
+                                             BIST; then a partition's own BIST (test=part_bist, below)
 test=reset_core, seed 5            short     core reset alone in mid-traffic at its minimum length, in every ring cycle of a
                                              transfer, access in the first cycle after it, status 1 during it, and at four
                                              points of a BIST run
 test=reset_ring, seed 6            short     ring reset alone likewise, packets sent during it neither answered nor passed on
 test=reset_both, seed 7            short     both resets from a random power-up state (Verilator random reset), together and
                                              overlapping either way
-test=malformed, seed 8             noisy     early and late tlast, beats past 512, discard counts, good frames in between
+test=malformed, seed 8             noisy     early and late tlast, beats past 512, discard counts, good frames in between;
+                                             then the input's hold and counts (test=input_hold, below)
 test=short, seed 9                 short     one-iteration frames back to back, status snapshots read all the time, then the
                                              settings change behind a frame of one iteration (below)
 test=workload, seed 12             high_snr  four 8-iteration frames at 6 dB Eb/N0 without bit errors, whose magnitudes reach
@@ -54,15 +56,14 @@ copy of the RTL in which a start loads fail from done instead of clearing it, te
 Coverage and mutants).
 
 For the current RTL all twelve runs pass in Verilator and in the four-state simulator, and test=workload measures a frame period
-of 5,182 cycles, equal to the model's. In sign-off's run the twelve runs take 14.3 s of simulation.
+of 5,182 cycles, equal to the model's. test=part_bist and test=input_hold run the checks that test=bist and test=malformed
+end with on their own, which the depth-7 script uses.
 
-Reset values of releases 1.2 and 1.3
-------------------------------------
+Reset values of releases 1.2 to 1.4
+-----------------------------------
 
 ECO 1 changed the reset values of CTRL, ID and the partition version (interface description, section Registers), and
-release 1.3 holds them in its RTL. The testbench is release 1.2's, which is locked while the power of release 1.3 is
-recovered, and tests of release 1.3's new logic are benches of their own. At the end of
-test=reset_core it writes another CTRL value, applies a core reset, reads every CTRL field and ID, and decodes the
+releases 1.3 and 1.4 hold them in their RTL. At the end of test=reset_core the testbench writes another CTRL value, applies a core reset, reads every CTRL field and ID, and decodes the
 four frames of case reset_ctrl (4.0 dB, seed 7) without a CTRL write, comparing their decisions and status, iterations
 and early flag included, with the model's. The model gives them 8 iterations with the early flag, 8 without it, 7, and 8
 with the flag. The step then repeats after a second core reset.
@@ -160,11 +161,10 @@ test=backpressure, seed 3, case depth7/noisy   random dec_tready and long stalls
 
 Both runs fail when the inner read no longer takes the issuing head of the write queue, a fault with which the same two runs
 at depth 5 pass. Sign-off's mutant build cannot set the design's parameter from a second testbench, so these runs have a
-script of their own, ``tb/unit/run_depth7_bench.sh``, which ``make bench-extra`` and ``make signoff`` run in Verilator (about two
-minutes with release 1.1's testbench). With release 1.2's testbench the build of this script and of the boundary value check
-takes about 16 minutes, over the 900 s time-out that both scripts set, so ``make bench-extra`` fails on release 1.3; copies
-with a longer time-out pass every run (record release-4). They are not part of CI. The orderings of every depth are also covered by the
-unit testbench below.
+script of their own, ``tb/unit/run_depth7_bench.sh``, which ``make bench-extra`` and ``make signoff`` run in Verilator with
+test=part_bist and test=input_hold besides the two runs above. Its build, like that of the boundary value check, takes about
+16 minutes, within the 3,600 s time-out of both scripts. They are not part of CI. The orderings of every depth are also
+covered by the unit testbench below.
 
 Release 1.3
 -----------
@@ -185,7 +185,8 @@ collision queue             one queue at depth 5 with a tag in every word: two w
 queue proof                 the same properties by k-induction on the queue module alone, unbounded            proved
 partition BIST              at the partition's ports: a BIST, a second one straight after it with a stuck      pass
                             bit in a macro, which must fail, a BIST stopped by a reset, and a full one that
-                            gives the first run's signatures (P2)
+                            gives the first run's signatures (P2); the signature registers read 0 while
+                            busy and their engine's signature once done
 top BIST                    through the ring: a frame, a BIST, a second one with the stuck bit of bank B2,     pass
                             which must fail, a frame, a BIST stopped by a core reset, a frame, a full BIST
                             and a frame, every decision word compared with the model's (P2)
@@ -205,18 +206,51 @@ scan_en is, and the placed partition is proved equal to the RTL with the synthes
 ``make gate-report`` ranks every gate's enable setup and hold slack at both corners in func and bist with the buffer levels
 and sinks below each gate (design review P4).
 
+Release 1.4
+-----------
+
+Release 1.4 mends four faults of release 1.3 that tests at the top's ports found (design review T1 to T4). The checks are
+part of test=bist and test=malformed, so the twelve runs stay, and each also runs alone as test=part_bist or
+test=input_hold. All pass at depths 5 and 7 in Verilator and in the four-state simulator, and each fails on release 1.3's
+RTL in the four-state simulator with the message given.
+
+==========================  =================================================================================  ==========================================
+check                       content                                                                            on release 1.3's RTL
+==========================  =================================================================================  ==========================================
+partition's own BIST (T1)   after a core reset, one frame, then partition 1's own BIST (status 0, busy seen,   "partition 1 signature 2 reads f256a5ef
+                            llr_tready low at every read while busy, then done), a frame, partition 2's own    before its BIST is done"; with the
+                            BIST after two frames and two more frames, every word against the model; a start   signature fix alone, "llr_tready high in
+                            refused (status 3, register 0 unchanged) while a frame decodes and while a frame   cycle 9270 while partition 1 BIST runs",
+                            is partly received; a start refused during the top's BIST; a top BIST started      and without that check "12 beats of the
+                            during partition 2's own BIST, which reads busy at once and gives the signatures   frame taken in 40000 cycles"
+                            of a BIST from reset; the own BIST's signatures equal the top BIST's
+whole frame holds the       CTRL 8 iterations without early stop, three frames back to back: the third         "first beat taken 2666 cycles before the
+input (T2)                  frame's first beat is taken no earlier than 100 cycles before the first frame's    last decision word of the first" (2,382
+                            last decision word (6 cycles at depth 5)                                           at depth 7)
+short frame counted as      a one-beat frame offered 100 cycles after two whole frames: COUNTS reads 1 once    "register 06 reads 00000000, expected
+taken (T3)                  its beat is taken, and still 1 after a BIST                                        00000001"
+short frames at a BIST      short frames of 4 to 13 beats at full rate, offered so that their tlast is taken   "COUNTS reads 00010001, expected 2
+start (T3)                  from 6 cycles before to 3 cycles after the input closes for a BIST start; COUNTS   malformed and 0 for BIST"
+                            compared exactly after each
+signatures until done (T4)  every partition's offsets 1 to 3 read while the top's BIST runs and while a        "partition 0 signature 2 reads 1d580115
+                            partition's own BIST runs read 0 until that partition's offset 0 shows done        before its BIST is done"
+==========================  =================================================================================  ==========================================
+
+The workload test prints the window of sign-off's power check, from the first beat of frame 2 to that of frame 5. The source
+never drops llr_tvalid, so each first beat is taken as the frame before starts, and the test fails unless the first beats are
+equally spaced. In sign-off's run the window is 61.401 to 190.961 us, three periods of 5,182 cycles.
+
 Coverage and mutants
 --------------------
 
 Sign-off measures coverage and mutants over the twelve runs, with ``signoff run signoff/sccc_top.toml --only
-lock,design,bench,coverage,mutants`` (the checks of ``make bench``). On the RTL of the narrowed partition interface, with the
-high-SNR and BIST fault runs:
+lock,design,bench,coverage,mutants`` (the checks of ``make bench``). On release 1.4's RTL and testbench:
 
 ======================  ===============================  ======
 measure                 result                           bar
 ======================  ===============================  ======
-lines                   98.37 % (release 1.2: 98.5 %)    90 %
-branches                97.58 % (release 1.2: 97.7 %)    90 %
+lines                   98.68 % (release 1.3: 98.37 %)   90 %
+branches                97.70 % (release 1.3: 97.58 %)   90 %
 mutants, all            29 of 30 caught (96.7 %)         85 %
 mutants, control logic  18 of 20 caught (90 %)           70 %
 ======================  ===============================  ======
@@ -226,7 +260,9 @@ and each is proved equivalent to the RTL (``make mutant-proof``, in CI). Release
 mutant is 25 there (the recipe ``24`` of ``tools/mutant_proof.sh`` makes the same edit by its text and proves it), 93 and 109
 are the same mutants, and the set-aside ones are 11 and 21. The two new misses of coverage are the register-4 and default
 arms of the partition BIST's read data, which only the partition's register bench reaches. No mutant of the new gating
-logic survives the twelve runs.
+logic survives the twelve runs. Release 1.4's start of a partition's own BIST drew two mutants in frame control that
+release 1.3's runs left alive, 94 (the refusal of a start while another BIST runs inverted) and 100 (a partition's own
+BIST held as ended at once), and the checks that test=bist ends with catch both. The draw is otherwise unchanged.
 The settings fix of frame control (section Directed tests) added a register there, which changed the draw: the read register
 mutant of the bank BIST engines, 108 before, is now 109, and the mutant that was 109 (a BIST start no longer clears the fail
 flag) is no longer drawn. The figures above are the same before and after the fix. Mutant 22, which survived the ten runs, is
@@ -358,9 +394,11 @@ mutant   change                                        finding
                                                        (assertion a_start_position). Without the first rule PDR finds a
                                                        trace that steps the decoder while BIST_EN is high, so that the
                                                        functional read at step 0 is lost and the extra read's data reach
-                                                       the SISO. The top never steps a partition during its BIST and the
-                                                       specification gives no result for it (section Memory BIST).
-                                                       Whether a port then shows a difference was not tried. With the
+                                                       the SISO. The top never steps a partition during its BIST. A
+                                                       partition's own BIST is granted only with no frame in decode,
+                                                       loaded or received, and the input stays closed until it ends
+                                                       (assertion a_own_quiet), so the case cannot arise at the top's
+                                                       ports. With the
                                                        read of step 28 moved to step 30 both partition checks fail.
 15       the LLR macro's enable is no longer held low  It differs only while test_enable is high, in scan shift and
          while test_enable is high                     capture. The netlist of the mutant is proved equal to the RTL with
@@ -400,8 +438,16 @@ mutant   change                                        finding
 
 The checks with conditions (14, 90) claim nothing for port sequences that break the partition's own assertions or, for 14,
 that step the decoder during its BIST. That the three places named for 105 are the only reads of start was read from the
-RTL, not checked by the tool. Sign-off's mutant check still counts the six as survivors. The partition's mutant check
-was not run again.
+RTL, not checked by the tool. Sign-off's mutant check still counts the six as survivors.
+
+On release 1.4's RTL the partition's mutant check caught 26 of 30 (86.7 %) and 17 of 20 in control logic (85 %). The six
+above keep their numbers, and ``make mutant-proof-part`` proves them again. The seventh survivor, 3, holds bit 31 of the
+inner alpha macro's signature read at 0. The fault-free signature is 79bdded4, whose bit 31 is clear, and the testbench has
+no fault in a partition macro, so no run can show it. The partition BIST bench in ``tb/power`` has one: its second run has
+a stuck bit at row 37, bit 42 of the inner alpha macro, which gives the signature d1c757b4, and it reads every signature
+register against its engine's own signature. On a copy of the RTL with the mutant (``make power-bench-faults``, fault
+part_signature_bit_stuck) it fails with "second BIST: register 2 reads 51c757b4, engine signature d1c757b4". Sign-off's
+count still has 3 as a survivor, since that bench is not part of its draw.
 
 
 Extrinsic memory unit testbench
