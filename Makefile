@@ -457,15 +457,24 @@ spef:
 	$(call handoff_from,$(TOP_SIGNOFF_SPEF)/slow_1p08V_125C.spef,spef,sccc_top_slow.spef)
 	$(call handoff_from,$(TOP_SIGNOFF_SPEF)/typ_1p20V_25C.spef,spef,sccc_top_typ.spef)
 	$(call handoff_from,$(TOP_SIGNOFF_SPEF)/fast_1p32V_m40C.spef,spef,sccc_top_fast.spef)
+# the constraints of each mode at each corner, written in a session of their own on sign-off's database and
+# parasitics, and their port budgets compared with those of sign-off's timing of that mode and corner. The router's
+# own timer picked a neighbouring register as the reference (signature_a[18] for [15]), so OpenROAD writes them.
+TOP_SIGNOFF_DB     ?= $(BUILD)/signoff/sccc_top/layout/final.odb
+TOP_SIGNOFF_TIMING ?= $(BUILD)/signoff/sccc_top/timing
 sdc:
-	@test -f $(TOP_FINAL)/6_final.odb || { echo "sdc: the top has no final layout"; exit 1; }
+	@test -f $(TOP_SIGNOFF_DB) || { echo "sdc: $(TOP_SIGNOFF_DB) is missing, run the top's sign-off first"; exit 1; }
 	mkdir -p $(HANDOFF)
 	for mode in func bist shift; do \
-	  SDC_MODE=$$mode VIEW_DB=$(TOP_FINAL)/6_final.odb VIEW_SDC=constraints/sccc_top.sdc \
-	    VIEW_LIBS="$(call top_view_libs,slow,slow_1p08V_125C,slow)" VIEW_OUT=$(HANDOFF)/sccc_top_$$mode.sdc \
-	    $(PNR_SHELL) flow/top/write_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 \
-	    || { tail $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
-	  echo "$(HANDOFF)/sccc_top_$$mode.sdc"; done
+	  for spot in "slow slow_1p08V_125C slow_1p08V_125C" "typ typ_1p20V_25C typ_1p20V_25C" "fast fast_1p32V_m55C fast_1p32V_m40C"; do set -- $$spot; \
+	    SDC_MODE=$$mode VIEW_DB=$(TOP_SIGNOFF_DB) VIEW_SDC=constraints/sccc_top.sdc VIEW_SPEF=$(TOP_SIGNOFF_SPEF)/$$3.spef \
+	      VIEW_LIBS="$$(case $$1 in slow) echo '$(call top_view_libs,slow,slow_1p08V_125C,slow)';; \
+	        typ) echo '$(call top_view_libs,typ,typ_1p20V_25C,typ)';; fast) echo '$(call top_view_libs,fast,fast_1p32V_m55C,fast)';; esac)" \
+	      VIEW_OUT=$(HANDOFF)/sccc_top_$${mode}_$$1.sdc \
+	      openroad -no_splash -no_init -threads $(TOOL_THREADS) -exit flow/top/write_sdc.tcl > $(HANDOFF)/sdc_$${mode}_$$1.log 2>&1 \
+	      || { tail $(HANDOFF)/sdc_$${mode}_$$1.log; exit 1; }; \
+	    python3 scripts/handoff/sdc_refs.py $(HANDOFF)/sccc_top_$${mode}_$$1.sdc $(TOP_SIGNOFF_TIMING)/$$mode/$$3/effective.sdc \
+	      || exit 1; done; done
 
 # clock gates of both routed levels: each enable's setup at the slow corner and hold at the fast
 # one, in func and bist, on sign-off's parasitics, with the levels and sinks of the tree below

@@ -6,7 +6,7 @@ Sandbar-SCCC integration notes
 ``sccc_top`` is the SCCC decoder of the telemetry receiver, hardened on IHP SG13G2 as one L-shaped block around the
 demodulator. It contains four placements of one hardened partition, ``sccc_part``, and the hub with the eight extrinsic
 banks. The block is delivered as a filled, merged GDS with its LEF abstract, a Liberty timing model at the slow, typical and
-fast corners, the routed netlist, the extracted SPEF and the constraints (``make views``). Its state against every target
+fast corners, the routed netlist, the extracted SPEF and the constraints of each mode at each corner (``make views``). Its state against every target
 is given in the hand-off checklist, and its ports, packets and registers in the interface description.
 
 The tables marked as generated are written from the runs by the scripts in ``scripts/handoff``, which also fill in the
@@ -62,6 +62,8 @@ Port budgets
 
 The budgets are the delays outside the block, in ns from the clock edge. They count from the mean arrival of the clock at
 the block's port registers, which is |clk-arrival| after the ``clk`` pin, and |ring-arrival| after the ``ring_clk`` pin.
+The delivered SDC of each mode and corner gives every budget against the register nearest that mean (``-reference_pin``),
+with propagated clocks, as sign-off times it.
 The Liberty model gives the arcs from the pins themselves.
 
 =====================================  ========  ==========  ==========  =============
@@ -191,10 +193,11 @@ Spare cells
 -----------
 
 Each level carries clusters of spare cells for metal-only fixes, placed after global placement so that every flip-flop lies
-within 120 um of a cluster, with at least 1.5 % of the level's cell area. A cluster holds one reset flip-flop
-(``sg13g2_dfrbpq_1``) and gates taken in turn from ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``,
-``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_buf_2``, ``sg13g2_nand3_1`` and ``sg13g2_o21ai_1`` until its share is
-reached. Every input, the flip-flop's clock and reset included, is tied low through ``sg13g2_tielo`` cells, at most eight
+within 120 um of a cluster, with at least 1.5 % of the level's final cell area in spare gates and flip-flops, their tie
+cells not counted. A cluster holds one reset flip-flop (``sg13g2_dfrbpq_1``) and gates taken in turn from
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_buf_2``,
+``sg13g2_nand3_1`` and ``sg13g2_o21ai_1`` until its share is reached, sized for 5 % more cell area after the spares (the
+clock tree, repair and the ECO round added 4.7 % at the partition and 4.5 % at the top). Every input, the flip-flop's clock and reset included, is tied low through ``sg13g2_tielo`` cells, at most eight
 inputs each, the outputs are open, and no spare is on a scan chain. The instances are
 named ``spare_<cluster>_<n>`` and their tie cells ``spare_<cluster>_tie_<n>``. The partition has |part-spares|, and the
 top |top-spares|.
@@ -223,8 +226,11 @@ Netlist                 Proved equal to the synthesized netlist and to the RTL  
                         and simulated at gate level.
 SPEF, slow and fast     Extracted by sign-off and used by its timing and by the   The typical corner, which is not delivered.
                         flat timing of the hierarchy.
-SDC                     Sign-off's checks of the constraints against the          Capture in test mode, which no mode times.
-                        specification's budgets and exceptions.
+SDC, each mode and      Sign-off's checks of the constraints against the          Capture in test mode, which no mode times.
+corner                  specification's budgets and exceptions. Every port
+                        budget, with its clock and reference pin, equals the
+                        one that sign-off timed in that mode and corner
+                        (``scripts/handoff/sdc_refs.py``).
 ======================  ========================================================  ===============================================
 
 The top's sign-off times the partitions by their own Liberty views, an abstract, and takes their power from the same views,

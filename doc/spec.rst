@@ -754,8 +754,8 @@ Scan and spare cells
 --------------------
 
 Scan uses mux-D flip-flops in 2 chains per partition and 8 at the top, each top chain carrying one partition chain, stitched by
-placement with a lockup latch where a chain changes clock. Spare cell clusters of at least 1.5% of each level's cell area are
-tied off, left unscanned and spaced so that every flip-flop is within 120 um of one.
+placement with a lockup latch where a chain changes clock. Spare cell clusters of at least 1.5% of each level's cell area, their tie cells not
+counted, are tied off, left unscanned and spaced so that every flip-flop is within 120 um of one.
 
 Ordering model
 --------------
