@@ -43,7 +43,9 @@ mkdir -p "$out"
 
 echo "== boundary check, Verilator build"
 status=0
-timeout 3600 verilator --binary --timing --assert -j "$threads" --timescale 1ns/1ps -DFUNCTIONAL \
+# the testbench's initial process is one coroutine of some 100,000 lines, which the C++ compiler takes over
+# half an hour on at -Os and under two minutes at -O0
+timeout 3600 verilator -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --binary --timing --assert -j "$threads" --timescale 1ns/1ps -DFUNCTIONAL \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --top-module sccc_tb --Mdir "$out/verilator" -o sccc_tb \
   tb/unit/verilator.vlt "${sources[@]}" $(printf -- '-v %s ' "${libraries[@]}") \
