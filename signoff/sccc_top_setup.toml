@@ -76,8 +76,8 @@ reason = "lockup latches where the last scan chain passes from clk to ring_clk a
 # last frame, each taken as the frame before starts, so one frame decodes while the next loads
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal1", 1332.74, 19.04], ["TopMetal1", 1947.24, 19.04], ["TopMetal1", 3050.74, 19.04], ["TopMetal1", 1032.74, 2566.48], ["TopMetal1", 1632.74, 2566.48], ["TopMetal1", 17.24, 1292.76]]
-sources.VSS = [["TopMetal1", 778.24, 51.04], ["TopMetal1", 1278.24, 51.04], ["TopMetal1", 1997.4, 51.04], ["TopMetal1", 2978.24, 50.54], ["TopMetal1", 1701.94, 2534.98], ["TopMetal1", 49.24, 1292.76]]
+sources.VDD = [["TopMetal1", 1332.74, 19.04], ["TopMetal1", 1947.24, 19.04], ["TopMetal1", 3050.74, 19.04], ["TopMetal1", 1032.74, 2570.26], ["TopMetal1", 1632.74, 2570.26], ["TopMetal1", 17.24, 1294.65]]
+sources.VSS = [["TopMetal1", 778.24, 51.04], ["TopMetal1", 1278.24, 51.04], ["TopMetal1", 1997.4, 51.04], ["TopMetal1", 2978.24, 50.54], ["TopMetal1", 1701.94, 2538.76], ["TopMetal1", 49.24, 1294.65]]
 
 # crossings between the core clock and the ring clock
 [[crossing]]
