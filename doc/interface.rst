@@ -167,8 +167,7 @@ A beat stays in the partition until the LLR macro port is free for it and its ha
 of the next frame that arrives before the frame start has swapped the halves waits for the swap. The top regards a frame as
 loaded when its last beat has been sent and every credit has come back, that is when every beat is in its LLR macro.
 
-The register file sends a partition request only when the lane is idle. It answers a ring write of a partition register
-after 7 cycles, when the request's 5 chunks have left, and a ring read when the read data is complete at the top.
+The register file sends a partition request only when the lane is idle (its answers are given in section Registers).
 
 The LLR macro address is {half, l[3:0], beat[2:0]}. Bits 47:0 of a word hold one input beat. The spare bits 63:48 of words 0 to
 2 of a window hold the alpha pair {A_out, A_in} (word 0 bits 15:0, word 1 bits 31:16, word 2 bits 47:32) and words 3 to 5 the
@@ -232,12 +231,15 @@ address    name        access  fields
 0x20-0x2F  PART        rw      partition p register r at 0x20 + 4p + r, see below
 =========  ==========  ======  =============================================================================
 
-The revisions differ only in these reset values. Release 1.2 is ECO 1 of release 1.1, made in the metal layers alone, so
-that a receiver that is never configured stops early by itself and software can tell the revisions apart. Release 1.3
-holds the same values in its RTL, so software reads it as release 1.2.
+Releases 1.1 to 1.3 differ only in these reset values. Release 1.2 is ECO 1 of release 1.1, made in the metal layers alone,
+so that a receiver that is never configured stops early by itself and software can tell the revisions apart. Releases 1.3
+and 1.4 hold the same values in their RTL, so software reads them as release 1.2. Release 1.4 also differs from the earlier
+ones in a partition's own BIST start (status 3), in llr_tready while a whole frame waits, in when COUNTS counts a short
+frame and in the partition signatures read during BIST, as this description states them; no register tells release 1.4
+from 1.3.
 
 ======================  ==============  ====================
-register                release 1.1     releases 1.2 and 1.3
+register                release 1.1     releases 1.2 to 1.4
 ======================  ==============  ====================
 ID                      32'h5CCC_0001   32'h5CCC_0002
 CTRL after reset        32'h0000_0018   32'h0001_1828
@@ -280,10 +282,11 @@ unchanged and the banks are not cleared, so the next frame loads and decodes as 
 start is refused. The write is answered with status 3, nothing starts, offset 0 keeps its value, and llr_tready has been low
 for at most 4 cycles.
 
-Partition register 4 holds the version (16'h0001 in release 1.1, 16'h0002 in releases 1.2 and 1.3) in bits 31:16 and part_id
+Partition register 4 holds the version (16'h0001 in release 1.1, 16'h0002 in releases 1.2 to 1.4) in bits 31:16 and part_id
 in bits 1:0. It is reached on the cfg port only, because the ring reaches offsets 0 to 3. The register file answers a ring
-write of a partition register other than a BIST start after 7 cycles with status 0, and a ring read when the partition's read
-data is complete, or with status 2 when it has not arrived within 255 cycles.
+write of a partition register other than a BIST start after 7 cycles, when the request's 5 chunks have left, with status 0,
+and a ring read when the partition's read data is complete at the top, or with status 2 when it has not arrived within 255
+cycles.
 
 Where requests meet
 -------------------
