@@ -241,6 +241,15 @@ the project's own model of the macro.
 Revisions
 ---------
 
+Release 1.4 is a new base-layer revision of release 1.3 that mends four faults found at the top's ports (design review T1
+to T4): a partition's own BIST runs only in an idle block and no BIST changes the LLR halves or the parity, llr_tready is
+low while a whole frame waits to start, COUNTS counts a short frame when its tlast is taken, and a partition's signatures
+read 0 until done (interface description). Registers, ports, clocks, modes and port budgets are release 1.3's, and the ID
+reads as release 1.2's. The partition keeps its outline of 1,063.52 x 1,028.16 um. The top's own netlist grew, so at the
+same starting utilization its die is one row taller, 3,704.16 x 2,589.30 um. The notch keeps its 1,470.88 x 1,292.76 um
+(49.9 % of the height) and the row lies below it, so the LLR pins on the notch's edge have moved up by 3.78 um, and the
+supply taps on the top side by 3.78 um and on the left side by 1.89 um (tables under Outline, Pins and Power). Release 1.3 builds from commit 999fed5.
+
 Release 1.3 is a new base-layer revision that lowers the power of continuous decoding by a fifth at both levels. Its RTL
 holds ECO 1's change, so software reads its registers as release 1.2's, and its ports, clocks, modes and port budgets are
 release 1.2's. Synthesis turns register enables into clock gates, whole units that hold for a mode run behind gates of their
