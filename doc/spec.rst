@@ -604,7 +604,8 @@ share) and takes whole rows, with the strip and the band at least as tall as the
 the band, whose cut beside u_part2 carries the most nets per track, and to the strip by the notch's half height. The bounding
 rectangle must stay within the 9.85 mm2 goal, which caps the height. In release 1.2 that cap bound, and the die was
 3,704.16 x 2,657.34 um (9.843 mm2). The gated netlists of release 1.3 need fewer rows: the die is 3,704.16 x 2,585.52 um
-(9.577 mm2), the band 393.1 um tall and the strip 196.6 um.
+(9.577 mm2), the band 393.1 um tall and the strip 196.6 um. Release 1.4's top netlist takes one row more, which goes to the
+band and the strip: 3,704.16 x 2,589.30 um (9.591 mm2), the band 396.9 um and the strip 200.4 um.
 
 Track budget
 ~~~~~~~~~~~~
@@ -740,7 +741,8 @@ measured power the levels share 2% / 1.25 = 1.6%: 0.35% in a partition and 1.25%
 A partition's run takes its sources at both ends of its TopMetal1 straps, where the top joins them, so the spreading from a tap
 is counted at one level only. The top's run counts each partition at its own run's power. The power workload decodes
 back-to-back frames at 8 iterations with every partition and bank active. Its window covers whole frames of that steady state,
-collision stalls included, and the drop report gives the busy fraction beside the figure. Decap cells take four fifths of the
+collision stalls included: the workload test prints it, from the first beat of frame 2 to that of frame 5, three frame
+periods in which one frame decodes while the next loads. The drop report gives the busy fraction beside the figure. Decap cells take four fifths of the
 free row area at both levels, placed before detailed routing, and filler the rest, which the ECO rounds need for their
 buffers. Every level has metal and front-end fill.
 
