@@ -3,8 +3,8 @@ Metal-only changes
 
 A metal-only change (ECO) is made on a level's routed, filled database with spare cells and existing cells reconnected,
 no cell added, removed, moved or resized, so that only the metal and via masks are cut again. Release 1.2 was such a
-change of release 1.1 (ECO 1: the reset values of CTRL, ID and the partition version). Release 1.3 is a new base-layer
-revision that holds ECO 1's change in its RTL, so no ECO is applied in this checkout. Release 1.2 rebuilds from its own
+change of release 1.1 (ECO 1: the reset values of CTRL, ID and the partition version). Releases 1.3 and 1.4 are new
+base-layer revisions that hold ECO 1's change in their RTL, so no ECO is applied in this checkout. Release 1.2 rebuilds from its own
 commit, c1a1244 (see the README).
 
 Method

@@ -63,6 +63,7 @@ sign-17    GDS after ECO       0.00      0.00      +0.131     n/a       0    481
 eco1-1     metal-only ECO 1    0.00      0.00      +0.131     n/a       0    481,302     spares rerouted around kept wires
 release-3  metal-only ECO 1    0.00      0.00      +0.131     n/a       0    481,302     release 1.2 (sccc_part-eco1); passes
 release-4  GDS after ECO       0.00      0.00      +0.143     n/a       0    449,144     release 1.3, gated; passes, --release too
+release-5  GDS after ECO       0.00      0.00      +0.142     n/a       0    447,208     release 1.4, 33.04 mW; passes
 =========  ==================  ========  ========  =========  ========  ===  ==========  =================================
 
 WNS, TNS and hold are read at global placement. Hold is before any hold
@@ -121,6 +122,7 @@ release-2           sign-off, open on windows       +0.223    0         +0.137  
 eco1-1              metal-only ECO 1, routed        n/a       n/a       n/a        n/a       0    tie nets' stubs shut spare pins in; their wires redone
 release-3           ECO 1 sign-off, windows open    +0.223    0         +0.137     n/a       0    release 1.2 (sccc_top-eco1); frozen and equiv pass
 release-4           sign-off, open on windows       +0.121    0         +0.137     1         0    release 1.3, 180.21 mW; drop 0.585 / 0.839 %
+release-5           sign-off, open on windows       +0.291    0         +0.136     3         0    release 1.4, 197.02 mW; drop 0.668 / 0.921 %
 ==================  ==============================  ========  ========  =========  ========  ===  =========================================================
 
 Project checks
@@ -154,4 +156,6 @@ clean_checkout-1  make signoff of release 1.2 from a clean checkout        ECO 1
 power-1           power of release 1.2's layouts by cell kind and unit     part 41.75 mW, top 247.41 mW           clock pins and tree half; gate groups of 8 up
 power-2           power recovery of release 1.3, both levels, by step      part 30.39 mW, top 180.21 mW           both goals met; top synthesis times resets
 release-4         targets, flat timing, scan and reset, clocks, gates      drop 0.875 / 1.191 %; +0.108 / +0.138  every target passes; bench-extra times out
+faults-1          four faults of release 1.3 at the top's ports            each check fails on 1.3, passes 1.4    packer condition dropped; survivor 3 by a bench
+release-5         targets, flat timing, scan and reset, clocks, gates      drop 0.961 / 1.323 %; +0.285 / +0.126  every target passes; spares without ties
 ================  =======================================================  =====================================  ===================================================
