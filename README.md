@@ -11,86 +11,109 @@ integration needs in [doc/integration.rst](doc/integration.rst) and [doc/checkli
 
 ![routed top level](doc/images/top_routed.png)
 
-The picture is the routed top level of release 1.3: an L of 3,704.16 by 2,585.52 um whose notch (upper right) stays empty
+The picture is the routed top level of release 1.4: an L of 3,704.16 by 2,589.30 um whose notch (upper right) stays empty
 for the demodulator, u_part0 and u_part1 mirrored along the top edge of the vertical leg, u_part2 and u_part3 along the
 bottom edge of the horizontal leg with 40 um channels between them, the hub block with the eight banks in back-to-back pairs
 in the outer corner, the band between the rows and the strip under the notch (red and yellow are the hub's signal wiring),
 and the ring with the top's TopMetal1 straps.
 
-**Release 1.3, not signed off at the top.** Release 1.3 lowers the power of continuous decoding by a fifth at both levels:
-sign-off's power figure on release 1.2's workload is 30.39 mW for the partition (goal 33.4 mW, release 1.2 41.75 mW) and
-180.21 mW for the top with its four partitions (goal 198 mW, release 1.2 247.41 mW). Synthesis turns every enable shared by
-8 register bits or more into a kit clock gate, the BIST engines and the serializers run behind gates of their own whose
-enable is their request or busy state, and the collision and return queue entries load only when they receive a word
-(specification, section Power). Function, registers, ports, clocks, modes, port budgets and every other target are release
-1.2's. It is a new base-layer revision that holds ECO 1's change in its RTL (after a core reset CTRL reads early_en 1,
-min_iter 2 and threshold 24, ID 32'h5CCC_0002, partition version 16'h0002; interface description, section Registers), so
-software reads the same registers as on release 1.2. Each level's outline follows its new netlist at the same starting
-utilization, so the abstract changed (integration notes, section Revisions).
+**Release 1.4, not signed off at the top.** Release 1.4 mends four faults of release 1.3 that tests at the top's ports
+found, and measures three targets as the requirements and documents state them. A partition's own BIST, started from the
+ring, hung the LLR input after an odd number of frames and could overwrite a loaded frame; it now runs only in an idle
+block and is otherwise refused with status 3. llr_tready now stays low while a whole frame waits to start, a short frame is
+counted as its tlast is taken, and a partition's signatures read 0 until its BIST is done (design review T1 to T4;
+interface description). Spare cells are counted without their tie cells, the hand-off SDC of every mode and corner
+carries the reference pins that sign-off timed, and sign-off's power covers whole frames of continuous decoding, which
+puts both power figures closer to their goals: 33.04 mW for the partition (goal 33.4 mW) and 197.02 mW for
+the top with its partitions (goal 198 mW). It is a new base-layer revision: registers, ports, clocks, modes and port
+budgets are release 1.3's, the ID reads as release 1.2's, the partition's outline is unchanged and the top's die is one
+row taller (integration notes, section Revisions).
 
-Record release-4 holds `make signoff` from a clean checkout of commit 8160bba with `build/` an empty plain folder, and
-`signoff run --release` on each level. The partition is SIGNOFF PASS in both runs. The top is SIGNOFF OPEN in make
-signoff's run and SIGNOFF FAIL under the release bars, in each on the kit's density windows over the notch and TopMetal2
-alone (30 other checks pass), as for releases 1.1 and 1.2. `make bench-extra` failed on a time-out of its locked scripts
-(below). The figures
-below come from record release-4 unless another run is named; the records are in [runs/](runs/README.rst), and the power
-recovery step by step in record power-2.
+Record release-5 holds `make signoff` from a clean checkout of commit 65dbcb4 with `build/` an empty plain folder. The
+partition is SIGNOFF PASS in make signoff's run (29 passed) and under the release bars (`signoff run --release`, 30
+passed, lock and record included). The top is SIGNOFF OPEN in make signoff's run on the kit's density windows over the
+notch and TopMetal2 alone (29 other checks pass), as for releases 1.1 to 1.3; under the release bars it is SIGNOFF FAIL
+on the same rows alone (30 passed, lock, levels, goals and record included). Every project step of `make signoff`
+passed, `make bench-extra` included. The figures below come from record release-5 unless another run is named; the
+records are in [runs/](runs/README.rst).
 
-Release 1.2 was ECO 1 of release 1.1, made in the metal and via layers alone. It rebuilds from its own commit, c1a1244:
-clone it, make `build/` a link to an empty folder elsewhere (its ECO steps copied the project with a linked build folder
-only; record clean_checkout-1) and run `make signoff`. Its sign-off compares the lock of its own time, which has no power
-goals. Its records are release-3 and eco1-1. The method of a metal-only change stays in [eco/](eco/README.rst).
+Release 1.3 rebuilds from commit 999fed5 (records release-4, power-1 and power-2), and release 1.2, ECO 1 of release 1.1
+in the metal and via layers alone, from commit c1a1244: clone it, make `build/` a link to an empty folder elsewhere (its
+ECO steps copied the project with a linked build folder only; record clean_checkout-1) and run `make signoff`. Each compares
+the lock of its own time. The method of a metal-only change stays in [eco/](eco/README.rst).
 
-What changed from release 1.2 to 1.3:
+What changed from release 1.3 to 1.4 (release 1.3's power is the average over the whole workload run, as sign-off then
+measured it, and its spares include their tie cells, as the target script then counted them):
 
-| figure | release 1.2 (release-3, 22197d6) | release 1.3 (release-4, 8160bba) |
+| figure | release 1.3 (release-4, 8160bba) | release 1.4 (release-5, 65dbcb4) |
 |---|---|---|
-| power, partition (goal 33.4 mW) | 41.75 mW | 30.39 mW |
-| power, top with its partitions (goal 198 mW) | 247.41 mW | 180.21 mW |
-| top's own cells | 80.41 mW | 58.65 mW |
-| flip-flops, partition and top's own | 18.83 mW, 35.77 mW | 10.59 mW, 18.84 mW |
-| clock tree, partition and top's own | 6.76 mW (619 buffers), 15.30 mW (1,087) | 3.26 mW (713), 8.68 mW (1,220) |
-| clock gates, partition and top | 2, 2 | 440, 683 |
-| registers behind a gate that closes in the workload | 0, 0 | 3,279, 5,574 |
-| cells at synthesis, partition and top | 23,105, 25,708 | 16,891, 23,964 |
-| partition die, top die | 1.154 mm2, 9.843 mm2 | 1.093 mm2, 9.577 mm2 |
-| partition setup, hold | +0.707 ns, +0.131 ns | +0.551 ns, +0.143 ns |
-| top setup, hold | +0.223 ns, +0.137 ns | +0.121 ns, +0.137 ns |
-| drop, partition VDD and VSS | 0.244%, 0.182% | 0.117%, 0.114% |
-| drop, top VDD and VSS | 0.826%, 1.179% | 0.585%, 0.839% |
-| spares, partition and top | 1.56%, 2.86% | 1.53%, 2.56% |
+| power, partition (goal 33.4 mW) | 30.39 mW, whole run | 33.04 mW, whole frames |
+| power, top with its partitions (goal 198 mW) | 180.21 mW, whole run | 197.02 mW, whole frames |
+| cells at synthesis (sign-off's count), partition and top | 16,888, 23,952 | 16,884, 24,038 |
+| partition die, top die | 1.093 mm2, 9.577 mm2 | 1.093 mm2, 9.591 mm2 |
+| partition setup, hold | +0.551 ns, +0.143 ns | +0.660 ns, +0.142 ns |
+| top setup, hold | +0.121 ns, +0.137 ns | +0.291 ns, +0.136 ns |
+| drop, partition VDD and VSS | 0.117%, 0.114% | 0.128%, 0.138% |
+| drop, top VDD and VSS | 0.585%, 0.839% | 0.668%, 0.921% |
+| spares, partition and top | 1.53%, 2.56% with ties (1.33%, 2.19% without) | 1.61%, 2.17% without ties |
 
 ## Targets and measured results
 
 | target | required | measured | run, state |
 |---|---|---|---|
-| power of continuous decoding (goal) | partition 33.4 mW, top 198 mW, typical corner, release 1.2's workload | partition 30.39 mW; top 180.21 mW, each partition at its own run's figure | release-4, met |
-| core clock, slow corner (1.08 V, 125 C) | 8.333 ns, 5% OCV, 0.25 ns setup uncertainty | partition: setup +0.551 ns, hold +0.143 ns (fast), every mode and corner, clock-gate enables included | release-4, met |
-| | | top on the partition views: setup +0.121 ns, hold +0.137 ns (fast), every mode and corner | release-4, met |
-| | | flat across the hierarchy: setup +0.108 ns (slow), hold +0.138 ns (fast); views and flat clocks agree within 0.008 ns | release-4, met |
-| clock gates | enable setup and hold at every gate, every corner and mode | least enable setup +0.547 ns (partition BIST gate, 4 levels below it), hold +0.253 ns (fast); top +1.257 ns, +0.260 ns | release-4, make gate-report, met |
+| power of continuous decoding (goal) | partition 33.4 mW, top 198 mW, typical corner, whole frames of the workload | partition 33.04 mW; top 197.02 mW, each partition at its own run's figure, from 61.401 to 190.961 us (three frame periods) | release-5, met |
+| core clock, slow corner (1.08 V, 125 C) | 8.333 ns, 5% OCV, 0.25 ns setup uncertainty | partition: setup +0.660 ns, hold +0.142 ns (fast), every mode and corner, clock-gate enables included | release-5, met |
+| | | top on the partition views: setup +0.291 ns, hold +0.136 ns (fast), every mode and corner | release-5, met |
+| | | flat across the hierarchy: setup +0.285 ns (slow), hold +0.126 ns (fast); views and flat clocks agree within 0.001 ns | release-5, met |
+| clock gates | enable setup and hold at every gate, every corner and mode | least enable setup +0.976 ns (partition, slow), hold +0.240 ns (fast); top +1.118 ns, +0.243 ns | release-5, make gate-report, met |
 | throughput, 8 iterations | at most 5,400 cycles a frame | 5,182 cycles (47.4 Mb/s), collision depth 5 | bench workload, met |
 | extrinsic read latency without contention | within 8 cycles | 8 cycles (at the partition's input register) | RTL assertion in every bench run, unit bench case e, met |
 | write visibility | readable 4 cycles after leaving its SISO | 216 of 216 reads 4 or more cycles later return it | unit bench case f, met |
-| LLR input delay, decision output delay, ring I/O | 3.3 ns, 3.75 ns, 25 ns | port budgets met in sign-off's slack check | release-4, met |
-| static IR drop per level | partition 0.35%, top 1.25% per rail | partition 0.117% (VDD), 0.114% (VSS); top 0.585% (VDD), 0.839% (VSS) with six taps per rail, each partition at its own run's power | release-4, met |
-| static IR drop, 1.25 x decoding power | 2% per rail | 0.875% (VDD), 1.191% (VSS) by make targets-top | release-4, met |
-| spare cells | 1.5% of cell area, every flop within 120 um | partition 1.53% (62 clusters, farthest flop 99.6 um); top 2.56% (165 clusters, farthest flop 80.2 um) | release-4, met |
-| starting utilization | partitions 54%, top 50% | partition 53.83%; top 49.57% over its own area (placed, with scan flip-flops, ties and spares) | release-4, met |
+| LLR input delay, decision output delay, ring I/O | 3.3 ns, 3.75 ns, 25 ns | port budgets met in sign-off's slack check; the hand-off SDC of each mode and corner states them with sign-off's reference pins | release-5, met |
+| static IR drop per level | partition 0.35%, top 1.25% per rail | partition 0.128% (VDD), 0.138% (VSS); top 0.668% (VDD), 0.921% (VSS) with six taps per rail, each partition at its own run's power | release-5, met |
+| static IR drop, 1.25 x decoding power | 2% per rail | 0.961% (VDD), 1.323% (VSS) by make targets-top | release-5, met |
+| spare cells | 1.5% of cell area, tied off, every flop within 120 um | partition 1.61% without ties (63 clusters, farthest flop 88.1 um); top 2.17% (164 clusters, farthest flop 81.1 um) | release-5, met |
+| starting utilization | partitions 54%, top 50% | partition 53.83%; top 49.54% over its own area (placed, with scan flip-flops, ties and spares) | release-5, met |
 | channels between partitions | at most 40 um | 40.00 um (u_part0 to u_part1, u_part2 to u_part3) | floorplan check, met |
-| die area (goal) | partition 1.17 mm2, top 9.85 mm2 | 1.093 mm2 (1,063.52 x 1,028.16 um); 9.577 mm2 (3,704.16 x 2,585.52 um) | release-4, met |
-| TopMetal2 | none at either level | no shape in either GDS | release-4, met |
-| scan | 2 chains a partition, 8 at the top, each through a partition chain | every chain shifts at its traced length with every clock gate open; SRAMs idle in shift | release-4 (gate-level runs), met |
-| decap, fill | decap wherever filler goes; metal and front-end fill at every level | decap in every gap of the free rows that a decap cell fits (93.9% of the partition's free row area, 96.1% of the top's), plain filler only in gaps of one to three sites; metal fill and Activ fill at both levels | release-4, met |
-| density over the rectangle | the kit's rules | global rules pass but TopMetal2; 12 windows on each of Activ and Metal1 to Metal5 lying mostly over the notch, and TopMetal2, open | release-4, open (pending) |
-| antenna, DRC, LVS | clean on the final GDS | partition: all clean, the kit's extra rules too; top: antenna and LVS clean, DRC clean but for the density windows over the notch and TopMetal2, the kit's extra rules without a marker | release-4, open (pending) |
-| cells | about 17,000 per partition, 14,000 top, 82,000 in all | 16,891 per partition, 23,964 top, 91,528 in all (synthesis) | release-4, top over its estimate, within the sign-off ceilings |
-| testbench coverage | 90% of lines and branches | top 98.37% lines, 97.58% branches; partition 99.71% lines, 99.26% branches with its register bench | release-4, met |
-| mutants | 85% of all, 70% in control | top 29 of 30 (96.7%), 18 of 20 (90%) in control, the three survivors proved equivalent (make mutant-proof); partition 27 of 30 (90%), 17 of 20 (85%) in control, the six survivors proved equivalent (make mutant-proof-part; mutant 14 under stated conditions, verification plan) | release-4, met |
+| die area (goal) | partition 1.17 mm2, top 9.85 mm2 | 1.093 mm2 (1,063.52 x 1,028.16 um); 9.591 mm2 (3,704.16 x 2,589.30 um) | release-5, met |
+| TopMetal2 | none at either level | no shape in either GDS | release-5, met |
+| scan | 2 chains a partition, 8 at the top, each through a partition chain | every chain shifts at its traced length with every clock gate open; SRAMs idle in shift | release-5 (gate-level runs), met |
+| decap, fill | decap wherever filler goes; metal and front-end fill at every level | decap in every gap of the free rows that a decap cell fits (94.1% of the partition's free row area, 96.3% of the top's), plain filler only in gaps of one to three sites; metal fill and Activ fill at both levels | release-5, met |
+| density over the rectangle | the kit's rules | global rules pass but TopMetal2; 12 windows on each of Activ and Metal1 to Metal5 lying mostly over the notch, and TopMetal2, open | release-5, open (pending) |
+| antenna, DRC, LVS | clean on the final GDS | partition: all clean, the kit's extra rules too; top: antenna and LVS clean, DRC clean but for the density windows over the notch and TopMetal2; the kit's extra rules not run on release 1.4's top | release-5, open (pending) |
+| cells | about 17,000 per partition, 14,000 top, 82,000 in all | 16,884 per partition, 24,038 top, 91,574 in all (synthesis) | release-5, top over its estimate, within the sign-off ceilings |
+| testbench coverage | 90% of lines and branches | top 98.68% lines, 97.70% branches; partition 99.70% lines, 99.27% branches with its register bench | release-5, met |
+| mutants | 85% of all, 70% in control | top 29 of 30 (96.7%), 18 of 20 (90%) in control, the three survivors proved equivalent (make mutant-proof); partition 26 of 30 (86.7%), 17 of 20 (85%) in control, six survivors proved equivalent (make mutant-proof-part) and survivor 3 caught by the partition BIST bench (verification plan) | release-5, met |
 
 ## Closed and open
 
-Closed in release 1.3:
+Closed in release 1.4:
+
+- A partition's own BIST, started by a ring write to its register 0, no longer hangs the LLR input, and nothing of a
+  loaded or decoding frame is lost to it: no BIST changes the LLR halves, the load half or the frame parity, and frame
+  control grants such a start only in an idle block, with the input closed until the partition has finished; otherwise
+  the write is answered with status 3, and a top BIST start meanwhile waits for it (interface description, sections
+  Registers and Where requests meet; design review T1).
+- llr_tready is low from the cycle after a whole frame's tlast is taken until that frame starts, so no beat of a further
+  frame enters the skid buffer (T2); a frame is counted as its tlast is taken, and a BIST start counts as partial only a
+  frame begun without its tlast (T3); a partition's signatures read 0 until its BIST is done (T4). Each fault has a check
+  in the testbench that fails on release 1.3's RTL (verification plan, section Release 1.4), in test=bist and
+  test=malformed, so the twelve runs stay, and run alone at depth 7.
+- Spare cells are counted without their tie cells, in the cluster sizing and in the target script, and both levels meet
+  1.5 %.
+- The hand-off SDC holds every mode at every corner with the reference pins that sign-off timed, and
+  `scripts/handoff/sdc_refs.py` compares each budget with sign-off's (`make sdc`).
+- Sign-off's power covers whole frames of continuous decoding: the workload test prints the window, three frame periods
+  from the first beat of frame 2 to that of frame 5, and both `[power]` tables take it.
+- The interface description, specification and integration notes close the ten gaps that were found in them, and drop
+  the stale limitation on a core reset during BIST.
+- `make bench-extra` passes: the depth-7 and boundary scripts build the testbench at -O0 (two minutes instead of over
+  half an hour).
+- Partition survivor 3 of sign-off's draw (bit 31 of the inner alpha signature read) is caught by the partition BIST bench
+  in `tb/power`, which has a faulty inner alpha macro; mutant 14's proof no longer depends on an untried case, since the
+  top grants a partition's own BIST only with the decoder idle.
+
+Closed in release 1.3 (commit 999fed5):
 
 - Both power goals, by sign-off's power check on the unchanged workload: clock gating in synthesis from groups of 8
   register bits (the least group from record power-1), whole-unit gates for the partition's and the banks' BIST and the
@@ -151,18 +174,19 @@ Open, each also in `signoff/pending` with its figure where sign-off judges it:
 
 - The kit's density windows of 800 um that lie mostly over the notch (12 on each of Activ and Metal1 to Metal5), which
   the demodulator's layout fills, and the global TopMetal2 density, which belongs to the chip grid.
-- Global routing of the top ends with a gcell edge one track over the router's reserve on Metal3 in the band; detailed
-  routing closes every net. Three attempts on release 1.1's floorplan are in record top_floorplan-6.
-- The top is over the requirements' cell estimate (23,964 against 14,000: the bank BIST engines, return queues and
-  collision queues), and so is the sum (91,528 against 82,000); the partition is now under its estimate.
+- Global routing of the top ends with three gcell edges one or two tracks over the router's reserve (Metal4, Metal5,
+  TopMetal1); detailed routing closes every net. Three attempts on release 1.1's floorplan are in record top_floorplan-6.
+- The top is over the requirements' cell estimate (24,038 against 14,000: the bank BIST engines, return queues and
+  collision queues), and so is the sum (91,574 against 82,000); the partition is under its estimate.
 - The code decodes to low error rates only from about 3 dB Eb/N0 (reference model, 50 frames a point), which is the
   pair-wise interleaver with this rate-1 inner code, not the decoder.
-- Not run: capture cycles in the gate-level scan run.
-- The proof of partition mutant 14 holds where the decoder does not step while the partition's own BIST holds the
-  macros (and the assertions a_macros_quiet and a_start_position hold); outside that case, which the top never drives
-  and the specification leaves undefined, no port run was tried.
-- `make bench-extra` fails: the Verilator builds of the depth-7 bench and the boundary value check stop at the 900 s
-  time-out of their locked scripts, compiling the locked testbench's initial process (record release-4).
+- Not run: capture cycles in the gate-level scan run, and the kit's extra DRC rules on release 1.4's top (the partition's
+  sign-off runs them and passes; on release 1.3's top they gave only the pending density rows, record release-4).
+- Sign-off's partition mutant check still counts survivor 3 and the six proved equivalent as survivors, because the
+  partition BIST bench that catches 3 and the proofs lie outside its draw.
+- The power goals are met with little to spare: the partition by 0.36 mW (1.1 %) and the top by 0.98 mW (0.5 %).
+- No register tells release 1.4 from 1.3: the ID and the partition version keep release 1.2's values, since the faults'
+  mends add no register (interface description, section Registers).
 
 ## Building and testing
 
@@ -178,8 +202,8 @@ of the constraints of both levels, the floorplan checks of the partition and of 
 inputs, and the target scripts on damaged inputs. `make signoff` runs the testbench runs outside sign-off's bench
 (`make bench-extra`) and the power benches, builds every level from the checkout to the merged GDS, runs the sign-off of both levels and the
 project's own checks (`make gatesim`, `flat-timing`, `clock-report`, `targets-part`, `targets-top`, `gate-report`) and
-the hand-off views (`make views`); it took 137 minutes for release-4, which ran it as `make signoff
-PART_SIGNOFF_ARGS=--record TOP_SIGNOFF_ARGS=--record`. The kit's extra DRC rules, which a release of over 10,000 cells leaves out, run in
+the hand-off views (`make views`, with the SDC of each mode at each corner checked against sign-off's); it took 122
+minutes for release-5, which ran it as `make signoff PART_SIGNOFF_ARGS=--record TOP_SIGNOFF_ARGS=--record`. The kit's extra DRC rules, which a release of over 10,000 cells leaves out, run in
 `signoff/sccc_part_extra.toml` and `signoff/sccc_top_extra.toml`. `make checklist` writes the checklist and the generated
 tables of the integration notes from the last runs. Other targets: `make model` (the ordering models, outside CI), `make
 part-layout`, `make top-layout`.
@@ -193,7 +217,7 @@ step.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and the BIST engine, `part/` the partition, `top/` the top level |
-| `tb/` | top-level testbench and the partition's register bench (locked), unit testbench of the extrinsic memory, the two-port SRAM simulation model, the power benches (`tb/power`) |
+| `tb/` | top-level testbench and the partition's register bench, unit testbench of the extrinsic memory, the two-port SRAM simulation model, the power benches (`tb/power`) |
 | `model/` | bit-exact cycle-level reference model (C++), case and dither generators, ordering models |
 | `tests/cases/` | generated test frames with expected decisions and status |
 | `constraints/` | SDC of both levels, by mode |
